@@ -1,0 +1,28 @@
+# Moretonbay-DPD MAC tile: limits from the specification
+
+kind = "block"
+kit = "asap7"
+
+# ceiling: twice the planned 26,000 cells of one tile
+cells = 52000
+
+# compute clock in each mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# the tile's share of the 3% static drop
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"

@@ -1,0 +1,328 @@
+Moretonbay-DPD specification
+============================
+
+Moretonbay-DPD is the predistortion array of an 8T8R radio transmitter. It takes the eight I/Q streams that leave crest-factor reduction and sends eight predistorted streams to the JESD transmit framer. The output sample of each antenna is computed by a small time-delay neural network whose inputs are delayed samples of that antenna and of its two neighbours. The network can correct the coupling between adjacent power amplifiers as well as the distortion of each amplifier. The block is an ASAP7 hard macro clocked at 1.0625 GHz.
+
+The design is built in two levels. Eight copies of one MAC tile compute the networks, one tile per antenna, and the top holds the units that feed the tiles and collect their results.
+
+=============  ===============================================================  =================  ======
+Level          Contents                                                         Planned own cells  Copies
+=============  ===============================================================  =================  ======
+``dpd_tile``   16 lanes, operand window, input staging, result rows             26,000             8
+``dpd_top``    input stage, feeder, sequencer, weight fetch, output stage,      14,000             1
+               capture unit, register file, ring node, 12 SRAMs
+=============  ===============================================================  =================  ======
+
+What you see at the ports and registers is specified in Interface, and the module boundaries inside the top are given in Microarchitecture.
+
+Targets
+-------
+
+The design is held to the following targets. The sign-off limits in ``signoff/`` carry those that the sign-off run measures, and scripts of the project check the rest.
+
+=================================  ===============================================================
+Target                             Value
+=================================  ===============================================================
+Compute clock                      1.0625 GHz (941 ps), setup at SS 0.63 V 100 C, hold at FF
+Register ring clock                125 MHz, asynchronous to the compute clock
+Latency                            at most 96 cycles from input port to output port, the same
+                                   for every sample
+Throughput per antenna             at least 132.8 MSps (line rate 122.88 MSps)
+Lane stage balance                 worst setup slacks of the lane stages within 50 ps of one another
+Fanout                             at most 32 loads on any register of a ``clk`` path
+Tile outline                       near square at 54% utilization, routed on M1 to M6
+Top outline                        an L with a 1.3:1 bounding box and a northeast notch of 35% of
+                                   the width by 40% of the height, signals on M1 to M7, power on
+                                   M8 and M9
+Channels between tiles             at most 12 um
+Threshold voltage mix              SLVT at most 25% of the cells at each level, LVT free
+Static IR drop                     at most 3% per rail, shared as 1% in the tile and 2% at the top
+Cell ceilings                      52,000 per tile, 28,000 in the logic of the top itself
+=================================  ===============================================================
+
+Clocks and modes
+----------------
+
+============  =============  ==============  =================  ================
+Clock         Period (func)  Period (shift)  Setup uncertainty  Hold uncertainty
+============  =============  ==============  =================  ================
+``clk``       941 ps         10 ns           28 ps              8 ps
+``ring_clk``  8 ns           10 ns           250 ps             8 ps
+============  =============  ==============  =================  ================
+
+The two clocks are asynchronous in both modes. In the functional mode (``func``) ``scan_en`` is low. In scan shift (``shift``) ``scan_en`` is high and both clocks run at 100 MHz. Setup is closed at the SS corner (0.63 V, 100 C) and hold at the FF corner, with 5% on-chip variation on cells and nets.
+
+Only the ring node and the reset synchronizers cross between the clocks. The ring node crosses through a request and acknowledge handshake with a two-flop synchronizer on a toggle in each direction, and holds the request data stable while the toggle crosses.
+
+Data flow
+---------
+
+Samples arrive as eight 32-bit streams (16-bit I above 16-bit Q), each with a valid. The streams come from one crest-factor reduction block and are sample-aligned. The input stage takes a sample group only in a cycle in which all eight valids are high. Groups that break the framing or spacing rules are dropped and counted (see Sample inputs in Interface). Note that one antenna whose valid stays low therefore stops all eight outputs, because every cycle is then a framing error.
+
+The input stage registers the pins and writes each taken group as one 256-bit line into the input buffer. The buffer is two ``fakeram_256x128`` macros at the same address (antennas 0 to 3 in one, 4 to 7 in the other), used as a 256-line circular history. The input stage counts the lines written since reset, saturating at 256, and a tap that reaches back before the first of them reads zero. The output after a reset does not depend on what the memory held.
+
+Work is done in blocks of up to four consecutive groups, one group per sample row of the tiles. While one block runs, the feeder gathers the next. For each group it reads one line per tap (six reads), and each read serves all eight tiles at once. A tile receives the 32-bit samples of its antenna and of the two neighbours (``fd_iq``, 96 bits) with a mask that says which tap of which row the transfer fills (``fd_slot``). A neighbour past the end of the array (left of antenna 0, right of antenna 7) reads as zero. The input buffer is single ported, and one group brings at most one write and six reads in its 8 cycles.
+
+A block runs for 32 cycles. In block cycle w the weight fetch delivers word w of the weight set to the tiles, and the sequencer delivers the control for that word. The sequencer sends the same control to all eight tiles and the same bank address (32 x set + word) to all eight banks. Blocks run back to back. The first word of the next block follows the last word of the current one whenever the next block has been gathered.
+
+At the end of a block each tile holds up to four output samples, one per row, and sends them to the output stage one row per cycle. The output stage keeps a small FIFO per antenna. It releases each sample exactly L cycles after its group was taken, using a delay line of the taken valids. Each FIFO entry carries the sequence number of its group, and the release checks it. A missing result then costs one flagged zero sample (``MISSING_RESULTS``) instead of shifting all later outputs.
+
+The capture unit records 2,048 taken input samples of one antenna and the outputs for the same groups, at equal addresses in two ``fakeram7_2048x39`` macros, for the adaptation software. Each 39-bit word holds the sample and a 7-bit SECDED code. The capture registers are given in Interface.
+
+Block formation
+---------------
+
+The feeder closes the block that it is gathering when either of these holds:
+
+* four groups are pending, or
+* the oldest pending group has waited 27 cycles, and the last word of the running block will issue within the gathering time.
+
+The gathering time runs from the line write of the newest group to the first word of the block at the tiles. It covers the line reads, the feed, the staging and the copy, and is planned at 6 cycles. A closed block issues its first word once its newest line is in the staging and the running block has issued its last word.
+
+The timeout lets a lone group, or the end of a burst, run without waiting for more samples. The second condition is needed because a block cannot start before the running block ends. Closing it earlier gains nothing and shuts out groups that could still have joined. Take groups every 10 cycles, which is a legal rate. With the timeout alone, each block would close with three groups (at cycles 0, 10 and 20) every 30 cycles, while each block runs for 32. Every block would then start 2 cycles later, relative to its groups, than the one before, and the wait would grow without bound until the fixed latency is broken. With the second condition the block stays open until the running block is near its end, the group of cycle 30 joins it, and blocks of four every 40 cycles keep up with margin.
+
+The worst wait belongs to a group that arrives just after a partial block was closed. It waits for the 32 words of that block and then for the gathering time of the next, which gives at most 32 + 6 = 38 cycles from its line write to its first word. This holds at every legal input rate, and the latency budget below is drawn for it.
+
+Tile and lane
+-------------
+
+The tile has ``LANES`` = 4 x ``SLOTS`` lanes, four sample rows by ``SLOTS`` weight slots. ``SLOTS`` is 4, which gives 16 lanes and sets of 128 weights. The package constant allows 3 slots (12 lanes, sets of 96 weights, the fourth entry of each word unused) if the measured tile area calls for it, and Interface would then change with it.
+
+The lane in slot j and row s takes entry j of the current word. It selects window entry ``src`` of row s, or the constant 16384 when the bias bit of the entry is set. It multiplies the 16-bit operand by the 4-bit significand of the weight, shifts the product left by the exponent and adds it into the 40-bit accumulator of the lane. A term is below 2^15 x 15 x 2^14 < 2^33 in magnitude and a lane takes at most 32 terms a block. The accumulator cannot overflow, and the sum is exact in any order. On the last term of a round the lane rounds, saturates, applies ReLU if the layer asks for it and writes the result back into the window at entry (``sq_dest`` + j) mod 16, or in the output layer into the result register of its row (slot 0 is I, slot 1 is Q). The arithmetic is given bit for bit in Output function in Interface.
+
+The sequencer marks the first term of a round (``sq_first``, clear) and the last (``sq_last``, write back). The result rows are copied at a fixed time after the last word of the block and leave the tile in cycles t+40 to t+43, whatever the program length. A later block cannot overwrite a row that has not been sent.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The 40-bit accumulate is done in one cycle and is the reference stage. The other stages are cut by delay so that the worst setup slacks of all stages lie within 50 ps of one another. Four stages are planned, with a fifth if the work fills it. The table gives the planned cut, which is replaced by the cut of the RTL once the tile is written. The slacks are to be confirmed by synthesis of the tile at SS.
+
+=====  ===========================================================  ===========================
+Stage  Work                                                         Worst setup slack at SS
+=====  ===========================================================  ===========================
+1      operand select (registered one-hot), weight decode, partial  to be confirmed by synthesis
+       products
+2      partial-product sum, alignment by the exponent               to be confirmed by synthesis
+3      40-bit accumulate                                            to be confirmed by synthesis
+4      output shift, round half to even, saturation, ReLU, window   to be confirmed by synthesis
+       write
+=====  ===========================================================  ===========================
+
+Read-after-write distance
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A round whose last term is word w is seen by terms of word w+5 and later (D = 5). Terms of words w+1 to w+4 read the old value of the entry. D is fixed at 5 so that the lane can take up to five stages from the cycle in which a term reads its operand to the cycle in which the result of the round is written into the window. A cut with fewer stages delays the write to keep D at 5, because the program generator, the reference model and the testbench all rely on words w+1 to w+4 reading the old value.
+
+D also sets the table rule that a hidden round must end at word 26 or earlier, since its result must land by word 31, the last word of the block. The program generator orders the terms of each round so that no term needs a result sooner than D words after it was written, and pads with zero weights where it cannot. Because accumulation is exact, the order of terms within a round does not change the result.
+
+Window
+------
+
+The window holds 16 entries by 4 rows of 16 bits. Row s belongs to group s of the block.
+
+========  ==========================================  ==============================================
+Entries   Contents                                    Written by
+========  ==========================================  ==============================================
+0 to 11   the features, I and Q of taps 0 to 5        the staging copy at ``sq_start``, in one cycle
+12 to 15  hidden-layer results                        write-back at the end of a round
+========  ==========================================  ==============================================
+
+Taps 0 to 3 read the antenna of the tile at four programmable delays, and taps 4 and 5 read the left and right neighbour at one delay each. The tap map and the delays are given in Output function in Interface. Delays are at most 200 samples, well inside the 256-line history.
+
+A hidden layer may also write into a feature entry once no later term reads it, which is how a layer wider than four neurons finds room. The layer table chooses the entries through its destination base.
+
+Weights and layer tables
+------------------------
+
+Each tile has a weight bank of its own, one ``fakeram_256x64``. A bank holds eight weight sets of 32 words at addresses 32 x set + word, and each 64-bit word holds four 16-bit entries (weight, source entry and bias bit). Each set also has a layer table of up to four layers and six tap delays. The fields of the entries, the layer table and the table rules are given in Interface.
+
+You load a set while another one runs. Write the weights, layer table and tap delays of a set that is not in use, then select it in ``CONTROL``. When its first group is taken, a block copies the number, layer table and tap delays of the selected set into working registers and uses that copy throughout. A selection made during a gap in the traffic takes effect with the next block. Writes to a set in use are refused. After a compute reset set 0 is selected and all tables are empty, which gives zero outputs. Because set 0 is then in use, load one of the sets 1 to 7 first and select it.
+
+Network shapes
+~~~~~~~~~~~~~~
+
+A network fits when its words, including bias terms and padding for the read-after-write distance, number at most 32. The table lists the shapes with 12 inputs, two outputs and a bias on each neuron. It is to be completed from the list that the program generator prints.
+
+===========  =====  ====
+Shape        Words  Fits
+===========  =====  ====
+12-4-4-2     29     yes
+12-8-2       35     no
+===========  =====  ====
+
+In 12-4-4-2 the first layer takes 13 words (12 inputs and a bias). Each later layer takes 8 words: its bias, three zero pads and four inputs that are read from word w+5 on. In 12-8-2 the first layer needs two rounds of 13 words, and the output layer cannot read the results of the second round before word 30. Its nine terms then end at word 34.
+
+Weight format
+~~~~~~~~~~~~~
+
+Weights are OCP FP8 E4M3 (exponent bias 7, subnormals kept). They are quantized offline. The block has no format conversion, and its results are bit-exact against the reference model. The two codes that E4M3 reserves for NaN are decoded as numbers (plus and minus 480). The program generator saturates at 448 and never writes them.
+
+An 8-bit floating-point format is used rather than INT8 because most parameters of a neural network fall in small-value bins. A low-width fixed-point format then uses its range poorly and loses accuracy, while at 8 bits a floating-point MAC costs about the same area as an integer one. E4M3 is a standard FP8 format, and a standard format needs no adjustment to the distribution of each model, unlike the adaptive formats ("Low-Cost 8-bit Logarithmic Floating-Point Arithmetic Unit", Section I, Introduction). In this design the lane multiplies by the 4-bit significand and aligns by a shift, which is cheaper than a 16 x 8 multiplier.
+
+Latency
+-------
+
+Each sample leaves exactly L = 94 cycles after its group was taken, 2 cycles inside the 96-cycle target. The output stage releases samples by the delay line. L does not move with the traffic or the layout, and the pipeline only has to deliver each result before its release. The budget is drawn for the worst wait from Block formation. Row s of a block leaves the tile s cycles after row 0, but its group was taken at least 8s cycles after the group of row 0, which makes row 0 the worst case.
+
+=====================================================================  ======  =======================
+Segment                                                                Cycles  Worst cycle, group at g
+=====================================================================  ======  =======================
+Input pin register, line write into the input buffer                   2       g+2
+Wait for the first word of the block (running block, then gathering)   38      g+40 (t+1)
+Program, lane pipeline, result copy, row 0 leaves the tile             39      g+79 (t+40)
+Route to the output stage, output FIFO and output pin register         5       g+84
+Spare, for pipeline stages that placement shows are needed             10      g+94
+Total, L                                                               94
+=====================================================================  ======  =======================
+
+Here t is the ``sq_start`` cycle of the block at the tile (see Tile timing in Interface).
+
+Throughput
+----------
+
+A block of four groups runs in 32 cycles, which is one sample every 8 cycles per tile. At 1.0625 GHz that is 132.8 MSps per antenna, 8% above the line rate of 122.88 MSps (one group every 8.65 cycles). A group that comes less than 8 cycles after the last taken one is dropped as an overrun, which keeps the input from outrunning the tiles.
+
+A bank is read in each cycle of a block. Weight writes are posted into a one-word buffer and written into the bank in the first cycle between blocks. At the line rate a block is followed by two or three free cycles on average, and a posted word lands within one block. At the full rate of one group every 8 cycles the blocks leave no free cycle, and the posted word waits until the stream slows. Status reads and capture readout are not held up meanwhile.
+
+Resets
+------
+
+``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously and released through a two-stage reset synchronizer on the clock of its domain. The synchronizer drives a tree of reset registers, one per tile and unit and then one per lane group, which synthesis keeps so that no register drives more than 32 loads. All other registers reset synchronously, because the ASAP7 scan flops have no reset. Interface states what a reset of each domain alone does and when the first transfer after it is taken.
+
+``rst_n`` must be low for at least 48 ``clk`` cycles, with ``ring_clk`` running. These must finish while it is low:
+
+==================================================================  ==================================
+What must finish                                                    Length
+==================================================================  ==================================
+Reset tree of the top, to each unit, tile and the ring node         up to 5 ``clk`` cycles
+All registers of the tile, with the clock gates forced open         at most 16 ``clk`` cycles
+Ring side of the handshake sees the compute reset flag (two flops   5 ``ring_clk`` cycles, 40 ns,
+and one cycle of phase) and drops a toggle that it holds (two       43 ``clk`` cycles
+cycles)
+==================================================================  ==================================
+
+The tile and the handshake clear in parallel, and the handshake sets the length. The flag is launched from a register of the reset tree, and adding the depth of the tree gives 43 + 5 = 48 cycles.
+
+``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles, with ``clk`` running. Its synchronizer asserts at once, and the reset register of the ring node follows within one cycle and clears the two-cycle forwarding line and the packet parser. The compute side then sees the ring reset flag within 3 ``clk`` cycles and holds a detected toggle for two more, 5 ``clk`` cycles or under 5 ns in all. Both fit in 2 ``ring_clk`` cycles, and the minimum of 4 leaves 2 cycles of margin.
+
+The handshake has one hazard that the reset flag must cover. The toggle that a reset clears and the reset flag cross through separate synchronizers and can arrive one destination cycle apart. A cleared toggle could then be taken as an acknowledge or a new request. The ring node therefore launches the flag no later than it clears the toggle, and the receiving side holds each detected toggle for two cycles and drops it if the flag appears.
+
+Clock gating
+------------
+
+Clock gates (``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper) gate the lanes, the window and the input staging of each tile, and the capture unit. Their test enable is ``scan_en``, which lets the gated registers shift in scan.
+
+The lane gate opens in the cycle before the staging copy (t-1) and stays open until the last result row of the block has left the tile (t+43). A gate that closed as soon as the block's last word had issued would freeze the last block of a burst, or a lone sample, in the lane pipeline.
+
+The functional gates are forced open while the reset is asserted, because a closed gate would keep the synchronous reset from reaching the lanes. The reset registers themselves are clocked ungated.
+
+Scan
+----
+
+Scan flops replace all flops except those of the two reset synchronizers, which clear asynchronously while the ASAP7 scan flops have no reset. The scan flop used, ``SDFHx1``, has only an inverted output. The data inverts at each flop of a chain, and a shift test must expect the pattern inverted once per flop. Chains never mix clocks, and no chain ends on a synchronizer's first stage.
+
+=====  ============  ====================================================
+Chain  Clock         Path
+=====  ============  ====================================================
+0      ``clk``       chain 0 of tiles 0 to 3, and top registers
+1      ``clk``       chain 1 of tiles 0 to 3, and top registers
+2      ``clk``       chain 0 of tiles 4 to 7, and top registers
+3      ``clk``       chain 1 of tiles 4 to 7, and top registers
+4      ``ring_clk``  registers of the ring domain
+=====  ============  ====================================================
+
+The scan ports are declared in the RTL with the outputs tied low, so that the LEF and the RTL agree. In the RTL each top chain runs through its four tiles in order. The top registers are stitched in by location after a first global placement, which also sets the chain lengths.
+
+Fanout control
+--------------
+
+Each window bit drives the operand selects of ``SLOTS`` lanes, and each weight field drives four lanes. The operand selects are registered one-hot in each lane. Sequencer control is registered once per tile at the top, again at the tile boundary and again per lane group and lane, with the weight word delayed to match. Controls that fan out over a 40-bit accumulator or shifter (the clear, the shift amount and the exponent) are kept in two copies per lane. The staging copy enable is split by row and entry pair, and the selected-set registers at the top are duplicated. Synthesis keeps these registers, and no register on a ``clk`` path drives more than 32 loads, counted through buffers and inverters.
+
+Floorplan
+---------
+
+The top is an L whose notch in the northeast corner is kept for the transmit framer. Tiles stand in two columns of three west of a central spine and in a column of two in the east arm under the notch.
+
+::
+
+   y=H  +-------+-------+-------+------+
+        | tile  |       | tile  |output|   notch (framer)
+        |       |       |       |stage |
+   0.6H +-------+ spine +-------+------+-------+-----+
+        | tile  | seq,  | tile  | bank | tile  | cap |
+        |       | feed, |       |      |       | mem |
+        +-------+ banks +-------+ bank +-------+     |
+        | tile  | input | tile  |      | tile  |     |
+   y=0  +-------+-------+-------+------+-------+-----+
+         west    spine   middle  east   east arm
+         column          column  channel
+
+=============  ===============================================================  ==========================================
+Region         Holds                                                            Pins
+=============  ===============================================================  ==========================================
+West column    three tiles, pins facing east                                    ring ports, ``ring_clk``, ``ring_rst_n``
+                                                                                and scan ports on the west edge, at the
+                                                                                end of a row channel
+Spine          input stage and input buffer at the south end, sequencer,        ``in_*``, ``clk`` and ``rst_n`` on the
+               feeder and weight fetch in the middle, the banks of the six      south edge
+               tiles on either side, each beside the weight pins of its tile
+Middle column  three tiles, mirrored so that their pins face west
+East channel   the banks of the two east-arm tiles below the notch, and the     ``out_*`` on the east-facing edge that
+               output stage above them against the notch                        borders the notch
+East arm       two tiles stacked, pins facing west, and the two capture
+               memories side by side along the east edge
+=============  ===============================================================  ==========================================
+
+The tile has all its signal pins on its east edge, grouped by interface in data-flow order. Plain channels between tiles are at most 12 um. SRAMs are placed in N or FN orientation only, with their pins facing the logic that uses them. The fakeram inputs need about 50 ps of hold, which takes some five buffers an input, and room is left for them beside the pins. The 12 macros have 972 inputs, which comes to about 4,900 hold buffers, a third of the planned cells of the top.
+
+The main sizes follow from the tile. The sizes below are estimates, and both outlines are sized again from the measured areas at RTL freeze.
+
+=======================  ==========================================================  ===============
+Size                     Rule                                                        Estimate
+=======================  ==========================================================  ===============
+Tile side s              square root of (tile cell area / 0.54)                      88 um
+Top height H             the east arm below the notch holds two tiles and a           315 um
+                         channel, 0.6 H >= 2s + 12 um
+Top width W              1.3 H                                                       410 um
+Notch                    0.35 W by 0.4 H                                             143.5 x 126 um
+East arm width           a tile, a channel and two ``fakeram7_2048x39``              141 um, within
+                         (20.3 um each)                                              the notch width
+=======================  ==========================================================  ===============
+
+Power grid
+----------
+
+The tile routes on M1 to M6 and has its supply pins on its M6 straps, which run horizontally. The top routes signals on M1 to M7 and carries its mesh on M8 (horizontal) and M9 (vertical). M8 runs parallel to the M6 straps of the tile and to the M4 supply pins of the SRAMs. The M8 straps of the top are therefore laid exactly over the tile straps and over the straps of the SRAM macro grids, and joined to them by stacked vias. A tile mirrored about its vertical axis keeps its strap rows, and the mirrored middle column and east arm need no second strap pattern.
+
+The static IR-drop target of 3% per rail is shared as 1% in the tile and 2% at the top, because the drops of the two levels add. The drop analysis counts the SRAMs at these estimated powers:
+
+====================  ======  ============  =====
+Macro                 Copies  Each          Total
+====================  ======  ============  =====
+``fakeram_256x64``    8       2 mW          16 mW
+``fakeram_256x128``   2       3 mW          6 mW
+``fakeram7_2048x39``  2       4 mW          8 mW
+====================  ======  ============  =====
+
+SRAM timing views
+-----------------
+
+The ASAP7 fakeram macros come with one typical-only Liberty view, which is read at every corner. Timing through the SRAMs is an estimate. Their delays are derated by 10%, later at the slow corner and earlier at the fast corner, and figures that rest on them are marked as estimates. The SRAM outputs are registered at once (clock to output 218 ps, setup 50 ps in the view).
+
+Figures from the implementation
+-------------------------------
+
+These figures are planned here and are filled in from the RTL, synthesis and layout.
+
+=====================================================  ===============  ==================
+Figure                                                 Planned          Measured
+=====================================================  ===============  ==================
+Tile cells, 16 lanes                                   26,000           to be filled
+Top cells, own logic                                   14,000           to be filled
+Gathering time, newest line write to first word        6 cycles         to be filled
+Worst wait, line write to the first word of its block  38 cycles        to be filled
+Reset tree depth below the compute synchronizer        up to 5 cycles   to be filled
+Tile reset, from ``rst_n`` low to all registers        at most 16       to be filled
+Tile side                                              88 um            to be filled
+Top bounding box                                       410 x 315 um     to be filled
+=====================================================  ===============  ==================

@@ -1,7 +1,7 @@
 Microarchitecture
 =================
 
-This page gives the module boundaries inside ``dpd_top`` and the internal buses between them. The external behaviour is in interface.rst.
+Inside ``dpd_top`` the design is split into the modules below, which are joined by the internal buses described here. The behaviour at the ports is specified in Interface.
 
 Modules
 -------
@@ -62,7 +62,7 @@ Port                    Direction  Width  Meaning
 ``ring_out_data``       out        32
 ``clk``                 in         1
 ``rst_n``               in         1      compute reset from the reset tree, synchronous
-``cfg_*``               --         --     configuration bus, requester side
+``cfg_*``                                 configuration bus, requester side
 ======================  =========  =====  =================================================
 
 Ports of ``capture_unit``
@@ -78,7 +78,7 @@ Port                    Direction  Width  Meaning
 ``taken_data``          in         256    the taken group's samples
 ``released_valid``      in         1      a group's outputs are released (one cycle)
 ``released_data``       in         256    the released outputs
-``cap_*``               --         --     capture bus, responder side
+``cap_*``                                 capture bus, responder side
 ======================  =========  =====  =================================================
 
-``taken_*`` may lag the input pins by a fixed number of cycles and ``released_*`` the output pins likewise; the capture unit relies only on their order.
+``taken_*`` may lag the input pins by a fixed number of cycles, and ``released_*`` may lag the output pins in the same way. The capture unit relies only on their order.

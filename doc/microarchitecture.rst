@@ -9,7 +9,7 @@ Modules
 ===================  ===========================================================================
 Module               Contents
 ===================  ===========================================================================
-``dpd_pkg``          constants shared by every unit
+``dpd_pkg``          constants used by every unit
 ``dpd_top``          reset synchronizers and reset tree, unit instances, eight ``dpd_tile``
 ``input_stage``      pin registers, group check, framing and overrun counts, history count,
                      line writes into the input buffer (2 x ``sram_256x128``)
@@ -32,7 +32,7 @@ Module               Contents
 Configuration bus
 -----------------
 
-The compute side of ``ring_node`` issues one access at a time to ``register_file`` on the configuration bus, in the ``clk`` domain:
+The compute side of ``ring_node`` makes one access at a time to ``register_file`` on the configuration bus, in the ``clk`` domain:
 
 ====================  =====  ====================  ==========================================
 Signal                Width  Driven by             Meaning

@@ -36,7 +36,7 @@ Top outline                        an L with a 1.3:1 bounding box and a northeas
                                    M8 and M9
 Channels between tiles             at most 12 um
 Threshold voltage mix              SLVT at most 25% of the cells at each level, LVT free
-Static IR drop                     at most 3% per rail, shared as 1% in the tile and 2% at the top
+Static IR drop                     at most 3% per rail, split as 1% in the tile and 2% at the top
 Cell ceilings                      52,000 per tile, 28,000 in the logic of the top itself
 =================================  ===============================================================
 
@@ -79,7 +79,7 @@ The feeder closes the block that it is gathering when either of these holds:
 * four groups are pending, or
 * the oldest pending group has waited 27 cycles, and the last word of the running block will issue within the gathering time.
 
-The gathering time runs from the line write of the newest group to the first word of the block at the tiles. It covers the line reads, the feed, the staging and the copy, and is planned at 6 cycles. A closed block issues its first word once its newest line is in the staging and the running block has issued its last word.
+The gathering time runs from the line write of the newest group to the first word of the block at the tiles. It covers the line reads, the feed, the staging and the copy, and is planned at 6 cycles. A closed block sends its first word once its newest line is in the staging and the running block has issued its last word.
 
 The timeout lets a lone group, or the end of a burst, run without waiting for more samples. The second condition is needed because a block cannot start before the running block ends. Closing it earlier gains nothing and shuts out groups that could still have joined. Take groups every 10 cycles, which is a legal rate. With the timeout alone, each block would close with three groups (at cycles 0, 10 and 20) every 30 cycles, while each block runs for 32. Every block would then start 2 cycles later, relative to its groups, than the one before, and the wait would grow without bound until the fixed latency is broken. With the second condition the block stays open until the running block is near its end, the group of cycle 30 joins it, and blocks of four every 40 cycles keep up with margin.
 
@@ -296,7 +296,7 @@ Power grid
 
 The tile routes on M1 to M6 and has its supply pins on its M6 straps, which run horizontally. The top routes signals on M1 to M7 and carries its mesh on M8 (horizontal) and M9 (vertical). M8 runs parallel to the M6 straps of the tile and to the M4 supply pins of the SRAMs. The M8 straps of the top are therefore laid exactly over the tile straps and over the straps of the SRAM macro grids, and joined to them by stacked vias. A tile mirrored about its vertical axis keeps its strap rows, and the mirrored middle column and east arm need no second strap pattern.
 
-The static IR-drop target of 3% per rail is shared as 1% in the tile and 2% at the top, because the drops of the two levels add. The drop analysis counts the SRAMs at these estimated powers:
+The static IR-drop target of 3% per rail is split as 1% in the tile and 2% at the top, because the drops of the two levels add. The drop analysis counts the SRAMs at these estimated powers:
 
 ====================  ======  ============  =====
 Macro                 Copies  Each          Total

@@ -131,7 +131,7 @@ Every request gets exactly one response. A request to an unmapped address, a wri
 Registers
 ---------
 
-All registers are 32 bits. Unused bits read as zero and must be written as zero. Counters are 16 bits, saturate at 65535 and are cleared by a write of any value.
+All registers are 32 bits. Unused bits read as zero, and writes to them are ignored. A read of a write-only register is answered with an error. Counters are 16 bits, saturate at 65535 and are cleared by a write of any value.
 
 ===========  ===================  ======  ==========  ================================================================================
 Address      Name                 Access  Reset       Fields
@@ -162,7 +162,7 @@ RC registers are read-only counters that a write clears. Every other address ans
 Weight sets
 ~~~~~~~~~~~
 
-Set s is in use while it is selected in ``CONTROL`` and while a block that copied it is gathering or running (up to about 80 cycles after a new set is selected). A write to ``LAYER``, ``TAPS_OWN`` or ``TAPS_NEIGHBOUR`` of a set in use, or a weight write to such a set, is answered with an error and has no effect. A ``LAYER`` write with T above 32, and a tap-delay write with a delay above 200, are answered with an error and have no effect.
+Set s is in use while it is selected in ``CONTROL`` and while a block that copied it is gathering or running (a set that is no longer selected is out of use 100 cycles after the response to the selection, at the latest). A write to ``LAYER``, ``TAPS_OWN`` or ``TAPS_NEIGHBOUR`` of a set in use, or a weight write to such a set, is answered with an error and has no effect. A ``LAYER`` write with T above 32, and a tap-delay write with a delay above 200, are answered with an error and have no effect.
 
 Weight writes
 ~~~~~~~~~~~~~
@@ -179,12 +179,12 @@ Capture
 
 Writing ``CAPTURE_CONTROL`` with bit 0 set arms the capture for the antenna in bits 3:1. The next 2,048 groups taken after the write store that antenna's input sample at addresses 0 to 2047 of the input memory, and the output for the same groups, at the same addresses, in the output memory. ``done`` is set when the last output is stored, and arming again clears it. Each stored word carries a 7-bit SECDED code. ``CAPTURE_INJECT`` flips the named bits (0 to 38, where 32 to 38 are the code) of every word stored while it is set.
 
-Reading ``CAPTURE_DATA`` returns the word at ``CAPTURE_ADDR`` and then adds one to the address (2047 wraps to 0). A single-bit error is corrected and counted in ``ECC_CORRECTED``. A double-bit error is counted in ``ECC_FAILED`` and answered with an error.
+Reading ``CAPTURE_DATA`` returns the word at ``CAPTURE_ADDR`` and then adds one to the address (2047 wraps to 0). A single-bit error is corrected and counted in ``ECC_CORRECTED``. A double-bit error is counted in ``ECC_FAILED`` and answered with an error; the address still advances. While a capture runs, a write to ``CAPTURE_CONTROL`` and a read of ``CAPTURE_DATA`` are answered busy and have no effect, and writes to ``CAPTURE_INJECT`` and ``CAPTURE_ADDR`` take effect at once (an injection applies to the words stored after it).
 
 Resets
 ------
 
-``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously and released through a synchronizer. Their minimum lengths are 48 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles for ``ring_rst_n``, with the other clock running.
+``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously and released through a synchronizer. Their minimum lengths are 48 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles for ``ring_rst_n``, with the other clock running at its functional period.
 
 Let edge k be the first rising edge of ``clk`` at which ``rst_n`` is high after a reset. Groups in cycles k+6 and later can be taken, and any earlier one is ignored and not counted. Let edge k be the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is high. A header in ``ring_clk`` cycle k+4 or later is taken. While ``ring_rst_n`` is low, ``ring_out_valid`` is low and incoming flits are dropped.
 

@@ -1,0 +1,34 @@
+# dpd_tile scan shift mode
+
+# Times are in ps and loads in fF, the units of the ASAP7 Liberty files.
+
+# compute clock at the 100 MHz shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# mode
+# Hold scan_en high: every scan flop takes its scan input and every clock
+# gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# port budgets
+# In shift both sides of a tile port have 3.0 ns, as at the ports of the
+# top. The minimum delays of 0 ps leave the hold margin to the tile.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set tile_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 3000 $tile_inputs
+set_input_delay {*}$outside -min 0 $tile_inputs
+set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -83,5 +83,4 @@ JOB
 echo "equivalence: $EQ_NETLIST against the RTL"
 status=0
 eqcheck --config job.yaml || status=$?
-grep -h "Verdict" log.txt | tail -1 || true
 exit $status

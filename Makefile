@@ -1,0 +1,128 @@
+# Moretonbay-DPD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: FORCE all lint bench ci-tile check-floorplan check-floorplan-bad
+
+THREADS ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+KIT_SS_LIBS := $(shell tclsh flow/common/kit_files.tcl liberty SS)
+KIT_FLOW := flow/common/kit.tcl flow/common/stage.tcl
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+# levels that the shared targets visit; flow/top.mk adds the top
+LEVELS := tile
+ALL := synth-tile place-tile eqcheck-tile check-floorplan
+
+# tile sources, from the design description once it exists
+TILE := build/dpd_tile
+TILE_FILES ?= $(or $(shell python3 scripts/design_files.py designs/dpd_tile.json), \
+  rtl/dpd_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/dpd_tile.sv)
+TILE_FLOW := $(KIT_FLOW) flow/tile/config.tcl
+
+-include flow/top.mk
+
+all: $(ALL)
+
+# lint
+lint: $(addprefix lint-,$(LEVELS))
+
+lint-tile:
+	@echo "== dpd_tile lint"
+	$(call LINT_RTL,dpd_tile,tb/models/ICGx1_ASAP7_75t_L.sv,$(TILE_FILES))
+
+# main testbench in the simulator
+bench:
+	@echo "== bench"
+	$(BENCH) designs/dpd_top.json
+
+# tile synthesis
+$(TILE)/synth/stamp: FORCE
+	@scripts/stamp.sh $@ $(TILE_FILES) $(SYNTHESIS_SCRIPT) flow/common/kit.tcl \
+	  constraints/dpd_tile.func.sdc $(SIGNOFF_SDC) -- "$(SYNTHESIS_VERSION)"
+
+$(TILE)/synth/dpd_tile.v: $(TILE)/synth/stamp
+	@echo "== dpd_tile synthesis"
+	@rm -rf $(@D)/stages $(@D)/dpd_tile.sdc
+	@printf '%s\n' $(TILE_FILES) > $(@D)/files.f
+	SYNTH_TOP=dpd_tile SYNTH_FILE_LIST=$(@D)/files.f SYNTH_SDC=constraints/dpd_tile.func.sdc \
+	  SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) $(SYNTHESIS) $(SYNTHESIS_SCRIPT) 2>&1 | tee $(@D)/log.txt
+
+synth-tile: $(TILE)/synth/dpd_tile.v
+
+# tile layout stages: $(1) stage, $(2) checkpoint of the stage before
+define tile_stage
+$(TILE)/$(1)/stamp: $(2) FORCE
+	@scripts/stamp.sh $$@ $(2) $(TILE)/synth/dpd_tile.sdc flow/tile/$(1).tcl $(TILE_FLOW) \
+	  -- "$(PNR_VERSION)"
+
+$(TILE)/$(1)/$(1).odb: $(TILE)/$(1)/stamp
+	@echo "== dpd_tile $(1)"
+	@rm -f $$(@D)/$(1).def
+	STAGE_IN=$(2) STAGE_OUT=$$(@D) STAGE_SDC=$(TILE)/synth/dpd_tile.sdc \
+	  $(PNR) flow/tile/$(1).tcl 2>&1 | tee $$(@D)/log.txt
+
+$(1)-tile: $(TILE)/$(1)/$(1).odb
+.PHONY: $(1)-tile
+endef
+$(eval $(call tile_stage,floorplan,$(TILE)/synth/dpd_tile.v))
+$(eval $(call tile_stage,pins,$(TILE)/floorplan/floorplan.odb))
+$(eval $(call tile_stage,pdn,$(TILE)/pins/pins.odb))
+$(eval $(call tile_stage,scan,$(TILE)/pdn/pdn.odb))
+$(eval $(call tile_stage,gpl,$(TILE)/scan/scan.odb))
+$(eval $(call tile_stage,dpl,$(TILE)/gpl/gpl.odb))
+
+place-tile: dpl-tile
+
+# equivalence of the last netlist of the flow to the RTL
+EQ_STAGE ?= dpl
+$(TILE)/eqcheck/$(EQ_STAGE)/stamp: $(TILE)/$(EQ_STAGE)/$(EQ_STAGE).odb FORCE
+	@scripts/stamp.sh $@ $(TILE)/$(EQ_STAGE)/dpd_tile.v $(TILE_FILES) $(EQUIVALENCE) \
+	  -- "$(EQUIVALENCE_VERSION)"
+
+$(TILE)/eqcheck/$(EQ_STAGE)/passed: $(TILE)/eqcheck/$(EQ_STAGE)/stamp
+	@echo "== dpd_tile equivalence after $(EQ_STAGE)"
+	@rm -f $@
+	EQ_TOP=dpd_tile EQ_FILE_LIST=$(TILE)/synth/files.f EQ_NETLIST=$(TILE)/$(EQ_STAGE)/dpd_tile.v \
+	  EQ_HINTS=$(TILE)/synth/stages EQ_DIR=$(@D)/work EQ_LIBS="$(KIT_SS_LIBS)" EQ_CLOCKS=clk \
+	  EQ_CONSTANTS=scan_en=0 EQ_REMOVE_PORTS=scan_out EQ_THREADS=$(THREADS) EQ_WALL_S=900 \
+	  $(EQUIVALENCE)
+	@touch $@
+
+eqcheck-tile: $(TILE)/eqcheck/$(EQ_STAGE)/passed
+
+# floorplan and scan targets of the placed design
+CHECK_STAGE ?= dpl
+CHECK_FLOORPLAN_ARGS = -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+check-floorplan-tile: $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
+	@echo "== dpd_tile floorplan check after $(CHECK_STAGE)"
+	CHECK_DEF=$(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).def CHECK_CONFIG=flow/tile/config.tcl \
+	  openroad $(CHECK_FLOORPLAN_ARGS)
+
+# the same check on deliberately wrong settings must fail
+check-floorplan-bad: $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
+	@echo "== floorplan check on wrong settings, expected to fail"
+	@if CHECK_DEF=$(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).def \
+	  CHECK_CONFIG=tests/cases/floorplan_wrong_config.tcl openroad $(CHECK_FLOORPLAN_ARGS); then \
+	  echo "FAIL: the floorplan check passed wrong settings"; exit 1; \
+	else echo "PASS: the floorplan check refused wrong settings"; fi
+
+# continuous integration of the tile: the flow through global placement,
+# its floorplan check and its equivalence to the RTL
+ci-tile:
+	$(MAKE) gpl-tile
+	$(MAKE) check-floorplan-tile check-floorplan-bad CHECK_STAGE=gpl
+	$(MAKE) eqcheck-tile EQ_STAGE=gpl
+
+# record a run of a level in runs/runs.csv: make record RUN=name LEVEL=tile STAGE=dpl
+record:
+	python3 scripts/record_run.py --run $(RUN) --level $(LEVEL) --stage $(STAGE) \
+	  --figures build/dpd_$(LEVEL)/$(STAGE)/figures.txt --table runs/runs.csv

@@ -30,9 +30,9 @@ proc kit_liberty {corner} {
 
 # cells that no step may add
 # DFFHQx4 has no scan twin, and the x1p/xp cells are barred by the platform
-# for their pin access. Scan flops and clock gates come only from the scan
-# swap and from the clock_gate wrapper.
-set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+# for their pin access. Scan flops come only from the scan swap. Clock gates
+# come only from the clock_gate wrapper, since no step infers them.
+set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF*}
 
 # standard cell rows and taps
 set kit_site asap7sc7p5t

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: FORCE all lint bench ci-tile check-floorplan check-floorplan-bad
+.PHONY: FORCE all lint bench ci-tile check-floorplan check-floorplan-bad picture-tile record
 
 THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
@@ -121,6 +121,11 @@ ci-tile:
 	$(MAKE) gpl-tile
 	$(MAKE) check-floorplan-tile check-floorplan-bad CHECK_STAGE=gpl
 	$(MAKE) eqcheck-tile EQ_STAGE=gpl
+
+# picture of a placed tile
+picture-tile: $(TILE)/dpl/dpl.odb
+	PICTURE_DEF=$(TILE)/dpl/dpl.def PICTURE_PNG=$(TILE)/dpl/dpl.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/tile/picture.tcl
 
 # record a run of a level in runs/runs.csv: make record RUN=name LEVEL=tile STAGE=dpl
 record:

@@ -168,6 +168,20 @@ proc check_layers {} {
   item routing_layers [expr {$above == 0}] "$above shapes above $::signal_top_layer"
 }
 
+# share of SLVT cells, taps and fillers left out
+proc check_vt_mix {} {
+  set cells 0
+  set fast 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[is_filler_or_tap $master] || [$master isBlock]} continue
+    incr cells
+    if {[string match *$::kit_fast_vt_suffix [$master getName]]} { incr fast }
+  }
+  set pct [expr {$cells ? 100.0 * $fast / $cells : 0.0}]
+  item vt_mix [expr {$pct <= $::check_slvt_max_pct}] [format "%.1f%% SLVT of %d cells (at most %s%%)" $pct $cells $::check_slvt_max_pct]
+}
+
 # macros only in the allowed orientations
 proc check_macros {} {
   set wrong {}

@@ -14,6 +14,7 @@ set kit_cell_lefs [list \
   $kit_lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $kit_lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set kit_vt_flavours {LVT SLVT}
+set kit_fast_vt_suffix _SL
 
 # list the Liberty files of one corner (SS or FF)
 proc kit_liberty {corner} {

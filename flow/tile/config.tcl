@@ -61,7 +61,8 @@ set target_setup_slack -47
 # bound leaves the clock tree and timing repair their room.
 set check_utilization_pct {53 66}
 set check_aspect_tolerance 0.05
+set check_slvt_max_pct 25
 set check_items {
   check_utilization check_aspect check_keepouts check_pins check_supply_pins
-  check_layers check_macros check_scan
+  check_layers check_vt_mix check_macros check_scan
 }

@@ -1,0 +1,505 @@
+#!/usr/bin/env python3
+# Moretonbay-DPD model self-checks
+
+import random
+import re
+import sys
+import traceback
+from fractions import Fraction
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import dpd_model as dm
+import program as pg
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+CASES_DIRECTORY = REPOSITORY / "tests" / "cases"
+CASE_NAMES = ["biased", "corners", "history"]
+ALL_VALID = (1 << dm.ANTENNAS) - 1
+
+
+# helpers
+
+def entry(code, source=0, bias=False):
+    return code << 8 | source << 4 | int(bias)
+
+
+def program_words(entries_by_word):
+    """32 words from {word: [entry of slot 0, slot 1, ...]}."""
+    return [dm.pack_word(entries_by_word.get(word, [])) for word in range(dm.BLOCK_WORDS)]
+
+
+def run_one_program(words, layers, features):
+    model = dm.DpdModel()
+    return model.evaluate(model.decode_program(words), layers, features)
+
+
+def configured_registers(set_index, words_per_tile, layers, delays=(0, 0, 0, 0, 0, 0)):
+    registers = dm.RegisterFile()
+    for tile in range(dm.ANTENNAS):
+        registers.write(dm.WEIGHT_ADDR, tile << 8 | set_index << 5)
+        for word in words_per_tile[tile]:
+            assert registers.write(dm.WEIGHT_LOW, word & 0xFFFFFFFF) == dm.STATUS_OK
+            assert registers.write(dm.WEIGHT_HIGH, word >> 32) == dm.STATUS_OK
+    for index, layer_word in enumerate(list(layers) + [0] * (dm.LAYERS - len(layers))):
+        assert registers.write(dm.layer_address(set_index, index), layer_word) == dm.STATUS_OK
+    own = sum(delay << (8 * k) for k, delay in enumerate(delays[:4]))
+    assert registers.write(dm.taps_own_address(set_index), own) == dm.STATUS_OK
+    assert registers.write(dm.taps_neighbour_address(set_index), delays[4] | delays[5] << 8) == dm.STATUS_OK
+    assert registers.write(dm.CONTROL, set_index) == dm.STATUS_OK
+    return registers
+
+
+def random_groups(rng, count, level=12000):
+    return [[(rng.randint(-level, level), rng.randint(-level, level)) for _ in range(dm.ANTENNAS)]
+            for _ in range(count)]
+
+
+def random_network(rng, shape, relu_hidden=True):
+    network = []
+    for index in range(len(shape) - 1):
+        inputs, neurons = shape[index], shape[index + 1]
+        weights = [[rng.uniform(-0.6, 0.6) for _ in range(inputs)] for _ in range(neurons)]
+        biases = [rng.uniform(-0.1, 0.1) for _ in range(neurons)]
+        hidden = index < len(shape) - 2
+        network.append(pg.DenseLayer(weights, biases, relu_hidden and hidden))
+    return network
+
+
+# E4M3
+
+def test_e4m3_spot_values():
+    assert dm.e4m3_value(0x08) == Fraction(1, 64)
+    assert dm.e4m3_value(0x01) == Fraction(1, 512)
+    assert dm.e4m3_value(0x07) == Fraction(7, 512)
+    assert dm.e4m3_value(0x38) == 1
+    assert dm.e4m3_value(0x7E) == 448
+    assert dm.e4m3_value(0x7F) == 480
+    assert dm.e4m3_value(0xFF) == -480
+    assert dm.e4m3_value(0x00) == 0 and dm.e4m3_value(0x80) == 0
+    assert dm.e4m3_value(0xB8) == -1
+
+
+def test_e4m3_multiplier_table():
+    for code in range(256):
+        assert dm.E4M3_MULTIPLIER[code] == dm.e4m3_value(code) * 512
+
+
+def test_e4m3_encode_round_trip():
+    for code in range(0x7F):
+        value = float(dm.e4m3_value(code))
+        assert pg.e4m3_encode(value) == code
+        if code:
+            assert pg.e4m3_encode(-value) == code | 0x80
+
+
+def test_e4m3_encode_ties_and_saturation():
+    assert pg.e4m3_encode(1.0625) == 0x38
+    assert pg.e4m3_encode(1.1875) == 0x3A
+    assert pg.e4m3_encode(2.0 ** -10) == 0x00
+    assert pg.e4m3_encode(3 * 2.0 ** -10) == 0x02
+    assert pg.e4m3_encode(5 * 2.0 ** -10) == 0x02
+    assert pg.e4m3_encode(456.0) == 0x7E
+    assert pg.e4m3_encode(470.0) == 0x7E
+    assert pg.e4m3_encode(1e6) == 0x7E
+    assert pg.e4m3_encode(-1e6) == 0xFE
+    assert pg.e4m3_encode(-2.0 ** -12) == 0x00
+
+
+# rounding, saturation, ReLU
+
+def test_round_half_even():
+    cases = [(3, 1, 2), (5, 1, 2), (-3, 1, -2), (-5, 1, -2), (1, 1, 0), (-1, 1, 0),
+             (6, 2, 2), (10, 2, 2), (14, 2, 4), (7, 2, 2), (-7, 2, -2), (123, 0, 123),
+             (1 << 30, 31, 0), (3 << 30, 31, 2), ((1 << 30) + 1, 31, 1), (-(1 << 30), 31, 0)]
+    for acc, shift, expected in cases:
+        assert dm.round_half_even(acc, shift) == expected, (acc, shift)
+
+
+def test_saturation_and_relu():
+    # I and Q of the output layer take feature 0 times 448 and -448
+    words = program_words({0: [entry(0x7E, 0), entry(0xFE, 0)]})
+    layers = [dm.Layer(terms=1, rounds=1, shift=9, output=True)]
+    assert run_one_program(words, layers, [1] + [0] * 11) == (448, -448)
+    assert run_one_program(words, layers, [100] + [0] * 11) == (32767, -32768)
+    assert run_one_program(words, layers, [-100] + [0] * 11) == (-32768, 32767)
+    relu_layers = [dm.Layer(terms=1, rounds=1, shift=9, relu=True, output=True)]
+    shift_zero = [dm.Layer(terms=1, rounds=1, shift=0, output=True)]
+    assert run_one_program(program_words({0: [entry(0x01, 0)]}), shift_zero, [-32768] + [0] * 11) == (-32768, 0)
+    assert run_one_program(words, relu_layers, [-100] + [0] * 11) == (0, 32767)
+
+
+def test_bias_operand():
+    # 1.0 on the bias operand gives 16384 at shift 9, whatever the source field
+    words = program_words({0: [entry(0x38, 5, bias=True), entry(0x30, 15, bias=True)]})
+    layers = [dm.Layer(terms=1, rounds=1, shift=9, output=True)]
+    assert run_one_program(words, layers, [7] * 12) == (16384, 8192)
+
+
+def test_accumulation_is_exact():
+    # 32 terms of -32768 x -480 at shift 31, the largest sum the lanes can build
+    words = program_words({w: [entry(0xFF, 0)] for w in range(32)})
+    layers = [dm.Layer(terms=32, rounds=1, shift=31, output=True)]
+    acc = 32 * 32768 * 480 * 512
+    assert acc < 1 << 39
+    assert run_one_program(words, layers, [-32768] + [0] * 11) == (dm.round_half_even(acc, 31), 0)
+
+
+# read-after-write distance
+
+def test_raw_old_and_new_value():
+    # layer 0 writes 8192 into entry 0 at word 0; word 4 still reads the feature, word 5 the result
+    words = program_words({
+        0: [entry(0x30, bias=True)],
+        4: [entry(0x38, 0)],
+        5: [0, entry(0x38, 0)],
+    })
+    layers = [dm.Layer(terms=1, rounds=1, base=0, shift=9),
+              dm.Layer(terms=6, rounds=1, shift=9, output=True)]
+    dm.check_table(layers)
+    assert run_one_program(words, layers, [1234] + [0] * 11) == (1234, 8192)
+
+
+def test_raw_with_other_distance():
+    class Early(dm.DpdModel):
+        raw_distance = 4
+    words = program_words({0: [entry(0x30, bias=True)], 4: [entry(0x38, 0)]})
+    layers = [dm.Layer(terms=1, rounds=1, base=0, shift=9),
+              dm.Layer(terms=6, rounds=1, shift=9, output=True)]
+    model = Early()
+    assert model.evaluate(model.decode_program(words), layers, [1234] + [0] * 11) == (8192, 0)
+
+
+def test_undefined_entry_read_raises():
+    words = program_words({0: [entry(0x38, 12)]})
+    layers = [dm.Layer(terms=1, rounds=1, shift=9, output=True)]
+    try:
+        run_one_program(words, layers, [0] * 12)
+    except dm.UndefinedRead:
+        return
+    raise AssertionError("read of entry 12 before its write was accepted")
+
+
+def test_hidden_slots_without_neuron_write_zero():
+    # round 0 writes entries 0 to 3; only slot 0 has a weight, slots 1 to 3 clear their entries
+    words = program_words({0: [entry(0x30, bias=True)], 5: [entry(0x38, 1), entry(0x38, 0)]})
+    layers = [dm.Layer(terms=1, rounds=1, base=0, shift=9),
+              dm.Layer(terms=5, rounds=1, shift=9, output=True)]
+    assert run_one_program(words, layers, [10, 20] + [0] * 10) == (0, 8192)
+
+
+# layer table
+
+def test_table_rules():
+    good = [dm.Layer(13, 2), dm.Layer(6, 1, output=True)]
+    dm.check_table(good)
+    dm.check_table([dm.Layer(27, 1), dm.Layer(5, 1, output=True)])
+    bad = [
+        [dm.Layer(17, 2)],
+        [dm.Layer(4, 1, output=True), dm.Layer(4, 1)],
+        [dm.Layer(4, 2, output=True)],
+        [dm.Layer(28, 1), dm.Layer(4, 1, output=True)],
+    ]
+    for layers in bad:
+        try:
+            dm.check_table(layers)
+        except dm.InvalidTable:
+            continue
+        raise AssertionError(f"table accepted: {layers}")
+
+
+def test_table_ends_at_empty_layer():
+    words = [dm.Layer(13, 1, base=12, shift=17).encode(), 0, dm.Layer(4, 1, output=True).encode(), 0]
+    assert len(dm.table_layers(words)) == 1
+    assert dm.Layer.decode(dm.Layer(32, 15, 15, 31, True, True).encode()) == dm.Layer(32, 15, 15, 31, True, True)
+
+
+# program generator
+
+def test_12_4_4_2_fits_in_29_words():
+    plans = pg.plan_shape((12, 4, 4, 2), True)
+    assert sum(plan.words() for plan in plans) == 29
+    assert [plan.terms for plan in plans] == [13, 8, 8]
+
+
+def test_12_8_2_refused():
+    try:
+        pg.plan_shape((12, 8, 2), True)
+    except pg.DoesNotFit as error:
+        assert error.words == 35, error.words
+        return
+    raise AssertionError("12-8-2 with biases was accepted")
+
+
+def test_compile_refuses_12_8_2():
+    rng = random.Random(1)
+    try:
+        pg.compile_network(random_network(rng, (12, 8, 2)))
+    except pg.DoesNotFit:
+        return
+    raise AssertionError("12-8-2 with biases compiled")
+
+
+def test_fitting_shapes():
+    shapes = dict(pg.fitting_shapes())
+    print(f"    {len(shapes)} shapes fit")
+    assert shapes[(12, 4, 4, 2)] == 29
+    assert shapes[(12, 2)] == 13
+    assert shapes[(12, 5, 2)] == 32
+    assert (12, 8, 2) not in shapes and (12, 6, 2) not in shapes
+    assert (12, 4, 4, 4, 2) not in shapes
+    for shape, words in shapes.items():
+        assert words <= dm.BLOCK_WORDS
+        plans = pg.plan_shape(shape, True)
+        layers = [dm.Layer(p.terms, p.rounds, p.base, 0, False, p.output) for p in plans]
+        dm.check_table(layers)
+
+
+def test_every_read_keeps_distance():
+    for shape in [(12, 4, 4, 2), (12, 5, 2), (12, 1, 8, 2), (12, 2, 2, 3, 2), (12, 4, 1, 2, 2)]:
+        plans = pg.plan_shape(shape, True)
+        pg.verify_plans(plans)
+        for index, plan in enumerate(plans[1:], start=1):
+            previous = plans[index - 1]
+            for round_index, order in enumerate(plan.order):
+                for term, item in enumerate(order):
+                    if item is None or item == pg.BIAS:
+                        continue
+                    word = plan.start + round_index * plan.terms + term
+                    assert word >= previous.round_end(item // dm.SLOTS) + dm.RAW_DISTANCE
+
+
+def test_quantized_network_close_to_float():
+    rng = random.Random(7)
+    networks = [random_network(rng, (12, 4, 4, 2)) for _ in range(dm.ANTENNAS)]
+    program = pg.compile_network(networks)
+    assert program.length == 29
+    registers = configured_registers(1, program.words, program.layer_words())
+    model = dm.DpdModel(registers)
+    groups = random_groups(rng, 200, level=9000)
+    result = model.run([(8 * n, ALL_VALID, dm.pack_group(samples)) for n, samples in enumerate(groups)])
+    assert len(result.outputs) == len(groups)
+
+    worst_exact = 0
+    error_energy = 0.0
+    signal_energy = 0.0
+    for output in result.outputs:
+        values = dm.unpack_group(output.data)
+        for antenna in range(dm.ANTENNAS):
+            features = model.features(output.group, antenna, [0] * 6)
+            exact = pg.forward(pg.dequantize(program, antenna), features)
+            ideal = pg.forward(networks[antenna], features)
+            for got, want_exact, want_ideal in zip(values[antenna], exact, ideal):
+                worst_exact = max(worst_exact, abs(got - want_exact))
+                error_energy += (got - want_ideal) ** 2
+                signal_energy += want_ideal ** 2
+    relative = (error_energy / signal_energy) ** 0.5
+    print(f"    worst error against the quantized weights {worst_exact:.2f} LSB, "
+          f"rms error against the float weights {100 * relative:.2f} %")
+    assert worst_exact <= 4
+    assert relative < 0.05
+
+
+# sample stream
+
+def test_empty_set_gives_zero_at_latency():
+    model = dm.DpdModel()
+    groups = random_groups(random.Random(3), 3)
+    stream = [(100, ALL_VALID, dm.pack_group(groups[0])), (200, ALL_VALID, dm.pack_group(groups[1]))]
+    result = model.run(stream)
+    assert [(o.cycle, o.group, o.data) for o in result.outputs] == [(194, 0, 0), (294, 1, 0)]
+
+
+def test_framing_and_overrun():
+    model = dm.DpdModel()
+    data = dm.pack_group([(1, 2)] * dm.ANTENNAS)
+    stream = [(0, ALL_VALID, data), (3, 0x0F, data), (5, ALL_VALID, data), (8, ALL_VALID, data),
+              (15, ALL_VALID, data), (16, ALL_VALID, data), (17, 0x01, data), (30, 0, data)]
+    result = model.run(stream)
+    assert result.taken == [(0, 0), (8, 1), (16, 2)]
+    assert model.registers.framing_errors == 2
+    assert model.registers.overruns == 2
+    assert model.registers.read(dm.HISTORY) == (dm.STATUS_OK, 3)
+
+
+def test_history_and_neighbours_read_zero():
+    model = dm.DpdModel()
+    groups = random_groups(random.Random(4), 5)
+    model.samples = groups
+    delays = [0, 2, 3, 5, 1, 4]
+    features = model.features(3, 0, delays)
+    assert features[0:2] == list(groups[3][0])
+    assert features[2:4] == list(groups[1][0])
+    assert features[4:6] == list(groups[0][0])
+    assert features[6:8] == [0, 0]
+    assert features[8:10] == [0, 0]
+    assert features[10:12] == [0, 0]
+    features = model.features(4, 7, delays)
+    assert features[8:10] == list(groups[3][6])
+    assert features[10:12] == [0, 0]
+    assert model.features(4, 3, delays)[10:12] == list(groups[0][4])
+
+
+def test_compute_reset_in_traffic():
+    words = program_words({0: [entry(0x38, 0), entry(0x38, 1)]})
+    registers = configured_registers(2, [words] * dm.ANTENNAS, [dm.Layer(1, 1, shift=9, output=True).encode()])
+    model = dm.DpdModel(registers)
+    groups = random_groups(random.Random(5), 7)
+    cycles = [0, 10, 20, 165, 170, 176, 200]
+    stream = [(cycle, ALL_VALID, dm.pack_group(groups[k])) for k, cycle in enumerate(cycles)]
+
+    # reset from cycle 110, released at edge 160: group 2 is lost, cycle 165 ignored, 176 an overrun
+    result = model.run(stream, resets=[(110, 160)])
+    assert [o.group for o in result.lost] == [2]
+    assert [(o.cycle, o.group) for o in result.outputs] == [(94, 0), (104, 1), (264, 0), (294, 1)]
+    assert result.outputs[0].data == dm.pack_group(groups[0])
+    assert result.outputs[2].data == 0 and result.outputs[3].data == 0
+    assert model.registers.control == 0
+    assert model.registers.overruns == 1 and model.registers.framing_errors == 0
+
+
+def test_set_switch_while_quiet():
+    identity = program_words({0: [entry(0x38, 0), entry(0x38, 1)]})
+    negate = program_words({0: [entry(0xB8, 0), entry(0xB8, 1)]})
+    registers = configured_registers(1, [identity] * dm.ANTENNAS, [dm.Layer(1, 1, shift=9, output=True).encode()])
+    for tile in range(dm.ANTENNAS):
+        registers.write(dm.WEIGHT_ADDR, tile << 8 | 2 << 5)
+        for word in negate:
+            registers.write(dm.WEIGHT_LOW, word & 0xFFFFFFFF)
+            registers.write(dm.WEIGHT_HIGH, word >> 32)
+    registers.write(dm.layer_address(2, 0), dm.Layer(1, 1, shift=9, output=True).encode())
+    sample = [(100, -200)] * dm.ANTENNAS
+    stream = [(0, ALL_VALID, dm.pack_group(sample)), (100, ALL_VALID, dm.pack_group(sample))]
+
+    model = dm.DpdModel(registers)
+    result = model.run(stream, writes=[(50, dm.CONTROL, 2)])
+    assert [dm.unpack_group(o.data)[0] for o in result.outputs] == [(100, -200), (-100, 200)]
+
+    try:
+        dm.DpdModel(registers).run(stream, writes=[(20, dm.CONTROL, 1)])
+    except dm.ModelScopeError:
+        return
+    raise AssertionError("a switch 20 cycles after a group was accepted")
+
+
+# registers
+
+def test_register_writes():
+    registers = dm.RegisterFile()
+    assert registers.read(dm.ID) == (dm.STATUS_OK, 0x44504401)
+    assert registers.write(dm.ID, 1) == dm.STATUS_ERROR
+    assert registers.write(0x0007, 1) == dm.STATUS_ERROR
+    assert registers.write(dm.layer_address(0, 0), dm.Layer(4, 1, output=True).encode()) == dm.STATUS_ERROR
+    assert registers.write(dm.layer_address(1, 0), 33) == dm.STATUS_ERROR
+    assert registers.write(dm.taps_own_address(1), 201) == dm.STATUS_ERROR
+    assert registers.write(dm.taps_neighbour_address(1), 200 << 8) == dm.STATUS_OK
+
+    # weight posts advance the word and wrap from 31 to 0
+    registers.write(dm.WEIGHT_ADDR, 3 << 8 | 1 << 5 | 31)
+    registers.write(dm.WEIGHT_LOW, 0x11112222)
+    assert registers.write(dm.WEIGHT_HIGH, 0x33334444) == dm.STATUS_OK
+    assert registers.banks[3][32 + 31] == 0x3333444411112222
+    assert registers.read(dm.WEIGHT_ADDR) == (dm.STATUS_OK, 3 << 8 | 1 << 5)
+    registers.write(dm.WEIGHT_ADDR, 0)
+    assert registers.write(dm.WEIGHT_HIGH, 0) == dm.STATUS_ERROR
+
+    # selection checks the new table
+    assert registers.write(dm.layer_address(1, 0), dm.Layer(4, 2, output=True).encode()) == dm.STATUS_OK
+    assert registers.write(dm.CONTROL, 1) == dm.STATUS_ERROR
+    assert registers.write(dm.layer_address(1, 0), dm.Layer(4, 1, output=True).encode()) == dm.STATUS_OK
+    assert registers.write(dm.CONTROL, 1) == dm.STATUS_OK
+    assert registers.write(dm.layer_address(1, 1), 0) == dm.STATUS_ERROR
+
+
+# shared constants
+
+def test_constants_match_package():
+    text = (REPOSITORY / "rtl" / "dpd_pkg.sv").read_text()
+    values = {}
+    for name, value in re.findall(r"localparam\s+[^=]*?\b(\w+)\s*=\s*([^;]+);", text):
+        value = value.strip().replace("_", "")
+        number = re.search(r"'s?([dh])([0-9A-Fa-f]+)$", value)
+        if number:
+            values[name] = int(number.group(2), 16 if number.group(1) == "h" else 10)
+        elif value.isdigit():
+            values[name] = int(value)
+    expected = {
+        "ANTENNAS": dm.ANTENNAS, "SLOTS": dm.SLOTS, "WINDOW_ENTRIES": dm.WINDOW_ENTRIES,
+        "BLOCK_WORDS": dm.BLOCK_WORDS, "SETS": dm.SETS, "LAYERS": dm.LAYERS, "MAX_DELAY": dm.MAX_DELAY,
+        "GROUP_SPACING": dm.GROUP_SPACING, "RAW_DISTANCE": dm.RAW_DISTANCE, "LATENCY": dm.LATENCY,
+        "RESET_RELEASE": dm.RESET_RELEASE, "ACC_BITS": dm.ACC_BITS, "BIAS_OPERAND": dm.BIAS_OPERAND,
+        "DEVICE_ID": dm.DEVICE_ID,
+    }
+    for name, value in expected.items():
+        assert values.get(name) == value, f"{name}: package {values.get(name)}, model {value}"
+
+
+# committed vectors
+
+def read_lines(path):
+    return [line.strip() for line in path.read_text().splitlines() if line.strip()]
+
+
+def check_case_files(name):
+    writes = read_lines(CASES_DIRECTORY / f"{name}.cfg.hex")
+    inputs = read_lines(CASES_DIRECTORY / f"{name}.in.hex")
+    expected = read_lines(CASES_DIRECTORY / f"{name}.out.hex")
+    assert writes[-1] == "FFFF00000000"
+    assert all(len(line) == 12 for line in writes)
+    assert all(len(line) == 72 for line in inputs)
+    assert all(len(line) == 64 for line in expected)
+
+    registers = dm.RegisterFile()
+    for line in writes[:-1]:
+        assert registers.write(int(line[:4], 16), int(line[4:], 16)) == dm.STATUS_OK, line
+
+    groups = []
+    for line in inputs:
+        gap = int(line[:8], 16)
+        if gap == 0xFFFF:
+            break
+        assert dm.GROUP_SPACING - 1 <= gap < 0xFFFF
+        groups.append((gap, int(line[8:], 16)))
+    assert len(groups) == len(inputs) - 1 == len(expected)
+    assert len(groups) <= 600
+
+    result = dm.DpdModel(registers).run(dm.stream_from_gaps(groups))
+    assert len(result.outputs) == len(groups)
+    for output, line in zip(result.outputs, expected):
+        assert output.data == int(line, 16), f"group {output.group}"
+
+
+def test_case_biased_matches_model():
+    check_case_files("biased")
+
+
+def test_case_corners_matches_model():
+    check_case_files("corners")
+
+
+def test_case_history_matches_model():
+    check_case_files("history")
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items()
+             if name.startswith("test_") and callable(function)]
+    passed = failed = 0
+    for name, function in tests:
+        print(f"{name} ...", flush=True)
+        try:
+            function()
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc(limit=3)
+        else:
+            passed += 1
+            print(f"PASS {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

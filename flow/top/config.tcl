@@ -1,0 +1,125 @@
+# dpd_top flow settings
+
+set design_top dpd_top
+
+# hardened tile
+# The tile's abstract and timing views are written by views.tcl into the
+# views folder, one Liberty file a corner.
+set tile_master dpd_tile
+set tile_count 8
+set views_dir [expr {[info exists ::env(TOP_VIEWS)] ? $::env(TOP_VIEWS) : "build/dpd_top/views"}]
+set tile_lef $views_dir/dpd_tile.lef
+proc tile_liberty {corner} { return $::views_dir/dpd_tile_[string tolower $corner].lib }
+
+# memories
+set input_buffer_master fakeram_256x128
+set bank_master fakeram_256x64
+set capture_master fakeram7_2048x39
+set sram_masters [list $input_buffer_master $bank_master $capture_master]
+set sram_lefs [lmap name $sram_masters { expr {"$platform_dir/lef/$name.lef"} }]
+set sram_libs [lmap name $sram_masters { expr {"$platform_dir/lib/NLDM/$name.lib"} }]
+
+# list the macro Liberty files of one corner (SS or FF)
+# The fakeram views are typical only, so every corner reads the same file.
+proc top_macro_liberty {corner} { return [concat $::sram_libs [list [tile_liberty $corner]]] }
+proc top_macro_lefs {} { return [concat $::sram_lefs [list $::tile_lef]] }
+
+# floorplan: outline
+# The die is an L: a bounding box of 1.3 to 1, less a northeast notch of 35%
+# of the width by 40% of the height that is kept for the framer.
+set die_aspect 1.3
+set notch_width_share 0.35
+set notch_height_share 0.40
+set die_margin 2.16
+set routing_layers M2-M7
+set signal_top_layer M7
+
+# floorplan: grids
+# Macro origins step by 2.16 um in y, which is eight rows and 45 M4 tracks,
+# so the pins of tiles and memories stay on the top's M4 tracks. In x,
+# unmirrored macros step by 0.576 um, the common pitch of M1, M3, M5 and
+# M7. Mirrored macros keep their east edge, where their pins are, on that
+# grid instead, since no x position suits every vertical layer.
+set grid_y 2.16
+set grid_x 0.576
+
+# floorplan: channels
+# tile_gap separates a tile's pin edge, or a macro's back, from the next
+# macro. sram_channel is the strip in front of a memory's pin edge that
+# holds its registers and about five hold buffers an input (the fakeram
+# inputs need 50 ps of hold at every corner). Plain channels between
+# stacked tiles are at most tile_channel_most wide and at least
+# tile_channel_least, enough for the west pins at the end of one of them.
+# Rows keep row_halo_x and row_halo_y from every macro, and row pieces
+# narrower than row_least_width are dropped.
+set tile_gap 2.16
+set sram_channel 6.48
+set tile_channel_least 7.6
+set tile_channel_most 12.0
+set row_halo_x 0.432
+set row_halo_y 0.54
+set row_least_width 3.0
+
+# floorplan: tile slots
+# Each list runs from south to north. Antennas climb the west column, come
+# down the middle column and climb the east arm, so that each scan chain
+# steps to a neighbouring tile.
+set west_column {0 1 2}
+set middle_column {5 4 3}
+set east_arm {6 7}
+
+# floorplan: macro orientations
+# Tiles and memories are placed unturned or mirrored east to west (N and FN).
+set macro_orientations {R0 MY}
+
+# floorplan: cells
+set top_utilization_most 0.60
+
+# pins
+# Pins sit on M4 on the east and west edges and on M5 on the south edge.
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_length 0.240
+set pin_step_tracks 2
+set south_pins {in_valid* in_data* clk rst_n}
+set notch_pins {out_valid* out_data*}
+set west_pins {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data* scan_en scan_in* scan_out*}
+set west_pin_channel 0
+
+# power grid
+# The standard-cell rails on M1 and M2 are fed by M5 straps. The mesh is M8
+# east to west, in the tile's own M6 strap pattern so that M8 lies exactly
+# over every tile's straps, and M9 north to south. Over each memory the M8
+# straps are centred on its own M4 straps instead. Stacked vias join each
+# macro's straps to the M8 above them where the M9 straps cross.
+set grid_m5_width 0.120
+set grid_m5_spacing 0.072
+set grid_m5_pitch 10.800
+set grid_m5_offset 1.000
+set grid_m9_width 1.200
+set grid_m9_spacing 4.200
+set grid_m9_pitch 10.800
+set grid_m9_offset 2.000
+# V6 arrays at a wider cut pitch than pdngen's own keep the kit's via
+# spacing, and so do V8 arrays.
+set grid_cut_pitch_m6_m7 0.078
+set grid_cut_pitch_m8_m9 0.114
+# Stacked vias from a macro's straps up to M8 stand as single cuts at this
+# pitch along the strap.
+set grid_split_pitch 5.4
+# The platform leaves M8 and M9 without resistance, which stops the drop
+# analysis; these are the extraction rules' values.
+set grid_m8_resistance 8.4e-3
+set grid_m9_resistance 8.9e-3
+
+# scan
+# Chains 0 to 3 run on clk, each through its tiles after the top's own
+# flops, and chain 4 holds the ring_clk flops alone.
+set scan_enable_port scan_en
+set scan_chain_clocks {clk {0 1 2 3} ring_clk {4}}
+
+# global placement
+set place_density 0.60
+
+# timing targets at placement
+set target_setup_slack -47

@@ -1,0 +1,151 @@
+# Top global placement
+
+source flow/common/stage.tcl
+source flow/top/config.tcl
+set out $::env(STAGE_OUT)
+file mkdir $out
+
+stage_read_liberty [top_macro_liberty SS]
+read_db $::env(STAGE_IN)
+stage_read_sdc $::env(STAGE_SDC)
+stage_set_wires
+set_dont_use $kit_dont_use
+set block [ord::get_db_block]
+
+# free the scan enable
+# The flow times scan_en as a plain input so that its buffer tree is built
+# and the scan paths get hold repair. Sign-off holds it in each mode.
+unset_case_analysis [get_ports $scan_enable_port]
+
+# place
+global_placement -timing_driven -density $place_density
+
+# find the clock port behind a flop's clock pin, through buffers and gates
+proc clock_of {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL"} { return "" }
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    foreach term [$net getBTerms] { return [$term getName] }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set next [$input getNet] }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# tell whether a flop samples a flop of another clock
+proc is_crossing_stage {inst clock} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [$driver getMaster]
+    if {[$master isSequential] && ![$master isBlock] && [clock_of $driver] ne $clock} { return 1 }
+  }
+  return 0
+}
+
+# order the scan flops of each clock along the rows
+# Bands of ten rows are walked in turns, west to east and back.
+set band [expr {10 * $kit_row_height * [$block getDbUnitsPerMicron]}]
+set keyed {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock [clock_of $inst]
+  lassign [$inst getLocation] x y
+  set row [expr {int($y / $band)}]
+  dict lappend keyed $clock [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+}
+dict for {clock entries} $keyed {
+  dict set walks $clock [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $entries]] { lindex $entry 2 }]
+  puts "scan: [llength [dict get $walks $clock]] scan flops on $clock"
+}
+if {[lsort [dict keys $walks]] ne [lsort [dict keys $scan_chain_clocks]]} {
+  stage_fail "scan flops are clocked by [dict keys $walks], not by [dict keys $scan_chain_clocks]"
+}
+
+# cut each clock's walk into its chains
+# A chain on ring_clk ends at its port, so it must not end on the first
+# stage of a synchronizer: such a flop is moved one place up the walk.
+set segments {}
+dict for {clock chains} $scan_chain_clocks {
+  set walk [dict get $walks $clock]
+  set length [expr {([llength $walk] + [llength $chains] - 1) / [llength $chains]}]
+  foreach chain $chains {
+    set flops [lrange $walk 0 [expr {$length - 1}]]
+    set walk [lrange $walk $length end]
+    if {[llength $flops] > 1 && [is_crossing_stage [lindex $flops end] $clock]} {
+      set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+    }
+    dict set segments $chain $flops
+  }
+}
+
+# stitch the chains
+# Each chain's own flops go between its scan_in port and whatever that port
+# drove: the first tile on the chain, or else the scan_out port, whose tie
+# cell is removed. SDFH has only QN, so each flop passes its data on
+# inverted.
+set report [open $out/chains.txt w]
+dict for {chain flops} $segments {
+  set head [$block findBTerm "scan_in\[$chain\]"]
+  set tail [$block findBTerm "scan_out\[$chain\]"]
+  set head_net [$head getNet]
+  if {$head_net eq "NULL"} {
+    set head_net [odb::dbNet_create $block "scan_chain_${chain}_in"]
+    $head connect $head_net
+  }
+  set sinks [lmap iterm [$head_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set net $head_net
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set output [$flop findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "scan_chain_${chain}_[$flop getName]"]
+    }
+    set net [$output getNet]
+    puts $report "$chain [$flop getName]"
+  }
+  if {[llength $sinks]} {
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $net
+    }
+    set ends "[llength $sinks] pin(s) of [[[lindex $sinks 0] getInst] getName]"
+  } else {
+    set old [$tail getNet]
+    $tail disconnect
+    if {$old ne "NULL"} {
+      foreach iterm [$old getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+      }
+      if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+    }
+    $tail connect $net
+    set ends "scan_out\[$chain\]"
+  }
+  puts "scan: chain $chain holds [llength $flops] top flops ahead of $ends"
+}
+close $report
+
+# check constraints, supplies and macros
+stage_check_constraints
+stage_check_supplies
+stage_check_macros $macro_orientations
+
+# report timing in functional mode
+set_case_analysis 0 [get_ports $scan_enable_port]
+estimate_parasitics -placement
+stage_check_constraints
+stage_report $out $target_setup_slack
+
+stage_write $out gpl
+write_verilog -remove_cells [list $kit_tap_cell] $out/$design_top.v

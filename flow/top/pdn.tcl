@@ -1,0 +1,129 @@
+# Top power grid
+
+source flow/common/stage.tcl
+source flow/top/config.tcl
+source flow/top/procs.tcl
+set out $::env(STAGE_OUT)
+file mkdir $out
+
+stage_read_liberty [top_macro_liberty SS]
+read_db $::env(STAGE_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# find the M8 pattern that lies over every tile's M6 straps
+# The floorplan steps the tile rows so that all tiles share one phase of
+# their strap pattern. pdngen measures a strap's offset to its centre line.
+set tiles [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $tile_master ? $inst : [continue]} }]
+lassign [strap_pattern [[lindex $tiles 0] getMaster] M6] width gap pitch low first
+set core_low [um [[$block getCoreArea] yMin]]
+set phases {}
+foreach tile $tiles {
+  set centre [expr {[um [[$tile getBBox] yMin]] + $low + $width / 2}]
+  dict set phases [format %.3f [expr {fmod($centre - $core_low, $pitch)}]] 1
+}
+if {[dict size $phases] != 1} { stage_fail "the tiles' M6 straps lie at [dict size $phases] phases of their pattern" }
+set offset [lindex [dict keys $phases] 0]
+puts [format "pdn: M8 straps %.3f wide, %.3f apart, pitch %.3f, first %s at %.3f over the core" \
+  $width $gap $pitch $first $offset]
+
+# build the core grid
+# M1 and M2 rails follow the rows and M5 straps feed them. M8 runs east to
+# west over the whole core in the tiles' own strap pattern, and M9 crosses
+# it north to south. M5 meets M8 through stacked vias.
+define_pdn_grid -name core -voltage_domains CORE -starts_with $first -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing \
+  -pitch $grid_m5_pitch -offset $grid_m5_offset
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $gap -pitch $pitch -offset $offset \
+  -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -spacing $grid_m9_spacing \
+  -pitch $grid_m9_pitch -offset $grid_m9_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $grid_cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $grid_cut_pitch_m8_m9
+
+# join each tile's M6 straps to the M8 straps above them
+# The stacked vias are split into single cuts every grid_split_pitch along
+# the strap, so that M7 stays free for routing over the tile between them.
+define_pdn_grid -macro -cells $tile_master -name tiles -voltage_domains CORE -halo 0
+add_pdn_connect -grid tiles -layers {M6 M8} -cut_pitch $grid_cut_pitch_m6_m7 \
+  -split_cuts [list M7 $grid_split_pitch]
+
+# lay M8 straps over the memories' M4 straps
+# Each pair of the memory's straps but the lowest, which lies on the
+# memory's edge, gets an M8 pair centred on it, as wide as the tile's M8
+# straps. Their stacked vias are split into single cuts as on the tiles,
+# which leaves M5 to M7 free over the memory between them.
+foreach name $sram_masters {
+  lassign [strap_pattern [$db findMaster $name] M4] pin_width pin_gap pitch low first
+  set offset [expr {$low + $pin_width / 2 + $pitch}]
+  set gap [expr {$pin_width + $pin_gap - $width}]
+  puts [format "pdn: %s M8 straps %.3f wide, %.3f apart, pitch %.3f, first %s at %.3f" \
+    $name $width $gap $pitch $first $offset]
+  define_pdn_grid -macro -cells $name -name $name -voltage_domains CORE -halo 0 -starts_with $first
+  add_pdn_stripe -grid $name -layer M8 -width $width -spacing $gap -pitch $pitch -offset $offset
+  add_pdn_connect -grid $name -layers {M4 M8} -cut_pitch $grid_cut_pitch_m6_m7 \
+    -split_cuts [list M5 $grid_split_pitch M6 $grid_split_pitch M7 $grid_split_pitch]
+  add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch $grid_cut_pitch_m8_m9
+}
+
+pdngen -failed_via_report $out/failed_vias.txt
+
+# check that each macro strap has an M8 strap over it on the same centre line
+proc count_strap_pairs {inst layer_name} {
+  set over 0
+  set under 0
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne $layer_name} continue
+        set rect [$box getBox]
+        $transform apply $rect
+        incr under
+        foreach swire [$net getSWires] {
+          foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+            if {[$wire yMin] + [$wire yMax] == [$rect yMin] + [$rect yMax] && [$wire yMin] <= [$rect yMin] &&
+                [$wire xMin] < [$rect xMax] && [$wire xMax] > [$rect xMin]} { incr over; break }
+          }
+        }
+      }
+    }
+  }
+  return [list $under $over]
+}
+set covered_tiles 0
+foreach tile $tiles {
+  lassign [count_strap_pairs $tile M6] under over
+  if {$over < $under} { puts "pdn: [$tile getName] has $over of $under M6 straps under M8" } else { incr covered_tiles }
+}
+puts "pdn: $covered_tiles of [llength $tiles] tiles have every M6 strap under an M8 strap"
+if {$covered_tiles != [llength $tiles]} { stage_fail "tile straps without M8 above them" }
+set memories [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] in $sram_masters ? $inst : [continue]} }]
+set covered_memories 0
+foreach memory $memories {
+  lassign [count_strap_pairs $memory M4] under over
+  if {$over < $under - 2} { puts "pdn: [$memory getName] has $over of $under M4 straps under M8" } else { incr covered_memories }
+}
+puts "pdn: $covered_memories of [llength $memories] memories have every M4 strap but the lowest pair under an M8 strap"
+if {$covered_memories != [llength $memories]} { stage_fail "memory straps without M8 above them" }
+
+# check the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+stage_check_supplies
+
+stage_write $out pdn

@@ -1,0 +1,43 @@
+# Helpers of the top flow
+
+# convert database units to microns
+proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+
+# round up or down to a grid
+proc snap_up {value grid} { return [expr {ceil($value / $grid - 1e-9) * $grid}] }
+proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-9) * $grid}] }
+
+# least common multiple of two whole numbers
+proc lcm {a b} {
+  set x $a
+  set y $b
+  while {$y} { lassign [list $y [expr {$x % $y}]] x y }
+  return [expr {$a / $x * $b}]
+}
+
+# read the strap pattern of a macro's supply pins on one layer
+# Returns the strap width, the gap between the first strap and the next, the
+# pitch at which the pair repeats, the lowest strap's south edge above the
+# macro's south edge, and whether that strap is POWER or GROUND. Slivers
+# that an abstract leaves at the macro's edges are skipped.
+proc strap_pattern {master layer_name} {
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    set type [$mterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne $layer_name} continue
+        if {[$box getDX] < [$master getWidth] / 2} continue
+        dict set boxes [$box yMin] [list $type [$box yMax]]
+      }
+    }
+  }
+  set lows [lsort -integer [dict keys $boxes]]
+  if {[llength $lows] < 3} { error "[$master getName] has no strap pattern on $layer_name" }
+  lassign [dict get $boxes [lindex $lows 0]] first_type first_high
+  set width [expr {$first_high - [lindex $lows 0]}]
+  set gap [expr {[lindex $lows 1] - $first_high}]
+  set pitch [expr {[lindex $lows 2] - [lindex $lows 0]}]
+  return [list [um $width] [um $gap] [um $pitch] [um [lindex $lows 0]] $first_type]
+}

@@ -18,11 +18,13 @@ module capture_memory
 );
 
   localparam int SAMPLE = 2 * SAMPLE_BITS;
-  localparam int HALF = SAMPLE / 2;
+  localparam int COPIES = 4;
+  localparam int PART = SAMPLE / COPIES;
 
-  logic [1:0][ANTENNAS-1:0] select_copy;
+  logic [COPIES-1:0][ANTENNAS-1:0] select_copy;
   logic [SAMPLE-1:0] selected;
   logic stage_valid;
+  logic stage_select;
   logic [SAMPLE-1:0] stage_sample;
   logic [10:0] stage_address;
   logic [6:0] check_bits;
@@ -31,27 +33,31 @@ module capture_memory
   logic [10:0] port_address;
   logic [38:0] port_word;
 
-  // Copy the antenna select once per half word, so that each copy drives
-  // 16 multiplexers and no register exceeds the 32-load limit.
+  // Copy the antenna select once per quarter word, so that each copy
+  // drives eight multiplexers and stays well inside the 32-load limit.
   always_ff @(posedge gated_clk) begin
-    select_copy <= {antenna_select, antenna_select};
+    select_copy <= {COPIES{antenna_select}};
   end
 
   // pick the antenna's sample
   always_comb begin
     selected = '0;
     for (int a = 0; a < ANTENNAS; a++) begin
-      selected[HALF-1:0] |= store_group[SAMPLE*a +: HALF] & {HALF{select_copy[0][a]}};
-      selected[SAMPLE-1:HALF] |= store_group[SAMPLE*a+HALF +: HALF] & {HALF{select_copy[1][a]}};
+      for (int c = 0; c < COPIES; c++) begin
+        selected[PART*c +: PART] |= store_group[SAMPLE*a+PART*c +: PART] & {PART{select_copy[c][a]}};
+      end
     end
   end
 
-  // register the sample
+  // Register the sample. stage_select is a copy of stage_valid that
+  // steers only the port address, to split the load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
+      stage_select <= 1'b0;
     end else begin
       stage_valid <= store_valid;
+      stage_select <= store_valid;
     end
   end
 
@@ -81,7 +87,7 @@ module capture_memory
   end
 
   always_ff @(posedge gated_clk) begin
-    port_address <= stage_valid ? stage_address : read_address;
+    port_address <= stage_select ? stage_address : read_address;
     port_word <= {check_bits, stage_sample} ^ inject_mask;
   end
 

@@ -30,6 +30,7 @@ module capture_unit
 
   logic [RESET_COPIES-1:0] local_rst_n;
   logic arm_pending;
+  logic [1:0] clear_counts;
   logic armed;
   logic done;
   logic [2:0] antenna;
@@ -49,7 +50,9 @@ module capture_unit
   logic [6:0] in_flight_next;
   logic [6:0] skip_count;
   logic [3:0] read_step;
-  logic read_step_memory;
+  logic [1:0] read_reply;
+  logic [2:0] read_from_input;
+  logic [2:0] read_from_output;
 
   // Copy the reset into local registers, so that no reset register drives
   // more than 32 flops. The in-flight count takes rst_n itself, because it
@@ -76,6 +79,27 @@ module capture_unit
     end
   end
 
+  // Register the request where it enters, because the register file sits
+  // far from the capture memories.
+  logic request_valid;
+  logic request_write;
+  logic [15:0] request_address;
+  logic [14:0] request_data;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n[0]) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= cap_req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= cap_req_write;
+    request_address <= cap_req_address;
+    request_data <= cap_req_data[14:0];
+  end
+
   // decode the request
   logic request;
   logic request_ok;
@@ -83,14 +107,14 @@ module capture_unit
   logic [1:0] immediate_status;
   logic [31:0] immediate_data;
 
-  assign request = cap_req_valid && read_step == 4'd0;
+  assign request = request_valid && read_step == 4'd0 && read_reply == 2'd0;
 
   always_comb begin
     immediate_status = STATUS_OK;
     immediate_data = 32'd0;
-    unique case (cap_req_address)
+    unique case (request_address)
       CAPTURE_CONTROL: begin
-        if (cap_req_write && (armed || arm_pending)) begin
+        if (request_write && (armed || arm_pending)) begin
           immediate_status = STATUS_BUSY;
         end
         immediate_data = {27'd0, done, antenna, armed || arm_pending};
@@ -102,7 +126,7 @@ module capture_unit
         immediate_data = {20'd0, read_memory, read_address};
       end
       CAPTURE_DATA: begin
-        if (cap_req_write) begin
+        if (request_write) begin
           immediate_status = STATUS_ERROR;
         end else if (armed || arm_pending) begin
           immediate_status = STATUS_BUSY;
@@ -118,13 +142,16 @@ module capture_unit
         immediate_status = STATUS_ERROR;
       end
     endcase
-    if (cap_req_write || immediate_status != STATUS_OK) begin
+    if (!request || request_write || immediate_status != STATUS_OK) begin
       immediate_data = 32'd0;
+    end
+    if (!request) begin
+      immediate_status = STATUS_OK;
     end
   end
 
   assign request_ok = request && immediate_status == STATUS_OK;
-  assign read_start = request_ok && !cap_req_write && cap_req_address == CAPTURE_DATA;
+  assign read_start = request_ok && !request_write && request_address == CAPTURE_DATA;
 
   // run the capture
   logic store_input;
@@ -138,17 +165,20 @@ module capture_unit
   always_ff @(posedge clk) begin
     if (!local_rst_n[0]) begin
       arm_pending <= 1'b0;
+      clear_counts <= 2'd0;
       armed <= 1'b0;
       done <= 1'b0;
       antenna <= 3'd0;
       antenna_onehot <= 8'd1;
     end else begin
       arm_pending <= 1'b0;
-      if (request_ok && cap_req_write && cap_req_address == CAPTURE_CONTROL) begin
-        antenna <= cap_req_data[3:1];
-        antenna_onehot <= 8'd1 << cap_req_data[3:1];
-        if (cap_req_data[0]) begin
+      clear_counts <= 2'd0;
+      if (request_ok && request_write && request_address == CAPTURE_CONTROL) begin
+        antenna <= request_data[3:1];
+        antenna_onehot <= 8'd1 << request_data[3:1];
+        if (request_data[0]) begin
           arm_pending <= 1'b1;
+          clear_counts <= 2'b11;
           done <= 1'b0;
         end
       end
@@ -166,23 +196,31 @@ module capture_unit
   // before that edge are skipped, so both memories start with one group.
   always_ff @(posedge clk) begin
     if (arm_pending) begin
-      input_count <= 12'd0;
-      output_count <= 12'd0;
       skip_count <= in_flight_next;
-    end else begin
-      if (store_input) begin
-        input_count <= input_count + 12'd1;
-      end
-      if (store_output) begin
-        output_count <= output_count + 12'd1;
-      end
-      if (armed && released_valid && skip_count != 7'd0) begin
-        skip_count <= skip_count - 7'd1;
-      end
+    end else if (armed && released_valid && skip_count != 7'd0) begin
+      skip_count <= skip_count - 7'd1;
     end
   end
 
-  // hold the injection fields
+  // Clear each address counter from a copy of arm_pending, so that the
+  // arm drives no more than 32 flops.
+  always_ff @(posedge clk) begin
+    if (clear_counts[0]) begin
+      input_count <= 12'd0;
+    end else if (store_input) begin
+      input_count <= input_count + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_counts[1]) begin
+      output_count <= 12'd0;
+    end else if (store_output) begin
+      output_count <= output_count + 12'd1;
+    end
+  end
+
+  // hold the injection fields and the read address
   always_ff @(posedge clk) begin
     if (!local_rst_n[1]) begin
       inject_bit_a <= 6'd0;
@@ -192,15 +230,15 @@ module capture_unit
       read_address <= 11'd0;
       read_memory <= 1'b0;
     end else begin
-      if (request_ok && cap_req_write && cap_req_address == CAPTURE_INJECT) begin
-        inject_bit_a <= cap_req_data[5:0];
-        inject_flip_a <= cap_req_data[6];
-        inject_bit_b <= cap_req_data[13:8];
-        inject_flip_b <= cap_req_data[14];
+      if (request_ok && request_write && request_address == CAPTURE_INJECT) begin
+        inject_bit_a <= request_data[5:0];
+        inject_flip_a <= request_data[6];
+        inject_bit_b <= request_data[13:8];
+        inject_flip_b <= request_data[14];
       end
-      if (request_ok && cap_req_write && cap_req_address == CAPTURE_ADDR) begin
-        read_address <= cap_req_data[10:0];
-        read_memory <= cap_req_data[11];
+      if (request_ok && request_write && request_address == CAPTURE_ADDR) begin
+        read_address <= request_data[10:0];
+        read_memory <= request_data[11];
       end else if (read_step[0]) begin
         read_address <= read_address + 11'd1;
       end
@@ -213,7 +251,8 @@ module capture_unit
   logic input_busy;
   logic output_busy;
 
-  assign gate_enable = !rst_n || arm_pending || armed || read_step != 4'd0 || input_busy || output_busy;
+  assign gate_enable = !rst_n || arm_pending || armed || read_step != 4'd0 || read_reply != 2'd0
+                       || input_busy || output_busy;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -253,7 +292,7 @@ module capture_unit
     .store_address  (input_count[10:0]),
     .antenna_select (antenna_onehot),
     .inject_mask    (inject_mask),
-    .read_start     (read_step[0] && !read_step_memory),
+    .read_start     (read_step[0] && read_from_input[0]),
     .read_address   (read_address),
     .read_data      (input_read_data),
     .busy           (input_busy)
@@ -268,7 +307,7 @@ module capture_unit
     .store_address  (output_count[10:0]),
     .antenna_select (antenna_onehot),
     .inject_mask    (inject_mask),
-    .read_start     (read_step[0] && read_step_memory),
+    .read_start     (read_step[0] && read_from_output[0]),
     .read_address   (read_address),
     .read_data      (output_read_data),
     .busy           (output_busy)
@@ -278,36 +317,54 @@ module capture_unit
   always_ff @(posedge clk) begin
     if (!local_rst_n[2]) begin
       read_step <= 4'd0;
+      read_reply <= 2'd0;
     end else begin
       read_step <= {read_step[2:0], read_start};
+      read_reply <= {2{read_step[3]}};
     end
   end
 
+  // Keep the memory select in three copies per memory, one for each third
+  // of the word, so that each stays inside the 32-load limit.
   always_ff @(posedge clk) begin
     if (read_start) begin
-      read_step_memory <= read_memory;
+      read_from_input <= {3{!read_memory}};
+      read_from_output <= {3{read_memory}};
     end
   end
 
-  // correct the word read
+  // Register the word read and its correction. Both load at every open
+  // edge, which is harmless because each is sampled only in its own step.
   logic [38:0] read_word;
+  logic [31:0] decoded_data;
+  logic decoded_single;
+  logic decoded_failed;
   logic [31:0] read_corrected;
   logic read_single;
   logic read_failed;
 
   always_ff @(posedge gated_clk) begin
-    if (read_step[2]) begin
-      read_word <= read_step_memory ? output_read_data : input_read_data;
-    end
+    read_word[12:0] <= (input_read_data[12:0] & {13{read_from_input[0]}})
+                     | (output_read_data[12:0] & {13{read_from_output[0]}});
+    read_word[25:13] <= (input_read_data[25:13] & {13{read_from_input[1]}})
+                      | (output_read_data[25:13] & {13{read_from_output[1]}});
+    read_word[38:26] <= (input_read_data[38:26] & {13{read_from_input[2]}})
+                      | (output_read_data[38:26] & {13{read_from_output[2]}});
   end
 
   capture_secded u_decoder (
     .word           (read_word),
     .syndrome       (),
-    .corrected_data (read_corrected),
-    .single_error   (read_single),
-    .uncorrectable  (read_failed)
+    .corrected_data (decoded_data),
+    .single_error   (decoded_single),
+    .uncorrectable  (decoded_failed)
   );
+
+  always_ff @(posedge gated_clk) begin
+    read_corrected <= decoded_data;
+    read_single <= decoded_single;
+    read_failed <= decoded_failed;
+  end
 
   // count corrected and failed words
   always_ff @(posedge clk) begin
@@ -315,36 +372,38 @@ module capture_unit
       corrected_count <= 16'd0;
       failed_count <= 16'd0;
     end else begin
-      if (request_ok && cap_req_write && cap_req_address == ECC_CORRECTED) begin
+      if (request_ok && request_write && request_address == ECC_CORRECTED) begin
         corrected_count <= 16'd0;
-      end else if (read_step[3] && read_single && corrected_count != 16'hFFFF) begin
+      end else if (read_reply[0] && read_single && corrected_count != 16'hFFFF) begin
         corrected_count <= corrected_count + 16'd1;
       end
-      if (request_ok && cap_req_write && cap_req_address == ECC_FAILED) begin
+      if (request_ok && request_write && request_address == ECC_FAILED) begin
         failed_count <= 16'd0;
-      end else if (read_step[3] && read_failed && failed_count != 16'hFFFF) begin
+      end else if (read_reply[1] && read_failed && failed_count != 16'hFFFF) begin
         failed_count <= failed_count + 16'd1;
       end
     end
   end
 
-  // answer on the capture bus
+  // Answer on the capture bus. The immediate answer is zero outside a
+  // request and the read answer outside its reply cycle, so the two merge.
+  logic [1:0] reply_data;
+
+  assign reply_data[0] = read_reply[0] && !read_failed;
+  assign reply_data[1] = read_reply[1] && !read_failed;
+
   always_ff @(posedge clk) begin
     if (!local_rst_n[0]) begin
       cap_rsp_valid <= 1'b0;
     end else begin
-      cap_rsp_valid <= (request && !read_start) || read_step[3];
+      cap_rsp_valid <= (request && !read_start) || read_reply[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_step[3]) begin
-      cap_rsp_status <= read_failed ? STATUS_ERROR : STATUS_OK;
-      cap_rsp_data <= read_failed ? 32'd0 : read_corrected;
-    end else begin
-      cap_rsp_status <= immediate_status;
-      cap_rsp_data <= immediate_data;
-    end
+    cap_rsp_status <= immediate_status | (read_reply[0] && read_failed ? STATUS_ERROR : STATUS_OK);
+    cap_rsp_data[15:0] <= immediate_data[15:0] | (read_corrected[15:0] & {16{reply_data[0]}});
+    cap_rsp_data[31:16] <= immediate_data[31:16] | (read_corrected[31:16] & {16{reply_data[1]}});
   end
 
 endmodule

@@ -167,7 +167,7 @@ module capture_unit_tb;
   end
 
   // capture bus master
-  longint request_cycle;
+  longint response_cycle;
   bit reset_expected;
 
   task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
@@ -179,7 +179,6 @@ module capture_unit_tb;
     cap_req_address = address;
     cap_req_data = data;
     @(negedge clk);
-    request_cycle = cycle;
     cap_req_valid = 1'b0;
     waited = 1;
     while (cap_rsp_valid !== 1'b1 && waited <= 16) begin
@@ -193,6 +192,7 @@ module capture_unit_tb;
       status = 2'bxx;
       value = 32'hxxxx_xxxx;
     end else begin
+      response_cycle = cycle + 1;
       status = cap_rsp_status;
       value = cap_rsp_data;
     end
@@ -264,7 +264,7 @@ module capture_unit_tb;
     // groups taken after the response edge are captured
     first_group = group_count;
     for (longint g = group_count - 1; g >= 0 && g >= group_count - 4; g--) begin
-      if (taken_cycle[g] > request_cycle + 1) begin
+      if (taken_cycle[g] > response_cycle) begin
         first_group = g;
       end
     end

@@ -214,6 +214,9 @@ module ring_node_tb;
       compute_started = dut_rst_n === 1'b0;
       cfg_rsp_valid <= 1'b0;
     end else if (!dut_rst_n) begin
+      if ($isunknown(cfg_req_valid) && previous_dut_rst_n === 1'b0) begin
+        fail("cfg_req_valid unknown in reset");
+      end
       if (cfg_req_valid === 1'b1 && previous_dut_rst_n === 1'b0) begin
         fail("cfg_req_valid launched while the compute side is in reset");
       end
@@ -224,6 +227,9 @@ module ring_node_tb;
       registers.delete();
     end else begin
       cfg_rsp_valid <= 1'b0;
+      if ($isunknown(cfg_req_valid)) begin
+        fail("cfg_req_valid unknown");
+      end
       if (cfg_pending) begin
         if (cfg_req_write !== cfg_hold_write || cfg_req_address !== cfg_hold_address || cfg_req_data !== cfg_hold_data) begin
           fail("request fields changed before the response");

@@ -514,7 +514,7 @@ module ring_node_tb;
     end
   end
 
-  // stimulus helpers
+  // stimulus tasks
   int unsigned next_tag;
 
   task automatic push_flit(input logic [31:0] flit);

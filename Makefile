@@ -4,9 +4,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: FORCE all lint bench ci-tile check-floorplan check-floorplan-bad picture-tile record
+.PHONY: FORCE all lint bench ci ci-tile check-floorplan check-floorplan-bad picture-tile record
 
-THREADS ?= 4
+export THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
@@ -15,9 +15,11 @@ KIT_SS_LIBS := $(shell tclsh flow/common/kit_files.tcl liberty SS)
 KIT_FLOW := flow/common/kit.tcl flow/common/stage.tcl
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-# levels that the shared targets visit; flow/top.mk adds the top
+# levels that the shared targets visit, what make builds and what CI runs;
+# flow/top.mk adds the top
 LEVELS := tile
 ALL := synth-tile place-tile eqcheck-tile check-floorplan
+CI := ci-tile
 
 # tile sources, from the design description once it exists
 TILE := build/dpd_tile
@@ -36,10 +38,12 @@ lint-tile:
 	@echo "== dpd_tile lint"
 	$(call LINT_RTL,dpd_tile,tb/models/ICGx1_ASAP7_75t_L.sv,$(TILE_FILES))
 
-# main testbench in the simulator
+# main testbench in the simulator, from the top's design description once it exists
+BENCH_DESIGN ?= $(firstword $(wildcard designs/dpd_top.json designs/dpd_tile.json))
 bench:
-	@echo "== bench"
-	$(BENCH) designs/dpd_top.json
+	@echo "== bench of $(BENCH_DESIGN)"
+	@mkdir -p build/bench
+	$(BENCH) $(BENCH_DESIGN) $(wildcard tb/models/*.sv)
 
 # tile synthesis
 $(TILE)/synth/stamp: FORCE
@@ -114,6 +118,10 @@ check-floorplan-bad: $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	  CHECK_CONFIG=tests/cases/floorplan_wrong_config.tcl openroad $(CHECK_FLOORPLAN_ARGS); then \
 	  echo "FAIL: the floorplan check passed wrong settings"; exit 1; \
 	else echo "PASS: the floorplan check refused wrong settings"; fi
+
+# continuous integration, one part after another
+ci:
+	for part in $(CI); do $(MAKE) $$part; done
 
 # continuous integration of the tile: the flow through global placement,
 # its floorplan check and its equivalence to the RTL

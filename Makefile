@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: FORCE all lint bench ci ci-tile check-floorplan check-floorplan-bad picture-tile record
+.PHONY: FORCE all lint bench ci ci-tile early-tile check-floorplan check-floorplan-bad picture-tile record
 
 export THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
@@ -26,6 +26,7 @@ TILE := build/dpd_tile
 TILE_FILES ?= $(or $(shell python3 scripts/design_files.py designs/dpd_tile.json), \
   rtl/dpd_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/dpd_tile.sv)
 TILE_FLOW := $(KIT_FLOW) flow/tile/config.tcl
+TILE_MODE_SDCS := constraints/dpd_tile.shift.sdc
 
 -include flow/top.mk
 
@@ -62,13 +63,13 @@ synth-tile: $(TILE)/synth/dpd_tile.v
 # tile layout stages: $(1) stage, $(2) checkpoint of the stage before
 define tile_stage
 $(TILE)/$(1)/stamp: $(2) FORCE
-	@scripts/stamp.sh $$@ $(2) $(TILE)/synth/dpd_tile.sdc flow/tile/$(1).tcl $(TILE_FLOW) \
-	  -- "$(PNR_VERSION)"
+	@scripts/stamp.sh $$@ $(2) $(TILE)/synth/dpd_tile.sdc $(TILE_MODE_SDCS) flow/tile/$(1).tcl \
+	  $(TILE_FLOW) -- "$(PNR_VERSION)"
 
 $(TILE)/$(1)/$(1).odb: $(TILE)/$(1)/stamp
 	@echo "== dpd_tile $(1)"
 	@rm -f $$(@D)/$(1).def
-	STAGE_IN=$(2) STAGE_OUT=$$(@D) STAGE_SDC=$(TILE)/synth/dpd_tile.sdc \
+	STAGE_IN=$(2) STAGE_OUT=$$(@D) STAGE_SDC=$(TILE)/synth/dpd_tile.sdc STAGE_MODE_SDCS="$(TILE_MODE_SDCS)" \
 	  $(PNR) flow/tile/$(1).tcl 2>&1 | tee $$(@D)/log.txt
 
 $(1)-tile: $(TILE)/$(1)/$(1).odb
@@ -118,6 +119,11 @@ check-floorplan-bad: $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	  CHECK_CONFIG=tests/cases/floorplan_wrong_config.tcl openroad $(CHECK_FLOORPLAN_ARGS); then \
 	  echo "FAIL: the floorplan check passed wrong settings"; exit 1; \
 	else echo "PASS: the floorplan check refused wrong settings"; fi
+
+# sign-off's early checks of constraints and taps on the placed tile
+early-tile: $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
+	@echo "== dpd_tile early sign-off after $(CHECK_STAGE)"
+	signoff run signoff/dpd_tile.toml --early $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).def
 
 # continuous integration, one part after another
 ci:

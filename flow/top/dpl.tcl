@@ -19,6 +19,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# repair setup on placed wires
+# Pins are not swapped, so the logic of the synthesized netlist stays.
+repair_timing -setup -skip_pin_swap
+
 # legalize
 detailed_placement
 optimize_mirroring

@@ -37,13 +37,12 @@ puts [format "pdn: M8 straps %.3f wide, %.3f apart, pitch %.3f, first %s at %.3f
 # M1 and M2 rails follow the rows and M5 straps feed them. M8 runs east to
 # west over the whole core in the tiles' own strap pattern, and M9 crosses
 # it north to south. M5 meets M8 through stacked vias.
-define_pdn_grid -name core -voltage_domains CORE -starts_with $first -pins {M8 M9}
+define_pdn_grid -name core -voltage_domains CORE -starts_with $first -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing \
   -pitch $grid_m5_pitch -offset $grid_m5_offset
-add_pdn_stripe -grid core -layer M8 -width $width -spacing $gap -pitch $pitch -offset $offset \
-  -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $gap -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -spacing $grid_m9_spacing \
   -pitch $grid_m9_pitch -offset $grid_m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}

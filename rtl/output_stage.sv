@@ -1,0 +1,205 @@
+// Output stage
+
+module output_stage
+  import dpd_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          early_rst_n,
+
+  input  logic                          taken_valid,
+  input  logic                          result_start,
+  input  logic [3:0]                    result_tag,
+
+  input  logic [ANTENNAS-1:0]           rs_valid,
+  input  logic [ANTENNAS-1:0][31:0]     rs_iq,
+
+  output logic [ANTENNAS-1:0]           out_valid,
+  output logic [ANTENNAS*32-1:0]        out_data,
+
+  output logic                          released_valid,
+  output logic [ANTENNAS*32-1:0]        released_data,
+
+  output logic                          missing_valid,
+  output logic [3:0]                    missing_count
+);
+
+  // Cycles from a block start to its row 0 in the result registers: the
+  // start reaches the tiles two cycles later, and a row leaves the tile
+  // RESULT_OFFSET cycles after that and is registered here once.
+  localparam int ROW_ARRIVAL = 2 + RESULT_OFFSET + 1;
+  // The taken pulse comes two cycles after the pins; a release copy and the
+  // output register follow the delay line.
+  localparam int DELAY_STAGES = LATENCY - 4;
+  localparam int FIFO_DEPTH = 6;
+  localparam int DELAY_LEAVES = (DELAY_STAGES + 29) / 30;
+
+  logic [DELAY_LEAVES+2:0] leaf_rst_n;
+
+  dpd_top_reset_fanout #(
+    .LEAVES (DELAY_LEAVES + 3)
+  ) u_reset_fanout (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .leaf_rst_n (leaf_rst_n)
+  );
+
+  localparam int CONTROL_LEAF = DELAY_LEAVES;
+  localparam int FIFO_LEAF = DELAY_LEAVES + 1;
+
+  // result registers
+  logic [ANTENNAS-1:0] result_valid;
+  logic [ANTENNAS-1:0][31:0] result_iq;
+
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n[CONTROL_LEAF]) begin
+      result_valid <= '0;
+    end else begin
+      result_valid <= rs_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_iq <= rs_iq;
+  end
+
+  // Tag of each arriving row. Blocks start at least 32 cycles apart, so at
+  // most two wait for their rows at once.
+  logic [1:0] block_active;
+  logic [1:0][5:0] block_left;
+  logic [1:0][3:0] block_tag;
+  logic block_pointer;
+  logic [3:0] row_tag;
+
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n[CONTROL_LEAF]) begin
+      block_active <= '0;
+      block_pointer <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (block_active[b] && block_left[b] == 6'd0) begin
+          block_active[b] <= 1'b0;
+        end
+      end
+      if (result_start) begin
+        block_active[block_pointer] <= 1'b1;
+        block_pointer <= !block_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (result_start && block_pointer == 1'(b)) begin
+        block_left[b] <= 6'(ROW_ARRIVAL + ROWS - 2);
+        block_tag[b] <= result_tag;
+      end else if (block_left[b] != 6'd0) begin
+        block_left[b] <= block_left[b] - 6'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    row_tag = '0;
+    for (int b = 0; b < 2; b++) begin
+      if (block_active[b] && block_left[b] < 6'(ROWS)) begin
+        row_tag = block_tag[b] + 4'(ROWS - 1) - block_left[b][3:0];
+      end
+    end
+  end
+
+  // delay line of taken groups
+  logic [DELAY_STAGES-1:0] delay;
+
+  for (genvar i = 0; i < DELAY_STAGES; i++) begin : g_delay
+    always_ff @(posedge clk) begin
+      if (!leaf_rst_n[i / 30]) begin
+        delay[i] <= 1'b0;
+      end else begin
+        delay[i] <= i == 0 ? taken_valid : delay[i > 0 ? i - 1 : 0];
+      end
+    end
+  end
+
+  (* keep *) logic [ANTENNAS-1:0] release_copy;
+  logic release_common;
+  logic [3:0] release_tag;
+
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n[CONTROL_LEAF]) begin
+      release_copy <= '0;
+      release_common <= 1'b0;
+    end else begin
+      release_copy <= {ANTENNAS{delay[DELAY_STAGES-1]}};
+      release_common <= delay[DELAY_STAGES-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n[CONTROL_LEAF]) begin
+      release_tag <= '0;
+    end else if (release_common) begin
+      release_tag <= release_tag + 4'd1;
+    end
+  end
+
+  // per-antenna FIFOs and output registers
+  logic [ANTENNAS-1:0] hit;
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
+    logic nonempty;
+    logic [35:0] head;
+    logic [3:0] distance;
+    logic stale;
+    logic pop;
+
+    assign distance = head[35:32] - release_tag;
+    assign hit[a] = nonempty && distance == 4'd0;
+    assign stale = nonempty && distance[3];
+    assign pop = release_copy[a] ? hit[a] : stale;
+
+    output_stage_fifo #(
+      .DEPTH (FIFO_DEPTH),
+      .WIDTH (36)
+    ) u_fifo (
+      .clk       (clk),
+      .rst_n     (leaf_rst_n[FIFO_LEAF + a / 4]),
+      .push      (result_valid[a]),
+      .push_data ({row_tag, result_iq[a]}),
+      .pop       (pop),
+      .nonempty  (nonempty),
+      .head      (head)
+    );
+
+    // The leaves release late, so the pins take the synchronizer output
+    // directly and no output leaves after the first edge of a reset.
+    always_ff @(posedge clk) begin
+      out_valid[a] <= release_copy[a] && early_rst_n;
+      out_data[a*32 +: 32] <= release_copy[a] && hit[a] && early_rst_n ? head[31:0] : '0;
+    end
+  end
+
+  // results missing at release
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n[CONTROL_LEAF]) begin
+      missing_valid <= 1'b0;
+    end else begin
+      missing_valid <= release_common;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    missing_count <= 4'(ANTENNAS - $countones(hit));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n[CONTROL_LEAF]) begin
+      released_valid <= 1'b0;
+    end else begin
+      released_valid <= release_common;
+    end
+  end
+
+  assign released_data = out_data;
+
+endmodule

@@ -1,0 +1,425 @@
+// Register file
+
+module register_file
+  import dpd_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  input  logic                              cfg_req_valid,
+  input  logic                              cfg_req_write,
+  input  logic [15:0]                       cfg_req_address,
+  input  logic [31:0]                       cfg_req_data,
+  output logic                              cfg_rsp_valid,
+  output logic [1:0]                        cfg_rsp_status,
+  output logic [31:0]                       cfg_rsp_data,
+
+  output logic                              cap_req_valid,
+  output logic                              cap_req_write,
+  output logic [15:0]                       cap_req_address,
+  output logic [31:0]                       cap_req_data,
+  input  logic                              cap_rsp_valid,
+  input  logic [1:0]                        cap_rsp_status,
+  input  logic [31:0]                       cap_rsp_data,
+
+  output logic [2:0]                        selected_set,
+  output logic [SETS-1:0][LAYERS-1:0][20:0] layer_tables,
+  output logic [SETS-1:0][TAPS*8-1:0]       tap_delays,
+  input  logic [SETS-1:0]                   sets_waiting,
+  input  logic [SETS-1:0]                   sets_running,
+
+  input  logic [15:0]                       framing_errors,
+  input  logic [15:0]                       overruns,
+  input  logic [8:0]                        history,
+  output logic                              clear_framing,
+  output logic                              clear_overruns,
+  input  logic                              missing_valid,
+  input  logic [3:0]                        missing_count,
+
+  output logic                              post_valid,
+  output logic [2:0]                        post_tile,
+  output logic [7:0]                        post_address,
+  output logic [63:0]                       post_data,
+  input  logic                              buffer_full,
+  input  logic [2:0]                        buffer_set
+);
+
+  localparam int SET_LEAVES = 5;
+  localparam int OTHER_LEAVES = 4;
+  localparam int LEAVES = SETS * SET_LEAVES + OTHER_LEAVES;
+  localparam int OTHER_LEAF = SETS * SET_LEAVES;
+
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_CONTROL = 16'h0001;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0002;
+  localparam logic [15:0] ADDRESS_FRAMING = 16'h0003;
+  localparam logic [15:0] ADDRESS_OVERRUNS = 16'h0004;
+  localparam logic [15:0] ADDRESS_MISSING = 16'h0005;
+  localparam logic [15:0] ADDRESS_HISTORY = 16'h0006;
+  localparam logic [15:0] ADDRESS_WEIGHT_ADDR = 16'h0008;
+  localparam logic [15:0] ADDRESS_WEIGHT_LOW = 16'h0009;
+  localparam logic [15:0] ADDRESS_WEIGHT_HIGH = 16'h000A;
+  localparam logic [15:0] ADDRESS_CAPTURE_CONTROL = 16'h0010;
+  localparam int MAX_TERMS = 32;
+  localparam int LAST_HIDDEN_WORDS = 27;
+
+  logic [LEAVES-1:0] leaf_rst_n;
+
+  dpd_top_reset_fanout #(
+    .LEAVES (LEAVES)
+  ) u_reset_fanout (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .leaf_rst_n (leaf_rst_n)
+  );
+
+  // address decode
+  logic is_capture;
+  logic is_status;
+  logic is_set;
+  logic [2:0] address_set;
+  logic [2:0] address_offset;
+
+  assign is_capture = cfg_req_address[15:4] == 12'h001;
+  assign is_status = cfg_req_address == ADDRESS_STATUS;
+  assign is_set = cfg_req_address[15:6] == 10'b0000_0001_00;
+  assign address_set = cfg_req_address[5:3];
+  assign address_offset = cfg_req_address[2:0];
+
+  // request sequence
+  typedef enum logic [2:0] {
+    IDLE,
+    DECIDE,
+    CHECK_LOAD,
+    CHECK_SUM,
+    CAPTURE
+  } state_t;
+
+  state_t state;
+  logic forward;
+
+  assign forward = is_capture || (is_status && !cfg_req_write);
+
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n[OTHER_LEAF]) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (cfg_req_valid) begin
+            if (forward) begin
+              state <= CAPTURE;
+            end else if (cfg_req_write && cfg_req_address == ADDRESS_CONTROL) begin
+              state <= CHECK_LOAD;
+            end else begin
+              state <= DECIDE;
+            end
+          end
+        end
+        CHECK_LOAD: state <= CHECK_SUM;
+        CHECK_SUM: state <= DECIDE;
+        CAPTURE: begin
+          if (cap_rsp_valid) begin
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // capture registers, and STATUS bits 1 and 2 read from CAPTURE_CONTROL
+  assign cap_req_valid = state == IDLE && cfg_req_valid && forward;
+  assign cap_req_write = cfg_req_write && !is_status;
+  assign cap_req_address = is_status ? ADDRESS_CAPTURE_CONTROL : cfg_req_address;
+  assign cap_req_data = cfg_req_data;
+
+  // stored registers
+  logic [2:0] selected;
+  (* keep *) logic [2:0] selected_copy;
+  logic [SETS-1:0][LAYERS-1:0][20:0] layer;
+  logic [SETS-1:0][31:0] taps_own;
+  logic [SETS-1:0][15:0] taps_neighbour;
+  logic [10:0] weight_address;
+  logic [31:0] weight_low;
+  logic [15:0] missing_results;
+
+  assign selected_set = selected_copy;
+  assign layer_tables = layer;
+
+  for (genvar s = 0; s < SETS; s++) begin : g_taps
+    assign tap_delays[s] = {taps_neighbour[s], taps_own[s]};
+  end
+
+  // sets in use
+  logic [SETS-1:0] in_use;
+
+  assign in_use = sets_waiting | sets_running | (SETS'(1) << selected);
+
+  // table check of the set that CONTROL selects
+  logic [LAYERS-1:0][20:0] check_table;
+  logic check_valid;
+  logic table_valid;
+
+  always_ff @(posedge clk) begin
+    if (state == CHECK_LOAD) begin
+      check_table <= layer[cfg_req_data[2:0]];
+    end
+  end
+
+  always_comb begin
+    logic active;
+    logic [LAYERS-1:0] layer_active;
+    logic [10:0] total;
+    logic [10:0] hidden;
+    logic [10:0] words;
+    table_valid = 1'b1;
+    active = 1'b1;
+    total = '0;
+    hidden = '0;
+    for (int l = 0; l < LAYERS; l++) begin
+      active = active && check_table[l][5:0] != 6'd0 && check_table[l][9:6] != 4'd0;
+      layer_active[l] = active;
+    end
+    for (int l = 0; l < LAYERS; l++) begin
+      words = 11'(check_table[l][5:0] * check_table[l][9:6]);
+      if (layer_active[l]) begin
+        total = total + words;
+        if (!check_table[l][20]) begin
+          hidden = hidden + words;
+        end else if ((l < LAYERS - 1 && layer_active[l < LAYERS - 1 ? l + 1 : l]) || check_table[l][9:6] != 4'd1) begin
+          table_valid = 1'b0;
+        end
+      end
+    end
+    if (total > 11'(BLOCK_WORDS) || hidden > 11'(LAST_HIDDEN_WORDS)) begin
+      table_valid = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == CHECK_SUM) begin
+      check_valid <= table_valid;
+    end
+  end
+
+  // decision on own registers
+  logic [1:0] status;
+  logic [31:0] read_data;
+  logic [2:0] weight_set;
+
+  assign weight_set = weight_address[7:5];
+
+  always_comb begin
+    status = STATUS_OK;
+    read_data = '0;
+    if (is_set) begin
+      if (address_offset < 3'd4) begin
+        read_data = 32'(layer[address_set][address_offset[1:0]]);
+        if (cfg_req_write && (in_use[address_set] || cfg_req_data[5:0] > 6'(MAX_TERMS))) begin
+          status = STATUS_ERROR;
+        end
+      end else if (address_offset == 3'd4) begin
+        read_data = taps_own[address_set];
+        if (cfg_req_write && (in_use[address_set] ||
+                              cfg_req_data[7:0] > 8'(MAX_DELAY) || cfg_req_data[15:8] > 8'(MAX_DELAY) ||
+                              cfg_req_data[23:16] > 8'(MAX_DELAY) || cfg_req_data[31:24] > 8'(MAX_DELAY))) begin
+          status = STATUS_ERROR;
+        end
+      end else if (address_offset == 3'd5) begin
+        read_data = 32'(taps_neighbour[address_set]);
+        if (cfg_req_write && (in_use[address_set] ||
+                              cfg_req_data[7:0] > 8'(MAX_DELAY) || cfg_req_data[15:8] > 8'(MAX_DELAY))) begin
+          status = STATUS_ERROR;
+        end
+      end else begin
+        status = STATUS_ERROR;
+      end
+    end else begin
+      case (cfg_req_address)
+        ADDRESS_ID: begin
+          read_data = DEVICE_ID;
+          status = cfg_req_write ? STATUS_ERROR : STATUS_OK;
+        end
+        ADDRESS_CONTROL: begin
+          read_data = 32'(selected);
+          if (cfg_req_write) begin
+            if (!check_valid) begin
+              status = STATUS_ERROR;
+            end else if (buffer_full && buffer_set == cfg_req_data[2:0]) begin
+              status = STATUS_BUSY;
+            end
+          end
+        end
+        ADDRESS_STATUS: begin
+          status = STATUS_ERROR;
+        end
+        ADDRESS_FRAMING: begin
+          read_data = 32'(framing_errors);
+        end
+        ADDRESS_OVERRUNS: begin
+          read_data = 32'(overruns);
+        end
+        ADDRESS_MISSING: begin
+          read_data = 32'(missing_results);
+        end
+        ADDRESS_HISTORY: begin
+          read_data = 32'(history);
+          status = cfg_req_write ? STATUS_ERROR : STATUS_OK;
+        end
+        ADDRESS_WEIGHT_ADDR: begin
+          read_data = 32'(weight_address);
+        end
+        ADDRESS_WEIGHT_LOW: begin
+          read_data = weight_low;
+        end
+        ADDRESS_WEIGHT_HIGH: begin
+          if (!cfg_req_write || in_use[weight_set]) begin
+            status = STATUS_ERROR;
+          end else if (buffer_full) begin
+            status = STATUS_BUSY;
+          end
+        end
+        default: begin
+          status = STATUS_ERROR;
+        end
+      endcase
+    end
+    if (cfg_req_write || status != STATUS_OK) begin
+      read_data = '0;
+    end
+  end
+
+  logic commit;
+
+  assign commit = state == DECIDE && cfg_req_write && status == STATUS_OK;
+
+  // own response, one cycle after the decision
+  logic own_valid;
+  logic [1:0] own_status;
+  logic [31:0] own_data;
+
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n[OTHER_LEAF]) begin
+      own_valid <= 1'b0;
+    end else begin
+      own_valid <= state == DECIDE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      own_status <= status;
+      own_data <= read_data;
+    end
+  end
+
+  always_comb begin
+    if (state == CAPTURE) begin
+      cfg_rsp_valid = cap_rsp_valid;
+      cfg_rsp_status = cap_rsp_status;
+      cfg_rsp_data = cap_rsp_data;
+      if (is_status) begin
+        cfg_rsp_data = cap_rsp_status == STATUS_OK ? {29'd0, cap_rsp_data[4], cap_rsp_data[0], buffer_full} : '0;
+      end
+    end else begin
+      cfg_rsp_valid = own_valid;
+      cfg_rsp_status = own_status;
+      cfg_rsp_data = own_data;
+    end
+  end
+
+  // register writes
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n[OTHER_LEAF + 1]) begin
+      selected <= '0;
+      selected_copy <= '0;
+      weight_address <= '0;
+    end else if (commit) begin
+      if (cfg_req_address == ADDRESS_CONTROL) begin
+        selected <= cfg_req_data[2:0];
+        selected_copy <= cfg_req_data[2:0];
+      end
+      if (cfg_req_address == ADDRESS_WEIGHT_ADDR) begin
+        weight_address <= cfg_req_data[10:0];
+      end
+      if (cfg_req_address == ADDRESS_WEIGHT_HIGH) begin
+        weight_address[4:0] <= weight_address[4:0] + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n[OTHER_LEAF + 2]) begin
+      weight_low <= '0;
+    end else if (commit && cfg_req_address == ADDRESS_WEIGHT_LOW) begin
+      weight_low <= cfg_req_data;
+    end
+  end
+
+  for (genvar s = 0; s < SETS; s++) begin : g_set
+    for (genvar l = 0; l < LAYERS; l++) begin : g_layer
+      always_ff @(posedge clk) begin
+        if (!leaf_rst_n[s * SET_LEAVES + l]) begin
+          layer[s][l] <= '0;
+        end else if (commit && is_set && address_set == 3'(s) && address_offset == 3'(l)) begin
+          layer[s][l] <= cfg_req_data[20:0];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!leaf_rst_n[s * SET_LEAVES + 4]) begin
+        taps_own[s] <= '0;
+      end else if (commit && is_set && address_set == 3'(s) && address_offset == 3'd4) begin
+        taps_own[s] <= cfg_req_data;
+      end
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : g_neighbour
+      always_ff @(posedge clk) begin
+        if (!leaf_rst_n[s * SET_LEAVES + b]) begin
+          taps_neighbour[s][b*8 +: 8] <= '0;
+        end else if (commit && is_set && address_set == 3'(s) && address_offset == 3'd5) begin
+          taps_neighbour[s][b*8 +: 8] <= cfg_req_data[b*8 +: 8];
+        end
+      end
+    end
+  end
+
+  // weight post
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n[OTHER_LEAF + 1]) begin
+      post_valid <= 1'b0;
+    end else begin
+      post_valid <= commit && cfg_req_address == ADDRESS_WEIGHT_HIGH;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit && cfg_req_address == ADDRESS_WEIGHT_HIGH) begin
+      post_tile <= weight_address[10:8];
+      post_address <= weight_address[7:0];
+      post_data <= {cfg_req_data, weight_low};
+    end
+  end
+
+  // counters
+  assign clear_framing = commit && cfg_req_address == ADDRESS_FRAMING;
+  assign clear_overruns = commit && cfg_req_address == ADDRESS_OVERRUNS;
+
+  logic [15:0] missing_base;
+  logic [16:0] missing_sum;
+
+  assign missing_base = commit && cfg_req_address == ADDRESS_MISSING ? 16'd0 : missing_results;
+  assign missing_sum = {1'b0, missing_base} + 17'(missing_valid ? missing_count : 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n[OTHER_LEAF + 3]) begin
+      missing_results <= '0;
+    end else begin
+      missing_results <= missing_sum[16] ? 16'hFFFF : missing_sum[15:0];
+    end
+  end
+
+endmodule

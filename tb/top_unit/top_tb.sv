@@ -1,0 +1,704 @@
+// Top-level development testbench
+
+`timescale 1ns/1ps
+
+module top_tb;
+
+  import dpd_pkg::*;
+  import top_unit_pkg::*;
+
+  localparam realtime CLK_PERIOD = 0.941ns;
+  localparam realtime RING_PERIOD = 8ns;
+  localparam int MAX_GROUPS = 4096;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [ANTENNAS-1:0] in_valid = '0;
+  logic [ANTENNAS*32-1:0] in_data = '0;
+  logic [ANTENNAS-1:0] out_valid;
+  logic [ANTENNAS*32-1:0] out_data;
+  logic ring_in_valid = 1'b0;
+  logic [31:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic [TOP_CHAINS-1:0] scan_in = '0;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  // The ring clock runs faster in one phase, so that a request reaches the
+  // register file while the blocks of a deselected set still run.
+  realtime ring_period = RING_PERIOD;
+
+  always #(CLK_PERIOD / 2) clk = !clk;
+  always #(ring_period / 2) ring_clk = !ring_clk;
+
+  dpd_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .in_valid       (in_valid),
+    .in_data        (in_data),
+    .out_valid      (out_valid),
+    .out_data       (out_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $error("%s", message);
+    if (errors > 20) begin
+      $fatal(1, "too many errors");
+    end
+  endtask
+
+  // shadow of the configuration
+  logic [20:0] layer_shadow [SETS][LAYERS];
+  logic [7:0] delay_shadow [SETS][TAPS];
+  logic [63:0] weight_shadow [SETS][ANTENNAS][BLOCK_WORDS];
+
+  // model of the inputs
+  longint cycle = 0;
+  longint release_edge = -1;
+  longint last_taken = -1000;
+  bit in_reset = 1'b1;
+  int group_count = 0;
+  int framing_count = 0;
+  int overrun_count = 0;
+  logic [ANTENNAS*32-1:0] history [MAX_GROUPS];
+  longint take_cycle [MAX_GROUPS];
+
+  typedef struct {
+    longint due;
+    int group;
+  } expected_t;
+  logic [ANTENNAS*32-1:0] expected_data [MAX_GROUPS];
+  bit computed [MAX_GROUPS];
+  expected_t expected [$];
+  int outputs_checked = 0;
+
+  // reference output of one antenna for one group
+  function automatic logic [31:0] reference(input int set, input int antenna, input int group);
+    int window [16];
+    longint accumulator [SLOTS];
+    int pending_entry [$];
+    int pending_value [$];
+    int pending_visible [$];
+    int word;
+    int result_i;
+    int result_q;
+    bit active;
+    for (int e = 0; e < 16; e++) begin
+      window[e] = 0;
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      int source;
+      int back;
+      logic [31:0] sample;
+      source = k < 4 ? antenna : (k == 4 ? antenna - 1 : antenna + 1);
+      back = group - int'(delay_shadow[set][k]);
+      sample = '0;
+      if (back >= 0 && source >= 0 && source < ANTENNAS) begin
+        sample = history[back][source*32 +: 32];
+      end
+      window[2*k] = $signed(sample[31:16]);
+      window[2*k+1] = $signed(sample[15:0]);
+    end
+    word = 0;
+    result_i = 0;
+    result_q = 0;
+    active = 1'b1;
+    for (int l = 0; l < LAYERS; l++) begin
+      int terms;
+      int rounds;
+      terms = layer_shadow[set][l][5:0];
+      rounds = layer_shadow[set][l][9:6];
+      active = active && terms != 0 && rounds != 0;
+      if (active) begin
+        for (int r = 0; r < rounds; r++) begin
+          for (int i = 0; i < terms; i++) begin
+            for (int p = pending_entry.size() - 1; p >= 0; p--) begin
+              if (pending_visible[p] <= word) begin
+                window[pending_entry[p]] = pending_value[p];
+                pending_entry.delete(p);
+                pending_value.delete(p);
+                pending_visible.delete(p);
+              end
+            end
+            for (int j = 0; j < SLOTS; j++) begin
+              logic [15:0] entry;
+              int operand;
+              longint term;
+              entry = weight_shadow[set][antenna][word][16*j +: 16];
+              operand = entry[0] ? int'(BIAS_OPERAND) : window[entry[7:4]];
+              term = term_of(entry[15:8], operand);
+              accumulator[j] = i == 0 ? term : accumulator[j] + term;
+              if (i == terms - 1) begin
+                int y;
+                y = finish_of(accumulator[j], layer_shadow[set][l][18:14], layer_shadow[set][l][19]);
+                if (layer_shadow[set][l][20]) begin
+                  if (j == 0) result_i = y;
+                  if (j == 1) result_q = y;
+                end else begin
+                  pending_entry.push_back((layer_shadow[set][l][13:10] + 4 * r + j) % 16);
+                  pending_value.push_back(y);
+                  pending_visible.push_back(word + RAW_DISTANCE);
+                end
+              end
+            end
+            word++;
+          end
+        end
+      end
+    end
+    return {16'(result_i), 16'(result_q)};
+  endfunction
+
+  // input acceptance, per the sample input rules
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      in_reset = 1'b1;
+    end else if (in_reset) begin
+      in_reset = 1'b0;
+      release_edge = cycle + 1;
+    end
+    if (rst_n && !in_reset && cycle + 1 >= release_edge + RESET_RELEASE) begin
+      if (&in_valid) begin
+        if (cycle + 1 - last_taken >= GROUP_SPACING) begin
+          expected_t item;
+          last_taken = cycle + 1;
+          history[group_count] = in_data;
+          take_cycle[group_count] = cycle + 1;
+          take_set[group_count] = dut.u_register_file.selected;
+          item.due = cycle + 1 + LATENCY;
+          item.group = group_count;
+          computed[group_count] = 1'b0;
+          expected.push_back(item);
+          group_count++;
+        end else begin
+          overrun_count++;
+        end
+      end else if (|in_valid) begin
+        framing_count++;
+      end
+    end
+  end
+
+  // output check, every cycle
+  always @(posedge clk) begin
+    if (rst_n && !in_reset) begin
+      if (out_valid !== '0 && out_valid !== '1) begin
+        fail($sformatf("cycle %0d: out_valid %b", cycle + 1, out_valid));
+      end else if (out_valid === '1) begin
+        if (expected.size() == 0) begin
+          fail($sformatf("cycle %0d: output without a group", cycle + 1));
+        end else begin
+          expected_t item;
+          item = expected.pop_front();
+          if (item.due != cycle + 1) begin
+            fail($sformatf("group %0d: output in cycle %0d, due %0d", item.group, cycle + 1, item.due));
+          end
+          if (!computed[item.group]) begin
+            fail($sformatf("group %0d: output without a block", item.group));
+          end
+          for (int a = 0; a < ANTENNAS; a++) begin
+            if (out_data[a*32 +: 32] !== expected_data[item.group][a*32 +: 32]) begin
+              fail($sformatf("group %0d antenna %0d: got %h, expected %h", item.group, a,
+                             out_data[a*32 +: 32], expected_data[item.group][a*32 +: 32]));
+            end
+          end
+          outputs_checked++;
+        end
+      end else begin
+        if (out_data !== '0) begin
+          fail($sformatf("cycle %0d: out_data not zero without valid", cycle + 1));
+        end
+        if (expected.size() != 0 && expected[0].due <= cycle + 1) begin
+          fail($sformatf("group %0d: no output in cycle %0d", expected[0].group, cycle + 1));
+          void'(expected.pop_front());
+        end
+      end
+    end
+  end
+
+  // block starts: the wait of each group, the set snapshot and the sets in use
+  int block_group = 0;
+  longint worst_first_word = 0;
+  longint worst_release_slack = 1000;
+  int take_set [MAX_GROUPS];
+  longint running_until [SETS];
+  int refused_in_use = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      block_group = 0;
+      for (int s = 0; s < SETS; s++) running_until[s] = -1;
+    end else begin
+      // sets in use: at least the oldest waiting group's, at most every waiting group's
+      logic [SETS-1:0] lower;
+      logic [SETS-1:0] upper;
+      logic [SETS-1:0] in_use_now;
+      lower = SETS'(1) << dut.u_register_file.selected;
+      upper = lower;
+      if (block_group < group_count) begin
+        lower[take_set[block_group]] = 1'b1;
+      end
+      for (int n = block_group; n < group_count; n++) begin
+        upper[take_set[n]] = 1'b1;
+      end
+      for (int s = 0; s < SETS; s++) begin
+        if (running_until[s] >= cycle + 4) lower[s] = 1'b1;
+        if (running_until[s] >= cycle) upper[s] = 1'b1;
+      end
+      in_use_now = dut.u_register_file.in_use;
+      if ((in_use_now & lower) != lower || (in_use_now & ~upper) != '0) begin
+        fail($sformatf("cycle %0d: sets in use %b, expected from %b to %b", cycle + 1, in_use_now, lower, upper));
+      end
+      if (dut.u_register_file.state == dut.u_register_file.DECIDE &&
+          dut.u_register_file.status == STATUS_ERROR && dut.u_register_file.is_set &&
+          dut.u_register_file.address_set != dut.u_register_file.selected &&
+          dut.u_register_file.in_use[dut.u_register_file.address_set]) begin
+        refused_in_use++;
+      end
+      if (dut.u_sequencer.block_start) begin
+        if (int'(dut.u_sequencer.block_set) != take_set[block_group]) begin
+          fail($sformatf("block of group %0d copied set %0d, selected %0d at its first group",
+                         block_group, dut.u_sequencer.block_set, take_set[block_group]));
+        end
+        running_until[dut.u_sequencer.block_set] = cycle + 1 + BLOCK_WORDS;
+        // the block uses the set that was selected when its first group was taken
+        for (int s = 0; s < int'(dut.u_sequencer.block_rows); s++) begin
+          for (int a = 0; a < ANTENNAS; a++) begin
+            expected_data[block_group + s][a*32 +: 32] = reference(take_set[block_group], a, block_group + s);
+          end
+          computed[block_group + s] = 1'b1;
+        end
+        for (int s = 0; s < int'(dut.u_sequencer.block_rows); s++) begin
+          longint first_word;
+          longint slack;
+          first_word = cycle + 1 + 3 - take_cycle[block_group + s];
+          // row s is in the output FIFO 44 + s cycles after the start decision
+          slack = take_cycle[block_group + s] + LATENCY - 1 - (cycle + 1 + 44 + s);
+          if (first_word > worst_first_word) worst_first_word = first_word;
+          if (slack < worst_release_slack) worst_release_slack = slack;
+        end
+        block_group += int'(dut.u_sequencer.block_rows);
+      end
+    end
+  end
+
+  // ring requests
+  int tag = 0;
+
+  task automatic ring_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             output logic [1:0] status, output logic [31:0] read_data);
+    logic [7:0] this_tag;
+    bit got_header;
+    int waited;
+    this_tag = 8'(tag);
+    tag++;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {4'hD, 1'b0, write, 2'b00, this_tag, address};
+    @(negedge ring_clk);
+    ring_in_data = data;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    got_header = 1'b0;
+    waited = 0;
+    status = 2'd3;
+    read_data = '0;
+    forever begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("no response to %s of %h", write ? "write" : "read", address));
+        break;
+      end
+      if (got_header && ring_out_valid) begin
+        read_data = ring_out_data;
+        break;
+      end
+      if (ring_out_valid && ring_out_data[27] && ring_out_data[23:16] == this_tag) begin
+        got_header = 1'b1;
+        status = ring_out_data[25:24];
+      end
+    end
+  endtask
+
+  task automatic expect_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                               input logic [1:0] want_status, input string what);
+    logic [1:0] status;
+    logic [31:0] read_data;
+    ring_access(write, address, data, status, read_data);
+    if (status !== want_status) begin
+      fail($sformatf("%s: status %0d, expected %0d", what, status, want_status));
+    end
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] want, input string what);
+    logic [1:0] status;
+    logic [31:0] read_data;
+    ring_access(1'b0, address, '0, status, read_data);
+    if (status !== STATUS_OK || read_data !== want) begin
+      fail($sformatf("%s: read %h status %0d, expected %h", what, read_data, status, want));
+    end
+  endtask
+
+  // random network within the table rules, reading only defined entries
+  task automatic make_program(input int set, input int hidden_layers, input int terms_hidden,
+                              input int rounds_hidden, input int terms_out);
+    int word;
+    bit [15:0] defined_at [32];
+    int base;
+    bit [15:0] defined;
+    for (int l = 0; l < LAYERS; l++) begin
+      layer_shadow[set][l] = '0;
+    end
+    defined = 16'h0FFF;
+    word = 0;
+    base = 12;
+    for (int l = 0; l <= hidden_layers; l++) begin
+      bit output_layer;
+      int terms;
+      int rounds;
+      output_layer = l == hidden_layers;
+      terms = output_layer ? terms_out : terms_hidden;
+      rounds = output_layer ? 1 : rounds_hidden;
+      layer_shadow[set][l] = {output_layer, $urandom_range(1, 0) == 1 && !output_layer,
+                              5'($urandom_range(28, 16)),
+                              4'(base), 4'(rounds), 6'(terms)};
+      for (int r = 0; r < rounds; r++) begin
+        for (int i = 0; i < terms; i++) begin
+          for (int a = 0; a < ANTENNAS; a++) begin
+            for (int j = 0; j < SLOTS; j++) begin
+              logic [7:0] code;
+              logic [3:0] source;
+              bit bias;
+              int pick;
+              code = 8'($urandom_range(255, 0));
+              if ($urandom_range(9, 0) == 0) code = 8'h7F;
+              if ($urandom_range(9, 0) == 0) code = 8'h80 | 8'($urandom_range(7, 0));
+              bias = $urandom_range(7, 0) == 0;
+              do begin
+                pick = $urandom_range(15, 0);
+              end while (!defined[pick]);
+              source = 4'(pick);
+              weight_shadow[set][a][word][16*j +: 16] = {code, source, 3'b000, bias};
+            end
+          end
+          word++;
+          // results of a round become readable five words after its last word
+          if (word >= RAW_DISTANCE) begin
+            defined = defined | defined_at[word - RAW_DISTANCE];
+          end
+          defined_at[word - 1] = '0;
+          if (i == terms - 1 && !output_layer) begin
+            for (int j = 0; j < SLOTS; j++) begin
+              defined_at[word - 1][(base + 4 * r + j) % 16] = 1'b1;
+            end
+          end
+        end
+      end
+      base = (base + 4 * rounds) % 16;
+    end
+    for (int w = word; w < BLOCK_WORDS; w++) begin
+      for (int a = 0; a < ANTENNAS; a++) begin
+        weight_shadow[set][a][w] = {$urandom(), $urandom()};
+      end
+    end
+    $display("program for set %0d: %0d words", set, word);
+  endtask
+
+  task automatic load_set(input int set, input int words);
+    logic [1:0] status;
+    logic [31:0] read_data;
+    for (int l = 0; l < LAYERS; l++) begin
+      expect_access(1'b1, 16'(16'h0100 + 8 * set + l), 32'(layer_shadow[set][l]), STATUS_OK, "layer write");
+    end
+    expect_access(1'b1, 16'(16'h0104 + 8 * set),
+                  {delay_shadow[set][3], delay_shadow[set][2], delay_shadow[set][1], delay_shadow[set][0]},
+                  STATUS_OK, "own taps write");
+    expect_access(1'b1, 16'(16'h0105 + 8 * set), {16'd0, delay_shadow[set][5], delay_shadow[set][4]},
+                  STATUS_OK, "neighbour taps write");
+    for (int a = 0; a < ANTENNAS; a++) begin
+      expect_access(1'b1, 16'h0008, 32'({3'(a), 3'(set), 5'd0}), STATUS_OK, "weight address");
+      for (int w = 0; w < words; w++) begin
+        expect_access(1'b1, 16'h0009, weight_shadow[set][a][w][31:0], STATUS_OK, "weight low");
+        do begin
+          ring_access(1'b1, 16'h000A, weight_shadow[set][a][w][63:32], status, read_data);
+        end while (status == STATUS_BUSY);
+        if (status != STATUS_OK) begin
+          fail($sformatf("weight post set %0d tile %0d word %0d: status %0d", set, a, w, status));
+        end
+      end
+    end
+    $display("set %0d loaded", set);
+  endtask
+
+  // input drive, one cycle at a time at the falling edge
+  task automatic drive(input logic [ANTENNAS-1:0] valid);
+    @(negedge clk);
+    in_valid = valid;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      logic [15:0] sample_i;
+      logic [15:0] sample_q;
+      sample_i = 16'($urandom());
+      sample_q = 16'($urandom());
+      if ($urandom_range(15, 0) == 0) sample_i = 16'h8000;
+      if ($urandom_range(15, 0) == 0) sample_q = 16'h7FFF;
+      in_data[a*32 +: 32] = valid[a] ? {sample_i, sample_q} : 32'($urandom());
+    end
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) drive('0);
+  endtask
+
+  task automatic groups(input int count, input int spacing_low, input int spacing_high);
+    repeat (count) begin
+      int spacing;
+      drive('1);
+      spacing = $urandom_range(spacing_high, spacing_low);
+      if (spacing > 1) idle(spacing - 1);
+    end
+  endtask
+
+  task automatic compute_reset(input int length);
+    @(posedge clk);
+    #(CLK_PERIOD / 3);
+    rst_n = 1'b0;
+    expected.delete();
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    group_count = 0;
+    last_taken = -1000;
+    for (int s = 0; s < SETS; s++) begin
+      for (int l = 0; l < LAYERS; l++) layer_shadow[s][l] = '0;
+      for (int k = 0; k < TAPS; k++) delay_shadow[s][k] = '0;
+    end
+    framing_count = 0;
+    overrun_count = 0;
+  endtask
+
+  task automatic check_counters(input string when);
+    expect_read(16'h0003, 32'(framing_count), {when, ": FRAMING_ERRORS"});
+    expect_read(16'h0004, 32'(overrun_count), {when, ": OVERRUNS"});
+    expect_read(16'h0005, 32'd0, {when, ": MISSING_RESULTS"});
+    expect_read(16'h0006, 32'(group_count > 256 ? 256 : group_count), {when, ": HISTORY"});
+  endtask
+
+  initial begin
+    for (int s = 0; s < SETS; s++) begin
+      for (int l = 0; l < LAYERS; l++) layer_shadow[s][l] = '0;
+      for (int k = 0; k < TAPS; k++) delay_shadow[s][k] = '0;
+    end
+
+    // reset both domains
+    $display("reset");
+    repeat (60) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (20) @(posedge ring_clk);
+
+    // identification and plain refusals
+    $display("registers");
+    expect_read(16'h0000, DEVICE_ID, "ID");
+    expect_read(16'h0001, 32'd0, "CONTROL after reset");
+    expect_access(1'b1, 16'h0000, 32'd1, STATUS_ERROR, "write to ID");
+    expect_access(1'b0, 16'h000A, 32'd0, STATUS_ERROR, "read of WEIGHT_HIGH");
+    expect_access(1'b0, 16'h0007, 32'd0, STATUS_ERROR, "unmapped 0x0007");
+    expect_access(1'b0, 16'h0106, 32'd0, STATUS_ERROR, "unmapped 0x0106");
+    expect_access(1'b0, 16'h0200, 32'd0, STATUS_ERROR, "unmapped 0x0200");
+    expect_access(1'b1, 16'h0100, 32'd1 | (32'd1 << 6), STATUS_ERROR, "layer write to the selected set");
+    expect_access(1'b1, 16'h0108, 32'd33 | (32'd1 << 6), STATUS_ERROR, "layer write with T = 33");
+    expect_access(1'b1, 16'h010C, 32'd201, STATUS_ERROR, "tap delay 201");
+    expect_access(1'b1, 16'h010D, 32'd201 << 8, STATUS_ERROR, "neighbour delay 201");
+    expect_access(1'b1, 16'h010C, 32'hC8C8C8C8, STATUS_OK, "tap delays 200");
+    expect_read(16'h010C, 32'hC8C8C8C8, "tap delays read back");
+
+    // empty set 0: zero outputs at L, with history zero taps
+    $display("empty set");
+    groups(6, 8, 12);
+    idle(120);
+
+    // invalid tables refused at selection
+    layer_shadow[2][0] = {1'b1, 1'b0, 5'd9, 4'd0, 4'd2, 6'd4};
+    expect_access(1'b1, 16'h0110, 32'(layer_shadow[2][0]), STATUS_OK, "output layer with two rounds");
+    expect_access(1'b1, 16'h0001, 32'd2, STATUS_ERROR, "select a table with R = 2 output");
+    layer_shadow[2][0] = {1'b0, 1'b0, 5'd9, 4'd12, 4'd7, 6'd4};
+    expect_access(1'b1, 16'h0110, 32'(layer_shadow[2][0]), STATUS_OK, "hidden layer of 28 words");
+    expect_access(1'b1, 16'h0001, 32'd2, STATUS_ERROR, "select a hidden round ending at word 27");
+    layer_shadow[2][0] = {1'b1, 1'b0, 5'd9, 4'd12, 4'd1, 6'd30};
+    layer_shadow[2][1] = {1'b1, 1'b0, 5'd9, 4'd12, 4'd1, 6'd3};
+    expect_access(1'b1, 16'h0110, 32'(layer_shadow[2][0]), STATUS_OK, "output layer of 30");
+    expect_access(1'b1, 16'h0111, 32'(layer_shadow[2][1]), STATUS_OK, "second output layer");
+    expect_access(1'b1, 16'h0001, 32'd2, STATUS_ERROR, "select 33 words with two output layers");
+
+    // set 1: a biased network with taps up to 200
+    $display("load set 1");
+    make_program(1, 2, 5, 2, 6);
+    delay_shadow[1] = '{8'd0, 8'd1, 8'd3, 8'd200, 8'd0, 8'd2};
+    load_set(1, BLOCK_WORDS);
+    expect_access(1'b1, 16'h0001, 32'd1, STATUS_OK, "select set 1");
+    expect_access(1'b1, 16'h0104 + 8, 32'd0, STATUS_ERROR, "tap write to the selected set");
+
+    // traffic at several rates
+    $display("traffic");
+    groups(1, 40, 40);
+    groups(40, 10, 10);
+    groups(80, 8, 8);
+    groups(60, 8, 12);
+    idle(60);
+    groups(30, 31, 31);
+    groups(30, 16, 16);
+    groups(40, 8, 60);
+    idle(150);
+    check_counters("after traffic");
+
+    // framing errors and overruns keep later samples aligned
+    $display("errors");
+    repeat (20) begin
+      drive('1);
+      idle($urandom_range(6, 1));
+      drive(8'(1) << $urandom_range(7, 0));
+      drive('1);
+      idle(8);
+    end
+    idle(150);
+    check_counters("after errors");
+    expect_access(1'b1, 16'h0003, 32'd0, STATUS_OK, "clear FRAMING_ERRORS");
+    expect_access(1'b1, 16'h0004, 32'd0, STATUS_OK, "clear OVERRUNS");
+    framing_count = 0;
+    overrun_count = 0;
+    check_counters("after clear");
+
+    // posted weights at the full rate wait for a free bank cycle
+    $display("posted weights");
+    make_program(3, 1, 6, 2, 8);
+    delay_shadow[3] = '{8'd4, 8'd0, 8'd2, 8'd1, 8'd7, 8'd5};
+    fork
+      groups(120, 8, 8);
+      begin
+        logic [1:0] status;
+        logic [31:0] read_data;
+        repeat (100) @(posedge clk);
+        expect_access(1'b1, 16'h0008, 32'({3'd5, 3'd3, 5'd0}), STATUS_OK, "weight address, set 3");
+        expect_access(1'b1, 16'h0009, weight_shadow[3][5][0][31:0], STATUS_OK, "weight low");
+        expect_access(1'b1, 16'h000A, weight_shadow[3][5][0][63:32], STATUS_OK, "post during the full rate");
+        expect_read(16'h0002, 32'd1, "STATUS with a waiting word");
+        expect_access(1'b1, 16'h000A, 32'd0, STATUS_BUSY, "second post during the full rate");
+        for (int l = 0; l < LAYERS; l++) begin
+          expect_access(1'b1, 16'(16'h0118 + l), 32'(layer_shadow[3][l]), STATUS_OK, "set 3 layer");
+        end
+        expect_access(1'b1, 16'h0001, 32'd3, STATUS_BUSY, "select set 3 with its word waiting");
+        expect_access(1'b1, 16'h0108, 32'd0, STATUS_ERROR, "layer write to the selected set 1");
+      end
+    join
+    idle(150);
+    expect_read(16'h0002, 32'd0, "STATUS after the stream");
+    load_set(3, BLOCK_WORDS);
+
+    // set switch in a gap
+    $display("set switch");
+    expect_access(1'b1, 16'h0001, 32'd3, STATUS_OK, "select set 3");
+    groups(50, 8, 14);
+    idle(150);
+    expect_access(1'b1, 16'h0108, 32'(layer_shadow[1][0]), STATUS_OK, "write to set 1 once out of use");
+
+    // set switch in traffic: the old set stays in use while its blocks last
+    $display("set switch in traffic");
+    fork
+      groups(90, 31, 31);
+      begin
+        logic [1:0] status;
+        logic [31:0] read_data;
+        int old_set;
+        int new_set;
+        repeat (150) @(posedge clk);
+        ring_period = 1.3ns;
+        old_set = 3;
+        new_set = 1;
+        repeat (8) begin
+          expect_access(1'b1, 16'h0001, 32'(new_set), STATUS_OK, "select in traffic");
+          ring_access(1'b1, 16'(16'h0104 + 8 * old_set),
+                      {delay_shadow[old_set][3], delay_shadow[old_set][2], delay_shadow[old_set][1], delay_shadow[old_set][0]},
+                      status, read_data);
+          $display("tap write to set %0d just after its deselection: status %0d", old_set, status);
+          repeat (100) @(posedge clk);
+          expect_access(1'b1, 16'(16'h0104 + 8 * old_set),
+                        {delay_shadow[old_set][3], delay_shadow[old_set][2], delay_shadow[old_set][1], delay_shadow[old_set][0]},
+                        STATUS_OK, "tap write 100 cycles after the deselection");
+          old_set = new_set;
+          new_set = new_set == 1 ? 3 : 1;
+        end
+        ring_period = RING_PERIOD;
+      end
+    join
+    idle(150);
+
+    // compute reset in mid-traffic
+    $display("compute reset in traffic");
+    fork
+      groups(30, 8, 9);
+      begin
+        repeat (120) @(posedge clk);
+        compute_reset(48);
+      end
+    join
+    idle(150);
+    check_counters("after compute reset");
+
+    // first groups after a reset: cycle k+5 is ignored, k+6 is taken
+    $display("first cycle after reset");
+    compute_reset(48);
+    idle(4);
+    drive('1);
+    drive('1);
+    idle(10);
+    groups(20, 8, 12);
+    idle(150);
+    check_counters("after second compute reset");
+
+    // long delays right after the reset read zero
+    $display("history after reset");
+    make_program(4, 1, 4, 1, 5);
+    delay_shadow[4] = '{8'd0, 8'd200, 8'd100, 8'd3, 8'd150, 8'd199};
+    load_set(4, 12);
+    expect_access(1'b1, 16'h0001, 32'd4, STATUS_OK, "select set 4");
+    groups(250, 8, 10);
+    idle(150);
+    check_counters("end");
+
+    $display("FIGURE worst_first_word_cycles %0d", worst_first_word);
+    $display("FIGURE worst_release_slack_cycles %0d", worst_release_slack);
+    $display("%0d outputs checked, %0d writes refused for a set in use by blocks", outputs_checked, refused_in_use);
+    if (errors == 0 && outputs_checked > 0) begin
+      $display("TOP UNIT PASS");
+    end else begin
+      $display("TOP UNIT FAIL: %0d errors", errors);
+      $fatal(1, "top_tb failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(5ms);
+    $fatal(1, "watchdog");
+  end
+
+endmodule

@@ -3,12 +3,14 @@
 TOP := build/dpd_top
 export TOP_VIEWS := $(TOP)/views
 TOP_FLOW := $(KIT_FLOW) flow/top/config.tcl flow/top/procs.tcl
+TOP_MODE_SDCS := constraints/dpd_top.shift.sdc
 LEVELS += top
 ALL += synth-top place-top
+CI += ci-top
 
 # top sources; the tile enters synthesis and layout by its views alone
 TOP_FILES ?= $(or $(shell python3 scripts/design_files.py designs/dpd_top.json), \
-  rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+  $(shell python3 scripts/design_files.py design.json), rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 TOP_SYNTH_FILES := $(filter-out $(filter-out rtl/dpd_pkg.sv rtl/clock_gate.sv,$(TILE_FILES)),$(TOP_FILES))
 TOP_MACRO_LIBS = $(shell tclsh flow/top/files.tcl liberty SS)
 
@@ -47,14 +49,14 @@ synth-top: $(TOP)/synth/dpd_top.v
 # top layout stages: $(1) stage, $(2) checkpoint of the stage before
 define top_stage
 $(TOP)/$(1)/stamp: $(2) FORCE
-	@scripts/stamp.sh $$@ $(2) $(TOP)/synth/dpd_top.sdc flow/top/$(1).tcl $(TOP_FLOW) $(TILE_VIEWS) \
-	  -- "$(PNR_VERSION)"
+	@scripts/stamp.sh $$@ $(2) $(TOP)/synth/dpd_top.sdc $(TOP_MODE_SDCS) flow/top/$(1).tcl $(TOP_FLOW) \
+	  $(TILE_VIEWS) -- "$(PNR_VERSION)"
 
 $(TOP)/$(1)/$(1).odb: $(TOP)/$(1)/stamp
 	@echo "== dpd_top $(1)"
 	@rm -f $$(@D)/$(1).def
-	STAGE_IN=$(2) STAGE_OUT=$$(@D) STAGE_SDC=$(TOP)/synth/dpd_top.sdc SYNTH_NETLIST=$(TOP)/synth/dpd_top.v \
-	  $(PNR) flow/top/$(1).tcl 2>&1 | tee $$(@D)/log.txt
+	STAGE_IN=$(2) STAGE_OUT=$$(@D) STAGE_SDC=$(TOP)/synth/dpd_top.sdc STAGE_MODE_SDCS="$(TOP_MODE_SDCS)" \
+	  SYNTH_NETLIST=$(TOP)/synth/dpd_top.v $(PNR) flow/top/$(1).tcl 2>&1 | tee $$(@D)/log.txt
 
 $(1)-top: $(TOP)/$(1)/$(1).odb
 .PHONY: $(1)-top
@@ -74,6 +76,11 @@ check-floorplan-top: $(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	CHECK_DEF=$(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).def CHECK_CONFIG=scripts/check_floorplan_top.tcl \
 	  openroad $(CHECK_FLOORPLAN_ARGS)
 
+# sign-off's early checks of constraints and taps on the placed top
+early-top: $(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
+	@echo "== dpd_top early sign-off after $(CHECK_STAGE)"
+	signoff run signoff/dpd_top.toml --early $(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).def
+
 # picture of the placed top
 picture-top: $(TOP)/dpl/dpl.odb
 	PICTURE_DEF=$(TOP)/dpl/dpl.def PICTURE_PNG=$(TOP)/dpl/dpl.png QT_QPA_PLATFORM=offscreen \
@@ -85,7 +92,7 @@ ci-top:
 	$(MAKE) gpl-top
 	$(MAKE) check-floorplan-top check-floorplan-top-bad CHECK_STAGE=gpl
 
-.PHONY: views-top synth-top place-top check-floorplan-top picture-top ci-top
+.PHONY: views-top synth-top place-top check-floorplan-top early-top picture-top ci-top
 
 # the top's check on deliberately wrong settings must fail
 check-floorplan-top-bad: $(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).odb

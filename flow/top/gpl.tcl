@@ -149,3 +149,11 @@ stage_report $out $target_setup_slack
 
 stage_write $out gpl
 write_verilog -remove_cells [list $kit_tap_cell] $out/$design_top.v
+
+# check the constraints of the other modes
+# Each file replaces the clocks, case analysis and port delays of the one
+# before, once the checkpoint is written.
+foreach sdc $::env(STAGE_MODE_SDCS) {
+  stage_read_sdc $sdc
+  stage_check_constraints
+}

@@ -1,0 +1,257 @@
+// Multiply-accumulate lane
+
+module tile_lane
+  import dpd_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [WINDOW_ENTRIES-1:0][SAMPLE_BITS-1:0] window_row,
+
+  input  logic [WINDOW_ENTRIES-1:0] operand_select,
+  input  logic operand_bias,
+  input  logic weight_negative,
+  input  logic [3:0] weight_fine,
+  input  logic [3:0] weight_significand,
+  input  logic [3:0] weight_coarse,
+
+  input  logic round_first,
+  input  logic [4:0] round_shift,
+  input  logic round_last,
+  input  logic round_relu,
+  input  logic round_output,
+  input  logic [3:0] round_dest,
+
+  output logic [SAMPLE_BITS-1:0] result,
+  output logic [WINDOW_ENTRIES-1:0] window_write,
+  output logic result_write
+);
+
+  localparam int OPERAND_BITS = SAMPLE_BITS + 3;
+  localparam int PRODUCT_BITS = OPERAND_BITS + 4;
+  localparam int TERM_BITS = SAMPLE_BITS + 4 + 14;
+  localparam int TERM_SPLIT = TERM_BITS / 2;
+  localparam int EXTENDED_BITS = ACC_BITS + 1;
+
+  // operand select and weight fields
+  logic [WINDOW_ENTRIES-1:0] select_q;
+  logic bias_q;
+  logic negative_1_q;
+  logic [3:0] fine_q;
+
+  always_ff @(posedge clk) begin
+    select_q <= operand_select;
+    bias_q <= operand_bias;
+    negative_1_q <= weight_negative;
+    fine_q <= weight_fine;
+  end
+
+  // stage A: window read, fine alignment, sign flip
+  logic [SAMPLE_BITS-1:0] operand;
+  logic [OPERAND_BITS-1:0] operand_aligned;
+
+  always_comb begin
+    operand = bias_q ? BIAS_OPERAND : '0;
+    for (int e = 0; e < WINDOW_ENTRIES; e++) begin
+      operand |= window_row[e] & {SAMPLE_BITS{select_q[e]}};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < OPERAND_BITS; i++) begin
+      operand_aligned[i] = 1'b0;
+      for (int f = 0; f < 4; f++) begin
+        if (i >= f) begin
+          operand_aligned[i] |= fine_q[f] & operand[(i - f < SAMPLE_BITS) ? i - f : SAMPLE_BITS - 1];
+        end
+      end
+    end
+  end
+
+  logic [OPERAND_BITS-1:0] operand_q;
+  logic negative_2_q;
+  logic [3:0] significand_q;
+  logic [3:0] coarse_low_q;
+  logic [3:0] coarse_high_q;
+
+  always_ff @(posedge clk) begin
+    operand_q <= operand_aligned ^ {OPERAND_BITS{negative_1_q}};
+    negative_2_q <= negative_1_q;
+    significand_q <= weight_significand;
+    coarse_low_q <= weight_coarse;
+    coarse_high_q <= weight_coarse;
+  end
+
+  // stage B: product and coarse alignment
+  // The operand holds the ones' complement for a negative weight, so adding
+  // the significand once more completes the two's complement product.
+  logic signed [PRODUCT_BITS-1:0] product;
+  logic [TERM_BITS-1:0] term;
+
+  logic signed [PRODUCT_BITS-1:0] operand_wide;
+  logic signed [PRODUCT_BITS-1:0] significand_wide;
+  logic signed [PRODUCT_BITS-1:0] correction;
+
+  always_comb begin
+    operand_wide = PRODUCT_BITS'($signed(operand_q));
+    significand_wide = PRODUCT_BITS'(significand_q);
+    correction = PRODUCT_BITS'(negative_2_q ? significand_q : 4'd0);
+    product = operand_wide * significand_wide + correction;
+  end
+
+  always_comb begin
+    for (int i = 0; i < TERM_BITS; i++) begin
+      term[i] = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        if (i >= 4 * c) begin
+          term[i] |= (i < TERM_SPLIT ? coarse_low_q[c] : coarse_high_q[c])
+                   & product[(i - 4 * c < PRODUCT_BITS) ? i - 4 * c : PRODUCT_BITS - 1];
+        end
+      end
+    end
+  end
+
+  logic [TERM_BITS-1:0] term_q;
+  logic clear_low_q;
+  logic clear_high_q;
+
+  always_ff @(posedge clk) begin
+    term_q <= term;
+    clear_low_q <= round_first;
+    clear_high_q <= round_first;
+  end
+
+  // stage C: accumulate
+  localparam int ACC_SPLIT = ACC_BITS / 2;
+
+  logic [ACC_BITS-1:0] acc_q;
+  logic [ACC_BITS-1:0] acc_kept;
+
+  assign acc_kept = {acc_q[ACC_BITS-1:ACC_SPLIT] & {(ACC_BITS - ACC_SPLIT){~clear_high_q}},
+                     acc_q[ACC_SPLIT-1:0] & {ACC_SPLIT{~clear_low_q}}};
+
+  logic [3:0] shift_coarse_q;
+  logic [2:0] shift_low_q;
+  logic [2:0] shift_high_q;
+
+  always_ff @(posedge clk) begin
+    acc_q <= acc_kept + {{(ACC_BITS - TERM_BITS){term_q[TERM_BITS-1]}}, term_q};
+    shift_coarse_q <= 4'b0001 << round_shift[4:3];
+    shift_low_q <= round_shift[2:0];
+    shift_high_q <= round_shift[2:0];
+  end
+
+  // stage D: output shift with guard, sticky and range
+  // The accumulator is taken with one zero below it, so bit 0 of the shifted
+  // word is the guard bit. Bits that leave at the top must all equal the sign
+  // for the result to fit in 16 bits.
+  localparam int WIDTH_1 = SAMPLE_BITS + 1 + 7;
+  localparam int WIDTH_2 = SAMPLE_BITS + 1 + 3;
+  localparam int WIDTH_3 = SAMPLE_BITS + 1 + 1;
+  localparam int WIDTH_4 = SAMPLE_BITS + 1;
+
+  logic sign;
+  logic [EXTENDED_BITS-1:0] extended;
+  logic [WIDTH_1-1:0] level_1;
+  logic [WIDTH_2-1:0] level_2;
+  logic [WIDTH_3-1:0] level_3;
+  logic [WIDTH_4-1:0] level_4;
+  logic sticky;
+  logic fits;
+
+  assign sign = acc_q[ACC_BITS-1];
+  assign extended = {acc_q, 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < WIDTH_1; i++) begin
+      level_1[i] = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        level_1[i] |= shift_coarse_q[c] & ((i + 8 * c < EXTENDED_BITS) ? extended[i + 8 * c] : sign);
+      end
+    end
+    for (int i = 0; i < WIDTH_2; i++) begin
+      level_2[i] = (i < WIDTH_2 / 2 ? shift_low_q[2] : shift_high_q[2]) ? level_1[i + 4] : level_1[i];
+    end
+    for (int i = 0; i < WIDTH_3; i++) begin
+      level_3[i] = (i < WIDTH_3 / 2 ? shift_low_q[1] : shift_high_q[1]) ? level_2[i + 2] : level_2[i];
+    end
+    for (int i = 0; i < WIDTH_4; i++) begin
+      level_4[i] = (i < WIDTH_4 / 2 ? shift_low_q[0] : shift_high_q[0]) ? level_3[i + 1] : level_3[i];
+    end
+  end
+
+  always_comb begin
+    sticky = (shift_coarse_q[1] & |extended[7:0])
+           | (shift_coarse_q[2] & |extended[15:0])
+           | (shift_coarse_q[3] & |extended[23:0])
+           | (shift_low_q[2] & |level_1[3:0])
+           | (shift_low_q[1] & |level_2[1:0])
+           | (shift_low_q[0] & level_3[0]);
+    fits = ~(shift_coarse_q[0] & |(extended[EXTENDED_BITS-2:WIDTH_1] ^ {(EXTENDED_BITS - 1 - WIDTH_1){sign}}))
+         & ~(shift_coarse_q[1] & |(extended[EXTENDED_BITS-2:WIDTH_1 + 8] ^ {(EXTENDED_BITS - 9 - WIDTH_1){sign}}))
+         & (shift_low_q[2] | ~|(level_1[WIDTH_1-1:WIDTH_2] ^ {(WIDTH_1 - WIDTH_2){sign}}))
+         & (shift_low_q[1] | ~|(level_2[WIDTH_2-1:WIDTH_3] ^ {(WIDTH_2 - WIDTH_3){sign}}))
+         & (shift_low_q[0] | (level_3[WIDTH_3-1] == sign))
+         & (level_4[WIDTH_4-1] == sign);
+  end
+
+  logic [SAMPLE_BITS-1:0] quotient_q;
+  logic guard_q;
+  logic sticky_q;
+  logic fits_q;
+  logic sign_q;
+  logic relu_q;
+  logic [3:0] dest_q;
+  logic hidden_write_q;
+  logic result_write_q;
+
+  always_ff @(posedge clk) begin
+    quotient_q <= level_4[WIDTH_4-1:1];
+    guard_q <= level_4[0];
+    sticky_q <= sticky;
+    fits_q <= fits;
+    sign_q <= sign;
+    relu_q <= round_relu;
+    dest_q <= round_dest;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hidden_write_q <= 1'b0;
+      result_write_q <= 1'b0;
+    end else begin
+      hidden_write_q <= round_last & ~round_output;
+      result_write_q <= round_last & round_output;
+    end
+  end
+
+  // stage E: round half to even, saturate, ReLU
+  logic round_up;
+  logic [SAMPLE_BITS-1:0] rounded;
+  logic overflow;
+  logic [SAMPLE_BITS-1:0] limited;
+
+  always_comb begin
+    round_up = guard_q & (sticky_q | quotient_q[0]);
+    rounded = quotient_q + {{(SAMPLE_BITS - 1){1'b0}}, round_up};
+    overflow = round_up & (quotient_q == {1'b0, {(SAMPLE_BITS - 1){1'b1}}});
+    if (!fits_q) begin
+      limited = {sign_q, {(SAMPLE_BITS - 1){~sign_q}}};
+    end else if (overflow) begin
+      limited = {1'b0, {(SAMPLE_BITS - 1){1'b1}}};
+    end else begin
+      limited = rounded;
+    end
+    result = (relu_q & limited[SAMPLE_BITS-1]) ? '0 : limited;
+  end
+
+  // window write strobes
+  always_comb begin
+    for (int e = 0; e < WINDOW_ENTRIES; e++) begin
+      window_write[e] = hidden_write_q & (dest_q == 4'(e));
+    end
+  end
+
+  assign result_write = result_write_q;
+
+endmodule

@@ -2,13 +2,14 @@
 
 source flow/common/stage.tcl
 source flow/top/config.tcl
+source flow/top/procs.tcl
 set out $::env(STAGE_OUT)
 file mkdir $out
 
 stage_read_liberty [top_macro_liberty SS]
 read_db $::env(STAGE_IN)
 stage_read_sdc $::env(STAGE_SDC)
-stage_set_wires
+top_set_wires
 set_dont_use $kit_dont_use
 
 # free the scan enable, as in global placement
@@ -36,6 +37,31 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
 stage_check_constraints
 stage_report $out $target_setup_slack
+
+# report the worst path through each interface of the top
+# Clock pins of the macros are left out of the pin sets.
+proc data_pins {cells direction} {
+  set pins {}
+  foreach pin [get_pins -of_objects $cells -filter "direction == $direction"] {
+    if {![string match */clk [get_full_name $pin]]} { lappend pins $pin }
+  }
+  return $pins
+}
+set tiles [get_cells -filter "ref_name == $tile_master"]
+set memories [get_cells -filter "ref_name =~ fakeram*"]
+file delete $out/interfaces.txt
+foreach {name through} [list \
+    "sample inputs" [get_ports in_*] \
+    "tile inputs" [data_pins $tiles input] \
+    "tile outputs" [data_pins $tiles output] \
+    "memory inputs" [data_pins $memories input] \
+    "memory outputs" [data_pins $memories output] \
+    "sample outputs" [get_ports out_*]] {
+  set path [lindex [find_timing_paths -through $through -path_delay max -group_path_count 1] 0]
+  puts [format "interface: %-15s worst setup slack %7.1f ps, %s to %s" $name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  report_checks -through $through -path_delay max -digits 1 >> $out/interfaces.txt
+}
 
 stage_write $out dpl
 write_verilog -remove_cells [list $kit_tap_cell] $out/$design_top.v

@@ -2,13 +2,14 @@
 
 source flow/common/stage.tcl
 source flow/top/config.tcl
+source flow/top/procs.tcl
 set out $::env(STAGE_OUT)
 file mkdir $out
 
 stage_read_liberty [top_macro_liberty SS]
 read_db $::env(STAGE_IN)
 stage_read_sdc $::env(STAGE_SDC)
-stage_set_wires
+top_set_wires
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 

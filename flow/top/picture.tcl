@@ -8,8 +8,8 @@ read_lef $kit_tech_lef
 foreach lef [concat $kit_cell_lefs [top_macro_lefs]] { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-# draw the whole die
-# Display controls are refused outside the GUI, so the picture shows every
-# layer, the power mesh included.
-save_image -resolution 0.5 $::env(PICTURE_PNG)
+# draw the whole die without the power mesh
+# At 0.25 um a pixel every standard cell is still drawn.
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"

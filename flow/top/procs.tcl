@@ -41,3 +41,11 @@ proc strap_pattern {master layer_name} {
   set pitch [expr {[lindex $lows 2] - [lindex $lows 0]}]
   return [list [um $width] [um $gap] [um $pitch] [um [lindex $lows 0]] $first_type]
 }
+
+# set wire estimates, with the resistance that the platform leaves out on
+# the mesh layers
+proc top_set_wires {} {
+  stage_set_wires
+  set_layer_rc -layer M8 -resistance $::grid_m8_resistance
+  set_layer_rc -layer M9 -resistance $::grid_m9_resistance
+}

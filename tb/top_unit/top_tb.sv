@@ -164,6 +164,12 @@ module top_tb;
     return {16'(result_i), 16'(result_q)};
   endfunction
 
+  // The set that a group's block copies is the one selected at the check
+  // of the registered pins, one cycle after the pin cycle; a selection is
+  // seen from the ring only, so no bench can tell the two apart.
+  bit set_pending = 1'b0;
+  longint set_edge;
+
   // input acceptance, per the sample input rules
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -180,7 +186,8 @@ module top_tb;
           last_taken = cycle + 1;
           history[group_count] = in_data;
           take_cycle[group_count] = cycle + 1;
-          take_set[group_count] = dut.u_register_file.selected;
+          set_pending = 1'b1;
+          set_edge = cycle + 1;
           item.due = cycle + 1 + LATENCY;
           item.group = group_count;
           computed[group_count] = 1'b0;
@@ -249,12 +256,18 @@ module top_tb;
       logic [SETS-1:0] lower;
       logic [SETS-1:0] upper;
       logic [SETS-1:0] in_use_now;
+      int known;
+      if (set_pending && set_edge < cycle + 1) begin
+        take_set[group_count - 1] = dut.u_register_file.selected;
+        set_pending = 1'b0;
+      end
+      known = set_pending ? group_count - 1 : group_count;
       lower = SETS'(1) << dut.u_register_file.selected;
       upper = lower;
-      if (block_group < group_count) begin
+      if (block_group < known) begin
         lower[take_set[block_group]] = 1'b1;
       end
-      for (int n = block_group; n < group_count; n++) begin
+      for (int n = block_group; n < known; n++) begin
         upper[take_set[n]] = 1'b1;
       end
       for (int s = 0; s < SETS; s++) begin
@@ -591,8 +604,11 @@ module top_tb;
     $display("posted weights");
     make_program(3, 1, 6, 2, 8);
     delay_shadow[3] = '{8'd4, 8'd0, 8'd2, 8'd1, 8'd7, 8'd5};
+    for (int l = 0; l < LAYERS; l++) begin
+      expect_access(1'b1, 16'(16'h0118 + l), 32'(layer_shadow[3][l]), STATUS_OK, "set 3 layer");
+    end
     fork
-      groups(120, 8, 8);
+      groups(250, 8, 8);
       begin
         logic [1:0] status;
         logic [31:0] read_data;
@@ -602,9 +618,6 @@ module top_tb;
         expect_access(1'b1, 16'h000A, weight_shadow[3][5][0][63:32], STATUS_OK, "post during the full rate");
         expect_read(16'h0002, 32'd1, "STATUS with a waiting word");
         expect_access(1'b1, 16'h000A, 32'd0, STATUS_BUSY, "second post during the full rate");
-        for (int l = 0; l < LAYERS; l++) begin
-          expect_access(1'b1, 16'(16'h0118 + l), 32'(layer_shadow[3][l]), STATUS_OK, "set 3 layer");
-        end
         expect_access(1'b1, 16'h0001, 32'd3, STATUS_BUSY, "select set 3 with its word waiting");
         expect_access(1'b1, 16'h0108, 32'd0, STATUS_ERROR, "layer write to the selected set 1");
       end

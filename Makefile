@@ -28,6 +28,11 @@ TILE_FILES ?= $(or $(shell python3 scripts/design_files.py designs/dpd_tile.json
 TILE_FLOW := $(KIT_FLOW) flow/tile/config.tcl
 TILE_MODE_SDCS := constraints/dpd_tile.shift.sdc
 
+# stages that equivalence and the floorplan check take, last placed by default
+EQ_STAGE ?= dpl
+CHECK_STAGE ?= dpl
+CHECK_FLOORPLAN_ARGS = -exit -no_splash scripts/check_floorplan.tcl
+
 -include flow/top.mk
 
 all: $(ALL)
@@ -85,7 +90,6 @@ $(eval $(call tile_stage,dpl,$(TILE)/gpl/gpl.odb))
 place-tile: dpl-tile
 
 # equivalence of the last netlist of the flow to the RTL
-EQ_STAGE ?= dpl
 $(TILE)/eqcheck/$(EQ_STAGE)/stamp: $(TILE)/$(EQ_STAGE)/$(EQ_STAGE).odb FORCE
 	@scripts/stamp.sh $@ $(TILE)/$(EQ_STAGE)/dpd_tile.v $(TILE_FILES) $(EQUIVALENCE) \
 	  -- "$(EQUIVALENCE_VERSION)"
@@ -102,8 +106,6 @@ $(TILE)/eqcheck/$(EQ_STAGE)/passed: $(TILE)/eqcheck/$(EQ_STAGE)/stamp
 eqcheck-tile: $(TILE)/eqcheck/$(EQ_STAGE)/passed
 
 # floorplan and scan targets of the placed design
-CHECK_STAGE ?= dpl
-CHECK_FLOORPLAN_ARGS = -exit -no_splash scripts/check_floorplan.tcl
 
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 

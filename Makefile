@@ -143,7 +143,9 @@ picture-tile: $(TILE)/dpl/dpl.odb
 	PICTURE_DEF=$(TILE)/dpl/dpl.def PICTURE_PNG=$(TILE)/dpl/dpl.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/tile/picture.tcl
 
-# record a run of a level in runs/runs.csv: make record RUN=name LEVEL=tile STAGE=dpl
+# record a run of a level in runs/runs.csv: make record RUN=name LEVEL=tile STAGE=dpl,
+# with BUILD=folder and COMMIT=id for a run built in an exported tree
+BUILD ?= build
 record:
 	python3 scripts/record_run.py --run $(RUN) --level $(LEVEL) --stage $(STAGE) \
-	  --figures build/dpd_$(LEVEL)/$(STAGE)/figures.txt --table runs/runs.csv
+	  --figures $(BUILD)/dpd_$(LEVEL)/$(STAGE)/figures.txt --table runs/runs.csv $(if $(COMMIT),--commit $(COMMIT))

@@ -16,6 +16,7 @@ parser.add_argument("--level", required=True)
 parser.add_argument("--stage", required=True)
 parser.add_argument("--figures", required=True)
 parser.add_argument("--table", required=True)
+parser.add_argument("--commit", help="the commit that was built, where it was not the checkout")
 args = parser.parse_args()
 
 # read the stage figures
@@ -33,9 +34,11 @@ if os.path.exists(log):
     overflow = found[-1] if found else ""
 
 # name the commit, marked when tracked files differ from it
-commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-if subprocess.run(["git", "diff", "--quiet", "HEAD"]).returncode:
-    commit += "+changes"
+commit = args.commit
+if not commit:
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    if subprocess.run(["git", "diff", "--quiet", "HEAD"]).returncode:
+        commit += "+changes"
 
 columns = ["run", "date", "commit", "level", "stage", "wns_ps", "tns_ps", "hold_ps", "overflow", "drc",
            "area_um2"]

@@ -61,12 +61,13 @@ set row_halo_y 0.54
 set row_least_width 3.0
 
 # floorplan: tile slots
-# Each list runs from south to north. Antennas climb the west column, come
-# down the middle column and climb the east arm, so that each scan chain
-# steps to a neighbouring tile.
-set west_column {0 1 2}
-set middle_column {5 4 3}
-set east_arm {6 7}
+# Each list runs from south to north. Chains 0 and 1 pass tiles 0 to 3 and
+# chains 2 and 3 tiles 4 to 7, so each chain steps from a tile to its
+# neighbour, and the last tiles of the chains (3 and 7) stand in the west
+# column next to the row channel that holds the scan ports.
+set west_column {7 3 2}
+set middle_column {6 0 1}
+set east_arm {5 4}
 
 # floorplan: macro orientations
 # Tiles and memories are placed unturned or mirrored east to west (N and FN).
@@ -117,6 +118,7 @@ set grid_m9_resistance 8.9e-3
 # flops, and chain 4 holds the ring_clk flops alone.
 set scan_enable_port scan_en
 set scan_chain_clocks {clk {0 1 2 3} ring_clk {4}}
+set scan_strip_width 10.8
 
 # global placement
 set place_density 0.60

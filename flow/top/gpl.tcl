@@ -53,16 +53,33 @@ proc is_crossing_stage {inst clock} {
   return 0
 }
 
-# order the scan flops of each clock along the rows
-# Bands of ten rows are walked in turns, west to east and back.
-set band [expr {10 * $kit_row_height * [$block getDbUnitsPerMicron]}]
+# find the tile that a net reaches through buffers
+proc first_tile {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} { return $inst }
+      foreach output [$inst getITerms] { if {[$output isOutputSignal]} { set next [$output getNet] } }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# order the scan flops of each clock in strips
+# The top's flops sit in clusters across a wide die, so they are walked in
+# north-south strips of scan_strip_width, up one strip and down the next,
+# which leaves few long hops between clusters.
+set strip [expr {$scan_strip_width * [$block getDbUnitsPerMicron]}]
 set keyed {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set clock [clock_of $inst]
   lassign [$inst getLocation] x y
-  set row [expr {int($y / $band)}]
-  dict lappend keyed $clock [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  set column [expr {int($x / $strip)}]
+  dict lappend keyed $clock [list $column [expr {$column % 2 ? -$y : $y}] $inst]
 }
 dict for {clock entries} $keyed {
   dict set walks $clock [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $entries]] { lindex $entry 2 }]
@@ -104,6 +121,20 @@ dict for {chain flops} $segments {
     $head connect $head_net
   }
   set sinks [lmap iterm [$head_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+
+  # turn the segment round if that brings its end nearer to the tile it feeds
+  set tile [first_tile $head_net]
+  if {$tile ne "" && [llength $flops] > 1} {
+    set box [$tile getBBox]
+    set tile_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set tile_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance {}
+    foreach flop [list [lindex $flops 0] [lindex $flops end]] {
+      lassign [$flop getLocation] x y
+      lappend distance [expr {abs($x - $tile_x) + abs($y - $tile_y)}]
+    }
+    if {[lindex $distance 0] < [lindex $distance 1]} { set flops [lreverse $flops] }
+  }
   set net $head_net
   foreach flop $flops {
     [$flop findITerm SI] connect $net

@@ -19,6 +19,7 @@ SIGNOFF_SDC := /opt/signoff/sdc.tcl
 # flow/top.mk adds the top
 LEVELS := tile
 ALL := synth-tile place-tile eqcheck-tile check-floorplan
+LINT := lint-tile
 CI := ci-tile
 
 # tile sources, from the design description once it exists
@@ -38,7 +39,7 @@ CHECK_FLOORPLAN_ARGS = -exit -no_splash scripts/check_floorplan.tcl
 all: $(ALL)
 
 # lint
-lint: $(addprefix lint-,$(LEVELS))
+lint: $(LINT)
 
 lint-tile:
 	@echo "== dpd_tile lint"

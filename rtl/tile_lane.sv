@@ -27,76 +27,90 @@ module tile_lane
   output logic result_write
 );
 
-  localparam int OPERAND_BITS = SAMPLE_BITS + 3;
-  localparam int PRODUCT_BITS = OPERAND_BITS + 4;
+  // word widths: 3 bits of fine alignment and one for the negation, a 4-bit
+  // significand, and an exponent shift of up to 14
+  localparam int OPERAND_BITS = SAMPLE_BITS + 3 + 1;
+  localparam int PRODUCT_BITS = OPERAND_BITS + 3;
   localparam int TERM_BITS = SAMPLE_BITS + 4 + 14;
   localparam int TERM_SPLIT = TERM_BITS / 2;
   localparam int EXTENDED_BITS = ACC_BITS + 1;
 
   // operand select and weight fields
-  logic [WINDOW_ENTRIES-1:0] select_q;
+  localparam int SELECT_SPLIT = SAMPLE_BITS / 2;
+
+  logic [WINDOW_ENTRIES-1:0] select_low_q;
+  logic [WINDOW_ENTRIES-1:0] select_high_q;
   logic bias_q;
   logic negative_1_q;
   logic [3:0] fine_q;
 
   always_ff @(posedge clk) begin
-    select_q <= operand_select;
+    select_low_q <= operand_select;
+    select_high_q <= operand_select;
     bias_q <= operand_bias;
     negative_1_q <= weight_negative;
     fine_q <= weight_fine;
   end
 
-  // stage A: window read, fine alignment, sign flip
+  // stage A: window read, fine alignment, sign
   logic [SAMPLE_BITS-1:0] operand;
-  logic [OPERAND_BITS-1:0] operand_aligned;
+  logic [SAMPLE_BITS+2:0] operand_fine;
+  logic signed [OPERAND_BITS-1:0] operand_wide;
+  logic signed [OPERAND_BITS-1:0] operand_signed;
 
   always_comb begin
     operand = bias_q ? BIAS_OPERAND : '0;
     for (int e = 0; e < WINDOW_ENTRIES; e++) begin
-      operand |= window_row[e] & {SAMPLE_BITS{select_q[e]}};
+      operand[SELECT_SPLIT-1:0] |= window_row[e][SELECT_SPLIT-1:0] & {SELECT_SPLIT{select_low_q[e]}};
+      operand[SAMPLE_BITS-1:SELECT_SPLIT] |= window_row[e][SAMPLE_BITS-1:SELECT_SPLIT]
+                                           & {(SAMPLE_BITS - SELECT_SPLIT){select_high_q[e]}};
     end
   end
 
   always_comb begin
-    for (int i = 0; i < OPERAND_BITS; i++) begin
-      operand_aligned[i] = 1'b0;
+    for (int i = 0; i < SAMPLE_BITS + 3; i++) begin
+      operand_fine[i] = 1'b0;
       for (int f = 0; f < 4; f++) begin
         if (i >= f) begin
-          operand_aligned[i] |= fine_q[f] & operand[(i - f < SAMPLE_BITS) ? i - f : SAMPLE_BITS - 1];
+          operand_fine[i] |= fine_q[f] & operand[(i - f < SAMPLE_BITS) ? i - f : SAMPLE_BITS - 1];
         end
       end
     end
+    operand_wide = OPERAND_BITS'($signed(operand_fine));
+    operand_signed = negative_1_q ? -operand_wide : operand_wide;
   end
 
   logic [OPERAND_BITS-1:0] operand_q;
-  logic negative_2_q;
-  logic [3:0] significand_q;
+  logic [3:0] significand_low_q;
+  logic [3:0] significand_high_q;
   logic [3:0] coarse_low_q;
   logic [3:0] coarse_high_q;
 
   always_ff @(posedge clk) begin
-    operand_q <= operand_aligned ^ {OPERAND_BITS{negative_1_q}};
-    negative_2_q <= negative_1_q;
-    significand_q <= weight_significand;
+    operand_q <= operand_signed;
+    significand_low_q <= weight_significand;
+    significand_high_q <= weight_significand;
     coarse_low_q <= weight_coarse;
     coarse_high_q <= weight_coarse;
   end
 
   // stage B: product and coarse alignment
-  // The operand holds the ones' complement for a negative weight, so adding
-  // the significand once more completes the two's complement product.
+  // The two halves of the operand take their own copy of the significand.
+  localparam int LOW_BITS = OPERAND_BITS / 2;
+
+  logic signed [PRODUCT_BITS-1:0] operand_low;
+  logic signed [PRODUCT_BITS-1:0] operand_high;
+  logic signed [PRODUCT_BITS-1:0] significand_low;
+  logic signed [PRODUCT_BITS-1:0] significand_high;
   logic signed [PRODUCT_BITS-1:0] product;
   logic [TERM_BITS-1:0] term;
 
-  logic signed [PRODUCT_BITS-1:0] operand_wide;
-  logic signed [PRODUCT_BITS-1:0] significand_wide;
-  logic signed [PRODUCT_BITS-1:0] correction;
-
   always_comb begin
-    operand_wide = PRODUCT_BITS'($signed(operand_q));
-    significand_wide = PRODUCT_BITS'(significand_q);
-    correction = PRODUCT_BITS'(negative_2_q ? significand_q : 4'd0);
-    product = operand_wide * significand_wide + correction;
+    operand_low = PRODUCT_BITS'(operand_q[LOW_BITS-1:0]);
+    operand_high = PRODUCT_BITS'($signed(operand_q[OPERAND_BITS-1:LOW_BITS]));
+    significand_low = PRODUCT_BITS'(significand_low_q);
+    significand_high = PRODUCT_BITS'(significand_high_q);
+    product = operand_low * significand_low + ((operand_high * significand_high) <<< LOW_BITS);
   end
 
   always_comb begin
@@ -132,12 +146,14 @@ module tile_lane
 
   logic [3:0] shift_coarse_q;
   logic [2:0] shift_low_q;
+  logic [2:0] shift_middle_q;
   logic [2:0] shift_high_q;
 
   always_ff @(posedge clk) begin
     acc_q <= acc_kept + {{(ACC_BITS - TERM_BITS){term_q[TERM_BITS-1]}}, term_q};
     shift_coarse_q <= 4'b0001 << round_shift[4:3];
     shift_low_q <= round_shift[2:0];
+    shift_middle_q <= round_shift[2:0];
     shift_high_q <= round_shift[2:0];
   end
 
@@ -162,6 +178,17 @@ module tile_lane
   assign sign = acc_q[ACC_BITS-1];
   assign extended = {acc_q, 1'b0};
 
+  // The low, middle and high copies each serve a third of the bits.
+  function automatic logic shift_copy(input int bit_index, input int level);
+    if (bit_index < 6) begin
+      return shift_low_q[level];
+    end
+    if (bit_index < 12) begin
+      return shift_middle_q[level];
+    end
+    return shift_high_q[level];
+  endfunction
+
   always_comb begin
     for (int i = 0; i < WIDTH_1; i++) begin
       level_1[i] = 1'b0;
@@ -170,13 +197,13 @@ module tile_lane
       end
     end
     for (int i = 0; i < WIDTH_2; i++) begin
-      level_2[i] = (i < WIDTH_2 / 2 ? shift_low_q[2] : shift_high_q[2]) ? level_1[i + 4] : level_1[i];
+      level_2[i] = shift_copy(i, 2) ? level_1[i + 4] : level_1[i];
     end
     for (int i = 0; i < WIDTH_3; i++) begin
-      level_3[i] = (i < WIDTH_3 / 2 ? shift_low_q[1] : shift_high_q[1]) ? level_2[i + 2] : level_2[i];
+      level_3[i] = shift_copy(i, 1) ? level_2[i + 2] : level_2[i];
     end
     for (int i = 0; i < WIDTH_4; i++) begin
-      level_4[i] = (i < WIDTH_4 / 2 ? shift_low_q[0] : shift_high_q[0]) ? level_3[i + 1] : level_3[i];
+      level_4[i] = shift_copy(i, 0) ? level_3[i + 1] : level_3[i];
     end
   end
 
@@ -184,14 +211,14 @@ module tile_lane
     sticky = (shift_coarse_q[1] & |extended[7:0])
            | (shift_coarse_q[2] & |extended[15:0])
            | (shift_coarse_q[3] & |extended[23:0])
-           | (shift_low_q[2] & |level_1[3:0])
-           | (shift_low_q[1] & |level_2[1:0])
-           | (shift_low_q[0] & level_3[0]);
+           | (shift_high_q[2] & |level_1[3:0])
+           | (shift_high_q[1] & |level_2[1:0])
+           | (shift_high_q[0] & level_3[0]);
     fits = ~(shift_coarse_q[0] & |(extended[EXTENDED_BITS-2:WIDTH_1] ^ {(EXTENDED_BITS - 1 - WIDTH_1){sign}}))
          & ~(shift_coarse_q[1] & |(extended[EXTENDED_BITS-2:WIDTH_1 + 8] ^ {(EXTENDED_BITS - 9 - WIDTH_1){sign}}))
-         & (shift_low_q[2] | ~|(level_1[WIDTH_1-1:WIDTH_2] ^ {(WIDTH_1 - WIDTH_2){sign}}))
-         & (shift_low_q[1] | ~|(level_2[WIDTH_2-1:WIDTH_3] ^ {(WIDTH_2 - WIDTH_3){sign}}))
-         & (shift_low_q[0] | (level_3[WIDTH_3-1] == sign))
+         & (shift_high_q[2] | ~|(level_1[WIDTH_1-1:WIDTH_2] ^ {(WIDTH_1 - WIDTH_2){sign}}))
+         & (shift_high_q[1] | ~|(level_2[WIDTH_2-1:WIDTH_3] ^ {(WIDTH_2 - WIDTH_3){sign}}))
+         & (shift_high_q[0] | (level_3[WIDTH_3-1] == sign))
          & (level_4[WIDTH_4-1] == sign);
   end
 

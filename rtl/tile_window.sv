@@ -18,22 +18,22 @@ module tile_window
 
   for (genvar s = 0; s < ROWS; s++) begin : g_row
 
-    // copy enables, one per entry of the row
+    // copy enables, one per entry pair of the row
     // The reset sets them so that the entry gates stay open while it lasts.
-    logic [INPUT_ENTRIES-1:0] copy_q;
+    logic [INPUT_ENTRIES/2-1:0] copy_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n[s]) begin
         copy_q <= '1;
       end else begin
-        copy_q <= {INPUT_ENTRIES{sq_start}};
+        copy_q <= {(INPUT_ENTRIES / 2){sq_start}};
       end
     end
 
     for (genvar e = 0; e < WINDOW_ENTRIES; e++) begin : g_entry
       logic [SLOTS-1:0] write;
-      logic copy;
       logic enable;
+      logic [SAMPLE_BITS-1:0] result_data;
       logic [SAMPLE_BITS-1:0] data;
       logic entry_clk;
       logic [SAMPLE_BITS-1:0] value_q;
@@ -42,22 +42,20 @@ module tile_window
         assign write[j] = window_write[j][s][e];
       end
 
-      if (e < INPUT_ENTRIES) begin : g_input
-        assign copy = copy_q[e];
-        assign enable = copy | (|write);
-      end else begin : g_hidden
-        assign copy = 1'b0;
-        assign enable = ~rst_n[s] | (|write);
+      always_comb begin
+        result_data = '0;
+        for (int j = 0; j < SLOTS; j++) begin
+          result_data |= result[j][s] & {SAMPLE_BITS{write[j]}};
+        end
       end
 
-      always_comb begin
-        data = '0;
-        if (e < INPUT_ENTRIES) begin
-          data = staging[s][e % INPUT_ENTRIES] & {SAMPLE_BITS{copy}};
-        end
-        for (int j = 0; j < SLOTS; j++) begin
-          data |= result[j][s] & {SAMPLE_BITS{write[j]}};
-        end
+      // The copy opens the gate and takes the staging whenever no lane writes.
+      if (e < INPUT_ENTRIES) begin : g_input
+        assign enable = copy_q[e / 2] | (|write);
+        assign data = (|write) ? result_data : staging[s][e];
+      end else begin : g_hidden
+        assign enable = ~rst_n[s] | (|write);
+        assign data = result_data;
       end
 
       clock_gate u_entry_gate (

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: FORCE all lint bench ci ci-tile early-tile check-floorplan check-floorplan-bad picture-tile record
+.PHONY: FORCE all lint bench ci ci-tile early-tile drop-tile check-floorplan check-floorplan-bad picture-tile record
 
 export THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
@@ -18,7 +18,7 @@ SIGNOFF_SDC := /opt/signoff/sdc.tcl
 # levels that the shared targets visit, what make builds and what CI runs;
 # flow/top.mk adds the top
 LEVELS := tile
-ALL := synth-tile place-tile eqcheck-tile check-floorplan
+ALL := synth-tile place-tile eqcheck-tile check-floorplan drop-tile
 LINT := lint-tile
 CI := ci-tile
 
@@ -89,6 +89,18 @@ $(eval $(call tile_stage,gpl,$(TILE)/scan/scan.odb))
 $(eval $(call tile_stage,dpl,$(TILE)/gpl/gpl.odb))
 
 place-tile: dpl-tile
+
+# static drop estimate of the placed tile, reported only
+$(TILE)/drop/stamp: $(TILE)/dpl/dpl.odb FORCE
+	@scripts/stamp.sh $@ $(TILE)/dpl/dpl.odb $(TILE)/synth/dpd_tile.sdc flow/tile/drop.tcl $(TILE_FLOW) \
+	  -- "$(PNR_VERSION)"
+
+$(TILE)/drop/drop.txt: $(TILE)/drop/stamp
+	@echo "== dpd_tile static drop estimate"
+	STAGE_IN=$(TILE)/dpl/dpl.odb STAGE_OUT=$(@D) STAGE_SDC=$(TILE)/synth/dpd_tile.sdc \
+	  $(PNR) flow/tile/drop.tcl 2>&1 | tee $(@D)/log.txt
+
+drop-tile: $(TILE)/drop/drop.txt
 
 # equivalence of the last netlist of the flow to the RTL
 $(TILE)/eqcheck/$(EQ_STAGE)/stamp: $(TILE)/$(EQ_STAGE)/$(EQ_STAGE).odb FORCE

@@ -39,6 +39,10 @@ set grid_m6_spacing 0.096
 set grid_m6_pitch 5.400
 set grid_m6_offset 0.513
 
+# static drop, the tile's share of the 3% at the typical supply
+set grid_supply_volts 0.70
+set grid_drop_limit_pct 1.0
+
 # keep-outs
 set keepouts {}
 

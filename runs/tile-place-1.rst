@@ -79,8 +79,17 @@ Stages 2 and 3 hold the critical paths. Stages 1 and 4 have over 300 ps to spare
 them from stage 2 in the RTL. Equivalence of the placed netlist to the RTL passed, and every item of the
 floorplan check was met.
 
+Power grid
+----------
+
+``flow/tile/drop.tcl`` solved both rails of the placed tile at TT, fed at the M6 straps, with the timer's
+default activity. The tile drew 20.0 mW, and the worst drop was 4.57 mV on VDD and 4.47 mV on VSS, 0.65%
+of 0.70 V against the tile's share of 1%. The worst cells are the lane clock gates, which drive their whole
+gated nets until the clock tree is built, so the figure is an estimate on the pessimistic side there.
+
 Not checked
 -----------
 
 Clocks were ideal and wires estimated from placement, at SS alone. Hold at FF, the clock tree, routing
-and the shift mode beyond its constraint check were not judged.
+and the shift mode beyond its constraint check were not judged. The drop rests on default activity, not
+on the workload.

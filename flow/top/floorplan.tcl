@@ -286,6 +286,11 @@ if {$capture_west_x < $arm_x + $tile_width + $tile_gap} { stage_fail "the captur
 tapcell -distance $kit_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
   -halo_width_x $row_halo_x -halo_width_y $row_halo_y -row_min_width $row_least_width
 
+# keep cells out of the notch
+# It has no rows, but the global placer spreads cells over the die's
+# bounding box and would put some there before legalization.
+create_blockage -region [list $notch_x $notch_y $die_width $die_height]
+
 # keep cells out of the plain channels between stacked tiles
 # They are meant for wires. The blockages are soft, since the rows that
 # cross them hold taps, and repair may still put a buffer there.

@@ -21,6 +21,32 @@ unset_case_analysis [get_ports $scan_enable_port]
 # place
 global_placement -timing_driven -density $place_density
 
+# pull cells out of the notch
+# Timing-driven placement puts the buffers that it adds on their nets' paths,
+# which can cross the notch. Each such cell goes to the nearer of the
+# notch's west and south edges, and detailed placement legalizes it later.
+set die [$block getDieArea]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+    set notch_x $x
+    set notch_y $y
+  }
+}
+set pulled 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] <= $notch_x || [$box yMax] <= $notch_y || [$inst isFixed]} continue
+  lassign [$inst getLocation] x y
+  if {[$box xMax] - $notch_x < [$box yMax] - $notch_y} {
+    $inst setLocation [expr {$notch_x - [$box dx]}] $y
+  } else {
+    $inst setLocation $x [expr {$notch_y - [$box dy]}]
+  }
+  incr pulled
+}
+puts "gpl: $pulled cells pulled out of the notch"
+
 # find the clock port behind a flop's clock pin, through buffers and gates
 proc clock_of {inst} {
   set pin [$inst findITerm CLK]

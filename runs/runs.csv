@@ -3,3 +3,4 @@ top-place-1,2026-12-25,43d1a18,top,dpl,-77.7,-510.1,6.9,0.0987,not routed,82473.
 top-place-2,2026-12-25,9f00076+changes,top,dpl,-2.4,-8.2,11.5,0.0987,not routed,82713.8
 tile-place-1,2026-12-25,6ac627c,tile,dpl,60.9,0.0,6.1,0.0998,not routed,4067.5
 top-place-3,2026-12-25,269308c+changes,top,dpl,44.1,0.0,11.1,0.0983,not routed,82486.8
+tile-place-2,2026-12-25,089435f,tile,dpl,50.4,0.0,6.1,0.0993,not routed,4198.5

@@ -19,7 +19,7 @@ set sram_masters [list $input_buffer_master $bank_master $capture_master]
 set sram_lefs [lmap name $sram_masters { expr {"$platform_dir/lef/$name.lef"} }]
 set sram_libs [lmap name $sram_masters { expr {"$platform_dir/lib/NLDM/$name.lib"} }]
 
-# list the macro Liberty files of one corner (SS or FF)
+# list the macro Liberty files of one corner (SS, TT or FF)
 # The fakeram views are typical only, so every corner reads the same file.
 proc top_macro_liberty {corner} { return [concat $::sram_libs [list [tile_liberty $corner]]] }
 proc top_macro_lefs {} { return [concat $::sram_lefs [list $::tile_lef]] }
@@ -106,7 +106,7 @@ set west_pin_channel 0
 # east to west, in the tile's own M6 strap pattern so that M8 lies exactly
 # over every tile's straps, and M9 north to south. Over each memory the M8
 # straps are centred on its own M4 straps instead. Stacked vias join each
-# macro's straps to the M8 above them where the M9 straps cross.
+# macro's straps to the M8 above them.
 set grid_m5_width 0.120
 set grid_m5_spacing 0.072
 set grid_m5_pitch 10.800

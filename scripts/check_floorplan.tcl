@@ -49,6 +49,14 @@ proc check_aspect {} {
   item aspect $ok [format "%.3f (target %.2f within %.2f)" $aspect $::core_aspect $::check_aspect_tolerance]
 }
 
+# die height that stacks on the parent's step with a channel in bounds
+proc check_stack {} {
+  lassign $::stack_channel least most
+  set height [um [$::die dy]]
+  set channel [expr {floor(($height + $most) / $::stack_step + 1e-9) * $::stack_step - $height}]
+  item stacking [expr {$channel >= $least - 1e-9}] [format "die %.3f um high, %.2f um channel on a %.2f um step (%s to %s)" $height $channel $::stack_step $least $most]
+}
+
 # every cell in the core and out of the keep-outs
 proc check_keepouts {} {
   set outside 0

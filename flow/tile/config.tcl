@@ -6,6 +6,12 @@ set design_top dpd_tile
 set core_utilization 0.54
 set core_aspect 1.0
 set core_margin 1.08
+
+# The top steps tile rows by 10.8 um, the least common multiple of its
+# 2.16 um placement grid and the 5.4 um pitch of the M6 straps, and keeps
+# the plain channel between stacked tiles within these bounds.
+set stack_step 10.8
+set stack_channel {7.6 12.0}
 set routing_layers M2-M6
 set signal_top_layer M6
 
@@ -67,6 +73,6 @@ set check_utilization_pct {53 66}
 set check_aspect_tolerance 0.05
 set check_slvt_max_pct 25
 set check_items {
-  check_utilization check_aspect check_keepouts check_pins check_supply_pins
+  check_utilization check_aspect check_stack check_keepouts check_pins check_supply_pins
   check_layers check_vt_mix check_macros check_scan
 }

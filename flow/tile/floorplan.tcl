@@ -31,17 +31,32 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: logic %.1f um2, scan adds %.1f um2" $logic_area $scan_area]
 
-# size a near-square core
-# Width goes in whole sites and height in pairs of rows, so that the
-# core starts and ends on a ground rail.
+# size a near-square core that the top can stack
+# Height goes in pairs of rows, so that the core starts and ends on a ground
+# rail, and width in whole sites. Of the heights nearest the square, the
+# first is taken whose die leaves a channel within stack_channel to the next
+# multiple of stack_step.
 foreach lib [$db getLibs] {
   set site [$lib findSite $kit_site]
   if {$site ne "NULL"} break
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_area [expr {($logic_area + $scan_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_height [expr {ceil($core_height / (2 * $kit_row_height)) * 2 * $kit_row_height}]
+set pair [expr {2 * $kit_row_height}]
+set square_pairs [expr {round(sqrt($core_area / $core_aspect) / $pair)}]
+lassign $stack_channel channel_least channel_most
+set core_height ""
+foreach offset {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7} {
+  set height [expr {($square_pairs + $offset) * $pair}]
+  set die_height [expr {$height + 2 * $core_margin}]
+  set channel [expr {floor(($die_height + $channel_most) / $stack_step + 1e-9) * $stack_step - $die_height}]
+  if {$channel >= $channel_least - 1e-9} {
+    set core_height $height
+    break
+  }
+}
+if {$core_height eq ""} { stage_fail "no core height near the square stacks on $stack_step um" }
+puts [format "floorplan: tiles stack on %.2f um with a %.2f um channel" $stack_step $channel]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -41,22 +41,25 @@ module tile_lane
   logic [WINDOW_ENTRIES-1:0] select_low_q;
   logic [WINDOW_ENTRIES-1:0] select_high_q;
   logic bias_q;
-  logic negative_1_q;
+  logic negative_low_q;
+  logic negative_high_q;
   logic [3:0] fine_q;
 
   always_ff @(posedge clk) begin
     select_low_q <= operand_select;
     select_high_q <= operand_select;
     bias_q <= operand_bias;
-    negative_1_q <= weight_negative;
+    negative_low_q <= weight_negative;
+    negative_high_q <= weight_negative;
     fine_q <= weight_fine;
   end
 
   // stage A: window read, fine alignment, sign
   logic [SAMPLE_BITS-1:0] operand;
   logic [SAMPLE_BITS+2:0] operand_fine;
-  logic signed [OPERAND_BITS-1:0] operand_wide;
-  logic signed [OPERAND_BITS-1:0] operand_signed;
+  logic [OPERAND_BITS-1:0] operand_wide;
+  logic [OPERAND_BITS-1:0] operand_flipped;
+  logic [OPERAND_BITS-1:0] operand_signed;
 
   always_comb begin
     operand = bias_q ? BIAS_OPERAND : '0;
@@ -77,7 +80,9 @@ module tile_lane
       end
     end
     operand_wide = OPERAND_BITS'($signed(operand_fine));
-    operand_signed = negative_1_q ? -operand_wide : operand_wide;
+    operand_flipped = {operand_wide[OPERAND_BITS-1:SELECT_SPLIT] ^ {(OPERAND_BITS - SELECT_SPLIT){negative_high_q}},
+                       operand_wide[SELECT_SPLIT-1:0] ^ {SELECT_SPLIT{negative_low_q}}};
+    operand_signed = operand_flipped + {{(OPERAND_BITS - 1){1'b0}}, negative_low_q};
   end
 
   logic [OPERAND_BITS-1:0] operand_q;
@@ -126,23 +131,25 @@ module tile_lane
   end
 
   logic [TERM_BITS-1:0] term_q;
-  logic clear_low_q;
-  logic clear_high_q;
+  logic [2:0] clear_q;
 
   always_ff @(posedge clk) begin
     term_q <= term;
-    clear_low_q <= round_first;
-    clear_high_q <= round_first;
+    clear_q <= {3{round_first}};
   end
 
   // stage C: accumulate
-  localparam int ACC_SPLIT = ACC_BITS / 2;
+  // Each of the three clear copies serves a third of the accumulator.
+  localparam int ACC_THIRD = ACC_BITS / 3;
 
   logic [ACC_BITS-1:0] acc_q;
   logic [ACC_BITS-1:0] acc_kept;
 
-  assign acc_kept = {acc_q[ACC_BITS-1:ACC_SPLIT] & {(ACC_BITS - ACC_SPLIT){~clear_high_q}},
-                     acc_q[ACC_SPLIT-1:0] & {ACC_SPLIT{~clear_low_q}}};
+  always_comb begin
+    for (int i = 0; i < ACC_BITS; i++) begin
+      acc_kept[i] = acc_q[i] & ~clear_q[(i < 2 * ACC_THIRD) ? i / ACC_THIRD : 2];
+    end
+  end
 
   logic [3:0] shift_coarse_q;
   logic [2:0] shift_low_q;
@@ -214,12 +221,29 @@ module tile_lane
            | (shift_high_q[2] & |level_1[3:0])
            | (shift_high_q[1] & |level_2[1:0])
            | (shift_high_q[0] & level_3[0]);
-    fits = ~(shift_coarse_q[0] & |(extended[EXTENDED_BITS-2:WIDTH_1] ^ {(EXTENDED_BITS - 1 - WIDTH_1){sign}}))
-         & ~(shift_coarse_q[1] & |(extended[EXTENDED_BITS-2:WIDTH_1 + 8] ^ {(EXTENDED_BITS - 9 - WIDTH_1){sign}}))
-         & (shift_high_q[2] | ~|(level_1[WIDTH_1-1:WIDTH_2] ^ {(WIDTH_1 - WIDTH_2){sign}}))
-         & (shift_high_q[1] | ~|(level_2[WIDTH_2-1:WIDTH_3] ^ {(WIDTH_2 - WIDTH_3){sign}}))
-         & (shift_high_q[0] | (level_3[WIDTH_3-1] == sign))
-         & (level_4[WIDTH_4-1] == sign);
+  end
+
+  // The dropped bits fit when they, the sign and the top result bit are all
+  // ones or all zeros. Each level drops nothing when its shift is taken.
+  logic [4:0] dropped_ones;
+  logic [4:0] dropped_zeros;
+
+  always_comb begin
+    dropped_ones[0] = (shift_coarse_q[0] & (&extended[EXTENDED_BITS-1:WIDTH_1]))
+                    | (shift_coarse_q[1] & (&extended[EXTENDED_BITS-1:WIDTH_1 + 8]))
+                    | ((shift_coarse_q[2] | shift_coarse_q[3]) & extended[EXTENDED_BITS-1]);
+    dropped_zeros[0] = (shift_coarse_q[0] & ~|extended[EXTENDED_BITS-1:WIDTH_1])
+                     | (shift_coarse_q[1] & ~|extended[EXTENDED_BITS-1:WIDTH_1 + 8])
+                     | ((shift_coarse_q[2] | shift_coarse_q[3]) & ~extended[EXTENDED_BITS-1]);
+    dropped_ones[1] = shift_high_q[2] | (&level_1[WIDTH_1-1:WIDTH_2]);
+    dropped_zeros[1] = shift_high_q[2] | ~|level_1[WIDTH_1-1:WIDTH_2];
+    dropped_ones[2] = shift_high_q[1] | (&level_2[WIDTH_2-1:WIDTH_3]);
+    dropped_zeros[2] = shift_high_q[1] | ~|level_2[WIDTH_2-1:WIDTH_3];
+    dropped_ones[3] = shift_high_q[0] | level_3[WIDTH_3-1];
+    dropped_zeros[3] = shift_high_q[0] | ~level_3[WIDTH_3-1];
+    dropped_ones[4] = level_4[WIDTH_4-1];
+    dropped_zeros[4] = ~level_4[WIDTH_4-1];
+    fits = (&dropped_ones) | (&dropped_zeros);
   end
 
   logic [SAMPLE_BITS-1:0] quotient_q;

@@ -94,6 +94,24 @@ proc first_tile {net} {
   return ""
 }
 
+# tell whether a net reaches a pin of a macro, through buffers and inverters
+proc drives_macro {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} { return 1 }
+      if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return 0
+}
+
 # order the scan flops of each clock in strips
 # The top's flops sit in clusters across a wide die, so they are walked in
 # north-south strips of scan_strip_width, up one strip and down the next,
@@ -160,6 +178,17 @@ dict for {chain flops} $segments {
       lappend distance [expr {abs($x - $tile_x) + abs($y - $tile_y)}]
     }
     if {[lindex $distance 0] < [lindex $distance 1]} { set flops [lreverse $flops] }
+  }
+  # end the segment on a flop that drives no macro
+  # A tile's scan input on the net of one of its data inputs would give the
+  # tile's timing model two pins that switch as one.
+  if {$tile ne ""} {
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+      set output [[lindex $flops $index] findITerm QN]
+      if {[$output getNet] eq "NULL" || ![drives_macro [$output getNet]]} break
+    }
+    if {$index < 0} { stage_fail "every flop of chain $chain drives a macro" }
+    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
   }
   set net $head_net
   foreach flop $flops {

@@ -6,14 +6,14 @@ set design_top dpd_tile
 set core_utilization 0.54
 set core_aspect 1.0
 set core_margin 1.08
+set routing_layers M2-M6
+set signal_top_layer M6
 
 # The top steps tile rows by 10.8 um, the least common multiple of its
 # 2.16 um placement grid and the 5.4 um pitch of the M6 straps, and keeps
 # the plain channel between stacked tiles within these bounds.
 set stack_step 10.8
 set stack_channel {7.6 12.0}
-set routing_layers M2-M6
-set signal_top_layer M6
 
 # pins
 # Groups run from south to north along the east edge in data-flow order.

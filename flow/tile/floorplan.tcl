@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: logic %.1f um2, scan adds %.1f um2" $logic_area $scan_area]
 
 # size a near-square core that the top can stack
-# Height goes in pairs of rows, so that the core starts and ends on a ground
+# Height goes in pairs of rows, so that the core begins and ends on the same
 # rail, and width in whole sites. Of the heights nearest the square, the
 # first is taken whose die leaves a channel within stack_channel to the next
 # multiple of stack_step.

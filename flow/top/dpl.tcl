@@ -21,8 +21,10 @@ buffer_ports
 repair_design
 
 # repair setup on placed wires
-# Pins are not swapped, so the logic of the synthesized netlist stays.
-repair_timing -setup -skip_pin_swap
+# The repair may swap pins and rebuild cones of logic: the worst top paths
+# are deep logic (the table check of the register file runs through some
+# 30 cells), which sizing and buffers alone leave up to 105 ps short.
+repair_timing -setup
 
 # legalize
 detailed_placement

@@ -6,3 +6,4 @@ top-place-3,2026-12-25,269308c+changes,top,dpl,44.1,0.0,11.1,0.0983,not routed,8
 tile-place-2,2026-12-25,089435f,tile,dpl,50.4,0.0,6.1,0.0993,not routed,4198.5
 top-place-4,2026-12-25,7a7e8a4+changes,top,dpl,-11.6,-11.6,11.0,0.0998,not routed,82848.9
 tile-place-3,2026-12-25,5ba195f,tile,dpl,57.2,0.0,6.0,0.0986,not routed,4198.9
+top-place-5,2026-12-25,0d1bdf3+changes,top,dpl,25.4,0.0,11.3,0.0985,not routed,84753.1

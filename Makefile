@@ -15,7 +15,7 @@ KIT_SS_LIBS := $(shell tclsh flow/common/kit_files.tcl liberty SS)
 KIT_FLOW := flow/common/kit.tcl flow/common/stage.tcl
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-# levels that the shared targets visit, what make builds and what CI runs;
+# levels that the common targets visit, what make builds and what CI runs;
 # flow/top.mk adds the top
 LEVELS := tile
 ALL := synth-tile place-tile eqcheck-tile check-floorplan drop-tile
@@ -103,11 +103,11 @@ $(TILE)/drop/drop.txt: $(TILE)/drop/stamp
 drop-tile: $(TILE)/drop/drop.txt
 
 # equivalence of the last netlist of the flow to the RTL
-$(TILE)/eqcheck/$(EQ_STAGE)/stamp: $(TILE)/$(EQ_STAGE)/$(EQ_STAGE).odb FORCE
+$(TILE)/equivalence/$(EQ_STAGE)/stamp: $(TILE)/$(EQ_STAGE)/$(EQ_STAGE).odb FORCE
 	@scripts/stamp.sh $@ $(TILE)/$(EQ_STAGE)/dpd_tile.v $(TILE_FILES) $(EQUIVALENCE) \
 	  -- "$(EQUIVALENCE_VERSION)"
 
-$(TILE)/eqcheck/$(EQ_STAGE)/passed: $(TILE)/eqcheck/$(EQ_STAGE)/stamp
+$(TILE)/equivalence/$(EQ_STAGE)/passed: $(TILE)/equivalence/$(EQ_STAGE)/stamp
 	@echo "== dpd_tile equivalence after $(EQ_STAGE)"
 	@rm -f $@
 	EQ_TOP=dpd_tile EQ_FILE_LIST=$(TILE)/synth/files.f EQ_NETLIST=$(TILE)/$(EQ_STAGE)/dpd_tile.v \
@@ -116,7 +116,7 @@ $(TILE)/eqcheck/$(EQ_STAGE)/passed: $(TILE)/eqcheck/$(EQ_STAGE)/stamp
 	  $(EQUIVALENCE)
 	@touch $@
 
-eqcheck-tile: $(TILE)/eqcheck/$(EQ_STAGE)/passed
+eqcheck-tile: $(TILE)/equivalence/$(EQ_STAGE)/passed
 
 # floorplan and scan targets of the placed design
 

@@ -1,4 +1,4 @@
-# Stage helpers for both levels
+# Stage procedures for both levels
 
 source flow/common/kit.tcl
 

@@ -24,3 +24,8 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "dpd_tile"
+lef = "build/dpd_top/views/dpd_tile.lef"
+lib = { slow = "build/dpd_top/views/dpd_tile_ss.lib", typical = "build/dpd_top/views/dpd_tile_tt.lib", fast = "build/dpd_top/views/dpd_tile_ff.lib" }

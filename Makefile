@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: FORCE all lint bench ci ci-tile early-tile drop-tile check-floorplan check-floorplan-bad picture-tile record
+.PHONY: FORCE all lint bench ci ci-early model-check lock-design-bench ci-tile early-tile drop-tile check-floorplan check-floorplan-bad picture-tile record
 
 export THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
@@ -141,8 +141,25 @@ early-tile: $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	signoff run signoff/dpd_tile.toml --early $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).def
 
 # continuous integration, one part after another
+CI_FIRST := model-check lock-design-bench
+CI_LAST := ci-early
 ci:
-	for part in $(CI); do $(MAKE) $$part; done
+	MAKE="$(MAKE)" scripts/run_parts.sh $(CI_FIRST) $(CI) $(CI_LAST)
+
+# sign-off's early checks on what CI placed
+ci-early:
+	$(MAKE) early-tile early-top CHECK_STAGE=gpl
+
+# self-checks of the reference model and its committed vectors
+model-check:
+	python3 model/test_model.py
+
+# sign-off's design and bench checks at both levels, mutants once the bench passes
+SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_JOBS ?= 8
+lock-design-bench:
+	signoff run signoff/dpd_top.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-top-function
+	signoff run signoff/dpd_tile.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-tile-function
 
 # continuous integration of the tile: the flow through global placement,
 # its floorplan check and its equivalence to the RTL

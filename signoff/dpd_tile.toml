@@ -12,3 +12,20 @@ sdc = ["constraints/dpd_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dpd_tile.shift.sdc"]
+
+# tile port budgets: 35% of the period on the top's side of each tile port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.329]
+output_ns = [0.0, 0.329]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0

@@ -35,6 +35,7 @@ CHECK_STAGE ?= dpl
 CHECK_FLOORPLAN_ARGS = -exit -no_splash scripts/check_floorplan.tcl
 
 -include flow/top.mk
+-include scripts/checks.mk
 
 all: $(ALL)
 

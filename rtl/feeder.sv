@@ -77,12 +77,10 @@ module feeder
   logic [2:0] next_head;
   logic [2:0] next_feed_set;
   logic [2:0] tail;
-  logic [2:0] row_entry;
 
   assign pending = count - {1'b0, feed_rows};
   assign age = now - entry_stamp[head];
   assign tail = head + count[2:0];
-  assign row_entry = head + read_row;
 
   // close on four rows, or on the timeout once the tiles are nearly free
   assign close_now = feed_rows != 3'd0 && !feed_closed &&
@@ -178,16 +176,45 @@ module feeder
 
   // tap line reads, row by row
   logic read_now;
+  logic next_row;
+  logic [2:0] next_read_row;
+  logic [2:0] next_entry;
   logic [7:0] row_address;
+  logic row_young;
   logic [7:0] tap_delay;
 
   assign read_now = read_row < feed_rows && !take;
-  assign row_address = entry_address[row_entry];
-  assign tap_delay = delay[read_tap];
+  assign next_row = read_now && read_tap == 3'(TAPS - 1);
+  assign next_read_row = block_start ? 3'd0 : read_row + {2'b00, next_row};
+  assign next_entry = (block_start ? next_head : head) + next_read_row;
+
+  // Load the record of the row to be read one cycle ahead, to keep the
+  // record select out of the read address path. A record written in the
+  // same cycle is taken from the input stage.
+  always_ff @(posedge clk) begin
+    if (take && next_entry == tail) begin
+      row_address <= take_address;
+      row_young <= take_young;
+    end else begin
+      row_address <= entry_address[next_entry];
+      row_young <= entry_young[next_entry];
+    end
+  end
+
+  always_comb begin
+    case (read_tap)
+      3'd0: tap_delay = delay[0];
+      3'd1: tap_delay = delay[1];
+      3'd2: tap_delay = delay[2];
+      3'd3: tap_delay = delay[3];
+      3'd4: tap_delay = delay[4];
+      default: tap_delay = delay[5];
+    endcase
+  end
 
   assign read_valid = read_now;
   assign read_address = row_address - tap_delay;
-  assign read_zero = entry_young[row_entry] && row_address < tap_delay;
+  assign read_zero = row_young && row_address < tap_delay;
 
   always_ff @(posedge clk) begin
     if (!leaf_rst_n[1]) begin
@@ -196,16 +223,11 @@ module feeder
       read_previous <= 1'b0;
     end else begin
       read_previous <= read_now;
+      read_row <= next_read_row;
       if (block_start) begin
-        read_row <= '0;
         read_tap <= '0;
       end else if (read_now) begin
-        if (read_tap == 3'(TAPS - 1)) begin
-          read_tap <= '0;
-          read_row <= read_row + 3'd1;
-        end else begin
-          read_tap <= read_tap + 3'd1;
-        end
+        read_tap <= next_row ? 3'd0 : read_tap + 3'd1;
       end
     end
   end

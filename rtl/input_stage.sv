@@ -33,10 +33,10 @@ module input_stage
   localparam int KEEP_COPIES = 16;
   localparam int KEEP_SLICE = LINE_BITS / KEEP_COPIES;
 
-  logic [2:0] leaf_rst_n;
+  logic [4:0] leaf_rst_n;
 
   dpd_top_reset_fanout #(
-    .LEAVES (3)
+    .LEAVES (5)
   ) u_reset_fanout (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -94,7 +94,7 @@ module input_stage
   end
 
   always_ff @(posedge clk) begin
-    if (!leaf_rst_n[1]) begin
+    if (!leaf_rst_n[3]) begin
       overruns <= '0;
     end else if (clear_overruns) begin
       overruns <= {15'd0, overrun};
@@ -107,7 +107,7 @@ module input_stage
   logic [7:0] write_pointer;
 
   always_ff @(posedge clk) begin
-    if (!leaf_rst_n[0]) begin
+    if (!leaf_rst_n[4]) begin
       history <= '0;
       write_pointer <= '0;
     end else if (take) begin

@@ -32,12 +32,12 @@ module output_stage
   // output register follow the delay line.
   localparam int DELAY_STAGES = LATENCY - 4;
   localparam int FIFO_DEPTH = 6;
-  localparam int DELAY_LEAVES = (DELAY_STAGES + 29) / 30;
+  localparam int DELAY_LEAVES = (DELAY_STAGES + 23) / 24;
 
-  logic [DELAY_LEAVES+2:0] leaf_rst_n;
+  logic [DELAY_LEAVES+4:0] leaf_rst_n;
 
   dpd_top_reset_fanout #(
-    .LEAVES (DELAY_LEAVES + 3)
+    .LEAVES (DELAY_LEAVES + 5)
   ) u_reset_fanout (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -113,7 +113,7 @@ module output_stage
 
   for (genvar i = 0; i < DELAY_STAGES; i++) begin : g_delay
     always_ff @(posedge clk) begin
-      if (!leaf_rst_n[i / 30]) begin
+      if (!leaf_rst_n[i / 24]) begin
         delay[i] <= 1'b0;
       end else begin
         delay[i] <= i == 0 ? taken_valid : delay[i > 0 ? i - 1 : 0];
@@ -123,7 +123,7 @@ module output_stage
 
   (* keep *) logic [ANTENNAS-1:0] release_copy;
   logic release_common;
-  logic [3:0] release_tag;
+  (* keep *) logic [1:0][3:0] release_tag;
 
   always_ff @(posedge clk) begin
     if (!leaf_rst_n[CONTROL_LEAF]) begin
@@ -135,11 +135,13 @@ module output_stage
     end
   end
 
+  // one copy of the release tag for each half of the antennas
   always_ff @(posedge clk) begin
     if (!leaf_rst_n[CONTROL_LEAF]) begin
       release_tag <= '0;
     end else if (release_common) begin
-      release_tag <= release_tag + 4'd1;
+      release_tag[0] <= release_tag[0] + 4'd1;
+      release_tag[1] <= release_tag[1] + 4'd1;
     end
   end
 
@@ -153,7 +155,7 @@ module output_stage
     logic stale;
     logic pop;
 
-    assign distance = head[35:32] - release_tag;
+    assign distance = head[35:32] - release_tag[a / 4];
     assign hit[a] = nonempty && distance == 4'd0;
     assign stale = nonempty && distance[3];
     assign pop = release_copy[a] ? hit[a] : stale;
@@ -163,7 +165,7 @@ module output_stage
       .WIDTH (36)
     ) u_fifo (
       .clk       (clk),
-      .rst_n     (leaf_rst_n[FIFO_LEAF + a / 4]),
+      .rst_n     (leaf_rst_n[FIFO_LEAF + a / 2]),
       .push      (result_valid[a]),
       .push_data ({row_tag, result_iq[a]}),
       .pop       (pop),

@@ -44,10 +44,11 @@ module register_file
   input  logic [2:0]                        buffer_set
 );
 
-  localparam int SET_LEAVES = 5;
-  localparam int OTHER_LEAVES = 4;
-  localparam int LEAVES = SETS * SET_LEAVES + OTHER_LEAVES;
-  localparam int OTHER_LEAF = SETS * SET_LEAVES;
+  localparam int TABLE_LEAVES = SETS * 7;
+  localparam int LEAVES = TABLE_LEAVES + 6;
+  localparam int OTHER_LEAF = TABLE_LEAVES;
+  localparam int DATA_COPIES = 4;
+  localparam int SETS_PER_COPY = SETS / DATA_COPIES;
 
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0001;
@@ -63,6 +64,19 @@ module register_file
   localparam int MAX_TERMS = 32;
   localparam int LAST_HIDDEN_WORDS = 27;
 
+  // registers named in the request decode
+  localparam int NAMED = 11;
+  localparam int NAMED_ID = 0;
+  localparam int NAMED_CONTROL = 1;
+  localparam int NAMED_FRAMING = 3;
+  localparam int NAMED_OVERRUNS = 4;
+  localparam int NAMED_MISSING = 5;
+  localparam int NAMED_HISTORY = 6;
+  localparam int NAMED_WEIGHT_ADDR = 7;
+  localparam int NAMED_WEIGHT_LOW = 8;
+  localparam int NAMED_WEIGHT_HIGH = 9;
+  localparam int NAMED_SET = 10;
+
   logic [LEAVES-1:0] leaf_rst_n;
 
   dpd_top_reset_fanout #(
@@ -72,19 +86,6 @@ module register_file
     .rst_n      (rst_n),
     .leaf_rst_n (leaf_rst_n)
   );
-
-  // address decode
-  logic is_capture;
-  logic is_status;
-  logic is_set;
-  logic [2:0] address_set;
-  logic [2:0] address_offset;
-
-  assign is_capture = cfg_req_address[15:4] == 12'h001;
-  assign is_status = cfg_req_address == ADDRESS_STATUS;
-  assign is_set = cfg_req_address[15:6] == 10'b0000_0001_00;
-  assign address_set = cfg_req_address[5:3];
-  assign address_offset = cfg_req_address[2:0];
 
   // request sequence
   typedef enum logic [2:0] {
@@ -96,8 +97,14 @@ module register_file
   } state_t;
 
   state_t state;
+  logic strobe;
+  logic is_capture;
+  logic is_status;
   logic forward;
 
+  assign strobe = state == IDLE && cfg_req_valid;
+  assign is_capture = cfg_req_address[15:4] == 12'h001;
+  assign is_status = cfg_req_address == ADDRESS_STATUS;
   assign forward = is_capture || (is_status && !cfg_req_write);
 
   always_ff @(posedge clk) begin
@@ -128,8 +135,40 @@ module register_file
     end
   end
 
+  // Decode the request and copy its data at the strobe. The fields stay
+  // valid until the response, and the copies keep the ring node's request
+  // registers and each copy under 32 loads.
+  logic request_write;
+  logic [NAMED-1:0] named;
+  logic [SETS-1:0] set_hit;
+  logic [2:0] request_set;
+  logic [2:0] request_offset;
+  logic [31:0] request_data;
+  (* keep *) logic [DATA_COPIES-1:0][31:0] data_copy;
+
+  always_ff @(posedge clk) begin
+    if (strobe) begin
+      request_write <= cfg_req_write;
+      named[NAMED_ID] <= cfg_req_address == ADDRESS_ID;
+      named[NAMED_CONTROL] <= cfg_req_address == ADDRESS_CONTROL;
+      named[NAMED_FRAMING] <= cfg_req_address == ADDRESS_FRAMING;
+      named[NAMED_OVERRUNS] <= cfg_req_address == ADDRESS_OVERRUNS;
+      named[NAMED_MISSING] <= cfg_req_address == ADDRESS_MISSING;
+      named[NAMED_HISTORY] <= cfg_req_address == ADDRESS_HISTORY;
+      named[NAMED_WEIGHT_ADDR] <= cfg_req_address == ADDRESS_WEIGHT_ADDR;
+      named[NAMED_WEIGHT_LOW] <= cfg_req_address == ADDRESS_WEIGHT_LOW;
+      named[NAMED_WEIGHT_HIGH] <= cfg_req_address == ADDRESS_WEIGHT_HIGH;
+      named[NAMED_SET] <= cfg_req_address[15:6] == 10'b0000_0001_00;
+      set_hit <= SETS'(1) << cfg_req_address[5:3];
+      request_set <= cfg_req_address[5:3];
+      request_offset <= cfg_req_address[2:0];
+      request_data <= cfg_req_data;
+      data_copy <= {DATA_COPIES{cfg_req_data}};
+    end
+  end
+
   // capture registers, and STATUS bits 1 and 2 read from CAPTURE_CONTROL
-  assign cap_req_valid = state == IDLE && cfg_req_valid && forward;
+  assign cap_req_valid = strobe && forward;
   assign cap_req_write = cfg_req_write && !is_status;
   assign cap_req_address = is_status ? ADDRESS_CAPTURE_CONTROL : cfg_req_address;
   assign cap_req_data = cfg_req_data;
@@ -163,7 +202,9 @@ module register_file
 
   always_ff @(posedge clk) begin
     if (state == CHECK_LOAD) begin
-      check_table <= layer[cfg_req_data[2:0]];
+      for (int l = 0; l < LAYERS; l++) begin
+        check_table[l] <= layer[request_data[2:0]][l];
+      end
     end
   end
 
@@ -206,93 +247,95 @@ module register_file
   // decision on own registers
   logic [1:0] status;
   logic [31:0] read_data;
-  logic [2:0] weight_set;
+  logic set_use;
+  logic delay_over;
 
-  assign weight_set = weight_address[7:5];
+  assign set_use = |(in_use & set_hit);
+  assign delay_over = request_data[7:0] > 8'(MAX_DELAY) || request_data[15:8] > 8'(MAX_DELAY) ||
+                      (request_offset == 3'd4 &&
+                       (request_data[23:16] > 8'(MAX_DELAY) || request_data[31:24] > 8'(MAX_DELAY)));
 
   always_comb begin
-    status = STATUS_OK;
+    status = STATUS_ERROR;
     read_data = '0;
-    if (is_set) begin
-      if (address_offset < 3'd4) begin
-        read_data = 32'(layer[address_set][address_offset[1:0]]);
-        if (cfg_req_write && (in_use[address_set] || cfg_req_data[5:0] > 6'(MAX_TERMS))) begin
-          status = STATUS_ERROR;
-        end
-      end else if (address_offset == 3'd4) begin
-        read_data = taps_own[address_set];
-        if (cfg_req_write && (in_use[address_set] ||
-                              cfg_req_data[7:0] > 8'(MAX_DELAY) || cfg_req_data[15:8] > 8'(MAX_DELAY) ||
-                              cfg_req_data[23:16] > 8'(MAX_DELAY) || cfg_req_data[31:24] > 8'(MAX_DELAY))) begin
-          status = STATUS_ERROR;
-        end
-      end else if (address_offset == 3'd5) begin
-        read_data = 32'(taps_neighbour[address_set]);
-        if (cfg_req_write && (in_use[address_set] ||
-                              cfg_req_data[7:0] > 8'(MAX_DELAY) || cfg_req_data[15:8] > 8'(MAX_DELAY))) begin
-          status = STATUS_ERROR;
-        end
-      end else begin
-        status = STATUS_ERROR;
-      end
-    end else begin
-      case (cfg_req_address)
-        ADDRESS_ID: begin
-          read_data = DEVICE_ID;
-          status = cfg_req_write ? STATUS_ERROR : STATUS_OK;
-        end
-        ADDRESS_CONTROL: begin
-          read_data = 32'(selected);
-          if (cfg_req_write) begin
-            if (!check_valid) begin
-              status = STATUS_ERROR;
-            end else if (buffer_full && buffer_set == cfg_req_data[2:0]) begin
-              status = STATUS_BUSY;
+    if (named[NAMED_SET]) begin
+      for (int s = 0; s < SETS; s++) begin
+        if (set_hit[s]) begin
+          for (int l = 0; l < LAYERS; l++) begin
+            if (request_offset == 3'(l)) begin
+              read_data = 32'(layer[s][l]);
             end
           end
-        end
-        ADDRESS_STATUS: begin
-          status = STATUS_ERROR;
-        end
-        ADDRESS_FRAMING: begin
-          read_data = 32'(framing_errors);
-        end
-        ADDRESS_OVERRUNS: begin
-          read_data = 32'(overruns);
-        end
-        ADDRESS_MISSING: begin
-          read_data = 32'(missing_results);
-        end
-        ADDRESS_HISTORY: begin
-          read_data = 32'(history);
-          status = cfg_req_write ? STATUS_ERROR : STATUS_OK;
-        end
-        ADDRESS_WEIGHT_ADDR: begin
-          read_data = 32'(weight_address);
-        end
-        ADDRESS_WEIGHT_LOW: begin
-          read_data = weight_low;
-        end
-        ADDRESS_WEIGHT_HIGH: begin
-          if (!cfg_req_write || in_use[weight_set]) begin
-            status = STATUS_ERROR;
-          end else if (buffer_full) begin
-            status = STATUS_BUSY;
+          if (request_offset == 3'd4) begin
+            read_data = taps_own[s];
+          end
+          if (request_offset == 3'd5) begin
+            read_data = 32'(taps_neighbour[s]);
           end
         end
-        default: begin
-          status = STATUS_ERROR;
-        end
-      endcase
+      end
+      if (request_offset < 3'd4) begin
+        status = request_write && (set_use || request_data[5:0] > 6'(MAX_TERMS)) ? STATUS_ERROR : STATUS_OK;
+      end else if (request_offset < 3'd6) begin
+        status = request_write && (set_use || delay_over) ? STATUS_ERROR : STATUS_OK;
+      end
     end
-    if (cfg_req_write || status != STATUS_OK) begin
+    if (named[NAMED_ID]) begin
+      read_data = DEVICE_ID;
+      status = request_write ? STATUS_ERROR : STATUS_OK;
+    end
+    if (named[NAMED_CONTROL]) begin
+      read_data = 32'(selected);
+      status = STATUS_OK;
+      if (request_write) begin
+        if (!check_valid) begin
+          status = STATUS_ERROR;
+        end else if (buffer_full && buffer_set == request_data[2:0]) begin
+          status = STATUS_BUSY;
+        end
+      end
+    end
+    if (named[NAMED_FRAMING]) begin
+      read_data = 32'(framing_errors);
+      status = STATUS_OK;
+    end
+    if (named[NAMED_OVERRUNS]) begin
+      read_data = 32'(overruns);
+      status = STATUS_OK;
+    end
+    if (named[NAMED_MISSING]) begin
+      read_data = 32'(missing_results);
+      status = STATUS_OK;
+    end
+    if (named[NAMED_HISTORY]) begin
+      read_data = 32'(history);
+      status = request_write ? STATUS_ERROR : STATUS_OK;
+    end
+    if (named[NAMED_WEIGHT_ADDR]) begin
+      read_data = 32'(weight_address);
+      status = STATUS_OK;
+    end
+    if (named[NAMED_WEIGHT_LOW]) begin
+      read_data = weight_low;
+      status = STATUS_OK;
+    end
+    if (named[NAMED_WEIGHT_HIGH]) begin
+      if (!request_write || |(in_use & (SETS'(1) << weight_address[7:5]))) begin
+        status = STATUS_ERROR;
+      end else if (buffer_full) begin
+        status = STATUS_BUSY;
+      end else begin
+        status = STATUS_OK;
+      end
+    end
+    if (request_write || status != STATUS_OK) begin
       read_data = '0;
     end
   end
 
   logic commit;
 
-  assign commit = state == DECIDE && cfg_req_write && status == STATUS_OK;
+  assign commit = state == DECIDE && request_write && status == STATUS_OK;
 
   // own response, one cycle after the decision
   logic own_valid;
@@ -336,86 +379,93 @@ module register_file
       selected_copy <= '0;
       weight_address <= '0;
     end else if (commit) begin
-      if (cfg_req_address == ADDRESS_CONTROL) begin
-        selected <= cfg_req_data[2:0];
-        selected_copy <= cfg_req_data[2:0];
+      if (named[NAMED_CONTROL]) begin
+        selected <= request_data[2:0];
+        selected_copy <= request_data[2:0];
       end
-      if (cfg_req_address == ADDRESS_WEIGHT_ADDR) begin
-        weight_address <= cfg_req_data[10:0];
+      if (named[NAMED_WEIGHT_ADDR]) begin
+        weight_address <= request_data[10:0];
       end
-      if (cfg_req_address == ADDRESS_WEIGHT_HIGH) begin
+      if (named[NAMED_WEIGHT_HIGH]) begin
         weight_address[4:0] <= weight_address[4:0] + 5'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!leaf_rst_n[OTHER_LEAF + 2]) begin
-      weight_low <= '0;
-    end else if (commit && cfg_req_address == ADDRESS_WEIGHT_LOW) begin
-      weight_low <= cfg_req_data;
+  for (genvar h = 0; h < 2; h++) begin : g_weight_low
+    always_ff @(posedge clk) begin
+      if (!leaf_rst_n[OTHER_LEAF + 2 + h]) begin
+        weight_low[h*16 +: 16] <= '0;
+      end else if (commit && named[NAMED_WEIGHT_LOW]) begin
+        weight_low[h*16 +: 16] <= request_data[h*16 +: 16];
+      end
     end
   end
 
   for (genvar s = 0; s < SETS; s++) begin : g_set
+    logic set_write;
+
+    assign set_write = commit && named[NAMED_SET] && set_hit[s];
+
     for (genvar l = 0; l < LAYERS; l++) begin : g_layer
       always_ff @(posedge clk) begin
-        if (!leaf_rst_n[s * SET_LEAVES + l]) begin
+        if (!leaf_rst_n[s * 7 + l]) begin
           layer[s][l] <= '0;
-        end else if (commit && is_set && address_set == 3'(s) && address_offset == 3'(l)) begin
-          layer[s][l] <= cfg_req_data[20:0];
+        end else if (set_write && request_offset == 3'(l)) begin
+          layer[s][l] <= data_copy[s / SETS_PER_COPY][20:0];
+        end
+      end
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_own
+      always_ff @(posedge clk) begin
+        if (!leaf_rst_n[s * 7 + 4 + h]) begin
+          taps_own[s][h*16 +: 16] <= '0;
+        end else if (set_write && request_offset == 3'd4) begin
+          taps_own[s][h*16 +: 16] <= data_copy[s / SETS_PER_COPY][h*16 +: 16];
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!leaf_rst_n[s * SET_LEAVES + 4]) begin
-        taps_own[s] <= '0;
-      end else if (commit && is_set && address_set == 3'(s) && address_offset == 3'd4) begin
-        taps_own[s] <= cfg_req_data;
-      end
-    end
-
-    for (genvar b = 0; b < 2; b++) begin : g_neighbour
-      always_ff @(posedge clk) begin
-        if (!leaf_rst_n[s * SET_LEAVES + b]) begin
-          taps_neighbour[s][b*8 +: 8] <= '0;
-        end else if (commit && is_set && address_set == 3'(s) && address_offset == 3'd5) begin
-          taps_neighbour[s][b*8 +: 8] <= cfg_req_data[b*8 +: 8];
-        end
+      if (!leaf_rst_n[s * 7 + 6]) begin
+        taps_neighbour[s] <= '0;
+      end else if (set_write && request_offset == 3'd5) begin
+        taps_neighbour[s] <= data_copy[s / SETS_PER_COPY][15:0];
       end
     end
   end
 
-  // weight post
+  // Weight post: the word stays here, and the weight fetch writes it from
+  // these registers. No new post can come while the buffer is full.
   always_ff @(posedge clk) begin
-    if (!leaf_rst_n[OTHER_LEAF + 1]) begin
+    if (!leaf_rst_n[OTHER_LEAF + 4]) begin
       post_valid <= 1'b0;
     end else begin
-      post_valid <= commit && cfg_req_address == ADDRESS_WEIGHT_HIGH;
+      post_valid <= commit && named[NAMED_WEIGHT_HIGH];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (commit && cfg_req_address == ADDRESS_WEIGHT_HIGH) begin
+    if (commit && named[NAMED_WEIGHT_HIGH]) begin
       post_tile <= weight_address[10:8];
       post_address <= weight_address[7:0];
-      post_data <= {cfg_req_data, weight_low};
+      post_data <= {request_data, weight_low};
     end
   end
 
   // counters
-  assign clear_framing = commit && cfg_req_address == ADDRESS_FRAMING;
-  assign clear_overruns = commit && cfg_req_address == ADDRESS_OVERRUNS;
+  assign clear_framing = commit && named[NAMED_FRAMING];
+  assign clear_overruns = commit && named[NAMED_OVERRUNS];
 
   logic [15:0] missing_base;
   logic [16:0] missing_sum;
 
-  assign missing_base = commit && cfg_req_address == ADDRESS_MISSING ? 16'd0 : missing_results;
+  assign missing_base = commit && named[NAMED_MISSING] ? 16'd0 : missing_results;
   assign missing_sum = {1'b0, missing_base} + 17'(missing_valid ? missing_count : 4'd0);
 
   always_ff @(posedge clk) begin
-    if (!leaf_rst_n[OTHER_LEAF + 3]) begin
+    if (!leaf_rst_n[OTHER_LEAF + 5]) begin
       missing_results <= '0;
     end else begin
       missing_results <= missing_sum[16] ? 16'hFFFF : missing_sum[15:0];

@@ -54,17 +54,21 @@ module sequencer
   endfunction
 
   // Load the waiting block's table ahead of its start. Its set cannot be
-  // written while the block waits, so the copy settles three cycles after
-  // the feeder changes block_set, well before the block's reads are done.
-  // The one-hot select has a copy per layer to keep each select register
-  // under 32 loads.
-  (* keep *) logic [LAYERS-1:0][SETS-1:0] pending_select;
+  // written while the block waits, so the copy and its length settle four
+  // cycles after the feeder changes block_set, and a block's reads take
+  // longer than that.
+  // The one-hot select has two copies per layer, for the low and high
+  // fields, to keep each select register under 32 loads.
+  (* keep *) logic [LAYERS-1:0][1:0][SETS-1:0] pending_select;
   logic [LAYERS-1:0][20:0] pending_table;
   logic [5:0] pending_length;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LAYERS; l++) begin
-      pending_select[l] <= SETS'(1) << block_set;
+      for (int s = 0; s < SETS; s++) begin
+        pending_select[l][0][s] <= block_set == 3'(s);
+        pending_select[l][1][s] <= block_set == 3'(s);
+      end
     end
   end
 
@@ -72,25 +76,33 @@ module sequencer
     for (int l = 0; l < LAYERS; l++) begin
       pending_table[l] <= '0;
       for (int s = 0; s < SETS; s++) begin
-        if (pending_select[l][s]) begin
-          pending_table[l] <= layer_tables[s][l];
+        if (pending_select[l][0][s]) begin
+          pending_table[l][10:0] <= layer_tables[s][l][10:0];
+        end
+        if (pending_select[l][1][s]) begin
+          pending_table[l][20:11] <= layer_tables[s][l][20:11];
         end
       end
     end
   end
 
   // program length, the table ends at the first layer without terms or rounds
+  logic [LAYERS-1:0][9:0] layer_words;
   logic [10:0] length_sum;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     logic active;
     active = 1'b1;
-    length_sum = '0;
     for (int l = 0; l < LAYERS; l++) begin
       active = active && terms_of(pending_table[l]) != 6'd0 && rounds_of(pending_table[l]) != 4'd0;
-      if (active) begin
-        length_sum = length_sum + 11'(terms_of(pending_table[l]) * rounds_of(pending_table[l]));
-      end
+      layer_words[l] <= active ? 10'(terms_of(pending_table[l]) * rounds_of(pending_table[l])) : 10'd0;
+    end
+  end
+
+  always_comb begin
+    length_sum = '0;
+    for (int l = 0; l < LAYERS; l++) begin
+      length_sum = length_sum + 11'(layer_words[l]);
     end
   end
 

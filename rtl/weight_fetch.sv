@@ -33,17 +33,15 @@ module weight_fetch
     .leaf_rst_n (leaf_rst_n)
   );
 
-  // posted word, held until its bank write has been done
+  // Posted word. Its tile, address and data stay in the register file's
+  // post registers until the bank write, since no post comes while full.
   logic buffer_waiting;
   logic buffer_writing;
-  logic [2:0] buffer_tile;
-  logic [7:0] buffer_address;
-  logic [63:0] buffer_data;
   logic write_now;
 
   assign write_now = buffer_waiting && !bank_read;
   assign buffer_full = buffer_waiting || buffer_writing;
-  assign buffer_set = buffer_address[7:5];
+  assign buffer_set = post_address[7:5];
 
   always_ff @(posedge clk) begin
     if (!leaf_rst_n[0]) begin
@@ -56,14 +54,6 @@ module weight_fetch
       end else if (write_now) begin
         buffer_waiting <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (post_valid) begin
-      buffer_tile <= post_tile;
-      buffer_address <= post_address;
-      buffer_data <= post_data;
     end
   end
 
@@ -83,15 +73,15 @@ module weight_fetch
         word_used <= 1'b0;
         used_copy <= '0;
       end else begin
-        port_enable <= bank_read || (write_now && buffer_tile == 3'(a));
-        port_write <= !bank_read && write_now && buffer_tile == 3'(a);
+        port_enable <= bank_read || (write_now && post_tile == 3'(a));
+        port_write <= !bank_read && write_now && post_tile == 3'(a);
         word_used <= bank_used;
         used_copy <= {READ_COPIES{word_used}};
       end
     end
 
     always_ff @(posedge clk) begin
-      port_address <= bank_read ? bank_address : buffer_address;
+      port_address <= bank_read ? bank_address : post_address;
     end
 
     sram_256x64 u_bank (
@@ -99,7 +89,7 @@ module weight_fetch
       .enable     (port_enable),
       .write      (port_write),
       .address    (port_address),
-      .write_data (buffer_data),
+      .write_data (post_data),
       .read_data  (read_data)
     );
 

@@ -278,12 +278,6 @@ module top_tb;
       if ((in_use_now & lower) != lower || (in_use_now & ~upper) != '0) begin
         fail($sformatf("cycle %0d: sets in use %b, expected from %b to %b", cycle + 1, in_use_now, lower, upper));
       end
-      if (dut.u_register_file.state == dut.u_register_file.DECIDE &&
-          dut.u_register_file.status == STATUS_ERROR && dut.u_register_file.is_set &&
-          dut.u_register_file.address_set != dut.u_register_file.selected &&
-          dut.u_register_file.in_use[dut.u_register_file.address_set]) begin
-        refused_in_use++;
-      end
       if (dut.u_sequencer.block_start) begin
         if (int'(dut.u_sequencer.block_set) != take_set[block_group]) begin
           fail($sformatf("block of group %0d copied set %0d, selected %0d at its first group",
@@ -567,6 +561,8 @@ module top_tb;
     make_program(1, 2, 5, 2, 6);
     delay_shadow[1] = '{8'd0, 8'd1, 8'd3, 8'd200, 8'd0, 8'd2};
     load_set(1, BLOCK_WORDS);
+    expect_read(16'h0109, 32'(layer_shadow[1][1]), "LAYER read back");
+    expect_read(16'h010D, {16'd0, delay_shadow[1][5], delay_shadow[1][4]}, "TAPS_NEIGHBOUR read back");
     expect_access(1'b1, 16'h0001, 32'd1, STATUS_OK, "select set 1");
     expect_access(1'b1, 16'h0104 + 8, 32'd0, STATUS_ERROR, "tap write to the selected set");
 
@@ -652,6 +648,9 @@ module top_tb;
                       {delay_shadow[old_set][3], delay_shadow[old_set][2], delay_shadow[old_set][1], delay_shadow[old_set][0]},
                       status, read_data);
           $display("tap write to set %0d just after its deselection: status %0d", old_set, status);
+          if (status == STATUS_ERROR) begin
+            refused_in_use++;
+          end
           repeat (100) @(posedge clk);
           expect_access(1'b1, 16'(16'h0104 + 8 * old_set),
                         {delay_shadow[old_set][3], delay_shadow[old_set][2], delay_shadow[old_set][1], delay_shadow[old_set][0]},
@@ -682,10 +681,14 @@ module top_tb;
     idle(4);
     drive('1);
     drive('1);
+
     idle(10);
     groups(20, 8, 12);
     idle(150);
     check_counters("after second compute reset");
+    expect_read(16'h0109, 32'd0, "LAYER after a compute reset");
+    expect_read(16'h010C, 32'd0, "TAPS_OWN after a compute reset");
+    expect_read(16'h0001, 32'd0, "CONTROL after a compute reset");
 
     // long delays right after the reset read zero
     $display("history after reset");

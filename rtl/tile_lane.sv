@@ -43,7 +43,8 @@ module tile_lane
   logic bias_q;
   logic negative_low_q;
   logic negative_high_q;
-  logic [3:0] fine_q;
+  logic [3:0] fine_low_q;
+  logic [3:0] fine_high_q;
 
   always_ff @(posedge clk) begin
     select_low_q <= operand_select;
@@ -51,7 +52,8 @@ module tile_lane
     bias_q <= operand_bias;
     negative_low_q <= weight_negative;
     negative_high_q <= weight_negative;
-    fine_q <= weight_fine;
+    fine_low_q <= weight_fine;
+    fine_high_q <= weight_fine;
   end
 
   // stage A: window read, fine alignment, sign
@@ -75,7 +77,8 @@ module tile_lane
       operand_fine[i] = 1'b0;
       for (int f = 0; f < 4; f++) begin
         if (i >= f) begin
-          operand_fine[i] |= fine_q[f] & operand[(i - f < SAMPLE_BITS) ? i - f : SAMPLE_BITS - 1];
+          operand_fine[i] |= (i < SELECT_SPLIT ? fine_low_q[f] : fine_high_q[f])
+                           & operand[(i - f < SAMPLE_BITS) ? i - f : SAMPLE_BITS - 1];
         end
       end
     end
@@ -151,14 +154,16 @@ module tile_lane
     end
   end
 
-  logic [3:0] shift_coarse_q;
+  logic [3:0] coarse_shift_low_q;
+  logic [3:0] coarse_shift_high_q;
   logic [2:0] shift_low_q;
   logic [2:0] shift_middle_q;
   logic [2:0] shift_high_q;
 
   always_ff @(posedge clk) begin
     acc_q <= acc_kept + {{(ACC_BITS - TERM_BITS){term_q[TERM_BITS-1]}}, term_q};
-    shift_coarse_q <= 4'b0001 << round_shift[4:3];
+    coarse_shift_low_q <= 4'b0001 << round_shift[4:3];
+    coarse_shift_high_q <= 4'b0001 << round_shift[4:3];
     shift_low_q <= round_shift[2:0];
     shift_middle_q <= round_shift[2:0];
     shift_high_q <= round_shift[2:0];
@@ -200,7 +205,8 @@ module tile_lane
     for (int i = 0; i < WIDTH_1; i++) begin
       level_1[i] = 1'b0;
       for (int c = 0; c < 4; c++) begin
-        level_1[i] |= shift_coarse_q[c] & ((i + 8 * c < EXTENDED_BITS) ? extended[i + 8 * c] : sign);
+        level_1[i] |= (i < WIDTH_1 / 2 ? coarse_shift_low_q[c] : coarse_shift_high_q[c])
+                    & ((i + 8 * c < EXTENDED_BITS) ? extended[i + 8 * c] : sign);
       end
     end
     for (int i = 0; i < WIDTH_2; i++) begin
@@ -215,9 +221,9 @@ module tile_lane
   end
 
   always_comb begin
-    sticky = (shift_coarse_q[1] & |extended[7:0])
-           | (shift_coarse_q[2] & |extended[15:0])
-           | (shift_coarse_q[3] & |extended[23:0])
+    sticky = (coarse_shift_low_q[1] & |extended[7:0])
+           | (coarse_shift_low_q[2] & |extended[15:0])
+           | (coarse_shift_low_q[3] & |extended[23:0])
            | (shift_high_q[2] & |level_1[3:0])
            | (shift_high_q[1] & |level_2[1:0])
            | (shift_high_q[0] & level_3[0]);
@@ -229,12 +235,12 @@ module tile_lane
   logic [4:0] dropped_zeros;
 
   always_comb begin
-    dropped_ones[0] = (shift_coarse_q[0] & (&extended[EXTENDED_BITS-1:WIDTH_1]))
-                    | (shift_coarse_q[1] & (&extended[EXTENDED_BITS-1:WIDTH_1 + 8]))
-                    | ((shift_coarse_q[2] | shift_coarse_q[3]) & extended[EXTENDED_BITS-1]);
-    dropped_zeros[0] = (shift_coarse_q[0] & ~|extended[EXTENDED_BITS-1:WIDTH_1])
-                     | (shift_coarse_q[1] & ~|extended[EXTENDED_BITS-1:WIDTH_1 + 8])
-                     | ((shift_coarse_q[2] | shift_coarse_q[3]) & ~extended[EXTENDED_BITS-1]);
+    dropped_ones[0] = (coarse_shift_high_q[0] & (&extended[EXTENDED_BITS-1:WIDTH_1]))
+                    | (coarse_shift_high_q[1] & (&extended[EXTENDED_BITS-1:WIDTH_1 + 8]))
+                    | ((coarse_shift_high_q[2] | coarse_shift_high_q[3]) & extended[EXTENDED_BITS-1]);
+    dropped_zeros[0] = (coarse_shift_high_q[0] & ~|extended[EXTENDED_BITS-1:WIDTH_1])
+                     | (coarse_shift_high_q[1] & ~|extended[EXTENDED_BITS-1:WIDTH_1 + 8])
+                     | ((coarse_shift_high_q[2] | coarse_shift_high_q[3]) & ~extended[EXTENDED_BITS-1]);
     dropped_ones[1] = shift_high_q[2] | (&level_1[WIDTH_1-1:WIDTH_2]);
     dropped_zeros[1] = shift_high_q[2] | ~|level_1[WIDTH_1-1:WIDTH_2];
     dropped_ones[2] = shift_high_q[1] | (&level_2[WIDTH_2-1:WIDTH_3]);
@@ -246,23 +252,34 @@ module tile_lane
     fits = (&dropped_ones) | (&dropped_zeros);
   end
 
+  // decide rounding, limit and ReLU on the shifted word
+  // A negative word stays at or below zero after rounding, so ReLU can be
+  // decided on the sign alone.
+  logic [SAMPLE_BITS-1:0] quotient;
+  logic round_up;
+  logic overflow;
+
+  always_comb begin
+    quotient = level_4[WIDTH_4-1:1];
+    round_up = level_4[0] & (sticky | quotient[0]);
+    overflow = round_up & (quotient == {1'b0, {(SAMPLE_BITS - 1){1'b1}}});
+  end
+
   logic [SAMPLE_BITS-1:0] quotient_q;
-  logic guard_q;
-  logic sticky_q;
-  logic fits_q;
+  logic round_up_q;
+  logic limit_q;
+  logic zero_q;
   logic sign_q;
-  logic relu_q;
   logic [3:0] dest_q;
   logic hidden_write_q;
   logic result_write_q;
 
   always_ff @(posedge clk) begin
-    quotient_q <= level_4[WIDTH_4-1:1];
-    guard_q <= level_4[0];
-    sticky_q <= sticky;
-    fits_q <= fits;
+    quotient_q <= quotient;
+    round_up_q <= round_up;
+    limit_q <= ~fits | overflow;
+    zero_q <= round_relu & sign;
     sign_q <= sign;
-    relu_q <= round_relu;
     dest_q <= round_dest;
   end
 
@@ -277,23 +294,14 @@ module tile_lane
   end
 
   // stage E: round half to even, saturate, ReLU
-  logic round_up;
-  logic [SAMPLE_BITS-1:0] rounded;
-  logic overflow;
-  logic [SAMPLE_BITS-1:0] limited;
-
   always_comb begin
-    round_up = guard_q & (sticky_q | quotient_q[0]);
-    rounded = quotient_q + {{(SAMPLE_BITS - 1){1'b0}}, round_up};
-    overflow = round_up & (quotient_q == {1'b0, {(SAMPLE_BITS - 1){1'b1}}});
-    if (!fits_q) begin
-      limited = {sign_q, {(SAMPLE_BITS - 1){~sign_q}}};
-    end else if (overflow) begin
-      limited = {1'b0, {(SAMPLE_BITS - 1){1'b1}}};
+    if (zero_q) begin
+      result = '0;
+    end else if (limit_q) begin
+      result = {sign_q, {(SAMPLE_BITS - 1){~sign_q}}};
     end else begin
-      limited = rounded;
+      result = quotient_q + {{(SAMPLE_BITS - 1){1'b0}}, round_up_q};
     end
-    result = (relu_q & limited[SAMPLE_BITS-1]) ? '0 : limited;
   end
 
   // window write strobes

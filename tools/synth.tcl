@@ -40,6 +40,15 @@ link_design $top
 # read constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# tighten the setup target of synthesis alone
+# SYNTH_SETUP_UNCERTAINTY gives a clock and a setup uncertainty in ps that
+# replace the constraint's while mapping; the written SDC keeps the original.
+if {[info exists ::env(SYNTH_SETUP_UNCERTAINTY)]} {
+  lassign $::env(SYNTH_SETUP_UNCERTAINTY) target_clock target_uncertainty
+  set_clock_uncertainty -setup $target_uncertainty [get_clocks $target_clock]
+  puts "synthesis: setup uncertainty of $target_clock set to $target_uncertainty ps"
+}
+
 # build
 synthesize -stages $out/stages
 

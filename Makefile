@@ -29,6 +29,12 @@ TILE_FILES ?= $(or $(shell python3 scripts/design_files.py designs/dpd_tile.json
 TILE_FLOW := $(KIT_FLOW) flow/tile/config.tcl
 TILE_MODE_SDCS := constraints/dpd_tile.shift.sdc
 
+# The tile is mapped for 555 ps (414 ps of setup uncertainty in place of 28)
+# so that every lane stage, the shifter's included, keeps about the same slack
+# at 941 ps; at the real period the adder stages shrink to zero slack while the
+# shifter stage keeps 360 ps, and the stages then miss the 50 ps balance.
+TILE_SYNTH_SETUP_UNCERTAINTY := clk 414
+
 # stages that equivalence and the floorplan check take, last placed by default
 EQ_STAGE ?= dpl
 CHECK_STAGE ?= dpl
@@ -56,13 +62,14 @@ bench:
 # tile synthesis
 $(TILE)/synth/stamp: FORCE
 	@scripts/stamp.sh $@ $(TILE_FILES) $(SYNTHESIS_SCRIPT) flow/common/kit.tcl \
-	  constraints/dpd_tile.func.sdc $(SIGNOFF_SDC) -- "$(SYNTHESIS_VERSION)"
+	  constraints/dpd_tile.func.sdc $(SIGNOFF_SDC) -- "$(SYNTHESIS_VERSION) $(TILE_SYNTH_SETUP_UNCERTAINTY)"
 
 $(TILE)/synth/dpd_tile.v: $(TILE)/synth/stamp
 	@echo "== dpd_tile synthesis"
 	@rm -rf $(@D)/stages $(@D)/dpd_tile.sdc
 	@printf '%s\n' $(TILE_FILES) > $(@D)/files.f
 	SYNTH_TOP=dpd_tile SYNTH_FILE_LIST=$(@D)/files.f SYNTH_SDC=constraints/dpd_tile.func.sdc \
+	  SYNTH_SETUP_UNCERTAINTY="$(TILE_SYNTH_SETUP_UNCERTAINTY)" \
 	  SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) $(SYNTHESIS) $(SYNTHESIS_SCRIPT) 2>&1 | tee $(@D)/log.txt
 
 synth-tile: $(TILE)/synth/dpd_tile.v

@@ -36,7 +36,7 @@ A sample group is taken in cycle t when all eight ``in_valid`` bits are high in 
 * A cycle with some but not all valids high is a framing error. The group is dropped and ``FRAMING_ERRORS`` counts it.
 * A cycle with all valids high less than 8 cycles after the last taken group is an overrun. The group is dropped and ``OVERRUNS`` counts it. The 8-cycle spacing is always measured from the last taken group, never from a dropped one.
 
-Groups are numbered from 0 after each compute reset. Sample n of antenna a is the sample of antenna a in group n.
+Taken groups are gathered into blocks of up to four, as the specification's Block formation section states; a block copies the selected set when its first group is taken, so the set that a group uses near a ``CONTROL`` write depends on where the block boundaries fall. Groups are numbered from 0 after each compute reset. Sample n of antenna a is the sample of antenna a in group n.
 
 Predistorted outputs
 --------------------
@@ -75,7 +75,7 @@ Bits  Field
 ====  ============================================================================
 15:8  weight in OCP FP8 E4M3 (sign 15, exponent 14:11, mantissa 10:8)
 7:4   source window entry
-3:1   reserved, must be zero
+3:1   reserved, written as zero and ignored
 0     bias, which makes the operand the constant 16384 instead of the window entry
 ====  ============================================================================
 
@@ -245,3 +245,5 @@ Tile timing
 Taps 0 to 3 take ``fd_iq[31:0]``, tap 4 ``fd_iq[63:32]`` and tap 5 ``fd_iq[95:64]``. A block starts with ``sq_start`` in cycle t. Feed transfers in cycles before t fill the staging that the block copies; transfers in cycle t and later belong to the next block. Word w of the block (``wt_data`` with ``sq_first``, ``sq_last``, ``sq_shift``, ``sq_relu``, ``sq_out`` and ``sq_dest``) is in cycle t+1+w, for w = 0 to 31. The next ``sq_start`` comes in cycle t+32 at the earliest. In cycles without a word the top drives ``sq_first`` and ``sq_last`` low.
 
 The block's four result rows leave in cycles t+40 to t+43, row s in cycle t+40+s, with ``rs_valid`` high when bit s of ``sq_rows`` was set. A row's result is that of the block's output round, or zero when the block had none. ``rs_valid`` is low in every other cycle, and ``rs_iq`` is zero when ``rs_valid`` is low.
+
+Tile reset. ``rst_n`` low at one rising edge is enough to reset the tile. If it is first sampled low at edge k, the tile is reset at edge k+2 and ``rs_valid`` is low from cycle k+3. If ``rst_n`` is first sampled high again at edge m, the tile takes transfers from cycle m+2.

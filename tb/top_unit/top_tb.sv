@@ -9,7 +9,7 @@ module top_tb;
 
   localparam realtime CLK_PERIOD = 0.941ns;
   localparam realtime RING_PERIOD = 8ns;
-  localparam int MAX_GROUPS = 4096;
+  localparam int MAX_GROUPS = 16384;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -508,19 +508,48 @@ module top_tb;
     expect_read(16'h0006, 32'(group_count > 256 ? 256 : group_count), {when, ": HISTORY"});
   endtask
 
-  initial begin
-    for (int s = 0; s < SETS; s++) begin
-      for (int l = 0; l < LAYERS; l++) layer_shadow[s][l] = '0;
-      for (int k = 0; k < TAPS; k++) delay_shadow[s][k] = '0;
+  // scan chains 0 to 3 pass through four tiles each, chain 4 is tied off
+  task automatic check_scan_wiring();
+    scan_in = 5'b10110;
+    #1;
+    if (dut.g_tile[0].u_tile.scan_in !== 2'b10 || dut.g_tile[4].u_tile.scan_in !== 2'b01 ||
+        dut.g_tile[1].u_tile.scan_in !== dut.g_tile[0].u_tile.scan_out ||
+        dut.g_tile[5].u_tile.scan_in !== dut.g_tile[4].u_tile.scan_out ||
+        scan_out[1:0] !== dut.g_tile[3].u_tile.scan_out || scan_out[3:2] !== dut.g_tile[7].u_tile.scan_out ||
+        scan_out[4] !== 1'b0) begin
+      fail("scan chain wiring");
     end
+    scan_in = '0;
+  endtask
 
-    // reset both domains
-    $display("reset");
-    repeat (60) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    repeat (20) @(posedge ring_clk);
+  // every legal spacing, random mixes and bursts, against the fixed latency
+  task automatic run_rates();
+    make_program(1, 2, 4, 2, 8);
+    delay_shadow[1] = '{8'd0, 8'd1, 8'd2, 8'd3, 8'd0, 8'd0};
+    load_set(1, 24);
+    expect_access(1'b1, 16'h0001, 32'd1, STATUS_OK, "select set 1");
+    for (int spacing = 8; spacing <= 40; spacing++) begin
+      $display("spacing %0d", spacing);
+      groups(40, spacing, spacing);
+    end
+    $display("random mixes");
+    groups(300, 8, 9);
+    groups(300, 8, 12);
+    groups(200, 8, 20);
+    groups(100, 8, 60);
+    $display("bursts");
+    repeat (40) begin
+      groups($urandom_range(8, 1), 8, 8);
+      idle($urandom_range(60, 0));
+    end
+    idle(150);
+    check_counters("end of rates");
+  endtask
+
+  // registers, traffic, posted weights, set switches and resets
+  task automatic run_main();
+
+    check_scan_wiring();
 
     // identification and plain refusals
     $display("registers");
@@ -700,6 +729,28 @@ module top_tb;
     idle(150);
     check_counters("end");
 
+  endtask
+
+  initial begin
+    for (int s = 0; s < SETS; s++) begin
+      for (int l = 0; l < LAYERS; l++) layer_shadow[s][l] = '0;
+      for (int k = 0; k < TAPS; k++) delay_shadow[s][k] = '0;
+    end
+
+    // reset both domains
+    $display("reset");
+    repeat (60) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (20) @(posedge ring_clk);
+
+    if ($test$plusargs("rates")) begin
+      run_rates();
+    end else begin
+      run_main();
+    end
+
     $display("FIGURE worst_first_word_cycles %0d", worst_first_word);
     $display("FIGURE worst_release_slack_cycles %0d", worst_release_slack);
     $display("%0d outputs checked, %0d writes refused for a set in use by blocks", outputs_checked, refused_in_use);
@@ -713,7 +764,7 @@ module top_tb;
   end
 
   initial begin
-    #(5ms);
+    #(20ms);
     $fatal(1, "watchdog");
   end
 

@@ -74,11 +74,12 @@ $(TILE)/synth/dpd_tile.v: $(TILE)/synth/stamp
 
 synth-tile: $(TILE)/synth/dpd_tile.v
 
-# tile layout stages: $(1) stage, $(2) checkpoint of the stage before
+# tile layout stages: $(1) stage, $(2) checkpoint of the stage before,
+# $(3) further inputs of the stage
 define tile_stage
 $(TILE)/$(1)/stamp: $(2) FORCE
 	@scripts/stamp.sh $$@ $(2) $(TILE)/synth/dpd_tile.sdc $(TILE_MODE_SDCS) flow/tile/$(1).tcl \
-	  $(TILE_FLOW) -- "$(PNR_VERSION)"
+	  $(TILE_FLOW) $(3) -- "$(PNR_VERSION)"
 
 $(TILE)/$(1)/$(1).odb: $(TILE)/$(1)/stamp
 	@echo "== dpd_tile $(1)"
@@ -97,6 +98,15 @@ $(eval $(call tile_stage,gpl,$(TILE)/scan/scan.odb))
 $(eval $(call tile_stage,dpl,$(TILE)/gpl/gpl.odb))
 
 place-tile: dpl-tile
+
+# tile clock tree and routing
+TILE_BACK := flow/tile/procs.tcl $(SIGNOFF_SDC)
+$(eval $(call tile_stage,cts,$(TILE)/dpl/dpl.odb,$(TILE_BACK)))
+$(eval $(call tile_stage,grt,$(TILE)/cts/cts.odb,$(TILE_BACK)))
+$(eval $(call tile_stage,drt,$(TILE)/grt/grt.odb,$(TILE_BACK)))
+
+route-tile: drt-tile
+.PHONY: route-tile
 
 # static drop estimate of the placed tile, reported only
 $(TILE)/drop/stamp: $(TILE)/dpl/dpl.odb FORCE

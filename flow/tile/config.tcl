@@ -76,3 +76,31 @@ set check_items {
   check_utilization check_aspect check_stack check_keepouts check_pins check_supply_pins
   check_layers check_vt_mix check_macros check_scan
 }
+
+# clock tree
+# The clock is routed on M4 to M6 and estimated as M5 wire, whose resistance
+# is well under the platform's default clock estimate. The skew bound keeps
+# the registers at the ports near the mean arrival that their budgets count
+# from.
+set cts_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew 25
+
+# timing repair behind the tree, in ps
+set repair_setup_margin 10
+set repair_hold_margin 10
+
+# global route
+# Signals use M2 to M6, and M1 only inside the cells' pins. Clock nets
+# between tree cells keep to M4 to M6.
+set grt_clock_layers M4-M6
+set grt_layer_adjustment 0.20
+set grt_iterations 100
+
+# detailed route and fill
+# Filler cells alone fill the rows: decap cells placed after routing can
+# break spacing to the wires over them. Each flavour brings its own, as a gap
+# beside an SLVT cell takes an SLVT filler.
+set drt_end_iteration 64
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

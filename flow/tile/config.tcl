@@ -104,3 +104,7 @@ set grt_iterations 100
 # beside an SLVT cell takes an SLVT filler.
 set drt_end_iteration 64
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO on the routed tile, in ps
+set eco_setup_margin 5
+set eco_hold_margin 5

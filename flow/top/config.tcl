@@ -3,12 +3,14 @@
 set design_top dpd_top
 
 # hardened tile
-# The tile's abstract and timing views are written by views.tcl into the
-# views folder, one Liberty file a corner.
+# The views folder holds the tile's abstract, its timing views, one
+# Liberty file a corner, and its GDS once the tile is final. Until then
+# views.tcl writes the first two from the placed tile.
 set tile_master dpd_tile
 set tile_count 8
 set views_dir [expr {[info exists ::env(TOP_VIEWS)] ? $::env(TOP_VIEWS) : "build/dpd_top/views"}]
 set tile_lef $views_dir/dpd_tile.lef
+set tile_gds $views_dir/dpd_tile.gds
 proc tile_liberty {corner} { return $::views_dir/dpd_tile_[string tolower $corner].lib }
 
 # memories
@@ -23,6 +25,15 @@ set sram_libs [lmap name $sram_masters { expr {"$platform_dir/lib/NLDM/$name.lib
 # The fakeram views are typical only, so every corner reads the same file.
 proc top_macro_liberty {corner} { return [concat $::sram_libs [list [tile_liberty $corner]]] }
 proc top_macro_lefs {} { return [concat $::sram_lefs [list $::tile_lef]] }
+
+# list the layouts of the kit's cells and of the tile
+# The fakerams have no layout and stay black boxes, and so does the tile
+# until its GDS exists.
+set kit_gds [lmap flavour {L SL} { expr {"$platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds"} }]
+proc top_layouts {} { return [concat $::kit_gds [expr {[file exists $::tile_gds] ? [list $::tile_gds] : {}}]] }
+proc top_black_boxes {} {
+  return [concat $::sram_masters [expr {[file exists $::tile_gds] ? {} : [list $::tile_master]}]]
+}
 
 # floorplan: outline
 # The die is an L: a bounding box of 1.3 to 1, less a northeast notch of 35%
@@ -139,3 +150,59 @@ set place_density 0.60
 
 # timing targets at placement
 set target_setup_slack -47
+
+# clock tree
+# Clock wires are estimated on M5, the layer that carries the tree's
+# trunks. The tree is built from LVT buffers, the first flavour, and its
+# skew is bounded well inside the 30 ps that sign-off allows registers on
+# port paths about the mean.
+set cts_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_max_skew 20
+set cts_max_slew 60
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+
+# memories' clock pins
+# The tree builder would put the memories on a tree of their own, clocked
+# well before the registers. Their clock pins are taken off before the
+# tree and joined after it to the nearest leaf of the registers' tree
+# within sram_leaf_reach, or else to a buffer of their own beside that leaf.
+set sram_clock_pin clk
+set sram_leaf_reach 20
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
+# repair after the tree
+# Setup is repaired at SS and hold at FF. The margins cover the step from
+# placed wire estimates to extracted routes.
+set cts_setup_margin 15
+set cts_hold_margin 10
+
+# global route
+# Signals route on M2 to M7, with M1 for pin access alone, and clock nets
+# on M4 to M7. Every signal layer gives up a quarter of its capacity to
+# the router's own margin, as in the platform's stock setting.
+set clock_routing_layers M4-M7
+set route_layer_adjustment 0.25
+set grt_setup_margin 5
+set grt_hold_margin 10
+
+# detailed route
+# The router stops after drt_time_limit seconds with what violations are
+# left, so that a run that does not converge ends.
+set drt_time_limit 3000
+
+# fill
+# Every gap in the rows gets a filler cell once the wires stand. Decap
+# cells are left out, as their M1 shapes could break spacing to the wires
+# laid before them. Each threshold flavour has its own fillers, so that
+# the implant layers stay whole beside the cells.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+# The routed database is repaired where the extracted wires miss setup at
+# SS, hold at FF, or a slew or load limit. With nothing missed the stage
+# passes the database on unchanged.
+set eco_setup_margin 0
+set eco_hold_margin 3

@@ -49,3 +49,44 @@ proc top_set_wires {} {
   set_layer_rc -layer M8 -resistance $::grid_m8_resistance
   set_layer_rc -layer M9 -resistance $::grid_m9_resistance
 }
+
+# read the slow and the fast corner for repair after the tree
+# Setup is repaired on the slow corner and hold on the fast one, so each
+# corner gets its own kit, memory and tile libraries.
+proc top_read_corners {} {
+  define_corners ss ff
+  foreach corner {ss ff} {
+    set name [string toupper $corner]
+    foreach lib [concat [kit_liberty $name] [top_macro_liberty $name]] { read_liberty -corner $corner $lib }
+  }
+}
+
+# read the design of an earlier stage behind the clock tree
+# The SDC is read once the tree is marked as built, so that the port budgets
+# count from the registers' mean clock arrival.
+proc top_read_built {database} {
+  top_read_corners
+  read_db $database
+  set ::clock_tree_built 1
+  stage_read_sdc $::env(STAGE_SDC)
+  set_propagated_clock [all_clocks]
+  top_set_wires
+  set_wire_rc -clock -layer $::cts_wire_layer
+  set_dont_use $::kit_dont_use
+}
+
+# count the violations in a report of the router's checker
+proc top_count_markers {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+# write what a report command prints into a file
+proc top_write_report {file command} {
+  with_output_to_variable text $command
+  set handle [open $file w]
+  puts -nonewline $handle $text
+  close $handle
+}

@@ -1,0 +1,83 @@
+# Top ECO on the routed database
+
+source flow/common/stage.tcl
+source flow/top/config.tcl
+source flow/top/procs.tcl
+set out $::env(STAGE_OUT)
+file mkdir $out
+
+top_read_built $::env(STAGE_IN)
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
+# read the wires
+# Sign-off's own parasitics are read where a run left them, one file a
+# corner. Otherwise the routes are extracted here.
+proc read_wires {} {
+  set folder [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+  if {$folder ne "" && [file exists $folder/SS.spef] && [file exists $folder/FF.spef]} {
+    read_spef -corner ss $folder/SS.spef
+    read_spef -corner ff $folder/FF.spef
+    puts "eco: parasitics from $folder"
+  } else {
+    extract_parasitics -for_timing
+    puts "eco: parasitics extracted from the routes"
+  }
+}
+
+# count the misses of setup, hold, slew and load
+# Hold is counted with the scan enable free, as repaired, so that the
+# shift paths count too.
+proc count_misses {} {
+  set setup [worst_slack -max]
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set hold [worst_slack -min]
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set limits [regexp -all {VIOLATED} $text]
+  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or load misses" $setup $hold $limits]
+  return [expr {($setup < $::eco_setup_margin) + ($hold < 0) + $limits}]
+}
+read_wires
+set misses [count_misses]
+
+# pass a clean database on unchanged
+if {!$misses} {
+  puts "eco: nothing to repair"
+  stage_report $out $target_setup_slack
+  stage_write $out eco
+  exit 0
+}
+
+# repair on the routed database
+# Fillers make way, the repairs place their cells, and only the nets that
+# they touched are routed again.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+global_route -end_incremental
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_time_limit $drt_time_limit -output_drc $out/route_drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+stage_check_supplies
+
+# check the result
+detailed_route -check_only -output_drc $out/drc.rpt
+set violations [top_count_markers $out/drc.rpt]
+puts "eco: $violations rule violations, [check_wiring] wiring faults"
+extract_parasitics -for_timing
+count_misses
+stage_check_constraints
+stage_report $out $target_setup_slack
+set figures [open $out/figures.txt a]
+puts $figures "drc $violations"
+close $figures
+
+stage_write $out eco

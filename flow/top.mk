@@ -1,4 +1,4 @@
-# Top level: tile views, synthesis and layout through detailed placement
+# Top level: tile views, synthesis, layout, final views and sign-off
 
 TOP := build/dpd_top
 TOP_FLOW := $(KIT_FLOW) flow/top/config.tcl flow/top/procs.tcl
@@ -7,15 +7,21 @@ LEVELS += top
 ALL += synth-top place-top final-top
 CI += ci-top
 
-# tile views: final takes those of the tile's final stage, with its GDS;
-# placed writes them here from the tile's placed database. The final ones
-# are taken as soon as the tile's flow has written them.
-TILE_FINAL := $(TILE)/final
-TILE_VIEWS_FROM ?= $(if $(wildcard $(TILE_FINAL)/dpd_tile.lef),final,placed)
+# tile views: final takes the abstract, timing views and GDS of the tile's
+# final stage; placed writes the first two here from the tile's placed
+# database. The final ones are taken as soon as the tile's flow has
+# written them.
+TILE_FINAL_DIR := $(TILE)/final
+TILE_VIEWS_FROM ?= $(if $(wildcard $(TILE_FINAL_DIR)/final.lef),final,placed)
+TILE_VIEWS_FROM := $(TILE_VIEWS_FROM)
 ifeq ($(TILE_VIEWS_FROM),final)
-export TOP_VIEWS := $(TILE_FINAL)
+export TOP_VIEWS := $(TILE_FINAL_DIR)
+export TOP_TILE_LEF := $(TILE_FINAL_DIR)/final.lef
+export TOP_TILE_GDS := $(TILE_FINAL_DIR)/final.gds
 else
 export TOP_VIEWS := $(TOP)/views
+export TOP_TILE_LEF := $(TOP)/views/dpd_tile.lef
+export TOP_TILE_GDS :=
 endif
 
 # top sources; the tile enters synthesis and layout by its views alone
@@ -26,7 +32,7 @@ TOP_MACRO_LIBS = $(shell tclsh flow/top/files.tcl liberty SS)
 
 # tile views, one corner a session, from the tile's placed database
 TILE_DB ?= $(TILE)/dpl/dpl.odb
-TILE_VIEWS := $(TOP_VIEWS)/dpd_tile.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/dpd_tile_$(corner).lib)
+TILE_VIEWS := $(TOP_TILE_LEF) $(foreach corner,ss tt ff,$(TOP_VIEWS)/dpd_tile_$(corner).lib)
 
 # the tile's final views come from its own final stage
 ifeq ($(TILE_VIEWS_FROM),final)
@@ -47,7 +53,7 @@ $(TOP)/views/dpd_tile.lef: $(TOP)/views/stamp
 views-top: $(TOP)/views/dpd_tile.lef
 
 # top synthesis
-$(TOP)/synth/stamp: $(TOP_VIEWS)/dpd_tile.lef FORCE
+$(TOP)/synth/stamp: $(TOP_TILE_LEF) FORCE
 	@scripts/stamp.sh $@ $(TOP_SYNTH_FILES) $(TOP_VIEWS)/dpd_tile_ss.lib $(SYNTHESIS_SCRIPT) \
 	  flow/common/kit.tcl constraints/dpd_top.func.sdc $(SIGNOFF_SDC) -- "$(SYNTHESIS_VERSION)"
 

@@ -3,14 +3,15 @@
 set design_top dpd_top
 
 # hardened tile
-# The views folder holds the tile's abstract, its timing views, one
-# Liberty file a corner, and its GDS once the tile is final. Until then
-# views.tcl writes the first two from the placed tile.
+# The views folder holds the tile's timing views, one Liberty file a
+# corner. The abstract and the GDS are those of the tile's final stage, or
+# until then an abstract that views.tcl writes from the placed tile, with
+# no GDS.
 set tile_master dpd_tile
 set tile_count 8
 set views_dir [expr {[info exists ::env(TOP_VIEWS)] ? $::env(TOP_VIEWS) : "build/dpd_top/views"}]
-set tile_lef $views_dir/dpd_tile.lef
-set tile_gds $views_dir/dpd_tile.gds
+set tile_lef [expr {[info exists ::env(TOP_TILE_LEF)] ? $::env(TOP_TILE_LEF) : "$views_dir/dpd_tile.lef"}]
+set tile_gds [expr {[info exists ::env(TOP_TILE_GDS)] ? $::env(TOP_TILE_GDS) : ""}]
 proc tile_liberty {corner} { return $::views_dir/dpd_tile_[string tolower $corner].lib }
 
 # memories
@@ -30,9 +31,9 @@ proc top_macro_lefs {} { return [concat $::sram_lefs [list $::tile_lef]] }
 # The fakerams have no layout and stay black boxes, and so does the tile
 # until its GDS exists.
 set kit_gds [lmap flavour {L SL} { expr {"$platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds"} }]
-proc top_layouts {} { return [concat $::kit_gds [expr {[file exists $::tile_gds] ? [list $::tile_gds] : {}}]] }
+proc top_layouts {} { return [concat $::kit_gds [expr {[file isfile $::tile_gds] ? [list $::tile_gds] : {}}]] }
 proc top_black_boxes {} {
-  return [concat $::sram_masters [expr {[file exists $::tile_gds] ? {} : [list $::tile_master]}]]
+  return [concat $::sram_masters [expr {[file isfile $::tile_gds] ? {} : [list $::tile_master]}]]
 }
 
 # floorplan: outline

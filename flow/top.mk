@@ -120,6 +120,10 @@ $(TOP)/final/dpd_top.gds: $(TOP)/final/final.odb flow/top/gds.py
 
 final-top: $(TOP)/final/final.odb $(TOP_MODELS) $(TOP)/final/dpd_top.gds
 
+# feed points of the bumps, as TOML for the power table of signoff/dpd_top.toml
+bumps-top: $(TOP)/final/final.odb
+	BUMPS_OUT=$(TOP)/final/bumps.toml STAGE_IN=$< $(PNR) flow/top/bumps.tcl
+
 # picture of the routed top, halved and cut to 16 colours for doc/
 picture-routed-top: $(TOP)/final/final.odb
 	PICTURE_DEF=$(TOP)/final/final.def PICTURE_PNG=$(TOP)/final/final.png QT_QPA_PLATFORM=offscreen \
@@ -131,7 +135,7 @@ picture-routed-top: $(TOP)/final/final.odb
 signoff-top: final-top
 	signoff run signoff/dpd_top.toml -j 4 --out build/signoff/top-full
 
-.PHONY: route-top final-top picture-routed-top signoff-top
+.PHONY: route-top final-top bumps-top picture-routed-top signoff-top
 
 # floorplan and scan targets of the placed top
 check-floorplan-top: $(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).odb

@@ -207,3 +207,15 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # passes the database on unchanged.
 set eco_setup_margin 0
 set eco_hold_margin 3
+
+# bumps
+# The top is fed from flip-chip bumps over its M9 straps. VDD and VSS
+# bumps alternate on a square grid of bump_pitch, so each rail has a bump
+# every bump_pitch along the diagonals. The pitch is set by the drop: M9
+# is thin, and the 2% that the top may lose is spent mostly in the M9 and
+# M8 straps between bumps. Each bump is a pad of bump_pad across, which
+# feeds every strap of its net under it at three points along the strap.
+# Bumps keep bump_margin from the die's edges and the notch.
+set bump_pitch 40.0
+set bump_pad 16.0
+set bump_margin 8.0

@@ -1,0 +1,110 @@
+# Own sign-off checks
+
+# Each check reads the layout that CHECK_LAYOUT names: the placed stage (dpl)
+# until the final stage exists, then final. TILE_LAYOUT and TOP_LAYOUT set
+# the two levels apart. Every input is a variable, so a check can be pointed
+# at other files, and no check rebuilds a layout.
+CHECKS := build/checks
+CHECK_LAYOUT ?= dpl
+TILE_LAYOUT ?= $(CHECK_LAYOUT)
+TOP_LAYOUT ?= $(CHECK_LAYOUT)
+CHECK_THREADS ?= 2
+SIMULATE ?= tools/simulate.sh
+SRAM_LIBS := $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_2048x39,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
+SRAM_MODELS := $(wildcard tb/models/fakeram*.sv)
+CELL_MODELS := $(wildcard tb/models/*.sv)
+
+# layout files of both levels
+# A final layout has its extracted parasitics and a clock tree. A placed one
+# gets parasitics estimated from its placement and ideal clocks.
+TILE_CHECK_DEF ?= $(TILE)/$(TILE_LAYOUT)/$(TILE_LAYOUT).def
+TOP_CHECK_DEF ?= $(TOP)/$(TOP_LAYOUT)/$(TOP_LAYOUT).def
+ifeq ($(TILE_LAYOUT),final)
+TILE_CHECK_NETLIST ?= $(TILE)/final/final.v
+TILE_CHECK_SPEF_SS ?= $(TILE)/final/final_ss.spef
+TILE_CHECK_SPEF_FF ?= $(TILE)/final/final_ff.spef
+TILE_CHECK_SPEF_TT ?= $(TILE)/final/final_tt.spef
+TILE_CLOCK_TREE ?= 1
+else
+TILE_CHECK_NETLIST ?= $(TILE)/$(TILE_LAYOUT)/dpd_tile.v
+TILE_CHECK_SPEF_SS ?= $(CHECKS)/parasitics/dpd_tile.spef
+TILE_CHECK_SPEF_FF ?= $(TILE_CHECK_SPEF_SS)
+TILE_CHECK_SPEF_TT ?= $(TILE_CHECK_SPEF_SS)
+TILE_CLOCK_TREE ?= 0
+endif
+ifeq ($(TOP_LAYOUT),final)
+TOP_CHECK_NETLIST ?= $(TOP)/final/final.v
+TOP_CHECK_SPEF_SS ?= $(TOP)/final/final_ss.spef
+TOP_CHECK_SPEF_FF ?= $(TOP)/final/final_ff.spef
+TOP_CHECK_SPEF_TT ?= $(TOP)/final/final_tt.spef
+TOP_CLOCK_TREE ?= 1
+else
+TOP_CHECK_NETLIST ?= $(TOP)/$(TOP_LAYOUT)/dpd_top.v
+TOP_CHECK_SPEF_SS ?= $(CHECKS)/parasitics/dpd_top.spef
+TOP_CHECK_SPEF_FF ?= $(TOP_CHECK_SPEF_SS)
+TOP_CHECK_SPEF_TT ?= $(TOP_CHECK_SPEF_SS)
+TOP_CLOCK_TREE ?= 0
+endif
+TILE_LAYOUT_FILES := $(TILE_CHECK_NETLIST) $(TILE_CHECK_SPEF_SS) $(TILE_CHECK_SPEF_FF)
+TOP_LAYOUT_FILES := $(TILE_LAYOUT_FILES) $(TOP_CHECK_NETLIST) $(TOP_CHECK_SPEF_SS) $(TOP_CHECK_SPEF_FF)
+
+# environment of the timer scripts that read a layout: $(1) clock tree, 1 or 0
+LAYOUT_ENV = LAYOUT_TILE_NETLIST=$(TILE_CHECK_NETLIST) LAYOUT_TOP_NETLIST=$(TOP_CHECK_NETLIST) \
+  LAYOUT_TILE_SPEF_SS=$(TILE_CHECK_SPEF_SS) LAYOUT_TILE_SPEF_FF=$(TILE_CHECK_SPEF_FF) \
+  LAYOUT_TILE_SPEF_TT=$(TILE_CHECK_SPEF_TT) LAYOUT_TOP_SPEF_SS=$(TOP_CHECK_SPEF_SS) \
+  LAYOUT_TOP_SPEF_FF=$(TOP_CHECK_SPEF_FF) LAYOUT_TOP_SPEF_TT=$(TOP_CHECK_SPEF_TT) LAYOUT_CLOCK_TREE=$(1)
+
+# run an open tool into a log, print its lines that match, keep its status:
+# $(1) command, $(2) log, $(3) pattern of the lines to print
+LOGGED = status=0; $(1) > $(2) 2>&1 || status=$$?; grep -e '$(3)' $(2) || true; exit $$status
+
+# estimate parasitics of a placed level
+# A placed layout has no extraction, so its wires are estimated from the
+# placement and written as SPEF for the timer.
+$(CHECKS)/parasitics/dpd_tile.spef: $(TILE_CHECK_DEF)
+	@echo "== parasitics of $< from the placement"
+	@mkdir -p $(@D)
+	@$(call LOGGED,PARASITICS_DEF=$< PARASITICS_LEFS="" PARASITICS_SPEF=$@ \
+	  openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/estimate_parasitics.tcl,$(@D)/dpd_tile.log,^parasitics)
+
+$(CHECKS)/parasitics/dpd_top.spef: $(TOP_CHECK_DEF)
+	@echo "== parasitics of $< from the placement"
+	@mkdir -p $(@D)
+	@$(call LOGGED,PARASITICS_DEF=$< PARASITICS_LEFS="$(shell tclsh flow/top/files.tcl lef)" PARASITICS_SPEF=$@ \
+	  openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/estimate_parasitics.tcl,$(@D)/dpd_top.log,^parasitics)
+
+# run a check that must fail on its own verdict, not on a crash:
+# $(1) what, $(2) command, $(3) pattern of the verdict
+define EXPECT_FAILURE
+	@echo "== $(1) on a broken input, expected to fail"
+	@status=0; output=$$( ( $(2) ) 2>&1 ) || status=$$?; echo "$$output"; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q -e '$(3)'; then echo "PASS: $(1) refused the broken input"; \
+	else echo "FAIL: $(1) did not refuse the broken input by its verdict"; exit 1; fi
+endef
+
+# scan shift through every chain of both levels
+SCAN_SHIFT = THREADS=$(CHECK_THREADS) python3 scripts/scan_shift.py --liberty $(KIT_SS_LIBS) --simulate $(SIMULATE)
+
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile: $(TILE_CHECK_NETLIST)
+	@echo "== scan shift of $(TILE_CHECK_NETLIST)"
+	@$(SCAN_SHIFT) --top dpd_tile --bench tests/scan/scan_shift_tile_tb.sv --netlist $(TILE_CHECK_NETLIST) \
+	  --out $(CHECKS)/scan-shift/tile
+
+scan-shift-top: $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	@echo "== scan shift of $(TOP_CHECK_NETLIST) over its tiles"
+	@$(SCAN_SHIFT) --top dpd_top --bench tests/scan/scan_shift_top_tb.sv --netlist $(TILE_CHECK_NETLIST) \
+	  --netlist $(TOP_CHECK_NETLIST) --models $(SRAM_MODELS) --out $(CHECKS)/scan-shift/top
+
+# the tile with one flop taken off its chain, and with a chain cut
+scan-shift-bad: $(TILE_CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/scan-shift-bad
+	@python3 scripts/break_scan_chain.py $(TILE_CHECK_NETLIST) $(CHECKS)/scan-shift-bad/skip.v --top dpd_tile --mode skip
+	@python3 scripts/break_scan_chain.py $(TILE_CHECK_NETLIST) $(CHECKS)/scan-shift-bad/cut.v --top dpd_tile --mode cut
+	$(call EXPECT_FAILURE,scan shift with a flop off its chain,$(SCAN_SHIFT) --top dpd_tile \
+	  --bench tests/scan/scan_shift_tile_tb.sv --netlist $(CHECKS)/scan-shift-bad/skip.v --out $(CHECKS)/scan-shift-bad/skip,scan shift: FAILED)
+	$(call EXPECT_FAILURE,scan shift with a cut chain,$(SCAN_SHIFT) --top dpd_tile \
+	  --bench tests/scan/scan_shift_tile_tb.sv --netlist $(CHECKS)/scan-shift-bad/cut.v --out $(CHECKS)/scan-shift-bad/cut,scan shift: FAILED)
+
+.PHONY: scan-shift scan-shift-tile scan-shift-top scan-shift-bad

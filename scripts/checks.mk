@@ -108,3 +108,22 @@ scan-shift-bad: $(TILE_CHECK_NETLIST)
 	  --bench tests/scan/scan_shift_tile_tb.sv --netlist $(CHECKS)/scan-shift-bad/cut.v --out $(CHECKS)/scan-shift-bad/cut,scan shift: FAILED)
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top scan-shift-bad
+
+# four-state reset of the top RTL
+FOUR_STATE = THREADS=$(CHECK_THREADS) $(SIMULATE) four_state_tb $(addprefix --lib ,$(CELL_MODELS)) $(TOP_FILES) \
+  tests/four_state/four_state_tb.sv
+
+four-state:
+	@echo "== four-state reset of the top RTL"
+	@mkdir -p $(CHECKS)/four-state
+	@$(FOUR_STATE) 2>&1 | tee $(CHECKS)/four-state/log.txt
+	@grep -qx "FOUR-STATE PASS" $(CHECKS)/four-state/log.txt
+
+# the same bench with the compute reset left out
+four-state-bad:
+	@mkdir -p $(CHECKS)/four-state-bad
+	$(call EXPECT_FAILURE,four-state check without the compute reset,$(FOUR_STATE) +compute_reset_cycles=0 \
+	  > $(CHECKS)/four-state-bad/log.txt 2>&1; grep "^four-state\|^FOUR-STATE" $(CHECKS)/four-state-bad/log.txt; \
+	  grep -qx "FOUR-STATE PASS" $(CHECKS)/four-state-bad/log.txt,^FOUR-STATE FAIL)
+
+.PHONY: four-state four-state-bad

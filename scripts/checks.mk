@@ -127,3 +127,25 @@ four-state-bad:
 	  grep -qx "FOUR-STATE PASS" $(CHECKS)/four-state-bad/log.txt,^FOUR-STATE FAIL)
 
 .PHONY: four-state four-state-bad
+
+# register fanout through buffers and inverters at both levels
+fanout: fanout-tile fanout-top
+
+fanout-tile: $(TILE_CHECK_NETLIST)
+	@echo "== fanout of the registers on clk in $(TILE_CHECK_NETLIST)"
+	@mkdir -p $(CHECKS)/fanout
+	@python3 scripts/check_fanout.py --top dpd_tile --netlist $(TILE_CHECK_NETLIST) --liberty $(KIT_SS_LIBS) \
+	  --report $(CHECKS)/fanout/tile.txt
+
+fanout-top: $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	@echo "== fanout of the registers on clk in $(TOP_CHECK_NETLIST) over its tiles"
+	@mkdir -p $(CHECKS)/fanout
+	@python3 scripts/check_fanout.py --top dpd_top --netlist $(TILE_CHECK_NETLIST) --netlist $(TOP_CHECK_NETLIST) \
+	  --liberty $(KIT_SS_LIBS) $(SRAM_LIBS) --report $(CHECKS)/fanout/top.txt
+
+# a register with 33 loads behind a buffer and an inverter
+fanout-bad:
+	$(call EXPECT_FAILURE,fanout check,python3 scripts/check_fanout.py --top fanout_overload \
+	  --netlist tests/cases/checks/fanout_overload.v --liberty $(KIT_SS_LIBS),fanout: FAILED)
+
+.PHONY: fanout fanout-tile fanout-top fanout-bad

@@ -128,6 +128,33 @@ four-state-bad:
 
 .PHONY: four-state four-state-bad
 
+# flat timing of the top over its tiles, setup at SS and hold at FF in each mode
+# time one mode at one corner: $(1) mode, $(2) corner, $(3) constraints, $(4) output folder
+FLAT_TIMING = $(call LOGGED,$(call LAYOUT_ENV,$(TOP_CLOCK_TREE)) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUT=$(4) \
+  sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl,$(4).log,^flat timing\|^layout: [a-z]\|^FAIL)
+
+FLAT_PARTS := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
+
+define flat_part
+flat-timing-$(1)-$(2): $$(TOP_LAYOUT_FILES)
+	@echo "== flat timing of $(1) at $(2)"
+	@mkdir -p $(CHECKS)/flat-timing
+	@$$(call FLAT_TIMING,$(1),$(2),constraints/dpd_top.$(1).sdc,$(CHECKS)/flat-timing/$(1)-$(2))
+
+.PHONY: flat-timing-$(1)-$(2)
+endef
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_part,$(mode),$(corner)))))
+
+flat-timing:
+	MAKE="$(MAKE)" scripts/run_parts.sh $(FLAT_PARTS)
+
+# functional constraints with 450 ps more setup uncertainty
+flat-timing-bad: $(TOP_LAYOUT_FILES)
+	@mkdir -p $(CHECKS)/flat-timing-bad
+	$(call EXPECT_FAILURE,flat timing with 450 ps more setup uncertainty,$(call FLAT_TIMING,func,SS,tests/cases/checks/flat_timing_fast_clock.sdc,$(CHECKS)/flat-timing-bad/func-SS),MISSED)
+
+.PHONY: flat-timing flat-timing-bad
+
 # register fanout through buffers and inverters at both levels
 fanout: fanout-tile fanout-top
 

@@ -1,0 +1,52 @@
+# Layout of one level for the timer
+
+# read_layout reads the kit's Liberty files of one corner, the level's
+# netlist and its parasitics. The top links over the tile's netlist, and each
+# tile copy reads the tile's parasitics under its own instance path. The files
+# come from the LAYOUT_* variables of the environment.
+source flow/common/kit.tcl
+source flow/top/config.tcl
+
+proc read_layout {level corner} {
+  # read the corner's libraries, quietly
+  # The kit's Liberty files repeat two harmless warnings by the hundred.
+  suppress_msg 1212 1140
+  foreach lib [concat [kit_liberty $corner] [expr {$level eq "top" ? $::sram_libs : {}}]] { read_liberty $lib }
+
+  # link the level
+  read_verilog $::env(LAYOUT_TILE_NETLIST)
+  if {$level eq "top"} {
+    read_verilog $::env(LAYOUT_TOP_NETLIST)
+    link_design $::design_top
+  } else {
+    link_design $::tile_master
+  }
+
+  # read the parasitics of the level and of each tile copy
+  if {$level eq "top"} {
+    read_spef $::env(LAYOUT_TOP_SPEF_$corner)
+    set tiles [get_cells -filter "ref_name == $::tile_master" *]
+    foreach tile $tiles {
+      read_spef -path [get_full_name $tile] $::env(LAYOUT_TILE_SPEF_$corner)
+    }
+    puts "layout: $::design_top with [llength $tiles] tile copies at $corner"
+    if {[llength $tiles] != $::tile_count} {
+      puts "FAIL: expected $::tile_count tile copies"
+      exit 1
+    }
+  } else {
+    read_spef $::env(LAYOUT_TILE_SPEF_$corner)
+    puts "layout: $::tile_master at $corner"
+  }
+  report_parasitic_annotation
+}
+
+# read a mode's constraints
+# After the clock tree the constraints count port budgets from the mean
+# clock arrival, which needs the tree marked as built before they are read.
+proc read_mode {sdc} {
+  if {$::env(LAYOUT_CLOCK_TREE)} { set ::clock_tree_built 1 }
+  read_sdc $sdc
+  if {$::env(LAYOUT_CLOCK_TREE)} { set_propagated_clock [all_clocks] }
+  puts "layout: constraints $sdc, [expr {$::env(LAYOUT_CLOCK_TREE) ? {propagated clocks} : {ideal clocks}}]"
+}

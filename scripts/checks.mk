@@ -176,3 +176,19 @@ fanout-bad:
 	  --netlist tests/cases/checks/fanout_overload.v --liberty $(KIT_SS_LIBS),fanout: FAILED)
 
 .PHONY: fanout fanout-tile fanout-top fanout-bad
+
+# lane stage balance of the tile at SS: $(1) constraints, $(2) output folder
+STAGE_BALANCE = $(call LOGGED,$(call LAYOUT_ENV,$(TILE_CLOCK_TREE)) BALANCE_SDC=$(1) BALANCE_OUT=$(2) \
+  sta -no_splash -threads $(CHECK_THREADS) -exit scripts/check_stage_balance.tcl,$(2).log,^stage balance\|^  )
+
+stage-balance: $(TILE_LAYOUT_FILES)
+	@echo "== lane stage balance of $(TILE_CHECK_NETLIST)"
+	@mkdir -p $(CHECKS)/stage-balance
+	@$(call STAGE_BALANCE,constraints/dpd_tile.func.sdc,$(CHECKS)/stage-balance/tile)
+
+# functional constraints that take 200 ps from the accumulate stage
+stage-balance-bad: $(TILE_LAYOUT_FILES)
+	@mkdir -p $(CHECKS)/stage-balance-bad
+	$(call EXPECT_FAILURE,stage balance,$(call STAGE_BALANCE,tests/cases/checks/stage_balance_slow_accumulate.sdc,$(CHECKS)/stage-balance-bad/tile),stage balance: FAILED)
+
+.PHONY: stage-balance stage-balance-bad

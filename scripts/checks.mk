@@ -155,6 +155,20 @@ flat-timing-bad: $(TOP_LAYOUT_FILES)
 
 .PHONY: flat-timing flat-timing-bad
 
+# latency over every bench run, from sign-off's bench logs when LATENCY_LOGS
+# names their folder, else from a run of the bench
+LATENCY_LOGS ?=
+latency:
+	@echo "== latency over every bench run"
+	@THREADS=$(CHECK_THREADS) python3 scripts/check_latency.py $(if $(LATENCY_LOGS),--logs $(LATENCY_LOGS), \
+	  --logs $(CHECKS)/latency --simulate $(SIMULATE) --models $(CELL_MODELS))
+
+# logs with a latency over the limit and a run without its figure
+latency-bad:
+	$(call EXPECT_FAILURE,latency check,python3 scripts/check_latency.py --logs tests/cases/checks/latency_logs,latency: FAILED)
+
+.PHONY: latency latency-bad
+
 # register fanout through buffers and inverters at both levels
 fanout: fanout-tile fanout-top
 

@@ -3,8 +3,8 @@
 # The floorplan check sources this file as the top's settings. The top
 # reuses the check's items for supply pins, threshold mix and macro
 # orientation, and brings its own for the L outline, the notch, the tile
-# channels, the pins on three edges, the layers and the chains through the
-# tiles.
+# channels, the side each tile faces, the pins on three edges, the layers
+# and the chains through the tiles.
 source flow/top/config.tcl
 set check_macro_lefs [top_macro_lefs]
 set check_slvt_max_pct 25
@@ -12,7 +12,7 @@ set check_shape_tolerance 0.01
 set check_utilization_most 70
 set supply_pin_layer M9
 set check_items {
-  check_outline check_notch check_top_utilization check_channels check_top_pins
+  check_outline check_notch check_top_utilization check_channels check_tile_facing check_top_pins
   check_supply_pins check_top_layers check_vt_mix check_macros check_top_scan
 }
 
@@ -24,7 +24,14 @@ proc die_points {} {
   set text [read $file]
   close $file
   if {![regexp {DIEAREA([^;]*);} $text -> corners]} { return {} }
-  return [regexp -all -inline {\d+} $corners]
+  set points [regexp -all -inline {\d+} $corners]
+
+  # A rectangle may be given by two corners alone.
+  if {[llength $points] == 4} {
+    lassign $points x0 y0 x1 y1
+    set points [list $x0 $y0 $x0 $y1 $x1 $y1 $x1 $y0]
+  }
+  return $points
 }
 
 # find the notch of the die as {x0 y0 x1 y1} in database units
@@ -66,8 +73,9 @@ proc check_outline {} {
 
 # nothing in the notch: no cell, pin, strap or wire
 proc check_notch {} {
-  lassign [notch_box] x0 y0 x1 y1
-  if {![info exists x0]} { item notch_empty 0 "no notch"; return }
+  set notch [notch_box]
+  if {![llength $notch]} { item notch_empty 0 "no notch"; return }
+  lassign $notch x0 y0 x1 y1
   set found {}
   foreach inst [$::block getInsts] {
     if {[overlaps [$inst getBBox] $x0 $y0 $x1 $y1]} { lappend found [$inst getName] }
@@ -133,6 +141,37 @@ proc check_channels {} {
     }
   }
   item tile_channels [expr {$ok && [llength $widths] == 5}] "[llength $widths] channels of [lsort -unique $widths] um (at most $::tile_channel_most)"
+}
+
+# tiles with their pins toward the spine or the east channel: east in the
+# west column, west in the middle column and the east arm
+proc check_tile_facing {} {
+  set tiles [lmap inst [$::block getInsts] { expr {[[$inst getMaster] getName] eq $::tile_master ? $inst : [continue]} }]
+  if {![llength $tiles]} { item tile_facing 0 "no tiles"; return }
+
+  # find the side of the unturned tile that holds its signal pins
+  set master [[lindex $tiles 0] getMaster]
+  set sum 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        incr count
+      }
+    }
+  }
+  set pins_east [expr {$count && $sum / $count > [$master getWidth] / 2.0}]
+
+  set west_x [tcl::mathfunc::min {*}[lmap inst $tiles { [$inst getBBox] xMin }]]
+  set wrong {}
+  foreach inst $tiles {
+    set faces_east [expr {$pins_east != ([$inst getOrient] in {MY R180})}]
+    set in_west_column [expr {[[$inst getBBox] xMin] == $west_x}]
+    if {$faces_east != $in_west_column} { lappend wrong "[$inst getName]:[$inst getOrient]" }
+  }
+  item tile_facing [expr {![llength $wrong]}] "[llength $tiles] tiles, [llength $wrong] facing away [lrange $wrong 0 4]"
 }
 
 # pins on their edges: samples south, outputs on the notch, ring and scan west

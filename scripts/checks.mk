@@ -206,3 +206,22 @@ stage-balance-bad: $(TILE_LAYOUT_FILES)
 	$(call EXPECT_FAILURE,stage balance,$(call STAGE_BALANCE,tests/cases/checks/stage_balance_slow_accumulate.sdc,$(CHECKS)/stage-balance-bad/tile),stage balance: FAILED)
 
 .PHONY: stage-balance stage-balance-bad
+
+# utilization on the real outline, the L, notch, channels, pin sides and
+# threshold mix: $(1) DEF, $(2) settings, $(3) log
+FLOORPLAN = $(call LOGGED,CHECK_DEF=$(1) CHECK_CONFIG=$(2) openroad -exit -no_splash scripts/check_floorplan.tcl,$(3),^ \|^floorplan)
+
+utilization-outline: $(TILE_CHECK_DEF) $(TOP_CHECK_DEF)
+	@echo "== utilization and outline of both levels"
+	@mkdir -p $(CHECKS)/utilization-outline
+	@status=0; ($(call FLOORPLAN,$(TILE_CHECK_DEF),flow/tile/config.tcl,$(CHECKS)/utilization-outline/tile.log)) \
+	  || status=1; ($(call FLOORPLAN,$(TOP_CHECK_DEF),scripts/check_floorplan_top.tcl,$(CHECKS)/utilization-outline/top.log)) \
+	  || status=1; exit $$status
+
+# the top with its die drawn as the bounding box and one tile turned away from the spine
+utilization-outline-bad: $(TOP_CHECK_DEF)
+	@mkdir -p $(CHECKS)/utilization-outline-bad
+	@python3 scripts/break_outline.py $(TOP_CHECK_DEF) $(CHECKS)/utilization-outline-bad/top.def
+	$(call EXPECT_FAILURE,outline check,$(call FLOORPLAN,$(CHECKS)/utilization-outline-bad/top.def,scripts/check_floorplan_top.tcl,$(CHECKS)/utilization-outline-bad/top.log),item(s) missed)
+
+.PHONY: utilization-outline utilization-outline-bad

@@ -225,3 +225,35 @@ utilization-outline-bad: $(TOP_CHECK_DEF)
 	$(call EXPECT_FAILURE,outline check,$(call FLOORPLAN,$(CHECKS)/utilization-outline-bad/top.def,scripts/check_floorplan_top.tcl,$(CHECKS)/utilization-outline-bad/top.log),item(s) missed)
 
 .PHONY: utilization-outline utilization-outline-bad
+
+# clock-path slew against the constraints' limit, where one is set
+# measure one level in one mode at one corner: $(1) level, $(2) constraints, $(3) corner, $(4) output folder
+CLOCK_SLEW = $(call LOGGED,$(call LAYOUT_ENV,$(if $(filter top,$(1)),$(TOP_CLOCK_TREE),$(TILE_CLOCK_TREE))) SLEW_LEVEL=$(1) SLEW_SDC=$(2) SLEW_CORNER=$(3) SLEW_OUT=$(4) \
+  sta -no_splash -threads $(CHECK_THREADS) -exit scripts/check_clock_slew.tcl,$(4).log,^clock slew\|^  )
+SLEW_LIMITED := $(shell grep -l -e "set_max_transition.*-clock_path" constraints/*.sdc 2>/dev/null)
+SLEW_CORNERS := SS TT FF
+SLEW_PARTS := $(foreach sdc,$(SLEW_LIMITED),$(foreach corner,$(SLEW_CORNERS),clock-slew-$(basename $(notdir $(sdc)))-$(corner)))
+
+define slew_part
+clock-slew-$(basename $(notdir $(2)))-$(3): $$(if $$(filter top,$(1)),$$(TOP_LAYOUT_FILES),$$(TILE_LAYOUT_FILES))
+	@echo "== clock-path slew of $(2) at $(3)"
+	@mkdir -p $(CHECKS)/clock-slew
+	@$$(call CLOCK_SLEW,$(1),$(2),$(3),$(CHECKS)/clock-slew/$(basename $(notdir $(2)))-$(3))
+
+.PHONY: clock-slew-$(basename $(notdir $(2)))-$(3)
+endef
+$(foreach sdc,$(SLEW_LIMITED),$(foreach corner,$(SLEW_CORNERS),$(eval $(call slew_part,$(if $(findstring dpd_top,$(sdc)),top,tile),$(sdc),$(corner)))))
+
+clock-slew:
+ifeq ($(SLEW_LIMITED),)
+	@echo "clock slew: no limit is set (no constraint file uses set_max_transition -clock_path)"
+else
+	MAKE="$(MAKE)" scripts/run_parts.sh $(SLEW_PARTS)
+endif
+
+# the tile with a clock-path limit of 1 ps
+clock-slew-bad: $(TILE_LAYOUT_FILES)
+	@mkdir -p $(CHECKS)/clock-slew-bad
+	$(call EXPECT_FAILURE,clock slew,$(call CLOCK_SLEW,tile,tests/cases/checks/clock_slew_limit.sdc,SS,$(CHECKS)/clock-slew-bad/tile-func-SS),clock slew: FAILED)
+
+.PHONY: clock-slew clock-slew-bad

@@ -257,3 +257,24 @@ clock-slew-bad: $(TILE_LAYOUT_FILES)
 	$(call EXPECT_FAILURE,clock slew,$(call CLOCK_SLEW,tile,tests/cases/checks/clock_slew_limit.sdc,SS,$(CHECKS)/clock-slew-bad/tile-func-SS),clock slew: FAILED)
 
 .PHONY: clock-slew clock-slew-bad
+
+# every check at both levels, each run whatever the others gave
+own-checks:
+	MAKE="$(MAKE)" scripts/run_parts.sh scan-shift four-state flat-timing latency fanout stage-balance \
+	  utilization-outline clock-slew
+
+# every check on its broken input, each of which must fail
+own-checks-bad:
+	MAKE="$(MAKE)" scripts/run_parts.sh scan-shift-bad four-state-bad flat-timing-bad latency-bad fanout-bad \
+	  stage-balance-bad utilization-outline-bad clock-slew-bad
+
+.PHONY: own-checks own-checks-bad
+
+# rebuild both levels to GDS, run sign-off on each, then the own checks on
+# the final layouts
+signoff: export CHECK_LAYOUT = final
+signoff:
+	$(MAKE) final-tile final-top
+	MAKE="$(MAKE)" scripts/run_parts.sh signoff-tile signoff-top own-checks
+
+.PHONY: signoff

@@ -33,10 +33,10 @@ TILE_CHECK_SPEF_TT ?= $(TILE_CHECK_SPEF_SS)
 TILE_CLOCK_TREE ?= 0
 endif
 ifeq ($(TOP_LAYOUT),final)
-TOP_CHECK_NETLIST ?= $(TOP)/final/final.v
-TOP_CHECK_SPEF_SS ?= $(TOP)/final/final_ss.spef
-TOP_CHECK_SPEF_FF ?= $(TOP)/final/final_ff.spef
-TOP_CHECK_SPEF_TT ?= $(TOP)/final/final_tt.spef
+TOP_CHECK_NETLIST ?= $(TOP)/final/dpd_top.v
+TOP_CHECK_SPEF_SS ?= $(TOP)/final/dpd_top_ss.spef
+TOP_CHECK_SPEF_FF ?= $(TOP)/final/dpd_top_ff.spef
+TOP_CHECK_SPEF_TT ?= $(firstword $(wildcard $(TOP)/final/dpd_top_tt.spef) $(TOP_CHECK_SPEF_SS))
 TOP_CLOCK_TREE ?= 1
 else
 TOP_CHECK_NETLIST ?= $(TOP)/$(TOP_LAYOUT)/dpd_top.v
@@ -272,7 +272,9 @@ own-checks-bad:
 
 # rebuild both levels to GDS, run sign-off on each, then the own checks on
 # the final layouts
+# The latency check reads the bench logs of the top's sign-off run.
 signoff: export CHECK_LAYOUT = final
+signoff: export LATENCY_LOGS = build/signoff/top-full/bench
 signoff:
 	$(MAKE) final-tile final-top
 	MAKE="$(MAKE)" scripts/run_parts.sh signoff-tile signoff-top own-checks

@@ -1,0 +1,90 @@
+Own sign-off checks
+===================
+
+The sign-off command judges each level on its own: function, equivalence, timing, layout and the decks.
+A few things that the design must meet lie outside what it measures. It traces no scan chain, times no path
+across the tile boundary, and has no figure for the lane stage balance, the fanout limit or the L-shaped
+outline. The checks below cover those. Each is a make target that prints its items as it runs and exits
+non-zero on a miss.
+
+Running the checks
+------------------
+
+``make own-checks`` runs every check at both levels, one after another, and lists those that failed. By
+default the checks read the placed layouts (the ``dpl`` stage). Once a level is routed, you point them at its
+final layout with ``CHECK_LAYOUT=final``, or at one level alone with ``TILE_LAYOUT=final`` or
+``TOP_LAYOUT=final``. A placed layout has no extraction, so its parasitics are estimated from the placement
+and its clocks are ideal. Timing figures of a placed layout are therefore estimates.
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each level
+and then runs these checks on the final layouts. The latency check then reads the bench logs of the top's
+sign-off run instead of running the bench again.
+
+Every check has a ``-bad`` target that runs it on a deliberately broken input. It succeeds only when the
+check fails with its own verdict, so a crash does not count. ``make own-checks-bad`` runs them all. The
+broken inputs are described in ``tests/cases/checks/README.rst``. Outputs go to ``build/checks``.
+
+Checks
+------
+
+=======================  ===================================================  ==========================  ================================
+Target                   What it checks                                       Input                       Broken input (``-bad``)
+=======================  ===================================================  ==========================  ================================
+``scan-shift``           A random pattern is shifted through every chain,     Netlist of the tile, and    The tile with one flop taken off
+                         2 in the tile and 5 in the top through its tiles.    of the top with the tile's  its chain, and with a chain cut
+                         Each chain's length is the delay at which the        netlist. Kit cells come
+                         pattern reaches ``scan_out``. Every bit must arrive  from their Liberty
+                         after the flush, and the chains together must hold   functions
+                         every scan flop of the netlist.
+``four-state``           The top RTL starts from unknown registers with       Top RTL, SRAM and clock     The compute reset left out
+                         ``rst_n`` low for 48 ``clk`` cycles and              gate models
+                         ``ring_rst_n`` low for 4 ``ring_clk`` cycles, then
+                         takes 12 sample groups and 4 ring packets.
+                         ``out_valid``, ``ring_out_valid`` and the tiles'
+                         ``rs_valid`` must be known in every cycle after
+                         their reset, every group must come out and every
+                         request must be answered.
+``flat-timing``          The top's netlist is linked over the tile's, and     Netlists and parasitics     450 ps more setup uncertainty
+                         each tile copy reads the tile's parasitics under     of both levels              on ``clk``
+                         its own instance path. Setup is timed at SS and
+                         hold at FF, in ``func`` and in ``shift``, with the
+                         top's constraints. No slack may be negative.
+``latency``              Every bench run prints exactly one latency figure.   Bench logs of a sign-off    A run at 97 cycles and runs
+                         Each must equal L (94 cycles), and the largest must  run (``LATENCY_LOGS``), or  without their figure
+                         be at most 96 cycles.                                a bench run in the
+                                                                              simulator
+``fanout``               No register on ``clk`` drives more than 32 loads,    Netlists of both levels     A register with 33 loads behind
+                         counted through buffers and inverters. At the top                                a buffer and an inverter
+                         the count continues into the tiles.
+``stage-balance``        The worst setup slacks of the five lane stages at    Tile netlist and            The accumulate stage 200 ps
+                         SS lie within 50 ps of one another.                  parasitics                  shorter
+``utilization-outline``  The floorplan check of both levels: utilization on   Layout DEF of both levels   The top's die drawn as its
+                         the real outline (the tile's core, the top's L),                                 bounding box, and one tile
+                         the 1.3 to 1 outline and its notch, channels                                     turned away from the spine
+                         between tiles, tiles facing the spine or the east
+                         channel, pin sides, layers, chains and at most 25%
+                         SLVT cells at each level.
+``clock-slew``           Where a mode's constraints limit clock-path slew     Netlists, parasitics and    A clock-path limit of 1 ps on
+                         (``set_max_transition -clock_path``), the slew at    constraints                 the tile
+                         every pin that carries a clock, at SS, TT and FF,
+                         is held to it. Without such a limit the target
+                         says that none is set.
+=======================  ===================================================  ==========================  ================================
+
+Lane stages
+-----------
+
+The stage balance check names each stage by the registers of ``tile_lane`` that bound it. The window write is
+named by the registers that start it, because the window entries are also written by the staging copy.
+
+================  ======================================================================================
+Stage             Registers
+================  ======================================================================================
+Operand           paths ending at ``operand_q``
+Term              paths ending at ``term_q``
+Accumulate        paths ending at ``acc_q``
+Output shift      paths ending at ``quotient_q``, ``round_up_q``, ``limit_q``, ``zero_q`` and ``sign_q``
+Window write      paths starting at those, ``dest_q``, ``hidden_write_q`` and ``result_write_q``
+================  ======================================================================================
+
+If the lane is cut again, you update these names in ``scripts/check_stage_balance.tcl``.

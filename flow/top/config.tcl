@@ -180,6 +180,10 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set cts_setup_margin 15
 set cts_hold_margin 10
 
+# port buffers
+# The cell that stands behind an input port that repair has left bare.
+set port_buffer BUFx2_ASAP7_75t_L
+
 # global route
 # Signals route on M2 to M7, with M1 for pin access alone, and clock nets
 # on M4 to M7. Every signal layer gives up a quarter of its capacity to

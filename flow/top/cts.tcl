@@ -138,6 +138,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $cts_hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
+top_buffer_bare_inputs
 
 # legalize
 detailed_placement

@@ -24,7 +24,7 @@ proc read_wires {} {
   }
 }
 
-# count the misses of setup, hold, slew and load
+# count the misses of setup, hold, slew, load and port buffers
 # Hold is counted with the scan enable free, as repaired, so that the
 # shift paths count too.
 proc count_misses {} {
@@ -34,8 +34,9 @@ proc count_misses {} {
   set_case_analysis 0 [get_ports $::scan_enable_port]
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
   set limits [regexp -all {VIOLATED} $text]
-  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or load misses" $setup $hold $limits]
-  return [expr {($setup < $::eco_setup_margin) + ($hold < 0) + $limits}]
+  set bare [llength [top_bare_inputs]]
+  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or load misses, %d bare input ports" $setup $hold $limits $bare]
+  return [expr {($setup < $::eco_setup_margin) + ($hold < 0) + $limits + $bare}]
 }
 read_wires
 set misses [count_misses]
@@ -58,6 +59,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
+top_buffer_bare_inputs
 detailed_placement
 global_route -end_incremental
 lassign [split $routing_layers -] bottom_layer top_layer

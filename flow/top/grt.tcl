@@ -21,6 +21,7 @@ repair_timing -setup -setup_margin $grt_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $grt_hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
+top_buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -90,3 +90,32 @@ proc top_write_report {file command} {
   puts -nonewline $handle $text
   close $handle
 }
+
+# list the nets of input ports that reach logic without a buffer
+# Clock ports are left to the tree.
+proc top_bare_inputs {} {
+  set nets {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND CLOCK}} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getName] in {clk ring_clk}} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# put a buffer on each input port whose net reaches logic directly
+# Setup repair may take out the buffer that placement put behind a port,
+# and every port that switches must meet a buffer first.
+proc top_buffer_bare_inputs {} {
+  set nets [top_bare_inputs]
+  foreach net $nets {
+    insert_buffer -net [$net getName] -buffer_cell $::port_buffer -buffer_name port_buffer -net_name port_net
+  }
+  puts "ports: [llength $nets] input ports given a buffer"
+}

@@ -159,11 +159,8 @@ proc check_layers {} {
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} { incr above }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} { incr above }
-      }
+    foreach shape [wire_shapes $net] {
+      if {[[lindex $shape 0] getRoutingLevel] > $limit} { incr above }
     }
   }
   foreach term [$::block getBTerms] {
@@ -174,6 +171,34 @@ proc check_layers {} {
     }
   }
   item routing_layers [expr {$above == 0}] "$above shapes above $::signal_top_layer"
+}
+
+# list the routed segments of a net as {layer x0 y0 x1 y1}
+# The database gives a routed wire to Tcl only through its decoder, which
+# walks each path point by point. Vias are left out.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+  set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+  set shapes {}
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $starts} {
+      set last {}
+    } elseif {$op in $points} {
+      lassign [$decoder getPoint] x y
+      if {[llength $last]} {
+        lassign $last last_x last_y
+        lappend shapes [list [$decoder getLayer] [expr {min($x, $last_x)}] [expr {min($y, $last_y)}] \
+                          [expr {max($x, $last_x)}] [expr {max($y, $last_y)}]]
+      }
+      set last [list $x $y]
+    }
+  }
+  return $shapes
 }
 
 # share of SLVT cells, taps and fillers left out

@@ -89,11 +89,9 @@ proc check_notch {} {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] { if {[overlaps $box $x0 $y0 $x1 $y1]} { lappend found [$net getName]; break } }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} { lappend found [$net getName]; break }
-      }
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer shape_x0 shape_y0 shape_x1 shape_y1
+      if {$shape_x0 < $x1 && $shape_x1 > $x0 && $shape_y0 < $y1 && $shape_y1 > $y0} { lappend found [$net getName]; break }
     }
   }
   foreach row [$::block getRows] {
@@ -226,11 +224,8 @@ proc check_top_layers {} {
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} { incr above }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} { incr above }
-      }
+    foreach shape [wire_shapes $net] {
+      if {[[lindex $shape 0] getRoutingLevel] > $limit} { incr above }
     }
   }
   foreach term [$::block getBTerms] {

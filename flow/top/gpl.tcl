@@ -150,6 +150,25 @@ dict for {clock chains} $scan_chain_clocks {
   }
 }
 
+# remove a net that nothing reads, with the cells that drove it
+# The tie of an unused scan output may reach its port through a buffer.
+# Both go, back to the tie, so that no cell is left driving a net that
+# bears the port's name.
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} return }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend inputs [$input getNet] }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs { remove_dead_net $input }
+}
+
 # stitch the chains
 # Each chain's own flops go between its scan_in port and whatever that port
 # drove: the first tile on the chain, or else the scan_out port, whose tie
@@ -209,13 +228,7 @@ dict for {chain flops} $segments {
   } else {
     set old [$tail getNet]
     $tail disconnect
-    if {$old ne "NULL"} {
-      foreach iterm [$old getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
-      }
-      if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
-    }
+    if {$old ne "NULL"} { remove_dead_net $old }
     $tail connect $net
     set ends "scan_out\[$chain\]"
   }

@@ -18,9 +18,9 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # check the wires
 detailed_route -check_only -output_drc $out/drc.rpt
-set violations [top_count_markers $out/drc.rpt]
+lassign [top_count_markers $out/drc.rpt] violations notch_markers
 set faults [check_wiring]
-puts "drt: $violations rule violations, $faults wiring faults"
+puts "drt: $violations rule violations, $notch_markers more between notch pins and the notch, $faults wiring faults"
 
 # report timing in functional mode on extracted wires
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

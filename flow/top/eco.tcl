@@ -72,8 +72,8 @@ stage_check_supplies
 
 # check the result
 detailed_route -check_only -output_drc $out/drc.rpt
-set violations [top_count_markers $out/drc.rpt]
-puts "eco: $violations rule violations, [check_wiring] wiring faults"
+lassign [top_count_markers $out/drc.rpt] violations notch_markers
+puts "eco: $violations rule violations, $notch_markers more between notch pins and the notch, [check_wiring] wiring faults"
 extract_parasitics -for_timing
 count_misses
 stage_check_constraints

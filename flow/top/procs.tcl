@@ -76,11 +76,33 @@ proc top_read_built {database} {
 }
 
 # count the violations in a report of the router's checker
+# The router takes the notch for an obstruction, so each pin on the notch's
+# edge gets an end-of-line marker against it, which sign-off's checker,
+# reading the notch as outside the die, does not give. Markers between a
+# pin's net and an obstruction that lie on the notch's edges, within a few
+# nanometres, are counted apart. Returns the other markers and those.
 proc top_count_markers {report} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+      set notch_x [um $x]
+      set notch_y [um $y]
+    }
+  }
   set handle [open $report]
-  set count [regexp -all -line {^violation type} [read $handle]]
+  set text [read $handle]
   close $handle
-  return $count
+  set other 0
+  set notch 0
+  foreach {all sources x_low y_low x_high y_high} [regexp -all -inline \
+      {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set on_edge [expr {(abs($x_low - $notch_x) < 0.005 && abs($x_high - $notch_x) < 0.005 && $y_low >= $notch_y) ||
+                       (abs($y_low - $notch_y) < 0.005 && abs($y_high - $notch_y) < 0.005 && $x_low >= $notch_x)}]
+    if {[info exists notch_x] && $on_edge && [string match *obstruction* $sources]} { incr notch } else { incr other }
+  }
+  return [list $other $notch]
 }
 
 # write what a report command prints into a file

@@ -46,25 +46,29 @@ for {set row 0} {$row < $rows} {incr row} {
     if {$x > $notch_x - $bump_margin && $y > $notch_y - $bump_margin} continue
     set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
     set fed 0
+    set bump_points {}
     foreach strap [dict get $net_straps $net] {
       lassign $strap x_low x_high y_low y_high
       if {$x_high < $x - $half || $x_low > $x + $half} continue
       set centre [expr {($x_low + $x_high) / 2}]
       foreach offset [list -$half 0 $half] {
         set point_y [expr {min(max($y + $offset, $y_low), $y_high)}]
-        dict lappend points $net [format {["M9", %.3f, %.3f]} $centre $point_y]
+        lappend bump_points [format {["M9", %.3f, %.3f]} $centre $point_y]
       }
       incr fed
     }
     if {!$fed} { stage_fail "the $net bump at $x $y has no strap under it" }
+    dict lappend points $net [join $bump_points {, }]
     dict incr bumps $net
   }
 }
 
-# write the sources as TOML
+# write the sources as TOML, a bump a line
 set handle [open $::env(BUMPS_OUT) w]
 foreach net {VDD VSS} {
-  puts $handle "sources.$net = \[[join [dict get $points $net] {, }]\]"
+  puts $handle "sources.$net = \["
+  puts $handle "  [join [dict get $points $net] ",\n  "],"
+  puts $handle "\]"
 }
 close $handle
 puts "bumps: [dict get $bumps VDD] VDD and [dict get $bumps VSS] VSS bumps of $bump_pad um at a pitch of $bump_pitch um, written to $::env(BUMPS_OUT)"

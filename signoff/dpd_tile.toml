@@ -1,9 +1,18 @@
-include = "signoff/dpd_tile.limits.toml"
+include = ["signoff/dpd_tile.limits.toml", "signoff/dpd_tile.sources.toml"]
 design = "designs/dpd_tile.json"
 
 [files]
 synth = "build/dpd_tile/synth/dpd_tile.v"
-def = "build/dpd_tile/dpl/dpl.def"
+def = "build/dpd_tile/final/final.def"
+gds = "build/dpd_tile/final/final.gds"
+
+# scan flops are swapped in after the floorplan and stitched after global
+# placement; functional mode holds the enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow, after synthesis"
 
 [[mode]]
 name = "func"

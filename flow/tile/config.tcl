@@ -108,3 +108,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # ECO on the routed tile, in ps
 set eco_setup_margin 5
 set eco_hold_margin 5
+
+# supply feeds for sign-off's drop analysis
+# The top joins each M6 strap to the M8 strap laid over it with single cuts
+# every 5.4 um along the strap, so the straps are fed at that pitch.
+set supply_feed_pitch 5.4

@@ -14,6 +14,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow, after synthesis"
 
+# bits 3:1 of each weight entry are reserved, written as zero and ignored
+[[allow]]
+what = "unread_input"
+names = ["wt_data[1]", "wt_data[2]", "wt_data[3]", "wt_data[17]", "wt_data[18]", "wt_data[19]",
+         "wt_data[33]", "wt_data[34]", "wt_data[35]", "wt_data[49]", "wt_data[50]", "wt_data[51]"]
+reason = "control bits 3:1 of each weight entry are reserved and the tile ignores them"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_tile.func.sdc"]

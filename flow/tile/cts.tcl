@@ -13,6 +13,12 @@ tile_set_wires
 set_dont_use $kit_dont_use
 unset_case_analysis [get_ports $scan_enable_port]
 
+# remove logic that drives nothing
+# The scan stitching leaves the tie cell and buffers that held the scan
+# outputs low in the RTL. Their nets keep the ports' names, which makes a
+# written netlist drive each scan output twice.
+puts "cts: removed [tile_remove_dead_cells] cells that drive nothing"
+
 # build the tree through the lane and window clock gates
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew

@@ -98,3 +98,42 @@ proc tile_count_markers {report} {
   close $handle
   return $count
 }
+
+# remove cells whose outputs reach no load and no port, until none is left
+# Returns the number of cells removed.
+proc tile_remove_dead_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+      set outputs 0
+      set used 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { incr used; continue }
+        foreach other [$net getITerms] {
+          if {$other ne $iterm && [$other isInputSignal]} { incr used; break }
+        }
+      }
+      if {$outputs && !$used} { lappend dead $inst }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { lappend nets [$iterm getNet] }
+      }
+      puts "dead cell: [$inst getName] ([[$inst getMaster] getName])"
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+      }
+      incr removed
+    }
+  }
+  return $removed
+}

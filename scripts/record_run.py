@@ -26,10 +26,11 @@ with open(args.figures) as handle:
         name, value = line.split()
         figures[name] = value
 
-# read the final overflow of global placement
-overflow = ""
+# read the overflow of global route where the stage gives it, else the
+# final overflow of global placement
+overflow = figures.get("overflow", "")
 log = os.path.join(os.path.dirname(os.path.dirname(args.figures)), "gpl", "log.txt")
-if os.path.exists(log):
+if not overflow and os.path.exists(log):
     found = re.findall(r"Final overflow:\s+([0-9.]+)", open(log).read())
     overflow = found[-1] if found else ""
 

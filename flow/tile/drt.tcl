@@ -34,4 +34,5 @@ tile_report $out
 set figures [open $out/figures.txt a]
 puts $figures "drc $markers"
 close $figures
+tile_carry_figures [file dirname $::env(STAGE_IN)] overflow $out
 if {$markers} { stage_fail "the routed tile has $markers violations" }

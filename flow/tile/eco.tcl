@@ -126,3 +126,4 @@ set figures [open $out/figures.txt a]
 puts $figures "drc $markers"
 puts $figures "eco_changes $changes"
 close $figures
+tile_carry_figures $routed_dir overflow $out

@@ -57,3 +57,4 @@ foreach corner {ss tt ff} {
 read_spef $out/final_ss.spef
 report_parasitic_annotation -report_unannotated
 tile_report $out
+tile_carry_figures [file dirname $::env(STAGE_IN)] {overflow drc eco_changes} $out

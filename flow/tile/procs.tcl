@@ -137,3 +137,16 @@ proc tile_remove_dead_cells {} {
   }
   return $removed
 }
+
+# copy figures of an earlier stage into this stage's figures
+proc tile_carry_figures {folder names out} {
+  if {![file exists $folder/figures.txt]} return
+  set handle [open $folder/figures.txt]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  set figures [open $out/figures.txt a]
+  foreach line $lines {
+    if {[lindex $line 0] in $names} { puts $figures $line }
+  }
+  close $figures
+}

@@ -191,7 +191,12 @@ module output_stage
   end
 
   always_ff @(posedge clk) begin
-    missing_count <= 4'(ANTENNAS - $countones(hit));
+    logic [3:0] missing;
+    missing = '0;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      missing = missing + {3'd0, !hit[a]};
+    end
+    missing_count <= missing;
   end
 
   always_ff @(posedge clk) begin

@@ -86,6 +86,9 @@ module top_tb;
   bit computed [MAX_GROUPS];
   expected_t expected [$];
   int outputs_checked = 0;
+  int missing_group = -1;
+  int missing_seen = 0;
+  int missing_expected = 0;
 
   // reference output of one antenna for one group
   function automatic logic [31:0] reference(input int set, input int antenna, input int group);
@@ -220,7 +223,13 @@ module top_tb;
             fail($sformatf("group %0d: output without a block", item.group));
           end
           for (int a = 0; a < ANTENNAS; a++) begin
-            if (out_data[a*32 +: 32] !== expected_data[item.group][a*32 +: 32]) begin
+            if (item.group == missing_group) begin
+              if (out_data[a*32 +: 32] === '0) begin
+                missing_seen++;
+              end else begin
+                fail($sformatf("group %0d antenna %0d: got %h for a missing result", item.group, a, out_data[a*32 +: 32]));
+              end
+            end else if (out_data[a*32 +: 32] !== expected_data[item.group][a*32 +: 32]) begin
               fail($sformatf("group %0d antenna %0d: got %h, expected %h", item.group, a,
                              out_data[a*32 +: 32], expected_data[item.group][a*32 +: 32]));
             end
@@ -504,7 +513,7 @@ module top_tb;
   task automatic check_counters(input string when);
     expect_read(16'h0003, 32'(framing_count), {when, ": FRAMING_ERRORS"});
     expect_read(16'h0004, 32'(overrun_count), {when, ": OVERRUNS"});
-    expect_read(16'h0005, 32'd0, {when, ": MISSING_RESULTS"});
+    expect_read(16'h0005, 32'(missing_expected), {when, ": MISSING_RESULTS"});
     expect_read(16'h0006, 32'(group_count > 256 ? 256 : group_count), {when, ": HISTORY"});
   endtask
 
@@ -624,6 +633,39 @@ module top_tb;
     framing_count = 0;
     overrun_count = 0;
     check_counters("after clear");
+
+    // A row that enters the FIFOs under a wrong tag stands for a result that
+    // is not there at release: one zero sample per antenna, counted, and the
+    // later samples stay aligned.
+    $display("missing result");
+    fork
+      groups(30, 8, 10);
+      begin
+        logic [3:0] wrong_tag;
+        repeat (100) @(posedge clk);
+        // the last row of a block, so that no row follows while the forced
+        // value may still stand
+        @(negedge clk iff dut.u_output_stage.result_valid[0] && !dut.rs_valid[0]);
+        wrong_tag = dut.u_output_stage.row_tag + 4'd8;
+        foreach (expected[i]) begin
+          if (missing_group < 0 && expected[i].group % 16 == int'(dut.u_output_stage.row_tag)) begin
+            missing_group = expected[i].group;
+          end
+        end
+        force dut.u_output_stage.row_tag = wrong_tag;
+        @(negedge clk);
+        release dut.u_output_stage.row_tag;
+      end
+    join
+    idle(150);
+    if (missing_seen != ANTENNAS) begin
+      fail($sformatf("%0d zero samples for the mistagged row, expected %0d", missing_seen, ANTENNAS));
+    end
+    missing_expected = ANTENNAS;
+    missing_group = -1;
+    check_counters("after a missing result");
+    expect_access(1'b1, 16'h0005, 32'd0, STATUS_OK, "clear MISSING_RESULTS");
+    missing_expected = 0;
 
     // posted weights at the full rate wait for a free bank cycle
     $display("posted weights");

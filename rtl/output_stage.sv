@@ -31,7 +31,12 @@ module output_stage
   // The taken pulse comes two cycles after the pins; a release copy and the
   // output register follow the delay line.
   localparam int DELAY_STAGES = LATENCY - 4;
-  localparam int FIFO_DEPTH = 6;
+  // A row enters its FIFO 54 cycles after its group's pin cycle at the
+  // earliest (the block waits for the reads of its newest row, and a lone
+  // group for the gathering timeout) and leaves at cycle 93, so at most five
+  // groups 8 cycles apart are held at once. Added pipeline stages only
+  // shorten the stay.
+  localparam int FIFO_DEPTH = 5;
   localparam int DELAY_LEAVES = (DELAY_STAGES + 23) / 24;
 
   logic [DELAY_LEAVES+4:0] leaf_rst_n;

@@ -314,6 +314,19 @@ module top_tb;
     end
   end
 
+  // output FIFO of antenna 0: largest fill, and no row dropped for want of room
+  int fifo_most = 0;
+
+  always @(posedge clk) begin
+    int fill;
+    fill = $countones(dut.u_output_stage.g_antenna[0].u_fifo.filled);
+    if (fill > fifo_most) fifo_most = fill;
+    if (rst_n && dut.u_output_stage.g_antenna[0].u_fifo.push &&
+        dut.u_output_stage.g_antenna[0].u_fifo.write_here == '0) begin
+      fail($sformatf("cycle %0d: output FIFO full, row dropped", cycle + 1));
+    end
+  end
+
   // ring requests
   int tag = 0;
 
@@ -795,6 +808,7 @@ module top_tb;
 
     $display("FIGURE worst_first_word_cycles %0d", worst_first_word);
     $display("FIGURE worst_release_slack_cycles %0d", worst_release_slack);
+    $display("FIGURE most_fifo_entries %0d", fifo_most);
     $display("%0d outputs checked, %0d writes refused for a set in use by blocks", outputs_checked, refused_in_use);
     if (errors == 0 && outputs_checked > 0) begin
       $display("TOP UNIT PASS");

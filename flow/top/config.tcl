@@ -168,10 +168,9 @@ set cts_cluster_diameter 40
 # memories' clock pins
 # The tree builder would put the memories on a tree of their own, clocked
 # well before the registers. Their clock pins are taken off before the
-# tree and joined after it to the nearest leaf of the registers' tree
-# within sram_leaf_reach, or else to a buffer of their own beside that leaf.
+# tree, and each gets a buffer of its own after it, fed from the net above
+# the nearest leaf of the registers' tree.
 set sram_clock_pin clk
-set sram_leaf_reach 20
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # repair after the tree

@@ -73,12 +73,12 @@ proc net_driver {net} {
   return ""
 }
 
-# join each memory's clock pin to the nearest leaf of its own clock's tree
-# A memory within sram_leaf_reach of a leaf's driver joins that leaf. One
-# further away, such as the capture memories, whose registers stand in the
-# logic west of them, gets a buffer of its own beside that leaf's driver,
-# fed from the net above the leaf, so that the long wire to the memory
-# loads no register's clock.
+# give each memory a clock buffer of its own beside the nearest leaf
+# The buffer stands beside the driver of the leaf of the memory's own clock
+# tree that is nearest the memory's clock pin, and is fed from the net
+# above that leaf, so the memory is clocked with the leaf's registers. The
+# wire to the memory and its pin load no register's clock, which would
+# otherwise slow the leaf's edges past the clock slew limit.
 set dbu [$block getDbUnitsPerMicron]
 set added 0
 dict for {name source} $memory_clocks {
@@ -99,12 +99,6 @@ dict for {name source} $memory_clocks {
     }
   }
   if {$best eq ""} { stage_fail "no leaf of [$source getName] for the clock pin of $name" }
-  set distance [expr {$best_distance / double($dbu)}]
-  if {$distance <= $sram_leaf_reach} {
-    $pin connect $best
-    puts [format "cts: %s clocked from leaf %s, %.1f um from its driver" $name [$best getName] $distance]
-    continue
-  }
   set parent [[$best_driver findITerm A] getNet]
   incr added
   set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] clkbuf_memory_$added]
@@ -116,7 +110,7 @@ dict for {name source} $memory_clocks {
   [$buffer findITerm Y] connect $net
   $pin connect $net
   puts [format "cts: %s clocked from %s through its own buffer beside leaf %s, %.1f um away" \
-    $name [$parent getName] [$best getName] $distance]
+    $name [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 global_connect
 

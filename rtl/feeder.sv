@@ -34,7 +34,7 @@ module feeder
   // Closing on the timeout waits until the sequencer is at most this many
   // cycles from taking a block, so that a lone group cannot queue blocks
   // behind a running one at rates just below one block per 32 cycles.
-  localparam int CLOSE_LEAD = 4;
+  localparam int CLOSE_AHEAD = 4;
   localparam int DEPTH = 8;
   localparam int SLOT_BITS = ROWS * TAPS;
 
@@ -84,7 +84,7 @@ module feeder
 
   // close on four rows, or on the timeout once the tiles are nearly free
   assign close_now = feed_rows != 3'd0 && !feed_closed &&
-                     (feed_rows == 3'd4 || (age >= 7'(GATHER_TIMEOUT) && free_in <= 6'(CLOSE_LEAD)));
+                     (feed_rows == 3'd4 || (age >= 7'(GATHER_TIMEOUT) && free_in <= 6'(CLOSE_AHEAD)));
 
   assign join_feed = take && feed_rows != 3'd0 && feed_rows != 3'd4 && !feed_closed && !close_now && !block_start;
   assign new_first = pending[1:0] == 2'd0 && !join_feed;

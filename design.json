@@ -85,7 +85,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "dpd_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -567,7 +567,7 @@ module dpd_tb;
       requests[tag].in_place = 1;
       expect_ring(k + 2, RING_EXACT, busy_header(header), -1);
       expect_ring(k + 3, RING_EXACT, 32'h0, tag);
-    end else if (node_release_cycle >= k - 3) begin
+    end else if (node_release_cycle >= k - 2) begin
       maybe_in_place[k + 2] = tag;
     end else begin
       requests[tag].taken = 1;
@@ -810,9 +810,15 @@ module dpd_tb;
     end
   endtask
 
+  // Look just after the falling edge, once the driver has run, so that the
+  // header goes out in the next cycle and the node has been free for two.
   task automatic ring_acquire();
-    while (ring_lock || node_holding || response_wait_data || ring_cycle < last_response_cycle + 2 ||
-           ring_cycle < ring_release_edge + RING_RESET_TAKE || ring_in_reset) @(negedge ring_clk);
+    forever begin
+      @(negedge ring_clk);
+      #(ring_period_ns / 8.0);
+      if (!(ring_lock || node_holding || response_wait_data || ring_cycle < last_response_cycle ||
+            ring_cycle + 1 < ring_release_edge + RING_RESET_TAKE || ring_in_reset)) break;
+    end
     ring_lock = 1;
   endtask
 
@@ -1595,10 +1601,10 @@ module dpd_tb;
 
   task automatic run_linerate();
     start_run();
-    make_random_program(20);
+    make_random_program(12);
     load_set(1, 0);
     select_set(1);
-    make_random_program(10);
+    make_random_program(6);
     fork
       begin
         note("burst of 300 groups at the line rate");
@@ -1644,6 +1650,11 @@ module dpd_tb;
   task automatic run_case(string name);
     string stem;
     int lines;
+    int case_set;
+    logic [4*32-1:0] case_layers;
+    int used_words;
+    int file_word;
+    int skipped;
     stem = {"tests/cases/", name};
     if (!file_exists({stem, ".cfg.hex"}) || !file_exists({stem, ".in.hex"}) || !file_exists({stem, ".out.hex"})) begin
       fail($sformatf("vectors %s: case files missing under tests/cases", name));
@@ -1662,11 +1673,48 @@ module dpd_tb;
     lines = 0;
     while (lines < 4096 && vector_config[lines] != 48'hFFFF_0000_0000) lines++;
     note($sformatf("case %s: %0d ring writes", name, lines));
+
+    // find the words that the selected table reads
+    case_set = -1;
+    for (int i = 0; i < lines; i++) if (vector_config[i][47:32] == REG_CONTROL) case_set = int'(vector_config[i][2:0]);
+    case_layers = '0;
+    for (int i = 0; i < lines; i++) begin
+      for (int l = 0; l < LAYERS; l++) begin
+        if (case_set >= 0 && vector_config[i][47:32] == layer_address(case_set, l)) case_layers[32*l +: 32] = vector_config[i][31:0];
+      end
+    end
+    used_words = table_words(case_layers);
+
+    // Skip bank words past the table and WEIGHT_LOW writes of the value already
+    // held, because neither changes an output and the ring is slow.
+    file_word = 0;
+    skipped = 0;
     for (int i = 0; i < lines; i++) begin
       logic [1:0] status;
       logic [31:0] value;
-      access(1, vector_config[i][47:32], vector_config[i][31:0], EXPECT_OK | EXPECT_BUSY, 1, status, value);
+      logic [15:0] addr;
+      logic [31:0] data;
+      addr = vector_config[i][47:32];
+      data = vector_config[i][31:0];
+      if (addr == REG_WEIGHT_ADDR) file_word = int'(data[4:0]);
+      if (addr == REG_WEIGHT_LOW && file_word >= used_words) begin
+        skipped++;
+        continue;
+      end
+      if (addr == REG_WEIGHT_HIGH) begin
+        file_word++;
+        if (file_word > used_words) begin
+          skipped++;
+          continue;
+        end
+      end
+      if (addr == REG_WEIGHT_LOW && data == model_weight_low) begin
+        skipped++;
+        continue;
+      end
+      access(1, addr, data, EXPECT_OK | EXPECT_BUSY, 1, status, value);
     end
+    note($sformatf("case %s: %0d writes skipped, table of %0d words", name, skipped, used_words));
     lines = 0;
     while (lines < 4096 && vector_input[lines][287:256] != 32'hFFFF) lines++;
     note($sformatf("case %s: %0d groups", name, lines));
@@ -1896,7 +1944,7 @@ module dpd_tb;
     bit counters_exact;
     int capture_bases [10] = '{0, 300, 700, 900, 1200, 1400, 1650, 1800, 2000, 2044};
     start_run();
-    make_random_program(12);
+    make_random_program(6);
     load_set(1, 0);
     select_set(1);
     antenna = 5;

@@ -14,6 +14,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow, after synthesis"
 
+# memories of the top, which the bench around the tile simulates
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
 # bits 3:1 of each weight entry are reserved, written as zero and ignored
 [[allow]]
 what = "unread_input"

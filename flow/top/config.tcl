@@ -132,8 +132,10 @@ set grid_m9_offset 2.000
 set grid_cut_pitch_m6_m7 0.078
 set grid_cut_pitch_m8_m9 0.114
 # Stacked vias from a macro's straps up to M8 stand as single cuts at this
-# pitch along the strap.
+# pitch along the strap. grid_wide_cuts matches the kit's wide power cuts,
+# which those stacks leave out.
 set grid_split_pitch 5.4
+set grid_wide_cuts {widePWR}
 # The platform leaves M8 and M9 without resistance, which stops the drop
 # analysis; these are the extraction rules' values.
 set grid_m8_resistance 8.4e-3
@@ -177,7 +179,7 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # Setup is repaired at SS and hold at FF. The margins cover the step from
 # placed wire estimates to extracted routes.
 set cts_setup_margin 15
-set cts_hold_margin 10
+set cts_hold_margin 5
 
 # port buffers
 # The cell that stands behind an input port that repair has left bare.
@@ -190,7 +192,7 @@ set port_buffer BUFx2_ASAP7_75t_L
 set clock_routing_layers M4-M7
 set route_layer_adjustment 0.25
 set grt_setup_margin 5
-set grt_hold_margin 10
+set grt_hold_margin 3
 
 # detailed route
 # The router stops after drt_time_limit seconds with what violations are

@@ -53,9 +53,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $grid_cut_pitch_m8_m9
 # join each tile's M6 straps to the M8 straps above them
 # The stacked vias are split into single cuts every grid_split_pitch along
 # the strap, so that M7 stays free for routing over the tile between them.
+# The kit's wide power cut between M6 and M7 is left out: as a single cut
+# across the strap it leaves a bar of M7 only 32 nm high, under the 44 nm
+# that the deck asks of M7 across its direction.
 define_pdn_grid -macro -cells $tile_master -name tiles -voltage_domains CORE -halo 0
 add_pdn_connect -grid tiles -layers {M6 M8} -cut_pitch $grid_cut_pitch_m6_m7 \
-  -split_cuts [list M7 $grid_split_pitch]
+  -split_cuts [list M7 $grid_split_pitch] -dont_use_vias $grid_wide_cuts
 
 # lay M8 straps over the memories' M4 straps
 # Each pair of the memory's straps but the lowest, which lies on the

@@ -7,3 +7,7 @@ tile-place-2,2026-12-25,089435f,tile,dpl,50.4,0.0,6.1,0.0993,not routed,4198.5
 top-place-4,2026-12-25,7a7e8a4+changes,top,dpl,-11.6,-11.6,11.0,0.0998,not routed,82848.9
 tile-place-3,2026-12-25,5ba195f,tile,dpl,57.2,0.0,6.0,0.0986,not routed,4198.9
 top-place-5,2026-12-25,0d1bdf3+changes,top,dpl,25.4,0.0,11.3,0.0985,not routed,84753.1
+top-route-1,2026-12-25,9e44c08,top,drt,57.5,0.0,7.0,0.0996,528,88024.3
+top-route-2,2026-12-25,54e185d,top,drt,70.0,0.0,4.6,0.0996,0,88045.6
+top-route-3,2026-12-25,3ec7929,top,eco,1.0,0.0,8.5,0.1000,0,88171.4
+top-route-4,2026-12-25,7ca3428,top,drt,61.0,0.0,2.4,0.0998,0,87829.4

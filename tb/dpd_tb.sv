@@ -1473,7 +1473,7 @@ module dpd_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // shared steps of the runs
+  // steps common to the runs
 
   bit traffic_stop = 0;
   bit reset_branch_done = 0;

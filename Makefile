@@ -52,8 +52,8 @@ lint-tile:
 	@echo "== dpd_tile lint"
 	$(call LINT_RTL,dpd_tile,tb/models/ICGx1_ASAP7_75t_L.sv,$(TILE_FILES))
 
-# main testbench in the simulator, from the top's design description once it exists
-BENCH_DESIGN ?= $(firstword $(wildcard designs/dpd_top.json designs/dpd_tile.json))
+# main testbench in the simulator
+BENCH_DESIGN ?= design.json
 bench:
 	@echo "== bench of $(BENCH_DESIGN)"
 	@mkdir -p build/bench
@@ -221,8 +221,8 @@ model-check:
 	python3 model/test_model.py
 
 # sign-off's design and bench checks at both levels, mutants once the bench passes
-SIGNOFF_FUNCTION ?= lock,design,bench
-SIGNOFF_JOBS ?= 8
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 12
 lock-design-bench:
 	signoff run signoff/dpd_top.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-top-function
 	signoff run signoff/dpd_tile.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-tile-function

@@ -207,10 +207,11 @@ set drt_time_limit 3000
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO
-# The routed database is repaired where the extracted wires miss setup at
-# SS, hold at FF, or a slew or load limit. With nothing missed the stage
-# passes the database on unchanged.
-set eco_setup_margin 0
+# The routed database is repaired where the extracted wires leave setup at
+# SS under eco_setup_margin, miss hold at FF, or break a slew or load limit.
+# The margin covers the spread between this extraction and sign-off's.
+# With nothing missed the stage passes the database on unchanged.
+set eco_setup_margin 10
 set eco_hold_margin 3
 
 # bumps

@@ -79,39 +79,6 @@ proc is_crossing_stage {inst clock} {
   return 0
 }
 
-# find the tile that a net reaches through buffers
-proc first_tile {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} { return $inst }
-      foreach output [$inst getITerms] { if {[$output isOutputSignal]} { set next [$output getNet] } }
-    }
-    set net $next
-  }
-  return ""
-}
-
-# tell whether a net reaches a pin of a macro, through buffers and inverters
-proc drives_macro {net} {
-  set nets [list $net]
-  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
-    set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} { return 1 }
-      if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-      }
-    }
-  }
-  return 0
-}
-
 # order the scan flops of each clock in strips
 # The top's flops sit in clusters across a wide die, so they are walked in
 # north-south strips of scan_strip_width, up one strip and down the next,
@@ -134,7 +101,7 @@ if {[lsort [dict keys $walks]] ne [lsort [dict keys $scan_chain_clocks]]} {
 }
 
 # cut each clock's walk into its chains
-# A chain on ring_clk ends at its port, so it must not end on the first
+# Every chain ends at its scan_out port, so it must not end on the first
 # stage of a synchronizer: such a flop is moved one place up the walk.
 set segments {}
 dict for {clock chains} $scan_chain_clocks {
@@ -169,47 +136,72 @@ proc remove_dead_net {net} {
   foreach input $inputs { remove_dead_net $input }
 }
 
+# find the cell that drives a net, through buffers
+proc source_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {^BUF} [[$inst getMaster] getName]]} { return $inst }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# measure the distance between an instance and a place, in database units
+proc distance_to {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
 # stitch the chains
-# Each chain's own flops go between its scan_in port and whatever that port
-# drove: the first tile on the chain, or else the scan_out port, whose tie
-# cell is removed. SDFH has only QN, so each flop passes its data on
+# Each chain's own flops go between whatever drove its scan_out port and the
+# port: the last tile on the chain, or else a tie, which is removed together
+# with its buffer and then gives way to the scan_in port. Every tile keeps
+# the scan inputs that the RTL gives it, so equivalence compares the tiles'
+# pins unchanged. SDFH has only QN, so each flop passes its data on
 # inverted.
 set report [open $out/chains.txt w]
 dict for {chain flops} $segments {
   set head [$block findBTerm "scan_in\[$chain\]"]
   set tail [$block findBTerm "scan_out\[$chain\]"]
-  set head_net [$head getNet]
-  if {$head_net eq "NULL"} {
-    set head_net [odb::dbNet_create $block "scan_chain_${chain}_in"]
-    $head connect $head_net
-  }
-  set sinks [lmap iterm [$head_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set old [$tail getNet]
+  set source [expr {$old eq "NULL" ? "" : [source_of $old]}]
+  set tiled [expr {$source ne "" && [[$source getMaster] isBlock]}]
 
-  # turn the segment round if that brings its end nearer to the tile it feeds
-  set tile [first_tile $head_net]
-  if {$tile ne "" && [llength $flops] > 1} {
-    set box [$tile getBBox]
-    set tile_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set tile_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distance {}
-    foreach flop [list [lindex $flops 0] [lindex $flops end]] {
-      lassign [$flop getLocation] x y
-      lappend distance [expr {abs($x - $tile_x) + abs($y - $tile_y)}]
+  # turn the segment round if that brings its ends nearer to what they meet
+  if {$tiled && [llength $flops] > 1} {
+    lassign [$source getLocation] source_x source_y
+    set port_box [$tail getBBox]
+    set port_x [$port_box xMin]
+    set port_y [$port_box yMin]
+    set forward [expr {[distance_to [lindex $flops 0] $source_x $source_y] + [distance_to [lindex $flops end] $port_x $port_y]}]
+    set backward [expr {[distance_to [lindex $flops end] $source_x $source_y] + [distance_to [lindex $flops 0] $port_x $port_y]}]
+    if {$backward < $forward} { set flops [lreverse $flops] }
+    if {[is_crossing_stage [lindex $flops end] [clock_of [lindex $flops end]]]} {
+      set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
     }
-    if {[lindex $distance 0] < [lindex $distance 1]} { set flops [lreverse $flops] }
   }
-  # end the segment on a flop that drives no macro
-  # A tile's scan input on the net of one of its data inputs would give the
-  # tile's timing model two pins that switch as one.
-  if {$tile ne ""} {
-    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-      set output [[lindex $flops $index] findITerm QN]
-      if {[$output getNet] eq "NULL" || ![drives_macro [$output getNet]]} break
+
+  # find the net that the segment starts on
+  # A net that kept the port's name is renamed, so that no net but the
+  # port's own bears it.
+  $tail disconnect
+  if {$tiled} {
+    if {[$old getName] eq [$tail getName]} { $old rename "scan_chain_${chain}_tiles" }
+    set net $old
+    set starts "[$source getName]"
+  } else {
+    if {$old ne "NULL"} { remove_dead_net $old }
+    set net [$head getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain_${chain}_in"]
+      $head connect $net
     }
-    if {$index < 0} { stage_fail "every flop of chain $chain drives a macro" }
-    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+    set starts "scan_in\[$chain\]"
   }
-  set net $head_net
   foreach flop $flops {
     [$flop findITerm SI] connect $net
     set output [$flop findITerm QN]
@@ -219,20 +211,8 @@ dict for {chain flops} $segments {
     set net [$output getNet]
     puts $report "$chain [$flop getName]"
   }
-  if {[llength $sinks]} {
-    foreach sink $sinks {
-      $sink disconnect
-      $sink connect $net
-    }
-    set ends "[llength $sinks] pin(s) of [[[lindex $sinks 0] getInst] getName]"
-  } else {
-    set old [$tail getNet]
-    $tail disconnect
-    if {$old ne "NULL"} { remove_dead_net $old }
-    $tail connect $net
-    set ends "scan_out\[$chain\]"
-  }
-  puts "scan: chain $chain holds [llength $flops] top flops ahead of $ends"
+  $tail connect $net
+  puts "scan: chain $chain holds [llength $flops] top flops behind $starts"
 }
 close $report
 

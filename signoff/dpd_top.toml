@@ -37,9 +37,9 @@ report = "build/signoff/tile-full/report.json"
 # scan flops and chains, swapped and stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "g_tile*.u_tile/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan and the chains are stitched by place after global placement, with the top's own flops of chains 0 to 3 put in front of the scan inputs of tiles 0 and 4; the scan ports stand in the RTL with their outputs tied low"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched by place after global placement, with the top's own flops of each chain between its last tile and its scan output; the scan ports stand in the RTL with their outputs tied low"
 
 # toggles into the other clock's domain, each through a two-flop synchronizer
 [[crossing]]

@@ -149,10 +149,11 @@ picture-routed-tile: $(TILE)/final/final.odb
 sources-tile: $(TILE)/final/final.odb
 	tclsh flow/tile/sources.tcl $(TILE)/final/final.def signoff/dpd_tile.sources.toml
 
-# whole sign-off run of the final tile
+# whole sign-off run of the final tile; RECORD=1 renews its row of
+# runs/signoff.csv
 signoff-tile: $(TILE)/final/final.odb
 	tclsh flow/tile/sources.tcl $(TILE)/final/final.def signoff/dpd_tile.sources.toml check
-	signoff run signoff/dpd_tile.toml -j $(THREADS) --out build/signoff/tile-full
+	signoff run signoff/dpd_tile.toml -j $(THREADS) --out build/signoff/tile-full $(if $(RECORD),--record)
 
 .PHONY: final-tile picture-routed-tile sources-tile signoff-tile
 

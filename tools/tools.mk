@@ -11,6 +11,7 @@ LINT = gatesyn lint --rules chip
 # place and route, in the OpenROAD command language
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+PNR_HOOKS = tools/pnr_hooks.tcl
 
 # simulation
 SIMULATOR = poppy sim
@@ -21,7 +22,7 @@ BENCH = python3 tools/bench.py
 EQUIVALENCE = tools/equivalence.sh
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 
-export SYNTHESIS SYNTHESIS_SCRIPT LINT PNR SIMULATOR BENCH EQUIVALENCE
+export SYNTHESIS SYNTHESIS_SCRIPT LINT PNR PNR_HOOKS SIMULATOR BENCH EQUIVALENCE
 
 # lint one level: $(1) top, $(2) models of kit cells, $(3) sources
 LINT_RTL = gatesyn lint --rules chip --top $(1) $(addprefix --ours ,$(2)) $(3)

@@ -1,0 +1,12 @@
+# Router options beyond OpenROAD's
+
+# bound the clock tree's skew
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+proc pnr_clock_tree_options {max_skew} {
+  return [list -max_skew $max_skew]
+}
+
+# count the rule violations of the routed layout with the router's checker
+proc pnr_check_routes {report} {
+  detailed_route -check_only -output_drc $report
+}

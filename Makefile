@@ -100,7 +100,7 @@ $(eval $(call tile_stage,dpl,$(TILE)/gpl/gpl.odb))
 place-tile: dpl-tile
 
 # tile clock tree and routing
-TILE_BACK := flow/tile/procs.tcl $(SIGNOFF_SDC)
+TILE_BACK := flow/tile/procs.tcl $(PNR_HOOKS) $(SIGNOFF_SDC)
 $(eval $(call tile_stage,cts,$(TILE)/dpl/dpl.odb,$(TILE_BACK)))
 $(eval $(call tile_stage,grt,$(TILE)/cts/cts.odb,$(TILE_BACK)))
 $(eval $(call tile_stage,drt,$(TILE)/grt/grt.odb,$(TILE_BACK)))

@@ -22,7 +22,7 @@ stage_check_supplies
 
 # check the routed and filled layout with the router's own rules
 file delete $out/drc.rpt
-detailed_route -check_only -output_drc $out/drc.rpt
+pnr_check_routes $out/drc.rpt
 set markers [tile_count_markers $out/drc.rpt]
 puts "drt: the check finds $markers violations after fill"
 

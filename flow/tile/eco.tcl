@@ -113,7 +113,7 @@ global_connect
 check_placement -verbose
 stage_check_supplies
 file delete $out/drc.rpt
-detailed_route -check_only -output_drc $out/drc.rpt
+pnr_check_routes $out/drc.rpt
 set markers [tile_count_markers $out/drc.rpt]
 if {$markers} { stage_fail "the check finds $markers violations after the ECO" }
 

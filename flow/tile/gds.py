@@ -55,8 +55,11 @@ for index in top.each_child_cell():
 if empty:
     sys.exit(f"gds: {len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
 
-# write the stream
-layout.write(gds_file)
+# write the stream without a time stamp, so that the same layout gives the
+# same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}")
 
 # count the vias of the DEF

@@ -1,5 +1,16 @@
 # Helpers of the tile back end
 
+# options of the clock tree beyond the plain command, none by default
+proc pnr_clock_tree_options {max_skew} { return {} }
+
+# check the routed layout by routing it again, which reports what is left
+proc pnr_check_routes {report} {
+  detailed_route -output_drc $report -droute_end_iter 1
+}
+
+# take the router's own options and checks from its hooks, where given
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} { source $::env(PNR_HOOKS) }
+
 # read the slow and the fast corner
 # Setup is repaired at the slow corner and hold at the fast one.
 proc tile_read_corners {} {

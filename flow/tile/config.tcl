@@ -70,7 +70,10 @@ set target_setup_slack -47
 # repair adds a few points to the 54% of the floorplan, and the upper
 # bound leaves the clock tree and timing repair their room.
 set check_utilization_pct {53 66}
-set check_aspect_tolerance 0.05
+# The core height is fixed by the top's 10.8 um stacking step, so the width
+# follows the measured area. At 54% the core comes out 1.06 wide for 1 high,
+# and one step taller would give 0.84, so near square is held within 10%.
+set check_aspect_tolerance 0.10
 set check_slvt_max_pct 25
 set check_items {
   check_utilization check_aspect check_stack check_keepouts check_pins check_supply_pins

@@ -67,14 +67,20 @@ proc clock_of {inst} {
 }
 
 # tell whether a flop samples a flop of another clock
+# The walk goes back through buffers and inverters, since a toggle leaves
+# its SDFH flop on QN and often meets an inverter before the next stage.
 proc is_crossing_stage {inst clock} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    set master [$driver getMaster]
-    if {[$master isSequential] && ![$master isBlock] && [clock_of $driver] ne $clock} { return 1 }
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[$master isSequential] && ![$master isBlock]} { return [expr {[clock_of $driver] ne $clock}] }
+      if {[regexp {^(BUF|INV)} [$master getName]]} { set next [[$driver findITerm A] getNet] }
+    }
+    set net $next
   }
   return 0
 }

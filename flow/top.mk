@@ -36,7 +36,7 @@ TILE_VIEWS := $(TOP_TILE_LEF) $(foreach corner,ss tt ff,$(TOP_VIEWS)/dpd_tile_$(
 
 # the tile's final views come from its own final stage
 ifeq ($(TILE_VIEWS_FROM),final)
-$(TILE_VIEWS): final-tile ;
+$(TILE_VIEWS) $(TOP_TILE_GDS): final-tile ;
 endif
 
 $(TOP)/views/stamp: $(TILE_DB) FORCE
@@ -110,7 +110,10 @@ $(TOP_MODELS): $(TOP)/final/final.odb flow/top/model.tcl
 	done
 
 # GDS of the final top, with the kit's cells and the tile's own layout
-$(TOP)/final/dpd_top.gds: $(TOP)/final/final.odb flow/top/gds.py
+$(TOP)/final/gds.stamp: $(TOP)/final/final.odb FORCE
+	@scripts/stamp.sh $@ $(TOP)/final/final.def flow/top/gds.py $(TOP_TILE_GDS) -- "$$(klayout -v)"
+
+$(TOP)/final/dpd_top.gds: $(TOP)/final/gds.stamp
 	@echo "== dpd_top GDS"
 	python3 flow/top/gds.py --def $(TOP)/final/final.def --top dpd_top --out $@ \
 	  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

@@ -8,13 +8,15 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 set kit_lib_dir $platform_dir/lib/NLDM
 set kit_lef_dir $platform_dir/lef
 
-# technology and cell views, LVT ahead of SLVT
+# technology and cell views, LVT ahead of SLVT and RVT
 set kit_tech_lef $kit_lef_dir/asap7_tech_1x_201209.lef
 set kit_cell_lefs [list \
   $kit_lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-  $kit_lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
-set kit_vt_flavours {LVT SLVT}
+  $kit_lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $kit_lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+set kit_vt_flavours {LVT SLVT RVT}
 set kit_fast_vt_suffix _SL
+set kit_slow_vt_suffix _R
 
 # list the Liberty files of one corner (SS or FF)
 proc kit_liberty {corner} {
@@ -32,8 +34,10 @@ proc kit_liberty {corner} {
 # cells that no step may add
 # DFFHQx4 has no scan twin, and the x1p/xp cells are barred by the platform
 # for their pin access. Scan flops come only from the scan swap. Clock gates
-# come only from the clock_gate wrapper, since no step infers them.
-set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF*}
+# come only from the clock_gate wrapper, since no step infers them. RVT
+# cells come only from the tile's leakage recovery, which frees them.
+set kit_slow_vt_cells *_ASAP7_75t_R
+set kit_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* $kit_slow_vt_cells]
 
 # standard cell rows and taps
 set kit_site asap7sc7p5t

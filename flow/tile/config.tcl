@@ -94,6 +94,17 @@ set cts_max_skew 25
 set repair_setup_margin 10
 set repair_hold_margin 10
 
+# leakage recovery behind the repair, in ps
+# Every path with setup slack above the floor is sized down or moved to RVT
+# until it nears the floor. This saves leakage, and it also slows the light
+# output-shift stage to the slack of the adder stages, so that the lane
+# stages keep within 50 ps of one another. The floor sits at the adder
+# stages' own slack after the tree. Registers and clock gates stay LVT, as
+# the tree was built and balanced on them.
+set recover_power_percent 100
+set recover_setup_floor 240
+set recover_keep_cells {DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R}
+
 # global route
 # Signals use M2 to M6, and M1 only inside the cells' pins. Clock nets
 # between tree cells keep to M4 to M6.
@@ -106,7 +117,8 @@ set grt_iterations 100
 # break spacing to the wires over them. Each flavour brings its own, as a gap
 # beside an SLVT cell takes an SLVT filler.
 set drt_end_iteration 64
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # ECO on the routed tile, in ps
 set eco_setup_margin 5

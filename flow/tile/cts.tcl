@@ -40,6 +40,13 @@ repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 
+# recover leakage down to the setup floor
+unset_dont_use $kit_slow_vt_cells
+set_dont_use $recover_keep_cells
+repair_timing -recover_power $recover_power_percent -setup_margin $recover_setup_floor -skip_pin_swap
+set_dont_use $kit_slow_vt_cells
+puts "cts: [tile_count_masters [list $kit_slow_vt_cells]] RVT cells after leakage recovery"
+
 # legalize
 detailed_placement
 optimize_mirroring

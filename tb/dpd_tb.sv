@@ -179,6 +179,8 @@ module dpd_tb;
     logic [255:0] expect_old;
     logic [255:0] expect_new;
     bit two;
+    int set_old;
+    int set_new;
     int switch_ref;
     bit optional;
     bit known;
@@ -194,6 +196,7 @@ module dpd_tb;
   logic [255:0] history [$];
   longint history_cycle [$];
   logic [255:0] group_output [$];
+  int group_set [int];
   longint missed [$];
   int max_latency = 0;
   int outputs_seen = 0;
@@ -284,12 +287,16 @@ module dpd_tb;
     if (switch_open) begin
       record.expect_old = group_expect(group, switch_old, known_old);
       record.expect_new = group_expect(group, switch_new, known_new);
+      record.set_old = switch_old;
+      record.set_new = switch_new;
       record.two = 1;
       record.switch_ref = switch_id;
       record.known = known_old && known_new;
     end else begin
       record.expect_old = group_expect(group, model_selected, known_old);
       record.expect_new = record.expect_old;
+      record.set_old = model_selected;
+      record.set_new = model_selected;
       record.known = known_old;
     end
     if (!record.known) fail($sformatf("bench: group %0d uses a weight word that was never loaded", group));
@@ -312,6 +319,7 @@ module dpd_tb;
     history.delete();
     history_cycle.delete();
     group_output.delete();
+    group_set.delete();
     last_taken = -1000;
     compute_assert_edge = r;
   endfunction
@@ -407,7 +415,10 @@ module dpd_tb;
         end else if (record.two && match_old && !match_new && switch_new_seen.exists(record.switch_ref)) begin
           fail($sformatf("group %0d in cycle %0d used the old set after an earlier group used the new one", record.group, c));
         end
-        if (record.group < group_output.size() && record.taken == history_cycle[record.group]) group_output[record.group] = out_data;
+        if (record.group < group_output.size() && record.taken == history_cycle[record.group]) begin
+          group_output[record.group] = out_data;
+          if (match_old != match_new) group_set[record.group] = match_old ? record.set_old : record.set_new;
+        end
         count_output(c, int'(c - record.taken));
         check_vector(c);
       end else if (record.optional && out_valid == 8'h00 && out_data == '0) begin
@@ -1761,6 +1772,60 @@ module dpd_tb;
     end
   endtask
 
+  // Two groups 24 cycles apart, with the tiles idle, form one block, because
+  // the block closes on its timeout only after its oldest group has waited 27
+  // cycles. The switches land at many phases of the pairs, and both groups of
+  // a pair must then use the same set.
+  localparam int PAIR_GAP = 24;
+  localparam int PAIR_PERIOD = 64;
+
+  task automatic pairs_across_switches(int set_a, int set_b, int switches);
+    int firsts [$];
+    int compared;
+    int changes;
+    int last_set;
+    note($sformatf("group pairs %0d cycles apart while CONTROL switches between sets %0d and %0d", PAIR_GAP, set_a, set_b));
+    traffic_stop = 0;
+    fork
+      while (!traffic_stop) begin
+        firsts.push_back(history.size());
+        send_group();
+        idle(PAIR_GAP - 1);
+        send_group();
+        idle(PAIR_PERIOD - PAIR_GAP - 1);
+      end
+      begin
+        for (int i = 0; i < switches; i++) begin
+          wait_cycles(PAIR_PERIOD + (i * 23) % PAIR_PERIOD);
+          select_set((i % 2 == 0) ? set_a : set_b);
+        end
+        wait_cycles(2 * PAIR_PERIOD);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    drain_outputs();
+
+    // compare the sets that the two groups of each pair used
+    compared = 0;
+    changes = 0;
+    last_set = -1;
+    foreach (firsts[i]) begin
+      int first;
+      first = firsts[i];
+      if (!group_set.exists(first) || !group_set.exists(first + 1)) continue;
+      compared++;
+      if (group_set[first] != group_set[first + 1]) begin
+        fail($sformatf("groups %0d and %0d, taken %0d cycles apart into one block, used sets %0d and %0d",
+                       first, first + 1, PAIR_GAP, group_set[first], group_set[first + 1]));
+      end
+      if (last_set >= 0 && group_set[first] != last_set) changes++;
+      last_set = group_set[first + 1];
+    end
+    note($sformatf("%0d pairs compared, %0d set changes between pairs", compared, changes));
+    if (changes == 0) fail("no pair saw a set change, so the pairs checked nothing");
+  endtask
+
   task automatic run_sets();
     logic [1:0] status;
     logic [1:0] status_first;
@@ -1895,6 +1960,8 @@ module dpd_tb;
     post_weight(image_weights[0][1], 1);
     select_set(7);
     stream(40, SPACING);
+
+    pairs_across_switches(1, 3, 16);
   endtask
 
   // ---------------------------------------------------------------------------

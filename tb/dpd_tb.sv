@@ -1035,10 +1035,10 @@ module dpd_tb;
         buffer_post_cycle = cycle;
       end
       REG_CAPTURE_CONTROL: begin
+        capture_antenna = int'(data[3:1]);
         if (data[0]) begin
           capture_armed = 1;
           capture_done = 0;
-          capture_antenna = int'(data[3:1]);
         end
       end
       REG_CAPTURE_INJECT: model_capture_inject = data & 32'h0000_7F7F;
@@ -2147,6 +2147,10 @@ module dpd_tb;
     check_read(REG_ECC_CORRECTED, 32'h0, "ECC_CORRECTED after clearing");
     check_read(REG_ECC_FAILED, 32'h0, "ECC_FAILED after clearing");
 
+    note("a write without the arm bit sets the antenna and keeps done");
+    write_register(REG_CAPTURE_CONTROL, 32'(6 << 1));
+    check_read(REG_CAPTURE_CONTROL, 32'h0000_001C, "CAPTURE_CONTROL after a write without arm");
+
     note("arming again clears done");
     write_register(REG_CAPTURE_CONTROL, 32'(1 | (2 << 1)));
     read_register(REG_STATUS, value);
@@ -2441,6 +2445,23 @@ module dpd_tb;
       if (value != old_taps && value != new_taps) fail($sformatf("TAPS_OWN of set 3 reads %08h after a write cut at offset %0d", value, offset));
       if (answered && value != new_taps) fail($sformatf("write answered before the ring reset at offset %0d did not land", offset));
       model_taps_own[3] = value;
+    end
+    ring_hold_until = 0;
+
+    // A capture read waits about ten clk cycles for its data, so a ring reset
+    // in its first ring cycles reaches the compute side while it waits.
+    note("ring reset asserted in each of the first ring cycles of a capture read");
+    for (int offset = 0; offset < 4; offset++) begin
+      int tag;
+      ring_acquire();
+      tag = post_request(0, REG_CAPTURE_DATA, 32'h0);
+      wait_arrival(tag);
+      ring_lock = 0;
+      repeat (offset) @(negedge ring_clk);
+      ring_reset(RING_RESET_CYCLES);
+      if (requests[tag].done && requests[tag].answer_cycle > ring_assert_edge + 2) fail("response after the ring reset");
+      requests.delete(tag);
+      first_request_after_ring_reset();
     end
     ring_hold_until = 0;
     stream(20, SPACING);

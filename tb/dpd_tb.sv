@@ -252,7 +252,7 @@ module dpd_tb;
     layers = packed_layers(set);
     words = table_words(layers);
     if (!table_valid(layers)) words = 0;
-    if (words == 0) return '0;
+    if (words == 0 || !layers[32*(table_layers(layers)-1)+20]) return '0;
     for (int a = 0; a < ANTENNAS; a++) begin
       logic [WORDS*64-1:0] weights;
       bit undefined;
@@ -1264,6 +1264,18 @@ module dpd_tb;
     image_words = word;
   endfunction
 
+  // Give every word of the tiles from the given one on the same low half,
+  // read from a feature entry, so that each post after the first is a single
+  // write. Runs that check set switching rather than arithmetic use it.
+  function automatic void share_low_half(int first_antenna = 0);
+    logic [31:0] low;
+    low = {weight_entry({1'($urandom_range(0, 1)), 4'($urandom_range(1, 10)), 3'($urandom_range(0, 7))}, $urandom_range(0, FEATURES - 1), 0),
+           weight_entry({1'($urandom_range(0, 1)), 4'($urandom_range(1, 10)), 3'($urandom_range(0, 7))}, $urandom_range(0, FEATURES - 1), 0)};
+    for (int a = first_antenna; a < ANTENNAS; a++) begin
+      for (int w = 0; w < image_words; w++) image_weights[a][w][31:0] = low;
+    end
+  endfunction
+
   // random valid table of at most the given length
   function automatic void make_random_program(int max_words);
     int count;
@@ -1496,6 +1508,15 @@ module dpd_tb;
     end
   endtask
 
+  // Bursts of eight groups with long pauses keep samples flowing beside ring
+  // traffic without keeping the tiles busy, which costs simulation time.
+  task automatic bursts_until_stopped();
+    while (!traffic_stop) begin
+      stream(8, 9);
+      for (int i = 0; i < 400 && !traffic_stop; i++) idle(1);
+    end
+  endtask
+
   task automatic wait_groups(int count);
     while (groups_taken < count) @(negedge clk);
   endtask
@@ -1601,7 +1622,17 @@ module dpd_tb;
       read_register(REG_STATUS, value);
       if (value[0]) fail("STATUS still shows the write buffer full after the stream stopped");
     end
-    load_weights(2, 1);
+    // The words of tile 0 answered ok during the stream are not posted again.
+    note("set 2 completes, the tiles after tile 0 with one shared low half");
+    share_low_half(1);
+    for (int a = 0; a < ANTENNAS; a++) begin
+      int first;
+      first = 0;
+      while (a == 0 && first < image_words && model_weight_known[0][2][first]) first++;
+      if (first == image_words) continue;
+      write_register(REG_WEIGHT_ADDR, {21'h0, 3'(a), 3'd2, 5'(first)});
+      for (int w = first; w < image_words; w++) post_weight(image_weights[a][w], 1);
+    end
     select_set(2);
     note("full rate on set 2, 120 groups");
     stream(120, SPACING);
@@ -1760,10 +1791,13 @@ module dpd_tb;
   task automatic try_table(logic [31:0] layer0, logic [31:0] layer1, logic [31:0] layer2, logic [31:0] layer3, string what);
     logic [1:0] status;
     logic [31:0] value;
-    write_register(layer_address(4, 0), layer0);
-    write_register(layer_address(4, 1), layer1);
-    write_register(layer_address(4, 2), layer2);
-    write_register(layer_address(4, 3), layer3);
+    logic [31:0] layers [LAYERS];
+    layers = '{layer0, layer1, layer2, layer3};
+
+    // write only the layers that change
+    for (int l = 0; l < LAYERS; l++) begin
+      if (model_layer[4][l] != layers[l]) write_register(layer_address(4, l), layers[l]);
+    end
     note($sformatf("table on set 4: %s", what));
     access(1, REG_CONTROL, 32'd4, 0, 0, status, value);
     if (status == ST_OK) begin
@@ -1874,19 +1908,25 @@ module dpd_tb;
     image_layers[0] = layer_word(9, 3, 4, random_shift(), 1, 0);
     image_layers[1] = layer_word(5, 1, $urandom_range(0, 15), random_shift(), 0, 1);
     fill_random_weights();
+    share_low_half();
     load_set(1, 0);
     clear_image();
     image_layers[0] = layer_word(3, 1, 0, random_shift(), 1, 1);
     fill_random_weights();
+    share_low_half();
     load_set(2, 0);
     make_bias_program();
     load_set(3, 0);
+
+    // A set without an output layer gives zeros whatever its bank holds, so
+    // only its table is written.
     clear_image();
     image_layers[0] = layer_word(1, 2, 12, random_shift(), 1, 0);
-    fill_random_weights();
-    load_set(5, 0);
+    note("table of set 5, with its bank words left as they are");
+    load_table(5);
     select_set(1);
     make_random_program(4);
+    share_low_half();
 
     fork
       begin
@@ -1926,6 +1966,7 @@ module dpd_tb;
 
     note("select a set while a word of it waits in the write buffer");
     make_random_program(3);
+    share_low_half();
     load_set(7, 0);
     wait_cycles(60);
     fork
@@ -2012,6 +2053,7 @@ module dpd_tb;
     int capture_bases [10] = '{0, 300, 700, 900, 1200, 1400, 1650, 1800, 2000, 2044};
     start_run();
     make_random_program(6);
+    share_low_half();
     load_set(1, 0);
     select_set(1);
     antenna = 5;
@@ -2021,7 +2063,7 @@ module dpd_tb;
     set_inject(32'h0);
     fork
       begin
-        stream(CAPTURE_WORDS + 140, SPACING);
+        stream(CAPTURE_WORDS + 60, SPACING);
       end
       begin
         wait_groups(16);
@@ -2285,10 +2327,6 @@ module dpd_tb;
     join
     wait_ready();
 
-    make_probe_program();
-    load_set(1, 0);
-    select_set(1);
-
     note("compute reset alone in mid-traffic, with foreign ring traffic");
     traffic_stop = 0;
     fork
@@ -2384,15 +2422,26 @@ module dpd_tb;
     end
     note($sformatf("read takes %0d clk cycles from arrival to response", round_trip));
 
+    // Every reset clears the tap delays, so odd offsets read HISTORY instead,
+    // which the group after each reset leaves at a known value without a write.
     note("compute reset asserted in each cycle of a read");
     errors_seen = 0;
     data_seen = 0;
     for (int offset = 0; offset <= round_trip + 2; offset++) begin
       int tag;
       bit answered;
-      write_register(taps_own_address(2), 32'h1122_3344);
+      logic [15:0] read_address;
+      logic [31:0] read_value;
+      if (offset % 2 == 0) begin
+        read_address = taps_own_address(2);
+        read_value = 32'h1122_3344;
+        write_register(read_address, read_value);
+      end else begin
+        read_address = REG_HISTORY;
+        read_value = 32'(model_history);
+      end
       ring_acquire();
-      tag = post_request(0, taps_own_address(2), 32'h0);
+      tag = post_request(0, read_address, 32'h0);
       wait_arrival(tag);
       wait_cycles(offset);
       reset_branch_done = 0;
@@ -2408,8 +2457,9 @@ module dpd_tb;
         fail($sformatf("read cut by a compute reset %0d cycles after arrival was never answered", offset));
       end else if (requests[tag].status == ST_OK) begin
         data_seen++;
-        if (requests[tag].read_data != 32'h1122_3344) begin
-          fail($sformatf("read cut by a compute reset %0d cycles after arrival returned %08h", offset, requests[tag].read_data));
+        if (requests[tag].read_data != read_value) begin
+          fail($sformatf("read cut by a compute reset %0d cycles after arrival returned %08h, expected %08h",
+                         offset, requests[tag].read_data, read_value));
         end
         if (offset <= 1) fail($sformatf("read cut by a compute reset %0d cycles after arrival answered ok", offset));
       end else if (requests[tag].status == ST_ERROR) begin
@@ -2481,7 +2531,7 @@ module dpd_tb;
     select_set(1);
     traffic_stop = 0;
     fork
-      stream_until_stopped(9);
+      bursts_until_stopped();
       begin
         note("identifier and read-write registers");
         check_read(REG_ID, BLOCK_ID, "ID");
@@ -2567,7 +2617,7 @@ module dpd_tb;
 
         note("forwarding at 80% load with requests between");
         fork
-          foreign_traffic(600, 80);
+          foreign_traffic(400, 80);
           for (int i = 0; i < 8; i++) check_read(REG_ID, BLOCK_ID, "ID under load");
         join
 

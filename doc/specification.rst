@@ -5,13 +5,15 @@ Moretonbay-DPD is the predistortion array of an 8T8R radio transmitter. It takes
 
 The design is built in two levels. Eight copies of one MAC tile compute the networks, one tile per antenna, and the top holds the units that feed the tiles and collect their results.
 
-=============  ===============================================================  =================  ======
-Level          Contents                                                         Planned own cells  Copies
-=============  ===============================================================  =================  ======
-``dpd_tile``   16 lanes, operand window, input staging, result rows             26,000             8
-``dpd_top``    input stage, feeder, sequencer, weight fetch, output stage,      14,000             1
+=============  ===============================================================  ==================  ======
+Level          Contents                                                         Cells at synthesis  Copies
+=============  ===============================================================  ==================  ======
+``dpd_tile``   16 lanes, operand window, input staging, result rows             26,248              8
+``dpd_top``    input stage, feeder, sequencer, weight fetch, output stage,      23,761              1
                capture unit, register file, ring node, 12 SRAMs
-=============  ===============================================================  =================  ======
+=============  ===============================================================  ==================  ======
+
+The top's count is its own logic, with the tiles read as black boxes. About 6,400 of its cells are inverters behind the scan flops, which have only an inverted output, so that each register keeps the polarity of the RTL. The count is above the 14,000 first estimated and below the ceiling of 28,000.
 
 What you see at the ports and registers is specified in Interface, and the module boundaries inside the top are given in Microarchitecture.
 
@@ -79,16 +81,16 @@ The feeder closes the block that it is gathering when either of these holds:
 * four groups are pending, or
 * the oldest pending group has waited 27 cycles, and the last word of the running block will issue within the gathering time.
 
-The gathering time runs from the line write of the newest group to the first word of the block at the tiles. It covers the line reads, the feed, the staging and the copy, and is planned at 6 cycles. A closed block sends its first word once its newest line is in the staging and the running block has issued its last word.
+The gathering time runs from the line write of the newest group to the first word of the block at the tiles. It covers the line reads, the feed, the staging and the copy, and takes 10 cycles. Most of it is the six reads of the newest row on the single-ported input buffer, and the transfer then takes three cycles to reach the tile. A closed block sends its first word once its newest line is in the staging and the running block has issued its last word.
 
 The timeout lets a lone group, or the end of a burst, run without waiting for more samples. The second condition is needed because a block cannot start before the running block ends. Closing it earlier gains nothing and shuts out groups that could still have joined. Take groups every 10 cycles, which is a legal rate. With the timeout alone, each block would close with three groups (at cycles 0, 10 and 20) every 30 cycles, while each block runs for 32. Every block would then start 2 cycles later, relative to its groups, than the one before, and the wait would grow without bound until the fixed latency is broken. With the second condition the block stays open until the running block is near its end, the group of cycle 30 joins it, and blocks of four every 40 cycles keep up with margin.
 
-The worst wait belongs to a group that arrives just after a partial block was closed. It waits for the 32 words of that block and then for the gathering time of the next, which gives at most 32 + 6 = 38 cycles from its line write to its first word. This holds at every legal input rate, and the latency budget below is drawn for it.
+The worst wait belongs to a group that arrives just after a partial block was closed. It waits for the words of that block and then for the gathering time of the next, which gives at most 41 cycles from its line write to its first word (43 cycles from its pin cycle). This holds at every legal input rate, and the latency budget below is drawn for it.
 
 Tile and lane
 -------------
 
-The tile has ``LANES`` = 4 x ``SLOTS`` lanes, four sample rows by ``SLOTS`` weight slots. ``SLOTS`` is 4, which gives 16 lanes and sets of 128 weights. The package constant allows 3 slots (12 lanes, sets of 96 weights, the fourth entry of each word unused) if the measured tile area calls for it, and Interface would then change with it.
+The tile has ``LANES`` = 4 x ``SLOTS`` lanes, four sample rows by ``SLOTS`` weight slots. ``SLOTS`` is 4, which gives 16 lanes and sets of 128 weights. The package constant also allows 3 slots (12 lanes, sets of 96 weights, the fourth entry of each word unused). Synthesis gave 19,442 cells for 12 lanes and 26,248 for 16, and the tile with 16 lanes fits its outline at about 55% utilization, so 4 slots were kept.
 
 The lane in slot j and row s takes entry j of the current word. It selects window entry ``src`` of row s, or the constant 16384 when the bias bit of the entry is set. It multiplies the 16-bit operand by the 4-bit significand of the weight, shifts the product left by the exponent and adds it into the 40-bit accumulator of the lane. A term is below 2^15 x 15 x 2^14 < 2^33 in magnitude and a lane takes at most 32 terms a block. The accumulator cannot overflow, and the sum is exact in any order. On the last term of a round the lane rounds, saturates, applies ReLU if the layer asks for it and writes the result back into the window at entry (``sq_dest`` + j) mod 16, or in the output layer into the result register of its row (slot 0 is I, slot 1 is Q). The arithmetic is given bit for bit in Output function in Interface.
 
@@ -97,23 +99,27 @@ The sequencer marks the first term of a round (``sq_first``, clear) and the last
 Lane pipeline
 ~~~~~~~~~~~~~
 
-The 40-bit accumulate is done in one cycle and is the reference stage. The other stages are cut by delay so that the worst setup slacks of all stages lie within 50 ps of one another. Four stages are planned, with a fifth if the work fills it. The table gives the planned cut, which is replaced by the cut of the RTL once the tile is written. The slacks are to be confirmed by synthesis of the tile at SS.
+The lane has five stages behind a boundary register. The 40-bit accumulate is done in one cycle and is the reference stage, and the other stages are cut so that the worst setup slacks of all five lie within 50 ps of one another. The cut is that of ``rtl/tile_lane.sv`` and ``rtl/tile_group.sv``. The slacks were measured at SS on the routed tile in run ``tile-balance-1`` (``runs/tile-balance-1.rst``).
 
-=====  ===========================================================  ===========================
-Stage  Work                                                         Worst setup slack at SS
-=====  ===========================================================  ===========================
-1      operand select (registered one-hot), weight decode, partial  to be confirmed by synthesis
-       products
-2      partial-product sum, alignment by the exponent               to be confirmed by synthesis
-3      40-bit accumulate                                            to be confirmed by synthesis
-4      output shift, round half to even, saturation, ReLU, window   to be confirmed by synthesis
-       write
-=====  ===========================================================  ===========================
+========  =============================================================  ===========================
+Stage     Work                                                           Worst setup slack at SS
+========  =============================================================  ===========================
+Boundary  weight decode into a one-hot operand select, sign and fine     231.4 ps
+          shift, registered at the tile boundary                         (port path)
+A         window read, alignment by 0 to 3, negation                     244.1 ps
+B         product by the 4-bit significand, alignment by 0, 4, 8 or 12   244.1 ps
+C         40-bit accumulate with clear                                   252.0 ps
+D         output shift, guard and sticky bits, range check, round-up     258.4 ps
+          and ReLU decision
+E         increment, select, window or result write                      261.9 ps
+========  =============================================================  ===========================
+
+The spread is 17.8 ps. Two steps of the flow reach it. The tile is mapped for 555 ps instead of the clock period, so that the adder stages keep the slack of the shifter stage. After the clock tree, a leakage recovery with RVT cells slows every path with more slack down to a floor of 240 ps. The recovery also lowers the tile's leakage at TT from 44.2 to 39.0 uW. Registers, clock gates and clock-tree buffers stay LVT.
 
 Read-after-write distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A round whose last term is word w is seen by terms of word w+5 and later (D = 5). Terms of words w+1 to w+4 read the old value of the entry. D is fixed at 5 so that the lane can take up to five stages from the cycle in which a term reads its operand to the cycle in which the result of the round is written into the window. A cut with fewer stages delays the write to keep D at 5, because the program generator, the reference model and the testbench all rely on words w+1 to w+4 reading the old value.
+A round whose last term is word w is seen by terms of word w+5 and later (D = 5). Terms of words w+1 to w+4 read the old value of the entry. D is 5 because the lane takes five stages (A to E) from the cycle in which a term reads its operand to the cycle in which the result of the round is written into the window. A cut with fewer stages delays the write to keep D at 5, because the program generator, the reference model and the testbench all rely on words w+1 to w+4 reading the old value.
 
 D also sets the table rule that a hidden round must end at word 26 or earlier, since its result must land by word 31, the last word of the block. The program generator orders the terms of each round so that no term needs a result sooner than D words after it was written, and pads with zero weights where it cannot. Because accumulation is exact, the order of terms within a round does not change the result.
 
@@ -143,14 +149,36 @@ You load a set while another one runs. Write the weights, layer table and tap de
 Network shapes
 ~~~~~~~~~~~~~~
 
-A network fits when its words, including bias terms and padding for the read-after-write distance, number at most 32. The table lists the shapes with 12 inputs, two outputs and a bias on each neuron. It is to be completed from the list that the program generator prints.
+A network fits when its words, including bias terms and padding for the read-after-write distance, number at most 32. With 12 inputs, two outputs and a bias on each neuron, 60 shapes of up to four layers fit, and ``python3 model/program.py`` prints them. One layer (12-2) takes 13 words. Two layers take 18 to 21 words for 12-1-2 to 12-4-2 and 32 words for 12-5-2, while 12-6-2 and wider do not fit (12-8-2 needs 35 words).
 
-===========  =====  ====
-Shape        Words  Fits
-===========  =====  ====
-12-4-4-2     29     yes
-12-8-2       35     no
-===========  =====  ====
+The tables give the words of the three-layer shapes 12-a-b-2 and the four-layer shapes 12-a-b-c-2, where a dash means that the shape does not fit. No other four-layer shape fits.
+
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+a, b   1   2   3   4   5   6   7   8
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+1      23  24  25  26  29  30  31  32
+2      24  25  26  27  31  32  --  --
+3      25  26  27  28  --  --  --  --
+4      26  27  28  29  --  --  --  --
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+
+=========  ==  ==  ==  ==
+a-b, c     1   2   3   4
+=========  ==  ==  ==  ==
+1-1        28  29  30  31
+1-2        29  30  31  32
+1-3        30  31  32  --
+1-4        31  32  --  --
+2-1        29  30  31  32
+2-2        30  31  32  --
+2-3        31  32  --  --
+2-4        32  --  --  --
+3-1        30  31  32  --
+3-2        31  32  --  --
+3-3        32  --  --  --
+4-1        31  32  --  --
+4-2        32  --  --  --
+=========  ==  ==  ==  ==
 
 In 12-4-4-2 the first layer takes 13 words (12 inputs and a bias). Each later layer takes 8 words: its bias, three zero pads and four inputs that are read from word w+5 on. In 12-8-2 the first layer needs two rounds of 13 words, and the output layer cannot read the results of the second round before word 30. Its nine terms then end at word 34.
 
@@ -164,16 +192,16 @@ An 8-bit floating-point format is used rather than INT8 because most parameters 
 Latency
 -------
 
-Each sample leaves exactly L = 94 cycles after its group was taken, 2 cycles inside the 96-cycle target. The output stage releases samples by the delay line. L does not move with the traffic or the layout, and the pipeline only has to deliver each result before its release. The budget is drawn for the worst wait from Block formation. Row s of a block leaves the tile s cycles after row 0, but its group was taken at least 8s cycles after the group of row 0, which makes row 0 the worst case.
+Each sample leaves exactly L = 94 cycles after its group was taken, 2 cycles inside the 96-cycle target. The bench measures 94 cycles (``FIGURE latency_cycles``). The output stage releases samples by the delay line. L does not move with the traffic or the layout, and the pipeline only has to deliver each result before its release. The budget is drawn for the worst wait from Block formation. Row s of a block leaves the tile s cycles after row 0, but its group was taken at least 8s cycles after the group of row 0, which makes row 0 the worst case.
 
 =====================================================================  ======  =======================
 Segment                                                                Cycles  Worst cycle, group at g
 =====================================================================  ======  =======================
 Input pin register, line write into the input buffer                   2       g+2
-Wait for the first word of the block (running block, then gathering)   38      g+40 (t+1)
-Program, lane pipeline, result copy, row 0 leaves the tile             39      g+79 (t+40)
-Route to the output stage, output FIFO and output pin register         5       g+84
-Spare, for pipeline stages that placement shows are needed             10      g+94
+Wait for the first word of the block (running block, then gathering)   41      g+43 (t+1)
+Program, lane pipeline, result copy, row 0 leaves the tile             39      g+82 (t+40)
+Result register, output FIFO and output pin register                   3       g+85
+Spare                                                                  9       g+94
 Total, L                                                               94
 =====================================================================  ======  =======================
 
@@ -196,14 +224,14 @@ Resets
 ==================================================================  ==================================
 What must finish                                                    Length
 ==================================================================  ==================================
-Reset tree of the top, to each unit, tile and the ring node         up to 5 ``clk`` cycles
-All registers of the tile, with the clock gates forced open         at most 16 ``clk`` cycles
+Reset tree of the top, to each unit, tile and the ring node         4 ``clk`` cycles
+All registers of the tile, with the clock gates forced open         2 ``clk`` cycles
 Ring side of the handshake sees the compute reset flag (two flops   5 ``ring_clk`` cycles, 40 ns,
 and one cycle of phase) and drops a toggle that it holds (two       43 ``clk`` cycles
 cycles)
 ==================================================================  ==================================
 
-The tile and the handshake clear in parallel, and the handshake sets the length. The flag is launched from a register of the reset tree, and adding the depth of the tree gives 43 + 5 = 48 cycles.
+The tile and the handshake clear in parallel, and the handshake sets the length. The flag is launched from a register of the reset tree, and adding the depth of the tree (4 levels below the synchronizer) gives 43 + 4 = 47 cycles, one inside the minimum of 48. A tile whose ``rst_n`` is low at edge k is reset at edge k+2, and it takes transfers from cycle m+2 after the release at edge m.
 
 ``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles, with ``clk`` running. Its synchronizer asserts at once, and the reset register of the ring node follows within one cycle and clears the two-cycle forwarding line and the packet parser. The compute side then sees the ring reset flag within 3 ``clk`` cycles and holds a detected toggle for two more, 5 ``clk`` cycles or under 5 ns in all. Both fit in 2 ``ring_clk`` cycles, and the minimum of 4 leaves 2 cycles of margin.
 
@@ -233,7 +261,7 @@ Chain  Clock         Path
 4      ``ring_clk``  registers of the ring domain
 =====  ============  ====================================================
 
-The scan ports are declared in the RTL with the outputs tied low, so that the LEF and the RTL agree. In the RTL each top chain runs through its four tiles in order. The top registers are stitched in by location after a first global placement, which also sets the chain lengths.
+The scan ports are declared in the RTL with the outputs tied low, so that the LEF and the RTL agree. In the RTL each top chain runs through its four tiles in order. The top registers are stitched in by location after a first global placement, which also sets the chain lengths. Each tile has two chains of 2,816 and 2,815 flops, and the lengths of the top's chains are given in Scan in the Integration notes.
 
 Fanout control
 --------------
@@ -275,21 +303,23 @@ East arm       two tiles stacked, pins facing west, and the two capture
                memories side by side along the east edge
 =============  ===============================================================  ==========================================
 
-The tile has all its signal pins on its east edge, grouped by interface in data-flow order. Plain channels between tiles are at most 12 um. SRAMs are placed in N or FN orientation only, with their pins facing the logic that uses them. The fakeram inputs need about 50 ps of hold, which takes some five buffers an input, and room is left for them beside the pins. The 12 macros have 972 inputs, which comes to about 4,900 hold buffers, a third of the planned cells of the top.
+The tile has all its signal pins on its east edge, grouped by interface in data-flow order. Plain channels between tiles are at most 12 um. SRAMs are placed in N or FN orientation only, with their pins facing the logic that uses them. The fakeram inputs need about 50 ps of hold, which takes some five buffers an input, and room is left for them beside the pins. The 12 macros have 972 inputs, which comes to about 4,900 hold buffers.
 
-The main sizes follow from the tile. The sizes below are estimates, and both outlines are sized again from the measured areas at RTL freeze.
+The main sizes follow from the tile. The first estimate was a square tile of 88 um and a top of 410 x 315 um. The top of that size could not hold the four memories side by side at the south end of the spine, and both outlines were sized again from the synthesized areas.
 
-=======================  ==========================================================  ===============
-Size                     Rule                                                        Estimate
-=======================  ==========================================================  ===============
-Tile side s              square root of (tile cell area / 0.54)                      88 um
-Top height H             the east arm below the notch holds two tiles and a           315 um
-                         channel, 0.6 H >= 2s + 12 um
-Top width W              1.3 H                                                       410 um
-Notch                    0.35 W by 0.4 H                                             143.5 x 126 um
-East arm width           a tile, a channel and two ``fakeram7_2048x39``              141 um, within
-                         (20.3 um each)                                              the notch width
-=======================  ==========================================================  ===============
+=======================  ==========================================================  ========================
+Size                     Rule                                                        Value
+=======================  ==========================================================  ========================
+Tile die                 core near square at 54% of the synthesized area with scan,  94.554 x 89.100 um,
+                         height a multiple of the top's 10.8 um stacking step        core aspect 1.06
+Tile utilization         after placement                                             about 55%
+Top bounding box         W = 1.3 H, and the east arm below the notch holds two       463.104 x 356.400 um
+                         tiles and a channel                                         (1.30:1)
+Notch                    0.35 W by 0.4 H                                             35.1% x 40.0%, from
+                                                                                     x 300.672, y 213.840 um
+East arm width           a tile, a channel and two ``fakeram7_2048x39``              within the notch width
+                         (20.3 um each)
+=======================  ==========================================================  ========================
 
 Power grid
 ----------
@@ -314,17 +344,20 @@ The ASAP7 fakeram macros come with one typical-only Liberty view, which is read 
 Figures from the implementation
 -------------------------------
 
-These figures are planned here and are filled in from the RTL, synthesis and layout.
+The table compares the first estimates with the figures of the RTL, synthesis and layout.
 
-=====================================================  ===============  ==================
-Figure                                                 Planned          Measured
-=====================================================  ===============  ==================
-Tile cells, 16 lanes                                   26,000           to be filled
-Top cells, own logic                                   14,000           to be filled
-Gathering time, newest line write to first word        6 cycles         to be filled
-Worst wait, line write to the first word of its block  38 cycles        to be filled
-Reset tree depth below the compute synchronizer        up to 5 cycles   to be filled
-Tile reset, from ``rst_n`` low to all registers        at most 16       to be filled
-Tile side                                              88 um            to be filled
-Top bounding box                                       410 x 315 um     to be filled
-=====================================================  ===============  ==================
+=====================================================  ===============  ====================  ====================================
+Figure                                                 Estimate         Measured              Source
+=====================================================  ===============  ====================  ====================================
+Tile cells, 16 lanes                                   26,000           26,248                synthesis of the tile
+Top cells, own logic                                   14,000           23,761                synthesis of the top, tiles as
+                                                                                              black boxes
+Gathering time, newest line write to first word        6 cycles         10 cycles             ``rtl/feeder.sv``
+Worst wait, line write to the first word of its block  38 cycles        41 cycles             ``rtl/feeder.sv``
+Reset tree depth below the compute synchronizer        up to 5 cycles   4 cycles              ``rtl/dpd_top_reset_fanout.sv``
+Tile reset, from ``rst_n`` low to all registers        at most 16       2 cycles              Tile reset in Interface
+Spread of the lane stage slacks at SS                  within 50 ps     17.8 ps               ``runs/tile-balance-1.rst``
+Tile die                                               88 um square     94.554 x 89.100 um    tile floorplan
+Top bounding box                                       410 x 315 um     463.104 x 356.400 um  top floorplan
+Scan flops per tile chain                                               2,816 and 2,815       ``runs/own-checks-1.rst``
+=====================================================  ===============  ====================  ====================================

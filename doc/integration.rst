@@ -29,7 +29,7 @@ Each timing model is written in a session that loads its corner alone, from cons
 Outline and pins
 ----------------
 
-The macro is an L. Its bounding box has an aspect ratio of 1.3:1, estimated at 410 x 315 um, and the exact size is in the LEF. The northeast notch, 35% of the width by 40% of the height, lies outside the macro and holds none of its cells, routing or supply straps. It is kept for the transmit framer, next to the output pins.
+The macro is an L with a bounding box of 463.104 x 356.400 um (1.30:1). The northeast notch starts at x = 300.672 um and y = 213.840 um, which is 35.1% of the width by 40.0% of the height, and the LEF gives the exact outline. The notch lies outside the macro and holds none of its cells, routing or supply straps. It is kept for the transmit framer, next to the output pins.
 
 ==============================================  ========================================  =====
 Ports                                           Edge                                      Layer
@@ -103,11 +103,13 @@ The macro has five scan chains. Chains 0 to 3 run on ``clk`` and pass through th
 =====  ============  ==================================  ==============
 Chain  Clock         Ports                               Length (flops)
 =====  ============  ==================================  ==============
-0      ``clk``       ``scan_in[0]``, ``scan_out[0]``     to be filled
-1      ``clk``       ``scan_in[1]``, ``scan_out[1]``     to be filled
-2      ``clk``       ``scan_in[2]``, ``scan_out[2]``     to be filled
-3      ``clk``       ``scan_in[3]``, ``scan_out[3]``     to be filled
-4      ``ring_clk``  ``scan_in[4]``, ``scan_out[4]``     to be filled
+0      ``clk``       ``scan_in[0]``, ``scan_out[0]``     13,044
+1      ``clk``       ``scan_in[1]``, ``scan_out[1]``     13,040
+2      ``clk``       ``scan_in[2]``, ``scan_out[2]``     13,044
+3      ``clk``       ``scan_in[3]``, ``scan_out[3]``     13,038
+4      ``ring_clk``  ``scan_in[4]``, ``scan_out[4]``     176
 =====  ============  ==================================  ==============
 
-The ASAP7 scan flop has only an inverted output, so the data inverts at each flop. A pattern leaves a chain of n flops inverted when n is odd. The reset synchronizers are not in the chains.
+Each of chains 0 to 3 runs through the chains of four tiles (2,816 or 2,815 flops each) and then through flops of the top. The lengths are those that the scan shift check measured in run ``own-checks-1`` (``runs/own-checks-1.rst``) on the placed top. The top's own flops are stitched after global placement, so you should take the exact lengths from the delivered netlist.
+
+The ASAP7 scan flop has only an inverted output, so the data inverts at each flop. A pattern leaves a chain of n flops inverted when n is odd. The two stages of each reset synchronizer are not scanned.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work started, the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area and timing budgets. Each finding below came with a case that fails on the plan as it then stood, and the specification carries the fix. Bench runs are named as in the testbench (workload, linerate, vectors, sets, capture, errors, resets, ring). The flow checks are the floorplan check, the fanout check, the stage-balance check and the reset-length tests.
+Before design work started, the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area and timing budgets. Each finding below came with a case that fails on the plan as it then stood, and the specification carries the fix. The last column names the runs of the top-level testbench (``+test=NAME``) and the checks of Own sign-off checks that cover each finding, with the outcome where a recorded run showed it. Every bench run that prints its latency figure gives 94 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -16,62 +16,62 @@ Before design work started, the plan was reviewed against the requirements by wo
      - No bias operand. Each neuron computed ReLU of a weighted sum, which scales with the input and cannot correct AM/AM compression. A constant window entry does not fit either, since 12-8-2 then needs 17 entries while its second round still reads the inputs.
      - high
      - Bias bit in each weight entry selects the constant 16384. Destinations come from a base per layer. The shapes that fit 32 words are listed.
-     - vectors (biased case), sets (bias operand)
+     - ``vectors`` (``biased`` case), ``sets`` (bias-only program)
    * - R2
      - The lane gate closed when no block ran. The last word stays in the lane pipeline for about four cycles, so the last block of a burst, or a lone sample, never wrote its result, and the copy cycle was gated too.
      - medium
      - The gate opens in the cycle before the staging copy and stays open until the last row has left the tile.
-     - linerate (lone sample, end of burst, at latency L)
+     - ``linerate`` (lone sample and burst ends, released at 94 cycles)
    * - R3
      - At the full rate every bank cycle is a read, so a weight write never completed, and the single crossing slot held status reads and capture readout behind it.
      - medium
      - Weight writes are posted into a one-word buffer, answered at once and written between blocks. A post to a full buffer is answered busy, and other requests go on.
-     - workload (posts during the full rate, status reads), linerate (posts land within one block)
+     - ``workload`` (posts answered busy during the full-rate stream while ``STATUS`` reads go through, words land once it stops), ``linerate`` (every post answered ok)
    * - R4
      - Blocks started only when the tiles were free. With 7 cycles from the newest line to the first word, a block took 39 cycles (109 MSps), and at the line rate the latency passed 96 by the fifth block.
      - medium
-     - The feeder gathers during the running block, and blocks run back to back. The worst wait of 38 cycles is in the latency budget.
-     - workload (132.8 MSps, constant latency), linerate (several hundred blocks)
+     - The feeder gathers during the running block, and blocks run back to back. The worst wait, measured at 41 cycles, is in the latency budget.
+     - ``workload`` (``FIGURE throughput_msps`` over 320 outputs), ``linerate`` (about 1,100 groups, each at 94 cycles)
    * - R5
      - The input history was not cleared. After reset a tap with delay 200 read lines that were never written, so the first 200 outputs differed from the model.
      - high
      - Lines written since reset are counted, saturating at 256, and a tap that reaches before the first reads zero.
-     - vectors (history case), resets (long taps after a reset in mid-traffic), bench on the netlist from random memory contents
+     - ``vectors`` (``history`` case after a compute reset), ``resets`` (long taps after a reset in mid-traffic), ``four-state`` (unknown start, 12 of 12 groups out in ``own-checks-1``)
    * - R6
      - Groups closer than 8 cycles were not rejected. 23 groups at a spacing of 7 pushed one sample past its release, and from then on every antenna sent the previous sample.
      - medium
      - Such groups are dropped and counted as overruns. FIFO entries carry the group number, and a mismatch at release gives one flagged zero sample.
-     - errors
+     - ``errors`` (23 groups 7 cycles apart, later outputs stay aligned)
    * - R7
      - Only the set number was copied. A layer table written between two ring writes could give a block a 40-term program, and a tap-delay write during gathering split the rows of a block between old and new delays.
      - medium
      - A block copies the set number, layer table and tap delays when gathering starts. Writes to a set in use are refused.
-     - sets
+     - ``sets`` (table and tap-delay writes to a set in use refused)
    * - R8
      - One reset register drove the whole compute domain, over 100 loads against the limit of 32.
      - medium
      - A tree of reset registers that synthesis keeps, its depth counted in the minimum reset length.
-     - fanout check, reset-length tests
+     - ``fanout`` (31 loads at the top, 28 in the tile, ``own-checks-1``), ``resets`` (both resets at their minimum lengths)
    * - R9
      - The first lane cut could not balance within 50 ps. Operand select had about 650 ps of slack, accumulate 450 ps and the round and write stage 100 ps.
      - high
      - The lane is cut by delay around the one-cycle accumulate, and D follows from the cut.
-     - stage-balance check on the placed and routed tile at SS
+     - ``stage-balance`` (spread 17.8 ps on the routed tile at SS, ``tile-balance-1``)
    * - R10
      - Per-lane controls over 40-bit datapaths (clear, shift, exponent), the staging copy enable and the selected-set registers each drove 40 to 768 loads.
      - medium
      - Two copies per lane, copy enables by row and entry pair, duplicated set registers, all kept through synthesis.
-     - fanout check at both levels
+     - ``fanout`` at both levels (28 and 31 loads, ``own-checks-1``)
    * - R11
      - The outline fitted tiles of at most 88 um, while a recount gave about 28,600 cells and 5,100 scan flops per tile, which left no margin.
      - medium
-     - Estimates raised to tiles of about 88 um and a top of about 410 x 315 um. Both outlines are sized from measured areas at RTL freeze.
-     - floorplan check (utilization, L proportions, channels)
+     - Estimates raised to tiles of about 88 um and a top of about 410 x 315 um, and both outlines sized again from the synthesized areas (tile die 94.554 x 89.100 um, top 463.104 x 356.400 um).
+     - ``utilization-outline`` (the top met every item in ``own-checks-1``)
    * - R12
      - The ring node had one slot and no back-pressure. A second request had nowhere to go, and a read cut by a compute reset could return reset values as data.
      - medium
      - One request at a time per node, a busy answer from the node itself for another, and an error answer for a read cut by a compute reset.
-     - ring (back-to-back requests, compute reset during a read)
+     - ``ring`` (three back-to-back requests, compute reset during a read), ``resets`` (compute reset in every cycle of a read)
 
 Four further points came without a failing case and were taken into the specification as they stood: room for hold buffers beside the SRAM pins, the M8 straps of the top laid over the M6 straps of the tile, a set selected during a gap taking effect at the next gathering, and one antenna whose valid stays low stopping all eight streams as framing errors.
 
@@ -93,29 +93,29 @@ The corrected plan was reviewed again in the same way, and six more cases came o
      - Groups every 10 cycles, a legal rate. A block closed on the 27-cycle timeout with three groups every 30 cycles, while each block runs 32, so the wait grew by 2 cycles a block until the latency broke.
      - high
      - Fixed. A block closes on the timeout only when the running block is within the gathering time of its last word, so at this rate blocks of four form.
-     - linerate (groups every 10 cycles for many blocks)
+     - ``linerate`` (200 groups 10 cycles apart, released at 94 cycles)
    * - C2
      - A clock gate that was closed when the reset came kept the synchronous reset from the lanes, which then left reset with old state.
      - medium
      - Fixed. The functional gates are forced open while the reset is asserted.
-     - resets (from a random start state)
+     - ``resets`` (both resets at minimum length from power-up), ``four-state`` (unknown start state)
    * - C3
      - A reset clears a handshake toggle, and the cleared toggle crossed one cycle ahead of the reset flag through its own synchronizer, where it was taken as an acknowledge.
      - medium
      - Fixed in the ring node. The flag is launched no later than the toggle is cleared, and a detected toggle is held two cycles and dropped if the flag appears.
-     - resets (in each cycle of a transfer), ring
+     - ``resets`` (a ring reset in every ``ring_clk`` cycle of a write, a compute reset in every ``clk`` cycle of a read), ``ring``
    * - C4
      - A set was selected while its last posted word still waited in the write buffer, so the first block ran with one stale word.
      - medium
      - Fixed. Selecting a set with a word in the buffer is answered busy.
-     - sets
+     - ``sets`` (a selection refused as busy while a word waits in the write buffer)
    * - C5
      - A short program after a long one wrote its results while the rows of the previous block were still being sent, and overwrote them.
      - high
      - Fixed. The result rows are copied at a fixed time and leave in cycles t+40 to t+43 whatever the program length.
-     - sets (short program after a long one)
+     - ``sets`` (a long program followed by a short one and back, rows at t+40 to t+43)
    * - C6
      - The tile had no port for the destination base of a layer, so the layer table could not be carried out.
      - medium
      - Fixed. The tile has ``sq_dest`` (4 bits), valid with ``sq_last``.
-     - vectors, sets
+     - ``vectors``, ``sets`` (layer tables at their boundaries)

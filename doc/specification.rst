@@ -79,7 +79,7 @@ Block formation
 The feeder closes the block that it is gathering when either of these holds:
 
 * four groups are pending, or
-* the oldest pending group has waited 27 cycles, and the last word of the running block will issue within the gathering time.
+* the oldest pending group has waited 27 cycles, and the sequencer can take a new block within 4 cycles (the running block, if any, is at most 4 cycles from its last word).
 
 The gathering time runs from the line write of the newest group to the first word of the block at the tiles. It covers the line reads, the feed, the staging and the copy, and takes 10 cycles. Most of it is the six reads of the newest row on the single-ported input buffer, and the transfer then takes three cycles to reach the tile. A closed block sends its first word once its newest line is in the staging and the running block has issued its last word.
 

@@ -123,6 +123,14 @@ $(TOP)/final/dpd_top.gds: $(TOP)/final/gds.stamp
 
 final-top: $(TOP)/final/final.odb $(TOP_MODELS) $(TOP)/final/dpd_top.gds
 
+# static drop estimate of the final top, fed at the bumps, reported only
+$(TOP)/drop/drop.txt: $(TOP)/final/final.odb flow/top/drop.tcl
+	@echo "== dpd_top static drop estimate"
+	@mkdir -p $(@D)
+	STAGE_IN=$< STAGE_OUT=$(@D) STAGE_SDC=$(TOP)/synth/dpd_top.sdc $(PNR) flow/top/drop.tcl 2>&1 | tee $(@D)/log.txt
+
+drop-top: $(TOP)/drop/drop.txt
+
 # feed points of the bumps, as TOML for the power table of signoff/dpd_top.toml
 bumps-top: $(TOP)/final/final.odb
 	BUMPS_OUT=$(TOP)/final/bumps.toml STAGE_IN=$< $(PNR) flow/top/bumps.tcl
@@ -138,7 +146,7 @@ picture-routed-top: $(TOP)/final/final.odb
 signoff-top: final-top
 	signoff run signoff/dpd_top.toml -j 4 --out build/signoff/top-full
 
-.PHONY: route-top final-top bumps-top picture-routed-top signoff-top
+.PHONY: route-top final-top drop-top bumps-top picture-routed-top signoff-top
 
 # floorplan and scan targets of the placed top
 check-floorplan-top: $(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).odb

@@ -114,17 +114,21 @@ set west_pins {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ri
 set west_pin_channel 0
 
 # power grid
-# The standard-cell rails on M1 and M2 are fed by M5 straps. The mesh is M8
+# The standard-cell rails on M1 and M2 are fed by M5 straps every 5.4 um.
+# At 10.8 um, the kit's stock pitch, the thin rails alone carried the cells'
+# current to the straps, and the drop estimate read 55 mV there. The mesh is M8
 # east to west, in the tile's own M6 strap pattern so that M8 lies exactly
 # over every tile's straps, and M9 north to south. Over each memory the M8
 # straps are centred on its own M4 straps instead. Stacked vias join each
 # macro's straps to the M8 above them.
 set grid_m5_width 0.120
 set grid_m5_spacing 0.072
-set grid_m5_pitch 10.800
+set grid_m5_pitch 5.400
 set grid_m5_offset 1.000
-set grid_m9_width 1.200
-set grid_m9_spacing 4.200
+# M9 is thin (0.4 ohm a square), so its straps are 2.4 um wide, which
+# halved the drop at the memories against 1.2 um.
+set grid_m9_width 2.400
+set grid_m9_spacing 3.000
 set grid_m9_pitch 10.800
 set grid_m9_offset 2.000
 # V6 arrays at a wider cut pitch than pdngen's own keep the kit's via
@@ -216,12 +220,24 @@ set eco_hold_margin 3
 
 # bumps
 # The top is fed from flip-chip bumps over its M9 straps. VDD and VSS
-# bumps alternate on a square grid of bump_pitch, so each rail has a bump
-# every bump_pitch along the diagonals. The pitch is set by the drop: M9
-# is thin, and the 2% that the top may lose is spent mostly in the M9 and
-# M8 straps between bumps. Each bump is a pad of bump_pad across, which
-# feeds every strap of its net under it at three points along the strap.
-# Bumps keep bump_margin from the die's edges and the notch.
-set bump_pitch 40.0
+# bumps alternate on a square grid of bump_pitch. The pitch is set by the
+# drop: the 2% that the top may lose goes mostly in the M9 and M8 straps
+# between bumps, and the memories, which draw 2 to 4 mW each from a small
+# area, sit furthest down the stack. At 40 um the estimate read 4.9% on
+# VDD, at 30 um 2.7%, with the timer's default activity, which is well
+# above the workload's. A pitch of 25 um gained nothing more, as fewer pads
+# then fall over a strap of their net. Each bump is a pad of bump_pad
+# across, which feeds every strap of its net under it at three points
+# along the strap. Bumps keep bump_margin from the die's edges and the
+# notch.
+set bump_pitch 30.0
 set bump_pad 16.0
 set bump_margin 8.0
+
+# drop estimate
+# The estimate solves each rail at the typical supply, fed at the bump
+# points as squares of drop_source_size, the width of an M9 strap. The
+# tile's power comes from its own sign-off report.
+set drop_supply_volts 0.70
+set drop_source_size 1.2
+set drop_tile_report build/signoff/tile-full/report.json

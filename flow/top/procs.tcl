@@ -141,3 +141,63 @@ proc top_buffer_bare_inputs {} {
   }
   puts "ports: [llength $nets] input ports given a buffer"
 }
+
+# place the bumps and list the feed points of each
+# Returns, for VDD and VSS, a list of bumps, each a list of {x y} points in
+# microns: three along every M9 strap of its net under the pad. VDD and VSS
+# alternate on the bump grid, and bumps keep bump_margin from the die's
+# edges and the notch.
+proc top_bump_points {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set width [um [$die xMax]]
+  set height [um [$die yMax]]
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+      set notch_x [um $x]
+      set notch_y [um $y]
+    }
+  }
+
+  # collect each supply net's M9 straps
+  set straps [dict create VDD {} VSS {}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+        dict lappend straps $net_name [list [um [$wire xMin]] [um [$wire xMax]] [um [$wire yMin]] [um [$wire yMax]]]
+      }
+    }
+  }
+
+  # feed the straps under each pad
+  set pitch $::bump_pitch
+  set margin $::bump_margin
+  set half [expr {$::bump_pad / 2}]
+  set bumps [dict create VDD {} VSS {}]
+  set columns [expr {int(($width - 2 * $margin) / $pitch) + 1}]
+  set rows [expr {int(($height - 2 * $margin) / $pitch) + 1}]
+  set x_start [expr {($width - ($columns - 1) * $pitch) / 2}]
+  set y_start [expr {($height - ($rows - 1) * $pitch) / 2}]
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$x_start + $column * $pitch}]
+      set y [expr {$y_start + $row * $pitch}]
+      if {$x > $notch_x - $margin && $y > $notch_y - $margin} continue
+      set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+      set points {}
+      foreach strap [dict get $straps $net] {
+        lassign $strap x_low x_high y_low y_high
+        if {$x_high < $x - $half || $x_low > $x + $half} continue
+        set centre [expr {($x_low + $x_high) / 2}]
+        foreach offset [list -$half 0 $half] {
+          lappend points [list $centre [expr {min(max($y + $offset, $y_low), $y_high)}]]
+        }
+      }
+      if {![llength $points]} { stage_fail "the $net bump at $x $y has no strap under it" }
+      dict lappend bumps $net $points
+    }
+  }
+  return $bumps
+}

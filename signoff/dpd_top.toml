@@ -70,98 +70,161 @@ reason = "each reset is asserted asynchronously and released through its own res
 # bump plan in flow/top/config.tcl
 [power]
 sources.VDD = [
-  ["M9", 9.560, 10.200], ["M9", 9.560, 18.200], ["M9", 9.560, 26.200],
-  ["M9", 95.960, 10.200], ["M9", 95.960, 18.200], ["M9", 95.960, 26.200], ["M9", 85.160, 10.200], ["M9", 85.160, 18.200], ["M9", 85.160, 26.200],
-  ["M9", 171.560, 10.200], ["M9", 171.560, 18.200], ["M9", 171.560, 26.200],
-  ["M9", 257.960, 10.200], ["M9", 257.960, 18.200], ["M9", 257.960, 26.200], ["M9", 247.160, 10.200], ["M9", 247.160, 18.200], ["M9", 247.160, 26.200],
-  ["M9", 333.560, 10.200], ["M9", 333.560, 18.200], ["M9", 333.560, 26.200],
-  ["M9", 419.960, 10.200], ["M9", 419.960, 18.200], ["M9", 419.960, 26.200], ["M9", 409.160, 10.200], ["M9", 409.160, 18.200], ["M9", 409.160, 26.200],
-  ["M9", 52.760, 50.200], ["M9", 52.760, 58.200], ["M9", 52.760, 66.200],
-  ["M9", 139.160, 50.200], ["M9", 139.160, 58.200], ["M9", 139.160, 66.200], ["M9", 128.360, 50.200], ["M9", 128.360, 58.200], ["M9", 128.360, 66.200],
-  ["M9", 214.760, 50.200], ["M9", 214.760, 58.200], ["M9", 214.760, 66.200], ["M9", 203.960, 50.200], ["M9", 203.960, 58.200], ["M9", 203.960, 66.200],
-  ["M9", 290.360, 50.200], ["M9", 290.360, 58.200], ["M9", 290.360, 66.200],
-  ["M9", 376.760, 50.200], ["M9", 376.760, 58.200], ["M9", 376.760, 66.200], ["M9", 365.960, 50.200], ["M9", 365.960, 58.200], ["M9", 365.960, 66.200],
-  ["M9", 452.360, 50.200], ["M9", 452.360, 58.200], ["M9", 452.360, 66.200],
-  ["M9", 9.560, 90.200], ["M9", 9.560, 98.200], ["M9", 9.560, 106.200],
-  ["M9", 95.960, 90.200], ["M9", 95.960, 98.200], ["M9", 95.960, 106.200], ["M9", 85.160, 90.200], ["M9", 85.160, 98.200], ["M9", 85.160, 106.200],
-  ["M9", 171.560, 90.200], ["M9", 171.560, 98.200], ["M9", 171.560, 106.200],
-  ["M9", 257.960, 90.200], ["M9", 257.960, 98.200], ["M9", 257.960, 106.200], ["M9", 247.160, 90.200], ["M9", 247.160, 98.200], ["M9", 247.160, 106.200],
-  ["M9", 333.560, 90.200], ["M9", 333.560, 98.200], ["M9", 333.560, 106.200],
-  ["M9", 419.960, 90.200], ["M9", 419.960, 98.200], ["M9", 419.960, 106.200], ["M9", 409.160, 90.200], ["M9", 409.160, 98.200], ["M9", 409.160, 106.200],
-  ["M9", 52.760, 130.200], ["M9", 52.760, 138.200], ["M9", 52.760, 146.200],
-  ["M9", 139.160, 130.200], ["M9", 139.160, 138.200], ["M9", 139.160, 146.200], ["M9", 128.360, 130.200], ["M9", 128.360, 138.200], ["M9", 128.360, 146.200],
-  ["M9", 214.760, 130.200], ["M9", 214.760, 138.200], ["M9", 214.760, 146.200], ["M9", 203.960, 130.200], ["M9", 203.960, 138.200], ["M9", 203.960, 146.200],
-  ["M9", 290.360, 130.200], ["M9", 290.360, 138.200], ["M9", 290.360, 146.200],
-  ["M9", 376.760, 130.200], ["M9", 376.760, 138.200], ["M9", 376.760, 146.200], ["M9", 365.960, 130.200], ["M9", 365.960, 138.200], ["M9", 365.960, 146.200],
-  ["M9", 452.360, 130.200], ["M9", 452.360, 138.200], ["M9", 452.360, 146.200],
-  ["M9", 9.560, 170.200], ["M9", 9.560, 178.200], ["M9", 9.560, 186.200],
-  ["M9", 95.960, 170.200], ["M9", 95.960, 178.200], ["M9", 95.960, 186.200], ["M9", 85.160, 170.200], ["M9", 85.160, 178.200], ["M9", 85.160, 186.200],
-  ["M9", 171.560, 170.200], ["M9", 171.560, 178.200], ["M9", 171.560, 186.200],
-  ["M9", 257.960, 170.200], ["M9", 257.960, 178.200], ["M9", 257.960, 186.200], ["M9", 247.160, 170.200], ["M9", 247.160, 178.200], ["M9", 247.160, 186.200],
-  ["M9", 333.560, 170.200], ["M9", 333.560, 178.200], ["M9", 333.560, 186.200],
-  ["M9", 419.960, 170.200], ["M9", 419.960, 178.200], ["M9", 419.960, 186.200], ["M9", 409.160, 170.200], ["M9", 409.160, 178.200], ["M9", 409.160, 186.200],
-  ["M9", 52.760, 210.200], ["M9", 52.760, 218.200], ["M9", 52.760, 226.200],
-  ["M9", 139.160, 210.200], ["M9", 139.160, 218.200], ["M9", 139.160, 226.200], ["M9", 128.360, 210.200], ["M9", 128.360, 218.200], ["M9", 128.360, 226.200],
-  ["M9", 214.760, 210.200], ["M9", 214.760, 218.200], ["M9", 214.760, 226.200], ["M9", 203.960, 210.200], ["M9", 203.960, 218.200], ["M9", 203.960, 226.200],
-  ["M9", 290.360, 210.200], ["M9", 290.360, 218.200], ["M9", 290.360, 226.200],
-  ["M9", 9.560, 250.200], ["M9", 9.560, 258.200], ["M9", 9.560, 266.200],
-  ["M9", 95.960, 250.200], ["M9", 95.960, 258.200], ["M9", 95.960, 266.200], ["M9", 85.160, 250.200], ["M9", 85.160, 258.200], ["M9", 85.160, 266.200],
-  ["M9", 171.560, 250.200], ["M9", 171.560, 258.200], ["M9", 171.560, 266.200],
-  ["M9", 257.960, 250.200], ["M9", 257.960, 258.200], ["M9", 257.960, 266.200], ["M9", 247.160, 250.200], ["M9", 247.160, 258.200], ["M9", 247.160, 266.200],
-  ["M9", 52.760, 290.200], ["M9", 52.760, 298.200], ["M9", 52.760, 306.200],
-  ["M9", 139.160, 290.200], ["M9", 139.160, 298.200], ["M9", 139.160, 306.200], ["M9", 128.360, 290.200], ["M9", 128.360, 298.200], ["M9", 128.360, 306.200],
-  ["M9", 214.760, 290.200], ["M9", 214.760, 298.200], ["M9", 214.760, 306.200], ["M9", 203.960, 290.200], ["M9", 203.960, 298.200], ["M9", 203.960, 306.200],
-  ["M9", 290.360, 290.200], ["M9", 290.360, 298.200], ["M9", 290.360, 306.200],
-  ["M9", 9.560, 330.200], ["M9", 9.560, 338.200], ["M9", 9.560, 346.200],
-  ["M9", 95.960, 330.200], ["M9", 95.960, 338.200], ["M9", 95.960, 346.200], ["M9", 85.160, 330.200], ["M9", 85.160, 338.200], ["M9", 85.160, 346.200],
-  ["M9", 171.560, 330.200], ["M9", 171.560, 338.200], ["M9", 171.560, 346.200],
-  ["M9", 257.960, 330.200], ["M9", 257.960, 338.200], ["M9", 257.960, 346.200], ["M9", 247.160, 330.200], ["M9", 247.160, 338.200], ["M9", 247.160, 346.200],
+  ["M9", 20.360, 5.200], ["M9", 20.360, 13.200], ["M9", 20.360, 21.200],
+  ["M9", 85.160, 5.200], ["M9", 85.160, 13.200], ["M9", 85.160, 21.200], ["M9", 74.360, 5.200], ["M9", 74.360, 13.200], ["M9", 74.360, 21.200],
+  ["M9", 149.960, 5.200], ["M9", 149.960, 13.200], ["M9", 149.960, 21.200], ["M9", 139.160, 5.200], ["M9", 139.160, 13.200], ["M9", 139.160, 21.200],
+  ["M9", 203.960, 5.200], ["M9", 203.960, 13.200], ["M9", 203.960, 21.200], ["M9", 193.160, 5.200], ["M9", 193.160, 13.200], ["M9", 193.160, 21.200],
+  ["M9", 268.760, 5.200], ["M9", 268.760, 13.200], ["M9", 268.760, 21.200], ["M9", 257.960, 5.200], ["M9", 257.960, 13.200], ["M9", 257.960, 21.200],
+  ["M9", 322.760, 5.200], ["M9", 322.760, 13.200], ["M9", 322.760, 21.200],
+  ["M9", 387.560, 5.200], ["M9", 387.560, 13.200], ["M9", 387.560, 21.200], ["M9", 376.760, 5.200], ["M9", 376.760, 13.200], ["M9", 376.760, 21.200],
+  ["M9", 438.836, 5.200], ["M9", 438.836, 13.200], ["M9", 438.836, 21.200], ["M9", 441.560, 5.200], ["M9", 441.560, 13.200], ["M9", 441.560, 21.200],
+  ["M9", 52.760, 35.200], ["M9", 52.760, 43.200], ["M9", 52.760, 51.200],
+  ["M9", 117.560, 35.200], ["M9", 117.560, 43.200], ["M9", 117.560, 51.200], ["M9", 106.760, 35.200], ["M9", 106.760, 43.200], ["M9", 106.760, 51.200],
+  ["M9", 171.560, 35.200], ["M9", 171.560, 43.200], ["M9", 171.560, 51.200],
+  ["M9", 236.360, 35.200], ["M9", 236.360, 43.200], ["M9", 236.360, 51.200], ["M9", 225.560, 35.200], ["M9", 225.560, 43.200], ["M9", 225.560, 51.200],
+  ["M9", 290.360, 35.200], ["M9", 290.360, 43.200], ["M9", 290.360, 51.200],
+  ["M9", 355.160, 35.200], ["M9", 355.160, 43.200], ["M9", 355.160, 51.200], ["M9", 344.360, 35.200], ["M9", 344.360, 43.200], ["M9", 344.360, 51.200],
+  ["M9", 419.960, 35.200], ["M9", 419.960, 43.200], ["M9", 419.960, 51.200], ["M9", 409.160, 35.200], ["M9", 409.160, 43.200], ["M9", 409.160, 51.200],
+  ["M9", 20.360, 65.200], ["M9", 20.360, 73.200], ["M9", 20.360, 81.200],
+  ["M9", 85.160, 65.200], ["M9", 85.160, 73.200], ["M9", 85.160, 81.200], ["M9", 74.360, 65.200], ["M9", 74.360, 73.200], ["M9", 74.360, 81.200],
+  ["M9", 149.960, 65.200], ["M9", 149.960, 73.200], ["M9", 149.960, 81.200], ["M9", 139.160, 65.200], ["M9", 139.160, 73.200], ["M9", 139.160, 81.200],
+  ["M9", 203.960, 65.200], ["M9", 203.960, 73.200], ["M9", 203.960, 81.200], ["M9", 193.160, 65.200], ["M9", 193.160, 73.200], ["M9", 193.160, 81.200],
+  ["M9", 268.760, 65.200], ["M9", 268.760, 73.200], ["M9", 268.760, 81.200], ["M9", 257.960, 65.200], ["M9", 257.960, 73.200], ["M9", 257.960, 81.200],
+  ["M9", 322.760, 65.200], ["M9", 322.760, 73.200], ["M9", 322.760, 81.200],
+  ["M9", 387.560, 65.200], ["M9", 387.560, 73.200], ["M9", 387.560, 81.200], ["M9", 376.760, 65.200], ["M9", 376.760, 73.200], ["M9", 376.760, 81.200],
+  ["M9", 438.836, 65.200], ["M9", 438.836, 73.200], ["M9", 438.836, 81.200], ["M9", 441.560, 65.200], ["M9", 441.560, 73.200], ["M9", 441.560, 81.200],
+  ["M9", 52.760, 95.200], ["M9", 52.760, 103.200], ["M9", 52.760, 111.200],
+  ["M9", 117.560, 95.200], ["M9", 117.560, 103.200], ["M9", 117.560, 111.200], ["M9", 106.760, 95.200], ["M9", 106.760, 103.200], ["M9", 106.760, 111.200],
+  ["M9", 171.560, 95.200], ["M9", 171.560, 103.200], ["M9", 171.560, 111.200],
+  ["M9", 236.360, 95.200], ["M9", 236.360, 103.200], ["M9", 236.360, 111.200], ["M9", 225.560, 95.200], ["M9", 225.560, 103.200], ["M9", 225.560, 111.200],
+  ["M9", 290.360, 95.200], ["M9", 290.360, 103.200], ["M9", 290.360, 111.200],
+  ["M9", 355.160, 95.200], ["M9", 355.160, 103.200], ["M9", 355.160, 111.200], ["M9", 344.360, 95.200], ["M9", 344.360, 103.200], ["M9", 344.360, 111.200],
+  ["M9", 419.960, 95.200], ["M9", 419.960, 103.200], ["M9", 419.960, 111.200], ["M9", 409.160, 95.200], ["M9", 409.160, 103.200], ["M9", 409.160, 111.200],
+  ["M9", 20.360, 125.200], ["M9", 20.360, 133.200], ["M9", 20.360, 141.200],
+  ["M9", 85.160, 125.200], ["M9", 85.160, 133.200], ["M9", 85.160, 141.200], ["M9", 74.360, 125.200], ["M9", 74.360, 133.200], ["M9", 74.360, 141.200],
+  ["M9", 149.960, 125.200], ["M9", 149.960, 133.200], ["M9", 149.960, 141.200], ["M9", 139.160, 125.200], ["M9", 139.160, 133.200], ["M9", 139.160, 141.200],
+  ["M9", 203.960, 125.200], ["M9", 203.960, 133.200], ["M9", 203.960, 141.200], ["M9", 193.160, 125.200], ["M9", 193.160, 133.200], ["M9", 193.160, 141.200],
+  ["M9", 268.760, 125.200], ["M9", 268.760, 133.200], ["M9", 268.760, 141.200], ["M9", 257.960, 125.200], ["M9", 257.960, 133.200], ["M9", 257.960, 141.200],
+  ["M9", 322.760, 125.200], ["M9", 322.760, 133.200], ["M9", 322.760, 141.200],
+  ["M9", 387.560, 125.200], ["M9", 387.560, 133.200], ["M9", 387.560, 141.200], ["M9", 376.760, 125.200], ["M9", 376.760, 133.200], ["M9", 376.760, 141.200],
+  ["M9", 438.836, 125.200], ["M9", 438.836, 133.200], ["M9", 438.836, 141.200], ["M9", 441.560, 125.200], ["M9", 441.560, 133.200], ["M9", 441.560, 141.200],
+  ["M9", 52.760, 155.200], ["M9", 52.760, 163.200], ["M9", 52.760, 171.200],
+  ["M9", 117.560, 155.200], ["M9", 117.560, 163.200], ["M9", 117.560, 171.200], ["M9", 106.760, 155.200], ["M9", 106.760, 163.200], ["M9", 106.760, 171.200],
+  ["M9", 171.560, 155.200], ["M9", 171.560, 163.200], ["M9", 171.560, 171.200],
+  ["M9", 236.360, 155.200], ["M9", 236.360, 163.200], ["M9", 236.360, 171.200], ["M9", 225.560, 155.200], ["M9", 225.560, 163.200], ["M9", 225.560, 171.200],
+  ["M9", 290.360, 155.200], ["M9", 290.360, 163.200], ["M9", 290.360, 171.200],
+  ["M9", 355.160, 155.200], ["M9", 355.160, 163.200], ["M9", 355.160, 171.200], ["M9", 344.360, 155.200], ["M9", 344.360, 163.200], ["M9", 344.360, 171.200],
+  ["M9", 419.960, 155.200], ["M9", 419.960, 163.200], ["M9", 419.960, 171.200], ["M9", 409.160, 155.200], ["M9", 409.160, 163.200], ["M9", 409.160, 171.200],
+  ["M9", 20.360, 185.200], ["M9", 20.360, 193.200], ["M9", 20.360, 201.200],
+  ["M9", 85.160, 185.200], ["M9", 85.160, 193.200], ["M9", 85.160, 201.200], ["M9", 74.360, 185.200], ["M9", 74.360, 193.200], ["M9", 74.360, 201.200],
+  ["M9", 149.960, 185.200], ["M9", 149.960, 193.200], ["M9", 149.960, 201.200], ["M9", 139.160, 185.200], ["M9", 139.160, 193.200], ["M9", 139.160, 201.200],
+  ["M9", 203.960, 185.200], ["M9", 203.960, 193.200], ["M9", 203.960, 201.200], ["M9", 193.160, 185.200], ["M9", 193.160, 193.200], ["M9", 193.160, 201.200],
+  ["M9", 268.760, 185.200], ["M9", 268.760, 193.200], ["M9", 268.760, 201.200], ["M9", 257.960, 185.200], ["M9", 257.960, 193.200], ["M9", 257.960, 201.200],
+  ["M9", 322.760, 185.200], ["M9", 322.760, 193.200], ["M9", 322.760, 201.200],
+  ["M9", 387.560, 185.200], ["M9", 387.560, 193.200], ["M9", 387.560, 201.200], ["M9", 376.760, 185.200], ["M9", 376.760, 193.200], ["M9", 376.760, 201.200],
+  ["M9", 438.836, 171.681], ["M9", 438.836, 171.681], ["M9", 438.836, 171.681], ["M9", 441.560, 185.200], ["M9", 441.560, 193.200], ["M9", 441.560, 201.200],
+  ["M9", 52.760, 215.200], ["M9", 52.760, 223.200], ["M9", 52.760, 231.200],
+  ["M9", 117.560, 215.200], ["M9", 117.560, 223.200], ["M9", 117.560, 231.200], ["M9", 106.760, 215.200], ["M9", 106.760, 223.200], ["M9", 106.760, 231.200],
+  ["M9", 171.560, 215.200], ["M9", 171.560, 223.200], ["M9", 171.560, 231.200],
+  ["M9", 236.360, 215.200], ["M9", 236.360, 223.200], ["M9", 236.360, 231.200], ["M9", 225.560, 215.200], ["M9", 225.560, 223.200], ["M9", 225.560, 231.200],
+  ["M9", 290.360, 215.200], ["M9", 290.360, 223.200], ["M9", 290.360, 231.200],
+  ["M9", 20.360, 245.200], ["M9", 20.360, 253.200], ["M9", 20.360, 261.200],
+  ["M9", 85.160, 245.200], ["M9", 85.160, 253.200], ["M9", 85.160, 261.200], ["M9", 74.360, 245.200], ["M9", 74.360, 253.200], ["M9", 74.360, 261.200],
+  ["M9", 149.960, 245.200], ["M9", 149.960, 253.200], ["M9", 149.960, 261.200], ["M9", 139.160, 245.200], ["M9", 139.160, 253.200], ["M9", 139.160, 261.200],
+  ["M9", 203.960, 245.200], ["M9", 203.960, 253.200], ["M9", 203.960, 261.200], ["M9", 193.160, 245.200], ["M9", 193.160, 253.200], ["M9", 193.160, 261.200],
+  ["M9", 268.760, 245.200], ["M9", 268.760, 253.200], ["M9", 268.760, 261.200], ["M9", 257.960, 245.200], ["M9", 257.960, 253.200], ["M9", 257.960, 261.200],
+  ["M9", 52.760, 275.200], ["M9", 52.760, 283.200], ["M9", 52.760, 291.200],
+  ["M9", 117.560, 275.200], ["M9", 117.560, 283.200], ["M9", 117.560, 291.200], ["M9", 106.760, 275.200], ["M9", 106.760, 283.200], ["M9", 106.760, 291.200],
+  ["M9", 171.560, 275.200], ["M9", 171.560, 283.200], ["M9", 171.560, 291.200],
+  ["M9", 236.360, 275.200], ["M9", 236.360, 283.200], ["M9", 236.360, 291.200], ["M9", 225.560, 275.200], ["M9", 225.560, 283.200], ["M9", 225.560, 291.200],
+  ["M9", 290.360, 275.200], ["M9", 290.360, 283.200], ["M9", 290.360, 291.200],
+  ["M9", 20.360, 305.200], ["M9", 20.360, 313.200], ["M9", 20.360, 321.200],
+  ["M9", 85.160, 305.200], ["M9", 85.160, 313.200], ["M9", 85.160, 321.200], ["M9", 74.360, 305.200], ["M9", 74.360, 313.200], ["M9", 74.360, 321.200],
+  ["M9", 149.960, 305.200], ["M9", 149.960, 313.200], ["M9", 149.960, 321.200], ["M9", 139.160, 305.200], ["M9", 139.160, 313.200], ["M9", 139.160, 321.200],
+  ["M9", 203.960, 305.200], ["M9", 203.960, 313.200], ["M9", 203.960, 321.200], ["M9", 193.160, 305.200], ["M9", 193.160, 313.200], ["M9", 193.160, 321.200],
+  ["M9", 268.760, 305.200], ["M9", 268.760, 313.200], ["M9", 268.760, 321.200], ["M9", 257.960, 305.200], ["M9", 257.960, 313.200], ["M9", 257.960, 321.200],
+  ["M9", 52.760, 335.200], ["M9", 52.760, 343.200], ["M9", 52.760, 351.200],
+  ["M9", 117.560, 335.200], ["M9", 117.560, 343.200], ["M9", 117.560, 351.200], ["M9", 106.760, 335.200], ["M9", 106.760, 343.200], ["M9", 106.760, 351.200],
+  ["M9", 171.560, 335.200], ["M9", 171.560, 343.200], ["M9", 171.560, 351.200],
+  ["M9", 236.360, 335.200], ["M9", 236.360, 343.200], ["M9", 236.360, 351.200], ["M9", 225.560, 335.200], ["M9", 225.560, 343.200], ["M9", 225.560, 351.200],
+  ["M9", 290.360, 335.200], ["M9", 290.360, 343.200], ["M9", 290.360, 351.200],
 ]
 sources.VSS = [
-  ["M9", 58.160, 10.200], ["M9", 58.160, 18.200], ["M9", 58.160, 26.200], ["M9", 47.360, 10.200], ["M9", 47.360, 18.200], ["M9", 47.360, 26.200],
-  ["M9", 133.760, 10.200], ["M9", 133.760, 18.200], ["M9", 133.760, 26.200], ["M9", 122.960, 10.200], ["M9", 122.960, 18.200], ["M9", 122.960, 26.200],
-  ["M9", 209.360, 10.200], ["M9", 209.360, 18.200], ["M9", 209.360, 26.200],
-  ["M9", 295.760, 10.200], ["M9", 295.760, 18.200], ["M9", 295.760, 26.200], ["M9", 284.960, 10.200], ["M9", 284.960, 18.200], ["M9", 284.960, 26.200],
-  ["M9", 371.360, 10.200], ["M9", 371.360, 18.200], ["M9", 371.360, 26.200],
-  ["M9", 457.760, 10.200], ["M9", 457.760, 18.200], ["M9", 457.760, 26.200], ["M9", 446.960, 10.200], ["M9", 446.960, 18.200], ["M9", 446.960, 26.200],
-  ["M9", 14.960, 50.200], ["M9", 14.960, 58.200], ["M9", 14.960, 66.200], ["M9", 4.160, 50.200], ["M9", 4.160, 58.200], ["M9", 4.160, 66.200],
-  ["M9", 90.560, 50.200], ["M9", 90.560, 58.200], ["M9", 90.560, 66.200],
-  ["M9", 176.960, 50.200], ["M9", 176.960, 58.200], ["M9", 176.960, 66.200], ["M9", 166.160, 50.200], ["M9", 166.160, 58.200], ["M9", 166.160, 66.200],
-  ["M9", 252.560, 50.200], ["M9", 252.560, 58.200], ["M9", 252.560, 66.200],
-  ["M9", 338.960, 50.200], ["M9", 338.960, 58.200], ["M9", 338.960, 66.200], ["M9", 328.160, 50.200], ["M9", 328.160, 58.200], ["M9", 328.160, 66.200],
-  ["M9", 414.560, 50.200], ["M9", 414.560, 58.200], ["M9", 414.560, 66.200], ["M9", 403.760, 50.200], ["M9", 403.760, 58.200], ["M9", 403.760, 66.200],
-  ["M9", 58.160, 90.200], ["M9", 58.160, 98.200], ["M9", 58.160, 106.200], ["M9", 47.360, 90.200], ["M9", 47.360, 98.200], ["M9", 47.360, 106.200],
-  ["M9", 133.760, 90.200], ["M9", 133.760, 98.200], ["M9", 133.760, 106.200], ["M9", 122.960, 90.200], ["M9", 122.960, 98.200], ["M9", 122.960, 106.200],
-  ["M9", 209.360, 90.200], ["M9", 209.360, 98.200], ["M9", 209.360, 106.200],
-  ["M9", 295.760, 90.200], ["M9", 295.760, 98.200], ["M9", 295.760, 106.200], ["M9", 284.960, 90.200], ["M9", 284.960, 98.200], ["M9", 284.960, 106.200],
-  ["M9", 371.360, 90.200], ["M9", 371.360, 98.200], ["M9", 371.360, 106.200],
-  ["M9", 457.760, 90.200], ["M9", 457.760, 98.200], ["M9", 457.760, 106.200], ["M9", 446.960, 90.200], ["M9", 446.960, 98.200], ["M9", 446.960, 106.200],
-  ["M9", 14.960, 130.200], ["M9", 14.960, 138.200], ["M9", 14.960, 146.200], ["M9", 4.160, 130.200], ["M9", 4.160, 138.200], ["M9", 4.160, 146.200],
-  ["M9", 90.560, 130.200], ["M9", 90.560, 138.200], ["M9", 90.560, 146.200],
-  ["M9", 176.960, 130.200], ["M9", 176.960, 138.200], ["M9", 176.960, 146.200], ["M9", 166.160, 130.200], ["M9", 166.160, 138.200], ["M9", 166.160, 146.200],
-  ["M9", 252.560, 130.200], ["M9", 252.560, 138.200], ["M9", 252.560, 146.200],
-  ["M9", 338.960, 130.200], ["M9", 338.960, 138.200], ["M9", 338.960, 146.200], ["M9", 328.160, 130.200], ["M9", 328.160, 138.200], ["M9", 328.160, 146.200],
-  ["M9", 414.560, 130.200], ["M9", 414.560, 138.200], ["M9", 414.560, 146.200], ["M9", 403.760, 130.200], ["M9", 403.760, 138.200], ["M9", 403.760, 146.200],
-  ["M9", 58.160, 170.200], ["M9", 58.160, 178.200], ["M9", 58.160, 186.200], ["M9", 47.360, 170.200], ["M9", 47.360, 178.200], ["M9", 47.360, 186.200],
-  ["M9", 133.760, 170.200], ["M9", 133.760, 178.200], ["M9", 133.760, 186.200], ["M9", 122.960, 170.200], ["M9", 122.960, 178.200], ["M9", 122.960, 186.200],
-  ["M9", 209.360, 170.200], ["M9", 209.360, 178.200], ["M9", 209.360, 186.200],
-  ["M9", 295.760, 170.200], ["M9", 295.760, 178.200], ["M9", 295.760, 186.200], ["M9", 284.960, 170.200], ["M9", 284.960, 178.200], ["M9", 284.960, 186.200],
-  ["M9", 371.360, 170.200], ["M9", 371.360, 178.200], ["M9", 371.360, 186.200],
-  ["M9", 457.760, 170.200], ["M9", 457.760, 178.200], ["M9", 457.760, 186.200], ["M9", 446.960, 170.200], ["M9", 446.960, 178.200], ["M9", 446.960, 186.200],
-  ["M9", 14.960, 210.200], ["M9", 14.960, 218.200], ["M9", 14.960, 226.200], ["M9", 4.160, 210.200], ["M9", 4.160, 218.200], ["M9", 4.160, 226.200],
-  ["M9", 90.560, 210.200], ["M9", 90.560, 218.200], ["M9", 90.560, 226.200],
-  ["M9", 176.960, 210.200], ["M9", 176.960, 218.200], ["M9", 176.960, 226.200], ["M9", 166.160, 210.200], ["M9", 166.160, 218.200], ["M9", 166.160, 226.200],
-  ["M9", 252.560, 210.200], ["M9", 252.560, 218.200], ["M9", 252.560, 226.200],
-  ["M9", 58.160, 250.200], ["M9", 58.160, 258.200], ["M9", 58.160, 266.200], ["M9", 47.360, 250.200], ["M9", 47.360, 258.200], ["M9", 47.360, 266.200],
-  ["M9", 133.760, 250.200], ["M9", 133.760, 258.200], ["M9", 133.760, 266.200], ["M9", 122.960, 250.200], ["M9", 122.960, 258.200], ["M9", 122.960, 266.200],
-  ["M9", 209.360, 250.200], ["M9", 209.360, 258.200], ["M9", 209.360, 266.200],
-  ["M9", 295.760, 250.200], ["M9", 295.760, 258.200], ["M9", 295.760, 266.200], ["M9", 284.960, 250.200], ["M9", 284.960, 258.200], ["M9", 284.960, 266.200],
-  ["M9", 14.960, 290.200], ["M9", 14.960, 298.200], ["M9", 14.960, 306.200], ["M9", 4.160, 290.200], ["M9", 4.160, 298.200], ["M9", 4.160, 306.200],
-  ["M9", 90.560, 290.200], ["M9", 90.560, 298.200], ["M9", 90.560, 306.200],
-  ["M9", 176.960, 290.200], ["M9", 176.960, 298.200], ["M9", 176.960, 306.200], ["M9", 166.160, 290.200], ["M9", 166.160, 298.200], ["M9", 166.160, 306.200],
-  ["M9", 252.560, 290.200], ["M9", 252.560, 298.200], ["M9", 252.560, 306.200],
-  ["M9", 58.160, 330.200], ["M9", 58.160, 338.200], ["M9", 58.160, 346.200], ["M9", 47.360, 330.200], ["M9", 47.360, 338.200], ["M9", 47.360, 346.200],
-  ["M9", 133.760, 330.200], ["M9", 133.760, 338.200], ["M9", 133.760, 346.200], ["M9", 122.960, 330.200], ["M9", 122.960, 338.200], ["M9", 122.960, 346.200],
-  ["M9", 209.360, 330.200], ["M9", 209.360, 338.200], ["M9", 209.360, 346.200],
-  ["M9", 295.760, 330.200], ["M9", 295.760, 338.200], ["M9", 295.760, 346.200], ["M9", 284.960, 330.200], ["M9", 284.960, 338.200], ["M9", 284.960, 346.200],
+  ["M9", 58.160, 5.200], ["M9", 58.160, 13.200], ["M9", 58.160, 21.200], ["M9", 47.360, 5.200], ["M9", 47.360, 13.200], ["M9", 47.360, 21.200],
+  ["M9", 112.160, 5.200], ["M9", 112.160, 13.200], ["M9", 112.160, 21.200],
+  ["M9", 176.960, 5.200], ["M9", 176.960, 13.200], ["M9", 176.960, 21.200], ["M9", 166.160, 5.200], ["M9", 166.160, 13.200], ["M9", 166.160, 21.200],
+  ["M9", 230.960, 5.200], ["M9", 230.960, 13.200], ["M9", 230.960, 21.200],
+  ["M9", 295.760, 5.200], ["M9", 295.760, 13.200], ["M9", 295.760, 21.200], ["M9", 284.960, 5.200], ["M9", 284.960, 13.200], ["M9", 284.960, 21.200],
+  ["M9", 360.560, 5.200], ["M9", 360.560, 13.200], ["M9", 360.560, 21.200], ["M9", 349.760, 5.200], ["M9", 349.760, 13.200], ["M9", 349.760, 21.200],
+  ["M9", 414.560, 5.200], ["M9", 414.560, 13.200], ["M9", 414.560, 21.200], ["M9", 403.760, 5.200], ["M9", 403.760, 13.200], ["M9", 403.760, 21.200],
+  ["M9", 25.760, 35.200], ["M9", 25.760, 43.200], ["M9", 25.760, 51.200], ["M9", 14.960, 35.200], ["M9", 14.960, 43.200], ["M9", 14.960, 51.200],
+  ["M9", 90.560, 35.200], ["M9", 90.560, 43.200], ["M9", 90.560, 51.200], ["M9", 79.760, 35.200], ["M9", 79.760, 43.200], ["M9", 79.760, 51.200],
+  ["M9", 144.560, 35.200], ["M9", 144.560, 43.200], ["M9", 144.560, 51.200], ["M9", 133.760, 35.200], ["M9", 133.760, 43.200], ["M9", 133.760, 51.200],
+  ["M9", 209.360, 35.200], ["M9", 209.360, 43.200], ["M9", 209.360, 51.200], ["M9", 198.560, 35.200], ["M9", 198.560, 43.200], ["M9", 198.560, 51.200],
+  ["M9", 263.360, 35.200], ["M9", 263.360, 43.200], ["M9", 263.360, 51.200], ["M9", 252.560, 35.200], ["M9", 252.560, 43.200], ["M9", 252.560, 51.200],
+  ["M9", 328.160, 35.200], ["M9", 328.160, 43.200], ["M9", 328.160, 51.200], ["M9", 317.360, 35.200], ["M9", 317.360, 43.200], ["M9", 317.360, 51.200],
+  ["M9", 382.160, 35.200], ["M9", 382.160, 43.200], ["M9", 382.160, 51.200],
+  ["M9", 446.960, 35.200], ["M9", 446.960, 43.200], ["M9", 446.960, 51.200], ["M9", 436.160, 35.200], ["M9", 436.160, 43.200], ["M9", 436.160, 51.200],
+  ["M9", 58.160, 65.200], ["M9", 58.160, 73.200], ["M9", 58.160, 81.200], ["M9", 47.360, 65.200], ["M9", 47.360, 73.200], ["M9", 47.360, 81.200],
+  ["M9", 112.160, 65.200], ["M9", 112.160, 73.200], ["M9", 112.160, 81.200],
+  ["M9", 176.960, 65.200], ["M9", 176.960, 73.200], ["M9", 176.960, 81.200], ["M9", 166.160, 65.200], ["M9", 166.160, 73.200], ["M9", 166.160, 81.200],
+  ["M9", 230.960, 65.200], ["M9", 230.960, 73.200], ["M9", 230.960, 81.200],
+  ["M9", 295.760, 65.200], ["M9", 295.760, 73.200], ["M9", 295.760, 81.200], ["M9", 284.960, 65.200], ["M9", 284.960, 73.200], ["M9", 284.960, 81.200],
+  ["M9", 360.560, 65.200], ["M9", 360.560, 73.200], ["M9", 360.560, 81.200], ["M9", 349.760, 65.200], ["M9", 349.760, 73.200], ["M9", 349.760, 81.200],
+  ["M9", 414.560, 65.200], ["M9", 414.560, 73.200], ["M9", 414.560, 81.200], ["M9", 403.760, 65.200], ["M9", 403.760, 73.200], ["M9", 403.760, 81.200],
+  ["M9", 25.760, 95.200], ["M9", 25.760, 103.200], ["M9", 25.760, 111.200], ["M9", 14.960, 95.200], ["M9", 14.960, 103.200], ["M9", 14.960, 111.200],
+  ["M9", 90.560, 95.200], ["M9", 90.560, 103.200], ["M9", 90.560, 111.200], ["M9", 79.760, 95.200], ["M9", 79.760, 103.200], ["M9", 79.760, 111.200],
+  ["M9", 144.560, 95.200], ["M9", 144.560, 103.200], ["M9", 144.560, 111.200], ["M9", 133.760, 95.200], ["M9", 133.760, 103.200], ["M9", 133.760, 111.200],
+  ["M9", 209.360, 95.200], ["M9", 209.360, 103.200], ["M9", 209.360, 111.200], ["M9", 198.560, 95.200], ["M9", 198.560, 103.200], ["M9", 198.560, 111.200],
+  ["M9", 263.360, 95.200], ["M9", 263.360, 103.200], ["M9", 263.360, 111.200], ["M9", 252.560, 95.200], ["M9", 252.560, 103.200], ["M9", 252.560, 111.200],
+  ["M9", 328.160, 95.200], ["M9", 328.160, 103.200], ["M9", 328.160, 111.200], ["M9", 317.360, 95.200], ["M9", 317.360, 103.200], ["M9", 317.360, 111.200],
+  ["M9", 382.160, 95.200], ["M9", 382.160, 103.200], ["M9", 382.160, 111.200],
+  ["M9", 446.960, 95.200], ["M9", 446.960, 103.200], ["M9", 446.960, 111.200], ["M9", 436.160, 95.200], ["M9", 436.160, 103.200], ["M9", 436.160, 111.200],
+  ["M9", 58.160, 125.200], ["M9", 58.160, 133.200], ["M9", 58.160, 141.200], ["M9", 47.360, 125.200], ["M9", 47.360, 133.200], ["M9", 47.360, 141.200],
+  ["M9", 112.160, 125.200], ["M9", 112.160, 133.200], ["M9", 112.160, 141.200],
+  ["M9", 176.960, 125.200], ["M9", 176.960, 133.200], ["M9", 176.960, 141.200], ["M9", 166.160, 125.200], ["M9", 166.160, 133.200], ["M9", 166.160, 141.200],
+  ["M9", 230.960, 125.200], ["M9", 230.960, 133.200], ["M9", 230.960, 141.200],
+  ["M9", 295.760, 125.200], ["M9", 295.760, 133.200], ["M9", 295.760, 141.200], ["M9", 284.960, 125.200], ["M9", 284.960, 133.200], ["M9", 284.960, 141.200],
+  ["M9", 360.560, 125.200], ["M9", 360.560, 133.200], ["M9", 360.560, 141.200], ["M9", 349.760, 125.200], ["M9", 349.760, 133.200], ["M9", 349.760, 141.200],
+  ["M9", 414.560, 125.200], ["M9", 414.560, 133.200], ["M9", 414.560, 141.200], ["M9", 403.760, 125.200], ["M9", 403.760, 133.200], ["M9", 403.760, 141.200],
+  ["M9", 25.760, 155.200], ["M9", 25.760, 163.200], ["M9", 25.760, 171.200], ["M9", 14.960, 155.200], ["M9", 14.960, 163.200], ["M9", 14.960, 171.200],
+  ["M9", 90.560, 155.200], ["M9", 90.560, 163.200], ["M9", 90.560, 171.200], ["M9", 79.760, 155.200], ["M9", 79.760, 163.200], ["M9", 79.760, 171.200],
+  ["M9", 144.560, 155.200], ["M9", 144.560, 163.200], ["M9", 144.560, 171.200], ["M9", 133.760, 155.200], ["M9", 133.760, 163.200], ["M9", 133.760, 171.200],
+  ["M9", 209.360, 155.200], ["M9", 209.360, 163.200], ["M9", 209.360, 171.200], ["M9", 198.560, 155.200], ["M9", 198.560, 163.200], ["M9", 198.560, 171.200],
+  ["M9", 263.360, 155.200], ["M9", 263.360, 163.200], ["M9", 263.360, 171.200], ["M9", 252.560, 155.200], ["M9", 252.560, 163.200], ["M9", 252.560, 171.200],
+  ["M9", 328.160, 155.200], ["M9", 328.160, 163.200], ["M9", 328.160, 171.200], ["M9", 317.360, 155.200], ["M9", 317.360, 163.200], ["M9", 317.360, 171.200],
+  ["M9", 382.160, 155.200], ["M9", 382.160, 163.200], ["M9", 382.160, 171.200],
+  ["M9", 446.960, 155.200], ["M9", 446.960, 163.200], ["M9", 446.960, 171.200], ["M9", 436.160, 155.200], ["M9", 436.160, 163.200], ["M9", 436.160, 171.200],
+  ["M9", 58.160, 185.200], ["M9", 58.160, 193.200], ["M9", 58.160, 201.200], ["M9", 47.360, 185.200], ["M9", 47.360, 193.200], ["M9", 47.360, 201.200],
+  ["M9", 112.160, 185.200], ["M9", 112.160, 193.200], ["M9", 112.160, 201.200],
+  ["M9", 176.960, 185.200], ["M9", 176.960, 193.200], ["M9", 176.960, 201.200], ["M9", 166.160, 185.200], ["M9", 166.160, 193.200], ["M9", 166.160, 201.200],
+  ["M9", 230.960, 185.200], ["M9", 230.960, 193.200], ["M9", 230.960, 201.200],
+  ["M9", 295.760, 185.200], ["M9", 295.760, 193.200], ["M9", 295.760, 201.200], ["M9", 284.960, 185.200], ["M9", 284.960, 193.200], ["M9", 284.960, 201.200],
+  ["M9", 360.560, 185.200], ["M9", 360.560, 193.200], ["M9", 360.560, 201.200], ["M9", 349.760, 185.200], ["M9", 349.760, 193.200], ["M9", 349.760, 201.200],
+  ["M9", 414.560, 185.200], ["M9", 414.560, 193.200], ["M9", 414.560, 201.200], ["M9", 403.760, 185.200], ["M9", 403.760, 193.200], ["M9", 403.760, 201.200],
+  ["M9", 25.760, 215.200], ["M9", 25.760, 223.200], ["M9", 25.760, 231.200], ["M9", 14.960, 215.200], ["M9", 14.960, 223.200], ["M9", 14.960, 231.200],
+  ["M9", 90.560, 215.200], ["M9", 90.560, 223.200], ["M9", 90.560, 231.200], ["M9", 79.760, 215.200], ["M9", 79.760, 223.200], ["M9", 79.760, 231.200],
+  ["M9", 144.560, 215.200], ["M9", 144.560, 223.200], ["M9", 144.560, 231.200], ["M9", 133.760, 215.200], ["M9", 133.760, 223.200], ["M9", 133.760, 231.200],
+  ["M9", 209.360, 215.200], ["M9", 209.360, 223.200], ["M9", 209.360, 231.200], ["M9", 198.560, 215.200], ["M9", 198.560, 223.200], ["M9", 198.560, 231.200],
+  ["M9", 263.360, 215.200], ["M9", 263.360, 223.200], ["M9", 263.360, 231.200], ["M9", 252.560, 215.200], ["M9", 252.560, 223.200], ["M9", 252.560, 231.200],
+  ["M9", 58.160, 245.200], ["M9", 58.160, 253.200], ["M9", 58.160, 261.200], ["M9", 47.360, 245.200], ["M9", 47.360, 253.200], ["M9", 47.360, 261.200],
+  ["M9", 112.160, 245.200], ["M9", 112.160, 253.200], ["M9", 112.160, 261.200],
+  ["M9", 176.960, 245.200], ["M9", 176.960, 253.200], ["M9", 176.960, 261.200], ["M9", 166.160, 245.200], ["M9", 166.160, 253.200], ["M9", 166.160, 261.200],
+  ["M9", 230.960, 245.200], ["M9", 230.960, 253.200], ["M9", 230.960, 261.200],
+  ["M9", 295.760, 245.200], ["M9", 295.760, 253.200], ["M9", 295.760, 261.200], ["M9", 284.960, 245.200], ["M9", 284.960, 253.200], ["M9", 284.960, 261.200],
+  ["M9", 25.760, 275.200], ["M9", 25.760, 283.200], ["M9", 25.760, 291.200], ["M9", 14.960, 275.200], ["M9", 14.960, 283.200], ["M9", 14.960, 291.200],
+  ["M9", 90.560, 275.200], ["M9", 90.560, 283.200], ["M9", 90.560, 291.200], ["M9", 79.760, 275.200], ["M9", 79.760, 283.200], ["M9", 79.760, 291.200],
+  ["M9", 144.560, 275.200], ["M9", 144.560, 283.200], ["M9", 144.560, 291.200], ["M9", 133.760, 275.200], ["M9", 133.760, 283.200], ["M9", 133.760, 291.200],
+  ["M9", 209.360, 275.200], ["M9", 209.360, 283.200], ["M9", 209.360, 291.200], ["M9", 198.560, 275.200], ["M9", 198.560, 283.200], ["M9", 198.560, 291.200],
+  ["M9", 263.360, 275.200], ["M9", 263.360, 283.200], ["M9", 263.360, 291.200], ["M9", 252.560, 275.200], ["M9", 252.560, 283.200], ["M9", 252.560, 291.200],
+  ["M9", 58.160, 305.200], ["M9", 58.160, 313.200], ["M9", 58.160, 321.200], ["M9", 47.360, 305.200], ["M9", 47.360, 313.200], ["M9", 47.360, 321.200],
+  ["M9", 112.160, 305.200], ["M9", 112.160, 313.200], ["M9", 112.160, 321.200],
+  ["M9", 176.960, 305.200], ["M9", 176.960, 313.200], ["M9", 176.960, 321.200], ["M9", 166.160, 305.200], ["M9", 166.160, 313.200], ["M9", 166.160, 321.200],
+  ["M9", 230.960, 305.200], ["M9", 230.960, 313.200], ["M9", 230.960, 321.200],
+  ["M9", 295.760, 305.200], ["M9", 295.760, 313.200], ["M9", 295.760, 321.200], ["M9", 284.960, 305.200], ["M9", 284.960, 313.200], ["M9", 284.960, 321.200],
+  ["M9", 25.760, 335.200], ["M9", 25.760, 343.200], ["M9", 25.760, 351.200], ["M9", 14.960, 335.200], ["M9", 14.960, 343.200], ["M9", 14.960, 351.200],
+  ["M9", 90.560, 335.200], ["M9", 90.560, 343.200], ["M9", 90.560, 351.200], ["M9", 79.760, 335.200], ["M9", 79.760, 343.200], ["M9", 79.760, 351.200],
+  ["M9", 144.560, 335.200], ["M9", 144.560, 343.200], ["M9", 144.560, 351.200], ["M9", 133.760, 335.200], ["M9", 133.760, 343.200], ["M9", 133.760, 351.200],
+  ["M9", 209.360, 335.200], ["M9", 209.360, 343.200], ["M9", 209.360, 351.200], ["M9", 198.560, 335.200], ["M9", 198.560, 343.200], ["M9", 198.560, 351.200],
+  ["M9", 263.360, 335.200], ["M9", 263.360, 343.200], ["M9", 263.360, 351.200], ["M9", 252.560, 335.200], ["M9", 252.560, 343.200], ["M9", 252.560, 351.200],
 ]

@@ -13,3 +13,5 @@ top-route-3,2026-12-25,3ec7929,top,eco,1.0,0.0,8.5,0.1000,0,88171.4
 top-route-4,2026-12-25,7ca3428,top,drt,61.0,0.0,2.4,0.0998,0,87829.4
 tile-route-1,2026-12-25,4d84300,tile,final,236.8,0.0,8.4,0,0,4590.8
 tile-balance-1,2026-12-25,1e3ab02,tile,final,231.4,0.0,8.8,0,0,4533.7
+top-route-5,2026-12-25,fb58a12,top,eco,10.2,0.0,8.9,0.0998,0,88133.0
+top-route-7,2026-12-25,62705d3,top,eco,9.7,0.0,7.7,0.0989,0,87832.6

@@ -221,8 +221,8 @@ ci-early:
 model-check:
 	python3 model/test_model.py
 
-# sign-off's design and bench checks at both levels, mutants once the bench passes
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# sign-off's design, bench, coverage and mutant checks at both levels
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 12
 lock-design-bench:
 	signoff run signoff/dpd_top.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-top-function

@@ -361,3 +361,8 @@ Tile die                                               88 um square     94.554 x
 Top bounding box                                       410 x 315 um     463.104 x 356.400 um  top floorplan
 Scan flops per tile chain                                               2,816 and 2,815       ``runs/own-checks-1.rst``
 =====================================================  ===============  ====================  ====================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3227825``, the last change to ``rtl/``. Every later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with that reason in ``runs/``. The outlines above (tile 94.554 x 89.100 um, top 463.104 x 356.400 um) are those of the frozen RTL. From the freeze on, CI runs sign-off's coverage check with the design, bench and mutant checks.

@@ -15,3 +15,4 @@ tile-route-1,2026-12-25,4d84300,tile,final,236.8,0.0,8.4,0,0,4590.8
 tile-balance-1,2026-12-25,1e3ab02,tile,final,231.4,0.0,8.8,0,0,4533.7
 top-route-5,2026-12-25,fb58a12,top,eco,10.2,0.0,8.9,0.0998,0,88133.0
 top-route-7,2026-12-25,62705d3,top,eco,9.7,0.0,7.7,0.0989,0,87832.6
+tile-route-2,2026-12-25,8380ea2,tile,final,231.4,0.0,8.8,0,0,4533.7

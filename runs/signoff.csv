@@ -1,0 +1,17 @@
+name,figure,value
+dpd_tile,bench_latency_cycles,94
+dpd_tile,bench_throughput_msps,132.84
+dpd_tile,bench_workload_end_ns,54108
+dpd_tile,bench_workload_start_ns,51009
+dpd_tile,cell_area_um2,4533.71
+dpd_tile,core_area_um2,8032.73
+dpd_tile,die_area_um2,8424.76
+dpd_tile,excepted_endpoints,0
+dpd_tile,exceptions,2
+dpd_tile,hold_slack_ns,0.008457
+dpd_tile,period_ns,0.941
+dpd_tile,power_mw,1.63743
+dpd_tile,setup_slack_ns,0.235082
+dpd_tile,synth_cells,26248
+dpd_tile,timed_endpoints,22790
+dpd_tile,wire_length_um,147796

@@ -18,3 +18,19 @@ foreach net {VDD VSS} {
 }
 close $handle
 puts "bumps: [llength [dict get $bumps VDD]] VDD and [llength [dict get $bumps VSS]] VSS bumps of $bump_pad um at a pitch of $bump_pitch um, written to $::env(BUMPS_OUT)"
+
+# check that the sign-off configuration feeds the same points
+# The power table closes the configuration, so its sources run to the end.
+if {[info exists ::env(BUMPS_CHECK)]} {
+  set handle [open $::env(BUMPS_CHECK)]
+  set text [read $handle]
+  close $handle
+  set handle [open $::env(BUMPS_OUT)]
+  set written [read $handle]
+  close $handle
+  set start [string first "sources.VDD" $text]
+  if {$start < 0 || [string range $text $start end] ne $written} {
+    stage_fail "the power sources of $::env(BUMPS_CHECK) are not the bumps of this layout: copy $::env(BUMPS_OUT) into it"
+  }
+  puts "bumps: $::env(BUMPS_CHECK) feeds the bumps of this layout"
+}

@@ -18,7 +18,7 @@ SIGNOFF_SDC := /opt/signoff/sdc.tcl
 # levels that the common targets visit, what make builds and what CI runs;
 # flow/top.mk adds the top
 LEVELS := tile
-ALL := synth-tile place-tile eqcheck-tile check-floorplan drop-tile
+ALL := synth-tile place-tile equivalence-tile check-floorplan drop-tile
 LINT := lint-tile
 CI := ci-tile
 
@@ -183,7 +183,7 @@ $(TILE)/equivalence/$(EQ_STAGE)/passed: $(TILE)/equivalence/$(EQ_STAGE)/stamp
 	  $(EQUIVALENCE)
 	@touch $@
 
-eqcheck-tile: $(TILE)/equivalence/$(EQ_STAGE)/passed
+equivalence-tile: $(TILE)/equivalence/$(EQ_STAGE)/passed
 
 # floorplan and scan targets of the placed design
 
@@ -233,7 +233,7 @@ lock-design-bench:
 ci-tile:
 	$(MAKE) gpl-tile
 	$(MAKE) check-floorplan-tile check-floorplan-bad CHECK_STAGE=gpl
-	$(MAKE) eqcheck-tile EQ_STAGE=gpl
+	$(MAKE) equivalence-tile EQ_STAGE=gpl
 
 # picture of a placed tile
 picture-tile: $(TILE)/dpl/dpl.odb

@@ -2,7 +2,7 @@ Tile placement: first run of the tile RTL
 =========================================
 
 Run ``tile-place-1`` took ``dpd_tile`` at commit 6ac627c from RTL through detailed placement, in a tree
-exported from that commit, with ``make place-tile eqcheck-tile check-floorplan``. Synthesis gave 23,765
+exported from that commit, with ``make place-tile equivalence-tile check-floorplan``. Synthesis gave 23,765
 cells, 5,143 of them flops, at 5.4% SLVT. The floorplan sized the core from 3,585.6 um2 of logic and
 374.9 um2 more for the scan flops, which gave a core of 85.428 x 85.860 um and a die of 87.588 x 88.020 um
 at 54.0%.

@@ -3,7 +3,7 @@ Tile placement: lane re-cut
 
 Run ``tile-place-2`` placed ``dpd_tile`` at commit 089435f, after the lane was re-cut (negation moved into
 the operand stage, the product split over two copies of the significand). It ran ``make place-tile
-eqcheck-tile check-floorplan-tile drop-tile`` in a tree exported from that commit, with the flow of
+equivalence-tile check-floorplan-tile drop-tile`` in a tree exported from that commit, with the flow of
 ``tile-place-1``.
 
 Synthesis gave 24,460 cells and 5,487 flops at 4.2% SLVT. The core grew to 86.886 x 87.480 um (die

@@ -15,3 +15,20 @@ dpd_tile,setup_slack_ns,0.235082
 dpd_tile,synth_cells,26248
 dpd_tile,timed_endpoints,22790
 dpd_tile,wire_length_um,147796
+dpd_top,bench_latency_cycles,94
+dpd_top,bench_throughput_msps,132.84
+dpd_top,bench_workload_end_ns,54108
+dpd_top,bench_workload_start_ns,51009
+dpd_top,cell_area_um2,5252.62
+dpd_top,core_area_um2,161529
+dpd_top,die_area_um2,165050
+dpd_top,excepted_endpoints,348
+dpd_top,exceptions,10
+dpd_top,hold_slack_ns,0.006062
+dpd_top,max_delays_ns,10.941
+dpd_top,period_ns,0.941
+dpd_top,power_mw,86.0391
+dpd_top,setup_slack_ns,0.054165
+dpd_top,synth_cells,23697
+dpd_top,timed_endpoints,33566
+dpd_top,wire_length_um,490875

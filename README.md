@@ -4,7 +4,7 @@ Moretonbay-DPD is the neural-network predistortion array of an 8T8R radio transm
 
 ![Routed top](doc/dpd_top_routed.png)
 
-The L-shaped top, routed (run `top-route-5`). The eight tiles stand in three columns, the SRAM banks beside each tile's weight pins, the input buffer at the south end of the spine and the capture memories along the east edge. The northeast notch is kept free for the transmit framer.
+The L-shaped top, routed (run `top-route-8`). The eight tiles stand in three columns, the SRAM banks beside each tile's weight pins, the input buffer at the south end of the spine and the capture memories along the east edge. The northeast notch is kept free for the transmit framer.
 
 ## Targets and results
 
@@ -12,8 +12,8 @@ Figures come from the runs named beside them; `runs/runs.csv` gives each run's c
 
 | Target (the specification's) | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Compute clock, setup at SS 0.63 V 100 C | 941 ps, slack >= 0 | tile +235.1 ps, top +19.0 ps | tile-route-2 (8380ea2), top-route-5 (fb58a12) |
-| Hold at FF | slack >= 0 | tile +8.5 ps, top +8.7 ps | tile-route-2, top-route-5 |
+| Compute clock, setup at SS 0.63 V 100 C | 941 ps, slack >= 0 | tile +235.1 ps, top +54.2 ps | tile-route-2 (8380ea2), top-route-8 (f74875a) |
+| Hold at FF | slack >= 0 | tile +8.5 ps, top +6.1 ps | tile-route-2, top-route-8 |
 | Throughput per antenna | >= 132.8 MSps | 132.84 MSps | bench `workload`, top-route-5 |
 | Latency, input port to output port | <= 96 cycles, constant | 94 cycles in every run | bench, top-route-5 |
 | Lane stage balance at SS | within 50 ps | 17.8 ps (244.1 to 261.9 ps) | tile-balance-1 |
@@ -23,9 +23,9 @@ Figures come from the runs named beside them; `runs/runs.csv` gives each run's c
 | Plain channels between tiles | <= 12 um | 8.1 um | top-route-5, floorplan check |
 | Pin sides, routing layers | as specified | met | floorplan check, sign-off routing |
 | SLVT share at each level | <= 25% | tile 3.6%, top 4.9% (placed) | tile-balance-1, top-place-5 |
-| Static IR drop | tile 1%, top 2% | tile 0.19%; top 4.57% VDD, 6.68% VSS | tile-route-2, top-route-5 |
+| Static IR drop | tile 1%, top 2% | tile 0.19%; top 1.26% VDD, 1.14% VSS | tile-route-2, top-route-8 |
 | Cells at synthesis | tile 52,000, top 28,000 | tile 26,248, top 23,761 | synthesis logs |
-| DRC, LVS | no class beyond a stock block's | both levels pass | tile-route-2, top-route-5 |
+| DRC, LVS | no class beyond a stock block's | both levels pass | tile-route-2, top-route-8 |
 
 ## What is closed and what is open
 
@@ -37,11 +37,13 @@ Closed:
 - The testbench passes all eight runs on the RTL and on both levels' synthesized netlists, and on the tile's final netlist; coverage is 99.7% of lines and 98.7% of branches; the bench catches 28 of 30 mutants and 18 of 20 in control logic.
 - The project's own checks pass: scan shift through every chain of both levels, the four-state reset run, fanout, latency, lane stage balance, outline and pin sides. No constraint limits clock-path slew, so that check has nothing to measure.
 
+- `dpd_top` is signed off: its whole run top-route-8 (commit f74875a, with the tile's views of tile-route-2) ended SIGNOFF PASS, with setup +54.2 ps at SS, hold +6.1 ps at FF and a drop of 1.26% on VDD and 1.14% on VSS. Its figures are in `runs/signoff.csv`.
+
 Open (listed in `signoff/pending`):
 
-- `dpd_top` is not signed off. Its last whole run (top-route-5) passed 25 checks and failed three: `crossings` (a scan chain ended on a synchronizer's first stage, since fixed in the flow), `ir` (4.57% on VDD and 6.68% on VSS against the top's 2% share; the grid has since been strengthened, and the flow's own estimate now reads 2.7%) and `levels` (the tile's run had not yet passed, which it now has). A new whole run of the top is the next step.
 - Flat timing across the hierarchy has so far run only on the placed top, where hold at FF missed by 14.8 ps on the SRAM inputs before the clock tree and hold repair; it has to be run on the final top.
 - Four surviving mutants change no port under the interface's rules: their reasons are in `tb/README.rst`.
+- DRC of the top was sampled on 339 of its 1,692 windows, as sign-off does for a die of that size.
 
 Figures that rest on the SRAMs' typical-only timing views are estimates, derated by 10%.
 

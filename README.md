@@ -14,13 +14,13 @@ Figures come from the runs named beside them; `runs/runs.csv` gives each run's c
 |---|---|---|---|
 | Compute clock, setup at SS 0.63 V 100 C | 941 ps, slack >= 0 | tile +235.1 ps, top +54.2 ps | tile-route-2 (8380ea2), top-route-8 (f74875a) |
 | Hold at FF | slack >= 0 | tile +8.5 ps, top +6.1 ps | tile-route-2, top-route-8 |
-| Throughput per antenna | >= 132.8 MSps | 132.84 MSps | bench `workload`, top-route-5 |
-| Latency, input port to output port | <= 96 cycles, constant | 94 cycles in every run | bench, top-route-5 |
+| Throughput per antenna | >= 132.8 MSps | 132.84 MSps | bench `workload`, top-route-8 |
+| Latency, input port to output port | <= 96 cycles, constant | 94 cycles in every run | bench, top-route-8 |
 | Lane stage balance at SS | within 50 ps | 17.8 ps (244.1 to 261.9 ps) | tile-balance-1 |
 | Fanout of a register on a `clk` path | <= 32 loads | tile 28, top 31 (placed) | own-checks-1 |
 | Tile outline | near square, 54% | 94.554 x 89.100 um, core 1.06:1, 55% placed | tile-balance-1 |
-| Top outline | L, 1.3:1, notch 35% x 40% | 463.104 x 356.400 um (1.30:1), notch 35.1% x 40.0% | top-route-5 |
-| Plain channels between tiles | <= 12 um | 8.1 um | top-route-5, floorplan check |
+| Top outline | L, 1.3:1, notch 35% x 40% | 463.104 x 356.400 um (1.30:1), notch 35.1% x 40.0% | top-route-8 |
+| Plain channels between tiles | <= 12 um | 8.1 um | top-route-8, floorplan check |
 | Pin sides, routing layers | as specified | met | floorplan check, sign-off routing |
 | SLVT share at each level | <= 25% | tile 3.6%, top 4.9% (placed) | tile-balance-1, top-place-5 |
 | Static IR drop | tile 1%, top 2% | tile 0.19%; top 1.26% VDD, 1.14% VSS | tile-route-2, top-route-8 |

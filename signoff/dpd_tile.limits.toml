@@ -26,3 +26,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: near square at 54% utilization (94.554 x 89.100 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8500

@@ -95,3 +95,8 @@ min = 132.8
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 96
+
+# outline at RTL freeze: bounding box of the L, 1.3:1 (463.104 x 356.400 um)
+[[goal]]
+figure = "die_area_um2"
+max = 165100

@@ -63,7 +63,9 @@ Tap  Entries  Source
 
 A tap with delay d reads sample n-d of its antenna. It reads zero when n-d is negative (before the first group after reset) and when the antenna does not exist (left of antenna 0, right of antenna 7). Delays are 0 to 200.
 
-Entries 12 to 15 hold hidden-layer results. Their value before the first write of a block is not defined, and a valid program never reads them then.
+Entries 12 to 15 hold hidden-layer results, and the staging copy at the start of a block leaves them as they are. A compute reset clears them to zero in every row of every tile, and a ring reset does not touch them. Each entry then keeps the last value written into it until the next write, from one block to the next and whatever set each block uses. A term that reads one of them before the block's own write is visible (see Read-after-write distance) therefore gets the value that the latest earlier block wrote into that entry of the same row, or zero when no block has written it since the reset. At the tile ports, ``rst_n`` low at two or more rising edges clears them (see Tile reset). With one low edge, a write-back that lands at edge k+2 keeps its result.
+
+A block runs its program in all four rows of every tile, also in rows that hold no group. Such a row computes on the features of the last group that it held since the reset, or on zeros if it held none, and its hidden-layer results are written into its own entries 12 to 15 as in any other row. Only its output is dropped. The first group of a block takes row 0 and the others follow in order, so you predict such a read from the block boundaries that Block formation in the specification gives.
 
 Weight entries
 ~~~~~~~~~~~~~~

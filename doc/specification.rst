@@ -132,7 +132,8 @@ The window holds 16 entries by 4 rows of 16 bits. Row s belongs to group s of th
 Entries   Contents                                    Written by
 ========  ==========================================  ==============================================
 0 to 11   the features, I and Q of taps 0 to 5        the staging copy at ``sq_start``, in one cycle
-12 to 15  hidden-layer results                        write-back at the end of a round
+12 to 15  hidden-layer results, kept between blocks   write-back at the end of a round
+          and zero after a compute reset
 ========  ==========================================  ==============================================
 
 Taps 0 to 3 read the antenna of the tile at four programmable delays, and taps 4 and 5 read the left and right neighbour at one delay each. The tap map and the delays are given in Output function in Interface. Delays are at most 200 samples, well inside the 256-line history.

@@ -6,6 +6,10 @@ source flow/top/procs.tcl
 set out $::env(STAGE_OUT)
 file mkdir $out
 
+# take another feed pitch or tile report where one is given
+if {[info exists ::env(DROP_BUMP_PITCH)]} { set bump_pitch $::env(DROP_BUMP_PITCH) }
+if {[info exists ::env(DROP_TILE_REPORT)]} { set drop_tile_report $::env(DROP_TILE_REPORT) }
+
 # read the typical corner, where the drop is judged
 foreach lib [concat [kit_liberty TT] [top_macro_liberty TT]] { read_liberty $lib }
 read_db $::env(STAGE_IN)

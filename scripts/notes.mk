@@ -1,0 +1,182 @@
+# Integration notes from the final layouts
+
+# NOTES_BUILD is the build folder whose final layouts and sign-off reports
+# are read, and NOTES_RUN names the run in what is written into doc/. A run
+# made in an exported tree is read from that tree's own build folder, for
+# example NOTES_BUILD=build/dpd_top/runs/top-route-8/build.
+NOTES := build/notes
+NOTES_BUILD ?= build
+NOTES_RUN ?=
+NOTES_TILE_FINAL = $(NOTES_BUILD)/dpd_tile/final
+NOTES_TOP_FINAL = $(NOTES_BUILD)/dpd_top/final
+NOTES_TILE_REPORT = $(NOTES_BUILD)/signoff/tile-full/report.json
+NOTES_TOP_REPORT = $(NOTES_BUILD)/signoff/top-full/report.json
+
+# fail when a target that writes into doc/ has no run name, or when a file
+# that a target reads is missing
+# The final layouts are read where they lie and never rebuilt from here.
+notes_run = $(if $(NOTES_RUN),,$(error NOTES_RUN must name the run whose layouts are read))
+notes_need = for file in $(1); do test -s $$file || { echo "notes: $$file is missing"; exit 1; }; done
+
+# static drop estimate of the final top fed on bump grids of each pitch
+# Each pitch runs the top's own estimate in a folder of its own, with the
+# tile's power from the tile's sign-off report of the same build.
+FEED_PITCHES ?= 30 60
+
+define feed_drop
+feed-drop-$(1):
+	@echo "== drop estimate of $$(NOTES_TOP_FINAL) fed every $(1) um"
+	@$$(call notes_need,$$(NOTES_TOP_FINAL)/final.odb $$(NOTES_TILE_FINAL)/final.lef $$(NOTES_TILE_REPORT))
+	@mkdir -p $(NOTES)/drop$(1)
+	@STAGE_IN=$$(NOTES_TOP_FINAL)/final.odb STAGE_OUT=$(NOTES)/drop$(1) \
+	  STAGE_SDC=$$(NOTES_BUILD)/dpd_top/synth/dpd_top.sdc TOP_VIEWS=$$(NOTES_TILE_FINAL) \
+	  TOP_TILE_LEF=$$(NOTES_TILE_FINAL)/final.lef DROP_BUMP_PITCH=$(1) DROP_TILE_REPORT=$$(NOTES_TILE_REPORT) \
+	  $$(PNR) flow/top/drop.tcl > $(NOTES)/drop$(1)/log.txt 2>&1 || { tail -20 $(NOTES)/drop$(1)/log.txt; exit 1; }
+	@grep -e '^drop: ' $(NOTES)/drop$(1)/log.txt
+
+.PHONY: feed-drop-$(1)
+endef
+$(foreach pitch,$(FEED_PITCHES),$(eval $(call feed_drop,$(pitch))))
+
+feed-drop: $(foreach pitch,$(FEED_PITCHES),feed-drop-$(pitch))
+	@for pitch in $(FEED_PITCHES); do \
+	  echo "feed every $$pitch um: $$(tr '\n' ' ' < $(NOTES)/drop$$pitch/drop.txt)"; done
+
+.PHONY: feed-drop
+
+# supply straps of both levels, as the power table of the integration notes
+NOTES_BLOCK_LEFS = $(shell TOP_TILE_LEF=$(NOTES_TILE_FINAL)/final.lef tclsh flow/top/files.tcl lef)
+POWER_GRID_TABLE = python3 scripts/power_grid_table.py --lef $(NOTES_BLOCK_LEFS)
+
+power-grid-table:
+	$(notes_run)
+	@echo "== supply straps of the final layouts in $(NOTES_BUILD)"
+	@$(call notes_need,$(NOTES_TILE_FINAL)/final.def $(NOTES_TOP_FINAL)/final.def $(NOTES_BLOCK_LEFS))
+	@$(POWER_GRID_TABLE) --run $(NOTES_RUN) --level dpd_tile $(NOTES_TILE_FINAL)/final.def \
+	  --level dpd_top $(NOTES_TOP_FINAL)/final.def --out doc/integration_power.rst.inc
+
+# the table from a tile without its special nets, and from one with a wire
+# that the table can't read
+power-grid-table-bad:
+	@$(call notes_need,$(NOTES_TILE_FINAL)/final.def)
+	@mkdir -p $(NOTES)/bad
+	@sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(NOTES_TILE_FINAL)/final.def > $(NOTES)/bad/no_straps.def
+	@sed '0,/SHAPE STRIPE ( \([0-9]*\) \([0-9]*\) ) ( /s//SHAPE STRIPE ( \1 \2 ) ( \1 \2 ) ( /' \
+	  $(NOTES_TILE_FINAL)/final.def > $(NOTES)/bad/bent_strap.def
+	$(call EXPECT_FAILURE,power grid table without straps,$(POWER_GRID_TABLE) --run bad \
+	  --level dpd_tile $(NOTES)/bad/no_straps.def,power grid: FAILED)
+	$(call EXPECT_FAILURE,power grid table with a bent strap,$(POWER_GRID_TABLE) --run bad \
+	  --level dpd_tile $(NOTES)/bad/bent_strap.def,power grid: FAILED)
+
+.PHONY: power-grid-table power-grid-table-bad
+
+# clock insertion delay of the final top over its tiles, with the latency
+# of the top's timing model: $(1) corner
+INSERTION_ENV = LAYOUT_TILE_NETLIST=$(NOTES_TILE_FINAL)/final.v LAYOUT_TOP_NETLIST=$(NOTES_TOP_FINAL)/dpd_top.v \
+  LAYOUT_TILE_SPEF_SS=$(NOTES_TILE_FINAL)/final_ss.spef LAYOUT_TILE_SPEF_FF=$(NOTES_TILE_FINAL)/final_ff.spef \
+  LAYOUT_TOP_SPEF_SS=$(NOTES_TOP_FINAL)/dpd_top_ss.spef LAYOUT_TOP_SPEF_FF=$(NOTES_TOP_FINAL)/dpd_top_ff.spef \
+  LAYOUT_CLOCK_TREE=1 INSERTION_SDC=constraints/dpd_top.func.sdc
+
+define insertion_part
+clock-insertion-$(1):
+	@echo "== clock insertion delay of $$(NOTES_TOP_FINAL) at $(1)"
+	@$$(call notes_need,$$(NOTES_TILE_FINAL)/final.v $$(NOTES_TOP_FINAL)/dpd_top.v \
+	  $$(NOTES_TILE_FINAL)/final_$(2).spef $$(NOTES_TOP_FINAL)/dpd_top_$(2).spef $$(NOTES_TOP_FINAL)/dpd_top_$(2).lib)
+	@mkdir -p $(NOTES)/clock
+	@$$(call LOGGED,$$(INSERTION_ENV) INSERTION_CORNER=$(1) INSERTION_MODEL=$$(NOTES_TOP_FINAL)/dpd_top_$(2).lib \
+	  INSERTION_OUT=$(NOTES)/clock/$(1).txt $$(PNR) scripts/clock_insertion.tcl,$(NOTES)/clock/$(1).log,^clock insertion\|^FAIL\|^Error)
+
+.PHONY: clock-insertion-$(1)
+endef
+$(eval $(call insertion_part,SS,ss))
+$(eval $(call insertion_part,FF,ff))
+
+clock-insertion: clock-insertion-SS clock-insertion-FF
+
+.PHONY: clock-insertion
+
+# scan chain lengths of both levels, from a shift through the final netlists
+scan-lengths:
+	@echo "== scan chain lengths of the final netlists in $(NOTES_BUILD)"
+	@$(call notes_need,$(NOTES_TILE_FINAL)/final.v $(NOTES_TOP_FINAL)/dpd_top.v)
+	@$(MAKE) --no-print-directory scan-shift-tile scan-shift-top CHECKS=$(NOTES)/scan \
+	  TILE_CHECK_NETLIST=$(NOTES_TILE_FINAL)/final.v TOP_CHECK_NETLIST=$(NOTES_TOP_FINAL)/dpd_top.v
+
+.PHONY: scan-lengths
+
+# the clock insertion script on a top model without clock tree paths
+clock-insertion-bad:
+	@$(call notes_need,$(NOTES_TOP_FINAL)/dpd_top_ss.lib)
+	@mkdir -p $(NOTES)/bad
+	@sed 's/_clock_tree_path/_constraint_path/' $(NOTES_TOP_FINAL)/dpd_top_ss.lib > $(NOTES)/bad/no_tree_ss.lib
+	$(call EXPECT_FAILURE,clock insertion with a model without tree paths,$(call LOGGED,$(INSERTION_ENV) \
+	  INSERTION_CORNER=SS INSERTION_MODEL=$(NOTES)/bad/no_tree_ss.lib INSERTION_OUT=$(NOTES)/bad/clock_SS.txt \
+	  $(PNR) scripts/clock_insertion.tcl,$(NOTES)/bad/clock_SS.log,^clock insertion: FAILED\|^FAIL\|^Error),no min_clock_tree_path table)
+
+.PHONY: clock-insertion-bad
+
+# area that the top's logic and blocks take of its outline
+NOTES_TOP_LEFS = $(shell tclsh flow/common/kit_files.tcl lef) $(NOTES_BLOCK_LEFS)
+
+notes-utilization:
+	@echo "== area use of $(NOTES_TOP_FINAL)/final.def"
+	@$(call notes_need,$(NOTES_TOP_FINAL)/final.def $(NOTES_TOP_LEFS))
+	@python3 scripts/utilization.py --def $(NOTES_TOP_FINAL)/final.def --lef $(NOTES_TOP_LEFS)
+
+# the tile with one cell of a master that no abstract holds
+notes-utilization-bad:
+	@$(call notes_need,$(NOTES_TILE_FINAL)/final.def)
+	@mkdir -p $(NOTES)/bad
+	@awk '/^COMPONENTS/ { inside = 1 } inside && /^ *- / && !done { $$3 = "NO_SUCH_CELL"; done = 1 } { print }' \
+	  $(NOTES_TILE_FINAL)/final.def > $(NOTES)/bad/unknown_cell.def
+	$(call EXPECT_FAILURE,area use with an unknown cell,python3 scripts/utilization.py \
+	  --def $(NOTES)/bad/unknown_cell.def --lef $(NOTES_TOP_LEFS),no abstract for)
+
+.PHONY: notes-utilization notes-utilization-bad
+
+# pins and obstructions of both abstracts
+NOTES_ABSTRACTS = $(NOTES_TILE_FINAL)/final.lef $(NOTES_TOP_FINAL)/dpd_top.lef
+
+abstract-summary:
+	@echo "== abstracts in $(NOTES_BUILD)"
+	@$(call notes_need,$(NOTES_ABSTRACTS))
+	@python3 scripts/abstract_summary.py $(NOTES_ABSTRACTS)
+
+# the top's abstract with its obstructions taken out
+abstract-summary-bad:
+	@$(call notes_need,$(NOTES_TOP_FINAL)/dpd_top.lef)
+	@mkdir -p $(NOTES)/bad
+	@sed '/^  OBS/,/^  END$$/d' $(NOTES_TOP_FINAL)/dpd_top.lef > $(NOTES)/bad/no_obstructions.lef
+	$(call EXPECT_FAILURE,abstract summary without obstructions,python3 scripts/abstract_summary.py \
+	  $(NOTES)/bad/no_obstructions.lef,abstract: FAILED)
+
+.PHONY: abstract-summary abstract-summary-bad
+
+# figures of the top's sign-off report that the notes quote
+NOTES_FIGURES := ir_drop_pct ir_drop_mv power_mw clock_arrival_clk_func_SS_ns clock_arrival_clk_func_FF_ns \
+  clock_arrival_ring_clk_func_SS_ns clock_arrival_ring_clk_func_FF_ns clock_skew_ns port_skew_ns \
+  setup_slack_ns hold_slack_ns die_width_um die_height_um
+
+signoff-figures:
+	@echo "== figures of $(NOTES_TOP_REPORT)"
+	@$(call notes_need,$(NOTES_TOP_REPORT))
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); figures = report["figures"]; \
+	  missing = [name for name in sys.argv[2:] if name not in figures]; \
+	  print("verdict", report["verdict"]); [print(name, figures[name]) for name in sys.argv[2:] if name in figures]; \
+	  sys.exit("notes: the report has no " + " ".join(missing) if missing else 0)' $(NOTES_TOP_REPORT) $(NOTES_FIGURES)
+	@python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["ir"]["items"]; \
+	  [print(item["name"], item["status"], item["text"]) for item in items]; \
+	  sys.exit(0 if len(items) == 2 else "notes: the report has no drop of each rail")' $(NOTES_TOP_REPORT)
+
+.PHONY: signoff-figures
+
+# every figure of the notes, and every script of them on its broken input
+notes:
+	MAKE="$(MAKE)" scripts/run_parts.sh power-grid-table feed-drop clock-insertion scan-lengths \
+	  notes-utilization abstract-summary signoff-figures
+
+notes-bad:
+	MAKE="$(MAKE)" scripts/run_parts.sh power-grid-table-bad clock-insertion-bad notes-utilization-bad \
+	  abstract-summary-bad
+
+.PHONY: notes notes-bad

@@ -44,7 +44,8 @@ feed-drop: $(foreach pitch,$(FEED_PITCHES),feed-drop-$(pitch))
 
 .PHONY: feed-drop
 
-# supply straps of both levels, as the power table of the integration notes
+# supply straps of both levels, written into the power table of the
+# integration notes
 NOTES_BLOCK_LEFS = $(shell TOP_TILE_LEF=$(NOTES_TILE_FINAL)/final.lef tclsh flow/top/files.tcl lef)
 POWER_GRID_TABLE = python3 scripts/power_grid_table.py --lef $(NOTES_BLOCK_LEFS)
 
@@ -53,7 +54,7 @@ power-grid-table:
 	@echo "== supply straps of the final layouts in $(NOTES_BUILD)"
 	@$(call notes_need,$(NOTES_TILE_FINAL)/final.def $(NOTES_TOP_FINAL)/final.def $(NOTES_BLOCK_LEFS))
 	@$(POWER_GRID_TABLE) --run $(NOTES_RUN) --level dpd_tile $(NOTES_TILE_FINAL)/final.def \
-	  --level dpd_top $(NOTES_TOP_FINAL)/final.def --out doc/integration_power.rst.inc
+	  --level dpd_top $(NOTES_TOP_FINAL)/final.def --into doc/integration.rst
 
 # the table from a tile without its special nets, and from one with a wire
 # that the table can't read

@@ -29,36 +29,72 @@ Each timing model is written in a session that loads its corner alone, from cons
 Outline and pins
 ----------------
 
-The macro is an L with a bounding box of 463.104 x 356.400 um (1.30:1). The northeast notch starts at x = 300.672 um and y = 213.840 um, which is 35.1% of the width by 40.0% of the height, and the LEF gives the exact outline. The notch lies outside the macro and holds none of its cells, routing or supply straps. It is kept for the transmit framer, next to the output pins.
+The macro is an L with a bounding box of 463.104 x 356.400 um (1.30:1) and an area of 141,894 um2. The northeast notch starts at x = 300.672 um and y = 213.840 um, which is 35.1% of the width by 40.0% of the height, and the LEF gives the exact outline. The notch lies outside the macro and holds none of its cells, routing or supply straps. It is kept for the transmit framer, next to the output pins.
 
-==============================================  ========================================  =====
-Ports                                           Edge                                      Layer
-==============================================  ========================================  =====
-``in_valid``, ``in_data``, ``clk``, ``rst_n``   south                                     M5
-``out_valid``, ``out_data``                     east-facing edge that borders the notch   M4
-``ring_*``, ``ring_clk``, ``ring_rst_n``,       west, at the end of a row channel         M4
-``scan_en``, ``scan_in``, ``scan_out``
-==============================================  ========================================  =====
+In the abstract of run ``top-route-8`` the signal pins stand on three edges:
+
+==============================================  ========================================  =====  ====
+Ports                                           Edge                                      Layer  Pins
+==============================================  ========================================  =====  ====
+``in_valid``, ``in_data``, ``clk``, ``rst_n``   south (y = 0)                             M5     266
+``out_valid``, ``out_data``                     east-facing edge that borders the notch   M4     264
+                                                (x = 300.672 um)
+``ring_*``, ``ring_clk``, ``ring_rst_n``,       west (x = 0), at the end of a row         M4     79
+``scan_en``, ``scan_in``, ``scan_out``          channel
+==============================================  ========================================  =====  ====
 
 Signals inside the macro use M1 to M7. The sample inputs and the outputs are registered inside the macro next to their pins.
+
+Abstracts
+~~~~~~~~~
+
+``dpd_top.lef`` covers the whole L with obstructions on every routing layer from M1 to M9 and on the pad layer, and on the well, implant, gate and active layers. Its only openings are the pins. You must not route over the macro on M1 to M7, where its own signals run, and the obstructions on M8, M9 and the pad layer keep your wires off its mesh as well. The supply pins are the M9 straps of ``VDD`` and ``VSS`` (43 of each, listed under Power), with slivers of 40 nm at the edges of the outline where the straps end.
+
+``dpd_tile.lef`` is the abstract through which the top places its eight tiles. It is 94.554 x 89.100 um and is obstructed on M1 to M6 and the implant layers, so the top routes over a tile on M7 alone. Its 243 signal pins lie on M4 on its east edge, and its supply pins are its M6 straps (16 of ``VDD`` and 17 of ``VSS``). You need it only to time the hierarchy flat, since ``dpd_top.gds`` and ``dpd_top.lef`` contain the tiles.
 
 Clocks and constraints
 ----------------------
 
 The macro has two clocks, ``clk`` and ``ring_clk``, which are asynchronous to each other. Their periods and uncertainties are given in Clocks and modes in the Specification. The only paths between them lie in the handshake of the ring node. The constraints bound those paths with a maximum delay instead of declaring them false, and the chip constraints should keep that bound rather than declare the clocks exclusive.
 
-The port budgets below are counted from the mean arrival of the clock at the port registers. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs are loaded with 4 fF in both modes.
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
 
-=================================  ======  ============  =============
-Ports                              Mode    Input delay   Output delay
-=================================  ======  ============  =============
-``in_*``                           func    425 ps
-``out_*``                          func                  375 ps
-``ring_*``                         func    4.0 ns        4.0 ns
-``rst_n``, ``ring_rst_n``,         func    425 ps        375 ps
-``scan_*``
-all ports                          shift   3.0 ns        3.0 ns
-=================================  ======  ============  =============
+Your clock tree must balance its own sinks against the delay from the ``clk`` and ``ring_clk`` pins to the registers inside the macro. The table gives that delay over every register and memory clock pin of the final top of run ``top-route-8``, timed flat with each tile's own netlist and parasitics and with the input driver of the constraints. The figures at SS are late arrivals and those at FF early arrivals, both with the 5% on-chip variation of sign-off. The last two columns give the clock tree paths that the timing model of the same corner carries, at the port's own transition.
+
+============  ======  ==============  ======  =====  =====  =====  =========  =========
+Clock         Corner  Sinks           Count   Least  Mean   Most   Model min  Model max
+============  ======  ==============  ======  =====  =====  =====  =========  =========
+``clk``       SS      top registers   6,833   406.4  427.5  448.7  352.4      439.1
+``clk``       SS      tile registers  45,048  403.4  433.1  475.1
+``clk``       SS      SRAMs           12      416.5  435.5  463.2
+``clk``       SS      all             51,893  403.4  432.4  475.1
+``clk``       FF      top registers   6,833   222.5  231.9  242.1  223.0      279.8
+``clk``       FF      tile registers  45,048  217.2  235.5  256.8
+``clk``       FF      SRAMs           12      229.5  239.8  263.9
+``clk``       FF      all             51,893  217.2  235.0  263.9
+``ring_clk``  SS      top registers   178     128.5  129.2  130.1  107.5      113.9
+``ring_clk``  FF      top registers   178     70.1   70.7   71.5   69.7       74.1
+============  ======  ==============  ======  =====  =====  =====  =========  =========
+
+Times are in ps. Balance ``clk`` against a mean of 432 ps at SS and 235 ps at FF. The spread inside the macro (72 ps at SS) is closed by the macro's own timing, and the registers on port paths lie within 18.4 ps of their mean (sign-off's port skew). Note that the models' clock tree paths count the top's own registers alone. At SS the latest tile register lies 36 ps beyond the model's max and the ``ring_clk`` registers 15 to 16 ps beyond it, so a tree balanced on the model alone leaves the macro's registers that much later than your own.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets below are counted from the mean arrival of the clock at the port registers. Sign-off of run ``top-route-8`` measured that mean as 404.2 ps at SS and 254.3 ps at FF for ``clk``, and 125.1 ps and 81.6 ps for ``ring_clk``. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs are loaded with 4 fF in both modes.
+
+=====================================  ======  ============  ============  ============
+Ports                                  Mode    Clock         Input delay   Output delay
+=====================================  ======  ============  ============  ============
+``in_*``                               func    ``clk``       425 ps
+``out_*``                              func    ``clk``                     375 ps
+``rst_n``, ``scan_en``,                func    ``clk``       425 ps        375 ps
+``scan_in[3:0]``, ``scan_out[3:0]``
+``ring_*``, ``ring_rst_n``             func    ``ring_clk``  4.0 ns        4.0 ns
+``scan_in[4]``, ``scan_out[4]``        func    ``ring_clk``  425 ps        375 ps
+all ports                              shift   their own     3.0 ns        3.0 ns
+=====================================  ======  ============  ============  ============
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip variation on cells and nets. The mode is set by ``scan_en``, which you must hold low in functional operation.
 
@@ -84,16 +120,57 @@ The ring node of the macro has the node number 13 (``4'hD``), which must be uniq
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``. The macro carries its mesh on M8 (east to west) and M9 (north to south), and its supply pins lie on the M9 straps. Your grid must join the M9 straps, and any M8 or M9 straps of the chip that cross the macro must lie on the same grid.
+The supply nets are ``VDD`` and ``VSS``. The macro carries its mesh on M8 (east to west) and M9 (north to south), and its supply pins are the M9 straps. They are 2.4 um wide, ``VDD`` and ``VSS`` alternate 5.4 um apart, and each net repeats every 10.8 um. M8 lies over the M6 straps of every tile at their own 5.4 um pitch, and over each SRAM it is centred on the SRAM's M4 straps. The table lists the straps of both levels, with each first centre measured from the south-west corner of its level along x for straps that run north to south and along y for those that run east to west. Lengths are in um.
 
-==========  ======  =======  =======  ======================
-Layer       Width   Spacing  Pitch    Offset from the origin
-==========  ======  =======  =======  ======================
-M8          1.6 um  1.6 um   21.6 um  4.0 um
-M9          1.6 um  1.6 um   21.6 um  4.0 um
-==========  ======  =======  =======  ======================
+.. The table below is written by make power-grid-table (scripts/power_grid_table.py) from the final layouts of run top-route-8.
 
-The values are set in the power grid settings of the top flow (``flow/top/config.tcl``). The static IR-drop target of 3% per rail is spent inside the macro, as 1% in the tiles and 2% in the top. The drop of your grid up to the M9 straps comes on top of it. The SRAMs are counted at 30 mW in all (see Power grid in the Specification).
+========  =====  ===  ==============  =====  ==============  =================  ======  ==============================
+Level     Layer  Net  Direction       Width  Pitch           First centre       Straps  Where
+========  =====  ===  ==============  =====  ==============  =================  ======  ==============================
+dpd_tile  M5     VDD  north to south  0.12   5.4             1.572              18      across the core
+dpd_tile  M5     VSS  north to south  0.12   5.4             1.38               18      across the core
+dpd_tile  M6     VDD  east to west    0.288  5.4             1.977              16      across the core
+dpd_tile  M6     VSS  east to west    0.288  5.4             1.593              17      across the core
+dpd_top   M5     VDD  north to south  0.12   5.4             3.352              198     across the core
+dpd_top   M5     VSS  north to south  0.12   5.4             3.16               198     across the core
+dpd_top   M8     VDD  east to west    0.288  5.4             4.137              192     across the core
+dpd_top   M8     VDD  east to west    0.288  0.768           on its own straps  432     over each ``fakeram7_2048x39``
+dpd_top   M8     VDD  east to west    0.288  0.768           on its own straps  432     over each ``fakeram_256x64``
+dpd_top   M8     VDD  east to west    0.288  0.768           on its own straps  216     over each ``fakeram_256x128``
+dpd_top   M8     VSS  east to west    0.288  5.4             3.753              176     across the core
+dpd_top   M8     VSS  east to west    0.288  0.768 (mostly)  on its own straps  432     over each ``fakeram7_2048x39``
+dpd_top   M8     VSS  east to west    0.288  0.768           on its own straps  432     over each ``fakeram_256x64``
+dpd_top   M8     VSS  east to west    0.288  0.768 (mostly)  on its own straps  218     over each ``fakeram_256x128``
+dpd_top   M9     VDD  north to south  2.4    10.8            9.56               42      across the core
+dpd_top   M9     VDD  north to south  0.3    none            438.836            1       single strap
+dpd_top   M9     VSS  north to south  2.4    10.8            4.16               43      across the core
+========  =====  ===  ==============  =====  ==============  =================  ======  ==============================
+
+.. End of the table written by make power-grid-table.
+
+The static IR-drop target of 3% per rail is shared between the levels, as 1% in the tiles and 2% in the top, because their drops add. The SRAMs are counted at 30 mW in all (see Power grid in the Specification). Sign-off of run ``top-route-8`` gave the top 1.26% on ``VDD`` (8.8 mV) and 1.14% on ``VSS`` (8.0 mV) at 86.0 mW, and the tile took 0.19% in run ``tile-route-2``.
+
+Supply feed
+~~~~~~~~~~~
+
+Those drops hold only when the supply reaches the M9 straps at the points of the macro's bump plan. Your grid must feed the macro there:
+
+* Bumps stand on a square grid of 30 um, centred on the die and kept 8 um from its edges and from the notch, with ``VDD`` and ``VSS`` alternating as on a chessboard. That gives 78 ``VDD`` and 77 ``VSS`` bumps.
+* Each bump is a pad 16 um across, which feeds every M9 strap of its net under it at three points along the strap, 8 um apart. The 384 ``VDD`` and 417 ``VSS`` points are listed in the power table of ``signoff/dpd_top.toml`` (``make bumps-top`` writes them from ``flow/top/config.tcl``).
+* Your grid may lose at most 0.74% (5.2 mV of 0.70 V) on ``VDD`` and 0.86% (6.0 mV) on ``VSS`` between its supply and any feed point. That is the top's 2% share (``ir_drop_pct`` in ``signoff/dpd_top.limits.toml``) less the drops that sign-off measured above.
+
+The abstract obstructs M8, M9 and the pad layer over the whole L, so none of your straps may cross the macro on those layers, and a tool that honours the obstructions will not place the pads either. You must place them from the feed points.
+
+A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``top-route-8`` with the bumps at the plan's 30 um and at 60 um. Its activity is the timer's default (101 mW in all against 86.0 mW of the workload), so it reads about three times sign-off's figure. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
+
+=========  ===============  ================  ================  ================  ================
+Bump grid  Feed points      Estimate ``VDD``  Estimate ``VSS``  ``VDD``, scaled   ``VSS``, scaled
+=========  ===============  ================  ================  ================  ================
+30 um      384 and 417      3.79%             4.39%             1.26% (sign-off)  1.14% (sign-off)
+60 um      102 and 117      8.43%             7.60%             2.80%             1.97%
+=========  ===============  ================  ================  ================  ================
+
+At 60 um the drop of ``VDD`` alone would pass the top's 2% share and leave nothing for your grid, and the worst drop moves from the standard cells to the capture memories at the east edge. A finer or shifted bump grid must be judged again, since the drop also depends on how many pads fall over a strap of their own net.
 
 Scan
 ----
@@ -103,13 +180,35 @@ The macro has five scan chains. Chains 0 to 3 run on ``clk`` and pass through th
 =====  ============  ==================================  ==============
 Chain  Clock         Ports                               Length (flops)
 =====  ============  ==================================  ==============
-0      ``clk``       ``scan_in[0]``, ``scan_out[0]``     13,044
-1      ``clk``       ``scan_in[1]``, ``scan_out[1]``     13,040
-2      ``clk``       ``scan_in[2]``, ``scan_out[2]``     13,044
-3      ``clk``       ``scan_in[3]``, ``scan_out[3]``     13,038
+0      ``clk``       ``scan_in[0]``, ``scan_out[0]``     12,972
+1      ``clk``       ``scan_in[1]``, ``scan_out[1]``     12,968
+2      ``clk``       ``scan_in[2]``, ``scan_out[2]``     12,972
+3      ``clk``       ``scan_in[3]``, ``scan_out[3]``     12,967
 4      ``ring_clk``  ``scan_in[4]``, ``scan_out[4]``     176
 =====  ============  ==================================  ==============
 
-Each of chains 0 to 3 runs through the chains of four tiles (2,816 or 2,815 flops each) and then through flops of the top. The lengths are those that the scan shift check measured in run ``own-checks-1`` (``runs/own-checks-1.rst``) on the placed top. The top's own flops are stitched after global placement, so you should take the exact lengths from the delivered netlist.
+The lengths are those of the final netlists of run ``top-route-8``, measured by a scan shift through every chain of both levels. Each of chains 0 to 3 runs through the chains of four tiles, 2,816 flops in chains 0 and 2 and 2,815 in chains 1 and 3, and then through 1,708 flops of the top (1,707 in chain 3). The macro holds 52,055 scan flops in all.
 
-The ASAP7 scan flop has only an inverted output, so the data inverts at each flop. A pattern leaves a chain of n flops inverted when n is odd. The two stages of each reset synchronizer are not scanned.
+The ASAP7 scan flop has only an inverted output, so the data inverts at each flop. A pattern leaves a chain of n flops inverted when n is odd, which is chain 3. The two stages of each reset synchronizer are not scanned.
+
+Figures of this guide
+---------------------
+
+Every figure above that comes from the layout is printed by a make target of ``scripts/notes.mk`` from the final folders of a build, and ``make notes`` runs them all. ``NOTES_BUILD`` names the build folder (``build`` by default) and ``NOTES_RUN`` the run. Run ``top-route-8`` was made in an exported tree, so its figures were printed with ``NOTES_BUILD=build/dpd_top/runs/top-route-8/build NOTES_RUN=top-route-8``.
+
+======================  ============================================================  ==============================
+Target                  Prints                                                        Section
+======================  ============================================================  ==============================
+``power-grid-table``    the strap table of both levels, written into this guide       Power
+``feed-drop``           the drop estimate of the final top with bumps every 30 and    Supply feed
+                        60 um (``FEED_PITCHES``)
+``clock-insertion``     the clock arrival at every register at SS and FF, and the     Clock insertion delay
+                        top models' clock tree paths
+``scan-lengths``        the scan shift of both levels with the length of each chain   Scan
+``notes-utilization``   the area of the outline, blocks and cells                     Floorplan in the Specification
+``abstract-summary``    the pins by edge and layer, and the obstructions by layer     Outline and pins
+``signoff-figures``     the drops, power, clock arrivals and skews of the top's       Power, Port budgets
+                        sign-off report
+======================  ============================================================  ==============================
+
+``make notes-bad`` runs each of these scripts on a broken input and passes when every one of them fails.

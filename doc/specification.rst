@@ -314,13 +314,32 @@ Size                     Rule                                                   
 Tile die                 core near square at 54% of the synthesized area with scan,  94.554 x 89.100 um,
                          height a multiple of the top's 10.8 um stacking step        core aspect 1.06
 Tile utilization         after placement                                             about 55%
-Top bounding box         W = 1.3 H, and the east arm below the notch holds two       463.104 x 356.400 um
-                         tiles and a channel                                         (1.30:1)
+Width west of the notch  margin, two tiles, spine and east channel                   300.788 um
+East arm width           a tile, a gap, two ``fakeram7_2048x39`` (20.33 um each)     146.014 um
+                         facing each other across one channel, and the margin
+Top bounding box         W = 300.788 / 0.65, H = W / 1.3, snapped to the grids       463.104 x 356.400 um
+                                                                                     (1.30:1)
 Notch                    0.35 W by 0.4 H                                             35.1% x 40.0%, from
                                                                                      x 300.672, y 213.840 um
-East arm width           a tile, a channel and two ``fakeram7_2048x39``              within the notch width
-                         (20.3 um each)
 =======================  ==========================================================  ========================
+
+The width is set by the part west of the notch. From west to east it holds the 2.16 um margin, two tiles (189.108 um), the spine (84.16 um) and the east channel (25.36 um). The spine holds four memories abreast at its south end, the west tile's bank, the two input buffers back to back and the middle tile's bank, each 16.72 um wide, with a 6.48 um pin channel in front of each bank and a 2.16 um gap at each side. The east channel holds a gap, an east-arm bank and its pin channel. These 300.788 um must fit in 65% of the width, which asks for 462.75 um. The east arm needs only 146.014 um, which as 35% of the width would ask for 417.18 um. The height then follows from the 1.3 ratio (355.96 um), and it is more than the three-tile columns need (287.82 um with two 8.1 um channels and the margins) and more than the two-tile arm needs below the notch (190.62 um, which is 60% of 317.70 um). Snapped up to the 0.576 um x grid and to two rows (0.54 um), the die is 463.104 x 356.400 um. The notch edge at 65% snaps down to x = 300.672 um, 0.116 um inside the 300.788 um, but the mirrored east-arm tiles keep their pin edge on the grid and stand from x = 301.158 um, so the east channel keeps its width. The east arm is 162.432 um wide and has about 16 um to spare, most of it between its tiles and the capture memories.
+
+The north ends of the west and middle columns are left without cells. All three columns share the tile rows at y = 2.16, 99.36 and 196.56 um (a pitch of 97.2 um, a tile and an 8.1 um channel), because one M8 pattern of the top must lie over the M6 straps of every tile and the east arm's two rows must stay below the notch. The rows start at the south margin, next to the sample pins and the input buffers. The top row of tiles ends at y = 285.66 um, so the height that the 1.3 ratio adds leaves a strip of 68.58 um above the west and middle columns. It has standard-cell rows and the mesh, but the top's logic is small and is placed in the spine and the east channel, beside the tile and SRAM pins that it serves, so the strip stays empty (see the routed top of run ``top-route-8`` in ``doc/dpd_top_routed.png``).
+
+The final layout of run ``top-route-8`` (``make notes-utilization``) uses the L as follows. The L's area is 141,894 um2, and its rows outside the macros and their halos cover 53,176 um2.
+
+=======================  =========  ===========  =============
+Contents                 Instances  Area (um2)   Share of the L
+=======================  =========  ===========  =============
+Tiles                    8          67,398.1     47.5%
+SRAMs                    12         15,200.9     10.7%
+Logic cells              37,148     5,252.6      3.7%
+Tap cells                10,677     311.3        0.2%
+Total                                88,162.9     62.1%
+=======================  =========  ===========  =============
+
+The logic and tap cells fill 10.5% of the rows, and filler cells take the rest.
 
 Power grid
 ----------

@@ -52,6 +52,7 @@ close $handle
 set figures [open $out w]
 
 # measure each clock's arrival at every register and memory clock pin
+puts "clock insertion: clock, corner, sinks, count, least, mean and most arrival in ps"
 foreach clock {clk ring_clk} {
   set groups [dict create top {} tile {} memory {}]
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -90,6 +91,7 @@ foreach clock {clk ring_clk} {
   }
 
   # compare the model's clock tree paths at the port's own transition
+  # The line gives the transition, then the min and max paths, in ps.
   set transition [get_property [get_ports $clock] slew_max_rise]
   lassign [model_latency $model_text $clock $transition] least most
   set line [format "%s %s %.1f %.1f %.1f" $clock $corner $transition $least $most]

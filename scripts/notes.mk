@@ -40,7 +40,8 @@ $(foreach pitch,$(FEED_PITCHES),$(eval $(call feed_drop,$(pitch))))
 
 feed-drop: $(foreach pitch,$(FEED_PITCHES),feed-drop-$(pitch))
 	@for pitch in $(FEED_PITCHES); do \
-	  echo "feed every $$pitch um: $$(tr '\n' ' ' < $(NOTES)/drop$$pitch/drop.txt)"; done
+	  points="$$(cat $(NOTES)/drop$$pitch/sources_VDD.txt | wc -l) VDD and $$(cat $(NOTES)/drop$$pitch/sources_VSS.txt | wc -l) VSS"; \
+	  echo "feed every $$pitch um, $$points points: $$(tr '\n' ' ' < $(NOTES)/drop$$pitch/drop.txt)"; done
 
 .PHONY: feed-drop
 
@@ -153,7 +154,7 @@ abstract-summary-bad:
 
 .PHONY: abstract-summary abstract-summary-bad
 
-# figures of the top's sign-off report that the notes quote
+# figures of the sign-off reports that the notes quote
 NOTES_FIGURES := ir_drop_pct ir_drop_mv power_mw clock_arrival_clk_func_SS_ns clock_arrival_clk_func_FF_ns \
   clock_arrival_ring_clk_func_SS_ns clock_arrival_ring_clk_func_FF_ns clock_skew_ns port_skew_ns \
   setup_slack_ns hold_slack_ns die_width_um die_height_um
@@ -168,6 +169,10 @@ signoff-figures:
 	@python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["ir"]["items"]; \
 	  [print(item["name"], item["status"], item["text"]) for item in items]; \
 	  sys.exit(0 if len(items) == 2 else "notes: the report has no drop of each rail")' $(NOTES_TOP_REPORT)
+	@echo "== drop of $(NOTES_TILE_REPORT)"
+	@$(call notes_need,$(NOTES_TILE_REPORT))
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  print("verdict", report["verdict"]); print("ir_drop_pct", report["figures"]["ir_drop_pct"])' $(NOTES_TILE_REPORT)
 
 .PHONY: signoff-figures
 

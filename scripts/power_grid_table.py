@@ -218,8 +218,9 @@ def main():
     for level, path in args.level:
         units, straps, boxes = read_def(path, block_sizes)
         rows.extend(level_rows(level, units, straps, boxes))
-    text = (f"{START} (scripts/power_grid_table.py) from the final layouts of run {args.run}.\n\n"
-            + table(rows) + f"\n\n{END}\n")
+    text = (f"{START}.\n\n"
+            f"The straps of both levels as ``scripts/power_grid_table.py`` (``make power-grid-table``) "
+            f"measured them in the final layouts of run ``{args.run}``:\n\n" + table(rows) + f"\n\n{END}\n")
     print(text, end="")
 
     # replace the table between its two comments in the document

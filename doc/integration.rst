@@ -120,9 +120,11 @@ The ring node of the macro has the node number 13 (``4'hD``), which must be uniq
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``. The macro carries its mesh on M8 (east to west) and M9 (north to south), and its supply pins are the M9 straps. They are 2.4 um wide, ``VDD`` and ``VSS`` alternate 5.4 um apart, and each net repeats every 10.8 um. M8 lies over the M6 straps of every tile at their own 5.4 um pitch, and over each SRAM it is centred on the SRAM's M4 straps. The table lists the straps of both levels, with each first centre measured from the south-west corner of its level along x for straps that run north to south and along y for those that run east to west. Lengths are in um.
+The supply nets are ``VDD`` and ``VSS``. The macro carries its mesh on M8 (east to west) and M9 (north to south), and its supply pins are the M9 straps. They are 2.4 um wide, ``VDD`` and ``VSS`` alternate 5.4 um apart, and each net repeats every 10.8 um. M8 lies over the M6 straps of every tile at their own 5.4 um pitch, and over each SRAM it is centred on the SRAM's M4 straps. In the table each first centre is measured from the south-west corner of its level, along x for straps that run north to south and along y for those that run east to west. Lengths are in um.
 
-.. The table below is written by make power-grid-table (scripts/power_grid_table.py) from the final layouts of run top-route-8.
+.. The table below is written by make power-grid-table.
+
+The straps of both levels as ``scripts/power_grid_table.py`` (``make power-grid-table``) measured them in the final layouts of run ``top-route-8``:
 
 ========  =====  ===  ==============  =====  ==============  =================  ======  ==============================
 Level     Layer  Net  Direction       Width  Pitch           First centre       Straps  Where

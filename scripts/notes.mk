@@ -32,7 +32,7 @@ feed-drop-$(1):
 	  STAGE_SDC=$$(NOTES_BUILD)/dpd_top/synth/dpd_top.sdc TOP_VIEWS=$$(NOTES_TILE_FINAL) \
 	  TOP_TILE_LEF=$$(NOTES_TILE_FINAL)/final.lef DROP_BUMP_PITCH=$(1) DROP_TILE_REPORT=$$(NOTES_TILE_REPORT) \
 	  $$(PNR) flow/top/drop.tcl > $(NOTES)/drop$(1)/log.txt 2>&1 || { tail -20 $(NOTES)/drop$(1)/log.txt; exit 1; }
-	@grep -e '^drop: ' $(NOTES)/drop$(1)/log.txt
+	@grep -e '^drop: ' -e '^Total power' $(NOTES)/drop$(1)/log.txt
 
 .PHONY: feed-drop-$(1)
 endef

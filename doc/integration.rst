@@ -161,9 +161,9 @@ Those drops hold only when the supply reaches the M9 straps at the points of the
 * Each bump is a pad 16 um across, which feeds every M9 strap of its net under it at three points along the strap, 8 um apart. The 384 ``VDD`` and 417 ``VSS`` points are listed in the power table of ``signoff/dpd_top.toml`` (``make bumps-top`` writes them from ``flow/top/config.tcl``).
 * Your grid may lose at most 0.74% (5.2 mV of 0.70 V) on ``VDD`` and 0.86% (6.0 mV) on ``VSS`` between its supply and any feed point. That is the top's 2% share (``ir_drop_pct`` in ``signoff/dpd_top.limits.toml``) less the drops that sign-off measured above.
 
-The abstract obstructs M8, M9 and the pad layer over the whole L, so none of your straps may cross the macro on those layers, and a tool that honours the obstructions will not place the pads either. You must place them from the feed points.
+The abstract obstructs M8, M9 and the pad layer over the whole L, so none of your straps may cross the macro on those layers, and a tool that honours the obstructions will not place the pads either. You must place them by the feed points of ``signoff/dpd_top.toml``.
 
-A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``top-route-8`` with the bumps at the plan's 30 um and at 60 um. Its activity is the timer's default (101 mW in all against 86.0 mW of the workload), so it reads about three times sign-off's figure. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
+A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``top-route-8`` with the bumps at the plan's 30 um and at 60 um. Its activity is the timer's default (101 mW in all against 86.0 mW of the workload), so it reads three to four times sign-off's figure. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
 
 =========  ===============  ================  ================  ================  ================
 Bump grid  Feed points      Estimate ``VDD``  Estimate ``VSS``  ``VDD``, scaled   ``VSS``, scaled
@@ -172,7 +172,7 @@ Bump grid  Feed points      Estimate ``VDD``  Estimate ``VSS``  ``VDD``, scaled 
 60 um      102 and 117      8.43%             7.60%             2.80%             1.97%
 =========  ===============  ================  ================  ================  ================
 
-At 60 um the drop of ``VDD`` alone would pass the top's 2% share and leave nothing for your grid, and the worst drop moves from the standard cells to the capture memories at the east edge. A finer or shifted bump grid must be judged again, since the drop also depends on how many pads fall over a strap of their own net.
+At 60 um the drop of ``VDD`` alone would pass the top's 2% share and leave nothing for your grid, and the worst point of the estimate moves from a standard cell to the capture memories at the east edge. A finer or shifted bump grid must be judged again, since the drop also depends on how many pads fall over a strap of their own net.
 
 Scan
 ----

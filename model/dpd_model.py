@@ -6,8 +6,11 @@ from fractions import Fraction
 
 # array and block
 ANTENNAS = 8
+ROWS = 4
 SLOTS = 4
 FEATURES = 12
+HIDDEN_ENTRIES = 4
+TAPS = 6
 WINDOW_ENTRIES = 16
 BLOCK_WORDS = 32
 SETS = 8
@@ -21,6 +24,8 @@ GROUP_SPACING = 8
 RAW_DISTANCE = 5
 LATENCY = 94
 RESET_RELEASE = 6
+GATHER_TIMEOUT = 27
+CLOSE_AHEAD = 4
 
 # arithmetic
 BIAS_OPERAND = 16384
@@ -60,10 +65,6 @@ DESELECT_GUARD = 128
 
 
 class InvalidTable(ValueError):
-    pass
-
-
-class UndefinedRead(RuntimeError):
     pass
 
 
@@ -354,6 +355,84 @@ class RegisterFile:
         return STATUS_ERROR, 0
 
 
+# block formation
+
+def form_blocks(cycles):
+    """Groups of each block, by index into the rising take cycles of one reset period.
+
+    The feeder closes the block that it gathers at four groups, or once its oldest group
+    has waited GATHER_TIMEOUT cycles while the running block is at most CLOSE_AHEAD
+    cycles from its end. It reads the six tap lines of each row in row order, one a
+    cycle from the cycle after the group joined, and a cycle with a line write has no
+    read. A closed block starts in the cycle after its last read once the running block
+    has issued its 32 words. Groups that come while a block is closed wait for the next.
+    """
+    blocks = []
+    queue = []
+    feed_rows = 0
+    feed_closed = False
+    read_row = 0
+    read_tap = 0
+    read_previous = False
+    running = False
+    word = 0
+    position = 0
+    cycle = cycles[0] if cycles else 0
+    while position < len(cycles) or queue or running:
+
+        # nothing to do until the next group
+        if not queue and not running and not read_previous:
+            cycle = cycles[position]
+        take = position < len(cycles) and cycles[position] == cycle
+
+        pending = len(queue) - feed_rows
+        free_in = BLOCK_WORDS - word if running else 0
+        age = cycle - cycles[queue[0]] if queue else 0
+        close_now = (feed_rows != 0 and not feed_closed
+                     and (feed_rows == ROWS or (age >= GATHER_TIMEOUT and free_in <= CLOSE_AHEAD)))
+        block_start = feed_closed and read_row == feed_rows and not read_previous and not running
+        join_feed = take and feed_rows not in (0, ROWS) and not feed_closed and not close_now and not block_start
+        read_now = read_row < feed_rows and not take
+        next_row = read_now and read_tap == TAPS - 1
+
+        # record queue and feeding block
+        if block_start:
+            blocks.append(queue[:feed_rows])
+            queue = queue[feed_rows:]
+        if take:
+            queue.append(position)
+            position += 1
+        if block_start:
+            rows_after = pending + int(take)
+            feed_rows = min(rows_after, ROWS)
+            feed_closed = rows_after >= ROWS
+        elif feed_rows == 0:
+            feed_rows = int(take)
+            feed_closed = False
+        else:
+            feed_rows += int(join_feed)
+            feed_closed = feed_closed or close_now
+
+        # tap line reads
+        read_previous = read_now
+        if block_start:
+            read_row = 0
+            read_tap = 0
+        elif read_now:
+            read_row += int(next_row)
+            read_tap = 0 if next_row else read_tap + 1
+
+        # sequencer
+        if block_start:
+            running = True
+            word = 1
+        elif running:
+            running = word != BLOCK_WORDS - 1
+            word += 1
+        cycle += 1
+    return blocks
+
+
 # block model
 
 @dataclass
@@ -376,14 +455,18 @@ class DpdModel:
     latency = LATENCY
     bias_operand = BIAS_OPERAND
 
-    # Entries 12 to 15 hold no defined value before their first write in a block.
-    # A read of one raises, unless a value is given here for it.
-    stale_value = None
-
     def __init__(self, registers=None):
         self.registers = registers or RegisterFile()
         self.samples = []
         self.stats = {}
+        self.images = {}
+        self.counting = True
+        self.clear_rows()
+
+    def clear_rows(self):
+        """Window state that a compute reset clears: entries 12 to 15 and the staging of each row."""
+        self.hidden = [[[0] * HIDDEN_ENTRIES for _ in range(ROWS)] for _ in range(ANTENNAS)]
+        self.held = [[[0] * FEATURES for _ in range(ROWS)] for _ in range(ANTENNAS)]
 
     # arithmetic steps, kept as methods so that a check can swap one out
 
@@ -403,6 +486,8 @@ class DpdModel:
         return antenna if 0 <= antenna < ANTENNAS else None
 
     def count(self, layer_index, event):
+        if not self.counting:
+            return
         key = (layer_index, event)
         self.stats[key] = self.stats.get(key, 0) + 1
 
@@ -433,8 +518,12 @@ class DpdModel:
             program.append(entries)
         return program
 
-    def evaluate(self, program, layers, features):
-        window = list(features) + [None] * (WINDOW_ENTRIES - FEATURES)
+    def evaluate(self, program, layers, features, hidden=(0,) * HIDDEN_ENTRIES):
+        return self.evaluate_row(program, layers, features, hidden)[0]
+
+    def evaluate_row(self, program, layers, features, hidden):
+        """Output of one row, and its entries 12 to 15 after the block."""
+        window = list(features) + list(hidden)
         bias_operand = self.bias_operand
         pending = deque()
         word = 0
@@ -450,10 +539,6 @@ class DpdModel:
                         if multiplier == 0:
                             continue
                         operand = bias_operand if bias else window[source]
-                        if operand is None:
-                            operand = self.stale_value
-                        if operand is None:
-                            raise UndefinedRead(f"word {word} slot {slot} reads entry {source} before its first write")
                         acc[slot] += operand * multiplier
                     word += 1
                 if layer.output:
@@ -465,7 +550,9 @@ class DpdModel:
                     value = self.finish(acc[slot], layer, layer_index)
                     entry = (layer.base + SLOTS * round_index + slot) % WINDOW_ENTRIES
                     pending.append((visible, entry, value))
-        return result
+        for _, entry, value in pending:
+            window[entry] = value
+        return result, window[FEATURES:]
 
     # taps
 
@@ -481,23 +568,49 @@ class DpdModel:
             values.extend(self.tap(group, delay, source))
         return values
 
-    # one group through the selected set
+    # one block through the set of its first group
 
-    def compute_group(self, group, set_index):
-        weight_set = self.registers.sets[set_index]
-        layers = table_layers(weight_set.layer_words)
-        check_table(layers)
-        delays = weight_set.delays()
-        outputs = []
+    def set_image(self, set_index):
+        """Layers, delays and decoded program of every tile, as the set holds them now."""
+        if set_index not in self.images:
+            weight_set = self.registers.sets[set_index]
+            layers = table_layers(weight_set.layer_words)
+            check_table(layers)
+            programs = []
+            for antenna in range(ANTENNAS):
+                words = self.registers.banks[antenna][BLOCK_WORDS * set_index:BLOCK_WORDS * (set_index + 1)]
+                programs.append(self.decode_program(words))
+            self.images[set_index] = (layers, weight_set.delays(), programs)
+        return self.images[set_index]
+
+    def compute_block(self, groups, image):
+        """Outputs of a block's groups, one list of eight (I, Q) pairs per row that holds a group."""
+        layers, delays, programs = image
+        outputs = [[(0, 0)] * ANTENNAS for _ in groups]
         for antenna in range(ANTENNAS):
-            if not layers:
-                outputs.append((0, 0))
-                continue
-            bank = self.registers.banks[antenna]
-            words = bank[BLOCK_WORDS * set_index:BLOCK_WORDS * (set_index + 1)]
-            program = self.decode_program(words)
-            outputs.append(self.evaluate(program, layers, self.features(group, antenna, delays)))
+            for row in range(ROWS):
+                if row < len(groups):
+                    self.held[antenna][row] = self.features(groups[row], antenna, delays)
+                if not layers:
+                    continue
+                self.counting = row < len(groups)
+                result, self.hidden[antenna][row] = self.evaluate_row(
+                    programs[antenna], layers, self.held[antenna][row], self.hidden[antenna][row])
+                self.counting = True
+                if row < len(groups):
+                    outputs[row][antenna] = result
         return outputs
+
+    def finish_period(self, takes, in_flight):
+        """Form the blocks of one reset period and compute its outputs in block order."""
+        blocks = form_blocks([cycle for cycle, _, _ in takes])
+        self.clear_rows()
+        for block in blocks:
+            groups = [takes[index][1] for index in block]
+            values = self.compute_block(groups, takes[block[0]][2])
+            for index, row_values in zip(block, values):
+                cycle, group, _ = takes[index]
+                in_flight.append(Output(cycle + self.latency, group, pack_group(row_values)))
 
     # cycle-level stream
 
@@ -515,12 +628,15 @@ class DpdModel:
 
         result = RunResult()
         in_flight = []
+        takes = []
         blocked_until = None
         last_taken = None
         for cycle, kind, payload in events:
 
             # reset: lose groups still in the pipeline
             if kind == 0:
+                self.finish_period(takes, in_flight)
+                takes = []
                 kept = []
                 for output in in_flight:
                     if output.cycle > cycle:
@@ -530,6 +646,7 @@ class DpdModel:
                 result.outputs.extend(kept)
                 in_flight = []
                 self.registers.reset()
+                self.images = {}
                 self.samples = []
                 last_taken = None
                 blocked_until = payload + RESET_RELEASE
@@ -541,6 +658,7 @@ class DpdModel:
                 if address == CONTROL and last_taken is not None and cycle - last_taken < SWITCH_QUIET:
                     raise ModelScopeError(f"set switch at cycle {cycle}, {cycle - last_taken} cycles after a group")
                 result.write_status.append((cycle, address, self.registers.write(address, data, cycle)))
+                self.images = {}
                 continue
 
             # input cycle
@@ -561,9 +679,9 @@ class DpdModel:
             self.samples.append(unpack_group(data))
             registers.history = min(registers.history + 1, HISTORY_LIMIT)
             result.taken.append((cycle, group))
-            values = self.compute_group(group, registers.control)
-            in_flight.append(Output(cycle + self.latency, group, pack_group(values)))
+            takes.append((cycle, group, self.set_image(registers.control)))
 
+        self.finish_period(takes, in_flight)
         result.outputs.extend(in_flight)
         result.outputs.sort(key=lambda output: output.cycle)
         return result

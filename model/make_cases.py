@@ -315,13 +315,70 @@ def corners_case():
                 "inputs in runs from a few units to full scale")
 
 
-CASES = [biased_case, corners_case, history_case]
+# carried entries
+
+def carried_gaps(rng, count):
+    """Lone groups, pairs and bursts at several rates, so that blocks of one to four groups alternate."""
+    gaps = []
+    while len(gaps) < count:
+        pick = rng.random()
+        if pick < 0.3:
+            gaps.append(rng.choice([60, 95, 150]))
+        elif pick < 0.5:
+            gaps += [rng.choice([60, 95])] + [rng.choice([20, 24, 26, 27, 28, 30])]
+        elif pick < 0.8:
+            gaps += [rng.choice([40, 60])] + [rng.choice([SMALLEST_GAP, 8, 9])] * rng.randrange(2, 9)
+        else:
+            gaps += [SMALLEST_GAP, 9] * rng.randrange(2, 12)
+    return gaps[:count]
+
+
+def carried_case():
+    rng = random.Random(0xCA77)
+    count = 400
+    layers = [
+        dm.Layer(terms=3, rounds=1, base=12, shift=9, relu=False, output=False),
+        dm.Layer(terms=9, rounds=1, base=0, shift=9, relu=False, output=True),
+    ]
+    words = []
+    for tile in range(dm.ANTENNAS):
+        entries = [[0] * dm.SLOTS for _ in range(dm.BLOCK_WORDS)]
+
+        # Each slot of layer 0 keeps a share of its own entry from the block before,
+        # then adds a feature and a bias.
+        for slot in range(dm.SLOTS):
+            keep = rng.choice(codes_with_exponents([5, 6]))
+            entries[0][slot] = keep << 8 | (12 + slot) << 4
+            entries[1][slot] = rng.choice(codes_with_exponents([4, 5, 6])) << 8 | rng.randrange(dm.FEATURES) << 4
+            entries[2][slot] = rng.choice(codes_with_exponents([3, 4, 5])) << 8 | 1
+
+        # The output layer reads entries 12 to 15 in words 3 to 6, before the
+        # results of layer 0 are visible at word 7, and again in words 7 to 10.
+        for slot in range(2):
+            for term in range(8):
+                code = rng.choice(codes_with_exponents([1, 2, 3]))
+                entries[3 + term][slot] = code << 8 | (12 + (term + slot) % 4) << 4
+            entries[11][slot] = rng.choice(codes_with_exponents([2, 3])) << 8 | 1
+        words.append([dm.pack_word(word) for word in entries])
+
+    groups = []
+    for gap in carried_gaps(rng, count):
+        level = rng.choice([300, 3000, 12000, 32767])
+        samples = [(rng.randint(-level, level), rng.randint(-level, level)) for _ in range(dm.ANTENNAS)]
+        groups.append((gap, dm.pack_group(samples)))
+    return Case("carried", 4, words, [layer.encode() for layer in layers] + [0, 0], [0, 1, 5, 9, 0, 0], groups,
+                "a hidden layer that reads entries 12 to 15 before it writes them, and an output "
+                "layer that reads them before and after, with lone groups, pairs and bursts, so "
+                "that every row carries its entries from block to block and idle rows update theirs")
+
+
+CASES = [biased_case, corners_case, history_case, carried_case]
 
 
 # coverage: model variants that a case must tell apart from the model
 
 class Variant(dm.DpdModel):
-    stale_value = 0x2AAA
+    pass
 
 
 class EarlyResult(Variant):
@@ -378,6 +435,29 @@ class DelayPlusOne(Variant):
         return super().tap(group, delay + 1, antenna)
 
 
+class FreshHidden(Variant):
+    def evaluate_row(self, program, layers, features, hidden):
+        return super().evaluate_row(program, layers, features, (0,) * dm.HIDDEN_ENTRIES)
+
+
+class IdleRowsKept(Variant):
+    def compute_block(self, groups, image):
+        saved = [[list(self.hidden[antenna][row]) for row in range(dm.ROWS)] for antenna in range(dm.ANTENNAS)]
+        outputs = super().compute_block(groups, image)
+        for antenna in range(dm.ANTENNAS):
+            for row in range(len(groups), dm.ROWS):
+                self.hidden[antenna][row] = saved[antenna][row]
+        return outputs
+
+
+class IdleRowsOnZero(Variant):
+    def compute_block(self, groups, image):
+        for antenna in range(dm.ANTENNAS):
+            for row in range(len(groups), dm.ROWS):
+                self.held[antenna][row] = [0] * dm.FEATURES
+        return super().compute_block(groups, image)
+
+
 VARIANTS = [
     (EarlyResult, "result visible at D = 4"),
     (LateResult, "result visible at D = 6"),
@@ -390,13 +470,18 @@ VARIANTS = [
     (BiasFullScale, "bias operand 32767"),
     (StaleHistory, "taps before group 0 read a stale line"),
     (DelayPlusOne, "every delay one sample longer"),
+    (FreshHidden, "entries 12 to 15 cleared at each block"),
+    (IdleRowsKept, "rows without a group leave entries 12 to 15"),
+    (IdleRowsOnZero, "rows without a group compute on zeros"),
 ]
 
 
 REQUIRED_DETECTIONS = {
     "biased": [LateResult, TiesUp, NoRelu, WrappedNeighbour, BiasFullScale],
-    "corners": [variant for variant, _ in VARIANTS],
+    "corners": [variant for variant, _ in VARIANTS
+                if variant not in (FreshHidden, IdleRowsKept, IdleRowsOnZero)],
     "history": [StaleHistory, DelayPlusOne, WrappedNeighbour],
+    "carried": [FreshHidden, IdleRowsKept, IdleRowsOnZero, EarlyResult, LateResult, WrappedNeighbour],
 }
 
 

@@ -15,7 +15,7 @@ import program as pg
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES_DIRECTORY = REPOSITORY / "tests" / "cases"
-CASE_NAMES = ["biased", "corners", "history"]
+CASE_NAMES = ["biased", "corners", "history", "carried"]
 ALL_VALID = (1 << dm.ANTENNAS) - 1
 
 
@@ -171,14 +171,12 @@ def test_raw_with_other_distance():
     assert model.evaluate(model.decode_program(words), layers, [1234] + [0] * 11) == (8192, 0)
 
 
-def test_undefined_entry_read_raises():
-    words = program_words({0: [entry(0x38, 12)]})
+def test_hidden_entries_read_zero_before_any_write():
+    words = program_words({0: [entry(0x38, 12), entry(0x38, 15)]})
     layers = [dm.Layer(terms=1, rounds=1, shift=9, output=True)]
-    try:
-        run_one_program(words, layers, [0] * 12)
-    except dm.UndefinedRead:
-        return
-    raise AssertionError("read of entry 12 before its write was accepted")
+    assert run_one_program(words, layers, [5] * 12) == (0, 0)
+    model = dm.DpdModel()
+    assert model.evaluate(model.decode_program(words), layers, [5] * 12, (700, 0, 0, -900)) == (700, -900)
 
 
 def test_hidden_slots_without_neuron_write_zero():
@@ -299,6 +297,98 @@ def test_quantized_network_close_to_float():
           f"rms error against the float weights {100 * relative:.2f} %")
     assert worst_exact <= 4
     assert relative < 0.05
+
+
+# block formation
+
+def block_sizes(cycles):
+    return [len(block) for block in dm.form_blocks(cycles)]
+
+
+def test_blocks_close_at_four_groups():
+    assert dm.form_blocks([0, 8, 16, 24]) == [[0, 1, 2, 3]]
+    assert block_sizes([0, 8, 16, 24, 32]) == [4, 1]
+    assert block_sizes([8 * n for n in range(12)]) == [4, 4, 4]
+
+
+def test_blocks_close_on_timeout():
+    assert block_sizes([0]) == [1]
+    assert block_sizes([0, 24]) == [2]
+    assert block_sizes([0, 26]) == [2]
+    assert block_sizes([0, 27]) == [1, 1]
+    assert block_sizes([0, 100, 124, 300]) == [1, 2, 1]
+
+
+def test_blocks_wait_for_running_block():
+    # Every 10 cycles each block stays open until the running one nears its end,
+    # which mostly closes it with three groups and lets every fifth take four.
+    sizes = block_sizes([10 * n for n in range(43)])
+    print(f"    block sizes {sizes}")
+    assert sizes == [3, 3, 3, 3, 4, 3, 3, 3, 4, 3, 3, 3, 4, 1]
+
+
+# carried window entries
+
+# Layer 0 adds 2048 to entries 12 and 13 after reading them, and the output
+# layer gives the values that the block found there.
+COUNTING_WORDS = program_words({
+    0: [entry(0x38, 12), entry(0x38, 13)],
+    1: [entry(0x20, bias=True), entry(0x20, bias=True)],
+    2: [entry(0x38, 12), entry(0x38, 13)],
+})
+COUNTING_LAYERS = [dm.Layer(terms=2, rounds=1, base=12, shift=9).encode(),
+                   dm.Layer(terms=5, rounds=1, shift=9, output=True).encode()]
+
+
+def counting_outputs(cycles, resets=()):
+    registers = configured_registers(1, [COUNTING_WORDS] * dm.ANTENNAS, COUNTING_LAYERS)
+    groups = random_groups(random.Random(8), len(cycles))
+    stream = [(cycle, ALL_VALID, dm.pack_group(samples)) for cycle, samples in zip(cycles, groups)]
+    model = dm.DpdModel(registers)
+    result = model.run(stream, resets=resets)
+    return [dm.unpack_group(output.data)[3] for output in result.outputs], model
+
+
+def test_hidden_entries_carry_from_block_to_block():
+    outputs, _ = counting_outputs([200 * n for n in range(5)])
+    assert outputs == [(2048 * n, 2048 * n) for n in range(5)]
+
+    # every row counts its own blocks, rows without a group too
+    outputs, _ = counting_outputs([0, 8, 16, 24, 300, 600, 608, 616, 624])
+    assert outputs == [(0, 0)] * 4 + [(2048, 2048)] + [(4096, 4096)] * 4
+
+
+def test_compute_reset_clears_hidden_entries():
+    cycles = [0, 200, 400, 1000, 1200]
+    registers = configured_registers(1, [COUNTING_WORDS] * dm.ANTENNAS, COUNTING_LAYERS)
+    model = dm.DpdModel(registers)
+    stream = [(cycle, ALL_VALID, 0) for cycle in cycles]
+    writes = [(900, address, data) for address, data in
+              [(dm.layer_address(1, 0), COUNTING_LAYERS[0]), (dm.layer_address(1, 1), COUNTING_LAYERS[1]),
+               (dm.CONTROL, 1)]]
+    result = model.run(stream, resets=[(600, 700)], writes=writes)
+    assert [(o.group, dm.unpack_group(o.data)[0]) for o in result.outputs] == [
+        (0, (0, 0)), (1, (2048, 2048)), (2, (4096, 4096)), (0, (0, 0)), (1, (2048, 2048))]
+
+
+def test_row_without_group_runs_on_its_last_features():
+    # Layer 0 adds feature 0 to entry 12, and the output layer gives the old entry.
+    words = program_words({
+        0: [entry(0x38, 12)],
+        1: [entry(0x38, 0)],
+        2: [entry(0x38, 12)],
+    })
+    layers = [dm.Layer(terms=2, rounds=1, base=12, shift=9).encode(),
+              dm.Layer(terms=5, rounds=1, shift=9, output=True).encode()]
+    registers = configured_registers(1, [words] * dm.ANTENNAS, layers)
+    groups = [[(100 * (n + 1), 0)] * dm.ANTENNAS for n in range(9)]
+    cycles = [0, 8, 16, 24, 300, 600, 608, 616, 624]
+    stream = [(cycle, ALL_VALID, dm.pack_group(samples)) for cycle, samples in zip(cycles, groups)]
+    result = dm.DpdModel(registers).run(stream)
+    found = [dm.unpack_group(output.data)[5][0] for output in result.outputs]
+
+    # rows 1 to 3 ran the lone block on the features of groups 1 to 3
+    assert found == [0, 0, 0, 0, 100, 100 + 500, 2 * 200, 2 * 300, 2 * 400]
 
 
 # sample stream
@@ -480,6 +570,10 @@ def test_case_corners_matches_model():
 
 def test_case_history_matches_model():
     check_case_files("history")
+
+
+def test_case_carried_matches_model():
+    check_case_files("carried")
 
 
 def main():

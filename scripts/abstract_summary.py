@@ -56,7 +56,7 @@ def read_lef(path):
     return size, pins, obstructions
 
 
-# area of a union of rectangles
+# measure the area of a union of rectangles
 def union_area(boxes):
     xs = sorted({value for box in boxes for value in (box[0], box[2])})
     total = 0.0
@@ -107,12 +107,12 @@ def main():
         area = union_area(outline)
         print(f"abstract: outline {area:.1f} um2 of the {width * height:.1f} um2 bounding box")
 
-        # obstructions per layer, as a share of the outline
+        # report the obstructions per layer, as a share of the outline
         for layer, boxes in obstructions.items():
             share = 100 * union_area(boxes) / area
             print(f"abstract: obstruction {layer} {len(boxes)} rectangles {share:.1f}% of the outline")
 
-        # signal pins by layer and edge, supply shapes by layer
+        # count the signal pins by layer and edge, and the supply shapes by layer
         sides = collections.Counter()
         supplies = collections.Counter()
         for name, pin in pins.items():

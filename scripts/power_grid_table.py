@@ -160,6 +160,7 @@ def patterns(units, straps, boxes):
     return found
 
 
+# format a length in microns without trailing zeros
 def microns(value, units):
     return f"{value / units:.3f}".rstrip("0").rstrip(".")
 
@@ -194,6 +195,7 @@ def level_rows(level, units, straps, boxes):
     return rows
 
 
+# lay the rows out as a simple reStructuredText table
 def table(rows):
     header = ["Level", "Layer", "Net", "Direction", "Width", "Pitch", "First centre", "Straps", "Where"]
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]

@@ -42,7 +42,7 @@ def read_lefs(paths):
     return masters, sites
 
 
-# area of a polygon given by its corners, or of a rectangle by two of them
+# measure a polygon given by its corners, or a rectangle by two of them
 def polygon_area(points):
     if len(points) == 2:
         (x1, y1), (x2, y2) = points

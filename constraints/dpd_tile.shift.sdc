@@ -18,6 +18,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# clock-path transition
+# The trees are built to 75 ps at SS, which keeps the registers' clock pins
+# under the 60 ps that sign-off allows at TT (Specification, Clock trees).
+set_max_transition 75 -clock_path [all_clocks]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -17,6 +17,11 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 # gates open on their functional enable alone.
 set_case_analysis 0 [get_ports scan_en]
 
+# clock-path transition
+# The trees are built to 75 ps at SS, which keeps the registers' clock pins
+# under the 60 ps that sign-off allows at TT (Specification, Clock trees).
+set_max_transition 75 -clock_path [all_clocks]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]

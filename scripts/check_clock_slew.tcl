@@ -21,7 +21,8 @@ foreach line [split [read $file] \n] {
 close $file
 if {$limit eq ""} {
   puts "clock slew: $sdc sets no clock-path limit"
-  exit 0
+  puts "clock slew: FAILED"
+  exit 1
 }
 puts "clock slew: $level at $corner against $limit ps from $sdc"
 

@@ -244,17 +244,22 @@ clock-slew-$(basename $(notdir $(2)))-$(3): $$(if $$(filter top,$(1)),$$(TOP_LAY
 endef
 $(foreach sdc,$(SLEW_LIMITED),$(foreach corner,$(SLEW_CORNERS),$(eval $(call slew_part,$(if $(findstring dpd_top,$(sdc)),top,tile),$(sdc),$(corner)))))
 
+# Every mode's constraint file of both levels must set the limit.
+SLEW_MODES := $(wildcard constraints/dpd_*.sdc)
 clock-slew:
-ifeq ($(SLEW_LIMITED),)
-	@echo "clock slew: no limit is set (no constraint file uses set_max_transition -clock_path)"
+ifneq ($(sort $(SLEW_LIMITED)),$(sort $(SLEW_MODES)))
+	@echo "clock slew: no clock-path limit in $(filter-out $(SLEW_LIMITED),$(SLEW_MODES))"
+	@echo "clock slew: FAILED"
+	@exit 1
 else
 	MAKE="$(MAKE)" scripts/run_parts.sh $(SLEW_PARTS)
 endif
 
-# the tile with a clock-path limit of 1 ps
+# the tile with a clock-path limit of 1 ps, and with no limit
 clock-slew-bad: $(TILE_LAYOUT_FILES)
 	@mkdir -p $(CHECKS)/clock-slew-bad
 	$(call EXPECT_FAILURE,clock slew,$(call CLOCK_SLEW,tile,tests/cases/checks/clock_slew_limit.sdc,SS,$(CHECKS)/clock-slew-bad/tile-func-SS),clock slew: FAILED)
+	$(call EXPECT_FAILURE,clock slew without a limit,$(call CLOCK_SLEW,tile,tests/cases/checks/clock_slew_no_limit.sdc,SS,$(CHECKS)/clock-slew-bad/tile-no-limit-SS),clock slew: FAILED)
 
 .PHONY: clock-slew clock-slew-bad
 

@@ -111,10 +111,8 @@ $(eval $(call tile_stage,drt,$(TILE)/grt/grt.odb,$(TILE_BACK)))
 route-tile: drt-tile
 .PHONY: route-tile
 
-# timing ECO on the routed tile, from sign-off's parasitics where they are of
-# this layout
-export ECO_PARASITICS ?= build/signoff/tile-full/parasitics
-$(eval $(call tile_stage,eco,$(TILE)/drt/drt.odb,$(TILE_BACK) $(wildcard $(ECO_PARASITICS)/../report.json)))
+# timing ECO on the routed tile, from the routed stage's extraction
+$(eval $(call tile_stage,eco,$(TILE)/drt/drt.odb,$(TILE_BACK)))
 
 # final database, netlist, parasitics, abstract, timing views and GDS
 # Each corner's timing view is written in a session of its own.

@@ -12,34 +12,11 @@ set routed_name [file rootname [file tail $routed]]
 tile_read_built $routed
 
 # read the parasitics of the routed tile
-# Sign-off's own extraction is taken where sign-off judged a DEF equal to
-# the routed stage's, as it does after an ECO that changed nothing.
-# Otherwise the routed stage's extraction stands in. Both come from other
-# sessions, because an extraction in this one would drop the router's
-# patches from the database that is written.
-proc judged_same_layout {signoff_dir routed_def} {
-  set report_file [file dirname $signoff_dir]/report.json
-  if {![file exists $report_file] || ![file exists $signoff_dir/SS.spef] || ![file exists $signoff_dir/FF.spef]} {
-    return 0
-  }
-  set handle [open $report_file]
-  set report [read $handle]
-  close $handle
-  set routed_sum [lindex [exec sha256sum $routed_def] 0]
-  foreach {all name sum} [regexp -all -inline {"([^"]+\.def)": "([0-9a-f]{64})"} $report] {
-    if {$sum eq $routed_sum} { return 1 }
-  }
-  return 0
-}
-set signoff_dir [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
-if {$signoff_dir ne "" && [judged_same_layout $signoff_dir $routed_dir/$routed_name.def]} {
-  read_spef -corner slow $signoff_dir/SS.spef
-  read_spef -corner fast $signoff_dir/FF.spef
-  set source "sign-off in $signoff_dir"
-} else {
-  read_spef $routed_dir/$routed_name.spef
-  set source "the routed stage"
-}
+# The routed stage's extraction is read, from another session, because an
+# extraction in this one would drop the router's patches from the database
+# that is written.
+read_spef $routed_dir/$routed_name.spef
+set source "the routed stage"
 report_parasitic_annotation
 puts "eco: parasitics from $source"
 

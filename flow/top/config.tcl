@@ -174,10 +174,22 @@ set cts_cluster_diameter 40
 # memories' clock pins
 # The tree builder would put the memories on a tree of their own, clocked
 # well before the registers. Their clock pins are taken off before the
-# tree, and each gets a buffer of its own after it, fed from the net above
-# the nearest leaf of the registers' tree.
+# tree, and each is hung on the registers' tree after it, through a branch
+# of buffers no longer than sram_clock_span apiece, from a net high enough
+# in the tree to clock the memory sram_clock_lead ahead of the registers'
+# mean at FF. The lead is the hold of the memories' inputs (Specification,
+# Clock trees).
 set sram_clock_pin clk
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_span 40
+set sram_clock_lead 50
+
+# clock-path slew
+# Tree buffers are sized up until their loads meet these aims at SS on the
+# placed estimate, which keeps the routed tree under the constraints' 75 ps.
+set clock_slew_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_trunk_slew_aim 50
+set clock_leaf_slew_aim 65
 
 # repair after the tree
 # Setup is repaired at SS and hold at FF. The margins cover the step from
@@ -217,6 +229,7 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # With nothing missed the stage passes the database on unchanged.
 set eco_setup_margin 10
 set eco_hold_margin 3
+set eco_clock_slew_aim 70
 
 # bumps
 # The top is fed from flip-chip bumps over its M9 straps. VDD and VSS
@@ -236,8 +249,9 @@ set bump_margin 8.0
 
 # drop estimate
 # The estimate solves each rail at the typical supply, fed at the bump
-# points as squares of drop_source_size, the width of an M9 strap. The
-# tile's power comes from its own sign-off report.
+# points as squares of drop_source_size, the width of an M9 strap. Each
+# tile is counted at 2 mW, above the 1.64 mW that the tile's sign-off
+# measured at the workload, so that the estimate reads no earlier run.
 set drop_supply_volts 0.70
 set drop_source_size 1.2
-set drop_tile_report build/signoff/tile-full/report.json
+set drop_tile_mw 2.0

@@ -73,14 +73,109 @@ proc net_driver {net} {
   return ""
 }
 
-# give each memory a clock buffer of its own beside the nearest leaf
-# The buffer stands beside the driver of the leaf of the memory's own clock
-# tree that is nearest the memory's clock pin, and is fed from the net
-# above that leaf, so the memory is clocked with the leaf's registers. The
-# wire to the memory and its pin load no register's clock, which would
-# otherwise slow the leaf's edges past the clock slew limit.
+# time the tree without the memories
+# The constraints are read again once the tree stands, which moves every
+# port budget to the registers' mean clock arrival.
+set ::clock_tree_built 1
+stage_read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# report the mean of a pin's early and late rising arrival at one corner
+proc rise_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+  return [expr {($early + $late) / 2}]
+}
+proc mean_register_arrival {corner} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
+    set time [rise_arrival $pin $corner]
+    if {$time ne ""} { lappend arrivals $time }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set register_mean_ff [mean_register_arrival ff]
+set memory_aim [expr {$register_mean_ff - $sram_clock_lead}]
+puts [format "cts: registers' mean clock arrival %.1f ps at FF, memories aimed at %.1f ps or earlier" \
+  $register_mean_ff $memory_aim]
+
+# list the nets from a leaf's parent up to the root of its tree
+# Only buffers are climbed, so a memory stays behind the clock gate that
+# it had and keeps the polarity of its leaf.
+proc tree_ancestors {leaf} {
+  set nets {}
+  set net [[[net_driver $leaf] findITerm A] getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $nets
+}
+
+# find the point of a net nearest to a location
+proc nearest_point {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 2]} { set best [list $px $py $distance] }
+  }
+  return $best
+}
+
+# build a memory's clock branch from a tree net to its clock pin
+# The branch is a buffer beside the pin, with repeaters every
+# sram_clock_span on the way from the nearest point of the net, so that no
+# wire of it is long enough to slow the edge past the clock-path limit.
+proc build_memory_branch {name source} {
+  global block db dbu sram_clock_pin sram_clock_buffer sram_clock_span branch_cells
+  set pin [[$block findInst $name] findITerm $sram_clock_pin]
+  $pin disconnect
+  if {[dict exists $branch_cells $name]} {
+    lassign [dict get $branch_cells $name] cells nets
+    foreach inst $cells { odb::dbInst_destroy $inst }
+    foreach net $nets { odb::dbNet_destroy $net }
+  }
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [nearest_point $source $pin_x $pin_y] start_x start_y distance
+  set stages [expr {max(1, int(ceil($distance / double($sram_clock_span * $dbu))))}]
+  set cells {}
+  set nets {}
+  set net $source
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$start_x + ($pin_x - $start_x) * $stage / $stages}]
+    set y [expr {$start_y + ($pin_y - $start_y) * $stage / $stages}]
+    set index [incr ::memory_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] clkbuf_memory_$index]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_memory_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lappend cells $buffer
+    lappend nets $output
+    set net $output
+  }
+  $pin connect $net
+  dict set branch_cells $name [list $cells $nets]
+  return [list $stages [expr {$distance / double($dbu)}]]
+}
+
+# hang each memory on the registers' tree ahead of the registers
+# Each memory starts from the net above the leaf nearest its clock pin and
+# climbs the tree one buffer at a time until its clock arrives at FF at
+# least sram_clock_lead before the registers' mean. Its inputs then meet
+# hold with few buffers (Specification, Clock trees).
 set dbu [$block getDbUnitsPerMicron]
-set added 0
+set memory_buffers 0
+set branch_cells {}
+set report [open $out/memory_clocks.txt w]
 dict for {name source} $memory_clocks {
   set pin [[$block findInst $name] findITerm $sram_clock_pin]
   set box [$pin getBBox]
@@ -94,32 +189,34 @@ dict for {name source} $memory_clocks {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
-      set best_driver $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} { stage_fail "no leaf of [$source getName] for the clock pin of $name" }
-  set parent [[$best_driver findITerm A] getNet]
-  incr added
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] clkbuf_memory_$added]
-  $buffer setLocation {*}[$best_driver getLocation]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_memory_$added]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts [format "cts: %s clocked from %s through its own buffer beside leaf %s, %.1f um away" \
-    $name [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  set level 0
+  foreach net [tree_ancestors $best] {
+    incr level
+    lassign [build_memory_branch $name $net] stages length
+    estimate_parasitics -placement
+    set arrival [rise_arrival [get_pins $name/$sram_clock_pin] ff]
+    set line [format "cts: %s from %s, %d up from leaf %s, %d buffers over %.1f um, %.1f ps at FF (%+.1f)" \
+      $name [$net getName] $level [$best getName] $stages $length $arrival [expr {$arrival - $register_mean_ff}]]
+    puts $line
+    if {$arrival <= $memory_aim} break
+  }
+  puts $report $line
+  if {$arrival > $memory_aim} {
+    puts [format "cts: %s stays %.1f ps behind its aim at the root of its tree" $name [expr {$arrival - $memory_aim}]]
+  }
 }
+close $report
 global_connect
 
-# time with the tree
-# The constraints are read again once the tree stands, which moves every
-# port budget to the registers' mean clock arrival.
-set ::clock_tree_built 1
-stage_read_sdc $::env(STAGE_SDC)
-set_propagated_clock [all_clocks]
+# size the tree's buffers for the clock-path limit
+# Buffers whose loads see a slew over their aim at SS are made larger, one
+# size a round. The trunk's aim lies well below the constraints' limit,
+# because routed trunk wires read up to 1.4 times slower than their estimate.
+top_repair_clock_slew $clock_trunk_slew_aim $clock_leaf_slew_aim 4 {estimate_parasitics -placement}
 estimate_parasitics -placement
 top_write_report $out/skew_before_repair.txt {report_clock_skew -digits 1}
 
@@ -147,17 +244,10 @@ top_write_report $out/skew.txt {report_clock_skew -digits 1}
 top_write_report $out/latency.txt {report_clock_latency -digits 1}
 
 # report each memory's clock arrival against the registers' mean
-proc rise_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
-  return [expr {($early + $late) / 2}]
-}
-set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
-set report [open $out/memory_clocks.txt w]
+set report [open $out/memory_clocks.txt a]
 foreach corner {ss ff} {
-  set arrivals [lmap pin $register_pins { set time [rise_arrival $pin $corner]; expr {$time eq "" ? [continue] : $time} }]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts $report [format "%s: registers' mean clock arrival %.1f ps over %d pins" $corner $mean [llength $arrivals]]
+  set mean [mean_register_arrival $corner]
+  puts $report [format "%s: registers' mean clock arrival %.1f ps" $corner $mean]
   dict for {name source} $memory_clocks {
     set time [rise_arrival [get_pins $name/$sram_clock_pin] $corner]
     puts $report [format "%s: %s %.1f ps (%+.1f)" $corner $name $time [expr {$time - $mean}]]

@@ -6,9 +6,8 @@ source flow/top/procs.tcl
 set out $::env(STAGE_OUT)
 file mkdir $out
 
-# take another feed pitch or tile report where one is given
+# take another feed pitch where one is given
 if {[info exists ::env(DROP_BUMP_PITCH)]} { set bump_pitch $::env(DROP_BUMP_PITCH) }
-if {[info exists ::env(DROP_TILE_REPORT)]} { set drop_tile_report $::env(DROP_TILE_REPORT) }
 
 # read the typical corner, where the drop is judged
 foreach lib [concat [kit_liberty TT] [top_macro_liberty TT]] { read_liberty $lib }
@@ -21,20 +20,15 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # give the macros their power
-# The memories take the estimates of the specification's limits, and each
-# tile the power of the tile's own sign-off run, where one has been made.
+# The memories take the estimates of the specification's limits, and the
+# tiles the figure of the top's settings.
 set limits [open signoff/dpd_top.limits.toml]
 regexp {macro_mw = \{([^\}]*)\}} [read $limits] -> entries
 close $limits
-set macro_mw {}
+set macro_mw [dict create $tile_master $drop_tile_mw]
 foreach entry [split $entries ,] {
   lassign [split $entry =] name value
   dict set macro_mw [string trim $name] [string trim $value]
-}
-if {[file exists $drop_tile_report]} {
-  set handle [open $drop_tile_report]
-  if {[regexp {"power_mw": ([-0-9.eE+]+)} [read $handle] -> tile_mw]} { dict set macro_mw $tile_master $tile_mw }
-  close $handle
 }
 set macro_total 0.0
 foreach inst [$block getInsts] {

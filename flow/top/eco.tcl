@@ -10,18 +10,11 @@ top_read_built $::env(STAGE_IN)
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
 # read the wires
-# Sign-off's own parasitics are read where a run left them, one file a
-# corner. Otherwise the routes are extracted here.
+# The routes are extracted here, so that the stage depends on nothing that
+# an earlier sign-off run left behind.
 proc read_wires {} {
-  set folder [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-  if {$folder ne "" && [file exists $folder/SS.spef] && [file exists $folder/FF.spef]} {
-    read_spef -corner ss $folder/SS.spef
-    read_spef -corner ff $folder/FF.spef
-    puts "eco: parasitics from $folder"
-  } else {
-    extract_parasitics -for_timing
-    puts "eco: parasitics extracted from the routes"
-  }
+  extract_parasitics -for_timing
+  puts "eco: parasitics extracted from the routes"
 }
 
 # count the misses of setup, hold, slew, load and port buffers
@@ -54,6 +47,7 @@ if {!$misses} {
 # they touched are routed again.
 remove_fillers
 global_route -start_incremental
+top_repair_clock_slew $eco_clock_slew_aim $eco_clock_slew_aim 1 {}
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]

@@ -201,3 +201,44 @@ proc top_bump_points {} {
   }
   return $bumps
 }
+
+# size up the clock tree's buffers whose loads see too slow an edge
+# Each round reads the slew at the loads of every buffer on a clock net,
+# at the slowest corner loaded, and gives each buffer over its aim the next
+# size of clock_slew_sizes. A buffer that drives registers is held to the
+# leaf aim, one that drives only buffers, gates and macros to the trunk aim.
+# The parasitics script runs before each round.
+proc top_repair_clock_slew {trunk_aim leaf_aim rounds parasitics} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sizes $::clock_slew_sizes
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    eval $parasitics
+    set resized 0
+    set worst 0.0
+    foreach inst [$block getInsts] {
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$index < 0} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set aim $trunk_aim
+      foreach iterm [$net getITerms] {
+        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { set aim $leaf_aim }
+      }
+      set slew 0.0
+      foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      set worst [expr {max($worst, $slew - $aim)}]
+      if {$slew <= $aim || $index == [llength $sizes] - 1} continue
+      $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr resized
+    }
+    puts [format "clock slew: round %d, worst %+.1f ps against the aim at a clock buffer's loads, %d buffers made larger" \
+      $round $worst $resized]
+    incr total $resized
+    if {!$resized} break
+  }
+  return $total
+}

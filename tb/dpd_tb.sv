@@ -48,12 +48,14 @@ module dpd_tb;
   real ring_period_ns = 8.0;
   real ring_phase_ns = 1.3;
   bit trace = 0;
+  bit keep_carried = 0;
 
   function automatic void read_options();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
     trace = $test$plusargs("trace");
+    keep_carried = $test$plusargs("keep_carried");
   endfunction
 
   // clocks
@@ -184,6 +186,7 @@ module dpd_tb;
     int switch_ref;
     bit optional;
     bit known;
+    bit file_only;
   } expect_t;
 
   expect_t expected [longint];
@@ -242,36 +245,171 @@ module dpd_tb;
     return features;
   endfunction
 
-  // every antenna of one group on one set
-  function automatic logic [255:0] group_expect(int group, int set, output bit known);
+  // Window entries 12 to 15 of each tile and row, and the features that each
+  // row holds for a block in which it has no group. The bench knows the row of
+  // a group only while a run places its groups in blocks of declared sizes.
+  logic [63:0] carried [ANTENNAS][4];
+  logic [3:0] carried_known [ANTENNAS][4];
+  logic [FEATURES*16-1:0] held [ANTENNAS][4];
+  bit held_known [4];
+  int placed_sizes [$];
+  int placed_size = 0;
+  int placed_row = 0;
+  int carried_nonzero_reads = 0;
+  int carried_zero_reads = 0;
+
+  function automatic void clear_held();
+    for (int s = 0; s < 4; s++) begin
+      for (int a = 0; a < ANTENNAS; a++) held[a][s] = '0;
+      held_known[s] = 1;
+    end
+  endfunction
+
+  function automatic void clear_rows();
+    for (int a = 0; a < ANTENNAS; a++) begin
+      for (int s = 0; s < 4; s++) begin
+        carried[a][s] = '0;
+        carried_known[a][s] = '1;
+      end
+    end
+    clear_held();
+  endfunction
+
+  // values of entries 12 to 15 that every row of a tile shares
+  function automatic void shared_carried(int a, output logic [63:0] value, output logic [3:0] known);
+    value = carried[a][0];
+    known = carried_known[a][0];
+    for (int s = 1; s < 4; s++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (!carried_known[a][s][e] || carried[a][s][16*e +: 16] != value[16*e +: 16]) known[e] = 0;
+      end
+    end
+  endfunction
+
+  // A group that the bench cannot place may change entries 12 to 15 of any row.
+  function automatic void forget_carried(int set);
+    logic [3:0] entries;
+    entries = hidden_writes(packed_layers(set));
+    for (int a = 0; a < ANTENNAS; a++) begin
+      for (int s = 0; s < 4; s++) carried_known[a][s] &= ~entries;
+    end
+  endfunction
+
+  // every antenna of one group on one set, in a known row or (row -1) in any;
+  // a known row takes the results into the carried entries
+  function automatic logic [255:0] group_expect(int group, int set, int row, output bit known, output bit carried_ok);
     logic [255:0] result;
     logic [4*32-1:0] layers;
     int words;
+    bit has_output;
+    bit read_any;
+    bit read_nonzero;
     known = 1;
+    carried_ok = 1;
     result = '0;
     layers = packed_layers(set);
     words = table_words(layers);
     if (!table_valid(layers)) words = 0;
-    if (words == 0 || !layers[32*(table_layers(layers)-1)+20]) return '0;
+    if (row >= 0) begin
+      for (int a = 0; a < ANTENNAS; a++) held[a][row] = features_of(a, group, set);
+      held_known[row] = 1;
+    end else begin
+      for (int s = 0; s < 4; s++) held_known[s] = 0;
+    end
+    if (words == 0) return '0;
+    has_output = layers[32*(table_layers(layers)-1)+20];
+    read_any = 0;
+    read_nonzero = 0;
     for (int a = 0; a < ANTENNAS; a++) begin
       logic [WORDS*64-1:0] weights;
+      logic [63:0] hidden;
+      logic [3:0] hidden_known;
+      logic [63:0] after;
+      logic [3:0] after_known;
+      logic [31:0] value;
       bit undefined;
+      bit carried_read;
+      bit weights_known;
       weights = '0;
+      weights_known = 1;
       for (int w = 0; w < words; w++) begin
-        if (!model_weight_known[a][set][w]) known = 0;
+        if (!model_weight_known[a][set][w]) weights_known = 0;
         weights[64*w +: 64] = model_weight[a][set][w];
       end
-      result[32*a +: 32] = run_program(layers, weights, features_of(a, group, set), undefined);
-      if (undefined) known = 0;
+
+      // Without an output layer the output is zero whatever the bank holds.
+      if (!weights_known) begin
+        if (has_output) known = 0;
+        if (row >= 0) carried_known[a][row] &= ~hidden_writes(layers);
+        continue;
+      end
+      if (row >= 0) begin
+        hidden = carried[a][row];
+        hidden_known = carried_known[a][row];
+      end else begin
+        shared_carried(a, hidden, hidden_known);
+      end
+      value = run_program(layers, weights, features_of(a, group, set), hidden, hidden_known, after, after_known,
+                          undefined, carried_read);
+      if (has_output) result[32*a +: 32] = value;
+      if (undefined) carried_ok = 0;
+      if (carried_read) read_any = 1;
+      if (carried_read && hidden != '0) read_nonzero = 1;
+      if (row >= 0) begin
+        carried[a][row] = after;
+        carried_known[a][row] = after_known;
+      end
     end
+    if (read_nonzero) carried_nonzero_reads++;
+    else if (read_any) carried_zero_reads++;
     return result;
+  endfunction
+
+  // Rows without a group run the block's program on the features they hold.
+  function automatic void run_idle_rows(int set, int first_row);
+    logic [4*32-1:0] layers;
+    int words;
+    layers = packed_layers(set);
+    words = table_words(layers);
+    if (!table_valid(layers) || words == 0) return;
+    for (int s = first_row; s < 4; s++) begin
+      if (!held_known[s]) fail($sformatf("bench: row %0d runs without a group on features the bench cannot place", s));
+    end
+    for (int a = 0; a < ANTENNAS; a++) begin
+      logic [WORDS*64-1:0] weights;
+      bit weights_known;
+      weights = '0;
+      weights_known = 1;
+      for (int w = 0; w < words; w++) begin
+        if (!model_weight_known[a][set][w]) weights_known = 0;
+        weights[64*w +: 64] = model_weight[a][set][w];
+      end
+      if (!weights_known) begin
+        for (int s = first_row; s < 4; s++) carried_known[a][s] &= ~hidden_writes(layers);
+        continue;
+      end
+      for (int s = first_row; s < 4; s++) begin
+        logic [63:0] after;
+        logic [3:0] after_known;
+        bit undefined;
+        bit carried_read;
+        void'(run_program(layers, weights, held[a][s], carried[a][s], carried_known[a][s], after, after_known,
+                          undefined, carried_read));
+        if (undefined) fail($sformatf("bench: row %0d of tile %0d runs without a group on entries it cannot know", s, a));
+        carried[a][s] = after;
+        carried_known[a][s] = after_known;
+      end
+    end
   endfunction
 
   function automatic void take_group(longint t);
     expect_t record;
     bit known_old;
     bit known_new;
+    bit carried_old;
+    bit carried_new;
     int group;
+    int row;
     group = history.size();
     history.push_back(in_data);
     history_cycle.push_back(t);
@@ -284,22 +422,52 @@ module dpd_tb;
     record.optional = 0;
     record.switch_ref = -1;
     record.two = 0;
+    record.file_only = 0;
+
+    // row of the group when the run places its blocks
+    row = -1;
+    if (placed_size == 0 && placed_sizes.size() > 0) begin
+      placed_size = placed_sizes.pop_front();
+      placed_row = 0;
+    end
+    if (placed_size > 0) begin
+      row = placed_row;
+      if (switch_open) fail($sformatf("bench: placed group %0d taken while a set switch is open", group));
+    end
+
     if (switch_open) begin
-      record.expect_old = group_expect(group, switch_old, known_old);
-      record.expect_new = group_expect(group, switch_new, known_new);
+      record.expect_old = group_expect(group, switch_old, row, known_old, carried_old);
+      record.expect_new = group_expect(group, switch_new, row, known_new, carried_new);
       record.set_old = switch_old;
       record.set_new = switch_new;
       record.two = 1;
       record.switch_ref = switch_id;
       record.known = known_old && known_new;
+      carried_old = carried_old && carried_new;
     end else begin
-      record.expect_old = group_expect(group, model_selected, known_old);
+      record.expect_old = group_expect(group, model_selected, row, known_old, carried_old);
       record.expect_new = record.expect_old;
       record.set_old = model_selected;
       record.set_new = model_selected;
       record.known = known_old;
     end
     if (!record.known) fail($sformatf("bench: group %0d uses a weight word that was never loaded", group));
+
+    // The vector files give what the bench cannot, for groups it does not place.
+    if (!carried_old) begin
+      if (vector_active && row < 0) record.file_only = 1;
+      else fail($sformatf("bench: group %0d reads window entries 12 to 15 that the bench cannot place in a row", group));
+    end
+    if (row < 0) begin
+      forget_carried(record.set_old);
+      forget_carried(record.set_new);
+    end else begin
+      placed_row++;
+      if (placed_row == placed_size) begin
+        run_idle_rows(model_selected, placed_size);
+        placed_size = 0;
+      end
+    end
     expected[t + LATENCY] = record;
     last_taken = t;
   endfunction
@@ -316,6 +484,10 @@ module dpd_tb;
     end
     missed.delete();
     clear_register_model();
+    if (keep_carried) clear_held();
+    else clear_rows();
+    placed_sizes.delete();
+    placed_size = 0;
     history.delete();
     history_cycle.delete();
     group_output.delete();
@@ -404,8 +576,8 @@ module dpd_tb;
       if (out_valid == 8'hFF) begin
         bit match_old;
         bit match_new;
-        match_old = (out_data == record.expect_old);
-        match_new = record.two && (out_data == record.expect_new);
+        match_old = (out_data == record.expect_old) || record.file_only;
+        match_new = record.two && (out_data == record.expect_new) && !record.file_only;
         if (record.two && switch_resolved.exists(record.switch_ref) && switch_resolved[record.switch_ref] &&
             !switch_accepted[record.switch_ref]) match_new = 0;
         if (!match_old && !match_new) begin
@@ -1359,6 +1531,29 @@ module dpd_tb;
     image_words = 2;
   endfunction
 
+  // Layer 0 reads entries 12 to 15 before it writes them, keeping a share of
+  // each, and the output layer reads them before and after that write, 9 words.
+  function automatic logic [7:0] code_of_exponents(int low, int high);
+    return {1'($urandom_range(0, 1)), 4'($urandom_range(low, high)), 3'($urandom_range(0, 7))};
+  endfunction
+
+  function automatic void make_carry_program();
+    clear_image();
+    image_taps_own = {8'($urandom_range(0, 9)), 8'($urandom_range(0, 9)), 8'($urandom_range(0, 9)), 8'(0)};
+    image_taps_neighbour = {16'h0, 8'($urandom_range(0, 9)), 8'($urandom_range(0, 9))};
+    image_layers[0] = layer_word(3, 1, 12, 9, 0, 0);
+    image_layers[1] = layer_word(6, 1, 0, 9, 0, 1);
+    for (int a = 0; a < ANTENNAS; a++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        image_weights[a][0][16*j +: 16] = weight_entry(code_of_exponents(5, 6), 12 + j, 0);
+        image_weights[a][1][16*j +: 16] = weight_entry(code_of_exponents(4, 6), $urandom_range(0, FEATURES - 1), 0);
+        image_weights[a][2][16*j +: 16] = weight_entry(code_of_exponents(3, 5), 0, 1);
+        for (int w = 3; w < 9; w++) image_weights[a][w][16*j +: 16] = weight_entry(code_of_exponents(1, 3), 12 + (w - 3 + j) % 4, 0);
+      end
+    end
+    image_words = 9;
+  endfunction
+
   // one weight word: low half, then the posting high half
   task automatic post_weight(logic [63:0] word, bit strict);
     logic [1:0] status;
@@ -1514,6 +1709,19 @@ module dpd_tb;
     while (!traffic_stop) begin
       stream(8, 9);
       for (int i = 0; i < 400 && !traffic_stop; i++) idle(1);
+    end
+  endtask
+
+  // Blocks of the given sizes, each of groups 8 cycles apart and followed by a
+  // pause in which it closes on its timeout and runs, so that the bench knows
+  // the row of every group.
+  localparam int BLOCK_PAUSE = 72;
+
+  task automatic placed_blocks(int sizes [$]);
+    foreach (sizes[i]) placed_sizes.push_back(sizes[i]);
+    foreach (sizes[i]) begin
+      stream(sizes[i], SPACING);
+      idle(BLOCK_PAUSE);
     end
   endtask
 
@@ -1782,6 +1990,7 @@ module dpd_tb;
     run_case("biased");
     run_case("corners");
     run_case("history");
+    run_case("carried");
     note($sformatf("%0d lines compared against the files, %0d mismatches", output_checks, vector_mismatches));
   endtask
 
@@ -2515,6 +2724,62 @@ module dpd_tb;
     end
     ring_hold_until = 0;
     stream(20, SPACING);
+    carried_entries();
+  endtask
+
+  // select a set and wait until no group can take the old one
+  task automatic quiet_select(int set);
+    select_set(set);
+    wait_cycles(64);
+  endtask
+
+  // Entries 12 to 15 carry from block to block in every row, rows without a
+  // group update theirs, and a compute reset in mid-traffic clears them.
+  task automatic carried_entries();
+    int nonzero_before;
+    int zero_before;
+    note("entries 12 to 15 carried across blocks of one to four groups and a set switch");
+    make_bias_program();
+    load_set(3, 0);
+    make_carry_program();
+    load_set(2, 0);
+    quiet_select(2);
+    nonzero_before = carried_nonzero_reads;
+    placed_blocks('{4, 1, 4, 2, 4, 3, 4});
+    quiet_select(3);
+    placed_blocks('{4, 1});
+    quiet_select(2);
+    placed_blocks('{2, 4, 4});
+    if (carried_nonzero_reads == nonzero_before) fail("no placed group read a nonzero carried entry");
+
+    note("compute reset while blocks of four flow, then blocks that read entries 12 to 15 first");
+    traffic_stop = 0;
+    fork
+      while (!traffic_stop) placed_blocks('{4});
+      begin
+        wait_groups(groups_taken + 10);
+        fork
+          compute_reset(RESET_CYCLES);
+        join_none
+        while (!compute_in_reset) @(negedge clk);
+        wait_cycles(RESET_CYCLES / 2);
+        traffic_stop = 1;
+      end
+    join
+    while (compute_in_reset) @(negedge clk);
+    placed_sizes.delete();
+    placed_size = 0;
+    wait_ready();
+    load_set(2, 0);
+    quiet_select(2);
+    zero_before = carried_zero_reads;
+    nonzero_before = carried_nonzero_reads;
+    placed_blocks('{2, 4, 1, 4});
+    if (carried_zero_reads == zero_before) fail("no group after the reset read a carried entry as zero");
+    if (carried_nonzero_reads == nonzero_before) fail("no group after the reset read a carried entry left by an earlier block");
+    note($sformatf("%0d groups read a nonzero carried entry, %0d read carried entries that were all zero",
+                   carried_nonzero_reads, carried_zero_reads));
+    drain_outputs();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2686,6 +2951,7 @@ module dpd_tb;
     read_options();
     void'($urandom(seed));
     clear_register_model();
+    clear_rows();
     case (test_name)
       "workload": run_workload();
       "linerate": run_linerate();

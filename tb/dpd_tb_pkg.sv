@@ -156,12 +156,18 @@ package dpd_tb_pkg;
   endfunction
 
   // Walk one program word by word for one sample row. Results of a round ending
-  // at word w become visible at word w+5; earlier reads see the old entry.
+  // at word w become visible at word w+5; earlier reads see the old entry, which
+  // for entries 12 to 15 is the value that the row carried into the block. A read
+  // with a nonzero weight of an entry not marked known sets undefined.
   function automatic logic [31:0] run_program(logic [4*32-1:0] layers, logic [WORDS*64-1:0] weights,
-                                              logic [FEATURES*16-1:0] features, output bit undefined);
+                                              logic [FEATURES*16-1:0] features,
+                                              logic [63:0] hidden, logic [3:0] hidden_known,
+                                              output logic [63:0] hidden_after, output logic [3:0] after_known,
+                                              output bit undefined, output bit carried_read);
     /*verilator no_inline_task*/
     int window [16];
     bit defined [16];
+    bit written [16];
     int write_word [128];
     int write_entry [128];
     int write_value [128];
@@ -172,14 +178,21 @@ package dpd_tb_pkg;
     int out_i;
     int out_q;
     undefined = 0;
+    carried_read = 0;
     out_i = 0;
     out_q = 0;
     writes = 0;
     applied = 0;
     word = 0;
     for (int e = 0; e < 16; e++) begin
-      window[e] = (e < FEATURES) ? int'($signed(features[16*e +: 16])) : 0;
-      defined[e] = (e < FEATURES);
+      if (e < FEATURES) begin
+        window[e] = int'($signed(features[16*e +: 16]));
+        defined[e] = 1;
+      end else begin
+        window[e] = int'($signed(hidden[16*(e-FEATURES) +: 16]));
+        defined[e] = hidden_known[e-FEATURES];
+      end
+      written[e] = 0;
     end
     count = table_layers(layers);
     for (int l = 0; l < count; l++) begin
@@ -207,6 +220,7 @@ package dpd_tb_pkg;
           while (applied < writes && write_word[applied] <= word) begin
             window[write_entry[applied]] = write_value[applied];
             defined[write_entry[applied]] = 1;
+            written[write_entry[applied]] = 1;
             applied++;
           end
           entry_word = weights[64*word +: 64];
@@ -218,7 +232,10 @@ package dpd_tb_pkg;
               operand = BIAS_OPERAND;
             end else begin
               operand = window[entry[7:4]];
-              if (!defined[entry[7:4]]) undefined = 1;
+              if (entry[14:8] != 0) begin
+                if (!defined[entry[7:4]]) undefined = 1;
+                if (entry[7:4] >= FEATURES && !written[entry[7:4]]) carried_read = 1;
+              end
             end
             acc[j] += weight_term(entry[15:8], operand);
           end
@@ -239,7 +256,36 @@ package dpd_tb_pkg;
         end
       end
     end
+
+    // every write of the block lands before the next block starts
+    while (applied < writes) begin
+      window[write_entry[applied]] = write_value[applied];
+      defined[write_entry[applied]] = 1;
+      applied++;
+    end
+    for (int e = FEATURES; e < 16; e++) begin
+      hidden_after[16*(e-FEATURES) +: 16] = 16'(window[e]);
+      after_known[e-FEATURES] = defined[e];
+    end
     return {16'(out_i), 16'(out_q)};
+  endfunction
+
+  // entries 12 to 15 that a table's hidden layers write, whatever the weights
+  function automatic logic [3:0] hidden_writes(logic [4*32-1:0] layers);
+    /*verilator no_inline_task*/
+    logic [3:0] entries;
+    entries = '0;
+    for (int l = 0; l < table_layers(layers); l++) begin
+      if (layers[32*l+20]) continue;
+      for (int r = 0; r < int'(layers[32*l+6 +: 4]); r++) begin
+        for (int j = 0; j < SLOTS; j++) begin
+          int entry;
+          entry = (int'(layers[32*l+10 +: 4]) + SLOTS * r + j) % 16;
+          if (entry >= FEATURES) entries[entry-FEATURES] = 1;
+        end
+      end
+    end
+    return entries;
   endfunction
 
   // random E4M3 code, weighted towards corners

@@ -71,6 +71,37 @@ Target                   What it checks                                       In
                          says that none is set.
 =======================  ===================================================  ==========================  ================================
 
+Testbench and reference model
+-----------------------------
+
+The sign-off command runs the top-level testbench on the RTL and on the netlists, and draws its mutants
+against it. The bench drives ``dpd_top`` at its ports only and checks every output sample against a
+scoreboard written from Interface. Its runs are listed below, and the Top-level testbench guide gives what
+each covers, how the scoreboard predicts outputs (section Checking) and which mutants survive (section
+Surviving mutants). The Reference model guide describes the model and its vector cases. ``make bench`` runs
+every run in the simulator, and ``make model-check`` runs the model's self-checks and replays the committed
+vectors.
+
+============  =====================================================================================
+Run           Main content
+============  =====================================================================================
+``workload``  full-rate stream for throughput and power, weight posts during the stream
+``linerate``  bursts at the line rate, a lone sample, a set loaded during traffic
+``vectors``   the model's cases ``biased``, ``corners``, ``history`` and ``carried``, line by line
+``sets``      set selection, refusals, table limits and switches in mid-traffic
+``capture``   capture, readout, ECC injection and counters
+``errors``    framing errors, overruns and their counters
+``resets``    each reset alone and together, in mid-traffic and in every cycle of an access, and
+              window entries 12 to 15 read before each block writes them, across blocks of one to
+              four groups, a set switch and a compute reset in mid-traffic
+``ring``      packets, refusals, forwarding under load
+============  =====================================================================================
+
+Window entries 12 to 15 keep their value from block to block (Output function in Interface), so a wrong
+reset of them shows only in a program that reads them before a block writes them. The ``resets`` run and the
+``carried`` case hold such programs, and ``+keep_carried``, which keeps the entries over a compute reset in the
+scoreboard, makes ``resets`` fail.
+
 Lane stages
 -----------
 

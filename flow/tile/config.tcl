@@ -84,11 +84,14 @@ set check_items {
 # The clock is routed on M4 to M6 and estimated as M5 wire, whose resistance
 # is well under the platform's default clock estimate. The skew bound keeps
 # the registers at the ports near the mean arrival that their budgets count
-# from.
+# from. Leaves aim at 40 ps at the registers, inside the constraints' 75 ps
+# clock-path limit, which the tree builder would otherwise aim at. Leaves at
+# 58 ps left the tile 35 ps slower, which stopped the leakage recovery below.
 set cts_wire_layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_max_skew 25
+set cts_max_slew 40
 
 # timing repair behind the tree, in ps
 set repair_setup_margin 10
@@ -121,8 +124,10 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # ECO on the routed tile, in ps
+# The ECO repairs hold up to 8 ps, because flat timing at the top reads hold
+# inside a tile some 5 ps worse than the tile's own timing does.
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 8
 
 # supply feeds for sign-off's drop analysis
 # The top joins each M6 strap to the M8 strap laid over it with single cuts

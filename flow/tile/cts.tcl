@@ -21,7 +21,8 @@ puts "cts: removed [tile_remove_dead_cells] cells that drive nothing"
 
 # build the tree through the lane and window clock gates
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}[pnr_clock_tree_options $cts_max_skew]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_slew $cts_max_slew \
+  {*}[pnr_clock_tree_options $cts_max_skew]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1

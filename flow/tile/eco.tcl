@@ -31,8 +31,8 @@ set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
   + [sta::max_fanout_violation_count]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
 
-# leave the database as it is when nothing is violated
-if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+# leave the database as it is when every margin is met
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $limits == 0} {
   puts "eco: nothing to repair, the routed database is kept"
   foreach suffix {odb def spef} { file copy -force $routed_dir/$routed_name.$suffix $out/eco.$suffix }
   foreach name [list $design_top.v figures.txt] { file copy -force $routed_dir/$name $out/$name }

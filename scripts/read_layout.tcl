@@ -2,8 +2,10 @@
 
 # read_layout reads the kit's Liberty files of one corner, the level's
 # netlist and its parasitics. The top links over the tile's netlist, and each
-# tile copy reads the tile's parasitics under its own instance path. The files
-# come from the LAYOUT_* variables of the environment.
+# tile copy reads the tile's parasitics under its own instance path. The
+# level top_views links the top over the tile's timing view of the corner
+# from LAYOUT_TILE_VIEWS instead, as the top's sign-off does. The files come
+# from the LAYOUT_* variables of the environment.
 source flow/common/kit.tcl
 source flow/top/config.tcl
 
@@ -11,9 +13,30 @@ proc read_layout {level corner} {
   # read the corner's libraries, quietly
   # The kit's Liberty files repeat two harmless warnings by the hundred.
   suppress_msg 1212 1140
-  foreach lib [concat [kit_liberty $corner] [expr {$level eq "top" ? $::sram_libs : {}}]] { read_liberty $lib }
+  foreach lib [concat [kit_liberty $corner] [expr {$level in {top top_views} ? $::sram_libs : {}}]] { read_liberty $lib }
+  if {$level eq "top_views"} {
+    set view $::env(LAYOUT_TILE_VIEWS)/${::tile_master}_[string tolower $corner].lib
+    read_liberty $view
+    if {[llength [get_lib_cells -quiet */$::tile_master]] != 1} {
+      puts "FAIL: $view holds no cell $::tile_master"
+      exit 1
+    }
+  }
 
   # link the level
+  if {$level eq "top_views"} {
+    read_verilog $::env(LAYOUT_TOP_NETLIST)
+    link_design $::design_top
+    read_spef $::env(LAYOUT_TOP_SPEF_$corner)
+    set tiles [get_cells -filter "ref_name == $::tile_master" *]
+    puts "layout: $::design_top with [llength $tiles] tile copies as $view at $corner"
+    if {[llength $tiles] != $::tile_count} {
+      puts "FAIL: expected $::tile_count tile copies"
+      exit 1
+    }
+    report_parasitic_annotation
+    return
+  }
   read_verilog $::env(LAYOUT_TILE_NETLIST)
   if {$level eq "top"} {
     read_verilog $::env(LAYOUT_TOP_NETLIST)

@@ -42,6 +42,7 @@ CHECK_FLOORPLAN_ARGS = -exit -no_splash scripts/check_floorplan.tcl
 
 -include flow/top.mk
 -include scripts/checks.mk
+-include scripts/boundary.mk
 -include scripts/notes.mk
 -include scripts/models.mk
 -include flow/handoff.mk

@@ -101,17 +101,20 @@ puts [format "cts: registers' mean clock arrival %.1f ps at FF, memories aimed a
   $register_mean_ff $memory_aim]
 
 # list the nets from a leaf's parent up to the root of its tree
-# Only buffers are climbed, so a memory stays behind the clock gate that
-# it had and keeps the polarity of its leaf.
+# Only nets that a buffer drives are taken, so a memory stays behind the
+# clock gate that it had, keeps the polarity of its leaf, and never loads a
+# gate's output with a long wire.
 proc tree_ancestors {leaf} {
   set nets {}
-  set net [[[net_driver $leaf] findITerm A] getNet]
-  while {$net ne "NULL"} {
-    lappend nets $net
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+  set driver [net_driver $leaf]
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
     set net [[$driver findITerm A] getNet]
+    set above [net_driver $net]
+    if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} break
+    lappend nets $net
+    set driver $above
   }
+  if {![llength $nets]} { lappend nets $leaf }
   return $nets
 }
 

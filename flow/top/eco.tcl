@@ -47,7 +47,7 @@ if {!$misses} {
 # they touched are routed again.
 remove_fillers
 global_route -start_incremental
-top_repair_clock_slew $eco_clock_slew_aim $eco_clock_slew_aim 1 {}
+top_repair_clock_slew $eco_clock_slew_aim $eco_clock_slew_aim 1 {extract_parasitics -for_timing}
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]

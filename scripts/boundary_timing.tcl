@@ -17,6 +17,17 @@ puts "boundary timing: $mode $check at $corner, $level"
 read_layout $level $corner
 read_mode $::env(BOUNDARY_SDC)
 
+# hold the scan enable at the scan flops alone in shift mode
+# A clock gate whose SE is held at 1 passes no clock edge in the timer, so
+# flat timing would leave every register behind the tiles' gates untimed.
+# The gates' enables stay free, which opens them as the constant does.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  puts "boundary timing: scan enable held at 1 on [llength $scan_flops] scan flops, clock gates left free"
+}
+
 # list the data pins of the tile copies
 # The clock pin is left out: its paths are the clock tree, not data that
 # crosses the boundary.

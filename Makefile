@@ -248,18 +248,3 @@ BUILD ?= build
 record:
 	python3 scripts/record_run.py --run $(RUN) --level $(LEVEL) --stage $(STAGE) \
 	  --figures $(BUILD)/dpd_$(LEVEL)/$(STAGE)/figures.txt --table runs/runs.csv $(if $(COMMIT),--commit $(COMMIT))
-
-# hand-off views for chip integration, copied from the final stages
-HANDOFF := build/handoff
-handoff: final-tile final-top
-	@echo "== hand-off views in $(HANDOFF)"
-	@mkdir -p $(HANDOFF)
-	cp $(TOP)/final/dpd_top.gds $(TOP)/final/dpd_top.lef $(TOP)/final/dpd_top.v $(HANDOFF)/
-	cp $(TOP)/final/dpd_top_ss.lib $(TOP)/final/dpd_top_ff.lib $(HANDOFF)/
-	cp $(TOP)/final/dpd_top_ss.spef $(TOP)/final/dpd_top_ff.spef $(HANDOFF)/
-	cp $(TILE)/final/final.v $(HANDOFF)/dpd_tile.v
-	cp $(TILE)/final/final_ss.spef $(HANDOFF)/dpd_tile_ss.spef
-	cp $(TILE)/final/final_ff.spef $(HANDOFF)/dpd_tile_ff.spef
-	cp constraints/dpd_top.func.sdc constraints/dpd_top.shift.sdc $(HANDOFF)/
-	@ls -l $(HANDOFF)
-.PHONY: handoff

@@ -115,6 +115,8 @@ def main():
             difference = views_slack - flat_slack
             if flat_side != "-" and flat_side == views_side:
                 shift = flat_time - views_time if flat_side == "from" else views_time - flat_time
+                if check == "hold":
+                    shift = -shift
                 shifts.append(f"  {name}: worst path {flat_side} a top port, views-flat {difference:.1f} ps, "
                               f"of which {shift:.1f} ps is the port budget's reference")
                 difference -= shift

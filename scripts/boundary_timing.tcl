@@ -100,7 +100,8 @@ foreach pin $pins {
       set port_time [format %.2f [get_property [lindex $points 0] arrival]]
     } elseif {[get_property [get_property $path endpoint] is_port]} {
       set port_side to
-      set port_time [format %.2f [expr {[get_property [lindex $points end] arrival] + [get_property $path slack]}]]
+      set sign [dict get {max 1 min -1} $delay]
+      set port_time [format %.2f [expr {[get_property [lindex $points end] arrival] + $sign * [get_property $path slack]}]]
     }
   }
   puts $table [format "%s\t%s\t%.2f\t%s\t%s" $name $direction $slack $port_side $port_time]

@@ -208,7 +208,11 @@ set port_buffer BUFx2_ASAP7_75t_L
 set clock_routing_layers M4-M7
 set route_layer_adjustment 0.25
 set grt_setup_margin 5
-set grt_hold_margin 3
+
+# Hold is repaired at global route only where it misses. With a margin of 0
+# or more, repair also pads every end that meets hold narrowly, which took
+# 3,690 buffers for 112 ends; the ECO sets the final margin instead.
+set grt_hold_margin -1
 
 # detailed route
 # The router stops after drt_time_limit seconds with what violations are
@@ -224,11 +228,12 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 
 # ECO
 # The routed database is repaired where the extracted wires leave setup at
-# SS under eco_setup_margin, miss hold at FF, or break a slew or load limit.
-# The margin covers the spread between this extraction and sign-off's.
-# With nothing missed the stage passes the database on unchanged.
+# SS under eco_setup_margin, hold at FF under eco_hold_margin, or break a
+# slew or load limit. The margins cover the spread between this extraction
+# and sign-off's. With nothing missed the stage passes the database on
+# unchanged.
 set eco_setup_margin 10
-set eco_hold_margin 3
+set eco_hold_margin 6
 set eco_clock_slew_aim 70
 
 # bumps

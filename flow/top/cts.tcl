@@ -130,9 +130,9 @@ proc nearest_point {net x y} {
 }
 
 # build a memory's clock branch from a tree net to its clock pin
-# The branch is a buffer beside the pin, with repeaters every
-# sram_clock_span on the way from the nearest point of the net, so that no
-# wire of it is long enough to slow the edge past the clock-path limit.
+# The branch starts with a buffer at the nearest point of the net, so that
+# the tree net carries no long stub that would slow its registers' clocks,
+# and has a repeater every sram_clock_span on the way to the pin.
 proc build_memory_branch {name source} {
   global block db dbu sram_clock_pin sram_clock_buffer sram_clock_span branch_cells
   set pin [[$block findInst $name] findITerm $sram_clock_pin]
@@ -151,8 +151,8 @@ proc build_memory_branch {name source} {
   set nets {}
   set net $source
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set x [expr {$start_x + ($pin_x - $start_x) * $stage / $stages}]
-    set y [expr {$start_y + ($pin_y - $start_y) * $stage / $stages}]
+    set x [expr {$start_x + ($pin_x - $start_x) * ($stage - 1) / $stages}]
+    set y [expr {$start_y + ($pin_y - $start_y) * ($stage - 1) / $stages}]
     set index [incr ::memory_buffers]
     set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] clkbuf_memory_$index]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]

@@ -29,7 +29,7 @@ proc count_misses {} {
   set limits [regexp -all {VIOLATED} $text]
   set bare [llength [top_bare_inputs]]
   puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or load misses, %d bare input ports" $setup $hold $limits $bare]
-  return [expr {($setup < $::eco_setup_margin) + ($hold < 0) + $limits + $bare}]
+  return [expr {($setup < $::eco_setup_margin) + ($hold < $::eco_hold_margin) + $limits + $bare}]
 }
 read_wires
 set misses [count_misses]

@@ -204,9 +204,9 @@ proc top_bump_points {} {
 
 # size up the clock tree's buffers whose loads see too slow an edge
 # Each round reads the slew at the loads of every buffer on a clock net,
-# at the slowest corner loaded, and gives each buffer that misses an aim the
-# next size of clock_slew_sizes. A register's clock pin is held to the leaf
-# aim, any other load (a buffer, gate, tile or memory) to the trunk aim.
+# at the slowest corner loaded, and gives each buffer over its aim the next
+# size of clock_slew_sizes. A buffer that drives registers is held to the
+# leaf aim, one that drives only buffers, gates and macros to the trunk aim.
 # The parasitics script runs before each round.
 proc top_repair_clock_slew {trunk_aim leaf_aim rounds parasitics} {
   set block [ord::get_db_block]
@@ -216,20 +216,22 @@ proc top_repair_clock_slew {trunk_aim leaf_aim rounds parasitics} {
   for {set round 1} {$round <= $rounds} {incr round} {
     eval $parasitics
     set resized 0
-    set worst -1e9
+    set worst 0.0
     foreach inst [$block getInsts] {
       set index [lsearch -exact $sizes [[$inst getMaster] getName]]
       if {$index < 0} continue
       set net [[$inst findITerm Y] getNet]
       if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-      set over -1e9
-      foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        set aim [expr {[regexp {^(SDF|DFF)} $master] ? $leaf_aim : $trunk_aim}]
-        set over [expr {max($over, [get_property $pin slew_max] - $aim)}]
+      set aim $trunk_aim
+      foreach iterm [$net getITerms] {
+        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { set aim $leaf_aim }
       }
-      set worst [expr {max($worst, $over)}]
-      if {$over <= 0 || $index == [llength $sizes] - 1} continue
+      set slew 0.0
+      foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      set worst [expr {max($worst, $slew - $aim)}]
+      if {$slew <= $aim || $index == [llength $sizes] - 1} continue
       $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
       incr resized
     }

@@ -119,3 +119,48 @@ The corrected plan was reviewed again in the same way, and six more cases came o
      - medium
      - Fixed. The tile has ``sq_dest`` (4 bits), valid with ``sq_last``.
      - ``vectors``, ``sets`` (layer tables at their boundaries)
+
+Third review
+------------
+
+A reading of the signed-off layouts, the flow and the own checks gave six more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome in this design
+     - Covered by
+   * - D1
+     - Flat timing had run only on the placed top, where hold at FF missed by 14.8 ps at the weight-bank inputs before the clock tree. The top's sign-off times the tiles through their views alone, so a fault of the views at the tile boundary would go unseen.
+     - high
+     - Flat timing runs on the final layouts in both modes, setup at SS and hold at FF, and the paths through every tile pin are compared with timing through the tile's views.
+     - ``flat-timing`` and ``boundary-timing`` in ``make signoff`` (``release-1``), ``runs/flat-timing-1.rst``
+   * - D2
+     - Fanout, the SLVT share and the scan chain lengths were measured on placed layouts, and the scan shift simulation ran through the placed netlists.
+     - medium
+     - Every own check reads the final netlists and parasitics in ``make signoff``, and the documents take their figures from that run.
+     - ``own-checks`` in ``make signoff`` (``release-1``)
+   * - D3
+     - No constraint file limited the slew on clock paths, so the clock-slew check measured nothing and still passed.
+     - medium
+     - Both modes of both levels limit clock paths to 75 ps (Specification, Clock trees), the trees are built to it at SS, and the check fails on a mode without a limit.
+     - ``clock-slew`` at SS, TT and FF in both modes, ``clock-slew-bad``
+   * - D4
+     - The top held 6,521 hold buffers in about 30,000 cells, and its memories were clocked 10 to 15 ps after the registers' mean, which added to the 50 ps of hold that their inputs need.
+     - medium
+     - The memories are clocked at least 50 ps ahead of the registers at FF (Specification, Clock trees). The hold buffers at memory inputs fell from 1,559 to under 100.
+     - ``runs/hold-buffers-1.rst``
+   * - D5
+     - Interface left window entries 12 to 15 undefined until a block writes them, while a compute reset clears them, so no test could see that reset and two mutants survived in it.
+     - low
+     - Interface gives the value that a compute reset leaves in those entries, a program may read them before a block writes them, and the bench reads them after a compute reset in mid-traffic.
+     - ``resets``, ``mutants``
+   * - D6
+     - The tile's ECO stage read sign-off's parasitics when an earlier run had left them in the build folder, and the top's drop estimate read the tile's sign-off report, so a clean checkout could build other layouts than the recorded runs.
+     - medium
+     - Both ECO stages time on their own extraction and the drop estimate counts each tile at a fixed 2 mW, so no stage reads what an earlier run left.
+     - ``make signoff`` from a clean clone (``release-1``)

@@ -83,7 +83,7 @@ The feeder closes the block that it is gathering when either of these holds:
 
 The gathering time runs from the line write of the newest group to the first word of the block at the tiles. It covers the line reads, the feed, the staging and the copy, and takes 10 cycles. Most of it is the six reads of the newest row on the single-ported input buffer, and the transfer then takes three cycles to reach the tile. A closed block sends its first word once its newest line is in the staging and the running block has issued its last word.
 
-The timeout lets a lone group, or the end of a burst, run without waiting for more samples. The second condition is needed because a block cannot start before the running block ends. Closing it earlier gains nothing and shuts out groups that could still have joined. Take groups every 10 cycles, which is a legal rate. With the timeout alone, each block would close with three groups (at cycles 0, 10 and 20) every 30 cycles, while each block runs for 32. Every block would then start 2 cycles later, relative to its groups, than the one before, and the wait would grow without bound until the fixed latency is broken. With the second condition the block stays open until the running block is near its end, the group of cycle 30 joins it, and blocks of four every 40 cycles keep up with margin.
+The timeout lets a lone group, or the end of a burst, run without waiting for more samples. The second condition is needed because a block cannot start before the running block ends. Closing it earlier gains nothing and shuts out groups that could still have joined. Take groups every 10 cycles, which is a legal rate. With the timeout alone, each block would close with three groups (at cycles 0, 10 and 20) every 30 cycles, while each block runs for 32. Every block would then start 2 cycles later, relative to its groups, than the one before, and the wait would grow without bound until the fixed latency is broken. With the second condition a block stays open until the running block is within 4 cycles of its end. The blocks then run back to back, every 32 cycles, and most of them close with three groups and every fifth with four, which is the 3.2 groups that arrive in 32 cycles.
 
 The worst wait belongs to a group that arrives just after a partial block was closed. It waits for the words of that block and then for the gathering time of the next, which gives at most 41 cycles from its line write to its first word (43 cycles from its pin cycle). This holds at every legal input rate, and the latency budget below is drawn for it.
 
@@ -269,6 +269,17 @@ Fanout control
 
 Each window bit drives the operand selects of ``SLOTS`` lanes, and each weight field drives four lanes. The operand selects are registered one-hot in each lane. Sequencer control is registered once per tile at the top, again at the tile boundary and again per lane group and lane, with the weight word delayed to match. Controls that fan out over a 40-bit accumulator or shifter (the clear, the shift amount and the exponent) are kept in two copies per lane. The staging copy enable is split by row and entry pair, and the selected-set registers at the top are duplicated. Synthesis keeps these registers, and no register on a ``clk`` path drives more than 32 loads, counted through buffers and inverters.
 
+Clock trees
+-----------
+
+Every clock path of both levels is limited to a transition of 75 ps in both modes, by ``set_max_transition -clock_path`` in the constraints. Sign-off allows 60 ps at the registers' clock pins at the typical corner. The tree's buffers (``BUFx4`` to ``BUFx24``) switch 1.37 to 1.53 times slower at SS than at TT over edges of 20 to 100 ps, while the share of the wire in a slew barely changes with the corner. On the routed tile of run ``tile-route-2`` the worst clock pin read 55.1 ps at SS and 44.2 ps at TT, a ratio of 1.25. A limit of 75 ps at SS therefore stands for 60 ps at TT, and since the check reads every corner against the same limit, SS is the corner that binds.
+
+The tile's tree builder aims its leaves at 80% of the limit. The top aims its leaves at 60 ps and then sizes up every tree buffer whose loads read more than 65 ps (a leaf) or 50 ps (a trunk) on the placed estimate, because routed trunk wires read up to 1.4 times slower than estimated (95 ps routed against 67 ps in run ``top-route-8``). The ECO stage sizes up once more any buffer whose loads read over 70 ps on the extraction.
+
+The memories are clocked ahead of the registers. A fakeram input needs 50 ps of hold in its view and sign-off adds 8 ps of hold uncertainty, while a register's clock to output at FF, with its wire, gives 15 to 30 ps. Clocked with the registers, as in run ``top-route-8``, the memory inputs took 1,559 of the top's 6,521 hold buffers. Each memory is therefore clocked at least 50 ps before the registers' mean arrival at FF. Its branch starts with a buffer on the net above the leaf nearest its clock pin, has a repeater at least every 40 um on the way to the pin, and climbs the registers' tree one buffer at a time until it arrives that early. The lead costs the paths into the memories about 1.5 times as much at SS, where the tree's buffers are slower, and those paths had at least 185 ps of slack at SS in run ``top-route-8``. The paths out of the memories gain as much, on a clock to output of 240 ps (218 ps derated by 10%). The two capture memories stay behind the capture unit's clock gate, whose tree lies over 100 um away, and are clocked after the mean, so their inputs keep their hold buffers.
+
+Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 6 ps. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``.
+
 Floorplan
 ---------
 
@@ -304,7 +315,7 @@ East arm       two tiles stacked, pins facing west, and the two capture
                memories side by side along the east edge
 =============  ===============================================================  ==========================================
 
-The tile has all its signal pins on its east edge, grouped by interface in data-flow order. Plain channels between tiles are at most 12 um. SRAMs are placed in N or FN orientation only, with their pins facing the logic that uses them. The fakeram inputs need about 50 ps of hold, which takes some five buffers an input, and room is left for them beside the pins. The 12 macros have 972 inputs, which comes to about 4,900 hold buffers.
+The tile has all its signal pins on its east edge, grouped by interface in data-flow order. Plain channels between tiles are at most 12 um. SRAMs are placed in N or FN orientation only, with their pins facing the logic that uses them. The fakeram inputs need 50 ps of hold, and room is left beside the pins for the buffers that hold repair adds there. Clocking the memories ahead of the registers (Clock trees) leaves few of them.
 
 The main sizes follow from the tile. The first estimate was a square tile of 88 um and a top of 410 x 315 um. The top of that size could not hold the four memories side by side at the south end of the spine, and both outlines were sized again from the synthesized areas.
 

@@ -265,13 +265,13 @@ clock-slew-bad: $(TILE_LAYOUT_FILES)
 
 # every check at both levels, each run whatever the others gave
 own-checks:
-	MAKE="$(MAKE)" scripts/run_parts.sh scan-shift four-state flat-timing latency fanout stage-balance \
-	  utilization-outline clock-slew
+	MAKE="$(MAKE)" scripts/run_parts.sh scan-shift four-state flat-timing boundary-timing timing-model-check \
+	  latency fanout stage-balance utilization-outline clock-slew
 
 # every check on its broken input, each of which must fail
 own-checks-bad:
-	MAKE="$(MAKE)" scripts/run_parts.sh scan-shift-bad four-state-bad flat-timing-bad latency-bad fanout-bad \
-	  stage-balance-bad utilization-outline-bad clock-slew-bad
+	MAKE="$(MAKE)" scripts/run_parts.sh scan-shift-bad four-state-bad flat-timing-bad boundary-timing-bad \
+	  timing-model-check-bad latency-bad fanout-bad stage-balance-bad utilization-outline-bad clock-slew-bad
 
 .PHONY: own-checks own-checks-bad
 
@@ -279,6 +279,7 @@ own-checks-bad:
 # the final layouts
 # The latency check reads the bench logs of the top's sign-off run.
 signoff: export CHECK_LAYOUT = final
+signoff: export CHECK_THREADS = 4
 signoff: export LATENCY_LOGS = build/signoff/top-full/bench
 signoff:
 	$(MAKE) final-tile final-top

@@ -28,6 +28,7 @@ puts "clock slew: $level at $corner against $limit ps from $sdc"
 
 read_layout $level $corner
 read_mode $sdc
+if {[string match *shift* [file tail $sdc]]} { hold_scan_enable_at_flops }
 
 # read the slew at every clock pin
 set pins 0

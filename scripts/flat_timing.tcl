@@ -11,6 +11,7 @@ puts "flat timing: $mode $check at $corner"
 
 read_layout top $corner
 read_mode $::env(FLAT_SDC)
+if {$mode eq "shift"} { hold_scan_enable_at_flops }
 
 # report the worst paths and judge the corner's check
 set delay [dict get {setup max hold min} $check]

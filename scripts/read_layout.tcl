@@ -73,3 +73,14 @@ proc read_mode {sdc} {
   if {$::env(LAYOUT_CLOCK_TREE)} { set_propagated_clock [all_clocks] }
   puts "layout: constraints $sdc, [expr {$::env(LAYOUT_CLOCK_TREE) ? {propagated clocks} : {ideal clocks}}]"
 }
+
+# hold the scan enable at the scan flops alone, for the shift mode
+# A clock gate whose SE is held at 1 passes no clock edge in the timer, so
+# every register behind a gate would go untimed. The gates' enables stay
+# free, which opens them as the constant does.
+proc hold_scan_enable_at_flops {} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  puts "layout: scan enable held at 1 on [llength $scan_flops] scan flops, clock gates left free"
+}

@@ -6,25 +6,33 @@ Moretonbay-DPD is delivered as one ASAP7 hard macro, ``dpd_top``, which contains
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and writes it to ``build/handoff/``. The tile views are included for flat timing of the hierarchy.
+``make handoff`` builds every view from a clean checkout, writes it to ``build/handoff/`` and ends with a list of SHA-256 sums (``build/handoff/SHA256SUMS``). The rule fails when a view is missing or empty. The tile views serve flat timing of the hierarchy.
 
 =======================  ====================================  ==========================================================
-View                     File in ``build/handoff/``            Notes
+View                     Files in ``build/handoff/``           Notes
 =======================  ====================================  ==========================================================
-Layout                   ``dpd_top.gds``                       tiles and SRAMs merged in
-Abstract                 ``dpd_top.lef``                       pins, supply straps and obstructions
-Timing model, slow       ``dpd_top_ss.lib``                    SS 0.63 V 100 C, for setup
-Timing model, fast       ``dpd_top_ff.lib``                    FF, for hold
+Layout                   ``dpd_top.gds``, ``dpd_tile.gds``     the top with its tiles and SRAMs merged in, and the tile
+Abstract                 ``dpd_top.lef``, ``dpd_tile.lef``     pins, supply straps and obstructions (see Abstracts)
+Timing model             ``dpd_top_ss.lib``,                   the top at SS for setup and at FF for hold, functional
+                         ``dpd_top_ff.lib``                    mode, and the tile's views as the top's sign-off reads them
+                         ``dpd_tile_ss.lib``,
+                         ``dpd_tile_ff.lib``
 Netlist                  ``dpd_top.v``, ``dpd_tile.v``         routed netlists of both levels
 Parasitics               ``dpd_top_ss.spef``,                  one file a corner and level, for flat timing
                          ``dpd_top_ff.spef``,
                          ``dpd_tile_ss.spef``,
                          ``dpd_tile_ff.spef``
-Constraints              ``dpd_top.func.sdc``,                 one file a mode, copied from ``constraints/``
-                         ``dpd_top.shift.sdc``
+Constraints              ``dpd_top.func.sdc``,                 one file a level and mode, plain SDC with the port
+                         ``dpd_top.shift.sdc``,                budgets resolved from the final layout
+                         ``dpd_tile.func.sdc``,
+                         ``dpd_tile.shift.sdc``
 =======================  ====================================  ==========================================================
 
-Each timing model is written in a session that loads its corner alone, from constraints without input drivers, so that the fast model does not carry the slow clock-to-output. Paths that pass through an SRAM rest on the typical-only views of the ASAP7 fakeram macros, derated by 10%, and their figures are estimates (see SRAM timing views in the Specification). The ``README`` states whether the delivered views come from a signed-off run.
+The constraints in ``constraints/`` count the port budgets from the mean clock arrival at the registers through a helper of the sign-off installation. The hand-off constraints are written from the final layout with those budgets resolved to numbers, so they need nothing but a timer. ``dpd_top.*.sdc`` constrains the flat macro, the top's netlist over both tile netlists and all the parasitics, and counts its budgets from the mean over every register, the tiles' included (about 4 ps later than the mean over the top's own registers). ``make handoff`` reads each file back in a fresh timing session with the hand-off netlists, Liberty and SPEF, and fails on an unconstrained endpoint, on a constraint that matches no object, or on a worst setup at SS or hold at FF that differs from the project's constraints by more than 1 ps. ``make handoff-bad`` shows that readback failing on a constraint that names a missing register and on one with 20 ps more uncertainty.
+
+Each timing model covers the functional mode alone, with ``scan_en`` held low. ``dpd_top_ss.lib`` holds the setup checks and slow clock-to-output delays at SS, and ``dpd_top_ff.lib`` the hold checks and fast delays at FF. Each is written in a session that loads its corner alone, from constraints without input drivers, and its delay arcs carry the macro's 5% on-chip variation, so you should not derate the macro instance again. Every data port is timed against ``clk`` or ``ring_clk`` at the macro's pins. To apply the port budgets below, add the mean clock arrival at the macro's registers to each input delay and subtract it from each output delay. The models hold no arc between the two clocks, because every crossing lies inside the macro, in the handshake of the ring node. No port path passes through an SRAM. The paths through the SRAMs stay inside the macro and rest on the typical-only fakeram views, derated by 10%, so their figures, and the models' minimum period, are estimates (see SRAM timing views in the Specification). ``make timing-model-check`` times the macro through each model under the budgets below and compares every port group with flat timing of the final layout, and fails where a model is more than 3 ps kinder.
+
+The same two models serve for scan shift. Each ``scan_in`` port has setup and hold checks against the clock of its chain (``clk`` for chains 0 to 3, ``ring_clk`` for chain 4), and each ``scan_out`` port has a clock-to-output arc. These arcs hold in shift as well, because the paths behind the scan ports are the same cells and wires in both modes: ``scan_en`` only selects the flops' scan inputs and holds the clock gates open. To time shift at the chip, read the same models, run ``clk`` and ``ring_clk`` at 100 MHz, hold ``scan_en`` at 1 and give the scan ports your own budgets. ``scan_en`` has no arc in either model, because both modes hold it constant, so it must settle before the first shift edge. The shift paths inside the macro are closed by the macro's own timing in the shift mode.
 
 Outline and pins
 ----------------

@@ -10,9 +10,11 @@ CI += ci-top
 # tile views: final takes the abstract, timing views and GDS of the tile's
 # final stage; placed writes the first two here from the tile's placed
 # database. The final ones are taken as soon as the tile's flow has
-# written them.
+# written them, and always for a goal that ends in a final layout, so that
+# a clean build of the top never rests on the placed tile.
 TILE_FINAL_DIR := $(TILE)/final
-TILE_VIEWS_FROM ?= $(if $(wildcard $(TILE_FINAL_DIR)/final.lef),final,placed)
+FINAL_GOALS := final-top signoff signoff-top handoff route-top picture-routed-top
+TILE_VIEWS_FROM ?= $(if $(or $(wildcard $(TILE_FINAL_DIR)/final.lef),$(filter $(FINAL_GOALS),$(MAKECMDGOALS))),final,placed)
 TILE_VIEWS_FROM := $(TILE_VIEWS_FROM)
 ifeq ($(TILE_VIEWS_FROM),final)
 export TOP_VIEWS := $(TILE_FINAL_DIR)

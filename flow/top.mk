@@ -189,3 +189,14 @@ check-floorplan-top-bad: $(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	else echo "PASS: the top floorplan check refused wrong settings"; fi
 
 .PHONY: check-floorplan-top-bad
+
+# hold buffers of the final top by endpoint class and by the stage that
+# added them
+hold-buffers-top: $(TOP)/final/final.odb
+	@mkdir -p $(TOP)/hold
+	STAGE_IN=$(TOP)/final/final.odb STAGE_SDC=$(TOP)/synth/dpd_top.sdc HOLD_OUT=$(TOP)/hold/classes.txt \
+	  $(PNR) scripts/hold_buffers.tcl > $(TOP)/hold/log.txt 2>&1
+	python3 scripts/hold_buffers.py --classes $(TOP)/hold/classes.txt \
+	  $(foreach stage,cts grt drt eco,--stage $(stage)=$(TOP)/$(stage)/$(stage).def) --out $(TOP)/hold/table.txt
+
+.PHONY: hold-buffers-top

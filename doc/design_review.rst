@@ -160,7 +160,7 @@ A reading of the signed-off layouts, the flow and the own checks gave six more c
      - Interface gives the value that a compute reset leaves in those entries, a program may read them before a block writes them, and the bench reads them after a compute reset in mid-traffic.
      - ``resets``, ``mutants``
    * - D6
-     - The tile's ECO stage read sign-off's parasitics when an earlier run had left them in the build folder, and the top's drop estimate read the tile's sign-off report, so a clean checkout could build other layouts than the recorded runs.
-     - medium
-     - Both ECO stages time on their own extraction and the drop estimate counts each tile at a fixed 2 mW, so no stage reads what an earlier run left.
+     - The tile's ECO stage read sign-off's parasitics when an earlier run had left them in the build folder, and the top's drop estimate read the tile's sign-off report, so a clean checkout could build other layouts than the recorded runs. A first clean ``make signoff`` also built the top on the placed tile's views, because the flow chose the views before the tile existed.
+     - high
+     - Both ECO stages time on their own extraction, the drop estimate counts each tile at a fixed 2 mW, and every goal that ends in a final layout takes the tile's final views. A clean build gives the same layouts as a build in a used folder.
      - ``make signoff`` from a clean clone (``release-1``)

@@ -286,3 +286,14 @@ signoff:
 	MAKE="$(MAKE)" scripts/run_parts.sh signoff-tile signoff-top own-checks
 
 .PHONY: signoff
+
+# worst slack into and out of each memory on the flat final top, reported only
+memory-paths: $(TOP_LAYOUT_FILES)
+	@mkdir -p $(CHECKS)/memory-paths
+	@for corner in SS FF; do \
+	  $(call LAYOUT_ENV,$(TOP_CLOCK_TREE)) FLAT_CORNER=$$corner FLAT_SDC=constraints/dpd_top.func.sdc \
+	    sta -no_splash -threads $(CHECK_THREADS) -exit scripts/memory_paths.tcl > $(CHECKS)/memory-paths/$$corner.log 2>&1; \
+	  grep "^memory paths:" $(CHECKS)/memory-paths/$$corner.log || exit 1; \
+	done
+
+.PHONY: memory-paths

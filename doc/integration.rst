@@ -39,7 +39,7 @@ Outline and pins
 
 The macro is an L with a bounding box of 463.104 x 356.400 um (1.30:1) and an area of 141,894 um2. The northeast notch starts at x = 300.672 um and y = 213.840 um, which is 35.1% of the width by 40.0% of the height, and the LEF gives the exact outline. The notch lies outside the macro and holds none of its cells, routing or supply straps. It is kept for the transmit framer, next to the output pins.
 
-In the abstract of run ``top-route-8`` the signal pins stand on three edges:
+In the abstract of run ``release-1`` the signal pins stand on three edges:
 
 ==============================================  ========================================  =====  ====
 Ports                                           Edge                                      Layer  Pins
@@ -68,24 +68,24 @@ The macro has two clocks, ``clk`` and ``ring_clk``, which are asynchronous to ea
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-Your clock tree must balance its own sinks against the delay from the ``clk`` and ``ring_clk`` pins to the registers inside the macro. The table gives that delay over every register and memory clock pin of the final top of run ``top-route-8``, timed flat with each tile's own netlist and parasitics and with the input driver of the constraints. The figures at SS are late arrivals and those at FF early arrivals, both with the 5% on-chip variation of sign-off. The last two columns give the clock tree paths that the timing model of the same corner carries, at the port's own transition.
+Your clock tree must balance its own sinks against the delay from the ``clk`` and ``ring_clk`` pins to the registers inside the macro. The table gives that delay over every register and memory clock pin of the final top of run ``release-1``, timed flat with each tile's own netlist and parasitics and with the input driver of the constraints. The figures at SS are late arrivals and those at FF early arrivals, both with the 5% on-chip variation of sign-off. The last two columns give the clock tree paths that the timing model of the same corner carries, at the port's own transition.
 
 ============  ======  ==============  ======  =====  =====  =====  =========  =========
 Clock         Corner  Sinks           Count   Least  Mean   Most   Model min  Model max
 ============  ======  ==============  ======  =====  =====  =====  =========  =========
-``clk``       SS      top registers   6,833   406.4  427.5  448.7  352.4      439.1
-``clk``       SS      tile registers  45,048  403.4  433.1  475.1
-``clk``       SS      SRAMs           12      416.5  435.5  463.2
-``clk``       SS      all             51,893  403.4  432.4  475.1
-``clk``       FF      top registers   6,833   222.5  231.9  242.1  223.0      279.8
-``clk``       FF      tile registers  45,048  217.2  235.5  256.8
-``clk``       FF      SRAMs           12      229.5  239.8  263.9
-``clk``       FF      all             51,893  217.2  235.0  263.9
-``ring_clk``  SS      top registers   178     128.5  129.2  130.1  107.5      113.9
-``ring_clk``  FF      top registers   178     70.1   70.7   71.5   69.7       74.1
+``clk``       SS      top registers   6,833   415.7  443.4  460.2  196.0      453.8
+``clk``       SS      tile registers  45,048  412.9  439.6  466.8
+``clk``       SS      SRAMs           12      224.7  315.2  490.1
+``clk``       SS      all             51,893  224.7  440.1  490.1
+``clk``       FF      top registers   6,833   225.2  240.7  260.7  130.6      288.4
+``clk``       FF      tile registers  45,048  218.1  237.4  256.5
+``clk``       FF      SRAMs           12      129.4  177.4  270.4
+``clk``       FF      all             51,893  129.4  237.8  270.4
+``ring_clk``  SS      top registers   178     135.2  135.7  136.5  112.4      118.1
+``ring_clk``  FF      top registers   178     71.5   72.0   72.4   70.3       73.6
 ============  ======  ==============  ======  =====  =====  =====  =========  =========
 
-Times are in ps. Balance ``clk`` against a mean of 432 ps at SS and 235 ps at FF. The spread inside the macro (72 ps at SS) is closed by the macro's own timing, and the registers on port paths lie within 18.4 ps of their mean (sign-off's port skew). Note that the models' clock tree paths count the top's own registers alone. At SS the latest tile register lies 36 ps beyond the model's max and the ``ring_clk`` registers 15 to 16 ps beyond it, so a tree balanced on the model alone leaves the macro's registers that much later than your own.
+Times are in ps. Balance ``clk`` against a mean of 440 ps at SS and 238 ps at FF. The registers inside the macro spread over 54 ps at SS, which the macro's own timing closes. The SRAMs are clocked ahead of the registers on purpose (Clock trees in the Specification), and the two capture memories after them. The models' clock tree paths take in the SRAMs' clock pins, which gives their wide span. At SS the latest tile register lies 13 ps beyond the model's maximum and the ``ring_clk`` registers 17 to 18 ps beyond it, so a tree balanced on the model alone leaves the macro's registers that much later than your own.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -132,7 +132,7 @@ The supply nets are ``VDD`` and ``VSS``. The macro carries its mesh on M8 (east 
 
 .. The table below is written by make power-grid-table.
 
-The straps of both levels as ``scripts/power_grid_table.py`` (``make power-grid-table``) measured them in the final layouts of run ``top-route-8``:
+The straps of both levels as ``scripts/power_grid_table.py`` (``make power-grid-table``) measured them in the final layouts of run ``release-1``:
 
 ========  =====  ===  ==============  =====  ==============  =================  ======  ==============================
 Level     Layer  Net  Direction       Width  Pitch           First centre       Straps  Where

@@ -19,18 +19,17 @@ notes_run = $(if $(NOTES_RUN),,$(error NOTES_RUN must name the run whose layouts
 notes_need = for file in $(1); do test -s $$file || { echo "notes: $$file is missing"; exit 1; }; done
 
 # static drop estimate of the final top fed on bump grids of each pitch
-# Each pitch runs the top's own estimate in a folder of its own, with the
-# tile's power from the tile's sign-off report of the same build.
+# Each pitch runs the top's own estimate in a folder of its own.
 FEED_PITCHES ?= 30 60
 
 define feed_drop
 feed-drop-$(1):
 	@echo "== drop estimate of $$(NOTES_TOP_FINAL) fed every $(1) um"
-	@$$(call notes_need,$$(NOTES_TOP_FINAL)/final.odb $$(NOTES_TILE_FINAL)/final.lef $$(NOTES_TILE_REPORT))
+	@$$(call notes_need,$$(NOTES_TOP_FINAL)/final.odb $$(NOTES_TILE_FINAL)/final.lef)
 	@mkdir -p $(NOTES)/drop$(1)
 	@STAGE_IN=$$(NOTES_TOP_FINAL)/final.odb STAGE_OUT=$(NOTES)/drop$(1) \
 	  STAGE_SDC=$$(NOTES_BUILD)/dpd_top/synth/dpd_top.sdc TOP_VIEWS=$$(NOTES_TILE_FINAL) \
-	  TOP_TILE_LEF=$$(NOTES_TILE_FINAL)/final.lef DROP_BUMP_PITCH=$(1) DROP_TILE_REPORT=$$(NOTES_TILE_REPORT) \
+	  TOP_TILE_LEF=$$(NOTES_TILE_FINAL)/final.lef DROP_BUMP_PITCH=$(1) \
 	  $$(PNR) flow/top/drop.tcl > $(NOTES)/drop$(1)/log.txt 2>&1 || { tail -20 $(NOTES)/drop$(1)/log.txt; exit 1; }
 	@grep -e '^drop: ' -e '^Total power' $(NOTES)/drop$(1)/log.txt
 

@@ -9,7 +9,7 @@ The design is built in two levels. Eight copies of one MAC tile compute the netw
 Level          Contents                                                         Cells at synthesis  Copies
 =============  ===============================================================  ==================  ======
 ``dpd_tile``   16 lanes, operand window, input staging, result rows             26,248              8
-``dpd_top``    input stage, feeder, sequencer, weight fetch, output stage,      23,761              1
+``dpd_top``    input stage, feeder, sequencer, weight fetch, output stage,      23,714              1
                capture unit, register file, ring node, 12 SRAMs
 =============  ===============================================================  ==================  ======
 
@@ -99,22 +99,22 @@ The sequencer marks the first term of a round (``sq_first``, clear) and the last
 Lane pipeline
 ~~~~~~~~~~~~~
 
-The lane has five stages behind a boundary register. The 40-bit accumulate is done in one cycle and is the reference stage, and the other stages are cut so that the worst setup slacks of all five lie within 50 ps of one another. The cut is that of ``rtl/tile_lane.sv`` and ``rtl/tile_group.sv``. The slacks were measured at SS on the routed tile in run ``tile-balance-1`` (``runs/tile-balance-1.rst``).
+The lane has five stages behind a boundary register. The 40-bit accumulate is done in one cycle and is the reference stage, and the other stages are cut so that the worst setup slacks of all five lie within 50 ps of one another. The cut is that of ``rtl/tile_lane.sv`` and ``rtl/tile_group.sv``. The slacks were measured at SS on the routed tile of run ``release-1`` by ``make stage-balance`` (the method is in ``runs/tile-balance-1.rst``).
 
 ========  =============================================================  ===========================
 Stage     Work                                                           Worst setup slack at SS
 ========  =============================================================  ===========================
-Boundary  weight decode into a one-hot operand select, sign and fine     231.4 ps
+Boundary  weight decode into a one-hot operand select, sign and fine     235.9 ps
           shift, registered at the tile boundary                         (port path)
-A         window read, alignment by 0 to 3, negation                     244.1 ps
-B         product by the 4-bit significand, alignment by 0, 4, 8 or 12   244.1 ps
-C         40-bit accumulate with clear                                   252.0 ps
-D         output shift, guard and sticky bits, range check, round-up     258.4 ps
+A         window read, alignment by 0 to 3, negation                     252.0 ps
+B         product by the 4-bit significand, alignment by 0, 4, 8 or 12   245.9 ps
+C         40-bit accumulate with clear                                   258.0 ps
+D         output shift, guard and sticky bits, range check, round-up     257.5 ps
           and ReLU decision
-E         increment, select, window or result write                      261.9 ps
+E         increment, select, window or result write                      265.5 ps
 ========  =============================================================  ===========================
 
-The spread is 17.8 ps. Two steps of the flow reach it. The tile is mapped for 555 ps instead of the clock period, so that the adder stages keep the slack of the shifter stage. After the clock tree, a leakage recovery with RVT cells slows every path with more slack down to a floor of 240 ps. The recovery also lowers the tile's leakage at TT from 44.2 to 39.0 uW. Registers, clock gates and clock-tree buffers stay LVT.
+The spread is 19.6 ps. Two steps of the flow reach it. The tile is mapped for 555 ps instead of the clock period, so that the adder stages keep the slack of the shifter stage. After the clock tree, a leakage recovery with RVT cells slows every path with more slack down to a floor of 240 ps. The recovery also lowers the tile's leakage at TT from 44.2 to 39.0 uW. Registers, clock gates and clock-tree buffers stay LVT.
 
 Read-after-write distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,19 +338,19 @@ The width is set by the part west of the notch. From west to east it holds the 2
 
 The north ends of the west and middle columns are left without cells. All three columns share the tile rows at y = 2.16, 99.36 and 196.56 um (a pitch of 97.2 um, a tile and an 8.1 um channel), because one M8 pattern of the top must lie over the M6 straps of every tile and the east arm's two rows must stay below the notch. The rows start at the south margin, next to the sample pins and the input buffers. The top row of tiles ends at y = 285.66 um, so the height that the 1.3 ratio adds leaves a strip of 68.58 um above the west and middle columns. It has standard-cell rows and the mesh, but the top's logic is small and is placed in the spine and the east channel, beside the tile and SRAM pins that it serves, so the strip stays empty (see the routed top of run ``top-route-8`` in ``doc/dpd_top_routed.png``).
 
-The final layout of run ``top-route-8`` (``make notes-utilization``) uses the L as follows. The L's area is 141,894 um2, and its rows outside the macros and their halos cover 53,176 um2.
+The final layout of run ``release-1`` (``make notes-utilization``) uses the L as follows. The L's area is 141,894 um2, and its rows outside the macros and their halos cover 53,176 um2.
 
 =======================  =========  ===========  =============
 Contents                 Instances  Area (um2)   Share of the L
 =======================  =========  ===========  =============
 Tiles                    8          67,398.1     47.5%
 SRAMs                    12         15,200.9     10.7%
-Logic cells              37,148     5,252.6      3.7%
+Logic cells              36,087     5,165.6      3.6%
 Tap cells                10,677     311.3        0.2%
-Total                                88,162.9     62.1%
+Total                                88,075.9     62.1%
 =======================  =========  ===========  =============
 
-The logic and tap cells fill 10.5% of the rows, and filler cells take the rest.
+The logic and tap cells fill 10.3% of the rows, and filler cells take the rest.
 
 Power grid
 ----------
@@ -381,16 +381,17 @@ The table compares the first estimates with the figures of the RTL, synthesis an
 Figure                                                 Estimate         Measured              Source
 =====================================================  ===============  ====================  ====================================
 Tile cells, 16 lanes                                   26,000           26,248                synthesis of the tile
-Top cells, own logic                                   14,000           23,761                synthesis of the top, tiles as
-                                                                                              black boxes
+Top cells, own logic                                   14,000           23,714                synthesis of the top in ``release-1``,
+                                                                                              tiles as black boxes
 Gathering time, newest line write to first word        6 cycles         10 cycles             ``rtl/feeder.sv``
 Worst wait, line write to the first word of its block  38 cycles        41 cycles             ``rtl/feeder.sv``
 Reset tree depth below the compute synchronizer        up to 5 cycles   4 cycles              ``rtl/dpd_top_reset_fanout.sv``
 Tile reset, from ``rst_n`` low to all registers        at most 16       2 cycles              Tile reset in Interface
-Spread of the lane stage slacks at SS                  within 50 ps     17.8 ps               ``runs/tile-balance-1.rst``
+Spread of the lane stage slacks at SS                  within 50 ps     19.6 ps               stage balance in ``release-1``
 Tile die                                               88 um square     94.554 x 89.100 um    tile floorplan
 Top bounding box                                       410 x 315 um     463.104 x 356.400 um  top floorplan
-Scan flops per tile chain                                               2,816 and 2,815       ``runs/own-checks-1.rst``
+Scan flops per tile chain                                               2,816 and 2,815       scan shift in ``release-1``
+Hold buffers at the SRAM inputs of the top             4,900            392 (4,861 in all)    ``runs/hold-buffers-1.rst``
 =====================================================  ===============  ====================  ====================================
 
 RTL freeze

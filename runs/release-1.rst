@@ -88,6 +88,11 @@ It took 2694 s and ended by printing the sums of its 18 views, which ``doc/relea
 Release
 -------
 
-``make final-tile final-top`` ran again in the run's own clone and build folder at commit @PRE@, whose layout inputs are those of the release commit. It recomputed the content stamp of every stage, found each equal to the run's, and rebuilt nothing::
+``make final-tile final-top`` ran again in the run's own clone and build folder at commit ``095aee1``, whose layout inputs are those of the release commit: the release adds only documents and records. It recomputed the content stamp of every stage, found each equal to the run's, and rebuilt nothing. Make printed no line and ended in 5 s, and the databases kept the times at which the run wrote them (the top's ``final.odb`` 09:05). The content stamps of the top's stages, for example, read::
 
-@STAMPLOG@
+    synth      32f7a6ce7e2a
+    floorplan  addb701e6537
+    cts        dc06f391aebb
+    eco        41f615e21c67
+    final      242b38d1dd18
+

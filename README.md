@@ -35,7 +35,7 @@ Signed off in `release-1`:
 
 - `dpd_tile`: `SIGNOFF PASS dpd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record`. Setup +236.9 ps at SS, hold +10.6 ps at FF, drop 0.25%, clock slew at TT 27.6 ps, 1.64 mW at the workload.
 - `dpd_top`: `SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`, on the tile's views and GDS of the same run. Setup +63.0 ps at SS, hold +9.6 ps at FF, drop 1.26% on VDD and 1.37% on VSS, clock slew at TT 34.5 ps, port skew 20.5 ps, 86.5 mW at the workload. Lock was applicable and passed at both levels.
-- Every own check of `make signoff` passed on the final layouts: scan shift through all 5 chains of the top and 2 of the tile (52,055 and 5,631 flops), the four-state reset run, flat timing in both modes (func setup +53.4 ps at SS, hold +10.0 ps at FF), boundary timing of every tile pin flat against the tile's views, the timing models against flat timing in every port group, latency, fanout, lane stage balance, outline and pin sides, and clock slew at every clock pin at SS, TT and FF in both modes. Each of them fails on a broken input in `make own-checks-bad`.
+- Every own check of `make signoff` passed on the final layouts: scan shift through all 5 chains of the top and 2 of the tile (52,055 and 5,631 flops), the four-state reset run, flat timing in both modes (func setup +53.4 ps at SS, hold +10.0 ps at FF), boundary timing of every tile pin flat against the tile's views, the timing models against flat timing in every port group, latency, fanout, lane stage balance, outline and pin sides, and clock slew at every clock pin at SS, TT and FF in both modes. Each of them fails on a broken input in `make own-checks-bad`, which ran on layouts identical to the run's (same final DEF).
 - The testbench passes its eight runs on the RTL and in sign-off's gate simulation of both levels; coverage is 99.7% of lines and 98.7% of branches; the bench catches 29 of 30 mutants and 19 of 20 in control logic at the top, 29 of 30 and 18 of 20 at the tile.
 
 Open and limits:
@@ -49,7 +49,11 @@ Open and limits:
 
 ## Hand-off views
 
-`make handoff` writes the views that chip integration takes into `build/handoff/` and prints their SHA-256 sums: the GDS, LEF, timing models at SS and FF, routed netlists and SPEF of both levels, and plain SDC for each level and mode with the port budgets resolved. It reads each SDC back in a fresh timing session and fails where a view is missing or empty, or where the readback differs from the project's constraints. The Integration notes in [doc/integration.rst](doc/integration.rst) describe each view, the budgets, clocks, supply feed and scan. The release and its checksums are in [doc/release.rst](doc/release.rst).
+`make handoff` writes the views that chip integration takes into `build/handoff/` and prints their SHA-256 sums: the GDS, LEF, timing models at SS and FF, routed netlists and SPEF of both levels, and plain SDC for each level and mode with the port budgets resolved. It reads each SDC back in a fresh timing session and fails where a view is missing or empty, or where the readback differs from the project's constraints. The Integration notes in [doc/integration.rst](doc/integration.rst) describe each view, the budgets, clocks, supply feed and scan. 
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It carries the layouts of run `release-1` (commit `230bff7`): the release adds only documents and records, and its layout stages rebuild nothing in the run's build folder (`runs/release-1.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views with the checksums that `make handoff` printed, and what is open.
 
 ## Using the repository
 

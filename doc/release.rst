@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 is the commit tagged ``v1.0``. It carries the layouts of run ``release-1``, one ``make signoff`` from a clean clone of commit ``230bff7`` with an empty build folder (``runs/release-1.rst``), in which both levels ended SIGNOFF PASS and every own check passed.
 
-The layouts of the release are those of that run. Between ``230bff7`` and the release only documents, records, pictures and make rules that no layout stage reads have changed. Run again at the release commit in the run's own build folder, ``make final-tile final-top`` recomputed the content stamp of every stage, found each equal to the run's, and rebuilt nothing (``runs/release-1.rst``, Release).
+The layouts of the release are those of that run. Between ``230bff7`` and the release only documents, records, pictures and report rules that no layout stage reads have changed. Run again at the release commit in the run's own build folder, ``make final-tile final-top`` recomputed the content stamp of every stage, found each equal to the run's, and rebuilt nothing (``runs/release-1.rst``, Release).
 
 Hand-off views
 --------------

@@ -88,7 +88,7 @@ It took 2694 s and ended by printing the sums of its 18 views, which ``doc/relea
 Release
 -------
 
-``make final-tile final-top`` ran again in the run's own clone and build folder at commit ``095aee1``, whose layout inputs are those of the release commit: the release adds only documents and records. It recomputed the content stamp of every stage, found each equal to the run's, and rebuilt nothing. Make printed no line and ended in 5 s, and the databases kept the times at which the run wrote them (the top's ``final.odb`` 09:05). The content stamps of the top's stages, for example, read::
+``make final-tile final-top`` ran again in the run's own clone and build folder at commit ``095aee1``, whose layout inputs are those of the release commit: the release adds only documents, records and report rules that no layout stage reads. It recomputed the content stamp of every stage, found each equal to the run's, and rebuilt nothing. Make printed no line and ended in 5 s, and the databases kept the times at which the run wrote them (the top's ``final.odb`` 09:05). The content stamps of the top's stages, for example, read::
 
     synth      32f7a6ce7e2a
     floorplan  addb701e6537

@@ -53,7 +53,7 @@ Open and limits:
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It carries the layouts of run `release-1` (commit `230bff7`): the release adds only documents and records, and its layout stages rebuild nothing in the run's build folder (`runs/release-1.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views with the checksums that `make handoff` printed, and what is open.
+Release 1.0 is the commit tagged `v1.0`. It carries the layouts of run `release-1` (commit `230bff7`): the release adds only documents, records and report rules that no layout stage reads, and its layout stages rebuild nothing in the run's build folder (`runs/release-1.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views with the checksums that `make handoff` printed, and what is open.
 
 ## Using the repository
 

@@ -138,7 +138,7 @@ A reading of the signed-off layouts, the flow and the own checks gave six more c
      - Flat timing had run only on the placed top, where hold at FF missed by 14.8 ps at the weight-bank inputs before the clock tree. The top's sign-off times the tiles through their views alone, so a fault of the views at the tile boundary would go unseen.
      - high
      - Flat timing runs on the final layouts in both modes, setup at SS and hold at FF, and the paths through every tile pin are compared with timing through the tile's views.
-     - ``flat-timing`` and ``boundary-timing`` in ``make signoff`` (``release-1``), ``runs/flat-timing-1.rst``
+     - ``flat-timing`` and ``boundary-timing`` in ``make signoff`` (``release-1``), ``runs/flat-timing-1.rst``, ``runs/flat-timing-2.rst``
    * - D2
      - Fanout, the SLVT share and the scan chain lengths were measured on placed layouts, and the scan shift simulation ran through the placed netlists.
      - medium

@@ -20,7 +20,7 @@ Every figure below comes from run `release-1`: one `make signoff` from a clean c
 | Fanout of a register on a `clk` path | <= 32 loads | tile 28, top 32 |
 | Clock-path transition, every clock pin | 75 ps at SS, TT and FF | worst 57.8 ps at SS and 46.3 ps at TT over the flat top, 57.6 ps at SS in the tile |
 | Tile outline | near square, at most 8,500 um2 | 94.554 x 89.100 um, 8,424.8 um2 |
-| Top outline | L, 1.3:1, notch 35% x 40%, at most 165,100 um2 | 463.104 x 356.400 um, 165,050.3 (bounding box; the L covers 141,894) um2, notch 35.1% x 40.0% |
+| Top outline | L, 1.3:1, notch 35% x 40%, at most 165,100 um2 | 463.104 x 356.400 um, a bounding box of 165,050.3 um2 (the L covers 141,894 um2), notch 35.1% x 40.0% |
 | SLVT share at each level | <= 25% | tile 3.6%, top 3.8% |
 | Static IR drop | tile 1%, top 2% | tile 0.25%; top 1.26% on VDD, 1.37% on VSS |
 | Power at the workload | reported | tile 1.64 mW, top 86.5 mW |

@@ -90,7 +90,7 @@ Times are in ps. Balance ``clk`` against a mean of 440 ps at SS and 238 ps at FF
 Port budgets
 ~~~~~~~~~~~~
 
-The port budgets below are counted from the mean arrival of the clock at the port registers. Sign-off of run ``top-route-8`` measured that mean as 404.2 ps at SS and 254.3 ps at FF for ``clk``, and 125.1 ps and 81.6 ps for ``ring_clk``. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs are loaded with 4 fF in both modes.
+The port budgets below are counted from the mean arrival of the clock at the port registers. Sign-off of run ``release-1`` measured that mean as 421.0 ps at SS and 264.1 ps at FF for ``clk``, and 131.9 ps and 82.6 ps for ``ring_clk``. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs are loaded with 4 fF in both modes.
 
 =====================================  ======  ============  ============  ============
 Ports                                  Mode    Clock         Input delay   Output delay
@@ -158,7 +158,7 @@ dpd_top   M9     VSS  north to south  2.4    10.8            4.16               
 
 .. End of the table written by make power-grid-table.
 
-The static IR-drop target of 3% per rail is shared between the levels, as 1% in the tiles and 2% in the top, because their drops add. The SRAMs are counted at 30 mW in all (see Power grid in the Specification). Sign-off of run ``top-route-8`` gave the top 1.26% on ``VDD`` (8.8 mV) and 1.14% on ``VSS`` (8.0 mV) at 86.0 mW, and the tile took 0.19% in run ``tile-route-2``.
+The static IR-drop target of 3% per rail is shared between the levels, as 1% in the tiles and 2% in the top, because their drops add. The SRAMs are counted at 30 mW in all (see Power grid in the Specification). Sign-off of run ``release-1`` gave the top 1.26% on ``VDD`` (8.8 mV) and 1.37% on ``VSS`` (9.6 mV) at 86.5 mW, and the tile 0.25%.
 
 Supply feed
 ~~~~~~~~~~~
@@ -167,20 +167,20 @@ Those drops hold only when the supply reaches the M9 straps at the points of the
 
 * Bumps stand on a square grid of 30 um, centred on the die and kept 8 um from its edges and from the notch, with ``VDD`` and ``VSS`` alternating as on a chessboard. That gives 78 ``VDD`` and 77 ``VSS`` bumps.
 * Each bump is a pad 16 um across, which feeds every M9 strap of its net under it at three points along the strap, 8 um apart. The 384 ``VDD`` and 417 ``VSS`` points are listed in the power table of ``signoff/dpd_top.toml`` (``make bumps-top`` writes them from ``flow/top/config.tcl``).
-* Your grid may lose at most 0.74% (5.2 mV of 0.70 V) on ``VDD`` and 0.86% (6.0 mV) on ``VSS`` between its supply and any feed point. That is the top's 2% share (``ir_drop_pct`` in ``signoff/dpd_top.limits.toml``) less the drops that sign-off measured above.
+* Your grid may lose at most 0.74% (5.2 mV of 0.70 V) on ``VDD`` and 0.63% (4.4 mV) on ``VSS`` between its supply and any feed point. That is the top's 2% share (``ir_drop_pct`` in ``signoff/dpd_top.limits.toml``) less the drops that sign-off measured above.
 
 The abstract obstructs M8, M9 and the pad layer over the whole L, so none of your straps may cross the macro on those layers, and a tool that honours the obstructions will not place the pads either. You must place them by the feed points of ``signoff/dpd_top.toml``.
 
-A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``top-route-8`` with the bumps at the plan's 30 um and at 60 um. Its activity is the timer's default (101 mW in all against 86.0 mW of the workload), so it reads three to four times sign-off's figure. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
+A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``release-1`` with the bumps at the plan's 30 um and at 60 um (``make feed-drop``). Its activity is the timer's default (101 mW in all against 86.5 mW of the workload), so it reads about twice sign-off's figure. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
 
 =========  ===============  ================  ================  ================  ================
 Bump grid  Feed points      Estimate ``VDD``  Estimate ``VSS``  ``VDD``, scaled   ``VSS``, scaled
 =========  ===============  ================  ================  ================  ================
-30 um      384 and 417      3.79%             4.39%             1.26% (sign-off)  1.14% (sign-off)
-60 um      102 and 117      8.43%             7.60%             2.80%             1.97%
+30 um      384 and 417      2.82%             2.68%             1.26% (sign-off)  1.37% (sign-off)
+60 um      102 and 117      8.49%             7.64%             3.79%             3.89%
 =========  ===============  ================  ================  ================  ================
 
-At 60 um the drop of ``VDD`` alone would pass the top's 2% share and leave nothing for your grid, and the worst point of the estimate moves from a standard cell to the capture memories at the east edge. A finer or shifted bump grid must be judged again, since the drop also depends on how many pads fall over a strap of their own net.
+At 60 um the drops of both rails would pass the top's 2% share and leave nothing for your grid, and the worst point of the estimate moves from a standard cell to the capture memories at the east edge. A finer or shifted bump grid must be judged again, since the drop also depends on how many pads fall over a strap of their own net.
 
 Scan
 ----
@@ -197,14 +197,14 @@ Chain  Clock         Ports                               Length (flops)
 4      ``ring_clk``  ``scan_in[4]``, ``scan_out[4]``     176
 =====  ============  ==================================  ==============
 
-The lengths are those of the final netlists of run ``top-route-8``, measured by a scan shift through every chain of both levels. Each of chains 0 to 3 runs through the chains of four tiles, 2,816 flops in chains 0 and 2 and 2,815 in chains 1 and 3, and then through 1,708 flops of the top (1,707 in chain 3). The macro holds 52,055 scan flops in all.
+The lengths are those of the final netlists of run ``release-1``, measured by a scan shift through every chain of both levels. Each of chains 0 to 3 runs through the chains of four tiles, 2,816 flops in chains 0 and 2 and 2,815 in chains 1 and 3, and then through 1,708 flops of the top (1,707 in chain 3). The macro holds 52,055 scan flops in all.
 
 The ASAP7 scan flop has only an inverted output, so the data inverts at each flop. A pattern leaves a chain of n flops inverted when n is odd, which is chain 3. The two stages of each reset synchronizer are not scanned.
 
 Figures of this guide
 ---------------------
 
-Every figure above that comes from the layout is printed by a make target of ``scripts/notes.mk`` from the final folders of a build, and ``make notes`` runs them all. ``NOTES_BUILD`` names the build folder (``build`` by default) and ``NOTES_RUN`` the run. Run ``top-route-8`` was made in an exported tree, so its figures were printed with ``NOTES_BUILD=build/dpd_top/runs/top-route-8/build NOTES_RUN=top-route-8``.
+Every figure above that comes from the layout is printed by a make target of ``scripts/notes.mk`` from the final folders of a build, and ``make notes`` runs them all. ``NOTES_BUILD`` names the build folder (``build`` by default) and ``NOTES_RUN`` the run. Run ``release-1`` was made in a clone of its own, so its figures were printed with ``NOTES_BUILD`` naming that clone's build folder and ``NOTES_RUN=release-1``.
 
 ======================  ============================================================  ==============================
 Target                  Prints                                                        Section

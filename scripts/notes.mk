@@ -175,13 +175,38 @@ signoff-figures:
 
 .PHONY: signoff-figures
 
+# power at the workload of both levels by part, from sign-off's instance
+# tables
+NOTES_TILE_SIGNOFF = $(NOTES_BUILD)/signoff/tile-full
+NOTES_TOP_SIGNOFF = $(NOTES_BUILD)/signoff/top-full
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py
+
+power-breakdown:
+	@echo "== power of $(NOTES_TILE_SIGNOFF) by part"
+	@$(call notes_need,$(NOTES_TILE_REPORT) $(NOTES_TILE_SIGNOFF)/power/instances.tsv)
+	@$(POWER_BREAKDOWN) --limits signoff/dpd_tile.limits.toml $(NOTES_TILE_SIGNOFF)
+	@echo "== power of $(NOTES_TOP_SIGNOFF) by part"
+	@$(call notes_need,$(NOTES_TOP_REPORT) $(NOTES_TOP_SIGNOFF)/power/instances.tsv)
+	@$(POWER_BREAKDOWN) --limits signoff/dpd_top.limits.toml --block dpd_tile=$(NOTES_TILE_REPORT) $(NOTES_TOP_SIGNOFF)
+
+# the top's report with its instance table cut short
+power-breakdown-bad:
+	@$(call notes_need,$(NOTES_TOP_REPORT) $(NOTES_TOP_SIGNOFF)/power/instances.tsv)
+	@mkdir -p $(NOTES)/bad/truncated/power
+	@cp $(NOTES_TOP_REPORT) $(NOTES)/bad/truncated/report.json
+	@head -c 50000000 $(NOTES_TOP_SIGNOFF)/power/instances.tsv > $(NOTES)/bad/truncated/power/instances.tsv
+	$(call EXPECT_FAILURE,power breakdown of a truncated instance table,$(POWER_BREAKDOWN) \
+	  --limits signoff/dpd_top.limits.toml --block dpd_tile=$(NOTES_TILE_REPORT) $(NOTES)/bad/truncated,power breakdown: FAILED)
+
+.PHONY: power-breakdown power-breakdown-bad
+
 # every figure of the notes, and every script of them on its broken input
 notes:
 	MAKE="$(MAKE)" scripts/run_parts.sh power-grid-table feed-drop clock-insertion scan-lengths \
-	  notes-utilization abstract-summary signoff-figures
+	  notes-utilization abstract-summary signoff-figures power-breakdown
 
 notes-bad:
 	MAKE="$(MAKE)" scripts/run_parts.sh power-grid-table-bad clock-insertion-bad notes-utilization-bad \
-	  abstract-summary-bad
+	  abstract-summary-bad power-breakdown-bad
 
 .PHONY: notes notes-bad

@@ -288,14 +288,14 @@ The top is an L whose notch in the northeast corner is kept for the transmit fra
 ::
 
    y=H  +-------+-------+-------+------+
-        | tile  |       | tile  |output|   notch (framer)
+        | tile  | bank  | tile  |output|   notch (framer)
         |       |       |       |stage |
    0.6H +-------+ spine +-------+------+-------+-----+
         | tile  | seq,  | tile  | bank | tile  | cap |
         |       | feed, |       |      |       | mem |
-        +-------+ banks +-------+ bank +-------+     |
-        | tile  | input | tile  |      | tile  |     |
-   y=0  +-------+-------+-------+------+-------+-----+
+        | tile  | banks | tile  +------+ tile  |     |
+        |       | input |       | bank |       |     |
+   y=0  +-------+-buffers-------+------+-------+-----+
          west    spine   middle  east   east arm
          column          column  channel
 
@@ -305,9 +305,11 @@ Region         Holds                                                            
 West column    three tiles, pins facing east                                    ring ports, ``ring_clk``, ``ring_rst_n``
                                                                                 and scan ports on the west edge, at the
                                                                                 end of a row channel
-Spine          input stage and input buffer at the south end, sequencer,        ``in_*``, ``clk`` and ``rst_n`` on the
-               feeder and weight fetch in the middle, the banks of the six      south edge
-               tiles on either side, each beside the weight pins of its tile
+Spine          two memory columns that face each other across a centre          ``in_*``, ``clk`` and ``rst_n`` on the
+               channel: in each the input buffer at the south end and the       south edge
+               banks of its column's tiles above it. The input stage, feeder,
+               sequencer and weight fetch lie in the centre channel and
+               between the memories
 Middle column  three tiles, mirrored so that their pins face west
 East channel   the banks of the two east-arm tiles below the notch, and the     ``out_*`` on the east-facing edge that
                output stage above them against the notch                        borders the notch
@@ -317,40 +319,34 @@ East arm       two tiles stacked, pins facing west, and the two capture
 
 The tile has all its signal pins on its east edge, grouped by interface in data-flow order. Plain channels between tiles are at most 12 um. SRAMs are placed in N or FN orientation only, with their pins facing the logic that uses them. The fakeram inputs need 50 ps of hold, and room is left beside the pins for the buffers that hold repair adds there. Clocking the memories ahead of the registers (Clock trees) leaves few of them.
 
-The main sizes follow from the tile. The first estimate was a square tile of 88 um and a top of 410 x 315 um. The top of that size could not hold the four memories side by side at the south end of the spine, and both outlines were sized again from the synthesized areas.
+The main sizes follow from the tile and the memories. The first estimate was a square tile of 88 um and a top of 410 x 315 um. Release 1.0 held the four spine memories of the south end abreast (the west tile's bank, the two input buffers and the middle tile's bank), which set a spine of 84.16 um and a die of 463.104 x 356.400 um. The input buffers are written by the input stage at the south edge and read by the feeder, and nothing asks them to stand beside a bank. In release 1.1 each input buffer stands at the south end of a memory column under the banks, and the spine is 24.8 um narrower.
 
 =======================  ==========================================================  ========================
 Size                     Rule                                                        Value
 =======================  ==========================================================  ========================
 Tile die                 core near square at 54% of the synthesized area with scan,  94.554 x 89.100 um,
-                         height a multiple of the top's 10.8 um stacking step        core aspect 1.06
-Tile utilization         after placement                                             about 55%
-Width west of the notch  margin, two tiles, spine and east channel                   300.788 um
+                         height set by the top's 10.8 um stacking step               core aspect 1.06
+Spine                    two 2.16 um gaps, two memory columns of 16.72 um, a centre  59.360 um
+                         channel of two 6.48 um pin channels and an 8.64 um strip
+Width west of the notch  margin, two tiles, spine and east channel (25.36 um)        275.988 um
 East arm width           a tile, a gap, two ``fakeram7_2048x39`` (20.33 um each)     146.014 um
                          facing each other across one channel, and the margin
-Top bounding box         W = 300.788 / 0.65, H = W / 1.3, snapped to the grids       463.104 x 356.400 um
-                                                                                     (1.30:1)
-Notch                    0.35 W by 0.4 H                                             35.1% x 40.0%, from
-                                                                                     x 300.672, y 213.840 um
+Top bounding box         W = 275.988 / 0.65, H = W / 1.3, snapped to the grids       425.088 x 327.240 um,
+                                                                                     139,105.8 um2 (1.30:1)
+Notch                    0.35 W by 0.4 H                                             35.1% x 40.1%, from
+                                                                                     x 275.904, y 196.020 um
+Tile rows                east arm from the south margin, west and middle columns     y = 2.16 and 99.36 um;
+                         lifted by whole 10.8 um steps as far as the height allows   y = 34.56, 131.76 and
+                                                                                     228.96 um
 =======================  ==========================================================  ========================
 
-The width is set by the part west of the notch. From west to east it holds the 2.16 um margin, two tiles (189.108 um), the spine (84.16 um) and the east channel (25.36 um). The spine holds four memories abreast at its south end, the west tile's bank, the two input buffers back to back and the middle tile's bank, each 16.72 um wide, with a 6.48 um pin channel in front of each bank and a 2.16 um gap at each side. The east channel holds a gap, an east-arm bank and its pin channel. These 300.788 um must fit in 65% of the width, which asks for 462.75 um. The east arm needs only 146.014 um, which as 35% of the width would ask for 417.18 um. The height then follows from the 1.3 ratio (355.96 um), and it is more than the three-tile columns need (287.82 um with two 8.1 um channels and the margins) and more than the two-tile arm needs below the notch (190.62 um, which is 60% of 317.70 um). Snapped up to the 0.576 um x grid and to two rows (0.54 um), the die is 463.104 x 356.400 um. The notch edge at 65% snaps down to x = 300.672 um, 0.116 um inside the 300.788 um, but the mirrored east-arm tiles keep their pin edge on the grid and stand from x = 301.158 um, so the east channel keeps its width. The east arm is 162.432 um wide and has about 16 um to spare, most of it between its tiles and the capture memories.
+The width is set by the part west of the notch. From west to east it holds the 2.16 um margin, two tiles (189.108 um), the spine (59.36 um) and the east channel (25.36 um). The spine's memory columns are 16.72 um wide, the width of a bank and of an input buffer. The west column's memories face east and the middle column's face west, so that the 21.6 um centre channel serves the pins of both. Its two 6.48 um pin channels hold the memories' registers and hold buffers, and the 8.64 um strip between them holds the spine's logic. With the rows between the memories the spine offers about 10,000 um2 of rows, for the 3,168 um2 of logic that stood in the spine in run ``release-1``. The east channel holds a gap, an east-arm bank and its pin channel. These 275.988 um must fit in 65% of the width, which asks for 424.60 um. The east arm needs only 146.014 um, which as 35% of the width would ask for 417.18 um. The height then follows from the 1.3 ratio (326.62 um). It is more than the three-tile columns need (287.82 um with two 8.1 um channels and the margins) and more than the two-tile arm needs below the notch (190.62 um, which is 60% of 317.70 um). Snapped up to the 0.576 um x grid and to two rows (0.54 um), the die is 425.088 x 327.240 um, a bounding box of 139,105.8 um2, within the 140,000 um2 that the floorplan check holds. The notch edge at 65% snaps down to x = 275.904 um, 0.084 um inside the 275.988 um, but the mirrored east-arm tiles keep their pin edge on the grid and stand from x = 276.390 um, so the east channel keeps its width. The east arm is 149.184 um wide and has about 3 um to spare.
 
-The north ends of the west and middle columns are left without cells. All three columns share the tile rows at y = 2.16, 99.36 and 196.56 um (a pitch of 97.2 um, a tile and an 8.1 um channel), because one M8 pattern of the top must lie over the M6 straps of every tile and the east arm's two rows must stay below the notch. The rows start at the south margin, next to the sample pins and the input buffers. The top row of tiles ends at y = 285.66 um, so the height that the 1.3 ratio adds leaves a strip of 68.58 um above the west and middle columns. It has standard-cell rows and the mesh, but the top's logic is small and is placed in the spine and the east channel, beside the tile and SRAM pins that it serves, so the strip stays empty (see the routed top of run ``top-route-8`` in ``doc/dpd_top_routed.png``).
+Every tile row starts on the same 10.8 um step from the south margin (the least common multiple of the 2.16 um grid and the tiles' 5.4 um M6 strap pitch), because one M8 pattern of the top must lie over the M6 straps of every tile. The east arm's two rows start at the south margin (y = 2.16 and 99.36 um), since they must stay below the notch. The west and middle columns are lifted by three steps (32.4 um) to y = 34.56 um, the most that the height allows, and their top row ends at 318.06 um, 7.0 um under the north margin. A south bank would stand centred on its tile's weight pins at y = 64.98 um, but the input buffer under it reaches y = 86.16 um, so the bank keeps a 2.16 um gap above it and stands at y = 88.56 um, 23.6 um above its pins and 6.9 um over its tile's top edge. The other banks stand centred on their tiles' weight pins. The strip of 32.4 um below the lifted columns holds rows, and the input stage and the wires from the spine to the east channel use it.
 
-The final layout of run ``release-1`` (``make notes-utilization``) uses the L as follows. The L's area is 141,894 um2, and its rows outside the macros and their halos cover 53,176 um2.
+Because the middle column is lifted and the east arm is not, the plain channels between the middle column's tiles no longer line up with the east arm's. The wires from the spine to the east arm cross the middle column in its channels and in the strip below it.
 
-=======================  =========  ===========  =============
-Contents                 Instances  Area (um2)   Share of the L
-=======================  =========  ===========  =============
-Tiles                    8          67,398.1     47.5%
-SRAMs                    12         15,200.9     10.7%
-Logic cells              36,087     5,165.6      3.6%
-Tap cells                10,677     311.3        0.2%
-Total                                88,075.9     62.1%
-=======================  =========  ===========  =============
-
-The logic and tap cells fill 10.3% of the rows, and filler cells take the rest.
+Pins and the power grid follow the outline by query. The sample pins, clock and reset spread over the south edge under the spine (266 pins on M5 over 59.36 um, at least two tracks apart), the outputs over the notch's west edge (264 pins on M4), and the ring and scan ports over the west end of the channel between the south and middle tiles of the west column (79 pins). The bump grid and its feed points are taken from the final layout (Power grid).
 
 Power grid
 ----------

@@ -9,10 +9,9 @@ source flow/top/config.tcl
 set check_macro_lefs [top_macro_lefs]
 set check_slvt_max_pct 25
 set check_shape_tolerance 0.01
-set check_utilization_most 70
 set supply_pin_layer M9
 set check_items {
-  check_outline check_notch check_top_utilization check_channels check_tile_facing check_top_pins
+  check_outline check_bounding_box check_notch check_top_utilization check_channels check_tile_facing check_top_pins
   check_supply_pins check_top_layers check_vt_mix check_macros check_top_scan
 }
 
@@ -71,6 +70,13 @@ proc check_outline {} {
     [expr {100 * $notch_width}] [expr {100 * $notch_height}] [expr {100 * $::notch_width_share}] [expr {100 * $::notch_height_share}]]
 }
 
+# bounding box of the L within the outline target
+proc check_bounding_box {} {
+  set area [expr {[um [$::die dx]] * [um [$::die dy]]}]
+  item bounding_box [expr {$area <= $::die_area_most}] \
+    [format "%.1f um2 (at most %.0f um2)" $area $::die_area_most]
+}
+
 # nothing in the notch: no cell, pin, strap or wire
 proc check_notch {} {
   set notch [notch_box]
@@ -100,7 +106,9 @@ proc check_notch {} {
   item notch_empty [expr {![llength $found]}] "[llength $found] objects in the notch [lrange $found 0 4]"
 }
 
-# cells and macros over the L-shaped die
+# standard cells over the rows, and macros over the L-shaped die
+# The macros alone take about 70% of the L, so the rows left between them
+# are what the top's logic must fit in.
 proc check_top_utilization {} {
   set points [die_points]
   set die_area 0.0
@@ -108,15 +116,24 @@ proc check_top_utilization {} {
     set die_area [expr {$die_area + [um $x0] * [um $y1] - [um $x1] * [um $y0]}]
   }
   set die_area [expr {abs($die_area) / 2}]
-  set area 0.0
+  set macro_area 0.0
+  set cell_area 0.0
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} continue
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
   }
-  set pct [expr {100.0 * $area / $die_area}]
-  item utilization [expr {$pct <= $::check_utilization_most}] \
-    [format "%.1f%% of the %.0f um2 die (at most %s%%)" $pct $die_area $::check_utilization_most]
+  set row_area 0.0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+  }
+  if {$row_area <= 0} { item utilization 0 "no rows"; return }
+  set pct [expr {100.0 * $cell_area / $row_area}]
+  item utilization [expr {$pct <= 100 * $::top_utilization_most}] \
+    [format "cells %.1f%% of the %.0f um2 of rows (at most %.0f%%), macros %.1f%% of the %.0f um2 die" \
+      $pct $row_area [expr {100 * $::top_utilization_most}] [expr {100.0 * $macro_area / $die_area}] $die_area]
 }
 
 # plain channels between stacked tiles, each at most tile_channel_most

@@ -39,24 +39,15 @@ proc top_black_boxes {} {
 # floorplan: outline
 # The die is an L: a bounding box of 1.3 to 1, less a northeast notch of 35%
 # of the width by 40% of the height that is kept for the framer. The
-# floorplan derives its size from the measured macros. With the placed tile
-# of 87.858 x 88.560 um the widths west to east are the die margin (2.16),
-# two tiles (175.72), the spine (84.16: two 16.72 um banks and two 16.72 um
-# input buffers abreast, two 6.48 um channels in front of their pins and two
-# 2.16 um gaps) and the east channel (25.36: a gap, a bank and its pin
-# channel), so the notch's west edge lies at least 287.40 um east, which at
-# 65% of the width makes a die 442.15 um wide. The east arm needs 139.32 um
-# (a tile, a gap, two 20.33 um capture memories and their channel, the
-# margin), less than its 35%. The height is 442.15 / 1.3 = 340.1 um, above
-# the three-tile columns (287.3 um) and the two-tile arm below the notch
-# (190.1 / 0.6 = 316.8 um). After snapping, the die is 442.368 x 340.740 um
-# with the notch from x 287.424 and y 204.120 um. The plan's estimate of
-# 410 x 315 um did not hold four memories abreast at the south end of the
-# spine.
+# floorplan derives its size from the measured macros, as the Specification
+# gives it under Floorplan: the part west of the notch (two tiles, the spine
+# and the east channel) must fit in 65% of the width, and the east arm in
+# the other 35%. The floorplan check holds the bounding box to die_area_most.
 set die_aspect 1.3
 set notch_width_share 0.35
 set notch_height_share 0.40
 set die_margin 2.16
+set die_area_most 140000
 set routing_layers M2-M7
 set signal_top_layer M7
 
@@ -80,6 +71,11 @@ set grid_x 0.576
 # narrower than row_least_width are dropped.
 set tile_gap 2.16
 set sram_channel 6.48
+# The spine's centre channel holds the pin channels of both memory columns
+# and a strip of spine_logic_width. With the rows between the memories, the
+# spine then offers about 10,000 um2 of rows for the 3,200 um2 of logic that
+# it held in run release-1.
+set spine_logic_width 8.64
 set tile_channel_least 7.6
 set tile_channel_most 12.0
 set row_halo_x 0.432

@@ -154,14 +154,16 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: top logic with scan %.1f um2" $logic_area]
 
 # derive the widths, west to east
-# The spine holds four memories abreast at its south end: the west tile's
-# bank, the two input buffers back to back and the middle tile's bank.
-# The south tiles' weight pins lie beside the input buffers, so their banks
-# can go nowhere else. Each bank faces the input buffer next to it across
-# one channel. The east channel holds the east arm's banks and the output
-# stage. The east arm holds a tile and the two capture memories, which face
-# each other across one channel at the east edge.
-set spine_width [expr {2 * $tile_gap + 2 * $bank_width + 2 * $buffer_width + 2 * $sram_channel}]
+# The spine holds two memory columns that face each other across its centre
+# channel: the west tiles' banks with the first input buffer under them, and
+# the middle tiles' banks with the second. The centre channel holds the pin
+# channels of both columns and a strip of logic. The east channel holds the
+# east arm's banks and the output stage. The east arm holds a tile and the
+# two capture memories, which face each other across one channel at the
+# east edge.
+set memory_column_width [expr {max($bank_width, $buffer_width)}]
+set spine_channel [expr {2 * $sram_channel + $spine_logic_width}]
+set spine_width [expr {2 * $tile_gap + 2 * $memory_column_width + $spine_channel}]
 set east_channel_width [expr {$tile_gap + $bank_width + $sram_channel}]
 set arm_width [expr {$tile_width + $tile_gap + 2 * $capture_width + $sram_channel + $die_margin}]
 set notch_x_least [expr {$die_margin + 2 * $tile_width + $spine_width + $east_channel_width}]
@@ -231,8 +233,20 @@ proc put_macro {inst x y orientation} {
 }
 
 # place the tiles
+# The east arm's rows start at the south margin, below the notch. The west
+# and middle columns start as high as the die allows, up to where the south
+# tiles' banks stand beside their weight pins above the input buffers, and
+# on the same stacking step, so that one M8 pattern lies over every tile.
+set arm_row_y {}
+for {set row 0} {$row < 2} {incr row} { lappend arm_row_y [snap_up [expr {$m + $row * $tile_pitch}] $grid_y] }
+set bank_offset [expr {$weight_middle - $bank_height / 2}]
+set column_lift_most [expr {$buffer_height + $tile_gap - $bank_offset}]
+set column_lift_room [expr {$die_height - 2 * $m - 2 * $tile_pitch - $tile_height}]
+set column_lift [expr {min($row_step * ceil(max($column_lift_most, 0) / $row_step - 1e-9),
+                           $row_step * floor($column_lift_room / $row_step + 1e-9))}]
 set row_y {}
-for {set row 0} {$row < 3} {incr row} { lappend row_y [snap_up [expr {$m + $row * $tile_pitch}] $grid_y] }
+for {set row 0} {$row < 3} {incr row} { lappend row_y [snap_up [expr {$m + $column_lift + $row * $tile_pitch}] $grid_y] }
+puts [format "floorplan: west and middle columns from y %.3f um, the east arm from y %.3f um" [lindex $row_y 0] [lindex $arm_row_y 0]]
 set west_x $m
 set spine_x [expr {$west_x + $tile_width}]
 set middle_x [expr {$spine_x + $spine_width}]
@@ -245,38 +259,49 @@ foreach antenna $west_column y $row_y {
 foreach antenna $middle_column y $row_y {
   dict set placed_tiles $antenna [put_macro [dict get $tile_of $antenna] $middle_x $y MY]
 }
-foreach antenna $east_arm y [lrange $row_y 0 1] {
+foreach antenna $east_arm y $arm_row_y {
   dict set placed_tiles $antenna [put_macro [dict get $tile_of $antenna] $arm_x $y MY]
 }
-if {[lindex $row_y 1] + $tile_height > $notch_y - $m} { stage_fail "the east arm's tiles reach into the notch" }
+if {[lindex $arm_row_y 1] + $tile_height > $notch_y - $m} { stage_fail "the east arm's tiles reach into the notch" }
+if {[lindex $row_y 2] + $tile_height > $die_height - $m} { stage_fail "the tile columns reach past the north margin" }
 
 # place each bank beside its tile's weight pins
-# The bank is centred on the pins and kept within the tile's height. West
-# column banks face east, middle column banks face west, and the east arm's
-# banks face east towards their tiles.
-proc bank_y {antenna} {
+# A bank is centred on the pins where it can be. In the spine the input
+# buffers stand at the south end of the memory columns, so a bank keeps
+# tile_gap above the memory below it and may stand higher than its pins.
+# West column banks face east and middle column banks face west, into the
+# spine's centre channel, and the east arm's banks face east towards their
+# tiles.
+proc bank_y {antenna floor} {
   set tile_y [lindex [dict get $::placed_tiles $antenna] 1]
   set y [expr {$tile_y + $::weight_middle - $::bank_height / 2}]
-  return [expr {min(max($y, $tile_y), $tile_y + $::tile_height - $::bank_height)}]
+  return [expr {max($y, $floor)}]
+}
+proc place_bank_column {antennas x orientation floor} {
+  foreach antenna $antennas {
+    set y [lindex [put_macro [dict get $::bank_of $antenna] $x [bank_y $antenna $floor] $orientation] 1]
+    set floor [expr {$y + $::bank_height + $::tile_gap}]
+  }
 }
 set bank_west_x [expr {$spine_x + $tile_gap}]
-set buffer_x [expr {$bank_west_x + $bank_width + $sram_channel}]
-set bank_middle_x [expr {$buffer_x + 2 * $buffer_width + $sram_channel}]
+set bank_middle_x [expr {$bank_west_x + $memory_column_width + $spine_channel}]
 set bank_east_x [expr {$east_channel_x + $tile_gap}]
-foreach antenna $west_column { put_macro [dict get $bank_of $antenna] $bank_west_x [bank_y $antenna] MY }
-foreach antenna $middle_column { put_macro [dict get $bank_of $antenna] $bank_middle_x [bank_y $antenna] R0 }
-foreach antenna $east_arm { put_macro [dict get $bank_of $antenna] $bank_east_x [bank_y $antenna] MY }
+set spine_floor [expr {$m + $buffer_height + $tile_gap}]
+place_bank_column $west_column $bank_west_x MY $spine_floor
+place_bank_column $middle_column $bank_middle_x R0 $spine_floor
+place_bank_column $east_arm $bank_east_x MY 0
 
-# place the input buffers back to back at the south end of the spine
-# Each faces its neighbouring bank across one channel for the pins of both.
-set buffer_x [lindex [put_macro [lindex $buffers 0] $buffer_x [lindex $row_y 0] R0] 0]
-put_macro [lindex $buffers 1] [expr {$buffer_x + $buffer_width}] [lindex $row_y 0] MY
+# place the input buffers at the south end of the memory columns
+# Each faces the other across the centre channel, under the bank of the
+# south tile of its column.
+put_macro [lindex $buffers 0] $bank_west_x $m MY
+put_macro [lindex $buffers 1] $bank_middle_x $m R0
 
 # place the capture memories along the east edge of the east arm
 set capture_east_x [snap_down [expr {$die_width - $m - $capture_width}] $grid_x]
 set capture_west_x [expr {$capture_east_x - $sram_channel - $capture_width}]
-put_macro [lindex $captures 0] $capture_west_x [lindex $row_y 0] MY
-put_macro [lindex $captures 1] $capture_east_x [lindex $row_y 0] R0
+put_macro [lindex $captures 0] $capture_west_x [lindex $arm_row_y 0] MY
+put_macro [lindex $captures 1] $capture_east_x [lindex $arm_row_y 0] R0
 if {$capture_west_x < $arm_x + $tile_width + $tile_gap} { stage_fail "the capture memories overlap the east arm's tiles" }
 
 # place taps

@@ -18,15 +18,14 @@ Timing model             ``dpd_top_ss.lib``,                   the top at SS for
                          ``dpd_tile_ss.lib``,
                          ``dpd_tile_ff.lib``
 Netlist                  ``dpd_top.v``, ``dpd_tile.v``         routed netlists of both levels
-Parasitics               ``dpd_top_ss.spef``,                  one file a corner and level, for flat timing
-                         ``dpd_top_ff.spef``,
-                         ``dpd_tile_ss.spef``,
-                         ``dpd_tile_ff.spef``
+Parasitics               ``dpd_top.spef``, ``dpd_tile.spef``   one file a level, for flat timing at SS and at FF
 Constraints              ``dpd_top.func.sdc``,                 one file a level and mode, plain SDC with the port
                          ``dpd_top.shift.sdc``,                budgets resolved from the final layout
                          ``dpd_tile.func.sdc``,
                          ``dpd_tile.shift.sdc``
 =======================  ====================================  ==========================================================
+
+The kit has one set of RC extraction rules, so the extraction of each level is the same at SS and at FF, and one SPEF file a level serves both corners. ``make handoff`` fails if the final extractions of the two corners differ.
 
 The constraints in ``constraints/`` count the port budgets from the mean clock arrival at the registers through a helper of the sign-off installation. The hand-off constraints are written from the final layout with those budgets resolved to numbers, so they need nothing but a timer. ``dpd_top.*.sdc`` constrains the flat macro, the top's netlist over both tile netlists and all the parasitics, and counts its budgets from the mean over every register, the tiles' included (about 4 ps later than the mean over the top's own registers). ``make handoff`` reads each file back in a fresh timing session with the hand-off netlists, Liberty and SPEF, and fails on an unconstrained endpoint, on a constraint that matches no object, or on a worst setup at SS or hold at FF that differs from the project's constraints by more than 1 ps. ``make handoff-bad`` shows that readback failing on a constraint that names a missing register and on one with 20 ps more uncertainty.
 

@@ -17,19 +17,20 @@ HANDOFF_COPIES := \
   dpd_top_ss.lib=$(HANDOFF_TOP_FINAL)/dpd_top_ss.lib \
   dpd_top_ff.lib=$(HANDOFF_TOP_FINAL)/dpd_top_ff.lib \
   dpd_top.v=$(HANDOFF_TOP_FINAL)/dpd_top.v \
-  dpd_top_ss.spef=$(HANDOFF_TOP_FINAL)/dpd_top_ss.spef \
-  dpd_top_ff.spef=$(HANDOFF_TOP_FINAL)/dpd_top_ff.spef \
   dpd_tile.gds=$(HANDOFF_TILE_FINAL)/final.gds \
   dpd_tile.lef=$(HANDOFF_TILE_FINAL)/final.lef \
   dpd_tile_ss.lib=$(HANDOFF_TILE_FINAL)/dpd_tile_ss.lib \
   dpd_tile_ff.lib=$(HANDOFF_TILE_FINAL)/dpd_tile_ff.lib \
-  dpd_tile.v=$(HANDOFF_TILE_FINAL)/final.v \
-  dpd_tile_ss.spef=$(HANDOFF_TILE_FINAL)/final_ss.spef \
-  dpd_tile_ff.spef=$(HANDOFF_TILE_FINAL)/final_ff.spef
+  dpd_tile.v=$(HANDOFF_TILE_FINAL)/final.v
+# The kit has one set of RC rules, so each level's extraction is the same
+# file at SS and FF, and one parasitics file a level is handed off.
+HANDOFF_SPEFS := \
+  dpd_top.spef=$(HANDOFF_TOP_FINAL)/dpd_top_ss.spef=$(HANDOFF_TOP_FINAL)/dpd_top_ff.spef \
+  dpd_tile.spef=$(HANDOFF_TILE_FINAL)/final_ss.spef=$(HANDOFF_TILE_FINAL)/final_ff.spef
 HANDOFF_LEVELS := tile top
 HANDOFF_MODES := func shift
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),dpd_$(level).$(mode).sdc))
-HANDOFF_VIEWS := $(foreach copy,$(HANDOFF_COPIES),$(firstword $(subst =, ,$(copy)))) $(HANDOFF_SDCS)
+HANDOFF_VIEWS := $(foreach copy,$(HANDOFF_COPIES) $(HANDOFF_SPEFS),$(firstword $(subst =, ,$(copy)))) $(HANDOFF_SDCS)
 
 # copy one view: $(1) name in the hand-off, $(2) final file
 # A view is copied only when its content changed, so that the constraints
@@ -42,6 +43,17 @@ $(HANDOFF)/$(1): FORCE
 endef
 $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(firstword $(subst =, ,$(copy))),$(lastword $(subst =, ,$(copy))))))
 
+# copy one parasitics file that serves both corners: $(1) name in the
+# hand-off, $(2) and $(3) the final files of SS and FF, which must be equal
+define handoff_spef
+$(HANDOFF)/$(1): FORCE
+	@test -s $(2) && test -s $(3) || { echo "handoff: FAILED, $(2) or $(3) is missing or empty"; exit 1; }
+	@cmp -s $(2) $(3) || { echo "handoff: FAILED, $(2) and $(3) differ, so one file can't serve both corners"; exit 1; }
+	@mkdir -p $$(@D)
+	@cmp -s $(2) $$@ || { cp $(2) $$@; echo "handoff: copied $(2) to $$@, which serves SS and FF"; }
+endef
+$(foreach copy,$(HANDOFF_SPEFS),$(eval $(call handoff_spef,$(word 1,$(subst =, ,$(copy))),$(word 2,$(subst =, ,$(copy))),$(word 3,$(subst =, ,$(copy))))))
+
 # kit's sequential libraries with the clock gates freed for the timer
 HANDOFF_KIT_LIBS := $(KIT_SS_LIBS) $(shell tclsh flow/common/kit_files.tcl liberty FF)
 HANDOFF_KIT_SEQ := $(foreach lib,$(HANDOFF_KIT_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
@@ -51,13 +63,13 @@ $(HANDOFF_LIBERTY): $(HANDOFF_WORK)/liberty/%.lib: $(dir $(firstword $(HANDOFF_K
 	@tclsh scripts/handoff_liberty.tcl $< $@
 
 # layout of each level as the timer reads it from the hand-off
-HANDOFF_LAYOUT_tile := $(addprefix $(HANDOFF)/,dpd_tile.v dpd_tile_ss.spef dpd_tile_ff.spef)
-HANDOFF_LAYOUT_top := $(HANDOFF_LAYOUT_tile) $(addprefix $(HANDOFF)/,dpd_top.v dpd_top_ss.spef dpd_top_ff.spef)
+HANDOFF_LAYOUT_tile := $(addprefix $(HANDOFF)/,dpd_tile.v dpd_tile.spef)
+HANDOFF_LAYOUT_top := $(HANDOFF_LAYOUT_tile) $(addprefix $(HANDOFF)/,dpd_top.v dpd_top.spef)
 HANDOFF_SCRIPTS := scripts/handoff_layout.tcl flow/common/kit.tcl flow/top/config.tcl $(HANDOFF_LIBERTY)
 HANDOFF_ENV = HANDOFF_LIBERTY=$(HANDOFF_WORK)/liberty HANDOFF_TILE_NETLIST=$(HANDOFF)/dpd_tile.v \
-  HANDOFF_TOP_NETLIST=$(HANDOFF)/dpd_top.v HANDOFF_TILE_SPEF_SS=$(HANDOFF)/dpd_tile_ss.spef \
-  HANDOFF_TILE_SPEF_FF=$(HANDOFF)/dpd_tile_ff.spef HANDOFF_TOP_SPEF_SS=$(HANDOFF)/dpd_top_ss.spef \
-  HANDOFF_TOP_SPEF_FF=$(HANDOFF)/dpd_top_ff.spef
+  HANDOFF_TOP_NETLIST=$(HANDOFF)/dpd_top.v HANDOFF_TILE_SPEF_SS=$(HANDOFF)/dpd_tile.spef \
+  HANDOFF_TILE_SPEF_FF=$(HANDOFF)/dpd_tile.spef HANDOFF_TOP_SPEF_SS=$(HANDOFF)/dpd_top.spef \
+  HANDOFF_TOP_SPEF_FF=$(HANDOFF)/dpd_top.spef
 
 # time one constraint file: $(1) level, $(2) mode, $(3) corner, $(4) constraints,
 # $(5) figure file, $(6) figure file of the project's constraints, empty for those

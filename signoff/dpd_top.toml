@@ -70,161 +70,135 @@ reason = "each reset is asserted asynchronously and released through its own res
 # bump plan in flow/top/config.tcl
 [power]
 sources.VDD = [
-  ["M9", 20.360, 5.200], ["M9", 20.360, 13.200], ["M9", 20.360, 21.200],
-  ["M9", 85.160, 5.200], ["M9", 85.160, 13.200], ["M9", 85.160, 21.200], ["M9", 74.360, 5.200], ["M9", 74.360, 13.200], ["M9", 74.360, 21.200],
-  ["M9", 149.960, 5.200], ["M9", 149.960, 13.200], ["M9", 149.960, 21.200], ["M9", 139.160, 5.200], ["M9", 139.160, 13.200], ["M9", 139.160, 21.200],
-  ["M9", 203.960, 5.200], ["M9", 203.960, 13.200], ["M9", 203.960, 21.200], ["M9", 193.160, 5.200], ["M9", 193.160, 13.200], ["M9", 193.160, 21.200],
-  ["M9", 268.760, 5.200], ["M9", 268.760, 13.200], ["M9", 268.760, 21.200], ["M9", 257.960, 5.200], ["M9", 257.960, 13.200], ["M9", 257.960, 21.200],
-  ["M9", 322.760, 5.200], ["M9", 322.760, 13.200], ["M9", 322.760, 21.200],
-  ["M9", 387.560, 5.200], ["M9", 387.560, 13.200], ["M9", 387.560, 21.200], ["M9", 376.760, 5.200], ["M9", 376.760, 13.200], ["M9", 376.760, 21.200],
-  ["M9", 438.836, 5.200], ["M9", 438.836, 13.200], ["M9", 438.836, 21.200], ["M9", 441.560, 5.200], ["M9", 441.560, 13.200], ["M9", 441.560, 21.200],
-  ["M9", 52.760, 35.200], ["M9", 52.760, 43.200], ["M9", 52.760, 51.200],
-  ["M9", 117.560, 35.200], ["M9", 117.560, 43.200], ["M9", 117.560, 51.200], ["M9", 106.760, 35.200], ["M9", 106.760, 43.200], ["M9", 106.760, 51.200],
-  ["M9", 171.560, 35.200], ["M9", 171.560, 43.200], ["M9", 171.560, 51.200],
-  ["M9", 236.360, 35.200], ["M9", 236.360, 43.200], ["M9", 236.360, 51.200], ["M9", 225.560, 35.200], ["M9", 225.560, 43.200], ["M9", 225.560, 51.200],
-  ["M9", 290.360, 35.200], ["M9", 290.360, 43.200], ["M9", 290.360, 51.200],
-  ["M9", 355.160, 35.200], ["M9", 355.160, 43.200], ["M9", 355.160, 51.200], ["M9", 344.360, 35.200], ["M9", 344.360, 43.200], ["M9", 344.360, 51.200],
-  ["M9", 419.960, 35.200], ["M9", 419.960, 43.200], ["M9", 419.960, 51.200], ["M9", 409.160, 35.200], ["M9", 409.160, 43.200], ["M9", 409.160, 51.200],
-  ["M9", 20.360, 65.200], ["M9", 20.360, 73.200], ["M9", 20.360, 81.200],
-  ["M9", 85.160, 65.200], ["M9", 85.160, 73.200], ["M9", 85.160, 81.200], ["M9", 74.360, 65.200], ["M9", 74.360, 73.200], ["M9", 74.360, 81.200],
-  ["M9", 149.960, 65.200], ["M9", 149.960, 73.200], ["M9", 149.960, 81.200], ["M9", 139.160, 65.200], ["M9", 139.160, 73.200], ["M9", 139.160, 81.200],
-  ["M9", 203.960, 65.200], ["M9", 203.960, 73.200], ["M9", 203.960, 81.200], ["M9", 193.160, 65.200], ["M9", 193.160, 73.200], ["M9", 193.160, 81.200],
-  ["M9", 268.760, 65.200], ["M9", 268.760, 73.200], ["M9", 268.760, 81.200], ["M9", 257.960, 65.200], ["M9", 257.960, 73.200], ["M9", 257.960, 81.200],
-  ["M9", 322.760, 65.200], ["M9", 322.760, 73.200], ["M9", 322.760, 81.200],
-  ["M9", 387.560, 65.200], ["M9", 387.560, 73.200], ["M9", 387.560, 81.200], ["M9", 376.760, 65.200], ["M9", 376.760, 73.200], ["M9", 376.760, 81.200],
-  ["M9", 438.836, 65.200], ["M9", 438.836, 73.200], ["M9", 438.836, 81.200], ["M9", 441.560, 65.200], ["M9", 441.560, 73.200], ["M9", 441.560, 81.200],
-  ["M9", 52.760, 95.200], ["M9", 52.760, 103.200], ["M9", 52.760, 111.200],
-  ["M9", 117.560, 95.200], ["M9", 117.560, 103.200], ["M9", 117.560, 111.200], ["M9", 106.760, 95.200], ["M9", 106.760, 103.200], ["M9", 106.760, 111.200],
-  ["M9", 171.560, 95.200], ["M9", 171.560, 103.200], ["M9", 171.560, 111.200],
-  ["M9", 236.360, 95.200], ["M9", 236.360, 103.200], ["M9", 236.360, 111.200], ["M9", 225.560, 95.200], ["M9", 225.560, 103.200], ["M9", 225.560, 111.200],
-  ["M9", 290.360, 95.200], ["M9", 290.360, 103.200], ["M9", 290.360, 111.200],
-  ["M9", 355.160, 95.200], ["M9", 355.160, 103.200], ["M9", 355.160, 111.200], ["M9", 344.360, 95.200], ["M9", 344.360, 103.200], ["M9", 344.360, 111.200],
-  ["M9", 419.960, 95.200], ["M9", 419.960, 103.200], ["M9", 419.960, 111.200], ["M9", 409.160, 95.200], ["M9", 409.160, 103.200], ["M9", 409.160, 111.200],
-  ["M9", 20.360, 125.200], ["M9", 20.360, 133.200], ["M9", 20.360, 141.200],
-  ["M9", 85.160, 125.200], ["M9", 85.160, 133.200], ["M9", 85.160, 141.200], ["M9", 74.360, 125.200], ["M9", 74.360, 133.200], ["M9", 74.360, 141.200],
-  ["M9", 149.960, 125.200], ["M9", 149.960, 133.200], ["M9", 149.960, 141.200], ["M9", 139.160, 125.200], ["M9", 139.160, 133.200], ["M9", 139.160, 141.200],
-  ["M9", 203.960, 125.200], ["M9", 203.960, 133.200], ["M9", 203.960, 141.200], ["M9", 193.160, 125.200], ["M9", 193.160, 133.200], ["M9", 193.160, 141.200],
-  ["M9", 268.760, 125.200], ["M9", 268.760, 133.200], ["M9", 268.760, 141.200], ["M9", 257.960, 125.200], ["M9", 257.960, 133.200], ["M9", 257.960, 141.200],
-  ["M9", 322.760, 125.200], ["M9", 322.760, 133.200], ["M9", 322.760, 141.200],
-  ["M9", 387.560, 125.200], ["M9", 387.560, 133.200], ["M9", 387.560, 141.200], ["M9", 376.760, 125.200], ["M9", 376.760, 133.200], ["M9", 376.760, 141.200],
-  ["M9", 438.836, 125.200], ["M9", 438.836, 133.200], ["M9", 438.836, 141.200], ["M9", 441.560, 125.200], ["M9", 441.560, 133.200], ["M9", 441.560, 141.200],
-  ["M9", 52.760, 155.200], ["M9", 52.760, 163.200], ["M9", 52.760, 171.200],
-  ["M9", 117.560, 155.200], ["M9", 117.560, 163.200], ["M9", 117.560, 171.200], ["M9", 106.760, 155.200], ["M9", 106.760, 163.200], ["M9", 106.760, 171.200],
-  ["M9", 171.560, 155.200], ["M9", 171.560, 163.200], ["M9", 171.560, 171.200],
-  ["M9", 236.360, 155.200], ["M9", 236.360, 163.200], ["M9", 236.360, 171.200], ["M9", 225.560, 155.200], ["M9", 225.560, 163.200], ["M9", 225.560, 171.200],
-  ["M9", 290.360, 155.200], ["M9", 290.360, 163.200], ["M9", 290.360, 171.200],
-  ["M9", 355.160, 155.200], ["M9", 355.160, 163.200], ["M9", 355.160, 171.200], ["M9", 344.360, 155.200], ["M9", 344.360, 163.200], ["M9", 344.360, 171.200],
-  ["M9", 419.960, 155.200], ["M9", 419.960, 163.200], ["M9", 419.960, 171.200], ["M9", 409.160, 155.200], ["M9", 409.160, 163.200], ["M9", 409.160, 171.200],
-  ["M9", 20.360, 185.200], ["M9", 20.360, 193.200], ["M9", 20.360, 201.200],
-  ["M9", 85.160, 185.200], ["M9", 85.160, 193.200], ["M9", 85.160, 201.200], ["M9", 74.360, 185.200], ["M9", 74.360, 193.200], ["M9", 74.360, 201.200],
-  ["M9", 149.960, 185.200], ["M9", 149.960, 193.200], ["M9", 149.960, 201.200], ["M9", 139.160, 185.200], ["M9", 139.160, 193.200], ["M9", 139.160, 201.200],
-  ["M9", 203.960, 185.200], ["M9", 203.960, 193.200], ["M9", 203.960, 201.200], ["M9", 193.160, 185.200], ["M9", 193.160, 193.200], ["M9", 193.160, 201.200],
-  ["M9", 268.760, 185.200], ["M9", 268.760, 193.200], ["M9", 268.760, 201.200], ["M9", 257.960, 185.200], ["M9", 257.960, 193.200], ["M9", 257.960, 201.200],
-  ["M9", 322.760, 185.200], ["M9", 322.760, 193.200], ["M9", 322.760, 201.200],
-  ["M9", 387.560, 185.200], ["M9", 387.560, 193.200], ["M9", 387.560, 201.200], ["M9", 376.760, 185.200], ["M9", 376.760, 193.200], ["M9", 376.760, 201.200],
-  ["M9", 438.836, 171.681], ["M9", 438.836, 171.681], ["M9", 438.836, 171.681], ["M9", 441.560, 185.200], ["M9", 441.560, 193.200], ["M9", 441.560, 201.200],
-  ["M9", 52.760, 215.200], ["M9", 52.760, 223.200], ["M9", 52.760, 231.200],
-  ["M9", 117.560, 215.200], ["M9", 117.560, 223.200], ["M9", 117.560, 231.200], ["M9", 106.760, 215.200], ["M9", 106.760, 223.200], ["M9", 106.760, 231.200],
-  ["M9", 171.560, 215.200], ["M9", 171.560, 223.200], ["M9", 171.560, 231.200],
-  ["M9", 236.360, 215.200], ["M9", 236.360, 223.200], ["M9", 236.360, 231.200], ["M9", 225.560, 215.200], ["M9", 225.560, 223.200], ["M9", 225.560, 231.200],
-  ["M9", 290.360, 215.200], ["M9", 290.360, 223.200], ["M9", 290.360, 231.200],
-  ["M9", 20.360, 245.200], ["M9", 20.360, 253.200], ["M9", 20.360, 261.200],
-  ["M9", 85.160, 245.200], ["M9", 85.160, 253.200], ["M9", 85.160, 261.200], ["M9", 74.360, 245.200], ["M9", 74.360, 253.200], ["M9", 74.360, 261.200],
-  ["M9", 149.960, 245.200], ["M9", 149.960, 253.200], ["M9", 149.960, 261.200], ["M9", 139.160, 245.200], ["M9", 139.160, 253.200], ["M9", 139.160, 261.200],
-  ["M9", 203.960, 245.200], ["M9", 203.960, 253.200], ["M9", 203.960, 261.200], ["M9", 193.160, 245.200], ["M9", 193.160, 253.200], ["M9", 193.160, 261.200],
-  ["M9", 268.760, 245.200], ["M9", 268.760, 253.200], ["M9", 268.760, 261.200], ["M9", 257.960, 245.200], ["M9", 257.960, 253.200], ["M9", 257.960, 261.200],
-  ["M9", 52.760, 275.200], ["M9", 52.760, 283.200], ["M9", 52.760, 291.200],
-  ["M9", 117.560, 275.200], ["M9", 117.560, 283.200], ["M9", 117.560, 291.200], ["M9", 106.760, 275.200], ["M9", 106.760, 283.200], ["M9", 106.760, 291.200],
-  ["M9", 171.560, 275.200], ["M9", 171.560, 283.200], ["M9", 171.560, 291.200],
-  ["M9", 236.360, 275.200], ["M9", 236.360, 283.200], ["M9", 236.360, 291.200], ["M9", 225.560, 275.200], ["M9", 225.560, 283.200], ["M9", 225.560, 291.200],
-  ["M9", 290.360, 275.200], ["M9", 290.360, 283.200], ["M9", 290.360, 291.200],
-  ["M9", 20.360, 305.200], ["M9", 20.360, 313.200], ["M9", 20.360, 321.200],
-  ["M9", 85.160, 305.200], ["M9", 85.160, 313.200], ["M9", 85.160, 321.200], ["M9", 74.360, 305.200], ["M9", 74.360, 313.200], ["M9", 74.360, 321.200],
-  ["M9", 149.960, 305.200], ["M9", 149.960, 313.200], ["M9", 149.960, 321.200], ["M9", 139.160, 305.200], ["M9", 139.160, 313.200], ["M9", 139.160, 321.200],
-  ["M9", 203.960, 305.200], ["M9", 203.960, 313.200], ["M9", 203.960, 321.200], ["M9", 193.160, 305.200], ["M9", 193.160, 313.200], ["M9", 193.160, 321.200],
-  ["M9", 268.760, 305.200], ["M9", 268.760, 313.200], ["M9", 268.760, 321.200], ["M9", 257.960, 305.200], ["M9", 257.960, 313.200], ["M9", 257.960, 321.200],
-  ["M9", 52.760, 335.200], ["M9", 52.760, 343.200], ["M9", 52.760, 351.200],
-  ["M9", 117.560, 335.200], ["M9", 117.560, 343.200], ["M9", 117.560, 351.200], ["M9", 106.760, 335.200], ["M9", 106.760, 343.200], ["M9", 106.760, 351.200],
-  ["M9", 171.560, 335.200], ["M9", 171.560, 343.200], ["M9", 171.560, 351.200],
-  ["M9", 236.360, 335.200], ["M9", 236.360, 343.200], ["M9", 236.360, 351.200], ["M9", 225.560, 335.200], ["M9", 225.560, 343.200], ["M9", 225.560, 351.200],
-  ["M9", 290.360, 335.200], ["M9", 290.360, 343.200], ["M9", 290.360, 351.200],
+  ["M9", 23.580, 5.620], ["M9", 23.580, 13.620], ["M9", 23.580, 21.620], ["M9", 12.780, 5.620], ["M9", 12.780, 13.620], ["M9", 12.780, 21.620],
+  ["M9", 77.580, 5.620], ["M9", 77.580, 13.620], ["M9", 77.580, 21.620],
+  ["M9", 142.380, 5.620], ["M9", 142.380, 13.620], ["M9", 142.380, 21.620], ["M9", 131.580, 5.620], ["M9", 131.580, 13.620], ["M9", 131.580, 21.620],
+  ["M9", 196.380, 5.620], ["M9", 196.380, 13.620], ["M9", 196.380, 21.620],
+  ["M9", 261.180, 5.620], ["M9", 261.180, 13.620], ["M9", 261.180, 21.620], ["M9", 250.380, 5.620], ["M9", 250.380, 13.620], ["M9", 250.380, 21.620],
+  ["M9", 325.980, 5.620], ["M9", 325.980, 13.620], ["M9", 325.980, 21.620], ["M9", 315.180, 5.620], ["M9", 315.180, 13.620], ["M9", 315.180, 21.620],
+  ["M9", 379.980, 5.620], ["M9", 379.980, 13.620], ["M9", 379.980, 21.620], ["M9", 369.180, 5.620], ["M9", 369.180, 13.620], ["M9", 369.180, 21.620],
+  ["M9", 55.980, 35.620], ["M9", 55.980, 43.620], ["M9", 55.980, 51.620], ["M9", 45.180, 35.620], ["M9", 45.180, 43.620], ["M9", 45.180, 51.620],
+  ["M9", 109.980, 35.620], ["M9", 109.980, 43.620], ["M9", 109.980, 51.620], ["M9", 99.180, 35.620], ["M9", 99.180, 43.620], ["M9", 99.180, 51.620],
+  ["M9", 174.780, 35.620], ["M9", 174.780, 43.620], ["M9", 174.780, 51.620], ["M9", 163.980, 35.620], ["M9", 163.980, 43.620], ["M9", 163.980, 51.620],
+  ["M9", 228.780, 35.620], ["M9", 228.780, 43.620], ["M9", 228.780, 51.620],
+  ["M9", 293.580, 35.620], ["M9", 293.580, 43.620], ["M9", 293.580, 51.620], ["M9", 282.780, 35.620], ["M9", 282.780, 43.620], ["M9", 282.780, 51.620],
+  ["M9", 347.580, 35.620], ["M9", 347.580, 43.620], ["M9", 347.580, 51.620],
+  ["M9", 412.380, 35.620], ["M9", 412.380, 43.620], ["M9", 412.380, 51.620], ["M9", 401.580, 35.620], ["M9", 401.580, 43.620], ["M9", 401.580, 51.620],
+  ["M9", 23.580, 65.620], ["M9", 23.580, 73.620], ["M9", 23.580, 81.620], ["M9", 12.780, 65.620], ["M9", 12.780, 73.620], ["M9", 12.780, 81.620],
+  ["M9", 77.580, 65.620], ["M9", 77.580, 73.620], ["M9", 77.580, 81.620],
+  ["M9", 142.380, 65.620], ["M9", 142.380, 73.620], ["M9", 142.380, 81.620], ["M9", 131.580, 65.620], ["M9", 131.580, 73.620], ["M9", 131.580, 81.620],
+  ["M9", 196.380, 65.620], ["M9", 196.380, 73.620], ["M9", 196.380, 81.620],
+  ["M9", 261.180, 65.620], ["M9", 261.180, 73.620], ["M9", 261.180, 81.620], ["M9", 250.380, 65.620], ["M9", 250.380, 73.620], ["M9", 250.380, 81.620],
+  ["M9", 325.980, 65.620], ["M9", 325.980, 73.620], ["M9", 325.980, 81.620], ["M9", 315.180, 65.620], ["M9", 315.180, 73.620], ["M9", 315.180, 81.620],
+  ["M9", 379.980, 65.620], ["M9", 379.980, 73.620], ["M9", 379.980, 81.620], ["M9", 369.180, 65.620], ["M9", 369.180, 73.620], ["M9", 369.180, 81.620],
+  ["M9", 55.980, 95.620], ["M9", 55.980, 103.620], ["M9", 55.980, 111.620], ["M9", 45.180, 95.620], ["M9", 45.180, 103.620], ["M9", 45.180, 111.620],
+  ["M9", 109.980, 95.620], ["M9", 109.980, 103.620], ["M9", 109.980, 111.620], ["M9", 99.180, 95.620], ["M9", 99.180, 103.620], ["M9", 99.180, 111.620],
+  ["M9", 174.780, 95.620], ["M9", 174.780, 103.620], ["M9", 174.780, 111.620], ["M9", 163.980, 95.620], ["M9", 163.980, 103.620], ["M9", 163.980, 111.620],
+  ["M9", 228.780, 95.620], ["M9", 228.780, 103.620], ["M9", 228.780, 111.620],
+  ["M9", 293.580, 95.620], ["M9", 293.580, 103.620], ["M9", 293.580, 111.620], ["M9", 282.780, 95.620], ["M9", 282.780, 103.620], ["M9", 282.780, 111.620],
+  ["M9", 347.580, 95.620], ["M9", 347.580, 103.620], ["M9", 347.580, 111.620],
+  ["M9", 412.380, 95.620], ["M9", 412.380, 103.620], ["M9", 412.380, 111.620], ["M9", 401.580, 95.620], ["M9", 401.580, 103.620], ["M9", 401.580, 111.620],
+  ["M9", 23.580, 125.620], ["M9", 23.580, 133.620], ["M9", 23.580, 141.620], ["M9", 12.780, 125.620], ["M9", 12.780, 133.620], ["M9", 12.780, 141.620],
+  ["M9", 77.580, 125.620], ["M9", 77.580, 133.620], ["M9", 77.580, 141.620],
+  ["M9", 142.380, 125.620], ["M9", 142.380, 133.620], ["M9", 142.380, 141.620], ["M9", 131.580, 125.620], ["M9", 131.580, 133.620], ["M9", 131.580, 141.620],
+  ["M9", 196.380, 125.620], ["M9", 196.380, 133.620], ["M9", 196.380, 141.620],
+  ["M9", 261.180, 125.620], ["M9", 261.180, 133.620], ["M9", 261.180, 141.620], ["M9", 250.380, 125.620], ["M9", 250.380, 133.620], ["M9", 250.380, 141.620],
+  ["M9", 325.980, 125.620], ["M9", 325.980, 133.620], ["M9", 325.980, 141.620], ["M9", 315.180, 125.620], ["M9", 315.180, 133.620], ["M9", 315.180, 141.620],
+  ["M9", 379.980, 125.620], ["M9", 379.980, 133.620], ["M9", 379.980, 141.620], ["M9", 369.180, 125.620], ["M9", 369.180, 133.620], ["M9", 369.180, 141.620],
+  ["M9", 55.980, 155.620], ["M9", 55.980, 163.620], ["M9", 55.980, 171.620], ["M9", 45.180, 155.620], ["M9", 45.180, 163.620], ["M9", 45.180, 171.620],
+  ["M9", 109.980, 155.620], ["M9", 109.980, 163.620], ["M9", 109.980, 171.620], ["M9", 99.180, 155.620], ["M9", 99.180, 163.620], ["M9", 99.180, 171.620],
+  ["M9", 174.780, 155.620], ["M9", 174.780, 163.620], ["M9", 174.780, 171.620], ["M9", 163.980, 155.620], ["M9", 163.980, 163.620], ["M9", 163.980, 171.620],
+  ["M9", 228.780, 155.620], ["M9", 228.780, 163.620], ["M9", 228.780, 171.620],
+  ["M9", 293.580, 155.620], ["M9", 293.580, 163.620], ["M9", 293.580, 171.620], ["M9", 282.780, 155.620], ["M9", 282.780, 163.620], ["M9", 282.780, 171.620],
+  ["M9", 347.580, 155.620], ["M9", 347.580, 163.620], ["M9", 347.580, 171.620],
+  ["M9", 412.380, 155.620], ["M9", 412.380, 163.620], ["M9", 412.380, 171.620], ["M9", 401.580, 155.620], ["M9", 401.580, 163.620], ["M9", 401.580, 171.620],
+  ["M9", 23.580, 185.620], ["M9", 23.580, 193.620], ["M9", 23.580, 201.620], ["M9", 12.780, 185.620], ["M9", 12.780, 193.620], ["M9", 12.780, 201.620],
+  ["M9", 77.580, 185.620], ["M9", 77.580, 193.620], ["M9", 77.580, 201.620],
+  ["M9", 142.380, 185.620], ["M9", 142.380, 193.620], ["M9", 142.380, 201.620], ["M9", 131.580, 185.620], ["M9", 131.580, 193.620], ["M9", 131.580, 201.620],
+  ["M9", 196.380, 185.620], ["M9", 196.380, 193.620], ["M9", 196.380, 201.620],
+  ["M9", 261.180, 185.620], ["M9", 261.180, 193.620], ["M9", 261.180, 201.620], ["M9", 250.380, 185.620], ["M9", 250.380, 193.620], ["M9", 250.380, 201.620],
+  ["M9", 55.980, 215.620], ["M9", 55.980, 223.620], ["M9", 55.980, 231.620], ["M9", 45.180, 215.620], ["M9", 45.180, 223.620], ["M9", 45.180, 231.620],
+  ["M9", 109.980, 215.620], ["M9", 109.980, 223.620], ["M9", 109.980, 231.620], ["M9", 99.180, 215.620], ["M9", 99.180, 223.620], ["M9", 99.180, 231.620],
+  ["M9", 174.780, 215.620], ["M9", 174.780, 223.620], ["M9", 174.780, 231.620], ["M9", 163.980, 215.620], ["M9", 163.980, 223.620], ["M9", 163.980, 231.620],
+  ["M9", 228.780, 215.620], ["M9", 228.780, 223.620], ["M9", 228.780, 231.620],
+  ["M9", 23.580, 245.620], ["M9", 23.580, 253.620], ["M9", 23.580, 261.620], ["M9", 12.780, 245.620], ["M9", 12.780, 253.620], ["M9", 12.780, 261.620],
+  ["M9", 77.580, 245.620], ["M9", 77.580, 253.620], ["M9", 77.580, 261.620],
+  ["M9", 142.380, 245.620], ["M9", 142.380, 253.620], ["M9", 142.380, 261.620], ["M9", 131.580, 245.620], ["M9", 131.580, 253.620], ["M9", 131.580, 261.620],
+  ["M9", 196.380, 245.620], ["M9", 196.380, 253.620], ["M9", 196.380, 261.620],
+  ["M9", 261.180, 245.620], ["M9", 261.180, 253.620], ["M9", 261.180, 261.620], ["M9", 250.380, 245.620], ["M9", 250.380, 253.620], ["M9", 250.380, 261.620],
+  ["M9", 55.980, 275.620], ["M9", 55.980, 283.620], ["M9", 55.980, 291.620], ["M9", 45.180, 275.620], ["M9", 45.180, 283.620], ["M9", 45.180, 291.620],
+  ["M9", 109.980, 275.620], ["M9", 109.980, 283.620], ["M9", 109.980, 291.620], ["M9", 99.180, 275.620], ["M9", 99.180, 283.620], ["M9", 99.180, 291.620],
+  ["M9", 174.780, 275.620], ["M9", 174.780, 283.620], ["M9", 174.780, 291.620], ["M9", 163.980, 275.620], ["M9", 163.980, 283.620], ["M9", 163.980, 291.620],
+  ["M9", 228.780, 275.620], ["M9", 228.780, 283.620], ["M9", 228.780, 291.620],
+  ["M9", 23.580, 305.620], ["M9", 23.580, 313.620], ["M9", 23.580, 321.620], ["M9", 12.780, 305.620], ["M9", 12.780, 313.620], ["M9", 12.780, 321.620],
+  ["M9", 77.580, 305.620], ["M9", 77.580, 313.620], ["M9", 77.580, 321.620],
+  ["M9", 142.380, 305.620], ["M9", 142.380, 313.620], ["M9", 142.380, 321.620], ["M9", 131.580, 305.620], ["M9", 131.580, 313.620], ["M9", 131.580, 321.620],
+  ["M9", 196.380, 305.620], ["M9", 196.380, 313.620], ["M9", 196.380, 321.620],
+  ["M9", 261.180, 305.620], ["M9", 261.180, 313.620], ["M9", 261.180, 321.620], ["M9", 250.380, 305.620], ["M9", 250.380, 313.620], ["M9", 250.380, 321.620],
 ]
 sources.VSS = [
-  ["M9", 58.160, 5.200], ["M9", 58.160, 13.200], ["M9", 58.160, 21.200], ["M9", 47.360, 5.200], ["M9", 47.360, 13.200], ["M9", 47.360, 21.200],
-  ["M9", 112.160, 5.200], ["M9", 112.160, 13.200], ["M9", 112.160, 21.200],
-  ["M9", 176.960, 5.200], ["M9", 176.960, 13.200], ["M9", 176.960, 21.200], ["M9", 166.160, 5.200], ["M9", 166.160, 13.200], ["M9", 166.160, 21.200],
-  ["M9", 230.960, 5.200], ["M9", 230.960, 13.200], ["M9", 230.960, 21.200],
-  ["M9", 295.760, 5.200], ["M9", 295.760, 13.200], ["M9", 295.760, 21.200], ["M9", 284.960, 5.200], ["M9", 284.960, 13.200], ["M9", 284.960, 21.200],
-  ["M9", 360.560, 5.200], ["M9", 360.560, 13.200], ["M9", 360.560, 21.200], ["M9", 349.760, 5.200], ["M9", 349.760, 13.200], ["M9", 349.760, 21.200],
-  ["M9", 414.560, 5.200], ["M9", 414.560, 13.200], ["M9", 414.560, 21.200], ["M9", 403.760, 5.200], ["M9", 403.760, 13.200], ["M9", 403.760, 21.200],
-  ["M9", 25.760, 35.200], ["M9", 25.760, 43.200], ["M9", 25.760, 51.200], ["M9", 14.960, 35.200], ["M9", 14.960, 43.200], ["M9", 14.960, 51.200],
-  ["M9", 90.560, 35.200], ["M9", 90.560, 43.200], ["M9", 90.560, 51.200], ["M9", 79.760, 35.200], ["M9", 79.760, 43.200], ["M9", 79.760, 51.200],
-  ["M9", 144.560, 35.200], ["M9", 144.560, 43.200], ["M9", 144.560, 51.200], ["M9", 133.760, 35.200], ["M9", 133.760, 43.200], ["M9", 133.760, 51.200],
-  ["M9", 209.360, 35.200], ["M9", 209.360, 43.200], ["M9", 209.360, 51.200], ["M9", 198.560, 35.200], ["M9", 198.560, 43.200], ["M9", 198.560, 51.200],
-  ["M9", 263.360, 35.200], ["M9", 263.360, 43.200], ["M9", 263.360, 51.200], ["M9", 252.560, 35.200], ["M9", 252.560, 43.200], ["M9", 252.560, 51.200],
-  ["M9", 328.160, 35.200], ["M9", 328.160, 43.200], ["M9", 328.160, 51.200], ["M9", 317.360, 35.200], ["M9", 317.360, 43.200], ["M9", 317.360, 51.200],
-  ["M9", 382.160, 35.200], ["M9", 382.160, 43.200], ["M9", 382.160, 51.200],
-  ["M9", 446.960, 35.200], ["M9", 446.960, 43.200], ["M9", 446.960, 51.200], ["M9", 436.160, 35.200], ["M9", 436.160, 43.200], ["M9", 436.160, 51.200],
-  ["M9", 58.160, 65.200], ["M9", 58.160, 73.200], ["M9", 58.160, 81.200], ["M9", 47.360, 65.200], ["M9", 47.360, 73.200], ["M9", 47.360, 81.200],
-  ["M9", 112.160, 65.200], ["M9", 112.160, 73.200], ["M9", 112.160, 81.200],
-  ["M9", 176.960, 65.200], ["M9", 176.960, 73.200], ["M9", 176.960, 81.200], ["M9", 166.160, 65.200], ["M9", 166.160, 73.200], ["M9", 166.160, 81.200],
-  ["M9", 230.960, 65.200], ["M9", 230.960, 73.200], ["M9", 230.960, 81.200],
-  ["M9", 295.760, 65.200], ["M9", 295.760, 73.200], ["M9", 295.760, 81.200], ["M9", 284.960, 65.200], ["M9", 284.960, 73.200], ["M9", 284.960, 81.200],
-  ["M9", 360.560, 65.200], ["M9", 360.560, 73.200], ["M9", 360.560, 81.200], ["M9", 349.760, 65.200], ["M9", 349.760, 73.200], ["M9", 349.760, 81.200],
-  ["M9", 414.560, 65.200], ["M9", 414.560, 73.200], ["M9", 414.560, 81.200], ["M9", 403.760, 65.200], ["M9", 403.760, 73.200], ["M9", 403.760, 81.200],
-  ["M9", 25.760, 95.200], ["M9", 25.760, 103.200], ["M9", 25.760, 111.200], ["M9", 14.960, 95.200], ["M9", 14.960, 103.200], ["M9", 14.960, 111.200],
-  ["M9", 90.560, 95.200], ["M9", 90.560, 103.200], ["M9", 90.560, 111.200], ["M9", 79.760, 95.200], ["M9", 79.760, 103.200], ["M9", 79.760, 111.200],
-  ["M9", 144.560, 95.200], ["M9", 144.560, 103.200], ["M9", 144.560, 111.200], ["M9", 133.760, 95.200], ["M9", 133.760, 103.200], ["M9", 133.760, 111.200],
-  ["M9", 209.360, 95.200], ["M9", 209.360, 103.200], ["M9", 209.360, 111.200], ["M9", 198.560, 95.200], ["M9", 198.560, 103.200], ["M9", 198.560, 111.200],
-  ["M9", 263.360, 95.200], ["M9", 263.360, 103.200], ["M9", 263.360, 111.200], ["M9", 252.560, 95.200], ["M9", 252.560, 103.200], ["M9", 252.560, 111.200],
-  ["M9", 328.160, 95.200], ["M9", 328.160, 103.200], ["M9", 328.160, 111.200], ["M9", 317.360, 95.200], ["M9", 317.360, 103.200], ["M9", 317.360, 111.200],
-  ["M9", 382.160, 95.200], ["M9", 382.160, 103.200], ["M9", 382.160, 111.200],
-  ["M9", 446.960, 95.200], ["M9", 446.960, 103.200], ["M9", 446.960, 111.200], ["M9", 436.160, 95.200], ["M9", 436.160, 103.200], ["M9", 436.160, 111.200],
-  ["M9", 58.160, 125.200], ["M9", 58.160, 133.200], ["M9", 58.160, 141.200], ["M9", 47.360, 125.200], ["M9", 47.360, 133.200], ["M9", 47.360, 141.200],
-  ["M9", 112.160, 125.200], ["M9", 112.160, 133.200], ["M9", 112.160, 141.200],
-  ["M9", 176.960, 125.200], ["M9", 176.960, 133.200], ["M9", 176.960, 141.200], ["M9", 166.160, 125.200], ["M9", 166.160, 133.200], ["M9", 166.160, 141.200],
-  ["M9", 230.960, 125.200], ["M9", 230.960, 133.200], ["M9", 230.960, 141.200],
-  ["M9", 295.760, 125.200], ["M9", 295.760, 133.200], ["M9", 295.760, 141.200], ["M9", 284.960, 125.200], ["M9", 284.960, 133.200], ["M9", 284.960, 141.200],
-  ["M9", 360.560, 125.200], ["M9", 360.560, 133.200], ["M9", 360.560, 141.200], ["M9", 349.760, 125.200], ["M9", 349.760, 133.200], ["M9", 349.760, 141.200],
-  ["M9", 414.560, 125.200], ["M9", 414.560, 133.200], ["M9", 414.560, 141.200], ["M9", 403.760, 125.200], ["M9", 403.760, 133.200], ["M9", 403.760, 141.200],
-  ["M9", 25.760, 155.200], ["M9", 25.760, 163.200], ["M9", 25.760, 171.200], ["M9", 14.960, 155.200], ["M9", 14.960, 163.200], ["M9", 14.960, 171.200],
-  ["M9", 90.560, 155.200], ["M9", 90.560, 163.200], ["M9", 90.560, 171.200], ["M9", 79.760, 155.200], ["M9", 79.760, 163.200], ["M9", 79.760, 171.200],
-  ["M9", 144.560, 155.200], ["M9", 144.560, 163.200], ["M9", 144.560, 171.200], ["M9", 133.760, 155.200], ["M9", 133.760, 163.200], ["M9", 133.760, 171.200],
-  ["M9", 209.360, 155.200], ["M9", 209.360, 163.200], ["M9", 209.360, 171.200], ["M9", 198.560, 155.200], ["M9", 198.560, 163.200], ["M9", 198.560, 171.200],
-  ["M9", 263.360, 155.200], ["M9", 263.360, 163.200], ["M9", 263.360, 171.200], ["M9", 252.560, 155.200], ["M9", 252.560, 163.200], ["M9", 252.560, 171.200],
-  ["M9", 328.160, 155.200], ["M9", 328.160, 163.200], ["M9", 328.160, 171.200], ["M9", 317.360, 155.200], ["M9", 317.360, 163.200], ["M9", 317.360, 171.200],
-  ["M9", 382.160, 155.200], ["M9", 382.160, 163.200], ["M9", 382.160, 171.200],
-  ["M9", 446.960, 155.200], ["M9", 446.960, 163.200], ["M9", 446.960, 171.200], ["M9", 436.160, 155.200], ["M9", 436.160, 163.200], ["M9", 436.160, 171.200],
-  ["M9", 58.160, 185.200], ["M9", 58.160, 193.200], ["M9", 58.160, 201.200], ["M9", 47.360, 185.200], ["M9", 47.360, 193.200], ["M9", 47.360, 201.200],
-  ["M9", 112.160, 185.200], ["M9", 112.160, 193.200], ["M9", 112.160, 201.200],
-  ["M9", 176.960, 185.200], ["M9", 176.960, 193.200], ["M9", 176.960, 201.200], ["M9", 166.160, 185.200], ["M9", 166.160, 193.200], ["M9", 166.160, 201.200],
-  ["M9", 230.960, 185.200], ["M9", 230.960, 193.200], ["M9", 230.960, 201.200],
-  ["M9", 295.760, 185.200], ["M9", 295.760, 193.200], ["M9", 295.760, 201.200], ["M9", 284.960, 185.200], ["M9", 284.960, 193.200], ["M9", 284.960, 201.200],
-  ["M9", 360.560, 185.200], ["M9", 360.560, 193.200], ["M9", 360.560, 201.200], ["M9", 349.760, 185.200], ["M9", 349.760, 193.200], ["M9", 349.760, 201.200],
-  ["M9", 414.560, 185.200], ["M9", 414.560, 193.200], ["M9", 414.560, 201.200], ["M9", 403.760, 185.200], ["M9", 403.760, 193.200], ["M9", 403.760, 201.200],
-  ["M9", 25.760, 215.200], ["M9", 25.760, 223.200], ["M9", 25.760, 231.200], ["M9", 14.960, 215.200], ["M9", 14.960, 223.200], ["M9", 14.960, 231.200],
-  ["M9", 90.560, 215.200], ["M9", 90.560, 223.200], ["M9", 90.560, 231.200], ["M9", 79.760, 215.200], ["M9", 79.760, 223.200], ["M9", 79.760, 231.200],
-  ["M9", 144.560, 215.200], ["M9", 144.560, 223.200], ["M9", 144.560, 231.200], ["M9", 133.760, 215.200], ["M9", 133.760, 223.200], ["M9", 133.760, 231.200],
-  ["M9", 209.360, 215.200], ["M9", 209.360, 223.200], ["M9", 209.360, 231.200], ["M9", 198.560, 215.200], ["M9", 198.560, 223.200], ["M9", 198.560, 231.200],
-  ["M9", 263.360, 215.200], ["M9", 263.360, 223.200], ["M9", 263.360, 231.200], ["M9", 252.560, 215.200], ["M9", 252.560, 223.200], ["M9", 252.560, 231.200],
-  ["M9", 58.160, 245.200], ["M9", 58.160, 253.200], ["M9", 58.160, 261.200], ["M9", 47.360, 245.200], ["M9", 47.360, 253.200], ["M9", 47.360, 261.200],
-  ["M9", 112.160, 245.200], ["M9", 112.160, 253.200], ["M9", 112.160, 261.200],
-  ["M9", 176.960, 245.200], ["M9", 176.960, 253.200], ["M9", 176.960, 261.200], ["M9", 166.160, 245.200], ["M9", 166.160, 253.200], ["M9", 166.160, 261.200],
-  ["M9", 230.960, 245.200], ["M9", 230.960, 253.200], ["M9", 230.960, 261.200],
-  ["M9", 295.760, 245.200], ["M9", 295.760, 253.200], ["M9", 295.760, 261.200], ["M9", 284.960, 245.200], ["M9", 284.960, 253.200], ["M9", 284.960, 261.200],
-  ["M9", 25.760, 275.200], ["M9", 25.760, 283.200], ["M9", 25.760, 291.200], ["M9", 14.960, 275.200], ["M9", 14.960, 283.200], ["M9", 14.960, 291.200],
-  ["M9", 90.560, 275.200], ["M9", 90.560, 283.200], ["M9", 90.560, 291.200], ["M9", 79.760, 275.200], ["M9", 79.760, 283.200], ["M9", 79.760, 291.200],
-  ["M9", 144.560, 275.200], ["M9", 144.560, 283.200], ["M9", 144.560, 291.200], ["M9", 133.760, 275.200], ["M9", 133.760, 283.200], ["M9", 133.760, 291.200],
-  ["M9", 209.360, 275.200], ["M9", 209.360, 283.200], ["M9", 209.360, 291.200], ["M9", 198.560, 275.200], ["M9", 198.560, 283.200], ["M9", 198.560, 291.200],
-  ["M9", 263.360, 275.200], ["M9", 263.360, 283.200], ["M9", 263.360, 291.200], ["M9", 252.560, 275.200], ["M9", 252.560, 283.200], ["M9", 252.560, 291.200],
-  ["M9", 58.160, 305.200], ["M9", 58.160, 313.200], ["M9", 58.160, 321.200], ["M9", 47.360, 305.200], ["M9", 47.360, 313.200], ["M9", 47.360, 321.200],
-  ["M9", 112.160, 305.200], ["M9", 112.160, 313.200], ["M9", 112.160, 321.200],
-  ["M9", 176.960, 305.200], ["M9", 176.960, 313.200], ["M9", 176.960, 321.200], ["M9", 166.160, 305.200], ["M9", 166.160, 313.200], ["M9", 166.160, 321.200],
-  ["M9", 230.960, 305.200], ["M9", 230.960, 313.200], ["M9", 230.960, 321.200],
-  ["M9", 295.760, 305.200], ["M9", 295.760, 313.200], ["M9", 295.760, 321.200], ["M9", 284.960, 305.200], ["M9", 284.960, 313.200], ["M9", 284.960, 321.200],
-  ["M9", 25.760, 335.200], ["M9", 25.760, 343.200], ["M9", 25.760, 351.200], ["M9", 14.960, 335.200], ["M9", 14.960, 343.200], ["M9", 14.960, 351.200],
-  ["M9", 90.560, 335.200], ["M9", 90.560, 343.200], ["M9", 90.560, 351.200], ["M9", 79.760, 335.200], ["M9", 79.760, 343.200], ["M9", 79.760, 351.200],
-  ["M9", 144.560, 335.200], ["M9", 144.560, 343.200], ["M9", 144.560, 351.200], ["M9", 133.760, 335.200], ["M9", 133.760, 343.200], ["M9", 133.760, 351.200],
-  ["M9", 209.360, 335.200], ["M9", 209.360, 343.200], ["M9", 209.360, 351.200], ["M9", 198.560, 335.200], ["M9", 198.560, 343.200], ["M9", 198.560, 351.200],
-  ["M9", 263.360, 335.200], ["M9", 263.360, 343.200], ["M9", 263.360, 351.200], ["M9", 252.560, 335.200], ["M9", 252.560, 343.200], ["M9", 252.560, 351.200],
+  ["M9", 50.580, 5.620], ["M9", 50.580, 13.620], ["M9", 50.580, 21.620], ["M9", 39.780, 5.620], ["M9", 39.780, 13.620], ["M9", 39.780, 21.620],
+  ["M9", 115.380, 5.620], ["M9", 115.380, 13.620], ["M9", 115.380, 21.620], ["M9", 104.580, 5.620], ["M9", 104.580, 13.620], ["M9", 104.580, 21.620],
+  ["M9", 169.380, 5.620], ["M9", 169.380, 13.620], ["M9", 169.380, 21.620], ["M9", 158.580, 5.620], ["M9", 158.580, 13.620], ["M9", 158.580, 21.620],
+  ["M9", 234.180, 5.620], ["M9", 234.180, 13.620], ["M9", 234.180, 21.620], ["M9", 223.380, 5.620], ["M9", 223.380, 13.620], ["M9", 223.380, 21.620],
+  ["M9", 288.180, 5.620], ["M9", 288.180, 13.620], ["M9", 288.180, 21.620],
+  ["M9", 352.980, 5.620], ["M9", 352.980, 13.620], ["M9", 352.980, 21.620], ["M9", 342.180, 5.620], ["M9", 342.180, 13.620], ["M9", 342.180, 21.620],
+  ["M9", 406.980, 5.620], ["M9", 406.980, 13.620], ["M9", 406.980, 21.620],
+  ["M9", 18.180, 35.620], ["M9", 18.180, 43.620], ["M9", 18.180, 51.620],
+  ["M9", 82.980, 35.620], ["M9", 82.980, 43.620], ["M9", 82.980, 51.620], ["M9", 72.180, 35.620], ["M9", 72.180, 43.620], ["M9", 72.180, 51.620],
+  ["M9", 136.980, 35.620], ["M9", 136.980, 43.620], ["M9", 136.980, 51.620],
+  ["M9", 201.780, 35.620], ["M9", 201.780, 43.620], ["M9", 201.780, 51.620], ["M9", 190.980, 35.620], ["M9", 190.980, 43.620], ["M9", 190.980, 51.620],
+  ["M9", 266.580, 35.620], ["M9", 266.580, 43.620], ["M9", 266.580, 51.620], ["M9", 255.780, 35.620], ["M9", 255.780, 43.620], ["M9", 255.780, 51.620],
+  ["M9", 320.580, 35.620], ["M9", 320.580, 43.620], ["M9", 320.580, 51.620], ["M9", 309.780, 35.620], ["M9", 309.780, 43.620], ["M9", 309.780, 51.620],
+  ["M9", 385.380, 35.620], ["M9", 385.380, 43.620], ["M9", 385.380, 51.620], ["M9", 374.580, 35.620], ["M9", 374.580, 43.620], ["M9", 374.580, 51.620],
+  ["M9", 50.580, 65.620], ["M9", 50.580, 73.620], ["M9", 50.580, 81.620], ["M9", 39.780, 65.620], ["M9", 39.780, 73.620], ["M9", 39.780, 81.620],
+  ["M9", 115.380, 65.620], ["M9", 115.380, 73.620], ["M9", 115.380, 81.620], ["M9", 104.580, 65.620], ["M9", 104.580, 73.620], ["M9", 104.580, 81.620],
+  ["M9", 169.380, 65.620], ["M9", 169.380, 73.620], ["M9", 169.380, 81.620], ["M9", 158.580, 65.620], ["M9", 158.580, 73.620], ["M9", 158.580, 81.620],
+  ["M9", 234.180, 65.620], ["M9", 234.180, 73.620], ["M9", 234.180, 81.620], ["M9", 223.380, 65.620], ["M9", 223.380, 73.620], ["M9", 223.380, 81.620],
+  ["M9", 288.180, 65.620], ["M9", 288.180, 73.620], ["M9", 288.180, 81.620],
+  ["M9", 352.980, 65.620], ["M9", 352.980, 73.620], ["M9", 352.980, 81.620], ["M9", 342.180, 65.620], ["M9", 342.180, 73.620], ["M9", 342.180, 81.620],
+  ["M9", 406.980, 65.620], ["M9", 406.980, 73.620], ["M9", 406.980, 81.620],
+  ["M9", 18.180, 95.620], ["M9", 18.180, 103.620], ["M9", 18.180, 111.620],
+  ["M9", 82.980, 95.620], ["M9", 82.980, 103.620], ["M9", 82.980, 111.620], ["M9", 72.180, 95.620], ["M9", 72.180, 103.620], ["M9", 72.180, 111.620],
+  ["M9", 136.980, 95.620], ["M9", 136.980, 103.620], ["M9", 136.980, 111.620],
+  ["M9", 201.780, 95.620], ["M9", 201.780, 103.620], ["M9", 201.780, 111.620], ["M9", 190.980, 95.620], ["M9", 190.980, 103.620], ["M9", 190.980, 111.620],
+  ["M9", 266.580, 95.620], ["M9", 266.580, 103.620], ["M9", 266.580, 111.620], ["M9", 255.780, 95.620], ["M9", 255.780, 103.620], ["M9", 255.780, 111.620],
+  ["M9", 320.580, 95.620], ["M9", 320.580, 103.620], ["M9", 320.580, 111.620], ["M9", 309.780, 95.620], ["M9", 309.780, 103.620], ["M9", 309.780, 111.620],
+  ["M9", 385.380, 95.620], ["M9", 385.380, 103.620], ["M9", 385.380, 111.620], ["M9", 374.580, 95.620], ["M9", 374.580, 103.620], ["M9", 374.580, 111.620],
+  ["M9", 50.580, 125.620], ["M9", 50.580, 133.620], ["M9", 50.580, 141.620], ["M9", 39.780, 125.620], ["M9", 39.780, 133.620], ["M9", 39.780, 141.620],
+  ["M9", 115.380, 125.620], ["M9", 115.380, 133.620], ["M9", 115.380, 141.620], ["M9", 104.580, 125.620], ["M9", 104.580, 133.620], ["M9", 104.580, 141.620],
+  ["M9", 169.380, 125.620], ["M9", 169.380, 133.620], ["M9", 169.380, 141.620], ["M9", 158.580, 125.620], ["M9", 158.580, 133.620], ["M9", 158.580, 141.620],
+  ["M9", 234.180, 125.620], ["M9", 234.180, 133.620], ["M9", 234.180, 141.620], ["M9", 223.380, 125.620], ["M9", 223.380, 133.620], ["M9", 223.380, 141.620],
+  ["M9", 288.180, 125.620], ["M9", 288.180, 133.620], ["M9", 288.180, 141.620],
+  ["M9", 352.980, 125.620], ["M9", 352.980, 133.620], ["M9", 352.980, 141.620], ["M9", 342.180, 125.620], ["M9", 342.180, 133.620], ["M9", 342.180, 141.620],
+  ["M9", 406.980, 125.620], ["M9", 406.980, 133.620], ["M9", 406.980, 141.620],
+  ["M9", 18.180, 155.620], ["M9", 18.180, 163.620], ["M9", 18.180, 171.620],
+  ["M9", 82.980, 155.620], ["M9", 82.980, 163.620], ["M9", 82.980, 171.620], ["M9", 72.180, 155.620], ["M9", 72.180, 163.620], ["M9", 72.180, 171.620],
+  ["M9", 136.980, 155.620], ["M9", 136.980, 163.620], ["M9", 136.980, 171.620],
+  ["M9", 201.780, 155.620], ["M9", 201.780, 163.620], ["M9", 201.780, 171.620], ["M9", 190.980, 155.620], ["M9", 190.980, 163.620], ["M9", 190.980, 171.620],
+  ["M9", 266.580, 155.620], ["M9", 266.580, 163.620], ["M9", 266.580, 171.620], ["M9", 255.780, 155.620], ["M9", 255.780, 163.620], ["M9", 255.780, 171.620],
+  ["M9", 320.580, 155.620], ["M9", 320.580, 163.620], ["M9", 320.580, 171.620], ["M9", 309.780, 155.620], ["M9", 309.780, 163.620], ["M9", 309.780, 171.620],
+  ["M9", 385.380, 155.620], ["M9", 385.380, 163.620], ["M9", 385.380, 171.620], ["M9", 374.580, 155.620], ["M9", 374.580, 163.620], ["M9", 374.580, 171.620],
+  ["M9", 50.580, 185.620], ["M9", 50.580, 193.620], ["M9", 50.580, 201.620], ["M9", 39.780, 185.620], ["M9", 39.780, 193.620], ["M9", 39.780, 201.620],
+  ["M9", 115.380, 185.620], ["M9", 115.380, 193.620], ["M9", 115.380, 201.620], ["M9", 104.580, 185.620], ["M9", 104.580, 193.620], ["M9", 104.580, 201.620],
+  ["M9", 169.380, 185.620], ["M9", 169.380, 193.620], ["M9", 169.380, 201.620], ["M9", 158.580, 185.620], ["M9", 158.580, 193.620], ["M9", 158.580, 201.620],
+  ["M9", 234.180, 185.620], ["M9", 234.180, 193.620], ["M9", 234.180, 201.620], ["M9", 223.380, 185.620], ["M9", 223.380, 193.620], ["M9", 223.380, 201.620],
+  ["M9", 18.180, 215.620], ["M9", 18.180, 223.620], ["M9", 18.180, 231.620],
+  ["M9", 82.980, 215.620], ["M9", 82.980, 223.620], ["M9", 82.980, 231.620], ["M9", 72.180, 215.620], ["M9", 72.180, 223.620], ["M9", 72.180, 231.620],
+  ["M9", 136.980, 215.620], ["M9", 136.980, 223.620], ["M9", 136.980, 231.620],
+  ["M9", 201.780, 215.620], ["M9", 201.780, 223.620], ["M9", 201.780, 231.620], ["M9", 190.980, 215.620], ["M9", 190.980, 223.620], ["M9", 190.980, 231.620],
+  ["M9", 266.580, 215.620], ["M9", 266.580, 223.620], ["M9", 266.580, 231.620], ["M9", 255.780, 215.620], ["M9", 255.780, 223.620], ["M9", 255.780, 231.620],
+  ["M9", 50.580, 245.620], ["M9", 50.580, 253.620], ["M9", 50.580, 261.620], ["M9", 39.780, 245.620], ["M9", 39.780, 253.620], ["M9", 39.780, 261.620],
+  ["M9", 115.380, 245.620], ["M9", 115.380, 253.620], ["M9", 115.380, 261.620], ["M9", 104.580, 245.620], ["M9", 104.580, 253.620], ["M9", 104.580, 261.620],
+  ["M9", 169.380, 245.620], ["M9", 169.380, 253.620], ["M9", 169.380, 261.620], ["M9", 158.580, 245.620], ["M9", 158.580, 253.620], ["M9", 158.580, 261.620],
+  ["M9", 234.180, 245.620], ["M9", 234.180, 253.620], ["M9", 234.180, 261.620], ["M9", 223.380, 245.620], ["M9", 223.380, 253.620], ["M9", 223.380, 261.620],
+  ["M9", 18.180, 275.620], ["M9", 18.180, 283.620], ["M9", 18.180, 291.620],
+  ["M9", 82.980, 275.620], ["M9", 82.980, 283.620], ["M9", 82.980, 291.620], ["M9", 72.180, 275.620], ["M9", 72.180, 283.620], ["M9", 72.180, 291.620],
+  ["M9", 136.980, 275.620], ["M9", 136.980, 283.620], ["M9", 136.980, 291.620],
+  ["M9", 201.780, 275.620], ["M9", 201.780, 283.620], ["M9", 201.780, 291.620], ["M9", 190.980, 275.620], ["M9", 190.980, 283.620], ["M9", 190.980, 291.620],
+  ["M9", 266.580, 275.620], ["M9", 266.580, 283.620], ["M9", 266.580, 291.620], ["M9", 255.780, 275.620], ["M9", 255.780, 283.620], ["M9", 255.780, 291.620],
+  ["M9", 50.580, 305.620], ["M9", 50.580, 313.620], ["M9", 50.580, 321.620], ["M9", 39.780, 305.620], ["M9", 39.780, 313.620], ["M9", 39.780, 321.620],
+  ["M9", 115.380, 305.620], ["M9", 115.380, 313.620], ["M9", 115.380, 321.620], ["M9", 104.580, 305.620], ["M9", 104.580, 313.620], ["M9", 104.580, 321.620],
+  ["M9", 169.380, 305.620], ["M9", 169.380, 313.620], ["M9", 169.380, 321.620], ["M9", 158.580, 305.620], ["M9", 158.580, 313.620], ["M9", 158.580, 321.620],
+  ["M9", 234.180, 305.620], ["M9", 234.180, 313.620], ["M9", 234.180, 321.620], ["M9", 223.380, 305.620], ["M9", 223.380, 313.620], ["M9", 223.380, 321.620],
 ]

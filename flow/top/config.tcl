@@ -126,7 +126,6 @@ set grid_m5_offset 1.000
 set grid_m9_width 2.400
 set grid_m9_spacing 3.000
 set grid_m9_pitch 10.800
-set grid_m9_offset 2.000
 # V6 arrays at a wider cut pitch than pdngen's own keep the kit's via
 # spacing, and so do V8 arrays.
 set grid_cut_pitch_m6_m7 0.078

@@ -33,6 +33,22 @@ set offset [lindex [dict keys $phases] 0]
 puts [format "pdn: M8 straps %.3f wide, %.3f apart, pitch %.3f, first %s at %.3f over the core" \
   $width $gap $pitch $first $offset]
 
+# centre the M9 pattern on the channel between the capture memories
+# That channel has a memory on each side, so its rows reach M9 only through
+# the short M8 straps above it, and a 6.48 um channel lies under only one
+# M9 strap unless the pattern is placed for it. The first net's strap
+# centre then lies half the pair's pitch west of the channel's middle, and
+# each net's strap crosses the channel by 1.7 um.
+set captures [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $capture_master ? $inst : [continue]} }]
+set captures [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $captures]
+if {[llength $captures] != 2} { stage_fail "[llength $captures] capture memories, not 2" }
+set channel_middle [expr {([um [[[lindex $captures 0] getBBox] xMax]] + [um [[[lindex $captures 1] getBBox] xMin]]) / 2}]
+set core_west [um [[$block getCoreArea] xMin]]
+set pair_pitch [expr {$grid_m9_width + $grid_m9_spacing}]
+set grid_m9_offset [expr {fmod($channel_middle - $pair_pitch / 2 - $core_west, $grid_m9_pitch)}]
+puts [format "pdn: M9 straps from %.3f over the core, a pair centred on the capture channel at x %.3f" \
+  $grid_m9_offset $channel_middle]
+
 # build the core grid
 # M1 and M2 rails follow the rows and M5 straps feed them. M8 runs east to
 # west over the whole core in the tiles' own strap pattern, and M9 crosses

@@ -110,9 +110,10 @@ set buffer_order {}
 foreach buffer $buffers {
   set inputs [lmap iterm [$buffer getITerms] { expr {[string match wd_in* [[$iterm getMTerm] getName]] ? $iterm : [continue]} }]
   set lowest 256
-  foreach port [ports_upstream $inputs 4] {
+  foreach port [ports_upstream $inputs 6] {
     if {[regexp {^in_data\[(\d+)\]$} $port -> bit]} { set lowest [expr {min($lowest, $bit)}] }
   }
+  if {$lowest == 256} { stage_fail "no sample input reaches input buffer [$buffer getName] within 6 cells" }
   lappend buffer_order [list $lowest $buffer]
 }
 set buffers [lmap entry [lsort -integer -index 0 $buffer_order] { lindex $entry 1 }]
@@ -250,7 +251,6 @@ puts [format "floorplan: west and middle columns from y %.3f um, the east arm fr
 set west_x $m
 set spine_x [expr {$west_x + $tile_width}]
 set middle_x [expr {$spine_x + $spine_width}]
-set east_channel_x [expr {$middle_x + $tile_width}]
 set arm_x $notch_x
 set placed_tiles {}
 foreach antenna $west_column y $row_y {
@@ -259,6 +259,7 @@ foreach antenna $west_column y $row_y {
 foreach antenna $middle_column y $row_y {
   dict set placed_tiles $antenna [put_macro [dict get $tile_of $antenna] $middle_x $y MY]
 }
+set east_channel_x [expr {[lindex [dict get $placed_tiles [lindex $middle_column 0]] 0] + $tile_width}]
 foreach antenna $east_arm y $arm_row_y {
   dict set placed_tiles $antenna [put_macro [dict get $tile_of $antenna] $arm_x $y MY]
 }
@@ -299,7 +300,7 @@ put_macro [lindex $buffers 1] $bank_middle_x $m R0
 
 # place the capture memories along the east edge of the east arm
 set capture_east_x [snap_down [expr {$die_width - $m - $capture_width}] $grid_x]
-set capture_west_x [expr {$capture_east_x - $sram_channel - $capture_width}]
+set capture_west_x [expr {[snap_down [expr {$capture_east_x - $sram_channel}] $grid_x] - $capture_width}]
 put_macro [lindex $captures 0] $capture_west_x [lindex $arm_row_y 0] MY
 put_macro [lindex $captures 1] $capture_east_x [lindex $arm_row_y 0] R0
 if {$capture_west_x < $arm_x + $tile_width + $tile_gap} { stage_fail "the capture memories overlap the east arm's tiles" }

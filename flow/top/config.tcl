@@ -75,7 +75,7 @@ set sram_channel 6.48
 # and a strip of spine_logic_width. With the rows between the memories, the
 # spine then offers about 10,000 um2 of rows for the 3,200 um2 of logic that
 # it held in run release-1.
-set spine_logic_width 8.64
+set spine_logic_width 8.064
 set tile_channel_least 7.6
 set tile_channel_most 12.0
 set row_halo_x 0.432

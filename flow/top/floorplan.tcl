@@ -164,10 +164,23 @@ puts [format "floorplan: top logic with scan %.1f um2" $logic_area]
 # east edge.
 set memory_column_width [expr {max($bank_width, $buffer_width)}]
 set spine_channel [expr {2 * $sram_channel + $spine_logic_width}]
-set spine_width [expr {2 * $tile_gap + 2 * $memory_column_width + $spine_channel}]
-set east_channel_width [expr {$tile_gap + $bank_width + $sram_channel}]
 set arm_width [expr {$tile_width + $tile_gap + 2 * $capture_width + $sram_channel + $die_margin}]
-set notch_x_least [expr {$die_margin + 2 * $tile_width + $spine_width + $east_channel_width}]
+
+# follow the macros' east edges west to east as put_macro will snap them
+# Each macro after the first starts from the last one's placed edge, so the
+# snapping adds up along the row and the width holds it.
+proc placed_east {west width orientation} {
+  if {$orientation in {R0 N}} { return [expr {[snap_up $west $::grid_x] + $width}] }
+  return [snap_up [expr {$west + $width}] $::grid_x]
+}
+set west_tile_east [placed_east $die_margin $tile_width R0]
+set west_memory_east [placed_east [expr {$west_tile_east + $tile_gap}] $memory_column_width MY]
+set middle_memory_east [placed_east [expr {$west_memory_east + $spine_channel}] $memory_column_width R0]
+set middle_tile_east [placed_east [expr {$middle_memory_east + $tile_gap}] $tile_width MY]
+set east_bank_east [placed_east [expr {$middle_tile_east + $tile_gap}] $bank_width MY]
+set notch_x_least [snap_up [expr {$east_bank_east + $sram_channel}] $grid_x]
+set spine_width [expr {$middle_memory_east + $tile_gap - $west_tile_east}]
+set east_channel_width [expr {$notch_x_least - $middle_tile_east}]
 
 # derive the plain channel between stacked tiles
 # Every tile row must start on the y grid and at the same place in the
@@ -249,8 +262,7 @@ set row_y {}
 for {set row 0} {$row < 3} {incr row} { lappend row_y [snap_up [expr {$m + $column_lift + $row * $tile_pitch}] $grid_y] }
 puts [format "floorplan: west and middle columns from y %.3f um, the east arm from y %.3f um" [lindex $row_y 0] [lindex $arm_row_y 0]]
 set west_x $m
-set spine_x [expr {$west_x + $tile_width}]
-set middle_x [expr {$spine_x + $spine_width}]
+set middle_x [expr {$middle_memory_east + $tile_gap}]
 set arm_x $notch_x
 set placed_tiles {}
 foreach antenna $west_column y $row_y {
@@ -259,7 +271,6 @@ foreach antenna $west_column y $row_y {
 foreach antenna $middle_column y $row_y {
   dict set placed_tiles $antenna [put_macro [dict get $tile_of $antenna] $middle_x $y MY]
 }
-set east_channel_x [expr {[lindex [dict get $placed_tiles [lindex $middle_column 0]] 0] + $tile_width}]
 foreach antenna $east_arm y $arm_row_y {
   dict set placed_tiles $antenna [put_macro [dict get $tile_of $antenna] $arm_x $y MY]
 }
@@ -284,9 +295,9 @@ proc place_bank_column {antennas x orientation floor} {
     set floor [expr {$y + $::bank_height + $::tile_gap}]
   }
 }
-set bank_west_x [expr {$spine_x + $tile_gap}]
-set bank_middle_x [expr {$bank_west_x + $memory_column_width + $spine_channel}]
-set bank_east_x [expr {$east_channel_x + $tile_gap}]
+set bank_west_x [expr {$west_tile_east + $tile_gap}]
+set bank_middle_x [expr {$west_memory_east + $spine_channel}]
+set bank_east_x [expr {$middle_tile_east + $tile_gap}]
 set spine_floor [expr {$m + $buffer_height + $tile_gap}]
 place_bank_column $west_column $bank_west_x MY $spine_floor
 place_bank_column $middle_column $bank_middle_x R0 $spine_floor

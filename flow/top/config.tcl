@@ -152,6 +152,13 @@ set scan_enable_port scan_en
 set scan_chain_clocks {clk {0 1 2 3} ring_clk {4}}
 set scan_strip_width 10.8
 
+# scan chains against the clock tree
+# The chains are stitched again once the tree stands, leaf by leaf. Each ps
+# that the next flop's clock would arrive later than its predecessor's
+# weighs as much as scan_skew_weight um of extra scan wire, since it must
+# be paid in hold buffers at FF.
+set scan_skew_weight 5.0
+
 # global placement
 set place_density 0.60
 
@@ -183,6 +190,17 @@ set sram_clock_pin clk
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_span 40
 set sram_clock_lead 50
+set sram_clock_window 15
+
+# sample inputs' registers
+# The registers behind the sample inputs are clocked port_register_lead
+# ahead of the registers' mean at FF, from taps higher in the tree, so that
+# their minimum input delay of 0 needs few hold buffers (Specification,
+# Clock trees).
+set port_register_ports {in_valid* in_data*}
+set port_clock_buffer BUFx8_ASAP7_75t_L
+set port_register_lead 20
+set port_register_window 10
 
 # clock-path slew
 # Tree buffers are sized up until their loads meet these aims at SS on the

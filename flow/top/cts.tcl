@@ -129,35 +129,41 @@ proc nearest_point {net x y} {
   return $best
 }
 
-# build a memory's clock branch from a tree net to its clock pin
+# build a clock branch from a tree net to a group of clock pins
 # The branch starts with a buffer at the nearest point of the net, so that
 # the tree net carries no long stub that would slow its registers' clocks,
-# and has a repeater every sram_clock_span on the way to the pin.
-proc build_memory_branch {name source} {
-  global block db dbu sram_clock_pin sram_clock_buffer sram_clock_span branch_cells
-  set pin [[$block findInst $name] findITerm $sram_clock_pin]
-  $pin disconnect
-  if {[dict exists $branch_cells $name]} {
-    lassign [dict get $branch_cells $name] cells nets
+# and has a repeater every sram_clock_span on the way to the pins' centre.
+# Extra buffers at the centre delay the branch. A branch built before for
+# the same key is taken down first.
+proc build_clock_branch {key pins source buffer_master {extra 0}} {
+  global block db dbu sram_clock_span branch_cells
+  foreach pin $pins { $pin disconnect }
+  if {[dict exists $branch_cells $key]} {
+    lassign [dict get $branch_cells $key] cells nets
     foreach inst $cells { odb::dbInst_destroy $inst }
     foreach net $nets { odb::dbNet_destroy $net }
   }
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin_x 0
+  set pin_y 0
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+    set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+  }
   lassign [nearest_point $source $pin_x $pin_y] start_x start_y distance
   set stages [expr {max(1, int(ceil($distance / double($sram_clock_span * $dbu))))}]
   set cells {}
   set nets {}
   set net $source
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set x [expr {$start_x + ($pin_x - $start_x) * ($stage - 1) / $stages}]
-    set y [expr {$start_y + ($pin_y - $start_y) * ($stage - 1) / $stages}]
-    set index [incr ::memory_buffers]
-    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] clkbuf_memory_$index]
+  for {set stage 1} {$stage <= $stages + $extra} {incr stage} {
+    set step [expr {min($stage - 1, $stages)}]
+    set x [expr {$start_x + ($pin_x - $start_x) * $step / $stages}]
+    set y [expr {$start_y + ($pin_y - $start_y) * $step / $stages}]
+    set index [incr ::branch_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] clkbuf_branch_$index]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clknet_memory_$index]
+    set output [odb::dbNet_create $block clknet_branch_$index]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
@@ -165,18 +171,31 @@ proc build_memory_branch {name source} {
     lappend nets $output
     set net $output
   }
-  $pin connect $net
-  dict set branch_cells $name [list $cells $nets]
+  foreach pin $pins { $pin connect $net }
+  dict set branch_cells $key [list $cells $nets]
   return [list $stages [expr {$distance / double($dbu)}]]
+}
+
+# report the latest rising arrival at FF among a group of clock pins
+proc latest_arrival {pins} {
+  set latest ""
+  foreach pin $pins {
+    set time [rise_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] ff]
+    if {$latest eq "" || $time > $latest} { set latest $time }
+  }
+  return $latest
 }
 
 # hang each memory on the registers' tree ahead of the registers
 # Each memory starts from the net above the leaf nearest its clock pin and
 # climbs the tree one buffer at a time until its clock arrives at FF at
 # least sram_clock_lead before the registers' mean. Its inputs then meet
-# hold with few buffers (Specification, Clock trees).
+# hold with few buffers (Specification, Clock trees). A step up the tree
+# that lands more than sram_clock_window earlier gets buffers at the end of
+# the branch, so that the registers fed by the memory's outputs need no
+# hold buffers for the surplus.
 set dbu [$block getDbUnitsPerMicron]
-set memory_buffers 0
+set branch_buffers 0
 set branch_cells {}
 set report [open $out/memory_clocks.txt w]
 dict for {name source} $memory_clocks {
@@ -199,17 +218,73 @@ dict for {name source} $memory_clocks {
   set level 0
   foreach net [tree_ancestors $best] {
     incr level
-    lassign [build_memory_branch $name $net] stages length
-    estimate_parasitics -placement
-    set arrival [rise_arrival [get_pins $name/$sram_clock_pin] ff]
+    set extra 0
+    while 1 {
+      lassign [build_clock_branch $name [list $pin] $net $sram_clock_buffer $extra] stages length
+      estimate_parasitics -placement
+      set arrival [rise_arrival [get_pins $name/$sram_clock_pin] ff]
+      if {$arrival > $memory_aim || $arrival >= $memory_aim - $sram_clock_window || $extra >= 6} break
+      incr extra
+    }
     set line [format "cts: %s from %s, %d up from leaf %s, %d buffers over %.1f um, %.1f ps at FF (%+.1f)" \
-      $name [$net getName] $level [$best getName] $stages $length $arrival [expr {$arrival - $register_mean_ff}]]
+      $name [$net getName] $level [$best getName] [expr {$stages + $extra}] $length $arrival [expr {$arrival - $register_mean_ff}]]
     puts $line
     if {$arrival <= $memory_aim} break
   }
   puts $report $line
   if {$arrival > $memory_aim} {
     puts [format "cts: %s stays %.1f ps behind its aim at the root of its tree" $name [expr {$arrival - $memory_aim}]]
+  }
+}
+close $report
+
+# hang the sample inputs' registers on early taps
+# Their minimum input delay of 0 counts from a register at the mean clock
+# arrival, whose early clock meets the late clock of the capturing register
+# with no common path to credit. A register clocked at the mean then needs
+# some 45 ps of data delay behind its port at FF. The registers of each
+# leaf are moved onto a buffer of their own, fed from a net higher in the
+# tree, until they are clocked port_register_lead ahead of the mean at FF.
+# Where a step up the tree lands more than port_register_window earlier,
+# buffers are added to the branch, since the registers that the port
+# registers feed stay at the mean and would need hold buffers instead.
+set port_groups {}
+foreach pin [get_fanout -from [get_ports $port_register_ports] -endpoints_only -flat] {
+  if {[get_property $pin is_port]} continue
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  dict lappend port_groups [[$clock_pin getNet] getName] $clock_pin
+}
+set port_aim [expr {$register_mean_ff - $port_register_lead}]
+set report [open $out/port_clocks.txt w]
+dict for {leaf_name pins} $port_groups {
+  set leaf [$block findNet $leaf_name]
+  set driver [net_driver $leaf]
+  set level 0
+  set line "cts: port registers of $leaf_name stay on their leaf"
+  foreach net [tree_ancestors $leaf] {
+    incr level
+    if {$level == 1} continue
+    set extra 0
+    while 1 {
+      build_clock_branch $leaf_name [lsort -unique $pins] $net $port_clock_buffer $extra
+      estimate_parasitics -placement
+      set arrival [latest_arrival $pins]
+      if {$arrival > $port_aim || $arrival >= $port_aim - $port_register_window || $extra >= 4} break
+      incr extra
+    }
+    set line [format "cts: %d port registers of %s from %s, %d up, %d more buffers, %.1f ps at FF (%+.1f)" \
+      [llength $pins] $leaf_name [$net getName] $level $extra $arrival [expr {$arrival - $register_mean_ff}]]
+    if {$arrival <= $port_aim} break
+  }
+  puts $line
+  puts $report $line
+
+  # remove a leaf buffer left without loads
+  if {![llength [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
   }
 }
 close $report
@@ -222,6 +297,116 @@ global_connect
 top_repair_clock_slew $clock_trunk_slew_aim $clock_leaf_slew_aim 4 {estimate_parasitics -placement}
 estimate_parasitics -placement
 top_write_report $out/skew_before_repair.txt {report_clock_skew -digits 1}
+
+# order each scan chain against the tree's arrivals
+# The chains were stitched by place before the tree, so a flop's scan input
+# often comes from a flop on another leaf clocked earlier, which the hold
+# repair then pads. The top flops of each chain are stitched again, leaf by
+# leaf: from where the chain stands, the next leaf is the one nearest in
+# distance plus scan_skew_weight for each ps that it is clocked later than
+# the flops before it, and the flops of a leaf follow in the same way. The
+# chain keeps its flops, its head and its last flop, which is never the
+# first stage of a synchronizer.
+proc chain_flops {tail} {
+  set flops {}
+  set net [$tail getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} { return $flops }
+    set name [[$driver getMaster] getName]
+    if {[string match BUF* $name]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match SDF* $name]} {
+      set flops [linsert $flops 0 $driver]
+      set net [[$driver findITerm SI] getNet]
+    } else {
+      stage_fail "scan chain of [$tail getName] passes [$driver getName], a $name"
+    }
+  }
+}
+proc scan_walk {items position latest} {
+  global scan_skew_weight dbu
+  set order {}
+  while {[llength $items]} {
+    set best ""
+    set index 0
+    foreach item $items {
+      lassign $item x y early late
+      set cost [expr {(abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])) / double($dbu) +
+                      $scan_skew_weight * max(0.0, $late - $latest)}]
+      if {$best eq "" || $cost < $best_cost} { set best $index; set best_cost $cost }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend order $item
+    set position [lrange $item 0 1]
+    set latest [lindex $item 2]
+  }
+  return $order
+}
+estimate_parasitics -placement
+set report [open $out/chains.txt w]
+dict for {clock chains} $scan_chain_clocks {
+  foreach chain $chains {
+    set tail [$block findBTerm "scan_out\[$chain\]"]
+    set flops [chain_flops $tail]
+    if {[llength $flops] < 3} continue
+    set last [lindex $flops end]
+    set head_net [[[lindex $flops 0] findITerm SI] getNet]
+    set position ""
+    foreach iterm [$head_net getITerms] {
+      if {[$iterm isOutputSignal]} { set position [[$iterm getInst] getLocation] }
+    }
+    if {$position eq ""} { set position [[lindex $flops 0] getLocation] }
+
+    # group the flops by leaf
+    set groups {}
+    foreach flop [lrange $flops 0 end-1] {
+      set time [rise_arrival [get_pins [$flop getName]/CLK] ff]
+      lassign [$flop getLocation] x y
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] [list $x $y $time $time $flop]
+    }
+    set leaves {}
+    dict for {leaf members} $groups {
+      set xs [lmap member $members { lindex $member 0 }]
+      set ys [lmap member $members { lindex $member 1 }]
+      set times [lmap member $members { lindex $member 2 }]
+      lappend leaves [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $leaf]
+    }
+
+    # walk the leaves, then the flops of each
+    set order {}
+    set latest 1e9
+    foreach leaf [scan_walk $leaves $position $latest] {
+      foreach member [scan_walk [dict get $groups [lindex $leaf 4]] $position $latest] {
+        lappend order [lindex $member 4]
+        set position [lrange $member 0 1]
+        set latest [lindex $member 2]
+      }
+    }
+    lappend order $last
+
+    # stitch the chain again
+    set old_nets {}
+    foreach flop $order {
+      set input [$flop findITerm SI]
+      lappend old_nets [$input getNet]
+      $input disconnect
+    }
+    set net $head_net
+    foreach flop $order {
+      [$flop findITerm SI] connect $net
+      set net [[$flop findITerm QN] getNet]
+    }
+    foreach old $old_nets { remove_dead_buffers $old }
+    foreach flop $order { puts $report "$chain [$flop getName]" }
+    puts "cts: scan chain $chain stitched again over [llength $leaves] leaves, [llength $order] top flops"
+  }
+}
+close $report
 
 # repair setup at SS in functional mode
 repair_timing -setup -setup_margin $cts_setup_margin

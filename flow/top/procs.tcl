@@ -242,3 +242,19 @@ proc top_repair_clock_slew {trunk_aim leaf_aim rounds parasitics} {
   }
   return $total
 }
+
+# remove a buffer that drives nothing, and those behind it that then drive
+# nothing
+proc remove_dead_buffers {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  remove_dead_buffers $input
+}

@@ -11,6 +11,13 @@ read_db $::env(STAGE_IN)
 stage_read_sdc $::env(STAGE_SDC)
 top_set_wires
 set_wire_rc -clock -layer $cts_wire_layer
+
+# estimate wires as extraction will read them
+# With the rules loaded the placed estimates foretell the extracted clock
+# latencies. Without them the tree's long-wire stages read up to 25 ps
+# slower than extracted at FF, and hold repair padded the registers on
+# those branches for skew that the routed tree does not have.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -8,6 +8,9 @@ file mkdir $out
 
 top_read_built $::env(STAGE_IN)
 
+# estimate wires as extraction will read them, as at the clock tree
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
 # route on the grid
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_global_routing_layer_adjustment $routing_layers $route_layer_adjustment

@@ -346,12 +346,16 @@ Every tile row starts on the same 10.8 um step from the south margin (the least 
 
 Because the middle column is lifted and the east arm is not, the plain channels between the middle column's tiles no longer line up with the east arm's. The wires from the spine to the east arm cross the middle column in its channels and in the strip below it.
 
-Pins and the power grid follow the outline by query. The sample pins, clock and reset spread over the south edge under the spine (266 pins on M5 over 59.36 um, at least two tracks apart), the outputs over the notch's west edge (264 pins on M4), and the ring and scan ports over the west end of the channel between the south and middle tiles of the west column (79 pins). The bump grid and its feed points are taken from the final layout (Power grid).
+Pins and the power grid follow the outline by query. The sample pins, clock and reset spread over the south edge under the spine (266 pins on M5 over 59.36 um, at least two tracks apart), the outputs over the notch's west edge (264 pins on M4), and the ring and scan ports over the west end of the channel between the south and middle tiles of the west column (79 pins). The bump grid and its feed points are given under Power grid.
 
 Power grid
 ----------
 
-The tile routes on M1 to M6 and has its supply pins on its M6 straps, which run horizontally. The top routes signals on M1 to M7 and carries its mesh on M8 (horizontal) and M9 (vertical). M8 runs parallel to the M6 straps of the tile and to the M4 supply pins of the SRAMs. The M8 straps of the top are therefore laid exactly over the tile straps and over the straps of the SRAM macro grids, and joined to them by stacked vias. A tile mirrored about its vertical axis keeps its strap rows, and the mirrored middle column and east arm need no second strap pattern.
+The tile routes on M1 to M6 and has its supply pins on its M6 straps, which run horizontally. The top routes signals on M1 to M7 and carries its mesh on M8 (horizontal) and M9 (vertical). M8 runs parallel to the M6 straps of the tile and to the M4 supply pins of the SRAMs. The M8 straps of the top are therefore laid exactly over the tile straps and over the straps of the SRAM macro grids, and joined to them by stacked vias. A tile mirrored about its vertical axis keeps its strap rows, and the mirrored middle column and east arm need no second strap pattern. Over each memory every strap pair but the lowest, which lies on the memory's edge, has an M8 pair above it.
+
+The M9 straps (2.4 um wide, a VDD and a VSS strap every 10.8 um) are placed from the channel between the two capture memories. That channel has a memory on each side, so its rows reach M9 only through the short M8 straps above it, and a 6.48 um channel lies under only one M9 strap unless the pattern is placed for it. In the first layout of the smaller outline the VSS straps missed the channel, and the drop estimate read 7.3% on VSS there. The pattern is now centred so that one strap of each net crosses the channel by 1.7 um.
+
+The top is fed from flip-chip bumps of 16 um on a 30 um grid, VDD and VSS alternating, centred on the die and kept 8 um from its edges and the notch. Each bump feeds every M9 strap of its net under it at three points along the strap. ``make bumps-top`` writes these feed points from the final layout, and they are the power sources of ``signoff/dpd_top.toml``. ``make signoff-top`` fails if the two differ.
 
 The static IR-drop target of 3% per rail is split as 1% in the tile and 2% at the top, because the drops of the two levels add. The drop analysis counts the SRAMs at these estimated powers:
 

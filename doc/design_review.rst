@@ -164,3 +164,53 @@ A reading of the signed-off layouts, the flow and the own checks gave six more c
      - high
      - Both ECO stages time on their own extraction, the drop estimate counts each tile at a fixed 2 mW, and every goal that ends in a final layout takes the tile's final views. A clean build gives the same layouts as a build in a used folder.
      - ``make signoff`` from a clean clone (``release-1``)
+
+Fourth review
+-------------
+
+Before the smaller outline of release 1.1 was laid out for sign-off, the new floorplan derivation (Specification, Floorplan and Power grid) was reviewed against the requirements by working concrete cases through a trial layout of it: the areas and sizes, the pin and channel counts, the power grid and the bump feed points, and the timing across the new distances. Each row below came with a case that fails on the derivation or the trial layout as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome in this design
+     - Covered by
+   * - D7
+     - The M9 pattern kept its offset from the die's west edge, so no VSS strap crossed the channel between the capture memories, whose rows reach M9 only through the M8 above them. The flow's drop estimate read 7.30% on VSS there, against 2.68% in release 1.0.
+     - high
+     - Fixed. The M9 pattern is centred on the capture channel (Specification, Power grid), and one strap of each net crosses it. The estimate then read 3.68% at worst, and sign-off's drop check on that layout 1.258% on VDD and 1.269% on VSS.
+     - ``make drop-top``, sign-off's ``ir``
+   * - D8
+     - The bump feed points in ``signoff/dpd_top.toml`` were those of release 1.0. 120 of its 801 points lay off the new L, and ``make signoff-top`` stopped on the comparison with the layout's bumps.
+     - high
+     - Fixed. The feed points are written by ``make bumps-top`` from the new layout, and the comparison in ``make signoff-top`` passes.
+     - ``make signoff-top``
+   * - D9
+     - The floorplan ordered the input buffers by the sample inputs found four cells behind their write data, which found none, so the buffer of antennas 4 to 7 stood under the pins of antennas 0 to 3 (in release 1.0 as well), and all 256 write wires crossed in the spine.
+     - medium
+     - Fixed. The trace goes six cells deep, and the floorplan stops if either buffer finds no sample input.
+     - ``make floorplan-top`` (log line of the buffers' order)
+   * - D10
+     - Over each memory only the middle one of the three stacks on a strap has a cut between M5 and M6, and the lowest strap pair has no M8 above it. The drop analysis warns that 1.8% of each memory's supply pin area is joined to no source.
+     - low
+     - Open. The lowest pair's exception is stated under Power grid. The stacks are those of release 1.0, and sign-off's drop check reads 1.27% with them.
+     - sign-off's ``ir``
+   * - D11
+     - The width was derived from the macros' nominal widths, but the grid snapping moved the middle column east, so the east channel kept a 1.712 um gap against 2.16 um and the capture channel 6.336 um against 6.48 um. Several documents still gave the outline and clock figures of release 1.0.
+     - low
+     - Fixed. The width follows the macros' east edges as the grid snaps them, so every channel keeps its width (die 425.664 x 327.780 um). The documents take their figures from run ``release-2``.
+     - floorplan check (``bounding_box``, ``tile_channels``), ``make notes``
+   * - D12
+     - The Specification says the top keeps 329 ps of the period on its side of each tile port, but in the trial layout 184 ``fd_iq`` pins (worst 429.8 ps, tile 2) and 16 result pins of tile 7 (432.9 ps) took more, as 137 ``fd_iq`` pins did in release 1.0 (511.3 ps). Nothing checks the top's side.
+     - medium
+     - Answered in the Specification (Clocks and modes). The 329 ps share is the input and output budget with which each tile is closed alone. The top is timed against the tile's own views and flat, and those paths keep at least 263 ps of setup, so a port whose top side runs over the share fails no timing.
+     - sign-off's ``slack`` at both levels, ``flat-timing``, ``boundary-timing``
+   * - D13
+     - The capture unit's clock gate was placed in the middle column's lower channel, so the capture memories' branches ran about 200 um and the memories were clocked 74 and 88 ps after the registers' mean at FF, with 498 hold buffers at their inputs.
+     - low
+     - See ``runs/hold-buffers-3.rst``.
+     - ``make hold-buffers-top``

@@ -54,7 +54,7 @@ Clock         Period (func)  Period (shift)  Setup uncertainty  Hold uncertainty
 
 The two clocks are asynchronous in both modes. In the functional mode (``func``) ``scan_en`` is low. In scan shift (``shift``) ``scan_en`` is high and both clocks run at 100 MHz. Setup is closed at the SS corner (0.63 V, 100 C) and hold at the FF corner, with 5% on-chip variation on cells and nets.
 
-The port budgets of the macro are given in the Integration notes. Between the levels, each tile port faces a register of the top a short wire away. The top keeps 35% of the period (329 ps) on its side of a tile port, for the clock to output and the wire into a tile input, or for the wire and the setup behind a tile output. The tile keeps the other 612 ps. In shift both sides of a tile port have 3.0 ns.
+The port budgets of the macro are given in the Integration notes. Between the levels, each tile port faces a register of the top a short wire away. The top keeps 35% of the period (329 ps) on its side of a tile port, for the clock to output and the wire into a tile input, or for the wire and the setup behind a tile output. The tile keeps the other 612 ps, and each tile is closed alone with its inputs arriving and its outputs required at 329 ps. The share does not bind the top, which is timed against the tile's own views and flat. The feed to the tiles (``fd_iq``) crosses the die from one copy of the input line, and on some tiles it takes more than 329 ps of the top (up to 430 ps in the trial layout of the smaller outline), while those paths keep over 260 ps of setup slack flat. In shift both sides of a tile port have 3.0 ns.
 
 Only the ring node and the reset synchronizers cross between the clocks. The ring node crosses through a request and acknowledge handshake with a two-flop synchronizer on a toggle in each direction, and holds the request data stable while the toggle crosses.
 

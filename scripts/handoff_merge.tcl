@@ -27,9 +27,12 @@ if {[llength $slow_lines] != [llength $fast_lines]} {
 # The budgets count from the register nearest the mean clock arrival, which
 # is not the same register at SS and at FF. Setup is judged at SS and hold
 # at FF, so the maximum delays come from the SS file and the minimum delays
-# from the FF file. Every other line must be the same in both.
+# from the FF file. Every other line must stand in both, though the timer
+# may write lines of one command in another order at each corner.
 set reference {-reference_pin \[get_pins \{[^\}]*\}\]}
 set kept {}
+set slow_others {}
+set fast_others {}
 set minimum 0
 set maximum 0
 foreach slow_line $slow_lines fast_line $fast_lines {
@@ -40,8 +43,12 @@ foreach slow_line $slow_lines fast_line $fast_lines {
   if {$budget && [regsub -- $reference $slow_line {}] ne [regsub -- $reference $fast_line {}]} {
     fail "the two corners give different budgets:\n  $slow_line\n  $fast_line"
   }
-  if {!$budget && $slow_line ne $fast_line} {
+  if {$budget != [regexp {^set_(input|output)_delay .* -(min|max) } $fast_line]} {
     fail "the two corners differ:\n  $slow_line\n  $fast_line"
+  }
+  if {!$budget} {
+    lappend slow_others $slow_line
+    lappend fast_others $fast_line
   }
   if {$budget && $side eq "min"} {
     lappend kept $fast_line
@@ -52,6 +59,9 @@ foreach slow_line $slow_lines fast_line $fast_lines {
   }
 }
 if {!$minimum || !$maximum} { fail "no port budgets in $slow" }
+foreach slow_line [lsort $slow_others] fast_line [lsort $fast_others] {
+  if {$slow_line ne $fast_line} { fail "the two corners differ:\n  $slow_line\n  $fast_line" }
+}
 
 # find the reason for each kind of exception in the project's constraints
 # The timer writes no comments, so the comment block that stands above the

@@ -22,7 +22,7 @@ proc read_wires {} {
 # shift paths count too.
 proc count_misses {} {
   set setup [worst_slack -max]
-  unset_case_analysis [get_ports $::scan_enable_port]
+  top_free_scan_enable
   set hold [worst_slack -min]
   set_case_analysis 0 [get_ports $::scan_enable_port]
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
@@ -50,7 +50,7 @@ global_route -start_incremental
 top_repair_clock_slew $eco_clock_slew_aim $eco_clock_slew_aim 1 {extract_parasitics -for_timing}
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
-unset_case_analysis [get_ports $scan_enable_port]
+top_free_scan_enable
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 top_buffer_bare_inputs

@@ -21,7 +21,7 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 # estimates, and the routes of the changed nets follow.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin
-unset_case_analysis [get_ports $scan_enable_port]
+top_free_scan_enable
 repair_timing -hold -hold_margin $grt_hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 top_buffer_bare_inputs

@@ -1,5 +1,15 @@
 # Helpers of the top flow
 
+# free the scan enable for hold repair
+# The case analysis is lifted so that the shift paths into SI get their
+# hold repair at the functional skew. The scan enable's own paths to SE pins
+# and clock-gate test enables stay constant in both modes, where sign-off
+# holds it, so they are left out of hold repair with a false path.
+proc top_free_scan_enable {} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set_false_path -hold -from [get_ports $::scan_enable_port]
+}
+
 # convert database units to microns
 proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 

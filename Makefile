@@ -12,6 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
 KIT_SS_LIBS := $(shell tclsh flow/common/kit_files.tcl liberty SS)
+KIT_DONT_USE := $(shell tclsh flow/common/kit_files.tcl dont_use)
 KIT_FLOW := flow/common/kit.tcl flow/common/stage.tcl
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
@@ -63,18 +64,29 @@ bench:
 	@mkdir -p build/bench
 	$(BENCH) $(BENCH_DESIGN) $(wildcard tb/models/*.sv)
 
+# register polarity after synthesis: $(1) mapped netlist, $(2) netlist, $(3) patterns of registers kept as written
+# Synthesis keeps each register's polarity on the kit's QN-only flip-flops,
+# which leaves an inverter behind many of them. The pass stores the
+# complement where that saves an inverter, and swaps gates for their duals.
+POLARITY_LIBS = $(foreach lib,$(KIT_SS_LIBS),$(if $(findstring _LVT_,$(lib)),$(lib)))
+REGISTER_POLARITY = python3 scripts/register_polarity.py $(1) $(2) $(addprefix --liberty ,$(POLARITY_LIBS)) \
+  $(addprefix --dont-use ,$(KIT_DONT_USE)) $(addprefix --keep ,$(3)) --max-slvt 25 \
+  --record $(dir $(2))inverted_registers.txt --summary $(dir $(2))polarity.txt
+
 # tile synthesis
 $(TILE)/synth/stamp: FORCE
-	@scripts/stamp.sh $@ $(TILE_FILES) $(SYNTHESIS_SCRIPT) flow/common/kit.tcl \
+	@scripts/stamp.sh $@ $(TILE_FILES) $(SYNTHESIS_SCRIPT) flow/common/kit.tcl scripts/register_polarity.py \
 	  constraints/dpd_tile.func.sdc $(SIGNOFF_SDC) -- "$(SYNTHESIS_VERSION) $(TILE_SYNTH_SETUP_UNCERTAINTY)"
 
 $(TILE)/synth/dpd_tile.v: $(TILE)/synth/stamp
 	@echo "== dpd_tile synthesis"
-	@rm -rf $(@D)/stages $(@D)/dpd_tile.sdc
+	@rm -rf $(@D)/stages $(@D)/dpd_tile.sdc $(@D)/mapped
 	@printf '%s\n' $(TILE_FILES) > $(@D)/files.f
 	SYNTH_TOP=dpd_tile SYNTH_FILE_LIST=$(@D)/files.f SYNTH_SDC=constraints/dpd_tile.func.sdc \
 	  SYNTH_SETUP_UNCERTAINTY="$(TILE_SYNTH_SETUP_UNCERTAINTY)" \
-	  SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) $(SYNTHESIS) $(SYNTHESIS_SCRIPT) 2>&1 | tee $(@D)/log.txt
+	  SYNTH_OUT=$(@D)/mapped SYNTH_THREADS=$(THREADS) $(SYNTHESIS) $(SYNTHESIS_SCRIPT) 2>&1 | tee $(@D)/log.txt
+	mv $(@D)/mapped/dpd_tile.sdc $(@D)/mapped/stages $(@D)/
+	$(call REGISTER_POLARITY,$(@D)/mapped/dpd_tile.v,$@) 2>&1 | tee $(@D)/polarity_log.txt
 
 synth-tile: $(TILE)/synth/dpd_tile.v
 

@@ -10,6 +10,7 @@ import random
 import re
 import sys
 
+NAME = r'\\\S+|[\w$\[\]:.]+'
 OUTPUT_PINS = {'Y', 'QN', 'CON', 'SN', 'GCLK', 'H', 'L'}
 PARITY_GATES = {'XOR2x1', 'XOR2x2', 'XNOR2x1', 'XNOR2x2'}
 
@@ -245,16 +246,21 @@ class Netlist:
         self.counter = 0
         self.new_nets = set()
 
-        # connectivity; nets at macros and in concatenations stay as they are
+        # connectivity; a net at a macro pin may be renamed there, other concatenations stay
         self.driver = {}
         self.loads = collections.defaultdict(list)
         self.fixed = set()
+        self.macro_nets = []
+        self.alias = {}
         for name, (cell_type, pins) in self.cells.items():
             for pin, net in pins:
                 if not net:
                     continue
-                if not is_library_cell(cell_type) or net.startswith('{') or ' ' in net:
-                    self.fixed.update(re.findall(r'\\\S+|[\w$\[\]:.]+', net))
+                if not is_library_cell(cell_type):
+                    self.macro_nets.extend((name, part) for part in re.findall(NAME, net))
+                    continue
+                if net.startswith('{') or ' ' in net:
+                    self.fixed.update(re.findall(NAME, net))
                     continue
                 if pin in OUTPUT_PINS:
                     self.driver[net] = (name, pin)
@@ -279,16 +285,22 @@ class Netlist:
         return f'_polarity_{self.counter}_'
 
     def write(self, path, note):
+        for cell_type, pins in self.cells.values():
+            if not is_library_cell(cell_type):
+                for entry in pins:
+                    entry[1] = re.sub(NAME, lambda match: escaped(self.alias.get(match.group(0), match.group(0))), entry[1])
         used = set()
         for cell_type, pins in self.cells.values():
             for pin, net in pins:
-                used.update(re.findall(r'\\\S+|[\w$\[\]:.]+', net))
+                used.update(re.findall(NAME, net))
         out = [self.prefix, f'/* {note} */\n', self.header, '\n']
+        declared = set()
         for kind, width, name in self.declarations:
             if kind == 'wire' and not width and name not in used:
                 continue
+            declared.add(name)
             out.append(f'  {kind} {width + " " if width else ""}{escaped(name)};\n')
-        for net in sorted(self.new_nets & used):
+        for net in sorted((self.new_nets & used) - declared):
             out.append(f'  wire {escaped(net)};\n')
         for name in self.order:
             if name not in self.cells:
@@ -355,6 +367,9 @@ class Polarity:
                     owner.readers.append((name, pin, parity))
                     if pin != 'CLK':
                         self.inputs_of[name].append(owner)
+        for cell, net in netlist.macro_nets:
+            root, parity = root_of(net)
+            signal(root).readers.append((cell, ('macro', net), parity))
         for net, kind in netlist.ports.items():
             if kind == 'output':
                 root, parity = root_of(net)
@@ -367,7 +382,7 @@ class Polarity:
             if len(owner.output_ports) > 1:
                 owner.frozen = True
             for cell, pin, _ in owner.readers:
-                if pin in ('CLK', 'ENA', 'SE') or not is_library_cell(netlist.cells[cell][0]):
+                if pin in ('CLK', 'ENA', 'SE'):
                     owner.frozen = True
             driver = netlist.driver.get(owner.root)
             if driver is None:
@@ -550,6 +565,8 @@ def rebuild(netlist, polarity):
             if need is None:
                 netlist.set_pin(cell, pin, direct)
                 parity_toggle[cell] ^= parity ^ shift
+            elif isinstance(pin, tuple):
+                netlist.alias[pin[1]] = inverted if need else direct
             else:
                 netlist.set_pin(cell, pin, inverted if need else direct)
 

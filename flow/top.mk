@@ -55,17 +55,25 @@ $(TOP)/views/dpd_tile.lef: $(TOP)/views/stamp
 views-top: $(TOP)/views/dpd_tile.lef
 
 # top synthesis
+# The synchronizers and the registers on both sides of the ring's crossings
+# keep their polarity and the nets at their pins, so that every crossing keeps
+# the structure that its scheme asks for.
+TOP_KEPT_REGISTERS := u_reset_sync_* u_ring_node.*
+
 $(TOP)/synth/stamp: $(TOP_TILE_LEF) FORCE
 	@scripts/stamp.sh $@ $(TOP_SYNTH_FILES) $(TOP_VIEWS)/dpd_tile_ss.lib $(SYNTHESIS_SCRIPT) \
-	  flow/common/kit.tcl constraints/dpd_top.func.sdc $(SIGNOFF_SDC) -- "$(SYNTHESIS_VERSION)"
+	  flow/common/kit.tcl scripts/register_polarity.py constraints/dpd_top.func.sdc $(SIGNOFF_SDC) \
+	  -- "$(SYNTHESIS_VERSION) $(TOP_KEPT_REGISTERS)"
 
 $(TOP)/synth/dpd_top.v: $(TOP)/synth/stamp
 	@echo "== dpd_top synthesis"
-	@rm -rf $(@D)/stages $(@D)/dpd_top.sdc
+	@rm -rf $(@D)/stages $(@D)/dpd_top.sdc $(@D)/mapped
 	@printf '%s\n' $(TOP_SYNTH_FILES) > $(@D)/files.f
 	SYNTH_TOP=dpd_top SYNTH_FILE_LIST=$(@D)/files.f SYNTH_SDC=constraints/dpd_top.func.sdc \
-	  SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_OUT=$(@D)/mapped SYNTH_THREADS=$(THREADS) \
 	  $(SYNTHESIS) $(SYNTHESIS_SCRIPT) 2>&1 | tee $(@D)/log.txt
+	mv $(@D)/mapped/dpd_top.sdc $(@D)/mapped/stages $(@D)/
+	$(call REGISTER_POLARITY,$(@D)/mapped/dpd_top.v,$@,$(TOP_KEPT_REGISTERS)) 2>&1 | tee $(@D)/polarity_log.txt
 
 synth-top: $(TOP)/synth/dpd_top.v
 

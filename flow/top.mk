@@ -77,6 +77,21 @@ $(TOP)/synth/dpd_top.v: $(TOP)/synth/stamp
 
 synth-top: $(TOP)/synth/dpd_top.v
 
+# equivalence of the synthesized top to the RTL, tiles and memories compared at their pins
+$(TOP)/equivalence/synth/stamp: $(TOP)/synth/dpd_top.v FORCE
+	@scripts/stamp.sh $@ $(TOP)/synth/dpd_top.v $(TOP_SYNTH_FILES) $(EQUIVALENCE) -- "$(EQUIVALENCE_VERSION)"
+
+$(TOP)/equivalence/synth/passed: $(TOP)/equivalence/synth/stamp
+	@echo "== dpd_top equivalence after synthesis"
+	@rm -f $@
+	EQ_TOP=dpd_top EQ_FILE_LIST=$(TOP)/synth/files.f EQ_NETLIST=$(TOP)/synth/dpd_top.v \
+	  EQ_HINTS=$(TOP)/synth/stages EQ_DIR=$(@D)/work EQ_LIBS="$(KIT_SS_LIBS) $(abspath $(TOP_MACRO_LIBS))" \
+	  EQ_CLOCKS="clk ring_clk" EQ_CONSTANTS=scan_en=0 EQ_REMOVE_PORTS= EQ_THREADS=$(THREADS) EQ_WALL_S=900 \
+	  $(EQUIVALENCE)
+	@touch $@
+
+equivalence-top: $(TOP)/equivalence/synth/passed
+
 # top layout stages: $(1) stage, $(2) checkpoint of the stage before
 define top_stage
 $(TOP)/$(1)/stamp: $(2) FORCE
@@ -186,7 +201,7 @@ ci-top:
 	$(MAKE) gpl-top
 	$(MAKE) check-floorplan-top check-floorplan-top-bad CHECK_STAGE=gpl
 
-.PHONY: views-top synth-top place-top check-floorplan-top early-top picture-top ci-top
+.PHONY: views-top synth-top equivalence-top place-top check-floorplan-top early-top picture-top ci-top
 
 # the top's check on deliberately wrong settings must fail
 check-floorplan-top-bad: $(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).odb

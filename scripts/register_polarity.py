@@ -328,7 +328,7 @@ class Signal:
 
 
 class Polarity:
-    def __init__(self, netlist, forms, keep_patterns):
+    def __init__(self, netlist, forms, keep_patterns, max_flop_loads):
         self.netlist = netlist
         self.signals = {}
         self.inputs_of = collections.defaultdict(list)   # cell -> signals that it reads
@@ -413,6 +413,10 @@ class Polarity:
                 continue
             if is_flop(cell_type):
                 options = {(0, 0): (base(cell_type), {}), (1, 1): (base(cell_type), {})}
+                # a register whose readers an inverter tree serves keeps it, for the time that the tree gains
+                readers = sum(len(owner.readers) + len(owner.output_ports) for owner in self.outputs_of[name])
+                if readers > max_flop_loads:
+                    options = {(0, 0): options[(0, 0)]}
             elif base(cell_type) in forms:
                 options = dict(forms[base(cell_type)])
             else:
@@ -598,6 +602,7 @@ def main():
     parser.add_argument('--record', help='registers that store the complement, one a line')
     parser.add_argument('--summary', help='cells by class before and after')
     parser.add_argument('--max-slvt', type=float, help='largest share of SLVT cells in percent')
+    parser.add_argument('--max-flop-loads', type=int, default=16, help='most readers of a register that stores the complement')
     parser.add_argument('--sweeps', type=int, default=40)
     parser.add_argument('--seed', type=int, default=1)
     arguments = parser.parse_args()
@@ -608,7 +613,7 @@ def main():
     before = len(netlist.cells)
     before_line = census_line(netlist)
     inverters = sum(1 for cell_type, _ in netlist.cells.values() if is_inverter(cell_type))
-    polarity = Polarity(netlist, forms, arguments.keep)
+    polarity = Polarity(netlist, forms, arguments.keep, arguments.max_flop_loads)
     flops = [name for name, (cell_type, _) in netlist.cells.items() if is_flop(cell_type)]
     free = sum(1 for name in flops if name in polarity.choices)
     print(f'register polarity: {before} cells, {inverters} inverters, {free} of {len(flops)} flip-flops '

@@ -13,7 +13,7 @@ Level          Contents                                                         
                capture unit, register file, ring node, 12 SRAMs
 =============  ===============================================================  ==================  ======
 
-The top's count is its own logic, with the tiles read as black boxes. About 6,400 of its cells are inverters behind the scan flops, which have only an inverted output, so that each register keeps the polarity of the RTL. The count is above the 14,000 first estimated and below the ceiling of 28,000.
+The top's count is its own logic, with the tiles read as black boxes. About 6,400 of its cells are inverters behind the scan flops, which have only an inverted output, so that each register keeps the polarity of the RTL. The count is above the 14,000 first estimated and below the ceiling of 28,000. Since run ``register-polarity-1`` a pass after synthesis lets registers store the complement and gates take their duals where that saves an inverter, which gives 24,130 cells for the tile and 21,450 for the top (``runs/register-polarity-1.rst``).
 
 What you see at the ports and registers is specified in Interface, and the module boundaries inside the top are given in Microarchitecture.
 

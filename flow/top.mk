@@ -55,19 +55,42 @@ $(TOP)/views/dpd_tile.lef: $(TOP)/views/stamp
 views-top: $(TOP)/views/dpd_tile.lef
 
 # top synthesis
+# The synchronizers and the registers on both sides of the ring's crossings
+# keep their polarity and the nets at their pins, so that every crossing keeps
+# the structure that its scheme asks for.
+TOP_KEPT_REGISTERS := u_reset_sync_* u_ring_node.*
+
 $(TOP)/synth/stamp: $(TOP_TILE_LEF) FORCE
 	@scripts/stamp.sh $@ $(TOP_SYNTH_FILES) $(TOP_VIEWS)/dpd_tile_ss.lib $(SYNTHESIS_SCRIPT) \
-	  flow/common/kit.tcl constraints/dpd_top.func.sdc $(SIGNOFF_SDC) -- "$(SYNTHESIS_VERSION)"
+	  flow/common/kit.tcl scripts/register_polarity.py constraints/dpd_top.func.sdc $(SIGNOFF_SDC) \
+	  -- "$(SYNTHESIS_VERSION) $(TOP_KEPT_REGISTERS)"
 
 $(TOP)/synth/dpd_top.v: $(TOP)/synth/stamp
 	@echo "== dpd_top synthesis"
-	@rm -rf $(@D)/stages $(@D)/dpd_top.sdc
+	@rm -rf $(@D)/stages $(@D)/dpd_top.sdc $(@D)/mapped
 	@printf '%s\n' $(TOP_SYNTH_FILES) > $(@D)/files.f
 	SYNTH_TOP=dpd_top SYNTH_FILE_LIST=$(@D)/files.f SYNTH_SDC=constraints/dpd_top.func.sdc \
-	  SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_OUT=$(@D)/mapped SYNTH_THREADS=$(THREADS) \
 	  $(SYNTHESIS) $(SYNTHESIS_SCRIPT) 2>&1 | tee $(@D)/log.txt
+	mv $(@D)/mapped/dpd_top.sdc $(@D)/mapped/stages $(@D)/
+	$(call REGISTER_POLARITY,$(@D)/mapped/dpd_top.v,$@,$(TOP_KEPT_REGISTERS)) 2>&1 | tee $(@D)/polarity_log.txt
 
 synth-top: $(TOP)/synth/dpd_top.v
+
+# equivalence of the synthesized top to the RTL, tiles and memories compared at their pins
+$(TOP)/equivalence/synth/stamp: $(TOP)/synth/dpd_top.v FORCE
+	@scripts/stamp.sh $@ $(TOP)/synth/dpd_top.v $(TOP_SYNTH_FILES) $(EQUIVALENCE) -- "$(EQUIVALENCE_VERSION)"
+
+$(TOP)/equivalence/synth/passed: $(TOP)/equivalence/synth/stamp
+	@echo "== dpd_top equivalence after synthesis"
+	@rm -f $@
+	EQ_TOP=dpd_top EQ_FILE_LIST=$(TOP)/synth/files.f EQ_NETLIST=$(TOP)/synth/dpd_top.v \
+	  EQ_HINTS=$(TOP)/synth/stages EQ_DIR=$(@D)/work EQ_LIBS="$(KIT_SS_LIBS) $(abspath $(TOP_MACRO_LIBS))" \
+	  EQ_CLOCKS="clk ring_clk" EQ_CONSTANTS=scan_en=0 EQ_REMOVE_PORTS= EQ_THREADS=$(THREADS) EQ_WALL_S=900 \
+	  $(EQUIVALENCE)
+	@touch $@
+
+equivalence-top: $(TOP)/equivalence/synth/passed
 
 # top layout stages: $(1) stage, $(2) checkpoint of the stage before
 define top_stage
@@ -178,7 +201,7 @@ ci-top:
 	$(MAKE) gpl-top
 	$(MAKE) check-floorplan-top check-floorplan-top-bad CHECK_STAGE=gpl
 
-.PHONY: views-top synth-top place-top check-floorplan-top early-top picture-top ci-top
+.PHONY: views-top synth-top equivalence-top place-top check-floorplan-top early-top picture-top ci-top
 
 # the top's check on deliberately wrong settings must fail
 check-floorplan-top-bad: $(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).odb

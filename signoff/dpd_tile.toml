@@ -34,6 +34,11 @@ names = ["wt_data[1]", "wt_data[2]", "wt_data[3]", "wt_data[17]", "wt_data[18]",
          "wt_data[33]", "wt_data[34]", "wt_data[35]", "wt_data[49]", "wt_data[50]", "wt_data[51]"]
 reason = "control bits 3:1 of each weight entry are reserved and the tile ignores them"
 
+# outline of release 1.1: no larger than the tile of release 1.0
+[[goal]]
+figure = "die_area_um2"
+max = 8424.8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_tile.func.sdc"]

@@ -66,139 +66,144 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its own reset synchronizer"
 
+# outline of release 1.1: the bounding box of the smaller L
+[[goal]]
+figure = "die_area_um2"
+max = 140000
+
 # bump feed points, written by make bumps-top (flow/top/bumps.tcl) from the
 # bump plan in flow/top/config.tcl
 [power]
 sources.VDD = [
-  ["M9", 23.580, 5.620], ["M9", 23.580, 13.620], ["M9", 23.580, 21.620], ["M9", 12.780, 5.620], ["M9", 12.780, 13.620], ["M9", 12.780, 21.620],
-  ["M9", 77.580, 5.620], ["M9", 77.580, 13.620], ["M9", 77.580, 21.620],
-  ["M9", 142.380, 5.620], ["M9", 142.380, 13.620], ["M9", 142.380, 21.620], ["M9", 131.580, 5.620], ["M9", 131.580, 13.620], ["M9", 131.580, 21.620],
-  ["M9", 196.380, 5.620], ["M9", 196.380, 13.620], ["M9", 196.380, 21.620],
-  ["M9", 261.180, 5.620], ["M9", 261.180, 13.620], ["M9", 261.180, 21.620], ["M9", 250.380, 5.620], ["M9", 250.380, 13.620], ["M9", 250.380, 21.620],
-  ["M9", 325.980, 5.620], ["M9", 325.980, 13.620], ["M9", 325.980, 21.620], ["M9", 315.180, 5.620], ["M9", 315.180, 13.620], ["M9", 315.180, 21.620],
-  ["M9", 379.980, 5.620], ["M9", 379.980, 13.620], ["M9", 379.980, 21.620], ["M9", 369.180, 5.620], ["M9", 369.180, 13.620], ["M9", 369.180, 21.620],
-  ["M9", 55.980, 35.620], ["M9", 55.980, 43.620], ["M9", 55.980, 51.620], ["M9", 45.180, 35.620], ["M9", 45.180, 43.620], ["M9", 45.180, 51.620],
-  ["M9", 109.980, 35.620], ["M9", 109.980, 43.620], ["M9", 109.980, 51.620], ["M9", 99.180, 35.620], ["M9", 99.180, 43.620], ["M9", 99.180, 51.620],
-  ["M9", 174.780, 35.620], ["M9", 174.780, 43.620], ["M9", 174.780, 51.620], ["M9", 163.980, 35.620], ["M9", 163.980, 43.620], ["M9", 163.980, 51.620],
-  ["M9", 228.780, 35.620], ["M9", 228.780, 43.620], ["M9", 228.780, 51.620],
-  ["M9", 293.580, 35.620], ["M9", 293.580, 43.620], ["M9", 293.580, 51.620], ["M9", 282.780, 35.620], ["M9", 282.780, 43.620], ["M9", 282.780, 51.620],
-  ["M9", 347.580, 35.620], ["M9", 347.580, 43.620], ["M9", 347.580, 51.620],
-  ["M9", 412.380, 35.620], ["M9", 412.380, 43.620], ["M9", 412.380, 51.620], ["M9", 401.580, 35.620], ["M9", 401.580, 43.620], ["M9", 401.580, 51.620],
-  ["M9", 23.580, 65.620], ["M9", 23.580, 73.620], ["M9", 23.580, 81.620], ["M9", 12.780, 65.620], ["M9", 12.780, 73.620], ["M9", 12.780, 81.620],
-  ["M9", 77.580, 65.620], ["M9", 77.580, 73.620], ["M9", 77.580, 81.620],
-  ["M9", 142.380, 65.620], ["M9", 142.380, 73.620], ["M9", 142.380, 81.620], ["M9", 131.580, 65.620], ["M9", 131.580, 73.620], ["M9", 131.580, 81.620],
-  ["M9", 196.380, 65.620], ["M9", 196.380, 73.620], ["M9", 196.380, 81.620],
-  ["M9", 261.180, 65.620], ["M9", 261.180, 73.620], ["M9", 261.180, 81.620], ["M9", 250.380, 65.620], ["M9", 250.380, 73.620], ["M9", 250.380, 81.620],
-  ["M9", 325.980, 65.620], ["M9", 325.980, 73.620], ["M9", 325.980, 81.620], ["M9", 315.180, 65.620], ["M9", 315.180, 73.620], ["M9", 315.180, 81.620],
-  ["M9", 379.980, 65.620], ["M9", 379.980, 73.620], ["M9", 379.980, 81.620], ["M9", 369.180, 65.620], ["M9", 369.180, 73.620], ["M9", 369.180, 81.620],
-  ["M9", 55.980, 95.620], ["M9", 55.980, 103.620], ["M9", 55.980, 111.620], ["M9", 45.180, 95.620], ["M9", 45.180, 103.620], ["M9", 45.180, 111.620],
-  ["M9", 109.980, 95.620], ["M9", 109.980, 103.620], ["M9", 109.980, 111.620], ["M9", 99.180, 95.620], ["M9", 99.180, 103.620], ["M9", 99.180, 111.620],
-  ["M9", 174.780, 95.620], ["M9", 174.780, 103.620], ["M9", 174.780, 111.620], ["M9", 163.980, 95.620], ["M9", 163.980, 103.620], ["M9", 163.980, 111.620],
-  ["M9", 228.780, 95.620], ["M9", 228.780, 103.620], ["M9", 228.780, 111.620],
-  ["M9", 293.580, 95.620], ["M9", 293.580, 103.620], ["M9", 293.580, 111.620], ["M9", 282.780, 95.620], ["M9", 282.780, 103.620], ["M9", 282.780, 111.620],
-  ["M9", 347.580, 95.620], ["M9", 347.580, 103.620], ["M9", 347.580, 111.620],
-  ["M9", 412.380, 95.620], ["M9", 412.380, 103.620], ["M9", 412.380, 111.620], ["M9", 401.580, 95.620], ["M9", 401.580, 103.620], ["M9", 401.580, 111.620],
-  ["M9", 23.580, 125.620], ["M9", 23.580, 133.620], ["M9", 23.580, 141.620], ["M9", 12.780, 125.620], ["M9", 12.780, 133.620], ["M9", 12.780, 141.620],
-  ["M9", 77.580, 125.620], ["M9", 77.580, 133.620], ["M9", 77.580, 141.620],
-  ["M9", 142.380, 125.620], ["M9", 142.380, 133.620], ["M9", 142.380, 141.620], ["M9", 131.580, 125.620], ["M9", 131.580, 133.620], ["M9", 131.580, 141.620],
-  ["M9", 196.380, 125.620], ["M9", 196.380, 133.620], ["M9", 196.380, 141.620],
-  ["M9", 261.180, 125.620], ["M9", 261.180, 133.620], ["M9", 261.180, 141.620], ["M9", 250.380, 125.620], ["M9", 250.380, 133.620], ["M9", 250.380, 141.620],
-  ["M9", 325.980, 125.620], ["M9", 325.980, 133.620], ["M9", 325.980, 141.620], ["M9", 315.180, 125.620], ["M9", 315.180, 133.620], ["M9", 315.180, 141.620],
-  ["M9", 379.980, 125.620], ["M9", 379.980, 133.620], ["M9", 379.980, 141.620], ["M9", 369.180, 125.620], ["M9", 369.180, 133.620], ["M9", 369.180, 141.620],
-  ["M9", 55.980, 155.620], ["M9", 55.980, 163.620], ["M9", 55.980, 171.620], ["M9", 45.180, 155.620], ["M9", 45.180, 163.620], ["M9", 45.180, 171.620],
-  ["M9", 109.980, 155.620], ["M9", 109.980, 163.620], ["M9", 109.980, 171.620], ["M9", 99.180, 155.620], ["M9", 99.180, 163.620], ["M9", 99.180, 171.620],
-  ["M9", 174.780, 155.620], ["M9", 174.780, 163.620], ["M9", 174.780, 171.620], ["M9", 163.980, 155.620], ["M9", 163.980, 163.620], ["M9", 163.980, 171.620],
-  ["M9", 228.780, 155.620], ["M9", 228.780, 163.620], ["M9", 228.780, 171.620],
-  ["M9", 293.580, 155.620], ["M9", 293.580, 163.620], ["M9", 293.580, 171.620], ["M9", 282.780, 155.620], ["M9", 282.780, 163.620], ["M9", 282.780, 171.620],
-  ["M9", 347.580, 155.620], ["M9", 347.580, 163.620], ["M9", 347.580, 171.620],
-  ["M9", 412.380, 155.620], ["M9", 412.380, 163.620], ["M9", 412.380, 171.620], ["M9", 401.580, 155.620], ["M9", 401.580, 163.620], ["M9", 401.580, 171.620],
-  ["M9", 23.580, 185.620], ["M9", 23.580, 193.620], ["M9", 23.580, 201.620], ["M9", 12.780, 185.620], ["M9", 12.780, 193.620], ["M9", 12.780, 201.620],
-  ["M9", 77.580, 185.620], ["M9", 77.580, 193.620], ["M9", 77.580, 201.620],
-  ["M9", 142.380, 185.620], ["M9", 142.380, 193.620], ["M9", 142.380, 201.620], ["M9", 131.580, 185.620], ["M9", 131.580, 193.620], ["M9", 131.580, 201.620],
-  ["M9", 196.380, 185.620], ["M9", 196.380, 193.620], ["M9", 196.380, 201.620],
-  ["M9", 261.180, 185.620], ["M9", 261.180, 193.620], ["M9", 261.180, 201.620], ["M9", 250.380, 185.620], ["M9", 250.380, 193.620], ["M9", 250.380, 201.620],
-  ["M9", 55.980, 215.620], ["M9", 55.980, 223.620], ["M9", 55.980, 231.620], ["M9", 45.180, 215.620], ["M9", 45.180, 223.620], ["M9", 45.180, 231.620],
-  ["M9", 109.980, 215.620], ["M9", 109.980, 223.620], ["M9", 109.980, 231.620], ["M9", 99.180, 215.620], ["M9", 99.180, 223.620], ["M9", 99.180, 231.620],
-  ["M9", 174.780, 215.620], ["M9", 174.780, 223.620], ["M9", 174.780, 231.620], ["M9", 163.980, 215.620], ["M9", 163.980, 223.620], ["M9", 163.980, 231.620],
-  ["M9", 228.780, 215.620], ["M9", 228.780, 223.620], ["M9", 228.780, 231.620],
-  ["M9", 23.580, 245.620], ["M9", 23.580, 253.620], ["M9", 23.580, 261.620], ["M9", 12.780, 245.620], ["M9", 12.780, 253.620], ["M9", 12.780, 261.620],
-  ["M9", 77.580, 245.620], ["M9", 77.580, 253.620], ["M9", 77.580, 261.620],
-  ["M9", 142.380, 245.620], ["M9", 142.380, 253.620], ["M9", 142.380, 261.620], ["M9", 131.580, 245.620], ["M9", 131.580, 253.620], ["M9", 131.580, 261.620],
-  ["M9", 196.380, 245.620], ["M9", 196.380, 253.620], ["M9", 196.380, 261.620],
-  ["M9", 261.180, 245.620], ["M9", 261.180, 253.620], ["M9", 261.180, 261.620], ["M9", 250.380, 245.620], ["M9", 250.380, 253.620], ["M9", 250.380, 261.620],
-  ["M9", 55.980, 275.620], ["M9", 55.980, 283.620], ["M9", 55.980, 291.620], ["M9", 45.180, 275.620], ["M9", 45.180, 283.620], ["M9", 45.180, 291.620],
-  ["M9", 109.980, 275.620], ["M9", 109.980, 283.620], ["M9", 109.980, 291.620], ["M9", 99.180, 275.620], ["M9", 99.180, 283.620], ["M9", 99.180, 291.620],
-  ["M9", 174.780, 275.620], ["M9", 174.780, 283.620], ["M9", 174.780, 291.620], ["M9", 163.980, 275.620], ["M9", 163.980, 283.620], ["M9", 163.980, 291.620],
-  ["M9", 228.780, 275.620], ["M9", 228.780, 283.620], ["M9", 228.780, 291.620],
-  ["M9", 23.580, 305.620], ["M9", 23.580, 313.620], ["M9", 23.580, 321.620], ["M9", 12.780, 305.620], ["M9", 12.780, 313.620], ["M9", 12.780, 321.620],
-  ["M9", 77.580, 305.620], ["M9", 77.580, 313.620], ["M9", 77.580, 321.620],
-  ["M9", 142.380, 305.620], ["M9", 142.380, 313.620], ["M9", 142.380, 321.620], ["M9", 131.580, 305.620], ["M9", 131.580, 313.620], ["M9", 131.580, 321.620],
-  ["M9", 196.380, 305.620], ["M9", 196.380, 313.620], ["M9", 196.380, 321.620],
-  ["M9", 261.180, 305.620], ["M9", 261.180, 313.620], ["M9", 261.180, 321.620], ["M9", 250.380, 305.620], ["M9", 250.380, 313.620], ["M9", 250.380, 321.620],
+  ["M9", 20.412, 4.540], ["M9", 20.412, 12.540], ["M9", 20.412, 20.540], ["M9", 9.612, 4.540], ["M9", 9.612, 12.540], ["M9", 9.612, 20.540],
+  ["M9", 85.212, 4.540], ["M9", 85.212, 12.540], ["M9", 85.212, 20.540], ["M9", 74.412, 4.540], ["M9", 74.412, 12.540], ["M9", 74.412, 20.540],
+  ["M9", 139.212, 4.540], ["M9", 139.212, 12.540], ["M9", 139.212, 20.540], ["M9", 128.412, 4.540], ["M9", 128.412, 12.540], ["M9", 128.412, 20.540],
+  ["M9", 204.012, 4.540], ["M9", 204.012, 12.540], ["M9", 204.012, 20.540], ["M9", 193.212, 4.540], ["M9", 193.212, 12.540], ["M9", 193.212, 20.540],
+  ["M9", 258.012, 4.540], ["M9", 258.012, 12.540], ["M9", 258.012, 20.540], ["M9", 247.212, 4.540], ["M9", 247.212, 12.540], ["M9", 247.212, 20.540],
+  ["M9", 322.812, 4.540], ["M9", 322.812, 12.540], ["M9", 322.812, 20.540], ["M9", 312.012, 4.540], ["M9", 312.012, 12.540], ["M9", 312.012, 20.540],
+  ["M9", 376.812, 4.540], ["M9", 376.812, 12.540], ["M9", 376.812, 20.540],
+  ["M9", 52.812, 34.540], ["M9", 52.812, 42.540], ["M9", 52.812, 50.540], ["M9", 42.012, 34.540], ["M9", 42.012, 42.540], ["M9", 42.012, 50.540],
+  ["M9", 106.812, 34.540], ["M9", 106.812, 42.540], ["M9", 106.812, 50.540],
+  ["M9", 171.612, 34.540], ["M9", 171.612, 42.540], ["M9", 171.612, 50.540], ["M9", 160.812, 34.540], ["M9", 160.812, 42.540], ["M9", 160.812, 50.540],
+  ["M9", 225.612, 34.540], ["M9", 225.612, 42.540], ["M9", 225.612, 50.540],
+  ["M9", 290.412, 34.540], ["M9", 290.412, 42.540], ["M9", 290.412, 50.540], ["M9", 279.612, 34.540], ["M9", 279.612, 42.540], ["M9", 279.612, 50.540],
+  ["M9", 355.212, 34.540], ["M9", 355.212, 42.540], ["M9", 355.212, 50.540], ["M9", 344.412, 34.540], ["M9", 344.412, 42.540], ["M9", 344.412, 50.540],
+  ["M9", 409.212, 34.540], ["M9", 409.212, 42.540], ["M9", 409.212, 50.540], ["M9", 398.412, 34.540], ["M9", 398.412, 42.540], ["M9", 398.412, 50.540],
+  ["M9", 20.412, 64.540], ["M9", 20.412, 72.540], ["M9", 20.412, 80.540], ["M9", 9.612, 64.540], ["M9", 9.612, 72.540], ["M9", 9.612, 80.540],
+  ["M9", 85.212, 64.540], ["M9", 85.212, 72.540], ["M9", 85.212, 80.540], ["M9", 74.412, 64.540], ["M9", 74.412, 72.540], ["M9", 74.412, 80.540],
+  ["M9", 139.212, 64.540], ["M9", 139.212, 72.540], ["M9", 139.212, 80.540], ["M9", 128.412, 64.540], ["M9", 128.412, 72.540], ["M9", 128.412, 80.540],
+  ["M9", 204.012, 64.540], ["M9", 204.012, 72.540], ["M9", 204.012, 80.540], ["M9", 193.212, 64.540], ["M9", 193.212, 72.540], ["M9", 193.212, 80.540],
+  ["M9", 258.012, 64.540], ["M9", 258.012, 72.540], ["M9", 258.012, 80.540], ["M9", 247.212, 64.540], ["M9", 247.212, 72.540], ["M9", 247.212, 80.540],
+  ["M9", 322.812, 64.540], ["M9", 322.812, 72.540], ["M9", 322.812, 80.540], ["M9", 312.012, 64.540], ["M9", 312.012, 72.540], ["M9", 312.012, 80.540],
+  ["M9", 376.812, 64.540], ["M9", 376.812, 72.540], ["M9", 376.812, 80.540],
+  ["M9", 52.812, 94.540], ["M9", 52.812, 102.540], ["M9", 52.812, 110.540], ["M9", 42.012, 94.540], ["M9", 42.012, 102.540], ["M9", 42.012, 110.540],
+  ["M9", 106.812, 94.540], ["M9", 106.812, 102.540], ["M9", 106.812, 110.540],
+  ["M9", 171.612, 94.540], ["M9", 171.612, 102.540], ["M9", 171.612, 110.540], ["M9", 160.812, 94.540], ["M9", 160.812, 102.540], ["M9", 160.812, 110.540],
+  ["M9", 225.612, 94.540], ["M9", 225.612, 102.540], ["M9", 225.612, 110.540],
+  ["M9", 290.412, 94.540], ["M9", 290.412, 102.540], ["M9", 290.412, 110.540], ["M9", 279.612, 94.540], ["M9", 279.612, 102.540], ["M9", 279.612, 110.540],
+  ["M9", 355.212, 94.540], ["M9", 355.212, 102.540], ["M9", 355.212, 110.540], ["M9", 344.412, 94.540], ["M9", 344.412, 102.540], ["M9", 344.412, 110.540],
+  ["M9", 409.212, 94.540], ["M9", 409.212, 102.540], ["M9", 409.212, 110.540], ["M9", 398.412, 94.540], ["M9", 398.412, 102.540], ["M9", 398.412, 110.540],
+  ["M9", 20.412, 124.540], ["M9", 20.412, 132.540], ["M9", 20.412, 140.540], ["M9", 9.612, 124.540], ["M9", 9.612, 132.540], ["M9", 9.612, 140.540],
+  ["M9", 85.212, 124.540], ["M9", 85.212, 132.540], ["M9", 85.212, 140.540], ["M9", 74.412, 124.540], ["M9", 74.412, 132.540], ["M9", 74.412, 140.540],
+  ["M9", 139.212, 124.540], ["M9", 139.212, 132.540], ["M9", 139.212, 140.540], ["M9", 128.412, 124.540], ["M9", 128.412, 132.540], ["M9", 128.412, 140.540],
+  ["M9", 204.012, 124.540], ["M9", 204.012, 132.540], ["M9", 204.012, 140.540], ["M9", 193.212, 124.540], ["M9", 193.212, 132.540], ["M9", 193.212, 140.540],
+  ["M9", 258.012, 124.540], ["M9", 258.012, 132.540], ["M9", 258.012, 140.540], ["M9", 247.212, 124.540], ["M9", 247.212, 132.540], ["M9", 247.212, 140.540],
+  ["M9", 322.812, 124.540], ["M9", 322.812, 132.540], ["M9", 322.812, 140.540], ["M9", 312.012, 124.540], ["M9", 312.012, 132.540], ["M9", 312.012, 140.540],
+  ["M9", 376.812, 124.540], ["M9", 376.812, 132.540], ["M9", 376.812, 140.540],
+  ["M9", 52.812, 154.540], ["M9", 52.812, 162.540], ["M9", 52.812, 170.540], ["M9", 42.012, 154.540], ["M9", 42.012, 162.540], ["M9", 42.012, 170.540],
+  ["M9", 106.812, 154.540], ["M9", 106.812, 162.540], ["M9", 106.812, 170.540],
+  ["M9", 171.612, 154.540], ["M9", 171.612, 162.540], ["M9", 171.612, 170.540], ["M9", 160.812, 154.540], ["M9", 160.812, 162.540], ["M9", 160.812, 170.540],
+  ["M9", 225.612, 154.540], ["M9", 225.612, 162.540], ["M9", 225.612, 170.540],
+  ["M9", 290.412, 154.540], ["M9", 290.412, 162.540], ["M9", 290.412, 170.540], ["M9", 279.612, 154.540], ["M9", 279.612, 162.540], ["M9", 279.612, 170.540],
+  ["M9", 355.212, 154.540], ["M9", 355.212, 162.540], ["M9", 355.212, 170.540], ["M9", 344.412, 154.540], ["M9", 344.412, 162.540], ["M9", 344.412, 170.540],
+  ["M9", 409.212, 154.540], ["M9", 409.212, 162.540], ["M9", 409.212, 170.540], ["M9", 398.412, 154.540], ["M9", 398.412, 162.540], ["M9", 398.412, 170.540],
+  ["M9", 20.412, 184.540], ["M9", 20.412, 192.540], ["M9", 20.412, 200.540], ["M9", 9.612, 184.540], ["M9", 9.612, 192.540], ["M9", 9.612, 200.540],
+  ["M9", 85.212, 184.540], ["M9", 85.212, 192.540], ["M9", 85.212, 200.540], ["M9", 74.412, 184.540], ["M9", 74.412, 192.540], ["M9", 74.412, 200.540],
+  ["M9", 139.212, 184.540], ["M9", 139.212, 192.540], ["M9", 139.212, 200.540], ["M9", 128.412, 184.540], ["M9", 128.412, 192.540], ["M9", 128.412, 200.540],
+  ["M9", 204.012, 184.540], ["M9", 204.012, 192.540], ["M9", 204.012, 200.540], ["M9", 193.212, 184.540], ["M9", 193.212, 192.540], ["M9", 193.212, 200.540],
+  ["M9", 258.012, 184.540], ["M9", 258.012, 192.540], ["M9", 258.012, 200.540], ["M9", 247.212, 184.540], ["M9", 247.212, 192.540], ["M9", 247.212, 200.540],
+  ["M9", 52.812, 214.540], ["M9", 52.812, 222.540], ["M9", 52.812, 230.540], ["M9", 42.012, 214.540], ["M9", 42.012, 222.540], ["M9", 42.012, 230.540],
+  ["M9", 106.812, 214.540], ["M9", 106.812, 222.540], ["M9", 106.812, 230.540],
+  ["M9", 171.612, 214.540], ["M9", 171.612, 222.540], ["M9", 171.612, 230.540], ["M9", 160.812, 214.540], ["M9", 160.812, 222.540], ["M9", 160.812, 230.540],
+  ["M9", 225.612, 214.540], ["M9", 225.612, 222.540], ["M9", 225.612, 230.540],
+  ["M9", 20.412, 244.540], ["M9", 20.412, 252.540], ["M9", 20.412, 260.540], ["M9", 9.612, 244.540], ["M9", 9.612, 252.540], ["M9", 9.612, 260.540],
+  ["M9", 85.212, 244.540], ["M9", 85.212, 252.540], ["M9", 85.212, 260.540], ["M9", 74.412, 244.540], ["M9", 74.412, 252.540], ["M9", 74.412, 260.540],
+  ["M9", 139.212, 244.540], ["M9", 139.212, 252.540], ["M9", 139.212, 260.540], ["M9", 128.412, 244.540], ["M9", 128.412, 252.540], ["M9", 128.412, 260.540],
+  ["M9", 204.012, 244.540], ["M9", 204.012, 252.540], ["M9", 204.012, 260.540], ["M9", 193.212, 244.540], ["M9", 193.212, 252.540], ["M9", 193.212, 260.540],
+  ["M9", 258.012, 244.540], ["M9", 258.012, 252.540], ["M9", 258.012, 260.540], ["M9", 247.212, 244.540], ["M9", 247.212, 252.540], ["M9", 247.212, 260.540],
+  ["M9", 52.812, 274.540], ["M9", 52.812, 282.540], ["M9", 52.812, 290.540], ["M9", 42.012, 274.540], ["M9", 42.012, 282.540], ["M9", 42.012, 290.540],
+  ["M9", 106.812, 274.540], ["M9", 106.812, 282.540], ["M9", 106.812, 290.540],
+  ["M9", 171.612, 274.540], ["M9", 171.612, 282.540], ["M9", 171.612, 290.540], ["M9", 160.812, 274.540], ["M9", 160.812, 282.540], ["M9", 160.812, 290.540],
+  ["M9", 225.612, 274.540], ["M9", 225.612, 282.540], ["M9", 225.612, 290.540],
+  ["M9", 20.412, 304.540], ["M9", 20.412, 312.540], ["M9", 20.412, 320.540], ["M9", 9.612, 304.540], ["M9", 9.612, 312.540], ["M9", 9.612, 320.540],
+  ["M9", 85.212, 304.540], ["M9", 85.212, 312.540], ["M9", 85.212, 320.540], ["M9", 74.412, 304.540], ["M9", 74.412, 312.540], ["M9", 74.412, 320.540],
+  ["M9", 139.212, 304.540], ["M9", 139.212, 312.540], ["M9", 139.212, 320.540], ["M9", 128.412, 304.540], ["M9", 128.412, 312.540], ["M9", 128.412, 320.540],
+  ["M9", 204.012, 304.540], ["M9", 204.012, 312.540], ["M9", 204.012, 320.540], ["M9", 193.212, 304.540], ["M9", 193.212, 312.540], ["M9", 193.212, 320.540],
+  ["M9", 258.012, 304.540], ["M9", 258.012, 312.540], ["M9", 258.012, 320.540], ["M9", 247.212, 304.540], ["M9", 247.212, 312.540], ["M9", 247.212, 320.540],
 ]
 sources.VSS = [
-  ["M9", 50.580, 5.620], ["M9", 50.580, 13.620], ["M9", 50.580, 21.620], ["M9", 39.780, 5.620], ["M9", 39.780, 13.620], ["M9", 39.780, 21.620],
-  ["M9", 115.380, 5.620], ["M9", 115.380, 13.620], ["M9", 115.380, 21.620], ["M9", 104.580, 5.620], ["M9", 104.580, 13.620], ["M9", 104.580, 21.620],
-  ["M9", 169.380, 5.620], ["M9", 169.380, 13.620], ["M9", 169.380, 21.620], ["M9", 158.580, 5.620], ["M9", 158.580, 13.620], ["M9", 158.580, 21.620],
-  ["M9", 234.180, 5.620], ["M9", 234.180, 13.620], ["M9", 234.180, 21.620], ["M9", 223.380, 5.620], ["M9", 223.380, 13.620], ["M9", 223.380, 21.620],
-  ["M9", 288.180, 5.620], ["M9", 288.180, 13.620], ["M9", 288.180, 21.620],
-  ["M9", 352.980, 5.620], ["M9", 352.980, 13.620], ["M9", 352.980, 21.620], ["M9", 342.180, 5.620], ["M9", 342.180, 13.620], ["M9", 342.180, 21.620],
-  ["M9", 406.980, 5.620], ["M9", 406.980, 13.620], ["M9", 406.980, 21.620],
-  ["M9", 18.180, 35.620], ["M9", 18.180, 43.620], ["M9", 18.180, 51.620],
-  ["M9", 82.980, 35.620], ["M9", 82.980, 43.620], ["M9", 82.980, 51.620], ["M9", 72.180, 35.620], ["M9", 72.180, 43.620], ["M9", 72.180, 51.620],
-  ["M9", 136.980, 35.620], ["M9", 136.980, 43.620], ["M9", 136.980, 51.620],
-  ["M9", 201.780, 35.620], ["M9", 201.780, 43.620], ["M9", 201.780, 51.620], ["M9", 190.980, 35.620], ["M9", 190.980, 43.620], ["M9", 190.980, 51.620],
-  ["M9", 266.580, 35.620], ["M9", 266.580, 43.620], ["M9", 266.580, 51.620], ["M9", 255.780, 35.620], ["M9", 255.780, 43.620], ["M9", 255.780, 51.620],
-  ["M9", 320.580, 35.620], ["M9", 320.580, 43.620], ["M9", 320.580, 51.620], ["M9", 309.780, 35.620], ["M9", 309.780, 43.620], ["M9", 309.780, 51.620],
-  ["M9", 385.380, 35.620], ["M9", 385.380, 43.620], ["M9", 385.380, 51.620], ["M9", 374.580, 35.620], ["M9", 374.580, 43.620], ["M9", 374.580, 51.620],
-  ["M9", 50.580, 65.620], ["M9", 50.580, 73.620], ["M9", 50.580, 81.620], ["M9", 39.780, 65.620], ["M9", 39.780, 73.620], ["M9", 39.780, 81.620],
-  ["M9", 115.380, 65.620], ["M9", 115.380, 73.620], ["M9", 115.380, 81.620], ["M9", 104.580, 65.620], ["M9", 104.580, 73.620], ["M9", 104.580, 81.620],
-  ["M9", 169.380, 65.620], ["M9", 169.380, 73.620], ["M9", 169.380, 81.620], ["M9", 158.580, 65.620], ["M9", 158.580, 73.620], ["M9", 158.580, 81.620],
-  ["M9", 234.180, 65.620], ["M9", 234.180, 73.620], ["M9", 234.180, 81.620], ["M9", 223.380, 65.620], ["M9", 223.380, 73.620], ["M9", 223.380, 81.620],
-  ["M9", 288.180, 65.620], ["M9", 288.180, 73.620], ["M9", 288.180, 81.620],
-  ["M9", 352.980, 65.620], ["M9", 352.980, 73.620], ["M9", 352.980, 81.620], ["M9", 342.180, 65.620], ["M9", 342.180, 73.620], ["M9", 342.180, 81.620],
-  ["M9", 406.980, 65.620], ["M9", 406.980, 73.620], ["M9", 406.980, 81.620],
-  ["M9", 18.180, 95.620], ["M9", 18.180, 103.620], ["M9", 18.180, 111.620],
-  ["M9", 82.980, 95.620], ["M9", 82.980, 103.620], ["M9", 82.980, 111.620], ["M9", 72.180, 95.620], ["M9", 72.180, 103.620], ["M9", 72.180, 111.620],
-  ["M9", 136.980, 95.620], ["M9", 136.980, 103.620], ["M9", 136.980, 111.620],
-  ["M9", 201.780, 95.620], ["M9", 201.780, 103.620], ["M9", 201.780, 111.620], ["M9", 190.980, 95.620], ["M9", 190.980, 103.620], ["M9", 190.980, 111.620],
-  ["M9", 266.580, 95.620], ["M9", 266.580, 103.620], ["M9", 266.580, 111.620], ["M9", 255.780, 95.620], ["M9", 255.780, 103.620], ["M9", 255.780, 111.620],
-  ["M9", 320.580, 95.620], ["M9", 320.580, 103.620], ["M9", 320.580, 111.620], ["M9", 309.780, 95.620], ["M9", 309.780, 103.620], ["M9", 309.780, 111.620],
-  ["M9", 385.380, 95.620], ["M9", 385.380, 103.620], ["M9", 385.380, 111.620], ["M9", 374.580, 95.620], ["M9", 374.580, 103.620], ["M9", 374.580, 111.620],
-  ["M9", 50.580, 125.620], ["M9", 50.580, 133.620], ["M9", 50.580, 141.620], ["M9", 39.780, 125.620], ["M9", 39.780, 133.620], ["M9", 39.780, 141.620],
-  ["M9", 115.380, 125.620], ["M9", 115.380, 133.620], ["M9", 115.380, 141.620], ["M9", 104.580, 125.620], ["M9", 104.580, 133.620], ["M9", 104.580, 141.620],
-  ["M9", 169.380, 125.620], ["M9", 169.380, 133.620], ["M9", 169.380, 141.620], ["M9", 158.580, 125.620], ["M9", 158.580, 133.620], ["M9", 158.580, 141.620],
-  ["M9", 234.180, 125.620], ["M9", 234.180, 133.620], ["M9", 234.180, 141.620], ["M9", 223.380, 125.620], ["M9", 223.380, 133.620], ["M9", 223.380, 141.620],
-  ["M9", 288.180, 125.620], ["M9", 288.180, 133.620], ["M9", 288.180, 141.620],
-  ["M9", 352.980, 125.620], ["M9", 352.980, 133.620], ["M9", 352.980, 141.620], ["M9", 342.180, 125.620], ["M9", 342.180, 133.620], ["M9", 342.180, 141.620],
-  ["M9", 406.980, 125.620], ["M9", 406.980, 133.620], ["M9", 406.980, 141.620],
-  ["M9", 18.180, 155.620], ["M9", 18.180, 163.620], ["M9", 18.180, 171.620],
-  ["M9", 82.980, 155.620], ["M9", 82.980, 163.620], ["M9", 82.980, 171.620], ["M9", 72.180, 155.620], ["M9", 72.180, 163.620], ["M9", 72.180, 171.620],
-  ["M9", 136.980, 155.620], ["M9", 136.980, 163.620], ["M9", 136.980, 171.620],
-  ["M9", 201.780, 155.620], ["M9", 201.780, 163.620], ["M9", 201.780, 171.620], ["M9", 190.980, 155.620], ["M9", 190.980, 163.620], ["M9", 190.980, 171.620],
-  ["M9", 266.580, 155.620], ["M9", 266.580, 163.620], ["M9", 266.580, 171.620], ["M9", 255.780, 155.620], ["M9", 255.780, 163.620], ["M9", 255.780, 171.620],
-  ["M9", 320.580, 155.620], ["M9", 320.580, 163.620], ["M9", 320.580, 171.620], ["M9", 309.780, 155.620], ["M9", 309.780, 163.620], ["M9", 309.780, 171.620],
-  ["M9", 385.380, 155.620], ["M9", 385.380, 163.620], ["M9", 385.380, 171.620], ["M9", 374.580, 155.620], ["M9", 374.580, 163.620], ["M9", 374.580, 171.620],
-  ["M9", 50.580, 185.620], ["M9", 50.580, 193.620], ["M9", 50.580, 201.620], ["M9", 39.780, 185.620], ["M9", 39.780, 193.620], ["M9", 39.780, 201.620],
-  ["M9", 115.380, 185.620], ["M9", 115.380, 193.620], ["M9", 115.380, 201.620], ["M9", 104.580, 185.620], ["M9", 104.580, 193.620], ["M9", 104.580, 201.620],
-  ["M9", 169.380, 185.620], ["M9", 169.380, 193.620], ["M9", 169.380, 201.620], ["M9", 158.580, 185.620], ["M9", 158.580, 193.620], ["M9", 158.580, 201.620],
-  ["M9", 234.180, 185.620], ["M9", 234.180, 193.620], ["M9", 234.180, 201.620], ["M9", 223.380, 185.620], ["M9", 223.380, 193.620], ["M9", 223.380, 201.620],
-  ["M9", 18.180, 215.620], ["M9", 18.180, 223.620], ["M9", 18.180, 231.620],
-  ["M9", 82.980, 215.620], ["M9", 82.980, 223.620], ["M9", 82.980, 231.620], ["M9", 72.180, 215.620], ["M9", 72.180, 223.620], ["M9", 72.180, 231.620],
-  ["M9", 136.980, 215.620], ["M9", 136.980, 223.620], ["M9", 136.980, 231.620],
-  ["M9", 201.780, 215.620], ["M9", 201.780, 223.620], ["M9", 201.780, 231.620], ["M9", 190.980, 215.620], ["M9", 190.980, 223.620], ["M9", 190.980, 231.620],
-  ["M9", 266.580, 215.620], ["M9", 266.580, 223.620], ["M9", 266.580, 231.620], ["M9", 255.780, 215.620], ["M9", 255.780, 223.620], ["M9", 255.780, 231.620],
-  ["M9", 50.580, 245.620], ["M9", 50.580, 253.620], ["M9", 50.580, 261.620], ["M9", 39.780, 245.620], ["M9", 39.780, 253.620], ["M9", 39.780, 261.620],
-  ["M9", 115.380, 245.620], ["M9", 115.380, 253.620], ["M9", 115.380, 261.620], ["M9", 104.580, 245.620], ["M9", 104.580, 253.620], ["M9", 104.580, 261.620],
-  ["M9", 169.380, 245.620], ["M9", 169.380, 253.620], ["M9", 169.380, 261.620], ["M9", 158.580, 245.620], ["M9", 158.580, 253.620], ["M9", 158.580, 261.620],
-  ["M9", 234.180, 245.620], ["M9", 234.180, 253.620], ["M9", 234.180, 261.620], ["M9", 223.380, 245.620], ["M9", 223.380, 253.620], ["M9", 223.380, 261.620],
-  ["M9", 18.180, 275.620], ["M9", 18.180, 283.620], ["M9", 18.180, 291.620],
-  ["M9", 82.980, 275.620], ["M9", 82.980, 283.620], ["M9", 82.980, 291.620], ["M9", 72.180, 275.620], ["M9", 72.180, 283.620], ["M9", 72.180, 291.620],
-  ["M9", 136.980, 275.620], ["M9", 136.980, 283.620], ["M9", 136.980, 291.620],
-  ["M9", 201.780, 275.620], ["M9", 201.780, 283.620], ["M9", 201.780, 291.620], ["M9", 190.980, 275.620], ["M9", 190.980, 283.620], ["M9", 190.980, 291.620],
-  ["M9", 266.580, 275.620], ["M9", 266.580, 283.620], ["M9", 266.580, 291.620], ["M9", 255.780, 275.620], ["M9", 255.780, 283.620], ["M9", 255.780, 291.620],
-  ["M9", 50.580, 305.620], ["M9", 50.580, 313.620], ["M9", 50.580, 321.620], ["M9", 39.780, 305.620], ["M9", 39.780, 313.620], ["M9", 39.780, 321.620],
-  ["M9", 115.380, 305.620], ["M9", 115.380, 313.620], ["M9", 115.380, 321.620], ["M9", 104.580, 305.620], ["M9", 104.580, 313.620], ["M9", 104.580, 321.620],
-  ["M9", 169.380, 305.620], ["M9", 169.380, 313.620], ["M9", 169.380, 321.620], ["M9", 158.580, 305.620], ["M9", 158.580, 313.620], ["M9", 158.580, 321.620],
-  ["M9", 234.180, 305.620], ["M9", 234.180, 313.620], ["M9", 234.180, 321.620], ["M9", 223.380, 305.620], ["M9", 223.380, 313.620], ["M9", 223.380, 321.620],
+  ["M9", 47.412, 4.540], ["M9", 47.412, 12.540], ["M9", 47.412, 20.540],
+  ["M9", 112.212, 4.540], ["M9", 112.212, 12.540], ["M9", 112.212, 20.540], ["M9", 101.412, 4.540], ["M9", 101.412, 12.540], ["M9", 101.412, 20.540],
+  ["M9", 166.212, 4.540], ["M9", 166.212, 12.540], ["M9", 166.212, 20.540],
+  ["M9", 231.012, 4.540], ["M9", 231.012, 12.540], ["M9", 231.012, 20.540], ["M9", 220.212, 4.540], ["M9", 220.212, 12.540], ["M9", 220.212, 20.540],
+  ["M9", 285.012, 4.540], ["M9", 285.012, 12.540], ["M9", 285.012, 20.540],
+  ["M9", 349.812, 4.540], ["M9", 349.812, 12.540], ["M9", 349.812, 20.540], ["M9", 339.012, 4.540], ["M9", 339.012, 12.540], ["M9", 339.012, 20.540],
+  ["M9", 414.612, 4.540], ["M9", 414.612, 12.540], ["M9", 414.612, 20.540], ["M9", 403.812, 4.540], ["M9", 403.812, 12.540], ["M9", 403.812, 20.540],
+  ["M9", 15.012, 34.540], ["M9", 15.012, 42.540], ["M9", 15.012, 50.540],
+  ["M9", 79.812, 34.540], ["M9", 79.812, 42.540], ["M9", 79.812, 50.540], ["M9", 69.012, 34.540], ["M9", 69.012, 42.540], ["M9", 69.012, 50.540],
+  ["M9", 144.612, 34.540], ["M9", 144.612, 42.540], ["M9", 144.612, 50.540], ["M9", 133.812, 34.540], ["M9", 133.812, 42.540], ["M9", 133.812, 50.540],
+  ["M9", 198.612, 34.540], ["M9", 198.612, 42.540], ["M9", 198.612, 50.540], ["M9", 187.812, 34.540], ["M9", 187.812, 42.540], ["M9", 187.812, 50.540],
+  ["M9", 263.412, 34.540], ["M9", 263.412, 42.540], ["M9", 263.412, 50.540], ["M9", 252.612, 34.540], ["M9", 252.612, 42.540], ["M9", 252.612, 50.540],
+  ["M9", 317.412, 34.540], ["M9", 317.412, 42.540], ["M9", 317.412, 50.540],
+  ["M9", 382.212, 34.540], ["M9", 382.212, 42.540], ["M9", 382.212, 50.540], ["M9", 371.412, 34.540], ["M9", 371.412, 42.540], ["M9", 371.412, 50.540],
+  ["M9", 47.412, 64.540], ["M9", 47.412, 72.540], ["M9", 47.412, 80.540],
+  ["M9", 112.212, 64.540], ["M9", 112.212, 72.540], ["M9", 112.212, 80.540], ["M9", 101.412, 64.540], ["M9", 101.412, 72.540], ["M9", 101.412, 80.540],
+  ["M9", 166.212, 64.540], ["M9", 166.212, 72.540], ["M9", 166.212, 80.540],
+  ["M9", 231.012, 64.540], ["M9", 231.012, 72.540], ["M9", 231.012, 80.540], ["M9", 220.212, 64.540], ["M9", 220.212, 72.540], ["M9", 220.212, 80.540],
+  ["M9", 285.012, 64.540], ["M9", 285.012, 72.540], ["M9", 285.012, 80.540],
+  ["M9", 349.812, 64.540], ["M9", 349.812, 72.540], ["M9", 349.812, 80.540], ["M9", 339.012, 64.540], ["M9", 339.012, 72.540], ["M9", 339.012, 80.540],
+  ["M9", 414.612, 64.540], ["M9", 414.612, 72.540], ["M9", 414.612, 80.540], ["M9", 403.812, 64.540], ["M9", 403.812, 72.540], ["M9", 403.812, 80.540],
+  ["M9", 15.012, 94.540], ["M9", 15.012, 102.540], ["M9", 15.012, 110.540],
+  ["M9", 79.812, 94.540], ["M9", 79.812, 102.540], ["M9", 79.812, 110.540], ["M9", 69.012, 94.540], ["M9", 69.012, 102.540], ["M9", 69.012, 110.540],
+  ["M9", 144.612, 94.540], ["M9", 144.612, 102.540], ["M9", 144.612, 110.540], ["M9", 133.812, 94.540], ["M9", 133.812, 102.540], ["M9", 133.812, 110.540],
+  ["M9", 198.612, 94.540], ["M9", 198.612, 102.540], ["M9", 198.612, 110.540], ["M9", 187.812, 94.540], ["M9", 187.812, 102.540], ["M9", 187.812, 110.540],
+  ["M9", 263.412, 94.540], ["M9", 263.412, 102.540], ["M9", 263.412, 110.540], ["M9", 252.612, 94.540], ["M9", 252.612, 102.540], ["M9", 252.612, 110.540],
+  ["M9", 317.412, 94.540], ["M9", 317.412, 102.540], ["M9", 317.412, 110.540],
+  ["M9", 382.212, 94.540], ["M9", 382.212, 102.540], ["M9", 382.212, 110.540], ["M9", 371.412, 94.540], ["M9", 371.412, 102.540], ["M9", 371.412, 110.540],
+  ["M9", 47.412, 124.540], ["M9", 47.412, 132.540], ["M9", 47.412, 140.540],
+  ["M9", 112.212, 124.540], ["M9", 112.212, 132.540], ["M9", 112.212, 140.540], ["M9", 101.412, 124.540], ["M9", 101.412, 132.540], ["M9", 101.412, 140.540],
+  ["M9", 166.212, 124.540], ["M9", 166.212, 132.540], ["M9", 166.212, 140.540],
+  ["M9", 231.012, 124.540], ["M9", 231.012, 132.540], ["M9", 231.012, 140.540], ["M9", 220.212, 124.540], ["M9", 220.212, 132.540], ["M9", 220.212, 140.540],
+  ["M9", 285.012, 124.540], ["M9", 285.012, 132.540], ["M9", 285.012, 140.540],
+  ["M9", 349.812, 124.540], ["M9", 349.812, 132.540], ["M9", 349.812, 140.540], ["M9", 339.012, 124.540], ["M9", 339.012, 132.540], ["M9", 339.012, 140.540],
+  ["M9", 414.612, 124.540], ["M9", 414.612, 132.540], ["M9", 414.612, 140.540], ["M9", 403.812, 124.540], ["M9", 403.812, 132.540], ["M9", 403.812, 140.540],
+  ["M9", 15.012, 154.540], ["M9", 15.012, 162.540], ["M9", 15.012, 170.540],
+  ["M9", 79.812, 154.540], ["M9", 79.812, 162.540], ["M9", 79.812, 170.540], ["M9", 69.012, 154.540], ["M9", 69.012, 162.540], ["M9", 69.012, 170.540],
+  ["M9", 144.612, 154.540], ["M9", 144.612, 162.540], ["M9", 144.612, 170.540], ["M9", 133.812, 154.540], ["M9", 133.812, 162.540], ["M9", 133.812, 170.540],
+  ["M9", 198.612, 154.540], ["M9", 198.612, 162.540], ["M9", 198.612, 170.540], ["M9", 187.812, 154.540], ["M9", 187.812, 162.540], ["M9", 187.812, 170.540],
+  ["M9", 263.412, 154.540], ["M9", 263.412, 162.540], ["M9", 263.412, 170.540], ["M9", 252.612, 154.540], ["M9", 252.612, 162.540], ["M9", 252.612, 170.540],
+  ["M9", 317.412, 154.540], ["M9", 317.412, 162.540], ["M9", 317.412, 170.540],
+  ["M9", 382.212, 154.540], ["M9", 382.212, 162.540], ["M9", 382.212, 170.540], ["M9", 371.412, 154.540], ["M9", 371.412, 162.540], ["M9", 371.412, 170.540],
+  ["M9", 47.412, 184.540], ["M9", 47.412, 192.540], ["M9", 47.412, 200.540],
+  ["M9", 112.212, 184.540], ["M9", 112.212, 192.540], ["M9", 112.212, 200.540], ["M9", 101.412, 184.540], ["M9", 101.412, 192.540], ["M9", 101.412, 200.540],
+  ["M9", 166.212, 184.540], ["M9", 166.212, 192.540], ["M9", 166.212, 200.540],
+  ["M9", 231.012, 184.540], ["M9", 231.012, 192.540], ["M9", 231.012, 200.540], ["M9", 220.212, 184.540], ["M9", 220.212, 192.540], ["M9", 220.212, 200.540],
+  ["M9", 15.012, 214.540], ["M9", 15.012, 222.540], ["M9", 15.012, 230.540],
+  ["M9", 79.812, 214.540], ["M9", 79.812, 222.540], ["M9", 79.812, 230.540], ["M9", 69.012, 214.540], ["M9", 69.012, 222.540], ["M9", 69.012, 230.540],
+  ["M9", 144.612, 214.540], ["M9", 144.612, 222.540], ["M9", 144.612, 230.540], ["M9", 133.812, 214.540], ["M9", 133.812, 222.540], ["M9", 133.812, 230.540],
+  ["M9", 198.612, 214.540], ["M9", 198.612, 222.540], ["M9", 198.612, 230.540], ["M9", 187.812, 214.540], ["M9", 187.812, 222.540], ["M9", 187.812, 230.540],
+  ["M9", 263.412, 214.540], ["M9", 263.412, 222.540], ["M9", 263.412, 230.540], ["M9", 252.612, 214.540], ["M9", 252.612, 222.540], ["M9", 252.612, 230.540],
+  ["M9", 47.412, 244.540], ["M9", 47.412, 252.540], ["M9", 47.412, 260.540],
+  ["M9", 112.212, 244.540], ["M9", 112.212, 252.540], ["M9", 112.212, 260.540], ["M9", 101.412, 244.540], ["M9", 101.412, 252.540], ["M9", 101.412, 260.540],
+  ["M9", 166.212, 244.540], ["M9", 166.212, 252.540], ["M9", 166.212, 260.540],
+  ["M9", 231.012, 244.540], ["M9", 231.012, 252.540], ["M9", 231.012, 260.540], ["M9", 220.212, 244.540], ["M9", 220.212, 252.540], ["M9", 220.212, 260.540],
+  ["M9", 15.012, 274.540], ["M9", 15.012, 282.540], ["M9", 15.012, 290.540],
+  ["M9", 79.812, 274.540], ["M9", 79.812, 282.540], ["M9", 79.812, 290.540], ["M9", 69.012, 274.540], ["M9", 69.012, 282.540], ["M9", 69.012, 290.540],
+  ["M9", 144.612, 274.540], ["M9", 144.612, 282.540], ["M9", 144.612, 290.540], ["M9", 133.812, 274.540], ["M9", 133.812, 282.540], ["M9", 133.812, 290.540],
+  ["M9", 198.612, 274.540], ["M9", 198.612, 282.540], ["M9", 198.612, 290.540], ["M9", 187.812, 274.540], ["M9", 187.812, 282.540], ["M9", 187.812, 290.540],
+  ["M9", 263.412, 274.540], ["M9", 263.412, 282.540], ["M9", 263.412, 290.540], ["M9", 252.612, 274.540], ["M9", 252.612, 282.540], ["M9", 252.612, 290.540],
+  ["M9", 47.412, 304.540], ["M9", 47.412, 312.540], ["M9", 47.412, 320.540],
+  ["M9", 112.212, 304.540], ["M9", 112.212, 312.540], ["M9", 112.212, 320.540], ["M9", 101.412, 304.540], ["M9", 101.412, 312.540], ["M9", 101.412, 320.540],
+  ["M9", 166.212, 304.540], ["M9", 166.212, 312.540], ["M9", 166.212, 320.540],
+  ["M9", 231.012, 304.540], ["M9", 231.012, 312.540], ["M9", 231.012, 320.540], ["M9", 220.212, 304.540], ["M9", 220.212, 312.540], ["M9", 220.212, 320.540],
 ]

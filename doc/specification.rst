@@ -276,9 +276,13 @@ Every clock path of both levels is limited to a transition of 75 ps in both mode
 
 The tile's tree builder aims its leaves at 80% of the limit. The top aims its leaves at 60 ps and then sizes up every tree buffer whose loads read more than 65 ps (a leaf) or 50 ps (a trunk) on the placed estimate, because routed trunk wires read up to 1.4 times slower than estimated (95 ps routed against 67 ps in run ``top-route-8``). The ECO stage sizes up once more any buffer whose loads read over 70 ps on the extraction.
 
-The memories are clocked ahead of the registers. A fakeram input needs 50 ps of hold in its view and sign-off adds 8 ps of hold uncertainty, while a register's clock to output at FF, with its wire, gives 15 to 30 ps. Clocked with the registers, as in run ``top-route-8``, the memory inputs took 1,559 of the top's 6,521 hold buffers. Each memory is therefore clocked at least 50 ps before the registers' mean arrival at FF. Its branch starts with a buffer on the net above the leaf nearest its clock pin, has a repeater at least every 40 um on the way to the pin, and climbs the registers' tree one buffer at a time until it arrives that early. The lead costs the paths into the memories about 1.5 times as much at SS, where the tree's buffers are slower, and those paths had at least 185 ps of slack at SS in run ``top-route-8``. The paths out of the memories gain as much, on a clock to output of 240 ps (218 ps derated by 10%). The two capture memories stay behind the capture unit's clock gate, whose tree lies over 100 um away, and are clocked after the mean, so their inputs keep their hold buffers.
+The memories are clocked ahead of the registers. A fakeram input needs 50 ps of hold in its view and sign-off adds 8 ps of hold uncertainty, while a register's clock to output at FF, with its wire, gives 15 to 30 ps. Clocked with the registers, as in run ``top-route-8``, the memory inputs took 1,559 of the top's 6,521 hold buffers. Each memory is therefore clocked at least 50 ps before the registers' mean arrival at FF, and at most 15 ps beyond that. Its branch starts with a buffer on the net above the leaf nearest its clock pin, has a repeater at least every 40 um on the way to the pin, and climbs the registers' tree one buffer at a time until it arrives that early. Where a step lands more than 15 ps too early, buffers are added at the end of the branch, because the registers behind the memory's outputs would otherwise need hold buffers for the surplus (875 of them in run ``release-1``). The lead costs the paths into the memories about 1.5 times as much at SS, where the tree's buffers are slower. The two capture memories stay behind the capture unit's clock gate and are clocked after the mean, so their inputs keep their hold buffers.
 
-Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 6 ps. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``.
+The port budgets count from the mean clock arrival at the registers, so a minimum input delay of 0 ps meets a register clocked after the mean with no common clock path to credit. The registers behind ``in_valid`` and ``in_data`` are found by query from the ports and moved, leaf by leaf, onto a buffer of their own fed from higher in the tree, so that they are clocked 20 to 30 ps ahead of the mean at FF. In run ``release-1`` they hung at the end of the tree's slowest branch, about 30 ps after the mean, and took 1,753 hold buffers.
+
+The top's scan chains are stitched by place before the tree and stitched again, leaf by leaf, once it stands. From the head of a chain, the next leaf, and then the next flop of that leaf, is the nearest one, where each ps that it is clocked later than the flop before it weighs as 5 um of wire. Every chain keeps its flops, its head and its last flop, so the chain lengths do not change. Stitched by place alone, consecutive flops sat on different leaves, and the scan inputs took 1,367 hold buffers in run ``release-1``.
+
+Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 6 ps. The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst`` and ``runs/release-2.rst``.
 
 Floorplan
 ---------

@@ -8,12 +8,12 @@ The design is built in two levels. Eight copies of one MAC tile compute the netw
 =============  ===============================================================  ==================  ======
 Level          Contents                                                         Cells at synthesis  Copies
 =============  ===============================================================  ==================  ======
-``dpd_tile``   16 lanes, operand window, input staging, result rows             26,248              8
-``dpd_top``    input stage, feeder, sequencer, weight fetch, output stage,      23,714              1
+``dpd_tile``   16 lanes, operand window, input staging, result rows             24,130              8
+``dpd_top``    input stage, feeder, sequencer, weight fetch, output stage,      21,450              1
                capture unit, register file, ring node, 12 SRAMs
 =============  ===============================================================  ==================  ======
 
-The top's count is its own logic, with the tiles read as black boxes. About 6,400 of its cells are inverters behind the scan flops, which have only an inverted output, so that each register keeps the polarity of the RTL. The count is above the 14,000 first estimated and below the ceiling of 28,000. Since run ``register-polarity-1`` a pass after synthesis lets registers store the complement and gates take their duals where that saves an inverter, which gives 24,130 cells for the tile and 21,450 for the top (``runs/register-polarity-1.rst``).
+The counts are sign-off's ``synth_cells`` of run ``release-2``, the cells of each synthesized netlist without its macros, so the top's count is its own logic with the tiles and SRAMs read as black boxes. The plain and scan flip-flops of the kit have only an inverted output. A pass after synthesis (``scripts/register_polarity.py``) lets a register store the complement and a gate take its dual where that saves an inverter, while every register of the RTL stays. Before it the tile had 26,248 cells and the top 23,704 (``runs/register-polarity-1.rst``). The planned sizes are therefore 24,000 cells for the tile and 21,500 for the top, against the first estimates of 26,000 and 14,000. The ceilings of the limits (52,000 and 28,000) stay those of the first estimates.
 
 What you see at the ports and registers is specified in Interface, and the module boundaries inside the top are given in Microarchitecture.
 
@@ -328,29 +328,32 @@ The main sizes follow from the tile and the memories. The first estimate was a s
 =======================  ==========================================================  ========================
 Size                     Rule                                                        Value
 =======================  ==========================================================  ========================
-Tile die                 core near square at 54% of the synthesized area with scan,  94.554 x 89.100 um,
-                         height set by the top's 10.8 um stacking step               core aspect 1.06
-Spine                    two 2.16 um gaps, two memory columns of 16.72 um, a centre  59.360 um
-                         channel of two 6.48 um pin channels and an 8.64 um strip
-Width west of the notch  margin, two tiles, spine and east channel (25.36 um)        275.988 um
-East arm width           a tile, a gap, two ``fakeram7_2048x39`` (20.33 um each)     146.014 um
+Tile die                 core near square at 54% of the synthesized area with scan,  93.096 x 89.100 um,
+                         height set by the top's 10.8 um stacking step               core aspect 1.05
+Spine                    two 2.16 um gaps, two memory columns of 16.72 um, a centre  59.416 um
+                         channel of two 6.48 um pin channels and an 8.064 um strip
+Width west of the notch  margin, two tiles, spine and east channel, each macro from  274.176 um
+                         the last one's edge as the grid snaps it
+East arm width           a tile, a gap, two ``fakeram7_2048x39`` (20.33 um each)     144.556 um
                          facing each other across one channel, and the margin
-Top bounding box         W = 275.988 / 0.65, H = W / 1.3, snapped to the grids       425.088 x 327.240 um,
-                                                                                     139,105.8 um2 (1.30:1)
-Notch                    0.35 W by 0.4 H                                             35.1% x 40.1%, from
-                                                                                     x 275.904, y 196.020 um
+Top bounding box         W = 274.176 / 0.65, H = W / 1.3, snapped to the grids       422.208 x 325.080 um,
+                                                                                     137,253.4 um2 (1.30:1)
+Notch                    0.35 W by 0.4 H                                             35.1% x 40.0%, from
+                                                                                     x 274.176, y 194.940 um
 Tile rows                east arm from the south margin, west and middle columns     y = 2.16 and 99.36 um;
                          lifted by whole 10.8 um steps as far as the height allows   y = 34.56, 131.76 and
                                                                                      228.96 um
 =======================  ==========================================================  ========================
 
-The width is set by the part west of the notch. From west to east it holds the 2.16 um margin, two tiles (189.108 um), the spine (59.36 um) and the east channel (25.36 um). The spine's memory columns are 16.72 um wide, the width of a bank and of an input buffer. The west column's memories face east and the middle column's face west, so that the 21.6 um centre channel serves the pins of both. Its two 6.48 um pin channels hold the memories' registers and hold buffers, and the 8.64 um strip between them holds the spine's logic. With the rows between the memories the spine offers about 10,000 um2 of rows, for the 3,168 um2 of logic that stood in the spine in run ``release-1``. The east channel holds a gap, an east-arm bank and its pin channel. These 275.988 um must fit in 65% of the width, which asks for 424.60 um. The east arm needs only 146.014 um, which as 35% of the width would ask for 417.18 um. The height then follows from the 1.3 ratio (326.62 um). It is more than the three-tile columns need (287.82 um with two 8.1 um channels and the margins) and more than the two-tile arm needs below the notch (190.62 um, which is 60% of 317.70 um). Snapped up to the 0.576 um x grid and to two rows (0.54 um), the die is 425.088 x 327.240 um, a bounding box of 139,105.8 um2, within the 140,000 um2 that the floorplan check holds. The notch edge at 65% snaps down to x = 275.904 um, 0.084 um inside the 275.988 um, but the mirrored east-arm tiles keep their pin edge on the grid and stand from x = 276.390 um, so the east channel keeps its width. The east arm is 149.184 um wide and has about 3 um to spare.
+The width is set by the part west of the notch. From west to east it holds the 2.16 um margin, two tiles (186.192 um), the spine and the east channel. The spine's memory columns are 16.72 um wide, the width of a bank and of an input buffer. The west column's memories face east and the middle column's face west, so that the 21.024 um centre channel serves the pins of both. Its two 6.48 um pin channels hold the memories' registers and hold buffers, and the 8.064 um strip between them holds the spine's logic. The spine then has 10,809 um2 of rows between the west and middle tiles, which held 2,706 um2 of logic in run ``release-2`` (3,168 um2 stood in the wider spine of run ``release-1``). The east channel holds a gap, an east-arm bank and its pin channel.
 
-Every tile row starts on the same 10.8 um step from the south margin (the least common multiple of the 2.16 um grid and the tiles' 5.4 um M6 strap pitch), because one M8 pattern of the top must lie over the M6 straps of every tile. The east arm's two rows start at the south margin (y = 2.16 and 99.36 um), since they must stay below the notch. The west and middle columns are lifted by three steps (32.4 um) to y = 34.56 um, the most that the height allows, and their top row ends at 318.06 um, 7.0 um under the north margin. A south bank would stand centred on its tile's weight pins at y = 64.98 um, but the input buffer under it reaches y = 86.16 um, so the bank keeps a 2.16 um gap above it and stands at y = 88.56 um, 23.6 um above its pins and 6.9 um over its tile's top edge. The other banks stand centred on their tiles' weight pins. The strip of 32.4 um below the lifted columns holds rows, and the input stage and the wires from the spine to the east channel use it.
+Each macro is placed from the edge of the one west of it, and the grid moves an unmirrored macro's west edge, or a mirrored one's east edge, up to the next 0.576 um. Summed along the row as placed, the part west of the notch ends at x = 274.176 um, and it must fit in 65% of the width, which asks for 421.81 um. The east arm needs only 144.556 um, which as 35% of the width would ask for 413.02 um. The height then follows from the 1.3 ratio (324.47 um). It is more than the three-tile columns need (287.82 um with two 8.1 um channels and the margins) and more than the two-tile arm needs below the notch (190.62 um, which is 60% of 317.70 um). Snapped up to the 0.576 um x grid and to two rows (0.54 um), the die is 422.208 x 325.080 um, a bounding box of 137,253.4 um2, within the 140,000 um2 that the floorplan check and the sign-off goal hold. The notch edge at 65% snaps down to x = 274.176 um, the end of the east channel, and the mirrored east-arm tiles keep their pin edge on the grid and stand from x = 274.392 um. The east arm is 148.032 um wide and has 3.5 um to spare.
 
-Because the middle column is lifted and the east arm is not, the plain channels between the middle column's tiles no longer line up with the east arm's. The wires from the spine to the east arm cross the middle column in its channels and in the strip below it.
+Every tile row starts on the same 10.8 um step from the south margin (the least common multiple of the 2.16 um grid and the tiles' 5.4 um M6 strap pitch), because one M8 pattern of the top must lie over the M6 straps of every tile. The east arm's two rows start at the south margin (y = 2.16 and 99.36 um), since they must stay below the notch. The west and middle columns are lifted by three steps (32.4 um) to y = 34.56 um, the most that the height allows, and their top row ends at 318.06 um, 4.9 um under the north margin. A south bank would stand centred on its tile's weight pins at y = 64.98 um, but the input buffer under it reaches y = 86.16 um, so the bank keeps a 2.16 um gap above it and stands at y = 88.56 um, 23.6 um above its pins and 6.9 um over its tile's top edge. The other banks stand centred on their tiles' weight pins. The strip of 32.4 um below the lifted columns holds rows, and the input stage and the wires from the spine to the east channel use it.
 
-Pins and the power grid follow the outline by query. The sample pins, clock and reset spread over the south edge under the spine (266 pins on M5 over 59.36 um, at least two tracks apart), the outputs over the notch's west edge (264 pins on M4), and the ring and scan ports over the west end of the channel between the south and middle tiles of the west column (79 pins). The bump grid and its feed points are given under Power grid.
+Because the middle column is lifted and the east arm is not, the plain channels between the middle column's tiles no longer line up with the east arm's. The wires from the spine to the east arm cross the middle column in its lower channel and in the strip below it, and after repair the router's global routes end with 169 tracks of overflow in run ``release-2``, against 248 in run ``release-1``. Detailed routing leaves no violation there.
+
+Pins and the power grid follow the outline by query. The sample pins, clock and reset spread over the south edge under the spine (266 pins on M5 between the west and middle tiles, four tracks apart), the outputs over the notch's west edge (264 pins on M4), and the ring and scan ports over the west end of the channel between the south and middle tiles of the west column (79 pins). The bump grid and its feed points are given under Power grid.
 
 Power grid
 ----------
@@ -384,21 +387,23 @@ The table compares the first estimates with the figures of the RTL, synthesis an
 =====================================================  ===============  ====================  ====================================
 Figure                                                 Estimate         Measured              Source
 =====================================================  ===============  ====================  ====================================
-Tile cells, 16 lanes                                   26,000           26,248                synthesis of the tile
-Top cells, own logic                                   14,000           23,714                synthesis of the top in ``release-1``,
-                                                                                              tiles as black boxes
+Tile cells, 16 lanes                                   26,000           24,130                synthesis of the tile in
+                                                                                              ``release-2``
+Top cells, own logic                                   14,000           21,450                synthesis of the top in
+                                                                                              ``release-2``, macros as black boxes
 Gathering time, newest line write to first word        6 cycles         10 cycles             ``rtl/feeder.sv``
 Worst wait, line write to the first word of its block  38 cycles        41 cycles             ``rtl/feeder.sv``
 Reset tree depth below the compute synchronizer        up to 5 cycles   4 cycles              ``rtl/dpd_top_reset_fanout.sv``
 Tile reset, from ``rst_n`` low to all registers        at most 16       2 cycles              Tile reset in Interface
-Spread of the lane stage slacks at SS                  within 50 ps     19.6 ps               stage balance in ``release-1``
-Tile die                                               88 um square     94.554 x 89.100 um    tile floorplan
-Top bounding box                                       410 x 315 um     463.104 x 356.400 um  top floorplan
-Scan flops per tile chain                                               2,816 and 2,815       scan shift in ``release-1``
-Hold buffers at the SRAM inputs of the top             4,900            392 (4,861 in all)    ``runs/hold-buffers-1.rst``
+Spread of the lane stage slacks at SS                  within 50 ps     36.1 ps               stage balance in ``release-2``
+Tile die                                               88 um square     93.096 x 89.100 um    tile floorplan in ``release-2``
+Top bounding box                                       410 x 315 um     422.208 x 325.080 um  top floorplan in ``release-2``
+Scan flops per tile chain                                               2,816 and 2,815       scan shift in ``release-2``
+Hold buffers at the SRAM inputs of the top             4,900            377 (2,068 in all)    ``make hold-buffers-top`` on
+                                                                                              ``release-2``
 =====================================================  ===============  ====================  ====================================
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``3227825``, the last change to ``rtl/``. Every later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with that reason in ``runs/``. The outlines above (tile 94.554 x 89.100 um, top 463.104 x 356.400 um) are those of the frozen RTL. From the freeze on, CI runs sign-off's coverage check with the design, bench and mutant checks.
+The RTL is frozen at commit ``3227825``, the last change to ``rtl/``. Every later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with that reason in ``runs/``. The outlines of release 1.0 (tile 94.554 x 89.100 um, top 463.104 x 356.400 um) were those of the frozen RTL at the freeze. Release 1.1 lays the same RTL out in the smaller outlines above. From the freeze on, CI runs sign-off's coverage check with the design, bench and mutant checks.

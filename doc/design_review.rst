@@ -212,5 +212,5 @@ Before the smaller outline of release 1.1 was laid out for sign-off, the new flo
    * - D13
      - The capture unit's clock gate was placed in the middle column's lower channel, so the capture memories' branches ran about 200 um and the memories were clocked 74 and 88 ps after the registers' mean at FF, with 498 hold buffers at their inputs.
      - low
-     - See ``runs/hold-buffers-3.rst``.
-     - ``make hold-buffers-top``
+     - Open. The capture memories stay behind their clock gate. In run ``release-2`` all 377 hold buffers at memory inputs stand at theirs (218 and 159), and the banks and input buffers need none.
+     - ``make hold-buffers-top`` (``runs/release-2.rst``)

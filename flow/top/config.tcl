@@ -247,6 +247,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # unchanged.
 set eco_setup_margin 10
 set eco_hold_margin 6
+# On the layout of run release-2 the flat reference of the port budgets
+# arrived 206.3 ps at FF against the flow's 226.5 ps, so a port path met
+# by 18.4 ps on the flow missed by 1.8 ps flat.
+set eco_port_hold_extra 20
+set eco_port_hold_ports {clk {in_* rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]} ring_clk {ring_in* ring_rst_n scan_in[4]}}
 set eco_clock_slew_aim 70
 
 # bumps

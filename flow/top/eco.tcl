@@ -9,6 +9,19 @@ file mkdir $out
 top_read_built $::env(STAGE_IN)
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
+# hold the input ports to the flat reference
+# The flow times the top on the tiles' views, so its port budgets count
+# from a register of the top's own tree. Flat timing and the hand-off
+# constraints count them from the mean over every register, the tiles'
+# included, whose early arrival at FF lies eco_port_hold_extra earlier.
+# Each input gets a second minimum delay that much earlier in this stage,
+# so that repair meets its hold on both references.
+foreach {clock patterns} $eco_port_hold_ports {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -min [expr {-$eco_port_hold_extra}] -add_delay [get_ports $patterns]
+}
+puts "eco: input ports held to $eco_port_hold_extra ps more hold"
+
 # read the wires
 # The routes are extracted here, so that the stage depends on nothing that
 # an earlier sign-off run left behind.

@@ -282,7 +282,7 @@ The port budgets count from the mean clock arrival at the registers, so a minimu
 
 The top's scan chains are stitched by place before the tree and stitched again, leaf by leaf, once it stands. From the head of a chain, the next leaf, and then the next flop of that leaf, is the nearest one, where each ps that it is clocked later than the flop before it weighs as 5 um of wire. Every chain keeps its flops, its head and its last flop, so the chain lengths do not change. Stitched by place alone, consecutive flops sat on different leaves, and the scan inputs took 1,367 hold buffers in run ``release-1``.
 
-Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 6 ps. The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst`` and ``runs/release-2.rst``.
+Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 6 ps. The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. At FF that reference arrives 20 ps earlier, and in the first layout of release 1.1 five sample inputs met hold by 18.4 ps on the flow and missed it by 1.8 ps flat. The routed database therefore repairs each input port with a second minimum input delay 20 ps earlier, which costs about 490 hold buffers. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst`` and ``runs/release-2.rst``.
 
 Floorplan
 ---------
@@ -399,7 +399,7 @@ Spread of the lane stage slacks at SS                  within 50 ps     36.1 ps 
 Tile die                                               88 um square     93.096 x 89.100 um    tile floorplan in ``release-2``
 Top bounding box                                       410 x 315 um     422.208 x 325.080 um  top floorplan in ``release-2``
 Scan flops per tile chain                                               2,816 and 2,815       scan shift in ``release-2``
-Hold buffers at the SRAM inputs of the top             4,900            377 (2,068 in all)    ``make hold-buffers-top`` on
+Hold buffers at the SRAM inputs of the top             4,900            377 (2,559 in all)    ``make hold-buffers-top`` on
                                                                                               ``release-2``
 =====================================================  ===============  ====================  ====================================
 

@@ -278,7 +278,7 @@ The tile's tree builder aims its leaves at 80% of the limit. The top aims its le
 
 The memories are clocked ahead of the registers. A fakeram input needs 50 ps of hold in its view and sign-off adds 8 ps of hold uncertainty, while a register's clock to output at FF, with its wire, gives 15 to 30 ps. Clocked with the registers, as in run ``top-route-8``, the memory inputs took 1,559 of the top's 6,521 hold buffers. Each memory is therefore clocked at least 50 ps before the registers' mean arrival at FF, and at most 15 ps beyond that. Its branch starts with a buffer on the net above the leaf nearest its clock pin, has a repeater at least every 40 um on the way to the pin, and climbs the registers' tree one buffer at a time until it arrives that early. Where a step lands more than 15 ps too early, buffers are added at the end of the branch, because the registers behind the memory's outputs would otherwise need hold buffers for the surplus (875 of them in run ``release-1``). The lead costs the paths into the memories about 1.5 times as much at SS, where the tree's buffers are slower. The two capture memories stay behind the capture unit's clock gate and are clocked after the mean, so their inputs keep their hold buffers.
 
-The port budgets count from the mean clock arrival at the registers, so a minimum input delay of 0 ps meets a register clocked after the mean with no common clock path to credit. The registers behind ``in_valid`` and ``in_data`` are found by query from the ports and moved, leaf by leaf, onto a buffer of their own fed from higher in the tree, so that they are clocked 20 to 30 ps ahead of the mean at FF. In run ``release-1`` they hung at the end of the tree's slowest branch, about 30 ps after the mean, and took 1,753 hold buffers.
+The port budgets count from the mean clock arrival at the registers, so a minimum input delay of 0 ps meets a register clocked after the mean with no common clock path to credit. The registers behind ``in_valid`` and ``in_data`` are found by query from the ports and moved, leaf by leaf, onto a buffer of their own fed from higher in the tree, so that they are clocked 10 to 20 ps ahead of the mean at FF. In run ``release-1`` they hung at the end of the tree's slowest branch, about 30 ps after the mean, and took 1,753 hold buffers. The lead grows about 1.7 times at SS, where the tree's buffers are slower, and sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean at every corner. With a lead of 20 to 30 ps at FF they stood up to 68 ps ahead of the mean at SS.
 
 The top's scan chains are stitched by place before the tree and stitched again, leaf by leaf, once it stands. From the head of a chain, the next leaf, and then the next flop of that leaf, is the nearest one, where each ps that it is clocked later than the flop before it weighs as 5 um of wire. Every chain keeps its flops, its head and its last flop, so the chain lengths do not change. Stitched by place alone, consecutive flops sat on different leaves, and the scan inputs took 1,367 hold buffers in run ``release-1``.
 
@@ -337,7 +337,7 @@ Width west of the notch  margin, two tiles, spine and east channel, each macro f
 East arm width           a tile, a gap, two ``fakeram7_2048x39`` (20.33 um each)     144.556 um
                          facing each other across one channel, and the margin
 Top bounding box         W = 274.176 / 0.65, H = W / 1.3, snapped to the grids       422.208 x 325.080 um,
-                                                                                     137,253.4 um2 (1.30:1)
+                                                                                     137,251.4 um2 (1.30:1)
 Notch                    0.35 W by 0.4 H                                             35.1% x 40.0%, from
                                                                                      x 274.176, y 194.940 um
 Tile rows                east arm from the south margin, west and middle columns     y = 2.16 and 99.36 um;
@@ -347,7 +347,7 @@ Tile rows                east arm from the south margin, west and middle columns
 
 The width is set by the part west of the notch. From west to east it holds the 2.16 um margin, two tiles (186.192 um), the spine and the east channel. The spine's memory columns are 16.72 um wide, the width of a bank and of an input buffer. The west column's memories face east and the middle column's face west, so that the 21.024 um centre channel serves the pins of both. Its two 6.48 um pin channels hold the memories' registers and hold buffers, and the 8.064 um strip between them holds the spine's logic. The spine then has 10,809 um2 of rows between the west and middle tiles, which held 2,706 um2 of logic in run ``release-2`` (3,168 um2 stood in the wider spine of run ``release-1``). The east channel holds a gap, an east-arm bank and its pin channel.
 
-Each macro is placed from the edge of the one west of it, and the grid moves an unmirrored macro's west edge, or a mirrored one's east edge, up to the next 0.576 um. Summed along the row as placed, the part west of the notch ends at x = 274.176 um, and it must fit in 65% of the width, which asks for 421.81 um. The east arm needs only 144.556 um, which as 35% of the width would ask for 413.02 um. The height then follows from the 1.3 ratio (324.47 um). It is more than the three-tile columns need (287.82 um with two 8.1 um channels and the margins) and more than the two-tile arm needs below the notch (190.62 um, which is 60% of 317.70 um). Snapped up to the 0.576 um x grid and to two rows (0.54 um), the die is 422.208 x 325.080 um, a bounding box of 137,253.4 um2, within the 140,000 um2 that the floorplan check and the sign-off goal hold. The notch edge at 65% snaps down to x = 274.176 um, the end of the east channel, and the mirrored east-arm tiles keep their pin edge on the grid and stand from x = 274.392 um. The east arm is 148.032 um wide and has 3.5 um to spare.
+Each macro is placed from the edge of the one west of it, and the grid moves an unmirrored macro's west edge, or a mirrored one's east edge, up to the next 0.576 um. Summed along the row as placed, the part west of the notch ends at x = 274.176 um, and it must fit in 65% of the width, which asks for 421.81 um. The east arm needs only 144.556 um, which as 35% of the width would ask for 413.02 um. The height then follows from the 1.3 ratio (324.47 um). It is more than the three-tile columns need (287.82 um with two 8.1 um channels and the margins) and more than the two-tile arm needs below the notch (190.62 um, which is 60% of 317.70 um). Snapped up to the 0.576 um x grid and to two rows (0.54 um), the die is 422.208 x 325.080 um, a bounding box of 137,251.4 um2, within the 140,000 um2 that the floorplan check and the sign-off goal hold. The notch edge at 65% snaps down to x = 274.176 um, the end of the east channel, and the mirrored east-arm tiles keep their pin edge on the grid and stand from x = 274.392 um. The east arm is 148.032 um wide and has 3.5 um to spare.
 
 Every tile row starts on the same 10.8 um step from the south margin (the least common multiple of the 2.16 um grid and the tiles' 5.4 um M6 strap pitch), because one M8 pattern of the top must lie over the M6 straps of every tile. The east arm's two rows start at the south margin (y = 2.16 and 99.36 um), since they must stay below the notch. The west and middle columns are lifted by three steps (32.4 um) to y = 34.56 um, the most that the height allows, and their top row ends at 318.06 um, 4.9 um under the north margin. A south bank would stand centred on its tile's weight pins at y = 64.98 um, but the input buffer under it reaches y = 86.16 um, so the bank keeps a 2.16 um gap above it and stands at y = 88.56 um, 23.6 um above its pins and 6.9 um over its tile's top edge. The other banks stand centred on their tiles' weight pins. The strip of 32.4 um below the lifted columns holds rows, and the input stage and the wires from the spine to the east channel use it.
 

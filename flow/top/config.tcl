@@ -190,12 +190,20 @@ set sram_clock_window 15
 # sample inputs' registers
 # The registers behind the sample inputs are clocked port_register_lead
 # ahead of the registers' mean at FF, from taps higher in the tree, so that
-# their minimum input delay of 0 needs few hold buffers (Specification,
-# Clock trees).
+# their minimum input delay of 0 needs fewer hold buffers (Specification,
+# Clock trees). The lead grows about 1.7 times at SS, where registers on
+# port paths must stay within 47 ps of the mean: a lead of 20 ps left them
+# up to 68 ps ahead there. Sign-off reads their early arrival against the
+# late mean, some 23 ps apart at SS, so the branches are held within
+# port_skew_aim_ss of the mean on the placed estimate. Held so, some
+# branches still stood 61 ps ahead at SS once routed, so the taps are off
+# and the input ports' hold is repaired on the routed database alone.
+set port_register_taps 0
 set port_register_ports {in_valid* in_data*}
 set port_clock_buffer BUFx8_ASAP7_75t_L
-set port_register_lead 20
+set port_register_lead 10
 set port_register_window 10
+set port_skew_aim_ss 18
 
 # clock-path slew
 # Tree buffers are sized up until their loads meet these aims at SS on the

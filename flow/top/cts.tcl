@@ -193,6 +193,16 @@ proc latest_arrival {pins} {
   return $latest
 }
 
+# find the earliest clock arrival at SS over a list of pins
+proc earliest_arrival_ss {pins} {
+  set earliest ""
+  foreach pin $pins {
+    set time [rise_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] ss]
+    if {$earliest eq "" || $time < $earliest} { set earliest $time }
+  }
+  return $earliest
+}
+
 # hang each memory on the registers' tree ahead of the registers
 # Each memory starts from the net above the leaf nearest its clock pin and
 # climbs the tree one buffer at a time until its clock arrives at FF at
@@ -255,8 +265,12 @@ close $report
 # Where a step up the tree lands more than port_register_window earlier,
 # buffers are added to the branch, since the registers that the port
 # registers feed stay at the mean and would need hold buffers instead.
+# Buffers are added as well while the branch arrives more than
+# port_skew_aim_ss ahead of the mean at SS, where sign-off holds the
+# registers on port paths within 47 ps of it.
 set port_groups {}
-foreach pin [get_fanout -from [get_ports $port_register_ports] -endpoints_only -flat] {
+set port_pins [expr {$port_register_taps ? [get_fanout -from [get_ports $port_register_ports] -endpoints_only -flat] : {}}]
+foreach pin $port_pins {
   if {[get_property $pin is_port]} continue
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -264,6 +278,8 @@ foreach pin [get_fanout -from [get_ports $port_register_ports] -endpoints_only -
   dict lappend port_groups [[$clock_pin getNet] getName] $clock_pin
 }
 set port_aim [expr {$register_mean_ff - $port_register_lead}]
+set register_mean_ss [mean_register_arrival ss]
+set port_floor_ss [expr {$register_mean_ss - $port_skew_aim_ss}]
 set report [open $out/port_clocks.txt w]
 dict for {leaf_name pins} $port_groups {
   set leaf [$block findNet $leaf_name]
@@ -278,11 +294,14 @@ dict for {leaf_name pins} $port_groups {
       build_clock_branch $leaf_name [lsort -unique $pins] $net $port_clock_buffer $extra
       estimate_parasitics -placement
       set arrival [latest_arrival $pins]
-      if {$arrival > $port_aim || $arrival >= $port_aim - $port_register_window || $extra >= 4} break
+      set arrival_ss [earliest_arrival_ss $pins]
+      if {$extra >= 8} break
+      if {$arrival_ss >= $port_floor_ss && ($arrival > $port_aim || $arrival >= $port_aim - $port_register_window)} break
       incr extra
     }
-    set line [format "cts: %d port registers of %s from %s, %d up, %d more buffers, %.1f ps at FF (%+.1f)" \
-      [llength $pins] $leaf_name [$net getName] $level $extra $arrival [expr {$arrival - $register_mean_ff}]]
+    set line [format "cts: %d port registers of %s from %s, %d up, %d more buffers, %.1f ps at FF (%+.1f), %.1f ps at SS (%+.1f)" \
+      [llength $pins] $leaf_name [$net getName] $level $extra $arrival [expr {$arrival - $register_mean_ff}] \
+      $arrival_ss [expr {$arrival_ss - $register_mean_ss}]]
     if {$arrival <= $port_aim} break
   }
   puts $line

@@ -202,7 +202,7 @@ Before the smaller outline of release 1.1 was laid out for sign-off, the new flo
    * - D11
      - The width was derived from the macros' nominal widths, but the grid snapping moved the middle column east, so the east channel kept a 1.712 um gap against 2.16 um and the capture channel 6.336 um against 6.48 um. Several documents still gave the outline and clock figures of release 1.0.
      - low
-     - Fixed. The width follows the macros' east edges as the grid snaps them, so every channel keeps its width (die 425.664 x 327.780 um). The documents take their figures from run ``release-2``.
+     - Fixed. The width follows the macros' east edges as the grid snaps them, so every channel keeps its width (die 425.664 x 327.780 um). The documents take their figures from run ``top-route-9``.
      - floorplan check (``bounding_box``, ``tile_channels``), ``make notes``
    * - D12
      - The Specification says the top keeps 329 ps of the period on its side of each tile port, but in the trial layout 184 ``fd_iq`` pins (worst 429.8 ps, tile 2) and 16 result pins of tile 7 (432.9 ps) took more, as 137 ``fd_iq`` pins did in release 1.0 (511.3 ps). Nothing checks the top's side.
@@ -212,5 +212,5 @@ Before the smaller outline of release 1.1 was laid out for sign-off, the new flo
    * - D13
      - The capture unit's clock gate was placed in the middle column's lower channel, so the capture memories' branches ran about 200 um and the memories were clocked 74 and 88 ps after the registers' mean at FF, with 498 hold buffers at their inputs.
      - low
-     - Open. The capture memories stay behind their clock gate. In run ``release-2`` all 377 hold buffers at memory inputs stand at theirs (218 and 159), and the banks and input buffers need none.
-     - ``make hold-buffers-top`` (``runs/release-2.rst``)
+     - Open. The capture memories stay behind their clock gate. In run ``top-route-9`` all 362 hold buffers at memory inputs stand at theirs (214 and 148), and the banks and input buffers need none.
+     - ``make hold-buffers-top`` (``runs/top-route-9.rst``)

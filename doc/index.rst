@@ -12,5 +12,5 @@ Document                                       Contents
 `Design review <design_review.rst>`_           failing cases found in the plan and how the design covers them
 `Integration notes <integration.rst>`_         hand-off views, pins, clocks, resets, power and scan for the chip
 `Verification <verification.rst>`_             the testbench, the model and the project's own sign-off checks
-`Release <release.rst>`_                       release 1.0, the run it carries, its hand-off views and checksums
+`Releases <release.rst>`_                      each release by commit, the run it carries, its hand-off views and checksums
 =============================================  ================================================================

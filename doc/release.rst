@@ -1,12 +1,25 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is the commit tagged ``v1.0``. It carries the layouts of run ``release-1``, one ``make signoff`` from a clean clone of commit ``230bff7`` with an empty build folder (``runs/release-1.rst``), in which both levels ended SIGNOFF PASS and every own check passed.
+Each release is a commit of the main branch, and its layouts are those of one ``make signoff`` from a clean clone with an empty build folder. To rebuild a release, check out its commit in a clean clone next to the locked files and run ``make signoff`` and then ``make handoff``. The layouts are repeatable: the same commit gives the same final DEF files in any build folder.
+
+=======  ==============  =====================  =================
+Release  Commit          Layouts from run       Commit of the run
+=======  ==============  =====================  =================
+1.0      ``b476944``     ``release-1``          ``230bff7``
+=======  ==============  =====================  =================
+
+Release 1.1, with the smaller outline, the register polarity pass and the clock and hold changes, has no release run yet. Its candidate layouts are those of runs ``tile-route-3`` and ``top-route-9`` (``runs/top-route-9.rst``), and the README lists what is closed and open on them.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``b476944``. It carries the layouts of run ``release-1``, one ``make signoff`` from a clean clone of commit ``230bff7`` with an empty build folder (``runs/release-1.rst``), in which both levels ended SIGNOFF PASS and every own check passed.
 
 The layouts of the release are those of that run. Between ``230bff7`` and the release only documents, records, pictures and report rules that no layout stage reads have changed. Run again at the release commit in the run's own build folder, ``make final-tile final-top`` recomputed the content stamp of every stage, found each equal to the run's, and rebuilt nothing (``runs/release-1.rst``, Release).
 
-Hand-off views
---------------
+Hand-off views of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` in the run's build folder wrote these files to ``build/handoff/`` and printed their sums:
 
@@ -31,8 +44,8 @@ Hand-off views
     3efc9c219f5259c42ef53b3fe48b348a67d8d491d808e9a1837b1956903ee47c  dpd_top.func.sdc
     dd08bb46a9da9ea60aaa759596f45221acf224f56ac5e1fc49ce26ea84b90cd8  dpd_top.shift.sdc
 
-What is open
-------------
+Open in release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 * Nothing stands in ``signoff/pending``: run ``release-1`` missed no check.
 * The SRAMs have typical-only timing and power views, read at every corner and derated by 10%. Timing through the memories, the models' minimum period and the drop rest on them and are estimates.

@@ -13,7 +13,7 @@ Level          Contents                                                         
                capture unit, register file, ring node, 12 SRAMs
 =============  ===============================================================  ==================  ======
 
-The counts are sign-off's ``synth_cells`` of run ``release-2``, the cells of each synthesized netlist without its macros, so the top's count is its own logic with the tiles and SRAMs read as black boxes. The plain and scan flip-flops of the kit have only an inverted output. A pass after synthesis (``scripts/register_polarity.py``) lets a register store the complement and a gate take its dual where that saves an inverter, while every register of the RTL stays. Before it the tile had 26,248 cells and the top 23,704 (``runs/register-polarity-1.rst``). The planned sizes are therefore 24,000 cells for the tile and 21,500 for the top, against the first estimates of 26,000 and 14,000. The ceilings of the limits (52,000 and 28,000) stay those of the first estimates.
+The counts are sign-off's ``synth_cells`` of runs ``tile-route-3`` and ``top-route-9``, the cells of each synthesized netlist without its macros, so the top's count is its own logic with the tiles and SRAMs read as black boxes. The plain and scan flip-flops of the kit have only an inverted output. A pass after synthesis (``scripts/register_polarity.py``) lets a register store the complement and a gate take its dual where that saves an inverter, while every register of the RTL stays. Before it the tile had 26,248 cells and the top 23,704 (``runs/register-polarity-1.rst``). The planned sizes are therefore 24,000 cells for the tile and 21,500 for the top, against the first estimates of 26,000 and 14,000. The ceilings of the limits (52,000 and 28,000) stay those of the first estimates.
 
 What you see at the ports and registers is specified in Interface, and the module boundaries inside the top are given in Microarchitecture.
 
@@ -278,11 +278,11 @@ The tile's tree builder aims its leaves at 80% of the limit. The top aims its le
 
 The memories are clocked ahead of the registers. A fakeram input needs 50 ps of hold in its view and sign-off adds 8 ps of hold uncertainty, while a register's clock to output at FF, with its wire, gives 15 to 30 ps. Clocked with the registers, as in run ``top-route-8``, the memory inputs took 1,559 of the top's 6,521 hold buffers. Each memory is therefore clocked at least 50 ps before the registers' mean arrival at FF, and at most 15 ps beyond that. Its branch starts with a buffer on the net above the leaf nearest its clock pin, has a repeater at least every 40 um on the way to the pin, and climbs the registers' tree one buffer at a time until it arrives that early. Where a step lands more than 15 ps too early, buffers are added at the end of the branch, because the registers behind the memory's outputs would otherwise need hold buffers for the surplus (875 of them in run ``release-1``). The lead costs the paths into the memories about 1.5 times as much at SS, where the tree's buffers are slower. The two capture memories stay behind the capture unit's clock gate and are clocked after the mean, so their inputs keep their hold buffers.
 
-The port budgets count from the mean clock arrival at the registers, so a minimum input delay of 0 ps meets a register clocked after the mean with no common clock path to credit. The registers behind ``in_valid`` and ``in_data`` are found by query from the ports and moved, leaf by leaf, onto a buffer of their own fed from higher in the tree, so that they are clocked 10 to 20 ps ahead of the mean at FF. In run ``release-1`` they hung at the end of the tree's slowest branch, about 30 ps after the mean, and took 1,753 hold buffers. The lead grows about 1.7 times at SS, where the tree's buffers are slower, and sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean at every corner. With a lead of 20 to 30 ps at FF they stood up to 68 ps ahead of the mean at SS.
+The port budgets count from the mean clock arrival at the registers, so a minimum input delay of 0 ps meets a register clocked after the mean with no common clock path to credit. In run ``release-1`` the registers behind ``in_valid`` and ``in_data`` hung at the end of the tree's slowest branch, about 30 ps after the mean, and took 1,753 hold buffers. Moving them onto early taps of the tree, 10 to 30 ps ahead of the mean at FF, took the buffers behind the input ports down to a few hundred, but the lead grows about 1.7 times at SS, and sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean at every corner, reading their early arrival against the late mean. With taps 20 to 30 ps ahead at FF the registers stood up to 68 ps ahead at SS, and with the branches held within 18 ps of the mean on the placed estimate still 61 ps. The taps are therefore off (``port_register_taps`` in ``flow/top/config.tcl``), and the input ports' hold is repaired on the routed database.
 
 The top's scan chains are stitched by place before the tree and stitched again, leaf by leaf, once it stands. From the head of a chain, the next leaf, and then the next flop of that leaf, is the nearest one, where each ps that it is clocked later than the flop before it weighs as 5 um of wire. Every chain keeps its flops, its head and its last flop, so the chain lengths do not change. Stitched by place alone, consecutive flops sat on different leaves, and the scan inputs took 1,367 hold buffers in run ``release-1``.
 
-Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 6 ps. The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. At FF that reference arrives 20 ps earlier, and in the first layout of release 1.1 five sample inputs met hold by 18.4 ps on the flow and missed it by 1.8 ps flat. The routed database therefore repairs each input port with a second minimum input delay 20 ps earlier, which costs about 490 hold buffers. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst`` and ``runs/release-2.rst``.
+Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 6 ps. The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. At FF that reference arrives 20 ps earlier, and in a layout of release 1.1 five sample inputs that met hold by up to 18.4 ps on the flow missed it by up to 1.8 ps flat. The routed database therefore repairs each input port with a second minimum input delay 20 ps earlier. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst`` and ``runs/top-route-9.rst``.
 
 Floorplan
 ---------
@@ -345,13 +345,13 @@ Tile rows                east arm from the south margin, west and middle columns
                                                                                      228.96 um
 =======================  ==========================================================  ========================
 
-The width is set by the part west of the notch. From west to east it holds the 2.16 um margin, two tiles (186.192 um), the spine and the east channel. The spine's memory columns are 16.72 um wide, the width of a bank and of an input buffer. The west column's memories face east and the middle column's face west, so that the 21.024 um centre channel serves the pins of both. Its two 6.48 um pin channels hold the memories' registers and hold buffers, and the 8.064 um strip between them holds the spine's logic. The spine then has 10,809 um2 of rows between the west and middle tiles, which held 2,706 um2 of logic in run ``release-2`` (3,168 um2 stood in the wider spine of run ``release-1``). The east channel holds a gap, an east-arm bank and its pin channel.
+The width is set by the part west of the notch. From west to east it holds the 2.16 um margin, two tiles (186.192 um), the spine and the east channel. The spine's memory columns are 16.72 um wide, the width of a bank and of an input buffer. The west column's memories face east and the middle column's face west, so that the 21.024 um centre channel serves the pins of both. Its two 6.48 um pin channels hold the memories' registers and hold buffers, and the 8.064 um strip between them holds the spine's logic. The spine then has 10,809 um2 of rows between the west and middle tiles, which held 2,721 um2 of logic in run ``top-route-9`` (3,168 um2 stood in the wider spine of run ``release-1``). The east channel holds a gap, an east-arm bank and its pin channel.
 
 Each macro is placed from the edge of the one west of it, and the grid moves an unmirrored macro's west edge, or a mirrored one's east edge, up to the next 0.576 um. Summed along the row as placed, the part west of the notch ends at x = 274.176 um, and it must fit in 65% of the width, which asks for 421.81 um. The east arm needs only 144.556 um, which as 35% of the width would ask for 413.02 um. The height then follows from the 1.3 ratio (324.47 um). It is more than the three-tile columns need (287.82 um with two 8.1 um channels and the margins) and more than the two-tile arm needs below the notch (190.62 um, which is 60% of 317.70 um). Snapped up to the 0.576 um x grid and to two rows (0.54 um), the die is 422.208 x 325.080 um, a bounding box of 137,251.4 um2, within the 140,000 um2 that the floorplan check and the sign-off goal hold. The notch edge at 65% snaps down to x = 274.176 um, the end of the east channel, and the mirrored east-arm tiles keep their pin edge on the grid and stand from x = 274.392 um. The east arm is 148.032 um wide and has 3.5 um to spare.
 
 Every tile row starts on the same 10.8 um step from the south margin (the least common multiple of the 2.16 um grid and the tiles' 5.4 um M6 strap pitch), because one M8 pattern of the top must lie over the M6 straps of every tile. The east arm's two rows start at the south margin (y = 2.16 and 99.36 um), since they must stay below the notch. The west and middle columns are lifted by three steps (32.4 um) to y = 34.56 um, the most that the height allows, and their top row ends at 318.06 um, 4.9 um under the north margin. A south bank would stand centred on its tile's weight pins at y = 64.98 um, but the input buffer under it reaches y = 86.16 um, so the bank keeps a 2.16 um gap above it and stands at y = 88.56 um, 23.6 um above its pins and 6.9 um over its tile's top edge. The other banks stand centred on their tiles' weight pins. The strip of 32.4 um below the lifted columns holds rows, and the input stage and the wires from the spine to the east channel use it.
 
-Because the middle column is lifted and the east arm is not, the plain channels between the middle column's tiles no longer line up with the east arm's. The wires from the spine to the east arm cross the middle column in its lower channel and in the strip below it, and after repair the router's global routes end with 169 tracks of overflow in run ``release-2``, against 248 in run ``release-1``. Detailed routing leaves no violation there.
+Because the middle column is lifted and the east arm is not, the plain channels between the middle column's tiles no longer line up with the east arm's. The wires from the spine to the east arm cross the middle column in its lower channel and in the strip below it, and after repair the router's global routes end with 129 tracks of overflow in run ``top-route-9``, against 248 in run ``release-1``. Detailed routing leaves no violation there.
 
 Pins and the power grid follow the outline by query. The sample pins, clock and reset spread over the south edge under the spine (266 pins on M5 between the west and middle tiles, four tracks apart), the outputs over the notch's west edge (264 pins on M4), and the ring and scan ports over the west end of the channel between the south and middle tiles of the west column (79 pins). The bump grid and its feed points are given under Power grid.
 
@@ -388,19 +388,19 @@ The table compares the first estimates with the figures of the RTL, synthesis an
 Figure                                                 Estimate         Measured              Source
 =====================================================  ===============  ====================  ====================================
 Tile cells, 16 lanes                                   26,000           24,130                synthesis of the tile in
-                                                                                              ``release-2``
+                                                                                              ``tile-route-3``
 Top cells, own logic                                   14,000           21,450                synthesis of the top in
-                                                                                              ``release-2``, macros as black boxes
+                                                                                              ``top-route-9``, macros as black boxes
 Gathering time, newest line write to first word        6 cycles         10 cycles             ``rtl/feeder.sv``
 Worst wait, line write to the first word of its block  38 cycles        41 cycles             ``rtl/feeder.sv``
 Reset tree depth below the compute synchronizer        up to 5 cycles   4 cycles              ``rtl/dpd_top_reset_fanout.sv``
 Tile reset, from ``rst_n`` low to all registers        at most 16       2 cycles              Tile reset in Interface
-Spread of the lane stage slacks at SS                  within 50 ps     36.1 ps               stage balance in ``release-2``
-Tile die                                               88 um square     93.096 x 89.100 um    tile floorplan in ``release-2``
-Top bounding box                                       410 x 315 um     422.208 x 325.080 um  top floorplan in ``release-2``
-Scan flops per tile chain                                               2,816 and 2,815       scan shift in ``release-2``
-Hold buffers at the SRAM inputs of the top             4,900            377 (2,559 in all)    ``make hold-buffers-top`` on
-                                                                                              ``release-2``
+Spread of the lane stage slacks at SS                  within 50 ps     36.1 ps               stage balance in ``tile-route-3``
+Tile die                                               88 um square     93.096 x 89.100 um    tile floorplan in ``tile-route-3``
+Top bounding box                                       410 x 315 um     422.208 x 325.080 um  top floorplan in ``top-route-9``
+Scan flops per tile chain                                               2,816 and 2,815       scan shift in ``top-route-9``
+Hold buffers at the SRAM inputs of the top             4,900            362 (2,595 in all)    ``make hold-buffers-top`` on
+                                                                                              ``top-route-9``
 =====================================================  ===============  ====================  ====================================
 
 RTL freeze

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Moretonbay-DPD is delivered as one ASAP7 hard macro, ``dpd_top``, which contains eight hardened ``dpd_tile`` instances and twelve SRAMs. It sits between crest-factor reduction, which drives its sample inputs, and the JESD transmit framer, which takes its outputs. Software reaches it through the register ring. The behaviour at the ports is specified in Interface, and the sizes and budgets behind the figures here are derived in the Specification.
+Moretonbay-DPD is delivered as one ASAP7 hard macro, ``dpd_top``, which contains eight hardened ``dpd_tile`` instances and twelve SRAMs. It sits between crest-factor reduction, which drives its sample inputs, and the JESD transmit framer, which takes its outputs. Software reaches it through the register ring. The behaviour at the ports is specified in Interface, and the sizes and budgets behind the figures here are derived in the Specification. The figures from the layout are those of run ``top-route-9``, the candidate layout of release 1.1, whose release run has not yet been made.
 
 Hand-off views
 --------------
@@ -36,16 +36,16 @@ The same two models serve for scan shift. Each ``scan_in`` port has setup and ho
 Outline and pins
 ----------------
 
-The macro is an L with a bounding box of 463.104 x 356.400 um (1.30:1) and an area of 141,894 um2. The northeast notch starts at x = 300.672 um and y = 213.840 um, which is 35.1% of the width by 40.0% of the height, and the LEF gives the exact outline. The notch lies outside the macro and holds none of its cells, routing or supply straps. It is kept for the transmit framer, next to the output pins.
+The macro is an L with a bounding box of 422.208 x 325.080 um (1.30:1, 137,251 um2) and an area of 117,987 um2. The northeast notch starts at x = 274.176 um and y = 194.940 um, which is 35.1% of the width by 40.0% of the height, and the LEF gives the exact outline. The notch lies outside the macro and holds none of its cells, routing or supply straps. It is kept for the transmit framer, next to the output pins.
 
-In the abstract of run ``release-1`` the signal pins stand on three edges:
+In the abstract of run ``top-route-9`` the signal pins stand on three edges:
 
 ==============================================  ========================================  =====  ====
 Ports                                           Edge                                      Layer  Pins
 ==============================================  ========================================  =====  ====
 ``in_valid``, ``in_data``, ``clk``, ``rst_n``   south (y = 0)                             M5     266
 ``out_valid``, ``out_data``                     east-facing edge that borders the notch   M4     264
-                                                (x = 300.672 um)
+                                                (x = 274.176 um)
 ``ring_*``, ``ring_clk``, ``ring_rst_n``,       west (x = 0), at the end of a row         M4     79
 ``scan_en``, ``scan_in``, ``scan_out``          channel
 ==============================================  ========================================  =====  ====
@@ -55,9 +55,9 @@ Signals inside the macro use M1 to M7. The sample inputs and the outputs are reg
 Abstracts
 ~~~~~~~~~
 
-``dpd_top.lef`` covers the whole L with obstructions on every routing layer from M1 to M9 and on the pad layer, and on the well, implant, gate and active layers. Its only openings are the pins. You must not route over the macro on M1 to M7, where its own signals run, and the obstructions on M8, M9 and the pad layer keep your wires off its mesh as well. The supply pins are the M9 straps of ``VDD`` and ``VSS`` (43 of each, listed under Power), with slivers of 40 nm at the edges of the outline where the straps end.
+``dpd_top.lef`` covers the whole L with obstructions on every routing layer from M1 to M9 and on the pad layer, and on the well, implant, gate and active layers. Its only openings are the pins. You must not route over the macro on M1 to M7, where its own signals run, and the obstructions on M8, M9 and the pad layer keep your wires off its mesh as well. The supply pins are the M9 straps of ``VDD`` and ``VSS`` (39 of each, listed under Power), with slivers of 40 nm at the edges of the outline where the straps end.
 
-``dpd_tile.lef`` is the abstract through which the top places its eight tiles. It is 94.554 x 89.100 um and is obstructed on M1 to M6 and the implant layers, so the top routes over a tile on M7 alone. Its 243 signal pins lie on M4 on its east edge, and its supply pins are its M6 straps (16 of ``VDD`` and 17 of ``VSS``). You need it only to time the hierarchy flat, since ``dpd_top.gds`` and ``dpd_top.lef`` contain the tiles.
+``dpd_tile.lef`` is the abstract through which the top places its eight tiles. It is 93.096 x 89.100 um and is obstructed on M1 to M6 and the implant layers, so the top routes over a tile on M7 alone. Its 243 signal pins lie on M4 on its east edge, and its supply pins are its M6 straps (16 of ``VDD`` and 17 of ``VSS``). You need it only to time the hierarchy flat, since ``dpd_top.gds`` and ``dpd_top.lef`` contain the tiles.
 
 Clocks and constraints
 ----------------------
@@ -67,29 +67,29 @@ The macro has two clocks, ``clk`` and ``ring_clk``, which are asynchronous to ea
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-Your clock tree must balance its own sinks against the delay from the ``clk`` and ``ring_clk`` pins to the registers inside the macro. The table gives that delay over every register and memory clock pin of the final top of run ``release-1``, timed flat with each tile's own netlist and parasitics and with the input driver of the constraints. The figures at SS are late arrivals and those at FF early arrivals, both with the 5% on-chip variation of sign-off. The last two columns give the clock tree paths that the timing model of the same corner carries, at the port's own transition.
+Your clock tree must balance its own sinks against the delay from the ``clk`` and ``ring_clk`` pins to the registers inside the macro. The table gives that delay over every register and memory clock pin of the final top of run ``top-route-9``, timed flat with each tile's own netlist and parasitics and with the input driver of the constraints. The figures at SS are late arrivals and those at FF early arrivals, both with the 5% on-chip variation of sign-off. The last two columns give the clock tree paths that the timing model of the same corner carries, at the port's own transition.
 
 ============  ======  ==============  ======  =====  =====  =====  =========  =========
 Clock         Corner  Sinks           Count   Least  Mean   Most   Model min  Model max
 ============  ======  ==============  ======  =====  =====  =====  =========  =========
-``clk``       SS      top registers   6,833   415.7  443.4  460.2  196.0      453.8
-``clk``       SS      tile registers  45,048  412.9  439.6  466.8
-``clk``       SS      SRAMs           12      224.7  315.2  490.1
-``clk``       SS      all             51,893  224.7  440.1  490.1
-``clk``       FF      top registers   6,833   225.2  240.7  260.7  130.6      288.4
-``clk``       FF      tile registers  45,048  218.1  237.4  256.5
-``clk``       FF      SRAMs           12      129.4  177.4  270.4
-``clk``       FF      all             51,893  129.4  237.8  270.4
-``ring_clk``  SS      top registers   178     135.2  135.7  136.5  112.4      118.1
-``ring_clk``  FF      top registers   178     71.5   72.0   72.4   70.3       73.6
+``clk``       SS      top registers   6,833   391.8  398.1  412.0  241.4      423.7
+``clk``       SS      tile registers  45,048  376.8  386.4  399.7
+``clk``       SS      SRAMs           12      267.8  314.2  453.1
+``clk``       SS      all             51,893  267.8  388.0  453.1
+``clk``       FF      top registers   6,833   209.0  216.2  233.2  152.7      272.2
+``clk``       FF      tile registers  45,048  193.1  205.9  216.2
+``clk``       FF      SRAMs           12      148.1  173.5  254.5
+``clk``       FF      all             51,893  148.1  207.3  254.5
+``ring_clk``  SS      top registers   178     130.4  131.8  132.7  110.5      116.8
+``ring_clk``  FF      top registers   178     71.6   72.6   73.5   71.4       76.2
 ============  ======  ==============  ======  =====  =====  =====  =========  =========
 
-Times are in ps. Balance ``clk`` against a mean of 440 ps at SS and 238 ps at FF. The registers inside the macro spread over 54 ps at SS, which the macro's own timing closes. The SRAMs are clocked ahead of the registers on purpose (Clock trees in the Specification), and the two capture memories after them. The models' clock tree paths take in the SRAMs' clock pins, which gives their wide span. At SS the latest tile register lies 13 ps beyond the model's maximum and the ``ring_clk`` registers 17 to 18 ps beyond it, so a tree balanced on the model alone leaves the macro's registers that much later than your own.
+Times are in ps. Balance ``clk`` against a mean of 388 ps at SS and 207 ps at FF. The tiles' registers arrive about 11 ps before the top's own at both corners, and the registers inside the macro spread over 35 ps at SS, which the macro's own timing closes. The SRAMs are clocked ahead of the registers on purpose (Clock trees in the Specification), and the two capture memories after them. The models' clock tree paths take in the SRAMs' clock pins, which gives their wide span. At SS the ``ring_clk`` registers lie up to 16 ps beyond the model's maximum, so a tree balanced on the model alone leaves them that much later than your own.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The port budgets below are counted from the mean arrival of the clock at the port registers. Sign-off of run ``release-1`` measured that mean as 421.0 ps at SS and 264.1 ps at FF for ``clk``, and 131.9 ps and 82.6 ps for ``ring_clk``. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs are loaded with 4 fF in both modes.
+The port budgets below are counted from the mean arrival of the clock at the port registers. Sign-off of run ``top-route-9`` measured that mean as 377.6 ps at SS and 238.0 ps at FF for ``clk``, and 123.6 ps and 80.1 ps for ``ring_clk`` (421.0, 264.1, 131.9 and 82.6 ps in run ``release-1``). Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs are loaded with 4 fF in both modes.
 
 =====================================  ======  ============  ============  ============
 Ports                                  Mode    Clock         Input delay   Output delay
@@ -131,55 +131,54 @@ The supply nets are ``VDD`` and ``VSS``. The macro carries its mesh on M8 (east 
 
 .. The table below is written by make power-grid-table.
 
-The straps of both levels as ``scripts/power_grid_table.py`` (``make power-grid-table``) measured them in the final layouts of run ``release-1``:
+The straps of both levels as ``scripts/power_grid_table.py`` (``make power-grid-table``) measured them in the final layouts of run ``top-route-9``:
 
-========  =====  ===  ==============  =====  ==============  =================  ======  ==============================
-Level     Layer  Net  Direction       Width  Pitch           First centre       Straps  Where
-========  =====  ===  ==============  =====  ==============  =================  ======  ==============================
-dpd_tile  M5     VDD  north to south  0.12   5.4             1.572              18      across the core
-dpd_tile  M5     VSS  north to south  0.12   5.4             1.38               18      across the core
-dpd_tile  M6     VDD  east to west    0.288  5.4             1.977              16      across the core
-dpd_tile  M6     VSS  east to west    0.288  5.4             1.593              17      across the core
-dpd_top   M5     VDD  north to south  0.12   5.4             3.352              198     across the core
-dpd_top   M5     VSS  north to south  0.12   5.4             3.16               198     across the core
-dpd_top   M8     VDD  east to west    0.288  5.4             4.137              192     across the core
-dpd_top   M8     VDD  east to west    0.288  0.768           on its own straps  432     over each ``fakeram7_2048x39``
-dpd_top   M8     VDD  east to west    0.288  0.768           on its own straps  432     over each ``fakeram_256x64``
-dpd_top   M8     VDD  east to west    0.288  0.768           on its own straps  216     over each ``fakeram_256x128``
-dpd_top   M8     VSS  east to west    0.288  5.4             3.753              176     across the core
-dpd_top   M8     VSS  east to west    0.288  0.768 (mostly)  on its own straps  432     over each ``fakeram7_2048x39``
-dpd_top   M8     VSS  east to west    0.288  0.768           on its own straps  432     over each ``fakeram_256x64``
-dpd_top   M8     VSS  east to west    0.288  0.768 (mostly)  on its own straps  218     over each ``fakeram_256x128``
-dpd_top   M9     VDD  north to south  2.4    10.8            9.56               42      across the core
-dpd_top   M9     VDD  north to south  0.3    none            438.836            1       single strap
-dpd_top   M9     VSS  north to south  2.4    10.8            4.16               43      across the core
-========  =====  ===  ==============  =====  ==============  =================  ======  ==============================
+========  =====  ===  ==============  =====  =====  =================  ======  ============================
+Level     Layer  Net  Direction       Width  Pitch  First centre       Straps  Where
+========  =====  ===  ==============  =====  =====  =================  ======  ============================
+dpd_tile  M5     VDD  north to south  0.12   5.4    1.572              17      across the core
+dpd_tile  M5     VSS  north to south  0.12   5.4    1.38               17      across the core
+dpd_tile  M6     VDD  east to west    0.288  5.4    1.977              16      across the core
+dpd_tile  M6     VSS  east to west    0.288  5.4    1.593              17      across the core
+dpd_top   M5     VDD  north to south  0.12   5.4    3.352              224     across the core
+dpd_top   M5     VSS  north to south  0.12   5.4    3.16               224     across the core
+dpd_top   M8     VDD  east to west    0.288  0.768  3.36               972     across the core
+dpd_top   M8     VDD  east to west    0.288  5.4    4.137              218     across the core
+dpd_top   M8     VDD  east to west    0.288  0.768  on its own straps  108     over each ``fakeram_256x64``
+dpd_top   M8     VDD  east to west    0.288  none   87.156             2       single strap
+dpd_top   M8     VSS  east to west    0.288  0.768  2.976              974     across the core
+dpd_top   M8     VSS  east to west    0.288  5.4    3.753              187     across the core
+dpd_top   M8     VSS  east to west    0.288  0.768  on its own straps  108     over each ``fakeram_256x64``
+dpd_top   M8     VSS  east to west    0.288  none   87.556             2       single strap
+dpd_top   M9     VDD  north to south  2.4    10.8   9.612              39      across the core
+dpd_top   M9     VSS  north to south  2.4    10.8   4.212              39      across the core
+========  =====  ===  ==============  =====  =====  =================  ======  ============================
 
 .. End of the table written by make power-grid-table.
 
-The static IR-drop target of 3% per rail is shared between the levels, as 1% in the tiles and 2% in the top, because their drops add. The SRAMs are counted at 30 mW in all (see Power grid in the Specification). Sign-off of run ``release-1`` gave the top 1.26% on ``VDD`` (8.8 mV) and 1.37% on ``VSS`` (9.6 mV) at 86.5 mW, and the tile 0.25%.
+The static IR-drop target of 3% per rail is shared between the levels, as 1% in the tiles and 2% in the top, because their drops add. The SRAMs are counted at 30 mW in all (see Power grid in the Specification). Sign-off of run ``top-route-9`` gave the top 1.34% on ``VDD`` (9.4 mV) and 1.17% on ``VSS`` (8.2 mV) at 86.2 mW, and the tile of release 1.1 0.23%. Both figures count the memories twice (Power at the workload in the README), so they err on the high side.
 
 Supply feed
 ~~~~~~~~~~~
 
 Those drops hold only when the supply reaches the M9 straps at the points of the macro's bump plan. Your grid must feed the macro there:
 
-* Bumps stand on a square grid of 30 um, centred on the die and kept 8 um from its edges and from the notch, with ``VDD`` and ``VSS`` alternating as on a chessboard. That gives 78 ``VDD`` and 77 ``VSS`` bumps.
-* Each bump is a pad 16 um across, which feeds every M9 strap of its net under it at three points along the strap, 8 um apart. The 384 ``VDD`` and 417 ``VSS`` points are listed in the power table of ``signoff/dpd_top.toml`` (``make bumps-top`` writes them from ``flow/top/config.tcl``).
-* Your grid may lose at most 0.74% (5.2 mV of 0.70 V) on ``VDD`` and 0.63% (4.4 mV) on ``VSS`` between its supply and any feed point. That is the top's 2% share (``ir_drop_pct`` in ``signoff/dpd_top.limits.toml``) less the drops that sign-off measured above.
+* Bumps stand on a square grid of 30 um, centred on the die and kept 8 um from its edges and from the notch, with ``VDD`` and ``VSS`` alternating as on a chessboard. That gives 65 ``VDD`` and 64 ``VSS`` bumps.
+* Each bump is a pad 16 um across, which feeds every M9 strap of its net under it at three points along the strap, 8 um apart. The 351 ``VDD`` and 315 ``VSS`` points are listed in the power table of ``signoff/dpd_top.toml`` (``make bumps-top`` writes them from ``flow/top/config.tcl``).
+* Your grid may lose at most 0.66% (4.6 mV of 0.70 V) on ``VDD`` and 0.83% (5.8 mV) on ``VSS`` between its supply and any feed point. That is the top's 2% share (``ir_drop_pct`` in ``signoff/dpd_top.limits.toml``) less the drops that sign-off measured above.
 
 The abstract obstructs M8, M9 and the pad layer over the whole L, so none of your straps may cross the macro on those layers, and a tool that honours the obstructions will not place the pads either. You must place them by the feed points of ``signoff/dpd_top.toml``.
 
-A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``release-1`` with the bumps at the plan's 30 um and at 60 um (``make feed-drop``). Its activity is the timer's default (101 mW in all against 86.5 mW of the workload), so it reads about twice sign-off's figure. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
+A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``top-route-9`` with the bumps at the plan's 30 um and at 60 um (``make feed-drop``). Its activity is the timer's default (98.7 mW in all against 86.2 mW of the workload), so it reads more than twice sign-off's figure. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
 
 =========  ===============  ================  ================  ================  ================
 Bump grid  Feed points      Estimate ``VDD``  Estimate ``VSS``  ``VDD``, scaled   ``VSS``, scaled
 =========  ===============  ================  ================  ================  ================
-30 um      384 and 417      2.82%             2.68%             1.26% (sign-off)  1.37% (sign-off)
-60 um      102 and 117      8.49%             7.64%             3.79%             3.89%
+30 um      351 and 315      2.94%             3.14%             1.34% (sign-off)  1.17% (sign-off)
+60 um      84 and 87        11.54%            10.83%            5.26%             4.04%
 =========  ===============  ================  ================  ================  ================
 
-At 60 um the drops of both rails would pass the top's 2% share and leave nothing for your grid, and the worst point of the estimate moves from a standard cell to the capture memories at the east edge. A finer or shifted bump grid must be judged again, since the drop also depends on how many pads fall over a strap of their own net.
+At 60 um the drops of both rails would pass the top's 2% share and leave nothing for your grid, and the worst point of the estimate moves from a standard cell to the input buffer at the south end of the spine. A finer or shifted bump grid must be judged again, since the drop also depends on how many pads fall over a strap of their own net.
 
 Scan
 ----
@@ -196,14 +195,14 @@ Chain  Clock         Ports                               Length (flops)
 4      ``ring_clk``  ``scan_in[4]``, ``scan_out[4]``     176
 =====  ============  ==================================  ==============
 
-The lengths are those of the final netlists of run ``release-1``, measured by a scan shift through every chain of both levels. Each of chains 0 to 3 runs through the chains of four tiles, 2,816 flops in chains 0 and 2 and 2,815 in chains 1 and 3, and then through 1,708 flops of the top (1,707 in chain 3). The macro holds 52,055 scan flops in all.
+The lengths are those of the final netlists of run ``top-route-9``, measured by a scan shift through every chain of both levels. Each of chains 0 to 3 runs through the chains of four tiles, 2,816 flops in chains 0 and 2 and 2,815 in chains 1 and 3, and then through 1,708 flops of the top (1,707 in chain 3). The macro holds 52,055 scan flops in all.
 
 The ASAP7 scan flop has only an inverted output, so the data inverts at each flop. A pattern leaves a chain of n flops inverted when n is odd, which is chain 3. The two stages of each reset synchronizer are not scanned.
 
 Figures of this guide
 ---------------------
 
-Every figure above that comes from the layout is printed by a make target of ``scripts/notes.mk`` from the final folders of a build, and ``make notes`` runs them all. ``NOTES_BUILD`` names the build folder (``build`` by default) and ``NOTES_RUN`` the run. Run ``release-1`` was made in a clone of its own, so its figures were printed with ``NOTES_BUILD`` naming that clone's build folder and ``NOTES_RUN=release-1``.
+Every figure above that comes from the layout is printed by a make target of ``scripts/notes.mk`` from the final folders of a build, and ``make notes`` runs them all. ``NOTES_BUILD`` names the build folder (``build`` by default) and ``NOTES_RUN`` the run. The figures of run ``top-route-9`` were printed in its own build folder with ``NOTES_RUN=top-route-9``.
 
 ======================  ============================================================  ==============================
 Target                  Prints                                                        Section

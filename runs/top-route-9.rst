@@ -18,7 +18,28 @@ Before and after
 
 Release 1.0 is run ``release-1`` (commit ``230bff7``). The tile of release 1.1 is that of the clean attempt at ``b4ada1c``, the top that of ``top-route-9``. Figures are sign-off's unless the row names another source.
 
-«table»
+===============================  ====================  ===================================
+Figure                           ``release-1``         Release 1.1 candidate
+===============================  ====================  ===================================
+Tile die                         8,424.8 um2           8,294.9 um2
+Top bounding box                 165,050 um2           137,251 um2
+Area of the L                    141,894 um2           117,987 um2
+Tile cells at synthesis          26,248                24,130
+Top cells at synthesis           23,698                21,450
+Top cells after layout           36,087                31,914
+Tile cells after layout          29,296                27,125
+Top hold buffers                 4,861                 2,595
+Tile power at the workload       1.641 mW              1.654 mW
+Top power at the workload        86.5 mW               86.2 mW
+Tile setup at SS, hold at FF     +236.9 ps, +10.6 ps   +227.0 ps, +10.0 ps
+Top setup at SS, hold at FF      +63.0 ps, +9.6 ps     +35.1 ps, +8.3 ps
+Flat func setup SS, hold FF      +53.4 ps, +10.0 ps    +17.9 ps, +9.0 ps
+Tile drop                        0.25%                 0.23%
+Top drop, VDD and VSS            1.26%, 1.37%          1.34%, 1.17%
+Top port skew                    20.5 ps               15.3 ps
+Top clock slew at TT             34.5 ps               40.7 ps
+Lane stage spread                19.6 ps               36.1 ps
+===============================  ====================  ===================================
 
 Hold buffers
 ------------
@@ -53,4 +74,26 @@ What did not improve
 Own checks
 ----------
 
-«own»
+The own checks ran on the final layouts of ``top-route-9`` and ``tile-route-3`` (``CHECK_LAYOUT=final``), each part passing::
+
+    scan shift: passed, 2 chains
+    scan shift: passed, 5 chains
+    FOUR-STATE PASS
+    latency: passed, 8 runs
+    fanout: passed, at most 28 loads against the limit of 32
+    fanout: passed, at most 32 loads against the limit of 32
+    stage balance: passed (spread 36.1 ps)
+    floorplan check: every item met (both levels; bounding_box 137251.4 um2, at most 140000 um2)
+    flat timing: func setup at SS 17.9 ps, met
+    flat timing: func hold at FF 9.0 ps, met
+    flat timing: shift setup at SS 6131.9 ps, met
+    flat timing: shift hold at FF 9.0 ps, met
+    boundary timing: passed in both modes, setup at SS and hold at FF
+    model check: passed, 20 groups within 3.0 ps or harsher on the model
+    clock slew: passed in all 12 parts, worst 67.0 ps at SS over the top and 53.1 ps in the tile
+
+The top's sign-off run (``signoff run signoff/dpd_top.toml -j 6``, without ``--record``) ended::
+
+    SIGNOFF FAIL dpd_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Its record check compares the figures with those that ``runs/signoff.csv`` holds for release 1.0, and fails where they moved: die, core and cell area, wire length, synthesis cells and setup slack (+35.1 ps against +63.0 ps). A release run with ``--record`` renews them. The hand-off readback of the attempt at ``b4ada1c`` matched the project's constraints within 1 ps at both levels, and ``make handoff`` then took 37 minutes.

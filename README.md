@@ -4,56 +4,72 @@ Moretonbay-DPD is the neural-network predistortion array of an 8T8R radio transm
 
 <img src="doc/dpd_top_routed.png" alt="Routed top" width="480">
 
-The L-shaped top as routed in run `release-1`. The eight tiles stand in three columns, the weight banks beside each tile's pins, the input buffer at the south end of the spine and the capture memories along the east edge. The northeast notch is kept free for the transmit framer.
+The L-shaped top of the release 1.1 candidate as routed in run `top-route-9`. The eight tiles stand in three columns. The spine between the west and middle columns holds two memory columns that face each other, each with an input buffer at its south end and the weight banks of its column's tiles above it. The capture memories stand along the east edge, and the northeast notch is kept for the transmit framer.
+
+## Releases
+
+Each release is named by its commit. To rebuild one, check out its commit in a clean clone next to the locked files and run `make signoff` and then `make handoff`; the same commit gives the same final layouts in any build folder.
+
+| Release | Commit | Layouts from run | Commit of the run |
+|---|---|---|---|
+| 1.0 | `b476944` | `release-1` | `230bff7` |
+
+Release 1.0 is signed off. Release 1.1 (a smaller outline, no polarity inverters, fewer hold buffers) has its candidate layouts in runs `tile-route-3` and `top-route-9` of commit `22cd755`, but no clean `make signoff` of it has run to its end yet (`runs/top-route-9.rst`, Clean attempts). [doc/release.rst](doc/release.rst) lists the hand-off views of release 1.0 with their checksums.
 
 ## Targets and results
 
-Every figure below comes from run `release-1`: one `make signoff` from a clean clone of commit `230bff7`, with an empty build folder and the locked limits in place (`runs/release-1.rst`). Timing is sign-off's, with extracted parasitics and 5% on-chip variation.
+Figures of release 1.0 come from run `release-1` (`runs/release-1.rst`). Those of the release 1.1 candidate come from the tile of the clean attempt at commit `b4ada1c`, whose final DEF equals that of `tile-route-3`, and from the top of `top-route-9` (`runs/top-route-9.rst`). Timing is sign-off's, with extracted parasitics and 5% on-chip variation.
 
-| Target (the specification's) | Limit | Measured in `release-1` |
-|---|---|---|
-| Compute clock, setup at SS 0.63 V 100 C | 941 ps, slack >= 0 | tile +236.9 ps, top +63.0 ps |
-| Hold at FF | slack >= 0 | tile +10.6 ps, top +9.6 ps |
-| Throughput per antenna | >= 132.8 MSps | 132.84 MSps |
-| Latency, input port to output port | <= 96 cycles, constant | 94 cycles in every bench run |
-| Lane stage balance at SS | within 50 ps | 19.6 ps (245.9 to 265.5 ps) |
-| Fanout of a register on a `clk` path | <= 32 loads | tile 28, top 32 |
-| Clock-path transition, every clock pin | 75 ps at SS, TT and FF | worst 57.8 ps at SS and 46.3 ps at TT over the flat top, 57.6 ps at SS in the tile |
-| Tile outline | near square, at most 8,500 um2 | 94.554 x 89.100 um, 8,424.8 um2 |
-| Top outline | L, 1.3:1, notch 35% x 40%, at most 165,100 um2 | 463.104 x 356.400 um, a bounding box of 165,050.3 um2 (the L covers 141,894 um2), notch 35.1% x 40.0% |
-| SLVT share at each level | <= 25% | tile 3.6%, top 3.8% |
-| Static IR drop | tile 1%, top 2% | tile 0.25%; top 1.26% on VDD, 1.37% on VSS |
-| Power at the workload | reported | tile 1.64 mW, top 86.5 mW |
-| Cells at synthesis | tile 52,000, top 28,000 | tile 26,248, top 23,714 |
-| DRC, LVS | no class beyond a stock block's | both levels pass |
+| Target (the specification's) | Limit | Release 1.0, `release-1` | Release 1.1 candidate |
+|---|---|---|---|
+| Compute clock, setup at SS 0.63 V 100 C | 941 ps, slack >= 0 | tile +236.9 ps, top +63.0 ps | tile +227.0 ps, top +35.1 ps |
+| Hold at FF | slack >= 0 | tile +10.6 ps, top +9.6 ps | tile +10.0 ps, top +8.3 ps |
+| Throughput per antenna | >= 132.8 MSps | 132.84 MSps | 132.84 MSps |
+| Latency, input port to output port | <= 96 cycles, constant | 94 cycles in every bench run | 94 cycles in every bench run |
+| Lane stage balance at SS | within 50 ps | 19.6 ps | 36.1 ps |
+| Fanout of a register on a `clk` path | <= 32 loads | tile 28, top 32 | tile 28, top 32 |
+| Clock-path transition, every clock pin | 75 ps at SS, TT and FF | worst 57.8 ps at SS over the flat top | worst 67.0 ps at SS over the flat top, 53.1 ps in the tile |
+| Tile outline | near square at 54%; release 1.1: no larger than 8,424.8 um2 | 94.554 x 89.100 um, 8,424.8 um2 | 93.096 x 89.100 um, 8,294.9 um2 |
+| Top outline | L, 1.3:1, notch 35% x 40%, at most 165,100 um2; release 1.1: bounding box at most 140,000 um2 | 463.104 x 356.400 um, 165,050 um2 | 422.208 x 325.080 um, 137,251 um2 (the L 117,987 um2), notch 35.1% x 40.0% |
+| SLVT share at each level | <= 25% | tile 3.6%, top 3.8% | tile 5.0%, top 2.4% |
+| Static IR drop | tile 1%, top 2% | tile 0.25%; top 1.26% VDD, 1.37% VSS | tile 0.23%; top 1.34% VDD, 1.17% VSS |
+| Power at the workload (see Power) | reported | tile 1.64 mW, top 86.5 mW | tile 1.65 mW, top 86.2 mW |
+| Cells at synthesis (sign-off's `synth_cells`) | tile 52,000, top 28,000; release 1.1 aims 23,000 and 18,500 | tile 26,248, top 23,698 | tile 24,130, top 21,450 (aims missed, pending) |
+| Hold buffers in the top | release 1.1 aim 2,400 | 4,861 | 2,595 (aim missed, pending) |
+| DRC, LVS | no class beyond a stock block's | both levels pass | both levels pass |
 
-## What is signed off and what is open
+## What is closed and what is open
 
-The RTL is frozen at commit `3227825` (RTL freeze in the specification).
+The RTL is frozen at commit `3227825` (RTL freeze in the specification), and release 1.1 changes no RTL.
 
-Signed off in `release-1`:
+Closed on the release 1.1 candidate:
 
-- `dpd_tile`: `SIGNOFF PASS dpd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record`. Setup +236.9 ps at SS, hold +10.6 ps at FF, drop 0.25%, clock slew at TT 27.6 ps, 1.64 mW at the workload.
-- `dpd_top`: `SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`, on the tile's views and GDS of the same run. Setup +63.0 ps at SS, hold +9.6 ps at FF, drop 1.26% on VDD and 1.37% on VSS, clock slew at TT 34.5 ps, port skew 20.5 ps, 86.5 mW at the workload. Lock was applicable and passed at both levels.
-- Every own check of `make signoff` passed on the final layouts: scan shift through all 5 chains of the top and 2 of the tile (52,055 and 5,631 flops), the four-state reset run, flat timing in both modes (func setup +53.4 ps at SS, hold +10.0 ps at FF), boundary timing of every tile pin flat against the tile's views, the timing models against flat timing in every port group, latency, fanout, lane stage balance, outline and pin sides, and clock slew at every clock pin at SS, TT and FF in both modes. Each of them fails on a broken input in `make own-checks-bad`, which ran on layouts identical to the run's (same final DEF).
-- The testbench passes its eight runs on the RTL and in sign-off's gate simulation of both levels; coverage is 99.7% of lines and 98.7% of branches; the bench catches 29 of 30 mutants and 19 of 20 in control logic at the top, 29 of 30 and 18 of 20 at the tile.
+- `dpd_tile` in the clean attempt at commit `b4ada1c`: `SIGNOFF PASS dpd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record`. Its final DEF equals that of `tile-route-3` at commit `22cd755`.
+- `dpd_top` of `top-route-9`, a whole sign-off run in a used build folder without `--record`: 29 checks passed (DRC, LVS, slack, clocks with port skew 15.3 ps, electrical, drop, power, gate simulation, rtl and equiv with the register polarity pass, mutants, goals with the 140,000 um2 bounding box), and the record check fails only where the figures differ from those that `runs/signoff.csv` holds for release 1.0. A release run with `--record` renews them.
+- The own checks on the final layouts of `top-route-9`: scan shift through all 7 chains, four-state reset, flat timing (func setup at SS +17.9 ps, hold at FF +9.0 ps, shift setup +6,131.9 ps, hold +9.0 ps), boundary timing of every tile pin, the timing models in 20 port groups, latency 94 cycles, fanout, stage balance 36.1 ps, outline and pins (with the new bounding-box item), clock slew at every clock pin at SS, TT and FF in both modes.
+- The hand-off flow with one SPEF a level read its constraints back within 1 ps at both levels on an earlier layout of release 1.1 (`runs/top-route-9.rst`).
 
-Open and limits:
+Open:
 
-- `signoff/pending` holds no row: run `release-1` missed no check.
-- The SRAMs have typical-only timing and power views, read at every corner and derated by 10%. Timing through the memories, the models' minimum period and the drop figures rest on them and are estimates.
-- DRC of the top ran on the windows that sign-off samples for a die of its size (339 of its 1,692 windows, 0 violations; 118,197 markers lie in 19 rules that stock blocks break too), not on the whole die.
+- The clean `make signoff` of release 1.1 has not run to its end: four clean attempts were stopped and their faults fixed (`runs/top-route-9.rst`, Clean attempts). The hand-off views, the Integration notes and `runs/signoff.csv` of release 1.1 follow from that run. Until then the Integration notes give the outline, clock insertion and strap figures of `top-route-9` and the sign-off figures of release 1.0.
+- `signoff/pending` holds three rows of the project's own, none of them a sign-off check: the synthesis cell aims of release 1.1 (tile 24,130 against 23,000, top 21,450 against 18,500, `runs/register-polarity-1.rst`) and the top's hold buffers (2,595 against 2,400). 1,657 of the hold buffers stand behind input ports, which must meet hold against the flat reference of the hand-off constraints. Early clock taps for their registers cut the buffers to 2,068 but broke sign-off's port skew at SS.
+- The tiles' registers are clocked about 11 ps before the top's own at both corners (Clock insertion delay in the Integration notes), where release 1.0 had them within 4 ps.
+- Setup at SS at the top is +35.1 ps, against +63.0 ps in release 1.0.
+- The SRAMs have typical-only timing and power views, read at every corner and derated by 10%. Timing through the memories, the models' minimum period and the drop rest on them and are estimates.
+- DRC of the top runs on the windows that sign-off samples for a die of its size, not on the whole die.
 - Five mutants survive that no port can show under Interface's rules; their reasons are in [tb/README.rst](tb/README.rst) (Surviving mutants).
-- The top's abstract obstructs M8, M9 and the pad layer over the whole L, so the chip's bumps over the macro must be placed against its M9 supply straps as the Integration notes give them (Supply feed).
-- 1,753 of the top's 4,861 hold buffers stand behind input ports, whose minimum delay of 0 ps counts from the registers' mean clock arrival (`runs/hold-buffers-1.rst`).
+- The top's abstract obstructs M8, M9 and the pad layer over the whole L, so the chip's bumps over the macro must be placed by the feed points of the bump plan (Supply feed in the Integration notes).
+- Over each memory only the middle stack of three on each strap has a cut between M5 and M6, and the lowest strap pair has no M8 above it (design review D10).
+
+## Power at the workload
+
+Sign-off's power figure of the top is the sum of its own instance table at the workload, which includes the 12 memories at what their Liberty gives, of each tile at the tile's own figure, and of the memory estimates `macro_mw` of `signoff/dpd_top.limits.toml` (30 mW), which sign-off adds to each memory instance. The memories are therefore counted twice, once by their Liberty and once by the estimates (`runs/power-1.rst`), and the drop analysis uses the same sum, so its figures err on the high side. `make power-breakdown` splits the figure by part from sign-off's report and instance table.
+
+In `top-route-9` sign-off gives the top 86.2 mW: 43.0 mW of its own instance table, of which 30.2 mW are the memories by their Liberty, 13.2 mW for the eight tiles at 1.654 mW each, and the 30 mW of `macro_mw`. Counted once, the top draws about 56.2 mW at the workload. Of the tile's 1.654 mW, sign-off gives 0.73 mW to the registers and 0.75 mW to the clock network.
 
 ## Hand-off views
 
-`make handoff` writes the views that chip integration takes into `build/handoff/` and prints their SHA-256 sums: the GDS, LEF, timing models at SS and FF, routed netlists and SPEF of both levels, and plain SDC for each level and mode with the port budgets resolved. It reads each SDC back in a fresh timing session and fails where a view is missing or empty, or where the readback differs from the project's constraints. The Integration notes in [doc/integration.rst](doc/integration.rst) describe each view, the budgets, clocks, supply feed and scan. 
-
-## Release 1.0
-
-Release 1.0 is the commit tagged `v1.0`. It carries the layouts of run `release-1` (commit `230bff7`): the release adds only documents, records and report rules that no layout stage reads, and its layout stages rebuild nothing in the run's build folder (`runs/release-1.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views with the checksums that `make handoff` printed, and what is open.
+`make handoff` writes the views that chip integration takes into `build/handoff/` and prints their SHA-256 sums: the GDS, LEF, timing models at SS and FF, routed netlists and one SPEF of each level (the kit has one set of RC rules, so it serves SS and FF), and plain SDC for each level and mode with the port budgets resolved. It reads each SDC back in a fresh timing session and fails where a view is missing or empty, or where the readback differs from the project's constraints. The Integration notes in [doc/integration.rst](doc/integration.rst) describe each view, the budgets, clocks, supply feed and scan.
 
 ## Using the repository
 
@@ -66,6 +82,7 @@ The project needs the tools that its machine provides: the sign-off command `sig
 | `make handoff` | the hand-off views in `build/handoff/`, with their readback and checksums |
 | `make final-tile final-top` | both levels to GDS, with netlists, SPEF, LEF and timing views |
 | `make own-checks`, `make own-checks-bad` | the own checks on the current layouts, and each check on its broken input |
+| `make notes`, `make power-breakdown` | the figures of the Integration notes, and sign-off's power at the workload by part |
 | `make bench` | the testbench's eight runs in the simulator |
 
-`build/` holds every result and is not committed. The documents are in [doc/](doc/index.rst): the specification, the interface, the microarchitecture, the design review, the integration notes, the verification guide and the release. `runs/` keeps the table of runs (`runs.csv`), sign-off's figures (`signoff.csv`) and a record of each run that decided something.
+`build/` holds every result and is not committed. The documents are in [doc/](doc/index.rst): the specification, the interface, the microarchitecture, the design review, the integration notes, the verification guide and the releases. `runs/` keeps the table of runs (`runs.csv`), sign-off's figures (`signoff.csv`) and a record of each run that decided something.

@@ -138,12 +138,12 @@ A reading of the signed-off layouts, the flow and the own checks gave six more c
      - Flat timing had run only on the placed top, where hold at FF missed by 14.8 ps at the weight-bank inputs before the clock tree. The top's sign-off times the tiles through their views alone, so a fault of the views at the tile boundary would go unseen.
      - high
      - Flat timing runs on the final layouts in both modes, setup at SS and hold at FF, and the paths through every tile pin are compared with timing through the tile's views.
-     - ``flat-timing`` and ``boundary-timing`` in ``make signoff`` (``release-1``), ``runs/flat-timing-1.rst``, ``runs/flat-timing-2.rst``
+     - ``flat-timing`` and ``boundary-timing`` in ``make signoff`` (``release-1``, ``release-2``), ``runs/flat-timing-1.rst``, ``runs/flat-timing-2.rst``
    * - D2
      - Fanout, the SLVT share and the scan chain lengths were measured on placed layouts, and the scan shift simulation ran through the placed netlists.
      - medium
      - Every own check reads the final netlists and parasitics in ``make signoff``, and the documents take their figures from that run.
-     - ``own-checks`` in ``make signoff`` (``release-1``)
+     - ``own-checks`` in ``make signoff`` (``release-1``, ``release-2``)
    * - D3
      - No constraint file limited the slew on clock paths, so the clock-slew check measured nothing and still passed.
      - medium
@@ -163,7 +163,7 @@ A reading of the signed-off layouts, the flow and the own checks gave six more c
      - The tile's ECO stage read sign-off's parasitics when an earlier run had left them in the build folder, and the top's drop estimate read the tile's sign-off report, so a clean checkout could build other layouts than the recorded runs. A first clean ``make signoff`` also built the top on the placed tile's views, because the flow chose the views before the tile existed.
      - high
      - Both ECO stages time on their own extraction, the drop estimate counts each tile at a fixed 2 mW, and every goal that ends in a final layout takes the tile's final views. A clean build gives the same layouts as a build in a used folder.
-     - ``make signoff`` from a clean clone (``release-1``)
+     - ``make signoff`` from a clean clone (``release-1``, ``release-2``)
 
 Fourth review
 -------------
@@ -202,7 +202,7 @@ Before the smaller outline of release 1.1 was laid out for sign-off, the new flo
    * - D11
      - The width was derived from the macros' nominal widths, but the grid snapping moved the middle column east, so the east channel kept a 1.712 um gap against 2.16 um and the capture channel 6.336 um against 6.48 um. Several documents still gave the outline and clock figures of release 1.0.
      - low
-     - Fixed. The width follows the macros' east edges as the grid snaps them, so every channel keeps its width (die 425.664 x 327.780 um). The documents take their figures from run ``top-route-9``.
+     - Fixed. The width follows the macros' east edges as the grid snaps them, so every channel keeps its width (die 425.664 x 327.780 um). The documents take their figures from run ``release-2``, the release run of release 1.1, whose layouts equal those of run ``top-route-9``.
      - floorplan check (``bounding_box``, ``tile_channels``), ``make notes``
    * - D12
      - The Specification says the top keeps 329 ps of the period on its side of each tile port, but in the trial layout 184 ``fd_iq`` pins (worst 429.8 ps, tile 2) and 16 result pins of tile 7 (432.9 ps) took more, as 137 ``fd_iq`` pins did in release 1.0 (511.3 ps). Nothing checks the top's side.
@@ -212,5 +212,5 @@ Before the smaller outline of release 1.1 was laid out for sign-off, the new flo
    * - D13
      - The capture unit's clock gate was placed in the middle column's lower channel, so the capture memories' branches ran about 200 um and the memories were clocked 74 and 88 ps after the registers' mean at FF, with 498 hold buffers at their inputs.
      - low
-     - Open. The capture memories stay behind their clock gate. In run ``top-route-9`` all 362 hold buffers at memory inputs stand at theirs (214 and 148), and the banks and input buffers need none.
-     - ``make hold-buffers-top`` (``runs/top-route-9.rst``)
+     - Open. The capture memories stay behind their clock gate. In runs ``top-route-9`` and ``release-2`` all 362 hold buffers at memory inputs stand at theirs (214 and 148), and the banks and input buffers need none.
+     - ``make hold-buffers-top`` (``runs/top-route-9.rst``, ``runs/release-2.rst``)

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Moretonbay-DPD is delivered as one ASAP7 hard macro, ``dpd_top``, which contains eight hardened ``dpd_tile`` instances and twelve SRAMs. It sits between crest-factor reduction, which drives its sample inputs, and the JESD transmit framer, which takes its outputs. Software reaches it through the register ring. The behaviour at the ports is specified in Interface, and the sizes and budgets behind the figures here are derived in the Specification. The figures from the layout are those of run ``top-route-9``, the candidate layout of release 1.1, whose release run has not yet been made.
+Moretonbay-DPD is delivered as one ASAP7 hard macro, ``dpd_top``, which contains eight hardened ``dpd_tile`` instances and twelve SRAMs. It sits between crest-factor reduction, which drives its sample inputs, and the JESD transmit framer, which takes its outputs. Software reaches it through the register ring. The behaviour at the ports is specified in Interface, and the sizes and budgets behind the figures here are derived in the Specification. The figures from the layout are those of run ``release-2``, the release run of release 1.1 (``doc/release.rst``).
 
 Hand-off views
 --------------
@@ -38,7 +38,7 @@ Outline and pins
 
 The macro is an L with a bounding box of 422.208 x 325.080 um (1.30:1, 137,251 um2) and an area of 117,987 um2. The northeast notch starts at x = 274.176 um and y = 194.940 um, which is 35.1% of the width by 40.0% of the height, and the LEF gives the exact outline. The notch lies outside the macro and holds none of its cells, routing or supply straps. It is kept for the transmit framer, next to the output pins.
 
-In the abstract of run ``top-route-9`` the signal pins stand on three edges:
+In the abstract of run ``release-2`` the signal pins stand on three edges:
 
 ==============================================  ========================================  =====  ====
 Ports                                           Edge                                      Layer  Pins
@@ -67,7 +67,7 @@ The macro has two clocks, ``clk`` and ``ring_clk``, which are asynchronous to ea
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-Your clock tree must balance its own sinks against the delay from the ``clk`` and ``ring_clk`` pins to the registers inside the macro. The table gives that delay over every register and memory clock pin of the final top of run ``top-route-9``, timed flat with each tile's own netlist and parasitics and with the input driver of the constraints. The figures at SS are late arrivals and those at FF early arrivals, both with the 5% on-chip variation of sign-off. The last two columns give the clock tree paths that the timing model of the same corner carries, at the port's own transition.
+Your clock tree must balance its own sinks against the delay from the ``clk`` and ``ring_clk`` pins to the registers inside the macro. The table gives that delay over every register and memory clock pin of the final top of run ``release-2``, timed flat with each tile's own netlist and parasitics and with the input driver of the constraints. The figures at SS are late arrivals and those at FF early arrivals, both with the 5% on-chip variation of sign-off. The last two columns give the clock tree paths that the timing model of the same corner carries, at the port's own transition.
 
 ============  ======  ==============  ======  =====  =====  =====  =========  =========
 Clock         Corner  Sinks           Count   Least  Mean   Most   Model min  Model max
@@ -89,7 +89,7 @@ Times are in ps. Balance ``clk`` against a mean of 388 ps at SS and 207 ps at FF
 Port budgets
 ~~~~~~~~~~~~
 
-The port budgets below are counted from the mean arrival of the clock at the port registers. Sign-off of run ``top-route-9`` measured that mean as 377.6 ps at SS and 238.0 ps at FF for ``clk``, and 123.6 ps and 80.1 ps for ``ring_clk`` (421.0, 264.1, 131.9 and 82.6 ps in run ``release-1``). Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs are loaded with 4 fF in both modes.
+The port budgets below are counted from the mean arrival of the clock at the port registers. Sign-off of run ``release-2`` measured that mean as 377.6 ps at SS and 238.0 ps at FF for ``clk``, and 123.6 ps and 80.1 ps for ``ring_clk`` (421.0, 264.1, 131.9 and 82.6 ps in run ``release-1``). Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs are loaded with 4 fF in both modes.
 
 =====================================  ======  ============  ============  ============
 Ports                                  Mode    Clock         Input delay   Output delay
@@ -131,7 +131,7 @@ The supply nets are ``VDD`` and ``VSS``. The macro carries its mesh on M8 (east 
 
 .. The table below is written by make power-grid-table.
 
-The straps of both levels as ``scripts/power_grid_table.py`` (``make power-grid-table``) measured them in the final layouts of run ``top-route-9``:
+The straps of both levels as ``scripts/power_grid_table.py`` (``make power-grid-table``) measured them in the final layouts of run ``release-2``:
 
 ========  =====  ===  ==============  =====  =====  =================  ======  ============================
 Level     Layer  Net  Direction       Width  Pitch  First centre       Straps  Where
@@ -156,7 +156,7 @@ dpd_top   M9     VSS  north to south  2.4    10.8   4.212              39      a
 
 .. End of the table written by make power-grid-table.
 
-The static IR-drop target of 3% per rail is shared between the levels, as 1% in the tiles and 2% in the top, because their drops add. The SRAMs are counted at 30 mW in all (see Power grid in the Specification). Sign-off of run ``top-route-9`` gave the top 1.34% on ``VDD`` (9.4 mV) and 1.17% on ``VSS`` (8.2 mV) at 86.2 mW, and the tile of release 1.1 0.23%. Both figures count the memories twice (Power at the workload in the README), so they err on the high side.
+The static IR-drop target of 3% per rail is shared between the levels, as 1% in the tiles and 2% in the top, because their drops add. The SRAMs are counted at 30 mW in all (see Power grid in the Specification). Sign-off of run ``release-2`` gave the top 1.34% on ``VDD`` (9.4 mV) and 1.17% on ``VSS`` (8.2 mV) at 86.2 mW, and the tile 0.23%. Both figures count the memories twice (Power at the workload in the README), so they err on the high side.
 
 Supply feed
 ~~~~~~~~~~~
@@ -169,7 +169,7 @@ Those drops hold only when the supply reaches the M9 straps at the points of the
 
 The abstract obstructs M8, M9 and the pad layer over the whole L, so none of your straps may cross the macro on those layers, and a tool that honours the obstructions will not place the pads either. You must place them by the feed points of ``signoff/dpd_top.toml``.
 
-A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``top-route-9`` with the bumps at the plan's 30 um and at 60 um (``make feed-drop``). Its activity is the timer's default (98.7 mW in all against 86.2 mW of the workload), so it reads more than twice sign-off's figure. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
+A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``release-2`` with the bumps at the plan's 30 um and at 60 um (``make feed-drop``). Its activity is the timer's default (98.7 mW in all against 86.2 mW of the workload), so it reads more than twice sign-off's figure. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
 
 =========  ===============  ================  ================  ================  ================
 Bump grid  Feed points      Estimate ``VDD``  Estimate ``VSS``  ``VDD``, scaled   ``VSS``, scaled
@@ -195,14 +195,14 @@ Chain  Clock         Ports                               Length (flops)
 4      ``ring_clk``  ``scan_in[4]``, ``scan_out[4]``     176
 =====  ============  ==================================  ==============
 
-The lengths are those of the final netlists of run ``top-route-9``, measured by a scan shift through every chain of both levels. Each of chains 0 to 3 runs through the chains of four tiles, 2,816 flops in chains 0 and 2 and 2,815 in chains 1 and 3, and then through 1,708 flops of the top (1,707 in chain 3). The macro holds 52,055 scan flops in all.
+The lengths are those of the final netlists of run ``release-2``, measured by a scan shift through every chain of both levels. Each of chains 0 to 3 runs through the chains of four tiles, 2,816 flops in chains 0 and 2 and 2,815 in chains 1 and 3, and then through 1,708 flops of the top (1,707 in chain 3). The macro holds 52,055 scan flops in all.
 
 The ASAP7 scan flop has only an inverted output, so the data inverts at each flop. A pattern leaves a chain of n flops inverted when n is odd, which is chain 3. The two stages of each reset synchronizer are not scanned.
 
 Figures of this guide
 ---------------------
 
-Every figure above that comes from the layout is printed by a make target of ``scripts/notes.mk`` from the final folders of a build, and ``make notes`` runs them all. ``NOTES_BUILD`` names the build folder (``build`` by default) and ``NOTES_RUN`` the run. The figures of run ``top-route-9`` were printed in its own build folder with ``NOTES_RUN=top-route-9``.
+Every figure above that comes from the layout is printed by a make target of ``scripts/notes.mk`` from the final folders of a build, and ``make notes`` runs them all. ``NOTES_BUILD`` names the build folder (``build`` by default) and ``NOTES_RUN`` the run. The figures of run ``release-2`` were printed from its build folder with ``NOTES_RUN=release-2``.
 
 ======================  ============================================================  ==============================
 Target                  Prints                                                        Section

@@ -9,7 +9,46 @@ Release  Commit          Layouts from run       Commit of the run
 1.0      ``b476944``     ``release-1``          ``230bff7``
 =======  ==============  =====================  =================
 
-Release 1.1, with the smaller outline, the register polarity pass and the clock and hold changes, has no release run yet. Its candidate layouts are those of runs ``tile-route-3`` and ``top-route-9`` (``runs/top-route-9.rst``), and the README lists what is closed and open on them.
+Release 1.1
+-----------
+
+Release 1.1 has the smaller outline, the register polarity pass and the clock and hold changes. It carries the layouts of run ``release-2``, one ``make signoff`` from a clean clone of commit ``31935af`` with an empty build folder (``runs/release-2.rst``), in which both levels ended SIGNOFF PASS, with the three rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. Its final layouts equal those of runs ``tile-route-3`` and ``top-route-9`` of commit ``22cd755``.
+
+Hand-off views of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` in a second clean clone of ``31935af`` wrote these files to ``build/handoff/`` and printed their sums. One SPEF a level serves SS and FF, since the kit has one set of RC extraction rules:
+
+.. code-block:: text
+
+    493112509cb027ae5c50e47f86fd655280d064de44a38513063d10379d56fa13  dpd_top.gds
+    eeb33306c9584c4e51e5b7bbf0b60b77bf8ddda9e2aada9138fce9c9337fad69  dpd_top.lef
+    37048dbac80c7e7ff5bf01928d61d5984f6c7e5eaae17e5f69a945ad503f1f98  dpd_top_ss.lib
+    06d231289476ae99de6f072c4365eaded10a230c8d13adc2c7d02c3a360cc60d  dpd_top_ff.lib
+    bdcf2eb18343e2c4e679cdcb10be8c138d31070912315478e85ec65520ba47b1  dpd_top.v
+    be430c7ebf523c869ae1016d87065a34dcd7220e353156d3c3f11963e41a52d0  dpd_tile.gds
+    90f0688b0417fd05fb0bd9e8808fda91afad9f9600d2f6da77d13676bb5b4ad1  dpd_tile.lef
+    1a946129b58ccb24180c16b3adedccd2593673d794f00c3b79a5c012940089eb  dpd_tile_ss.lib
+    36ba2830d0c2584a7af5c5920eccb195db61ce844a4f0696a3bf1e646d54054b  dpd_tile_ff.lib
+    5a26d4f1158a4ecc0d38916bb8c1b0456826ecd9eaa45f2b5660b0031e632109  dpd_tile.v
+    6cb72a70e6c9c2f1da915dfde886d5efefdb78ceaf3872505cfbafa99b5201c3  dpd_top.spef
+    2af7762c45de59465a9799f6b8d25facee6ffe4bb5233acf8ad21a7f10bf4ad7  dpd_tile.spef
+    c1596e5164287733e14ce2ec768a4fcc5682dd93508030c369b5f76b53ab9b15  dpd_tile.func.sdc
+    ef4e6a2351a64df9ef8f3fb63d328131afb158299db915a323312bcc3dd3b2b3  dpd_tile.shift.sdc
+    62bb8be7fb427a465d4020c11c145e497c4b26da6640e329c6735493e88e42f1  dpd_top.func.sdc
+    4b50279c3101553b0289a1997efedb236855299028037141c56ba3c83f8097e8  dpd_top.shift.sdc
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* ``signoff/pending`` holds three rows of the project's own, none of them a sign-off check: the synthesis cell aims (tile 24,130 against 23,000, top 21,450 against 18,500) and the top's hold buffers (2,595 against 2,400).
+* The SRAMs have typical-only timing and power views, read at every corner and derated by 10%. Timing through the memories, the models' minimum period and the drop rest on them and are estimates.
+* DRC of the top ran on the 284 of its 1,419 windows that sign-off samples for a die of its size.
+* Five mutants survive that no port can show under Interface's rules (Surviving mutants in ``tb/README.rst``).
+* The top's abstract obstructs M8, M9 and the pad layer over the whole L, so the chip's bumps must be placed by the feed points of the bump plan (Supply feed in the Integration notes).
+* Over each memory only the middle stack of three on each strap has a cut between M5 and M6, and the lowest strap pair has no M8 above it (design review D10). The capture memories stay behind their clock gate, with 362 hold buffers at their inputs (D13).
+* The tiles' registers are clocked about 11 ps before the top's own, and setup at SS at the top is +35.1 ps against +63.0 ps in release 1.0 (``runs/release-2.rst``, What did not improve).
+* The scan flop swap scripts of the two levels (``flow/tile/scan.tcl``, ``flow/top/scan.tcl``) repeat each other. They are left as they are, since any edit to them changes the content stamps of every layout stage after the floorplan.
 
 Release 1.0
 -----------

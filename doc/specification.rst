@@ -13,7 +13,7 @@ Level          Contents                                                         
                capture unit, register file, ring node, 12 SRAMs
 =============  ===============================================================  ==================  ======
 
-The counts are sign-off's ``synth_cells`` of runs ``tile-route-3`` and ``top-route-9``, the cells of each synthesized netlist without its macros, so the top's count is its own logic with the tiles and SRAMs read as black boxes. The plain and scan flip-flops of the kit have only an inverted output. A pass after synthesis (``scripts/register_polarity.py``) lets a register store the complement and a gate take its dual where that saves an inverter, while every register of the RTL stays. Before it the tile had 26,248 cells and the top 23,704 (``runs/register-polarity-1.rst``). The planned sizes are therefore 24,000 cells for the tile and 21,500 for the top, against the first estimates of 26,000 and 14,000. The ceilings of the limits (52,000 and 28,000) stay those of the first estimates.
+The counts are sign-off's ``synth_cells`` of run ``release-2``, the release run of release 1.1, the cells of each synthesized netlist without its macros, so the top's count is its own logic with the tiles and SRAMs read as black boxes. The plain and scan flip-flops of the kit have only an inverted output. A pass after synthesis (``scripts/register_polarity.py``) lets a register store the complement and a gate take its dual where that saves an inverter, while every register of the RTL stays. Before it sign-off counted 26,248 cells in the tile and 23,698 in the top (run ``release-1``); the record of the pass counts 23,704 for the top's netlist before the pass, mapped on the tile views of its own run (``runs/register-polarity-1.rst``). The planned sizes are therefore 24,000 cells for the tile and 21,500 for the top, against the first estimates of 26,000 and 14,000. The ceilings of the limits (52,000 and 28,000) stay those of the first estimates.
 
 What you see at the ports and registers is specified in Interface, and the module boundaries inside the top are given in Microarchitecture.
 
@@ -282,7 +282,7 @@ The port budgets count from the mean clock arrival at the registers, so a minimu
 
 The top's scan chains are stitched by place before the tree and stitched again, leaf by leaf, once it stands. From the head of a chain, the next leaf, and then the next flop of that leaf, is the nearest one, where each ps that it is clocked later than the flop before it weighs as 5 um of wire. Every chain keeps its flops, its head and its last flop, so the chain lengths do not change. Stitched by place alone, consecutive flops sat on different leaves, and the scan inputs took 1,367 hold buffers in run ``release-1``.
 
-Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 6 ps. The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. At FF that reference arrives 20 ps earlier, and in a layout of release 1.1 five sample inputs that met hold by up to 18.4 ps on the flow missed it by up to 1.8 ps flat. The routed database therefore repairs each input port with a second minimum input delay 20 ps earlier. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst`` and ``runs/top-route-9.rst``.
+Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 6 ps. The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. At FF that reference arrives 20 ps earlier, and in a layout of release 1.1 five sample inputs that met hold by up to 18.4 ps on the flow missed it by up to 1.8 ps flat. The routed database therefore repairs each input port with a second minimum input delay 20 ps earlier. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst``, ``runs/top-route-9.rst`` and ``runs/release-2.rst``.
 
 Floorplan
 ---------
@@ -351,7 +351,7 @@ Each macro is placed from the edge of the one west of it, and the grid moves an 
 
 Every tile row starts on the same 10.8 um step from the south margin (the least common multiple of the 2.16 um grid and the tiles' 5.4 um M6 strap pitch), because one M8 pattern of the top must lie over the M6 straps of every tile. The east arm's two rows start at the south margin (y = 2.16 and 99.36 um), since they must stay below the notch. The west and middle columns are lifted by three steps (32.4 um) to y = 34.56 um, the most that the height allows, and their top row ends at 318.06 um, 4.9 um under the north margin. A south bank would stand centred on its tile's weight pins at y = 64.98 um, but the input buffer under it reaches y = 86.16 um, so the bank keeps a 2.16 um gap above it and stands at y = 88.56 um, 23.6 um above its pins and 6.9 um over its tile's top edge. The other banks stand centred on their tiles' weight pins. The strip of 32.4 um below the lifted columns holds rows, and the input stage and the wires from the spine to the east channel use it.
 
-Because the middle column is lifted and the east arm is not, the plain channels between the middle column's tiles no longer line up with the east arm's. The wires from the spine to the east arm cross the middle column in its lower channel and in the strip below it, and after repair the router's global routes end with 129 tracks of overflow in run ``top-route-9``, against 248 in run ``release-1``. Detailed routing leaves no violation there.
+Because the middle column is lifted and the east arm is not, the plain channels between the middle column's tiles no longer line up with the east arm's. The wires from the spine to the east arm cross the middle column in its lower channel and in the strip below it, and after repair the router's global routes end with 129 tracks of overflow in run ``release-2`` (as in run ``top-route-9``), against 248 in run ``release-1``. Detailed routing leaves no violation there.
 
 Pins and the power grid follow the outline by query. The sample pins, clock and reset spread over the south edge under the spine (266 pins on M5 between the west and middle tiles, four tracks apart), the outputs over the notch's west edge (264 pins on M4), and the ring and scan ports over the west end of the channel between the south and middle tiles of the west column (79 pins). The bump grid and its feed points are given under Power grid.
 
@@ -388,19 +388,19 @@ The table compares the first estimates with the figures of the RTL, synthesis an
 Figure                                                 Estimate         Measured              Source
 =====================================================  ===============  ====================  ====================================
 Tile cells, 16 lanes                                   26,000           24,130                synthesis of the tile in
-                                                                                              ``tile-route-3``
+                                                                                              ``release-2``
 Top cells, own logic                                   14,000           21,450                synthesis of the top in
-                                                                                              ``top-route-9``, macros as black boxes
+                                                                                              ``release-2``, macros as black boxes
 Gathering time, newest line write to first word        6 cycles         10 cycles             ``rtl/feeder.sv``
 Worst wait, line write to the first word of its block  38 cycles        41 cycles             ``rtl/feeder.sv``
 Reset tree depth below the compute synchronizer        up to 5 cycles   4 cycles              ``rtl/dpd_top_reset_fanout.sv``
 Tile reset, from ``rst_n`` low to all registers        at most 16       2 cycles              Tile reset in Interface
-Spread of the lane stage slacks at SS                  within 50 ps     36.1 ps               stage balance in ``tile-route-3``
-Tile die                                               88 um square     93.096 x 89.100 um    tile floorplan in ``tile-route-3``
-Top bounding box                                       410 x 315 um     422.208 x 325.080 um  top floorplan in ``top-route-9``
-Scan flops per tile chain                                               2,816 and 2,815       scan shift in ``top-route-9``
+Spread of the lane stage slacks at SS                  within 50 ps     36.1 ps               stage balance in ``release-2``
+Tile die                                               88 um square     93.096 x 89.100 um    tile floorplan in ``release-2``
+Top bounding box                                       410 x 315 um     422.208 x 325.080 um  top floorplan in ``release-2``
+Scan flops per tile chain                                               2,816 and 2,815       scan shift in ``release-2``
 Hold buffers at the SRAM inputs of the top             4,900            362 (2,595 in all)    ``make hold-buffers-top`` on
-                                                                                              ``top-route-9``
+                                                                                              ``release-2``
 =====================================================  ===============  ====================  ====================================
 
 RTL freeze

@@ -22,3 +22,5 @@ release-1,2026-12-25,230bff7,top,eco,49.6,0.0,10.1,0.0981,0,87764.6
 register-polarity-1,2026-12-25,45d9f02,tile,final,228.9,0.0,10.1,0,0,4506.8
 tile-route-3,2026-12-25,22cd755,tile,final,228.9,0.0,10.1,0,0,4506.8
 top-route-9,2026-12-25,22cd755,top,eco,17.5,0.0,9.0,0.0998,0,86414.2
+release-2,2026-12-26,31935af,tile,final,228.9,0.0,10.1,0,0,4506.8
+release-2,2026-12-26,31935af,top,eco,17.5,0.0,9.0,0.0998,0,86414.2

@@ -3,32 +3,32 @@ dpd_tile,bench_latency_cycles,94
 dpd_tile,bench_throughput_msps,132.84
 dpd_tile,bench_workload_end_ns,54108
 dpd_tile,bench_workload_start_ns,51009
-dpd_tile,cell_area_um2,4577.92
-dpd_tile,core_area_um2,8032.73
-dpd_tile,die_area_um2,8424.76
+dpd_tile,cell_area_um2,4506.78
+dpd_tile,core_area_um2,7905.98
+dpd_tile,die_area_um2,8294.85
 dpd_tile,excepted_endpoints,0
 dpd_tile,exceptions,2
-dpd_tile,hold_slack_ns,0.010577
+dpd_tile,hold_slack_ns,0.009961
 dpd_tile,period_ns,0.941
-dpd_tile,power_mw,1.64099
-dpd_tile,setup_slack_ns,0.236908
-dpd_tile,synth_cells,26248
+dpd_tile,power_mw,1.65416
+dpd_tile,setup_slack_ns,0.22702
+dpd_tile,synth_cells,24130
 dpd_tile,timed_endpoints,22790
-dpd_tile,wire_length_um,147793
+dpd_tile,wire_length_um,146528
 dpd_top,bench_latency_cycles,94
 dpd_top,bench_throughput_msps,132.84
 dpd_top,bench_workload_end_ns,54108
 dpd_top,bench_workload_start_ns,51009
-dpd_top,cell_area_um2,5165.64
-dpd_top,core_area_um2,161529
-dpd_top,die_area_um2,165050
+dpd_top,cell_area_um2,4854.51
+dpd_top,core_area_um2,134030
+dpd_top,die_area_um2,137251
 dpd_top,excepted_endpoints,348
 dpd_top,exceptions,10
-dpd_top,hold_slack_ns,0.009647
+dpd_top,hold_slack_ns,0.008299
 dpd_top,max_delays_ns,10.941
 dpd_top,period_ns,0.941
-dpd_top,power_mw,86.482
-dpd_top,setup_slack_ns,0.063026
-dpd_top,synth_cells,23698
+dpd_top,power_mw,86.2065
+dpd_top,setup_slack_ns,0.035079
+dpd_top,synth_cells,21450
 dpd_top,timed_endpoints,33566
-dpd_top,wire_length_um,490197
+dpd_top,wire_length_um,457121

@@ -1,7 +1,7 @@
 Release 1.1 candidate: the smaller outline, the polarity pass and the hold changes
 =================================================================================
 
-Run ``top-route-9`` is the top of commit ``22cd755`` built in a used build folder with ``make final-top THREADS=12``, on the tile of run ``tile-route-3`` (the same commit's tile, whose final DEF equals that of the clean attempt below). A whole sign-off run of the top and the own checks below ran on it. It is the candidate layout of release 1.1, not a release run: the clean ``make signoff`` of release 1.1 has not been run to its end.
+Run ``top-route-9`` is the top of commit ``22cd755`` built in a used build folder with ``make final-top THREADS=12``, on the tile of run ``tile-route-3`` (the same commit's tile, whose final DEF equals that of the clean attempt below). A whole sign-off run of the top and the own checks below ran on it. It is the candidate layout of release 1.1, not a release run: the clean ``make signoff`` of release 1.1 has not been run to its end. The release run ``release-2`` of commit ``31935af`` later built the same final layouts from a clean clone (``runs/release-2.rst``).
 
 Clean attempts
 --------------

@@ -4,7 +4,7 @@ Moretonbay-DPD is the neural-network predistortion array of an 8T8R radio transm
 
 <img src="doc/dpd_top_routed.png" alt="Routed top" width="480">
 
-The L-shaped top of the release 1.1 candidate as routed in run `top-route-9`. The eight tiles stand in three columns. The spine between the west and middle columns holds two memory columns that face each other, each with an input buffer at its south end and the weight banks of its column's tiles above it. The capture memories stand along the east edge, and the northeast notch is kept for the transmit framer.
+The L-shaped top of release 1.1 as routed in run `release-2`. The eight tiles stand in three columns. The spine between the west and middle columns holds two memory columns that face each other, each with an input buffer at its south end and the weight banks of its column's tiles above it. The capture memories stand along the east edge, and the northeast notch is kept for the transmit framer.
 
 ## Releases
 
@@ -14,13 +14,13 @@ Each release is named by its commit. To rebuild one, check out its commit in a c
 |---|---|---|---|
 | 1.0 | `b476944` | `release-1` | `230bff7` |
 
-Release 1.0 is signed off. Release 1.1 (a smaller outline, no polarity inverters, fewer hold buffers) has its candidate layouts in runs `tile-route-3` and `top-route-9` of commit `22cd755`, but no clean `make signoff` of it has run to its end yet (`runs/top-route-9.rst`, Clean attempts). [doc/release.rst](doc/release.rst) lists the hand-off views of release 1.0 with their checksums.
+Both releases are signed off. Release 1.1 (a smaller outline, no polarity inverters, fewer hold buffers) carries the layouts of run `release-2`, one `make signoff RECORD=1` from a clean clone of commit `31935af` with an empty build folder, in which both levels ended SIGNOFF PASS and every own check passed (`runs/release-2.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0, use its commit `b476944`.
 
 ## Targets and results
 
-Figures of release 1.0 come from run `release-1` (`runs/release-1.rst`). Those of the release 1.1 candidate come from the tile of the clean attempt at commit `b4ada1c`, whose final DEF equals that of `tile-route-3`, and from the top of `top-route-9` (`runs/top-route-9.rst`). Timing is sign-off's, with extracted parasitics and 5% on-chip variation.
+Figures of release 1.0 come from run `release-1` (`runs/release-1.rst`, commit `230bff7`), those of release 1.1 from run `release-2` (`runs/release-2.rst`, commit `31935af`). Timing is sign-off's, with extracted parasitics and 5% on-chip variation.
 
-| Target (the specification's) | Limit | Release 1.0, `release-1` | Release 1.1 candidate |
+| Target (the specification's) | Limit | Release 1.0, `release-1` | Release 1.1, `release-2` |
 |---|---|---|---|
 | Compute clock, setup at SS 0.63 V 100 C | 941 ps, slack >= 0 | tile +236.9 ps, top +63.0 ps | tile +227.0 ps, top +35.1 ps |
 | Hold at FF | slack >= 0 | tile +10.6 ps, top +9.6 ps | tile +10.0 ps, top +8.3 ps |
@@ -42,30 +42,30 @@ Figures of release 1.0 come from run `release-1` (`runs/release-1.rst`). Those o
 
 The RTL is frozen at commit `3227825` (RTL freeze in the specification), and release 1.1 changes no RTL.
 
-Closed on the release 1.1 candidate:
+Closed in release 1.1 (run `release-2`, commit `31935af`, `runs/release-2.rst`):
 
-- `dpd_tile` in the clean attempt at commit `b4ada1c`: `SIGNOFF PASS dpd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record`. Its final DEF equals that of `tile-route-3` at commit `22cd755`.
-- `dpd_top` of `top-route-9`, a whole sign-off run in a used build folder without `--record`: 29 checks passed (DRC, LVS, slack, clocks with port skew 15.3 ps, electrical, drop, power, gate simulation, rtl and equiv with the register polarity pass, mutants, goals with the 140,000 um2 bounding box), and the record check fails only where the figures differ from those that `runs/signoff.csv` holds for release 1.0. A release run with `--record` renews them.
-- The own checks on the final layouts of `top-route-9`: scan shift through all 7 chains, four-state reset, flat timing (func setup at SS +17.9 ps, hold at FF +9.0 ps, shift setup +6,131.9 ps, hold +9.0 ps), boundary timing of every tile pin, the timing models in 20 port groups, latency 94 cycles, fanout, stage balance 36.1 ps, outline and pins (with the new bounding-box item), clock slew at every clock pin at SS, TT and FF in both modes.
-- The hand-off flow with one SPEF a level read its constraints back within 1 ps at both levels on an earlier layout of release 1.1 (`runs/top-route-9.rst`).
+- `dpd_tile`: `SIGNOFF PASS dpd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record`, with the die-area goal of at most 8,424.8 um2.
+- `dpd_top`: `SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record` (DRC, LVS, slack, clocks with port skew 15.3 ps, electrical, drop, power, gate simulation, rtl and equiv with the register polarity pass, mutants, goals with the bounding box of at most 140,000 um2). The run was made with `--record`, which renewed `runs/signoff.csv`.
+- The own checks on the final layouts: scan shift through all 7 chains, four-state reset, flat timing (func setup at SS +17.9 ps, hold at FF +9.0 ps, shift setup +6,131.9 ps, hold +9.0 ps), boundary timing of every tile pin, the timing models in 20 port groups, latency 94 cycles, fanout, stage balance 36.1 ps, outline and pins (with the bounding-box item), clock slew at every clock pin at SS, TT and FF in both modes.
+- The hand-off views of a second clean clone of the same commit, whose constraints read back within 1 ps at both levels (tile hold at FF 0.92 ps harsher than the project's constraints, the rest within 0.01 ps), with their sums in [doc/release.rst](doc/release.rst). The Integration notes give the figures of `release-2`.
 
 Open:
 
-- The clean `make signoff` of release 1.1 has not run to its end: four clean attempts were stopped and their faults fixed (`runs/top-route-9.rst`, Clean attempts). The hand-off views, the Integration notes and `runs/signoff.csv` of release 1.1 follow from that run. Until then the Integration notes give the outline, clock insertion and strap figures of `top-route-9` and the sign-off figures of release 1.0.
-- `signoff/pending` holds three rows of the project's own, none of them a sign-off check: the synthesis cell aims of release 1.1 (tile 24,130 against 23,000, top 21,450 against 18,500, `runs/register-polarity-1.rst`) and the top's hold buffers (2,595 against 2,400). 1,657 of the hold buffers stand behind input ports, which must meet hold against the flat reference of the hand-off constraints. Early clock taps for their registers cut the buffers to 2,068 but broke sign-off's port skew at SS.
+- `signoff/pending` holds three rows of the project's own, none of them a sign-off check: the synthesis cell aims of release 1.1 (tile 24,130 against 23,000, top 21,450 against 18,500, `runs/register-polarity-1.rst`) and the top's hold buffers (2,595 against 2,400). 1,657 of the hold buffers stand behind input ports, which must meet hold against the flat reference of the hand-off constraints. Early clock taps for their registers cut the buffers to 2,068 but broke sign-off's port skew at SS (`runs/top-route-9.rst`).
 - The tiles' registers are clocked about 11 ps before the top's own at both corners (Clock insertion delay in the Integration notes), where release 1.0 had them within 4 ps.
-- Setup at SS at the top is +35.1 ps, against +63.0 ps in release 1.0.
+- Setup at SS at the top is +35.1 ps, against +63.0 ps in release 1.0; its worst path, from the feeder's read tap through a carry chain to the input buffer's address register, is captured 48.3 ps before it is launched (`runs/release-2.rst`, What did not improve).
 - The SRAMs have typical-only timing and power views, read at every corner and derated by 10%. Timing through the memories, the models' minimum period and the drop rest on them and are estimates.
-- DRC of the top runs on the windows that sign-off samples for a die of its size, not on the whole die.
+- DRC of the top runs on the windows that sign-off samples for a die of its size (284 of 1,419 in `release-2`), not on the whole die.
 - Five mutants survive that no port can show under Interface's rules; their reasons are in [tb/README.rst](tb/README.rst) (Surviving mutants).
 - The top's abstract obstructs M8, M9 and the pad layer over the whole L, so the chip's bumps over the macro must be placed by the feed points of the bump plan (Supply feed in the Integration notes).
-- Over each memory only the middle stack of three on each strap has a cut between M5 and M6, and the lowest strap pair has no M8 above it (design review D10).
+- Over each memory only the middle stack of three on each strap has a cut between M5 and M6, and the lowest strap pair has no M8 above it (design review D10). The capture memories stay behind their clock gate, with 362 hold buffers at their inputs (D13).
+- The scan flop swap scripts of the two levels (`flow/tile/scan.tcl`, `flow/top/scan.tcl`) repeat each other.
 
 ## Power at the workload
 
 Sign-off's power figure of the top is the sum of its own instance table at the workload, which includes the 12 memories at what their Liberty gives, of each tile at the tile's own figure, and of the memory estimates `macro_mw` of `signoff/dpd_top.limits.toml` (30 mW), which sign-off adds to each memory instance. The memories are therefore counted twice, once by their Liberty and once by the estimates (`runs/power-1.rst`), and the drop analysis uses the same sum, so its figures err on the high side. `make power-breakdown` splits the figure by part from sign-off's report and instance table.
 
-In `top-route-9` sign-off gives the top 86.2 mW: 43.0 mW of its own instance table, of which 30.2 mW are the memories by their Liberty, 13.2 mW for the eight tiles at 1.654 mW each, and the 30 mW of `macro_mw`. Counted once, the top draws about 56.2 mW at the workload. Of the tile's 1.654 mW, sign-off gives 0.73 mW to the registers and 0.75 mW to the clock network.
+In `release-2` sign-off gives the top 86.2 mW: 43.0 mW of its own instance table, of which 30.2 mW are the memories by their Liberty, 13.2 mW for the eight tiles at 1.654 mW each, and the 30 mW of `macro_mw`. Counted once, the top draws about 56.2 mW at the workload. Of the tile's 1.654 mW, sign-off gives 0.73 mW to the registers and 0.75 mW to the clock network.
 
 ## Hand-off views
 

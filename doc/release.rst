@@ -7,12 +7,15 @@ Each release is a commit of the main branch, and its layouts are those of one ``
 Release  Commit          Layouts from run       Commit of the run
 =======  ==============  =====================  =================
 1.0      ``b476944``     ``release-1``          ``230bff7``
+1.1      ``d7079b3``     ``release-2``          ``31935af``
 =======  ==============  =====================  =================
 
 Release 1.1
 -----------
 
-Release 1.1 has the smaller outline, the register polarity pass and the clock and hold changes. It carries the layouts of run ``release-2``, one ``make signoff`` from a clean clone of commit ``31935af`` with an empty build folder (``runs/release-2.rst``), in which both levels ended SIGNOFF PASS, with the three rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. Its final layouts equal those of runs ``tile-route-3`` and ``top-route-9`` of commit ``22cd755``.
+Release 1.1 is commit ``d7079b3``. It has the smaller outline, the register polarity pass and the clock and hold changes, and carries the layouts of run ``release-2``, one ``make signoff`` from a clean clone of commit ``31935af`` with an empty build folder (``runs/release-2.rst``), in which both levels ended SIGNOFF PASS, with the three rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. Its final layouts equal those of runs ``tile-route-3`` and ``top-route-9`` of commit ``22cd755``.
+
+Between ``31935af`` and the release only documents and records have changed. Run again at the release commit in the run's own build folder, ``make final-tile final-top`` found the content stamp of every stage equal to the run's and rebuilt nothing (``runs/release-2.rst``, Release).
 
 Hand-off views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -157,3 +157,14 @@ Hand-off
     handoff: top shift hold at FF 8.97 ps, project constraints 8.97 ps, difference -0.00 ps, matches
 
 The tile's hand-off constraints read hold at FF 0.92 ps harsher than the project's, within the readback's 1 ps: the hand-off file counts the minimum input delays from the register whose clock arrives nearest the mean at FF, and the project's constraints from the mean itself. The hand-off took 2,261 s, its flows included, and ended by printing the sums of its 16 views (one SPEF a level), which ``doc/release.rst`` lists.
+
+Release
+-------
+
+Release 1.1 is commit ``d7079b3``, which adds this record and the documents with the run's figures to the run's commit ``31935af``; no file that a layout stage reads changed between the two. ``make final-tile final-top`` ran again in the run's own clone and build folder at ``d7079b3``. It recomputed the content stamp of every stage, found each equal to the run's, and rebuilt nothing: make printed no line and ended in 4 s, and the final databases kept the times at which the run wrote them (the top's ``final.odb`` 23:06). The content stamps of the top's stages, for example, read::
+
+    synth      df116ec98cae
+    floorplan  a093c7b1c048
+    cts        78eb80abba1e
+    eco        791ba8a784e7
+    final      e894b263b78a

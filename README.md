@@ -13,6 +13,7 @@ Each release is named by its commit. To rebuild one, check out its commit in a c
 | Release | Commit | Layouts from run | Commit of the run |
 |---|---|---|---|
 | 1.0 | `b476944` | `release-1` | `230bff7` |
+| 1.1 | `d7079b3` | `release-2` | `31935af` |
 
 Both releases are signed off. Release 1.1 (a smaller outline, no polarity inverters, fewer hold buffers) carries the layouts of run `release-2`, one `make signoff RECORD=1` from a clean clone of commit `31935af` with an empty build folder, in which both levels ended SIGNOFF PASS and every own check passed (`runs/release-2.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0, use its commit `b476944`.
 

@@ -13,7 +13,7 @@ include tools/tools.mk
 
 KIT_SS_LIBS := $(shell tclsh flow/common/kit_files.tcl liberty SS)
 KIT_DONT_USE := $(shell tclsh flow/common/kit_files.tcl dont_use)
-KIT_FLOW := flow/common/kit.tcl flow/common/stage.tcl
+KIT_FLOW := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
 # levels that the common targets visit, what make builds and what CI runs;
@@ -169,7 +169,7 @@ signoff-tile: $(TILE)/final/final.odb
 	tclsh flow/tile/sources.tcl $(TILE)/final/final.def signoff/dpd_tile.sources.toml check
 	signoff run signoff/dpd_tile.toml -j $(THREADS) --out build/signoff/tile-full $(if $(RECORD),--record)
 
-.PHONY: final-tile picture-routed-tile sources-tile signoff-tile
+.PHONY: final-tile picture-routed-tile sources-tile signoff-tile scan-form-bad
 
 # static drop estimate of the placed tile, reported only
 $(TILE)/drop/stamp: $(TILE)/dpl/dpl.odb FORCE
@@ -216,6 +216,11 @@ check-floorplan-bad: $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	  echo "FAIL: the floorplan check passed wrong settings"; exit 1; \
 	else echo "PASS: the floorplan check refused wrong settings"; fi
 
+# the scan stages' check that every flop has its scan form, run on the
+# tile's supply grid before its flops are swapped, must fail
+scan-form-bad: $(TILE)/pdn/pdn.odb
+	$(call EXPECT_FAILURE,scan form check,STAGE_IN=$(TILE)/pdn/pdn.odb $(PNR) flow/common/scan_bad.tcl,flops are left without their scan form)
+
 # sign-off's early checks of constraints and taps on the placed tile
 early-tile: $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	@echo "== dpd_tile early sign-off after $(CHECK_STAGE)"
@@ -243,10 +248,12 @@ lock-design-bench:
 	signoff run signoff/dpd_tile.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-tile-function
 
 # continuous integration of the tile: the flow through global placement,
-# its floorplan check and its equivalence to the RTL
+# its floorplan check, the scan form check on a broken input and its
+# equivalence to the RTL
 ci-tile:
 	$(MAKE) gpl-tile
 	$(MAKE) check-floorplan-tile check-floorplan-bad CHECK_STAGE=gpl
+	$(MAKE) scan-form-bad
 	$(MAKE) equivalence-tile EQ_STAGE=gpl
 
 # picture of a placed tile

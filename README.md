@@ -50,6 +50,8 @@ Closed in release 1.1 (run `release-2`, commit `31935af`, `runs/release-2.rst`):
 - The own checks on the final layouts: scan shift through all 7 chains, four-state reset, flat timing (func setup at SS +17.9 ps, hold at FF +9.0 ps, shift setup +6,131.9 ps, hold +9.0 ps), boundary timing of every tile pin, the timing models in 20 port groups, latency 94 cycles, fanout, stage balance 36.1 ps, outline and pins (with the bounding-box item), clock slew at every clock pin at SS, TT and FF in both modes.
 - The hand-off views of a second clean clone of the same commit, whose constraints read back within 1 ps at both levels (tile hold at FF 0.92 ps harsher than the project's constraints, the rest within 0.01 ps), with their sums in [doc/release.rst](doc/release.rst). The Integration notes give the figures of `release-2`.
 
+After the release, the scan flop swap and its check, which the two levels' scan stages repeated, moved into one shared script, `flow/common/scan.tcl`. Its check is seen to fail on a tile whose flops are not swapped (`make scan-form-bad`, part of `make ci`). Rebuilt from it, both levels gave the final DEF files, netlists, timing views, abstract and SPEF of `release-2` byte for byte, so the figures above stand for the current commit too.
+
 Open:
 
 - `signoff/pending` holds three rows of the project's own, none of them a sign-off check: the synthesis cell aims of release 1.1 (tile 24,130 against 23,000, top 21,450 against 18,500, `runs/register-polarity-1.rst`) and the top's hold buffers (2,595 against 2,400). 1,657 of the hold buffers stand behind input ports, which must meet hold against the flat reference of the hand-off constraints. Early clock taps for their registers cut the buffers to 2,068 but broke sign-off's port skew at SS (`runs/top-route-9.rst`).
@@ -60,7 +62,6 @@ Open:
 - Five mutants survive that no port can show under Interface's rules; their reasons are in [tb/README.rst](tb/README.rst) (Surviving mutants).
 - The top's abstract obstructs M8, M9 and the pad layer over the whole L, so the chip's bumps over the macro must be placed by the feed points of the bump plan (Supply feed in the Integration notes).
 - Over each memory only the middle stack of three on each strap has a cut between M5 and M6, and the lowest strap pair has no M8 above it (design review D10). The capture memories stay behind their clock gate, with 362 hold buffers at their inputs (D13).
-- The scan flop swap scripts of the two levels (`flow/tile/scan.tcl`, `flow/top/scan.tcl`) repeat each other.
 
 ## Power at the workload
 

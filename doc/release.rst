@@ -41,6 +41,8 @@ Hand-off views of release 1.1
     62bb8be7fb427a465d4020c11c145e497c4b26da6640e329c6735493e88e42f1  dpd_top.func.sdc
     4b50279c3101553b0289a1997efedb236855299028037141c56ba3c83f8097e8  dpd_top.shift.sdc
 
+The sum of ``dpd_top.gds`` holds for the file of that build only. Up to the release the top's GDS was written with the time of writing in the header of the library and of each of its 436 structures, so another build of the same commit gives the same layout under other dates and another sum; the GDS of release 1.0 has the same fault. Since the release the top's GDS is written without time stamps, as the tile's always was. After that change and the shared scan script, both levels were rebuilt in a used build folder and ``make handoff-views`` wrote the other 15 views with the sums above, byte for byte, and ``dpd_top.gds`` with the sum ``6988604f0c648c1546e78ebb0c420114fb593616edf04bfb44af90b5d503d7d5``, whose records differ from those of the hand-off file above only in those 437 dates.
+
 Open in release 1.1
 ~~~~~~~~~~~~~~~~~~~
 

@@ -68,5 +68,9 @@ via_layer = top_layout.find_layer(db.LayerInfo(21, 0))
 if via_layer is None or top.begin_shapes_rec(via_layer).at_end():
     sys.exit("gds: the layout has no V1 shapes, so the vias were lost")
 
-top_layout.write(args.out)
+# write the stream without time stamps, so that the same layout gives the
+# same file and the hand-off sums repeat
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+top_layout.write(args.out, save_options)
 print(f"gds: wrote {args.out} with {sum(1 for _ in top.each_inst())} instances in {args.top}")

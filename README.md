@@ -52,6 +52,8 @@ Closed in release 1.1 (run `release-2`, commit `31935af`, `runs/release-2.rst`):
 
 After the release, the scan flop swap and its check, which the two levels' scan stages repeated, moved into one shared script, `flow/common/scan.tcl`. Its check is seen to fail on a tile whose flops are not swapped (`make scan-form-bad`, part of `make ci`). Rebuilt from it, both levels gave the final DEF files, netlists, timing views, abstract and SPEF of `release-2` byte for byte, so the figures above stand for the current commit too.
 
+The top's GDS of both releases was written with the time of writing in its structure headers, so its hand-off checksum holds only for the build that [doc/release.rst](doc/release.rst) names; the layout in it repeats. Since release 1.1 the top's GDS is written without time stamps, as the tile's is, and every hand-off view repeats byte for byte.
+
 Open:
 
 - `signoff/pending` holds three rows of the project's own, none of them a sign-off check: the synthesis cell aims of release 1.1 (tile 24,130 against 23,000, top 21,450 against 18,500, `runs/register-polarity-1.rst`) and the top's hold buffers (2,595 against 2,400). 1,657 of the hold buffers stand behind input ports, which must meet hold against the flat reference of the hand-off constraints. Early clock taps for their registers cut the buffers to 2,068 but broke sign-off's port skew at SS (`runs/top-route-9.rst`).

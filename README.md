@@ -50,9 +50,9 @@ Closed in release 1.1 (run `release-2`, commit `31935af`, `runs/release-2.rst`):
 - The own checks on the final layouts: scan shift through all 7 chains, four-state reset, flat timing (func setup at SS +17.9 ps, hold at FF +9.0 ps, shift setup +6,131.9 ps, hold +9.0 ps), boundary timing of every tile pin, the timing models in 20 port groups, latency 94 cycles, fanout, stage balance 36.1 ps, outline and pins (with the bounding-box item), clock slew at every clock pin at SS, TT and FF in both modes.
 - The hand-off views of a second clean clone of the same commit, whose constraints read back within 1 ps at both levels (tile hold at FF 0.92 ps harsher than the project's constraints, the rest within 0.01 ps), with their sums in [doc/release.rst](doc/release.rst). The Integration notes give the figures of `release-2`.
 
-After the release, the scan flop swap and its check, which the two levels' scan stages repeated, moved into one shared script, `flow/common/scan.tcl`. Its check is seen to fail on a tile whose flops are not swapped (`make scan-form-bad`, part of `make ci`). Rebuilt from it, both levels gave the final DEF files, netlists, timing views, abstract and SPEF of `release-2` byte for byte, so the figures above stand for the current commit too.
+After release 1.1, the scan flop swap and its check, which the two levels' scan stages repeated, moved into one shared script, `flow/common/scan.tcl`. Its check is seen to fail on a tile whose flops are not swapped (`make scan-form-bad`, part of `make ci`). Rebuilt from it, both levels gave the final DEF files, netlists, timing views, abstract and SPEF of `release-2` byte for byte. The figures above are those that sign-off gave at `31935af`; the current commit builds the same layouts, and sign-off was not run on it again.
 
-The top's GDS of both releases was written with the time of writing in its structure headers, so its hand-off checksum holds only for the build that [doc/release.rst](doc/release.rst) names; the layout in it repeats. Since release 1.1 the top's GDS is written without time stamps, as the tile's is, and every hand-off view repeats byte for byte.
+The top's GDS of both releases was written with the time of writing in its structure headers, so its hand-off checksum holds only for the build that [doc/release.rst](doc/release.rst) names; the layout in it repeats. After release 1.1 the top's GDS is written without time stamps, as the tile's is, and every hand-off view repeats byte for byte (commits `551b243` and `0931989`).
 
 Open:
 

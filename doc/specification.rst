@@ -241,11 +241,41 @@ The handshake has one hazard that the reset flag must cover. The toggle that a r
 Clock gating
 ------------
 
-Clock gates (``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper) gate the lanes, the window and the input staging of each tile, and the capture unit. Their test enable is ``scan_en``, which lets the gated registers shift in scan.
+Clock gates (``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper) gate the lanes, the window and the input staging of each tile, and in the top the registers that hold their value in most cycles of the workload. Every gate's test enable is ``scan_en``, so the gated registers shift and capture in scan like the rest.
 
 The lane gate opens in the cycle before the staging copy (t-1) and stays open until the last result row of the block has left the tile (t+43). A gate that closed as soon as the block's last word had issued would freeze the last block of a burst, or a lone sample, in the lane pipeline.
 
-The functional gates are forced open while the reset is asserted, because a closed gate would keep the synchronous reset from reaching the lanes. The reset registers themselves are clocked ungated.
+Every functional gate is forced open while the reset of its unit is asserted, because a closed gate would keep the synchronous reset from reaching its registers. The reset registers themselves are clocked ungated.
+
+The top's gates are instantiated in the RTL, not inferred by synthesis. An instance carries ``scan_en`` and the reset term in its enable, where an inferred gate would need both wired in after synthesis, and each gated group has a name in the RTL that the equivalence and register checks can follow. A register behind a gate keeps the load condition that it had, and the enable of its gate is that condition, or a wider one, or the reset. The gate therefore stops the clock only in cycles in which the register would hold, and every register takes the values that it took without the gate. Two groups get a load condition that they did not have: the result register of each antenna loads only with the tile's ``rs_valid``, the only cycles in which the FIFO takes it, and the output data register loads only while its antenna releases or shows ``out_valid``, since it holds zero otherwise.
+
+==============  ================================================  =====  =====  ==============================================
+Unit            Registers behind one gate                         Bits   Gates  Enable, with the unit's reset
+==============  ================================================  =====  =====  ==============================================
+Output stage    the five FIFO entries of one antenna              1,440  8      push or pop of that FIFO
+Output stage    the result register of one antenna                256    8      ``rs_valid`` of that antenna
+Output stage    the output data register of one antenna           256    8      ``release_copy`` or ``out_valid`` of that
+                                                                                antenna, or ``early_rst_n`` low
+Register file   one table word of one set (a layer entry, a half  1,056  56     the ring write of that word
+                of the own taps, the neighbour taps)
+Register file   the request fields, and each data copy            185    5      the request strobe
+Register file   the table under check, the own response, the      242    6      the state or commit that loads them
+                weight post, each half of the weight low word,
+                ``CONTROL`` with the weight address
+Input stage     the write data of one input buffer                256    2      ``take``
+Feeder          one entry of the group queue                      160    8      ``take`` at that entry
+Capture unit    the capture logic                                 (as    1      armed, reading or busy
+                                                                  before)
+Capture unit    the clock pin of one capture memory               1      2      as the capture logic's gate
+==============  ================================================  =====  =====  ==============================================
+
+A gate serves at least 16 register bits. A gate's clock pin and the branch behind it cost about as much as two or three ungated registers, so a group of 16 that holds in most cycles saves several times its gate, and the smallest table word (a half of the own taps) is 16 bits. The sequencer's tables and controls, the weight fetch's read registers and the input stage's pin, read and line registers load in every cycle, or in most, and stay ungated. The ring node runs on ``ring_clk`` at an eighth of the rate and stays ungated too.
+
+The weight banks are read in every block cycle and the input buffers in 7 of each 8 cycles, so gating their clocks would save little at the workload. The enabled cycles of each memory in the workload run are given in ``runs/clock-gating-1.rst``.
+
+Each gate is placed at the centre of the registers that it serves, after global placement and before the clock tree is built. The tree builder balances the branch behind each gate against the rest of the tree, with the gate's own delay counted, so the gated registers are clocked at the registers' mean arrival like the ungated ones, and gating costs neither hold buffers nor setup between gated and ungated registers. Because a gate stands at the head of its branch, it is clocked earlier than its registers by the branch's delay, and its enable has that much less of the period. The enables come from registers through a few gates of logic.
+
+Each capture memory has a gate of its own, with the enable of the capture logic's gate. It is placed at the memory's clock pin, and the flow hangs the gate's clock input on the tree as it hangs a memory's clock pin (Clock trees), so the memory is clocked ahead of the registers and still stops with the capture logic. In release 1.1 the memories stood behind the capture logic's gate, placed about 200 um away, were clocked 74 and 88 ps after the registers' mean at FF and took 362 hold buffers at their inputs.
 
 Scan
 ----
@@ -276,7 +306,7 @@ Every clock path of both levels is limited to a transition of 75 ps in both mode
 
 The tile's tree builder aims its leaves at 80% of the limit. The top aims its leaves at 60 ps and then sizes up every tree buffer whose loads read more than 65 ps (a leaf) or 50 ps (a trunk) on the placed estimate, because routed trunk wires read up to 1.4 times slower than estimated (95 ps routed against 67 ps in run ``top-route-8``). The ECO stage sizes up once more any buffer whose loads read over 70 ps on the extraction.
 
-The memories are clocked ahead of the registers. A fakeram input needs 50 ps of hold in its view and sign-off adds 8 ps of hold uncertainty, while a register's clock to output at FF, with its wire, gives 15 to 30 ps. Clocked with the registers, as in run ``top-route-8``, the memory inputs took 1,559 of the top's 6,521 hold buffers. Each memory is therefore clocked at least 50 ps before the registers' mean arrival at FF, and at most 15 ps beyond that. Its branch starts with a buffer on the net above the leaf nearest its clock pin, has a repeater at least every 40 um on the way to the pin, and climbs the registers' tree one buffer at a time until it arrives that early. Where a step lands more than 15 ps too early, buffers are added at the end of the branch, because the registers behind the memory's outputs would otherwise need hold buffers for the surplus (875 of them in run ``release-1``). The lead costs the paths into the memories about 1.5 times as much at SS, where the tree's buffers are slower. The two capture memories stay behind the capture unit's clock gate and are clocked after the mean, so their inputs keep their hold buffers.
+The memories are clocked ahead of the registers. A fakeram input needs 50 ps of hold in its view and sign-off adds 8 ps of hold uncertainty, while a register's clock to output at FF, with its wire, gives 15 to 30 ps. Clocked with the registers, as in run ``top-route-8``, the memory inputs took 1,559 of the top's 6,521 hold buffers. Each memory is therefore clocked at least 50 ps before the registers' mean arrival at FF, and at most 15 ps beyond that. Its branch starts with a buffer on the net above the leaf nearest its clock pin, has a repeater at least every 40 um on the way to the pin, and climbs the registers' tree one buffer at a time until it arrives that early. Where a step lands more than 15 ps too early, buffers are added at the end of the branch, because the registers behind the memory's outputs would otherwise need hold buffers for the surplus (875 of them in run ``release-1``). The lead costs the paths into the memories about 1.5 times as much at SS, where the tree's buffers are slower. Each capture memory is clocked the same way through a gate of its own (Clock gating).
 
 The port budgets count from the mean clock arrival at the registers, so a minimum input delay of 0 ps meets a register clocked after the mean with no common clock path to credit. In run ``release-1`` the registers behind ``in_valid`` and ``in_data`` hung at the end of the tree's slowest branch, about 30 ps after the mean, and took 1,753 hold buffers. Moving them onto early taps of the tree, 10 to 30 ps ahead of the mean at FF, took the buffers behind the input ports down to a few hundred, but the lead grows about 1.7 times at SS, and sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean at every corner, reading their early arrival against the late mean. With taps 20 to 30 ps ahead at FF the registers stood up to 68 ps ahead at SS, and with the branches held within 18 ps of the mean on the placed estimate still 61 ps. The taps are therefore off (``port_register_taps`` in ``flow/top/config.tcl``), and the input ports' hold is repaired on the routed database.
 

@@ -214,3 +214,88 @@ Before the smaller outline of release 1.1 was laid out for sign-off, the new flo
      - low
      - Open. The capture memories stay behind their clock gate. In runs ``top-route-9`` and ``release-2`` all 362 hold buffers at memory inputs stand at theirs (214 and 148), and the banks and input buffers need none.
      - ``make hold-buffers-top`` (``runs/top-route-9.rst``, ``runs/release-2.rst``)
+
+Fifth review
+------------
+
+Before the top's clock gates of release 1.2 were added to the RTL, the gating plan (Specification, Clock gating and Clock trees) was reviewed against the requirements by working concrete cases through it: a synchronous reset with every enable low, a ring write in the cycle in which a block copies the selected set, a capture armed and disarmed in mid-traffic, the first access after each reset ends, scan shift and capture through every gate, the reset of one domain alone, and the clock arrival and hold of the registers behind each gate at FF. The reviewers read only the requirements and the plan. Each row gives the case, the outcome in this design and the test or run that shows it. Findings that concern the handshake, the weight post and the capture protocol of release 1.1, which this change leaves as they were, are answered by Interface and by the bench runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome in this design
+     - Covered by
+   * - D14
+     - A compute reset with every functional enable low. The plan forced every gate open "with the unit's reset" without naming the signal, so a gate's reset term could come from another leaf of the reset tree than the reset of its registers, and the plan gave a reset term to groups that have no reset.
+     - low
+     - Plan changed. A gate whose registers reset takes its reset term from the same reset register, and a gate of registers without a reset has none. Every register behind a gate keeps its load condition, so an edge that a gate passes early or late loads what the register held.
+     - ``resets``, the four-state reset, ``make gate-check``
+   * - D15
+     - The output data register is cleared through its data by ``early_rst_n`` while its gate opens on a leaf of the output stage, three cycles later, so at reset entry the port might show data with ``out_valid`` low.
+     - medium
+     - Holds. ``early_rst_n`` is the compute synchronizer's output, and ``out_valid`` and the data take it directly. Data is nonzero only in the cycle after a release, when ``out_valid`` is high and the gate open, so the first reset edge clears both. The leaf only opens the gate through the reset, so the register is zero when the reset ends.
+     - ``resets``, ``make trace-compare``, ``make gate-check``
+   * - D16
+     - A register behind a gate must load in a cycle in which the plan's enable is low: the capture logic's gate might close one cycle before its registers' last load, and a FIFO entry shifts on a pop as well as on a push.
+     - high
+     - Checked by simulation. ``make gate-check`` runs every bench case with the top's gates and again with each gate made a pass-through, and compares every register of the top's units at every edge. A gate whose enable misses a load shows as a difference (``make gate-check-bad`` drops the pop from the FIFO gate).
+     - ``make gate-check``, ``make gate-check-bad``
+   * - D17
+     - A ring write to a table word in the cycle in which a block copies the selected set, and a weight post against a switch of the selected set.
+     - high
+     - Holds, unchanged from release 1.1. A write to a set that the feeder, the sequencer or ``CONTROL`` holds is refused, ``CONTROL`` is answered busy while the post buffer holds a word of the new set, and the table words keep their load condition behind their gates.
+     - ``sets``, ``workload``, ``make gate-check``
+   * - D18
+     - A capture armed and disarmed in mid-traffic, with each capture memory behind a gate of its own.
+     - medium
+     - Holds. The memory gates have exactly the enable of the capture logic's gate, which clocked the memories in release 1.1, so the memories see the same edges. The capture protocol is that of Interface (Capture registers).
+     - ``capture``, ``make trace-compare``, ``make gate-check``
+   * - D19
+     - The first access after each reset ends: the first ring write to a table word, the first group into the feeder queue and the input buffer, the first row into an output FIFO and the first release.
+     - medium
+     - Holds. Each enable comes from registers that the reset has set, and the request fields load one edge after the strobe as before. The first accepted cycle of each port after a reset is given in Interface (Resets).
+     - ``resets``, ``make trace-compare``
+   * - D20
+     - A reset of one domain alone: the ring reset with traffic running, and the compute reset in the middle of a ring read, where a response register cleared under a sent toggle would return zero data.
+     - high
+     - Holds. The handshake is that of release 1.1, and the register file's own response, the request fields and the data copies have no reset, so their gates have no reset term and they keep their data through a compute reset.
+     - ``resets``, ``ring``
+   * - D21
+     - Scan shift and capture through every gate. The plan said that gated registers capture like the rest, but in the capture cycle a gated register loads only with its functional enable, and the memories are written with shift data. ``scan_en`` is held constant in both modes, so its change around a capture cycle is not timed.
+     - low
+     - Plan changed in its wording. Every gate's test enable is ``scan_en``, so every gate is open in shift. The two modes of the specification hold ``scan_en`` constant, and no capture mode is timed. This stays as in release 1.1.
+     - scan shift through every chain, sign-off's ``scan`` and ``gatesim``
+   * - D22
+     - A memory branch hung from the leaf nearest the memory could start behind a gate, for example the gated write data beside an input buffer, and the memory would clock only on ``take``.
+     - high
+     - Holds. The flow walks from the ungated clock net through buffers and inverters only, and climbs only nets that buffers drive, so no branch starts behind a gate. The source net of each memory is listed in ``memory_clocks.txt`` of the clock tree stage.
+     - ``memory_clocks.txt``, sign-off's ``gatesim`` on the final netlist
+   * - D23
+     - The capture memories' gates add their delay to the memories' clock, and the plan did not say whether the 50 ps lead counts it, or how a gate is balanced when it stands far from the tree.
+     - medium
+     - Plan changed. The lead is timed at the memory's clock pin, through its gate, which is sized to x4. A memory that no net brings to its lead hangs from the net with the earliest arrival, and its inputs take hold buffers for the rest.
+     - ``memory_clocks.txt``, ``make hold-buffers-top``
+   * - D24
+     - The gated branches are balanced to the registers' mean only as well as the tree builder knows the gates' delay, and an x1 gate cannot drive a branch of 180 registers at the clock-path limit. Late gated registers cost hold buffers at their inputs.
+     - medium
+     - Plan changed. The tree builder buffers the branch behind each gate, and a gate whose registers arrive more than 4 ps after the mean at FF is sized up. Each gate's registers against the mean at SS and FF are in ``gates.txt``.
+     - ``gates.txt``, clock slew at every clock pin, ``make hold-buffers-top``
+   * - D25
+     - A gate is clocked earlier than its registers by its branch, and some enables come from far: ``rs_valid`` from a tile port and ``take`` through logic behind the pin registers.
+     - medium
+     - Checked by timing. The gates' enables are timed as clock-gating setup checks in every timing run of the flow and of sign-off.
+     - sign-off's ``slack``, flat timing
+   * - D26
+     - The output data registers are port registers, and sign-off holds the registers on port paths within 47 ps of the mean at every corner; a gated branch that runs late could break it.
+     - medium
+     - Checked by sign-off's port skew at every corner and by the clock insertion table of the Integration notes.
+     - sign-off's ``clocks``, ``make notes``
+   * - D27
+     - The plan's reason for leaving the sequencer ungated was wrong: its running copy of the layer table loads only at a block start and at a layer change.
+     - low
+     - Plan changed. The running copy is gated by a block start or a layer change. The pending copy loads in every cycle and stays ungated.
+     - ``make gate-check``

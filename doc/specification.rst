@@ -241,41 +241,43 @@ The handshake has one hazard that the reset flag must cover. The toggle that a r
 Clock gating
 ------------
 
-Clock gates (``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper) gate the lanes, the window and the input staging of each tile, and in the top the registers that hold their value in most cycles of the workload. Every gate's test enable is ``scan_en``, so the gated registers shift and capture in scan like the rest.
+Clock gates (``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper) gate the lanes, the window and the input staging of each tile, and in the top the registers that hold their value in most cycles of the workload. Every gate's test enable is ``scan_en``, so every gate is open in scan shift. In the capture cycle of a scan test a gated register loads only where its functional enable is high, and the memories, whose clocks stay ungated or open in shift, are written with shift data.
 
 The lane gate opens in the cycle before the staging copy (t-1) and stays open until the last result row of the block has left the tile (t+43). A gate that closed as soon as the block's last word had issued would freeze the last block of a burst, or a lone sample, in the lane pipeline.
 
-Every functional gate is forced open while the reset of its unit is asserted, because a closed gate would keep the synchronous reset from reaching its registers. The reset registers themselves are clocked ungated.
+Every functional gate whose registers have a synchronous reset is forced open while that reset is asserted, by the reset register that resets them, because a closed gate would keep the reset from reaching its registers. A gate whose registers have no reset has no reset term. The reset registers themselves are clocked ungated.
 
-The top's gates are instantiated in the RTL, not inferred by synthesis. An instance carries ``scan_en`` and the reset term in its enable, where an inferred gate would need both wired in after synthesis, and each gated group has a name in the RTL that the equivalence and register checks can follow. A register behind a gate keeps the load condition that it had, and the enable of its gate is that condition, or a wider one, or the reset. The gate therefore stops the clock only in cycles in which the register would hold, and every register takes the values that it took without the gate. Two groups get a load condition that they did not have: the result register of each antenna loads only with the tile's ``rs_valid``, the only cycles in which the FIFO takes it, and the output data register loads only while its antenna releases or shows ``out_valid``, since it holds zero otherwise.
+The top's gates are instantiated in the RTL, not inferred by synthesis. An instance carries ``scan_en`` and the reset term in its enable, where an inferred gate would need both wired in after synthesis, and each gated group has a name in the RTL that the equivalence and register checks can follow. A register behind a gate keeps the load condition that it had, and the enable of its gate is that condition, or a wider one. The gate therefore stops the clock only in cycles in which the register would hold, and every register takes the values that it took without the gate. Two groups get a load condition that they did not have: the result register of each antenna loads only with the tile's ``rs_valid``, the only cycles in which the FIFO takes it, and the output data register loads only while its antenna releases or shows ``out_valid``, since it holds zero otherwise.
 
 ==============  ================================================  =====  =====  ==============================================
-Unit            Registers behind one gate                         Bits   Gates  Enable, with the unit's reset
+Unit            Registers behind one gate                         Bits   Gates  Enable
 ==============  ================================================  =====  =====  ==============================================
 Output stage    the five FIFO entries of one antenna              1,440  8      push or pop of that FIFO
 Output stage    the result register of one antenna                256    8      ``rs_valid`` of that antenna
 Output stage    the output data register of one antenna           256    8      ``release_copy`` or ``out_valid`` of that
-                                                                                antenna, or ``early_rst_n`` low
-Register file   one table word of one set (a layer entry, a half  1,056  56     the ring write of that word
+                                                                                antenna, or a reset leaf of the output stage
+Register file   one table word of one set (a layer entry, a half  1,056  56     the ring write of that word, or its reset
                 of the own taps, the neighbour taps)
 Register file   the request fields, and each data copy            185    5      the request strobe
 Register file   the table under check, the own response, the      242    6      the state or commit that loads them
                 weight post, each half of the weight low word,
-                ``CONTROL`` with the weight address
+                ``CONTROL`` with the weight address (the last
+                three with their reset)
 Input stage     the write data of one input buffer                256    2      ``take``
 Feeder          one entry of the group queue                      160    8      ``take`` at that entry
+Sequencer       the running copy of the layer table               84     1      block start or layer change
 Capture unit    the capture logic                                 (as    1      armed, reading or busy
                                                                   before)
 Capture unit    the clock pin of one capture memory               1      2      as the capture logic's gate
 ==============  ================================================  =====  =====  ==============================================
 
-A gate serves at least 16 register bits. A gate's clock pin and the branch behind it cost about as much as two or three ungated registers, so a group of 16 that holds in most cycles saves several times its gate, and the smallest table word (a half of the own taps) is 16 bits. The sequencer's tables and controls, the weight fetch's read registers and the input stage's pin, read and line registers load in every cycle, or in most, and stay ungated. The ring node runs on ``ring_clk`` at an eighth of the rate and stays ungated too.
+A gate serves at least 16 register bits. A gate's clock pin and the branch behind it cost about as much as two or three ungated registers, so a group of 16 that holds in most cycles saves several times its gate, and the smallest table word (a half of the own taps) is 16 bits. The sequencer's pending copy of the table, its controls, the weight fetch's read registers and the input stage's pin, read and line registers load in every cycle and stay ungated. The ring node runs on ``ring_clk`` at an eighth of the rate and stays ungated too.
 
 The weight banks are read in every block cycle and the input buffers in 7 of each 8 cycles, so gating their clocks would save little at the workload. The enabled cycles of each memory in the workload run are given in ``runs/clock-gating-1.rst``.
 
-Each gate is placed at the centre of the registers that it serves, after global placement and before the clock tree is built. The tree builder balances the branch behind each gate against the rest of the tree, with the gate's own delay counted, so the gated registers are clocked at the registers' mean arrival like the ungated ones, and gating costs neither hold buffers nor setup between gated and ungated registers. Because a gate stands at the head of its branch, it is clocked earlier than its registers by the branch's delay, and its enable has that much less of the period. The enables come from registers through a few gates of logic.
+Each gate is placed at the centre of the registers that it serves, after global placement and before the clock tree is built. The tree builder balances the branch behind each gate against the rest of the tree, with the gate's own delay counted, so the gated registers are clocked at the registers' mean arrival like the ungated ones, and gating costs neither hold buffers nor setup between gated and ungated registers. An x1 gate that drives a branch of 20 or more registers is slower than the tree builder expects, so after the tree is built each gate whose registers arrive more than 4 ps after the registers' mean at FF is sized up, one size a round up to x4. ``gates.txt`` of the clock tree stage gives each gate's registers against the mean at SS and FF. Because a gate stands at the head of its branch, it is clocked earlier than its registers by the branch's delay, and its enable has that much less of the period. The enables come from registers through a few gates of logic.
 
-Each capture memory has a gate of its own, with the enable of the capture logic's gate. It is placed at the memory's clock pin, and the flow hangs the gate's clock input on the tree as it hangs a memory's clock pin (Clock trees), so the memory is clocked ahead of the registers and still stops with the capture logic. In release 1.1 the memories stood behind the capture logic's gate, placed about 200 um away, were clocked 74 and 88 ps after the registers' mean at FF and took 362 hold buffers at their inputs.
+Each capture memory has a gate of its own, with the enable of the capture logic's gate, so it sees exactly the clock edges that it saw behind that gate. The gate is placed at the memory's clock pin and sized to x4, since the memory's clock pin loads it with 25 fF. The flow hangs the gate's clock input on the tree as it hangs a memory's clock pin (Clock trees), climbing only the buffers of the ungated tree, and times the lead at the memory's own clock pin, through the gate. Where no net of the tree brings a memory to its lead, it is hung from the net that gives the earliest arrival. In release 1.1 the memories stood behind the capture logic's gate, placed about 200 um away, were clocked 74 and 88 ps after the registers' mean at FF and took 362 hold buffers at their inputs.
 
 Scan
 ----

@@ -5,6 +5,7 @@ module capture_memory
 (
   input  logic                                  clk,
   input  logic                                  gated_clk,
+  input  logic                                  memory_clk,
   input  logic                                  rst_n,
   input  logic                                  store_valid,
   input  logic [ANTENNAS*2*SAMPLE_BITS-1:0]     store_group,
@@ -92,7 +93,7 @@ module capture_memory
   end
 
   sram_2048x39 u_sram (
-    .clk        (gated_clk),
+    .clk        (memory_clk),
     .enable     (port_enable),
     .write      (port_write),
     .address    (port_address),

@@ -261,6 +261,25 @@ module capture_unit
     .gated_clk   (gated_clk)
   );
 
+  // Each memory has a gate of its own beside its clock pin, so that its
+  // clock can be taken from the tree ahead of the registers.
+  logic input_memory_clk;
+  logic output_memory_clk;
+
+  clock_gate u_input_memory_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (input_memory_clk)
+  );
+
+  clock_gate u_output_memory_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_memory_clk)
+  );
+
   // Decode both bit indices through two 3-to-8 stages before the mask
   // register, so that no field register drives the whole 39-bit decode.
   logic [7:0] high_a, low_a, high_b, low_b;
@@ -286,6 +305,7 @@ module capture_unit
   capture_memory u_input_memory (
     .clk            (clk),
     .gated_clk      (gated_clk),
+    .memory_clk     (input_memory_clk),
     .rst_n          (local_rst_n[2]),
     .store_valid    (store_input),
     .store_group    (taken_data),
@@ -301,6 +321,7 @@ module capture_unit
   capture_memory u_output_memory (
     .clk            (clk),
     .gated_clk      (gated_clk),
+    .memory_clk     (output_memory_clk),
     .rst_n          (local_rst_n[2]),
     .store_valid    (store_output),
     .store_group    (released_data),

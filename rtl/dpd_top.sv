@@ -165,6 +165,7 @@ module dpd_top
   input_stage u_input_stage (
     .clk            (clk),
     .rst_n          (unit_rst_n[UNIT_INPUT]),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_data        (in_data),
     .take           (take),
@@ -186,6 +187,7 @@ module dpd_top
   feeder u_feeder (
     .clk          (clk),
     .rst_n        (unit_rst_n[UNIT_FEEDER]),
+    .scan_en      (scan_en),
     .take         (take),
     .take_address (take_address),
     .take_young   (take_young),
@@ -210,6 +212,7 @@ module dpd_top
   sequencer u_sequencer (
     .clk          (clk),
     .rst_n        (unit_rst_n[UNIT_SEQUENCER]),
+    .scan_en      (scan_en),
     .block_ready  (block_ready),
     .block_set    (block_set),
     .block_rows   (block_rows),
@@ -251,6 +254,7 @@ module dpd_top
   output_stage u_output_stage (
     .clk            (clk),
     .rst_n          (unit_rst_n[UNIT_OUTPUT]),
+    .scan_en        (scan_en),
     .early_rst_n    (compute_rst_n),
     .taken_valid    (taken_valid),
     .result_start   (result_start),
@@ -268,6 +272,7 @@ module dpd_top
   register_file u_register_file (
     .clk             (clk),
     .rst_n           (unit_rst_n[UNIT_REGISTERS]),
+    .scan_en         (scan_en),
     .cfg_req_valid   (cfg_req_valid),
     .cfg_req_write   (cfg_req_write),
     .cfg_req_address (cfg_req_address),

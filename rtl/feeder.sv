@@ -5,6 +5,7 @@ module feeder
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   input  logic                              take,
   input  logic [7:0]                        take_address,
@@ -134,13 +135,28 @@ module feeder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      entry_address[tail] <= take_address;
-      entry_young[tail] <= take_young;
-      entry_set[tail] <= selected_set;
-      entry_stamp[tail] <= now;
-      entry_first[tail] <= new_first;
+  // gate each record, which loads only when a group is taken into it
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_take;
+    logic entry_clk;
+
+    assign entry_take = take && tail == 3'(i);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_take),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_take) begin
+        entry_address[i] <= take_address;
+        entry_young[i] <= take_young;
+        entry_set[i] <= selected_set;
+        entry_stamp[i] <= now;
+        entry_first[i] <= new_first;
+      end
     end
   end
 

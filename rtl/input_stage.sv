@@ -5,6 +5,7 @@ module input_stage
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic [ANTENNAS-1:0]     in_valid,
   input  logic [ANTENNAS*32-1:0]  in_data,
@@ -141,9 +142,21 @@ module input_stage
     port_address <= take ? write_pointer : read_address;
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      write_data <= data_q;
+  // gate the write data of each buffer half
+  for (genvar h = 0; h < 2; h++) begin : g_write
+    logic write_clk;
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      if (take) begin
+        write_data[h*HALF_BITS +: HALF_BITS] <= data_q[h*HALF_BITS +: HALF_BITS];
+      end
     end
   end
 

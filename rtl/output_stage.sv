@@ -6,6 +6,7 @@ module output_stage
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          early_rst_n,
+  input  logic                          scan_en,
 
   input  logic                          taken_valid,
   input  logic                          result_start,
@@ -39,10 +40,10 @@ module output_stage
   localparam int FIFO_DEPTH = 5;
   localparam int DELAY_LEAVES = (DELAY_STAGES + 23) / 24;
 
-  logic [DELAY_LEAVES+4:0] leaf_rst_n;
+  logic [DELAY_LEAVES+5:0] leaf_rst_n;
 
   dpd_top_reset_fanout #(
-    .LEAVES (DELAY_LEAVES + 5)
+    .LEAVES (DELAY_LEAVES + 6)
   ) u_reset_fanout (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -51,6 +52,7 @@ module output_stage
 
   localparam int CONTROL_LEAF = DELAY_LEAVES;
   localparam int FIFO_LEAF = DELAY_LEAVES + 1;
+  localparam int OUTPUT_GATE_LEAF = DELAY_LEAVES + 5;
 
   // result registers
   logic [ANTENNAS-1:0] result_valid;
@@ -64,8 +66,23 @@ module output_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    result_iq <= rs_iq;
+  // A row is read from its result register only in the cycle after its
+  // valid, so each antenna's register loads with its valid alone.
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_result
+    logic result_clk;
+
+    clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (rs_valid[a]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      if (rs_valid[a]) begin
+        result_iq[a] <= rs_iq[a];
+      end
+    end
   end
 
   // Tag of each arriving row. Blocks start at least 32 cycles apart, so at
@@ -171,6 +188,7 @@ module output_stage
     ) u_fifo (
       .clk       (clk),
       .rst_n     (leaf_rst_n[FIFO_LEAF + a / 2]),
+      .scan_en   (scan_en),
       .push      (result_valid[a]),
       .push_data ({row_tag, result_iq[a]}),
       .pop       (pop),
@@ -182,6 +200,20 @@ module output_stage
     // directly and no output leaves after the first edge of a reset.
     always_ff @(posedge clk) begin
       out_valid[a] <= release_copy[a] && early_rst_n;
+    end
+
+    // The data is zero in every cycle without out_valid, so its clock runs
+    // only for a release and the cycle after it, and in reset.
+    logic data_clk;
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (release_copy[a] || out_valid[a] || !leaf_rst_n[OUTPUT_GATE_LEAF]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
       out_data[a*32 +: 32] <= release_copy[a] && hit[a] && early_rst_n ? head[31:0] : '0;
     end
   end

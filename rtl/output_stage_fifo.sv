@@ -8,6 +8,7 @@ module output_stage_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -39,7 +40,17 @@ module output_stage_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate the entries, which load only on a push or a pop
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (push || pop),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (write_here[i]) begin
         entry[i] <= push_data;

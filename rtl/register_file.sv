@@ -5,6 +5,7 @@ module register_file
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   input  logic                              cfg_req_valid,
   input  logic                              cfg_req_write,
@@ -145,8 +146,16 @@ module register_file
   logic [2:0] request_offset;
   logic [31:0] request_data;
   (* keep *) logic [DATA_COPIES-1:0][31:0] data_copy;
+  logic request_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (strobe),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (strobe) begin
       request_write <= cfg_req_write;
       named[NAMED_ID] <= cfg_req_address == ADDRESS_ID;
@@ -163,7 +172,23 @@ module register_file
       request_set <= cfg_req_address[5:3];
       request_offset <= cfg_req_address[2:0];
       request_data <= cfg_req_data;
-      data_copy <= {DATA_COPIES{cfg_req_data}};
+    end
+  end
+
+  for (genvar c = 0; c < DATA_COPIES; c++) begin : g_copy
+    logic copy_clk;
+
+    clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (strobe),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      if (strobe) begin
+        data_copy[c] <= cfg_req_data;
+      end
     end
   end
 
@@ -200,7 +225,16 @@ module register_file
   logic check_valid;
   logic table_valid;
 
-  always_ff @(posedge clk) begin
+  logic check_clk;
+
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (state == CHECK_LOAD),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
     if (state == CHECK_LOAD) begin
       for (int l = 0; l < LAYERS; l++) begin
         check_table[l] <= layer[request_data[2:0]][l];
@@ -350,7 +384,16 @@ module register_file
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (state == DECIDE),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (state == DECIDE) begin
       own_status <= status;
       own_data <= read_data;
@@ -373,7 +416,16 @@ module register_file
   end
 
   // register writes
-  always_ff @(posedge clk) begin
+  logic control_clk;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (commit || !leaf_rst_n[OTHER_LEAF + 1]),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!leaf_rst_n[OTHER_LEAF + 1]) begin
       selected <= '0;
       selected_copy <= '0;
@@ -393,7 +445,16 @@ module register_file
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_weight_low
-    always_ff @(posedge clk) begin
+    logic low_clk;
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      ((commit && named[NAMED_WEIGHT_LOW]) || !leaf_rst_n[OTHER_LEAF + 2 + h]),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
       if (!leaf_rst_n[OTHER_LEAF + 2 + h]) begin
         weight_low[h*16 +: 16] <= '0;
       end else if (commit && named[NAMED_WEIGHT_LOW]) begin
@@ -408,7 +469,16 @@ module register_file
     assign set_write = commit && named[NAMED_SET] && set_hit[s];
 
     for (genvar l = 0; l < LAYERS; l++) begin : g_layer
-      always_ff @(posedge clk) begin
+      logic layer_clk;
+
+      clock_gate u_layer_gate (
+        .clk         (clk),
+        .enable      ((set_write && request_offset == 3'(l)) || !leaf_rst_n[s * 7 + l]),
+        .test_enable (scan_en),
+        .gated_clk   (layer_clk)
+      );
+
+      always_ff @(posedge layer_clk) begin
         if (!leaf_rst_n[s * 7 + l]) begin
           layer[s][l] <= '0;
         end else if (set_write && request_offset == 3'(l)) begin
@@ -418,7 +488,16 @@ module register_file
     end
 
     for (genvar h = 0; h < 2; h++) begin : g_own
-      always_ff @(posedge clk) begin
+      logic own_clk;
+
+      clock_gate u_own_gate (
+        .clk         (clk),
+        .enable      ((set_write && request_offset == 3'd4) || !leaf_rst_n[s * 7 + 4 + h]),
+        .test_enable (scan_en),
+        .gated_clk   (own_clk)
+      );
+
+      always_ff @(posedge own_clk) begin
         if (!leaf_rst_n[s * 7 + 4 + h]) begin
           taps_own[s][h*16 +: 16] <= '0;
         end else if (set_write && request_offset == 3'd4) begin
@@ -427,7 +506,16 @@ module register_file
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic neighbour_clk;
+
+    clock_gate u_neighbour_gate (
+      .clk         (clk),
+      .enable      ((set_write && request_offset == 3'd5) || !leaf_rst_n[s * 7 + 6]),
+      .test_enable (scan_en),
+      .gated_clk   (neighbour_clk)
+    );
+
+    always_ff @(posedge neighbour_clk) begin
       if (!leaf_rst_n[s * 7 + 6]) begin
         taps_neighbour[s] <= '0;
       end else if (set_write && request_offset == 3'd5) begin
@@ -446,7 +534,16 @@ module register_file
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic post_clk;
+
+  clock_gate u_post_gate (
+    .clk         (clk),
+    .enable      (commit && named[NAMED_WEIGHT_HIGH]),
+    .test_enable (scan_en),
+    .gated_clk   (post_clk)
+  );
+
+  always_ff @(posedge post_clk) begin
     if (commit && named[NAMED_WEIGHT_HIGH]) begin
       post_tile <= weight_address[10:8];
       post_address <= weight_address[7:0];

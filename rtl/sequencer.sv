@@ -5,6 +5,7 @@ module sequencer
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   input  logic                               block_ready,
   input  logic [2:0]                         block_set,
@@ -161,7 +162,16 @@ module sequencer
   assign round_last = walk_round == rounds_of(run_table[0]) - 4'd1;
   assign layer_done = walk_active && term_last && round_last;
 
-  always_ff @(posedge clk) begin
+  logic table_clk;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (block_start || layer_done),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (block_start) begin
       run_table <= pending_table;
     end else if (layer_done) begin

@@ -17,12 +17,13 @@ PNR_HOOKS = tools/pnr_hooks.tcl
 SIMULATOR = poppy sim
 SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null)
 BENCH = python3 tools/bench.py
+BENCH_RUN = tools/bench_run.sh
 
 # equivalence of a netlist to the RTL
 EQUIVALENCE = tools/equivalence.sh
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 
-export SYNTHESIS SYNTHESIS_SCRIPT LINT PNR PNR_HOOKS SIMULATOR BENCH EQUIVALENCE
+export SYNTHESIS SYNTHESIS_SCRIPT LINT PNR PNR_HOOKS SIMULATOR BENCH BENCH_RUN EQUIVALENCE
 
 # lint one level: $(1) top, $(2) models of kit cells, $(3) sources
 LINT_RTL = gatesyn lint --rules chip --top $(1) $(addprefix --ours ,$(2)) $(3)

@@ -30,6 +30,7 @@ run() {
 run main_4state --seed 1
 run rates_4state --seed 2 +rates
 run main_random --seed 3 --two-state=random:3 --two-state-module dpd_top
+run tables_4state --seed 4 +tables
 
 echo "poppy: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

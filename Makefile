@@ -46,6 +46,7 @@ CHECK_FLOORPLAN_ARGS = -exit -no_splash scripts/check_floorplan.tcl
 -include scripts/boundary.mk
 -include scripts/notes.mk
 -include scripts/models.mk
+-include scripts/trace.mk
 -include flow/handoff.mk
 
 all: $(ALL)
@@ -63,6 +64,16 @@ bench:
 	@echo "== bench of $(BENCH_DESIGN)"
 	@mkdir -p build/bench
 	$(BENCH) $(BENCH_DESIGN) $(wildcard tb/models/*.sv)
+
+# top unit bench, and its tables case on RTL whose layer gates miss the reset term
+.PHONY: top-unit top-unit-reset-bad
+top-unit:
+	@echo "== top unit bench"
+	JOBS=$(THREADS) tb/top_unit/run.sh
+
+top-unit-reset-bad:
+	@echo "== top unit tables case on a broken register file"
+	JOBS=$(THREADS) tb/top_unit/run.sh --reset-bad
 
 # register polarity after synthesis: $(1) mapped netlist, $(2) netlist, $(3) patterns of registers kept as written
 # Synthesis keeps each register's polarity on the kit's QN-only flip-flops,

@@ -10,6 +10,7 @@ module top_tb;
   localparam realtime CLK_PERIOD = 0.941ns;
   localparam realtime RING_PERIOD = 8ns;
   localparam int MAX_GROUPS = 16384;
+  localparam int RESET_CYCLES = 48;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -568,6 +569,83 @@ module top_tb;
     check_counters("end of rates");
   endtask
 
+  // table words of one set, non-zero and valid as a table
+  function automatic logic [20:0] table_layer(input int set, input int layer);
+    return {layer == LAYERS - 1, 1'((set + layer) % 2), 5'((5 * set + 7 * layer + 3) % 32),
+            4'((4 * set + layer) % 16), 4'd1, 6'(1 + (set + layer) % 6)};
+  endfunction
+
+  function automatic logic [31:0] table_own(input int set);
+    return {8'(22 + 25 * set), 8'(15 + 25 * set), 8'(8 + 25 * set), 8'(1 + 25 * set)};
+  endfunction
+
+  function automatic logic [31:0] table_neighbour(input int set);
+    return {16'd0, 8'(10 + set), 8'(200 - 3 * set)};
+  endfunction
+
+  task automatic write_tables(input int set);
+    for (int l = 0; l < LAYERS; l++) begin
+      expect_access(1'b1, 16'(16'h0100 + 8 * set + l), 32'(table_layer(set, l)), STATUS_OK,
+                    $sformatf("set %0d LAYER %0d write", set, l));
+    end
+    expect_access(1'b1, 16'(16'h0104 + 8 * set), table_own(set), STATUS_OK,
+                  $sformatf("set %0d TAPS_OWN write", set));
+    expect_access(1'b1, 16'(16'h0105 + 8 * set), table_neighbour(set), STATUS_OK,
+                  $sformatf("set %0d TAPS_NEIGHBOUR write", set));
+  endtask
+
+  task automatic read_tables(input int set, input bit cleared, input string when);
+    for (int l = 0; l < LAYERS; l++) begin
+      expect_read(16'(16'h0100 + 8 * set + l), cleared ? 32'd0 : 32'(table_layer(set, l)),
+                  $sformatf("set %0d LAYER %0d %s", set, l, when));
+    end
+    expect_read(16'(16'h0104 + 8 * set), cleared ? 32'd0 : table_own(set),
+                $sformatf("set %0d TAPS_OWN %s", set, when));
+    expect_read(16'(16'h0105 + 8 * set), cleared ? 32'd0 : table_neighbour(set),
+                $sformatf("set %0d TAPS_NEIGHBOUR %s", set, when));
+  endtask
+
+  // every table word of every set cleared by one compute reset of the minimum length
+  task automatic run_tables();
+
+    // fill sets 1 to 7, then set 0 once set 1 is selected
+    $display("tables written");
+    for (int s = 1; s < SETS; s++) begin
+      write_tables(s);
+    end
+    expect_access(1'b1, 16'h0001, 32'd1, STATUS_OK, "select set 1");
+    repeat (100) @(posedge clk);
+    write_tables(0);
+    for (int s = 0; s < SETS; s++) begin
+      read_tables(s, 1'b0, "read back");
+    end
+
+    // hold rst_n low for the minimum length
+    $display("compute reset of %0d cycles", RESET_CYCLES);
+    compute_reset(RESET_CYCLES);
+
+    // Wait out the 4 ring_clk cycles after the release in which a request can
+    // still be answered with an error.
+    repeat (8) @(posedge ring_clk);
+    expect_read(16'h0001, 32'd0, "CONTROL after a compute reset");
+
+    // Read set 3 first, so that its words are reported before an error limit
+    // ends the run.
+    $display("tables after the reset");
+    read_tables(3, 1'b1, "after a compute reset");
+    for (int s = 0; s < SETS; s++) begin
+      if (s != 3) read_tables(s, 1'b1, "after a compute reset");
+    end
+
+    // empty sets give zero outputs at L
+    $display("empty sets after the reset");
+    idle(8);
+    groups(8, 8, 12);
+    idle(120);
+    check_counters("after the tables reset");
+
+  endtask
+
   // registers, traffic, posted weights, set switches and resets
   task automatic run_main();
 
@@ -802,6 +880,8 @@ module top_tb;
 
     if ($test$plusargs("rates")) begin
       run_rates();
+    end else if ($test$plusargs("tables")) begin
+      run_tables();
     end else begin
       run_main();
     end

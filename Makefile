@@ -161,7 +161,19 @@ $(TILE)/final/final.odb: $(TILE)/final/stamp
 	  -rd lyt_path=$(KIT_LYT) -rd lef_list="$$(tclsh flow/common/kit_files.tcl lef)" \
 	  -rd cell_dir=$(KIT_GDS_DIR) 2>&1 | tee $(@D)/log_gds.txt
 
-final-tile: $(TILE)/final/final.odb
+# tile abstract for the hand-off, from the final stage's abstract with its
+# supply straps opened
+$(TILE)/abstract/stamp: $(TILE)/final/final.odb FORCE
+	@scripts/stamp.sh $@ $(TILE)/final/final.odb $(TILE)/final/final.lef flow/tile/abstract.tcl flow/common/abstract.tcl \
+	  $(KIT_FLOW) -- "$(PNR_VERSION)"
+
+$(TILE)/final/dpd_tile.lef: $(TILE)/abstract/stamp
+	@echo "== dpd_tile abstract for the hand-off"
+	STAGE_IN=$(TILE)/final/final.odb STAGE_OUT=$(@D) $(PNR) flow/tile/abstract.tcl 2>&1 | tee $(@D)/log_abstract.txt
+
+abstract-tile: $(TILE)/final/dpd_tile.lef
+
+final-tile: $(TILE)/final/final.odb $(TILE)/final/dpd_tile.lef
 
 # picture of the routed tile for doc/, reduced to 16 colours
 picture-routed-tile: $(TILE)/final/final.odb
@@ -180,7 +192,7 @@ signoff-tile: $(TILE)/final/final.odb
 	tclsh flow/tile/sources.tcl $(TILE)/final/final.def signoff/dpd_tile.sources.toml check
 	signoff run signoff/dpd_tile.toml -j $(THREADS) --out build/signoff/tile-full $(if $(RECORD),--record)
 
-.PHONY: final-tile picture-routed-tile sources-tile signoff-tile scan-form-bad
+.PHONY: abstract-tile final-tile picture-routed-tile sources-tile signoff-tile scan-form-bad
 
 # static drop estimate of the placed tile, reported only
 $(TILE)/drop/stamp: $(TILE)/dpl/dpl.odb FORCE

@@ -55,9 +55,21 @@ Signals inside the macro use M1 to M7. The sample inputs and the outputs are reg
 Abstracts
 ~~~~~~~~~
 
-``dpd_top.lef`` covers the whole L with obstructions on every routing layer from M1 to M9 and on the pad layer, and on the well, implant, gate and active layers. Its only openings are the pins. You must not route over the macro on M1 to M7, where its own signals run, and the obstructions on M8, M9 and the pad layer keep your wires off its mesh as well. The supply pins are the M9 straps of ``VDD`` and ``VSS`` (39 of each, listed under Power), with slivers of 40 nm at the edges of the outline where the straps end.
+``dpd_top.lef`` covers the whole L with obstructions on every routing layer from M1 to M8 and on the well, implant, gate and active layers, which are open only at the signal pins. The supply pins are the M9 straps of ``VDD`` and ``VSS`` (39 of each, listed under Power), with slivers of 40 nm at the edges of the outline where the straps end. The macro draws nothing else on M9 and nothing on the pad layer, so the abstract has no obstruction on either layer. Over the macro you may use the layers as follows:
 
-``dpd_tile.lef`` is the abstract through which the top places its eight tiles. It is 93.096 x 89.100 um and is obstructed on M1 to M6 and the implant layers, so the top routes over a tile on M7 alone. Its 243 signal pins lie on M4 on its east edge, and its supply pins are its M6 straps (16 of ``VDD`` and 17 of ``VSS``). You need it only to time the hierarchy flat, since ``dpd_top.gds`` and ``dpd_top.lef`` contain the tiles.
+===========  ==============================================================================
+Layer        Use over the macro
+===========  ==============================================================================
+M1 to M7     none, the macro's own signals run there
+M8           none, it carries the macro's mesh from east to west
+M9           your wires beside the macro's straps, at the kit's spacing from them, and the
+             V9 cuts of your bumps onto straps of their own net
+Pad layer    your bumps at the sites of the bump plan (see Supply feed), and your own wires
+===========  ==============================================================================
+
+``dpd_tile.lef`` is the abstract of the tile. It is 93.096 x 89.100 um and is obstructed on M1 to M5 and the implant layers over the whole tile, and on M6 everywhere but on its straps, so the top routes over a tile on M7 alone and reaches the straps from there. Its 243 signal pins lie on M4 on its east edge, and its supply pins are its M6 straps (16 of ``VDD`` and 17 of ``VSS``). The top's layout places its tiles by the abstract of the tile's final stage (``final.lef`` in the tile's final folder), which also blocks M6 over the straps and has the same pins. You need ``dpd_tile.lef`` only to time the hierarchy flat, since ``dpd_top.gds`` and ``dpd_top.lef`` contain the tiles.
+
+``make handoff`` checks that both abstracts leave their supply pins open (``scripts/check_abstract.py``). For every supply pin shape it reads the obstructions of the pin's own layer and of the routing layer above it, in the layer order of the kit's technology LEF, and it fails where the shape and an obstruction share any area. It also fails on a missing or truncated abstract and on any line that it can't read. ``make handoff-abstract-bad`` shows it failing on the top's abstract of release 1.1, which blocks M9 and the pad layer over the whole L, on the tile's final-stage abstract, on a missing file and on an unreadable line.
 
 Clocks and constraints
 ----------------------
@@ -167,7 +179,7 @@ Those drops hold only when the supply reaches the M9 straps at the points of the
 * Each bump is a pad 16 um across, which feeds every M9 strap of its net under it at three points along the strap, 8 um apart. The 351 ``VDD`` and 315 ``VSS`` points are listed in the power table of ``signoff/dpd_top.toml`` (``make bumps-top`` writes them from ``flow/top/config.tcl``).
 * Your grid may lose at most 0.66% (4.6 mV of 0.70 V) on ``VDD`` and 0.83% (5.8 mV) on ``VSS`` between its supply and any feed point. That is the top's 2% share (``ir_drop_pct`` in ``signoff/dpd_top.limits.toml``) less the drops that sign-off measured above.
 
-The abstract obstructs M8, M9 and the pad layer over the whole L, so none of your straps may cross the macro on those layers, and a tool that honours the obstructions will not place the pads either. You must place them by the feed points of ``signoff/dpd_top.toml``.
+The abstract obstructs M8 over the whole L and leaves M9 and the pad layer open (Abstracts, under Outline and pins), so a tool that honours the obstructions can place your bumps over the macro and drop their V9 cuts onto the straps. The abstract does not mark the bump sites, and such a tool will accept a bump anywhere over the macro. You must place each bump at its site of the plan, over straps of its own net, because the drops above hold only for those feed points. The abstract of release 1.1 still obstructs M9 and the pad layer over the whole L, so with that release the bumps must be placed by the feed points of ``signoff/dpd_top.toml`` alone.
 
 A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``release-2`` with the bumps at the plan's 30 um and at 60 um (``make feed-drop``). Its activity is the timer's default (98.7 mW in all against 86.2 mW of the workload), so it reads more than twice sign-off's figure. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
 

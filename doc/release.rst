@@ -50,7 +50,7 @@ Open in release 1.1
 * The SRAMs have typical-only timing and power views, read at every corner and derated by 10%. Timing through the memories, the models' minimum period and the drop rest on them and are estimates.
 * DRC of the top ran on the 284 of its 1,419 windows that sign-off samples for a die of its size.
 * Five mutants survive that no port can show under Interface's rules (Surviving mutants in ``tb/README.rst``).
-* The top's abstract obstructs M8, M9 and the pad layer over the whole L, so the chip's bumps must be placed by the feed points of the bump plan (Supply feed in the Integration notes).
+* The top's abstract obstructs M8, M9 and the pad layer over the whole L, so the chip's bumps must be placed by the feed points of the bump plan (Supply feed in the Integration notes). After the release the top's abstract leaves M9 and the pad layer open and the tile's hand-off abstract leaves its M6 straps open (Abstracts in the Integration notes).
 * Over each memory only the middle stack of three on each strap has a cut between M5 and M6, and the lowest strap pair has no M8 above it (design review D10). The capture memories stay behind their clock gate, with 362 hold buffers at their inputs (D13).
 * The tiles' registers are clocked about 11 ps before the top's own, and setup at SS at the top is +35.1 ps against +63.0 ps in release 1.0 (``runs/release-2.rst``, What did not improve).
 * The scan flop swap scripts of the two levels (``flow/tile/scan.tcl``, ``flow/top/scan.tcl``) repeat each other. They are left as they are in the release, since any edit to them changes the content stamps of every layout stage after the floorplan. After the release they share ``flow/common/scan.tcl``, which builds the same final layouts.

@@ -18,7 +18,7 @@ HANDOFF_COPIES := \
   dpd_top_ff.lib=$(HANDOFF_TOP_FINAL)/dpd_top_ff.lib \
   dpd_top.v=$(HANDOFF_TOP_FINAL)/dpd_top.v \
   dpd_tile.gds=$(HANDOFF_TILE_FINAL)/final.gds \
-  dpd_tile.lef=$(HANDOFF_TILE_FINAL)/final.lef \
+  dpd_tile.lef=$(HANDOFF_TILE_FINAL)/dpd_tile.lef \
   dpd_tile_ss.lib=$(HANDOFF_TILE_FINAL)/dpd_tile_ss.lib \
   dpd_tile_ff.lib=$(HANDOFF_TILE_FINAL)/dpd_tile_ff.lib \
   dpd_tile.v=$(HANDOFF_TILE_FINAL)/final.v
@@ -102,8 +102,20 @@ HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MOD
   $(foreach corner,SS FF,$(HANDOFF_WORK)/check/$(level)-$(mode)-$(corner).handoff)))
 .SECONDARY: $(HANDOFF_CHECKS:.handoff=.project)
 
-# every view, the readback of the constraints, and the checksums
-handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHECKS)
+# supply pins of both abstracts against their obstructions
+# A supply pin shape must not lie under an obstruction of its own layer or
+# of the layer above it, from which the chip or the top reaches it.
+HANDOFF_TECH_LEF := $(firstword $(shell tclsh flow/common/kit_files.tcl lef))
+ABSTRACT_CHECK = python3 scripts/check_abstract.py --tech $(HANDOFF_TECH_LEF)
+HANDOFF_ABSTRACTS := $(addprefix $(HANDOFF)/,dpd_top.lef dpd_tile.lef)
+
+handoff-abstract: $(HANDOFF_ABSTRACTS)
+	@echo "== supply pins of the abstracts in $(HANDOFF)"
+	@$(ABSTRACT_CHECK) $(HANDOFF_ABSTRACTS)
+
+# every view, the readback of the constraints, the abstracts' supply pins
+# and the checksums
+handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHECKS) handoff-abstract
 	@echo "== hand-off views in $(HANDOFF)"
 	@for check in $(HANDOFF_CHECKS); do \
 	  printf 'handoff: %-16s %10s ps, project constraints %10s ps\n' $$(basename $$check .handoff) \
@@ -131,4 +143,28 @@ handoff-bad: $(HANDOFF)/dpd_tile.func.sdc $(HANDOFF_BAD_REFERENCE)
 	@grep -q "^set_clock_uncertainty -setup 48.000 " $(HANDOFF_BAD)/uncertainty.sdc
 	$(call EXPECT_FAILURE,hand-off readback with 20 ps more uncertainty,$(call HANDOFF_CHECK,tile,func,SS,$(HANDOFF_BAD)/uncertainty.sdc,$(HANDOFF_BAD)/uncertainty,$(HANDOFF_BAD_REFERENCE)),more than 1 ps)
 
-.PHONY: handoff handoff-views handoff-bad
+# the abstract check on the top's abstract of release 1.1, rebuilt from the
+# current one with M9 and the pad layer blocked over the whole L again, on
+# the tile's final-stage abstract, whose M6 is blocked whole, on a missing
+# file and on a line that it can't read
+HANDOFF_ABSTRACT_BAD := $(HANDOFF_WORK)/abstract-bad
+
+handoff-abstract-bad: $(HANDOFF)/dpd_top.lef $(HANDOFF_TILE_FINAL)/final.lef
+	@mkdir -p $(HANDOFF_ABSTRACT_BAD)
+	@awk '/^    LAYER (M9|Pad) ;$$/ { drop = 1; next } drop && /^     RECT/ { next } { drop = 0 } \
+	  /^    LAYER M8 ;$$/ { copy = 1; print; next } copy && /^     RECT/ { rects = rects $$0 "\n"; print; next } \
+	  copy { printf "    LAYER M9 ;\n%s    LAYER Pad ;\n%s", rects, rects; copy = 0 } { print }' \
+	  $(HANDOFF)/dpd_top.lef > $(HANDOFF_ABSTRACT_BAD)/release-1.1.lef
+	@grep -q '^    LAYER Pad ;$$' $(HANDOFF_ABSTRACT_BAD)/release-1.1.lef
+	@sha256sum $(HANDOFF_ABSTRACT_BAD)/release-1.1.lef
+	$(call EXPECT_FAILURE,abstract check on the top abstract of release 1.1,$(ABSTRACT_CHECK) \
+	  $(HANDOFF_ABSTRACT_BAD)/release-1.1.lef,VDD shapes on M9 under Pad)
+	$(call EXPECT_FAILURE,abstract check on the tile's final-stage abstract,$(ABSTRACT_CHECK) \
+	  $(HANDOFF_TILE_FINAL)/final.lef,VDD shapes on M6 under M6)
+	$(call EXPECT_FAILURE,abstract check on a missing abstract,$(ABSTRACT_CHECK) \
+	  $(HANDOFF_ABSTRACT_BAD)/missing.lef,abstract check: FAILED)
+	@sed '/^  OBS$$/a\    LAYER M9 SPACING 0.1 ;' $(HANDOFF)/dpd_top.lef > $(HANDOFF_ABSTRACT_BAD)/unread.lef
+	$(call EXPECT_FAILURE,abstract check on an obstruction that it can't read,$(ABSTRACT_CHECK) \
+	  $(HANDOFF_ABSTRACT_BAD)/unread.lef,unread line)
+
+.PHONY: handoff handoff-views handoff-bad handoff-abstract handoff-abstract-bad

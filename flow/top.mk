@@ -92,10 +92,11 @@ $(TOP)/equivalence/synth/passed: $(TOP)/equivalence/synth/stamp
 
 equivalence-top: $(TOP)/equivalence/synth/passed
 
-# top layout stages: $(1) stage, $(2) checkpoint of the stage before
+# top layout stages: $(1) stage, $(2) checkpoint of the stage before,
+# $(3) further inputs of the stage
 define top_stage
 $(TOP)/$(1)/stamp: $(2) FORCE
-	@scripts/stamp.sh $$@ $(2) $(TOP)/synth/dpd_top.sdc $(TOP_MODE_SDCS) flow/top/$(1).tcl $(TOP_FLOW) \
+	@scripts/stamp.sh $$@ $(2) $(TOP)/synth/dpd_top.sdc $(TOP_MODE_SDCS) flow/top/$(1).tcl $(TOP_FLOW) $(3) \
 	  $(TILE_VIEWS) -- "$(PNR_VERSION)"
 
 $(TOP)/$(1)/$(1).odb: $(TOP)/$(1)/stamp
@@ -118,7 +119,7 @@ $(eval $(call top_stage,grt,$(TOP)/cts/cts.odb))
 $(eval $(call top_stage,drt,$(TOP)/grt/grt.odb))
 $(eval $(call top_stage,fill,$(TOP)/drt/drt.odb))
 $(eval $(call top_stage,eco,$(TOP)/fill/fill.odb))
-$(eval $(call top_stage,final,$(TOP)/eco/eco.odb))
+$(eval $(call top_stage,final,$(TOP)/eco/eco.odb,flow/common/abstract.tcl))
 
 place-top: dpl-top
 route-top: fill-top

@@ -107,10 +107,11 @@ def main():
         area = union_area(outline)
         print(f"abstract: outline {area:.1f} um2 of the {width * height:.1f} um2 bounding box")
 
-        # report the obstructions per layer, as a share of the outline
+        # report the obstructions per layer, by area and as a share of the outline
         for layer, boxes in obstructions.items():
-            share = 100 * union_area(boxes) / area
-            print(f"abstract: obstruction {layer} {len(boxes)} rectangles {share:.1f}% of the outline")
+            blocked = union_area(boxes)
+            print(f"abstract: obstruction {layer} {len(boxes)} rectangles {blocked:.1f} um2, "
+                  f"{100 * blocked / area:.1f}% of the outline")
 
         # count the signal pins by layer and edge, and the supply shapes by layer
         sides = collections.Counter()

@@ -136,7 +136,7 @@ notes-utilization-bad:
 .PHONY: notes-utilization notes-utilization-bad
 
 # pins and obstructions of both abstracts
-NOTES_ABSTRACTS = $(NOTES_TILE_FINAL)/final.lef $(NOTES_TOP_FINAL)/dpd_top.lef
+NOTES_ABSTRACTS = $(NOTES_TILE_FINAL)/dpd_tile.lef $(NOTES_TOP_FINAL)/dpd_top.lef
 
 abstract-summary:
 	@echo "== abstracts in $(NOTES_BUILD)"

@@ -3,6 +3,7 @@
 source flow/common/stage.tcl
 source flow/top/config.tcl
 source flow/top/procs.tcl
+source flow/common/abstract.tcl
 set out $::env(STAGE_OUT)
 file mkdir $out
 
@@ -34,7 +35,7 @@ foreach corner {ss ff} {
 
 # write the abstract for chip integration
 # Each layer in use is blocked over the outline, under the pins and the M9
-# supply straps too.
+# supply straps too, until the supply layers are opened below.
 write_abstract_lef -bloat_occupied_layers $out/$design_top.lef
 
 # carve the notch out of the abstract's obstructions
@@ -60,3 +61,9 @@ set handle [open $out/$design_top.lef w]
 puts -nonewline $handle $text
 close $handle
 puts "final: wrote $out/$design_top.lef, $count obstructions cut round the notch at $notch_x $notch_y"
+
+# open the layers over the supply straps
+# The chip's bumps reach the M9 straps through the pad layer, so M9 and the
+# pad layer keep an obstruction only where the macro draws more than its
+# straps.
+abstract_open_supply_layers $block $out/$design_top.lef $out/$design_top.lef

@@ -197,8 +197,8 @@ Before the smaller outline of release 1.1 was laid out for sign-off, the new flo
    * - D10
      - Over each memory only the middle one of the three stacks on a strap has a cut between M5 and M6, and the lowest strap pair has no M8 above it. The drop analysis warns that 1.8% of each memory's supply pin area is joined to no source.
      - low
-     - Open. The lowest pair's exception is stated under Power grid. The stacks are those of release 1.0, and sign-off's drop check reads 1.27% with them.
-     - sign-off's ``ir``
+     - Fixed. Every strap pair has its M8 pair and every stack its cut between M5 and M6 (Power grid). The kit's generated M5 to M6 rule, with which only the middle stack was cut, is left out of the memories' stacks, and ``make drop-top`` no longer warns of memory metal joined to no source. ``make pdn-top-bad`` shows both checks of the pdn stage failing on the grid of release 1.1. The drop of the release layout is in ``runs/release-3.rst``.
+     - sign-off's ``ir``, the pdn stage's strap and stack checks, ``make drop-top``
    * - D11
      - The width was derived from the macros' nominal widths, but the grid snapping moved the middle column east, so the east channel kept a 1.712 um gap against 2.16 um and the capture channel 6.336 um against 6.48 um. Several documents still gave the outline and clock figures of release 1.0.
      - low

@@ -390,7 +390,7 @@ Pins and the power grid follow the outline by query. The sample pins, clock and 
 Power grid
 ----------
 
-The tile routes on M1 to M6 and has its supply pins on its M6 straps, which run horizontally. The top routes signals on M1 to M7 and carries its mesh on M8 (horizontal) and M9 (vertical). M8 runs parallel to the M6 straps of the tile and to the M4 supply pins of the SRAMs. The M8 straps of the top are therefore laid exactly over the tile straps and over the straps of the SRAM macro grids, and joined to them by stacked vias. A tile mirrored about its vertical axis keeps its strap rows, and the mirrored middle column and east arm need no second strap pattern. Over each memory every strap pair but the lowest, which lies on the memory's edge, has an M8 pair above it.
+The tile routes on M1 to M6 and has its supply pins on its M6 straps, which run horizontally. The top routes signals on M1 to M7 and carries its mesh on M8 (horizontal) and M9 (vertical). M8 runs parallel to the M6 straps of the tile and to the M4 supply pins of the SRAMs. The M8 straps of the top are therefore laid exactly over the tile straps and over the straps of the SRAM macro grids, and joined to them by stacked vias. A tile mirrored about its vertical axis keeps its strap rows, and the mirrored middle column and east arm need no second strap pattern. Over each memory every strap pair has an M8 pair centred on it, and each strap is joined to its M8 strap by three stacked vias 5.4 um apart, each with a cut on every layer from M4 to M8. The ground strap of the lowest pair lies on the memory's south edge, so its M8 strap reaches 0.096 um below the memory. The pdn stage fails where a memory strap has no M8 strap above it or a stack lacks a cut.
 
 The M9 straps (2.4 um wide, a VDD and a VSS strap every 10.8 um) are placed from the channel between the two capture memories. That channel has a memory on each side, so its rows reach M9 only through the short M8 straps above it, and a 6.48 um channel lies under only one M9 strap unless the pattern is placed for it. In the first layout of the smaller outline the VSS straps missed the channel, and the drop estimate read 7.3% on VSS there. The pattern is now centred so that one strap of each net crosses the channel by 1.7 um.
 

@@ -121,6 +121,15 @@ $(eval $(call top_stage,fill,$(TOP)/drt/drt.odb))
 $(eval $(call top_stage,eco,$(TOP)/fill/fill.odb))
 $(eval $(call top_stage,final,$(TOP)/eco/eco.odb,flow/common/abstract.tcl))
 
+# the memory grid checks of the pdn stage on the grid of release 1.1
+pdn-top-bad: $(TOP)/pins/pins.odb
+	$(call EXPECT_FAILURE,memory M8 strap check,PDN_MEMORY_GRID_BAD=straps STAGE_IN=$< STAGE_OUT=$(TOP)/pdn-bad \
+	  STAGE_SDC=$(TOP)/synth/dpd_top.sdc $(PNR) flow/top/pdn.tcl,memory straps without M8 above them)
+	$(call EXPECT_FAILURE,memory stack check,PDN_MEMORY_GRID_BAD=cuts STAGE_IN=$< STAGE_OUT=$(TOP)/pdn-bad \
+	  STAGE_SDC=$(TOP)/synth/dpd_top.sdc $(PNR) flow/top/pdn.tcl,memory stacks without every cut)
+
+.PHONY: pdn-top-bad
+
 place-top: dpl-top
 route-top: fill-top
 

@@ -135,6 +135,11 @@ set grid_cut_pitch_m8_m9 0.114
 # which those stacks leave out.
 set grid_split_pitch 5.4
 set grid_wide_cuts {widePWR}
+# The kit's generated M5 to M6 via rule is left out of the memories'
+# stacks. It takes only metal of the minimum width, and with it pdngen cut
+# V5 in the middle stack of each strap alone. The kit's fixed VIA56 cuts
+# every stack instead.
+set grid_memory_skipped_cuts {^M6_M5$}
 # The platform leaves M8 and M9 without resistance, which stops the drop
 # analysis; these are the extraction rules' values.
 set grid_m8_resistance 8.4e-3

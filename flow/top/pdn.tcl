@@ -77,20 +77,30 @@ add_pdn_connect -grid tiles -layers {M6 M8} -cut_pitch $grid_cut_pitch_m6_m7 \
   -split_cuts [list M7 $grid_split_pitch] -dont_use_vias $grid_wide_cuts
 
 # lay M8 straps over the memories' M4 straps
-# Each pair of the memory's straps but the lowest, which lies on the
-# memory's edge, gets an M8 pair centred on it, as wide as the tile's M8
-# straps. Their stacked vias are split into single cuts as on the tiles,
-# which leaves M5 to M7 free over the memory between them.
+# Each pair of the memory's straps gets an M8 pair centred on it, as wide
+# as the tile's M8 straps. Their stacked vias are split into single cuts as
+# on the tiles, which leaves M5 to M7 free over the memory between them.
+# The lowest pair lies on the memory's south edge, so its M8 ground strap
+# reaches below the memory by the halo on that side. With no halo there,
+# pdngen found the stacks of that strap obstructed on every bank, where the
+# core's M5 straps end below the memory.
+# PDN_MEMORY_GRID_BAD lays the grid of release 1.1 for make pdn-top-bad:
+# "straps" leaves the lowest pair without M8, "cuts" uses the generated via.
+set memory_grid_bad [expr {[info exists ::env(PDN_MEMORY_GRID_BAD)] ? $::env(PDN_MEMORY_GRID_BAD) : ""}]
+if {$memory_grid_bad eq "cuts"} { set grid_memory_skipped_cuts {} }
 foreach name $sram_masters {
   lassign [strap_pattern [$db findMaster $name] M4] pin_width pin_gap pitch low first
-  set offset [expr {$low + $pin_width / 2 + $pitch}]
+  set offset [expr {$low + $pin_width / 2 + ($memory_grid_bad eq "straps" ? $pitch : 0)}]
   set gap [expr {$pin_width + $pin_gap - $width}]
-  puts [format "pdn: %s M8 straps %.3f wide, %.3f apart, pitch %.3f, first %s at %.3f" \
-    $name $width $gap $pitch $first $offset]
-  define_pdn_grid -macro -cells $name -name $name -voltage_domains CORE -halo 0 -starts_with $first
+  set south_halo [expr {($width - $pin_width) / 2}]
+  puts [format "pdn: %s M8 straps %.3f wide, %.3f apart, pitch %.3f, first %s at %.3f, %.3f below the memory" \
+    $name $width $gap $pitch $first $offset $south_halo]
+  define_pdn_grid -macro -cells $name -name $name -voltage_domains CORE -halo [list 0 $south_halo 0 0] \
+    -starts_with $first
   add_pdn_stripe -grid $name -layer M8 -width $width -spacing $gap -pitch $pitch -offset $offset
   add_pdn_connect -grid $name -layers {M4 M8} -cut_pitch $grid_cut_pitch_m6_m7 \
-    -split_cuts [list M5 $grid_split_pitch M6 $grid_split_pitch M7 $grid_split_pitch]
+    -split_cuts [list M5 $grid_split_pitch M6 $grid_split_pitch M7 $grid_split_pitch] \
+    -dont_use_vias $grid_memory_skipped_cuts
   add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch $grid_cut_pitch_m8_m9
 }
 
@@ -133,10 +143,47 @@ set memories [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] in
 set covered_memories 0
 foreach memory $memories {
   lassign [count_strap_pairs $memory M4] under over
-  if {$over < $under - 2} { puts "pdn: [$memory getName] has $over of $under M4 straps under M8" } else { incr covered_memories }
+  if {$over < $under} { puts "pdn: [$memory getName] has $over of $under M4 straps under M8" } else { incr covered_memories }
 }
-puts "pdn: $covered_memories of [llength $memories] memories have every M4 strap but the lowest pair under an M8 strap"
+puts "pdn: $covered_memories of [llength $memories] memories have every M4 strap under an M8 strap"
 if {$covered_memories != [llength $memories]} { stage_fail "memory straps without M8 above them" }
+
+# check that every stack over a memory has its cuts from M4 to M8
+# A stack is known by the place of its vias, which all stand on its centre.
+set outlines [lmap memory $memories { $memory getBBox }]
+set stacks [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} { set via [$wire getBlockVia] }
+      set cut ""
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} { set cut [[$box getTechLayer] getName]; break }
+      }
+      if {$cut ni {V4 V5 V6 V7}} continue
+      lassign [$wire getViaXY] x y
+      foreach memory $memories outline $outlines {
+        if {$x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax]} {
+          dict set stacks [$memory getName] "$x $y" $cut 1
+          break
+        }
+      }
+    }
+  }
+}
+set whole_memories 0
+foreach memory $memories {
+  set name [$memory getName]
+  set places [expr {[dict exists $stacks $name] ? [dict get $stacks $name] : {}}]
+  set open [llength [lmap place [dict keys $places] { expr {[dict size [dict get $places $place]] < 4 ? $place : [continue]} }]]
+  if {$open || [dict size $places] == 0} {
+    puts "pdn: $name has $open of [dict size $places] stacks without a cut on each of V4 to V7"
+  } else { incr whole_memories }
+}
+puts "pdn: $whole_memories of [llength $memories] memories have every stack cut from M4 to M8"
+if {$whole_memories != [llength $memories]} { stage_fail "memory stacks without every cut" }
 
 # check the grid
 foreach net {VDD VSS} {

@@ -2,8 +2,12 @@
 
 # bound the clock tree's skew
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
-proc pnr_clock_tree_options {max_skew} {
-  return [list -max_skew $max_skew]
+# With untimed set it builds the tree without looking at the data paths
+# (-no_timing).
+proc pnr_clock_tree_options {max_skew {untimed 0}} {
+  set options [list -max_skew $max_skew]
+  if {$untimed} { lappend options -no_timing }
+  return $options
 }
 
 # count the rule violations of the routed layout with the router's checker

@@ -1,7 +1,7 @@
 # Top level: tile views, synthesis, layout, final views and sign-off
 
 TOP := build/dpd_top
-TOP_FLOW := $(KIT_FLOW) flow/top/config.tcl flow/top/procs.tcl
+TOP_FLOW := $(KIT_FLOW) flow/top/config.tcl flow/top/procs.tcl $(PNR_HOOKS)
 TOP_MODE_SDCS := constraints/dpd_top.shift.sdc
 LEVELS += top
 ALL += synth-top place-top final-top
@@ -209,7 +209,7 @@ picture-top: $(TOP)/dpl/dpl.odb
 # its floorplan check
 ci-top:
 	$(MAKE) gpl-top
-	$(MAKE) check-floorplan-top check-floorplan-top-bad CHECK_STAGE=gpl
+	$(MAKE) check-floorplan-top check-floorplan-top-bad pdn-top-bad CHECK_STAGE=gpl
 
 .PHONY: views-top synth-top equivalence-top place-top check-floorplan-top early-top picture-top ci-top
 

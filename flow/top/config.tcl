@@ -174,6 +174,7 @@ set cts_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_max_skew 20
+set cts_untimed 1
 set cts_max_slew 60
 set cts_cluster_size 24
 set cts_cluster_diameter 40
@@ -191,6 +192,19 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_span 40
 set sram_clock_lead 50
 set sram_clock_window 15
+
+# clock gates
+# A gate that clocks a memory alone is sized up, since the memory's clock pin
+# loads an x1 gate with 25 fF and its delay would eat the memory's lead.
+set clock_gate_master ICGx1_ASAP7_75t_L
+set clock_gate_clock_pin CLK
+set memory_gate_master ICGx4_ASAP7_75t_L
+
+# tiles' clock pins
+# Each tile's clock pin gets one buffer, which delays the tile's registers
+# to the mean of the top's own (Specification, Clock trees).
+set tile_clock_pin clk
+set tile_clock_buffer BUFx8_ASAP7_75t_L
 
 # sample inputs' registers
 # The registers behind the sample inputs are clocked port_register_lead
@@ -256,14 +270,16 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # The routed database is repaired where the extracted wires leave setup at
 # SS under eco_setup_margin, hold at FF under eco_hold_margin, or break a
 # slew or load limit. The margins cover the spread between this extraction
-# and sign-off's. With nothing missed the stage passes the database on
-# unchanged.
+# and sign-off's, which read hold at FF 1 ps under the flow's margin of 6 ps
+# on a scan path of the gated top. With nothing missed the stage passes the
+# database on unchanged.
 set eco_setup_margin 10
-set eco_hold_margin 6
-# On the layout of run release-2 the flat reference of the port budgets
-# arrived 206.3 ps at FF against the flow's 226.5 ps, so a port path met
-# by 18.4 ps on the flow missed by 1.8 ps flat.
-set eco_port_hold_extra 20
+set eco_hold_margin 7
+# The flat reference of the port budgets, the mean over the tiles' registers
+# too, arrives before the flow's at FF: by 20 ps in run release-2, where the
+# tiles' registers were clocked early, and by 4.4 ps with the tiles' clock
+# buffers.
+set eco_port_hold_extra 8
 set eco_port_hold_ports {clk {in_* rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]} ring_clk {ring_in* ring_rst_n scan_in[4]}}
 set eco_clock_slew_aim 70
 

@@ -23,11 +23,27 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # take the memories' clock pins off their nets
+# A memory behind a clock gate of its own keeps its gate, and the gate's
+# clock pin is taken off instead, so that the branch ends at the gate.
 set memory_clocks {}
+set memory_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} continue
   set pin [$inst findITerm $sram_clock_pin]
-  dict set memory_clocks [$inst getName] [$pin getNet]
+  set net [$pin getNet]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_gate_master} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate ne "" && [llength [$net getITerms]] == 2} {
+    $gate swapMaster [$db findMaster $memory_gate_master]
+    set pin [$gate findITerm $clock_gate_clock_pin]
+    set net [$pin getNet]
+  }
+  dict set memory_clocks [$inst getName] $net
+  dict set memory_pins [$inst getName] $pin
   $pin disconnect
 }
 puts "cts: [dict size $memory_clocks] memory clock pins taken off for the tree"
@@ -36,9 +52,14 @@ puts "cts: [dict size $memory_clocks] memory clock pins taken off for the tree"
 # The tiles' clock pins are sinks whose insertion delay comes from the
 # clock tree paths of the tile's timing model, so that top registers that
 # face tile ports are balanced against the tile's own registers.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
-  -max_slew $cts_max_slew -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter
+# The tree is built for balance alone. Built to spend skew on the data paths,
+# it clocked the register file's request and table registers up to 15 ps
+# before the registers' mean and the input stage up to 10 ps after it, and
+# hold repair then put 3,828 buffers into the top, some of them on the worst
+# setup path.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_slew $cts_max_slew \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  {*}[pnr_clock_tree_options $cts_max_skew $cts_untimed]
 
 # list the leaf nets of a clock net's tree
 # A leaf drives register clock pins, and is reached from the net through
@@ -216,7 +237,7 @@ set branch_buffers 0
 set branch_cells {}
 set report [open $out/memory_clocks.txt w]
 dict for {name source} $memory_clocks {
-  set pin [[$block findInst $name] findITerm $sram_clock_pin]
+  set pin [dict get $memory_pins $name]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -233,6 +254,7 @@ dict for {name source} $memory_clocks {
   }
   if {$best eq ""} { stage_fail "no leaf of [$source getName] for the clock pin of $name" }
   set level 0
+  set earliest ""
   foreach net [tree_ancestors $best] {
     incr level
     set extra 0
@@ -247,11 +269,17 @@ dict for {name source} $memory_clocks {
       $name [$net getName] $level [$best getName] [expr {$stages + $extra}] $length $arrival [expr {$arrival - $register_mean_ff}]]
     puts $line
     if {$arrival <= $memory_aim} break
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival $net $extra $line] }
+  }
+
+  # hang a memory that no net brings to its aim on the earliest branch found
+  if {$arrival > $memory_aim} {
+    lassign $earliest arrival net extra line
+    build_clock_branch $name [list $pin] $net $sram_clock_buffer $extra
+    estimate_parasitics -placement
+    puts [format "cts: %s stays %.1f ps behind its aim, hung from %s" $name [expr {$arrival - $memory_aim}] [$net getName]]
   }
   puts $report $line
-  if {$arrival > $memory_aim} {
-    puts [format "cts: %s stays %.1f ps behind its aim at the root of its tree" $name [expr {$arrival - $memory_aim}]]
-  }
 }
 close $report
 
@@ -314,7 +342,105 @@ dict for {leaf_name pins} $port_groups {
   }
 }
 close $report
+
+# delay each tile's clock by one buffer
+# The tree builder balances a tile's clock pin with the latest register of
+# the tile's timing model (its max_clock_tree_path), while the tile's
+# registers' mean lies about 10 ps before that (11.7 ps at SS and 10.3 ps at
+# FF in run release-2). One buffer at the pin brings the tile's registers
+# to the mean of the top's own.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set pin [$inst findITerm $tile_clock_pin]
+  set net [$pin getNet]
+  set box [$pin getBBox]
+  set index [incr ::branch_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster $tile_clock_buffer] clkbuf_branch_$index]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clknet_branch_$index]
+  $output setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+}
+puts "cts: each tile's clock delayed by one $tile_clock_buffer"
+
+# clock each reset leaf from the leaf of its registers
+# A reset leaf register feeds up to 24 registers through their reset gates,
+# and the tree clocks it wherever it was placed. Clocked up to 50 ps before
+# its registers at FF, it took hold buffers at their data pins, on the same
+# wires as the table check's decisions, which cost the worst setup path at
+# SS about 100 ps. Each leaf register is moved onto the ungated tree net that
+# clocks most of its registers, or that feeds the gate in front of them.
+proc ungated_clock_net {pin} {
+  set net [$pin getNet]
+  set driver [net_driver $net]
+  while {$driver ne "" && ![string match BUF* [[$driver getMaster] getName]]} {
+    if {![string match ICG* [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm CLK] getNet]
+    set driver [net_driver $net]
+  }
+  return $net
+}
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match *u_reset_fanout.leaf_q* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set counts {}
+  foreach end [get_fanout -from [get_pins [$inst getName]/QN] -endpoints_only -flat] {
+    set register [$block findInst [get_full_name [get_cells -of_objects $end]]]
+    if {$register eq "NULL" || ![string match SDF* [[$register getMaster] getName]]} continue
+    set net [ungated_clock_net [$register findITerm CLK]]
+    if {$net ne ""} { dict incr counts [$net getName] }
+  }
+  if {![dict size $counts]} continue
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  if {$best eq [[$clock_pin getNet] getName]} continue
+  $clock_pin disconnect
+  $clock_pin connect [$block findNet $best]
+  incr moved_leaves
+}
+puts "cts: $moved_leaves reset leaf registers clocked from the leaf of their registers"
+
+# remove the tree's buffers that the moves left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
 global_connect
+
+# list the registers' clock pins behind a clock gate, through the tree's buffers
+proc gated_registers {gate} {
+  set pins {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $name]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match SDF* $name]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
 
 # size the tree's buffers for the clock-path limit
 # Buffers whose loads see a slew over their aim at SS are made larger, one
@@ -469,6 +595,25 @@ foreach corner {ss ff} {
 }
 close $report
 puts [exec cat $out/memory_clocks.txt]
+
+# report the registers behind each clock gate against the registers' mean
+set report [open $out/gates.txt w]
+foreach corner {ss ff} {
+  set mean [mean_register_arrival $corner]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set times {}
+    foreach pin [gated_registers $inst] {
+      set time [rise_arrival $pin $corner]
+      if {$time ne ""} { lappend times $time }
+    }
+    if {![llength $times]} continue
+    set average [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $report [format "%s: %s %d registers, %.1f to %.1f ps, mean %+.1f" $corner [$inst getName] [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {$average - $mean}]]
+  }
+}
+close $report
 
 stage_write $out cts
 write_verilog -remove_cells [list $kit_tap_cell] $out/$design_top.v

@@ -11,6 +11,7 @@ read_db $::env(STAGE_IN)
 stage_read_sdc $::env(STAGE_SDC)
 top_set_wires
 set_dont_use $kit_dont_use
+set block [ord::get_db_block]
 
 # free the scan enable, as in global placement
 unset_case_analysis [get_ports $scan_enable_port]
@@ -25,6 +26,29 @@ repair_design
 # are deep logic (the table check of the register file runs through some
 # 30 cells), which sizing and buffers alone leave up to 105 ps short.
 repair_timing -setup
+
+# place each clock gate at the centre of what it clocks
+# The placer puts a gate between its enable logic and its registers, and the
+# tree behind it then starts off-centre. A gate that clocks a memory alone
+# goes to the memory's clock pin.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {![llength $xs]} continue
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr moved
+}
+puts "dpl: $moved clock gates placed at the centre of their loads"
 
 # legalize
 detailed_placement

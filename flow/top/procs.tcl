@@ -1,5 +1,11 @@
 # Helpers of the top flow
 
+# options of the clock tree beyond the plain command, none by default
+proc pnr_clock_tree_options {max_skew {untimed 0}} { return {} }
+
+# take the router's own options from its hooks, where given
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} { source $::env(PNR_HOOKS) }
+
 # free the scan enable for hold repair
 # The case analysis is lifted so that the shift paths into SI get their
 # hold repair at the functional skew. The scan enable's own paths to SE pins

@@ -251,7 +251,7 @@ early-tile: $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 
 # continuous integration, one part after another
 CI_FIRST := model-check lock-design-bench
-CI_LAST := ci-early
+CI_LAST := ci-gates ci-early
 ci:
 	MAKE="$(MAKE)" scripts/run_parts.sh $(CI_FIRST) $(CI) $(CI_LAST)
 

@@ -78,6 +78,7 @@ def read_instances(path):
         fail(f"{path} is missing")
     parts = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     macros = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    units = defaultdict(lambda: [0, 0.0, 0, 0.0])
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header != HEADER:
@@ -91,11 +92,17 @@ def read_instances(path):
                 watts = [float(value) for value in fields[2:5]]
             except ValueError:
                 fail(f"{path} line {number} can't be read: {line.rstrip()}")
-            sums = macros[cell] if not STANDARD_CELL.search(cell) else parts[classify(name, cell)]
+            part = classify(name, cell) if STANDARD_CELL.search(cell) else None
+            sums = macros[cell] if part is None else parts[part]
             sums[0] += 1
             for index, value in enumerate(watts):
                 sums[index + 1] += value * 1e3
-    return parts, macros
+            if part in ("registers", "gates"):
+                unit = units[name.split(".")[0] if "." in name else "top level"]
+                offset = 0 if part == "registers" else 2
+                unit[offset] += 1
+                unit[offset + 1] += sum(watts) * 1e3
+    return parts, macros, units
 
 
 def row(label, count, internal, switching, leakage, total, grand):
@@ -141,7 +148,7 @@ def main():
         print(f"power breakdown: {master} counts {blocks[master][3]:.3f} mW from {path}", flush=True)
 
     print(f"power breakdown: reading {table_path}", flush=True)
-    parts, macros = read_instances(table_path)
+    parts, macros, units = read_instances(table_path)
 
     # compare the table with the report's own sums
     # The report's internal, switching and leakage figures add up this table
@@ -196,6 +203,13 @@ def main():
           f"limits' estimates {estimated:.3f}")
     for note in notes:
         print(f"  note: {note}")
+
+    # print the registers and clock gates of each unit
+    print("registers and clock gates by unit, mW")
+    print(f"{'Unit':<28}{'Registers':>10}{'mW':>9}{'Gates':>7}{'mW':>9}")
+    for unit in sorted(units, key=lambda key: -units[key][1]):
+        registers, register_power, gates, gate_power = units[unit]
+        print(f"{unit:<28}{registers:>10}{register_power:>9.3f}{gates:>7}{gate_power:>9.3f}")
 
     if abs(total - power) > 0.005:
         fail(f"the parts add to {total:.3f} mW and sign-off's figure is {power:.3f} mW")

@@ -51,3 +51,10 @@ gate-check-bad:
 	else echo "FAIL: the gate check did not refuse the narrowed gate by a difference in the FIFO entries"; exit 1; fi
 
 .PHONY: gate-check gate-check-bad
+
+# continuous integration of the top's clock gates: the gate check and the
+# tables case of the top unit bench, each with its broken input
+ci-gates:
+	$(MAKE) gate-check gate-check-bad top-unit top-unit-reset-bad
+
+.PHONY: ci-gates

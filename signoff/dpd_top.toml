@@ -71,6 +71,11 @@ reason = "each reset is asserted asynchronously and released through its own res
 figure = "die_area_um2"
 max = 140000
 
+# power at the workload of release 1.2, with the top's clock gates
+[[goal]]
+figure = "power_mw"
+max = 81.0
+
 # bump feed points, written by make bumps-top (flow/top/bumps.tcl) from the
 # bump plan in flow/top/config.tcl
 [power]

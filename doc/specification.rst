@@ -254,28 +254,26 @@ Unit            Registers behind one gate                         Bits   Gates  
 ==============  ================================================  =====  =====  ==============================================
 Output stage    the five FIFO entries of one antenna              1,440  8      push or pop of that FIFO
 Output stage    the result register of one antenna                256    8      ``rs_valid`` of that antenna
-Output stage    the output data register of one antenna           256    8      ``release_copy`` or ``out_valid`` of that
-                                                                                antenna, or a reset leaf of the output stage
+Output stage    the output data register of one antenna           256    8      a release or ``out_valid`` of that antenna, or
+                                                                                a reset leaf of the output stage
 Register file   one table word of one set (a layer entry, a half  1,056  56     the ring write of that word, or its reset
                 of the own taps, the neighbour taps)
 Register file   the request fields, and each data copy            185    5      the request strobe
-Register file   the table under check, the own response, the      242    6      the state or commit that loads them
-                weight post, each half of the weight low word,
-                ``CONTROL`` with the weight address (the last
-                three with their reset)
+Register file   the table under check, the own response, the      242    6      the state or commit that loads them, or the
+                weight post, each half of the weight low word,                  reset of the last three
+                and ``CONTROL`` with the weight address
 Input stage     the write data of one input buffer                256    2      ``take``
 Feeder          one entry of the group queue                      160    8      ``take`` at that entry
-Sequencer       the running copy of the layer table               84     1      block start or layer change
-Capture unit    the capture logic                                 (as    1      armed, reading or busy
-                                                                  before)
-Capture unit    the clock pin of one capture memory               1      2      as the capture logic's gate
+Sequencer       the running copy of the layer table               84     1      a block start or a layer change
+Capture unit    the capture logic, as in release 1.1                     1      armed, reading or busy
+Capture unit    the clock pin of one capture memory                      2      as the capture logic's gate
 ==============  ================================================  =====  =====  ==============================================
 
 A gate serves at least 16 register bits. A gate's clock pin and the branch behind it cost about as much as two or three ungated registers, so a group of 16 that holds in most cycles saves several times its gate, and the smallest table word (a half of the own taps) is 16 bits. The sequencer's pending copy of the table, its controls, the weight fetch's read registers and the input stage's pin, read and line registers load in every cycle and stay ungated. The ring node runs on ``ring_clk`` at an eighth of the rate and stays ungated too.
 
-The weight banks are read in every block cycle and the input buffers in 7 of each 8 cycles, so gating their clocks would save little at the workload. The enabled cycles of each memory in the workload run are given in ``runs/clock-gating-1.rst``.
+The memories' clocks stay ungated. In the full-rate stream of the workload run each weight bank is enabled in 97.2% of the cycles and each input buffer in 85.0%, so gating them would save little there (``make workload-activity``). Sign-off's power, however, averages the whole run, whose stream takes 3,294 of its 68,672 cycles after reset, and over the whole run the banks are enabled in 6.1% of the cycles, the input buffers in 5.3% and the capture memories in none. The memories' Liberty charges its clock energy on every edge, enabled or not, so gates on the banks and input buffers would lower sign-off's figure by up to some 27 mW at this workload. They are left out of this release, whose plan hangs those memories ahead of the registers' tree without a gate, and the finding stands open in ``runs/release-3.rst``.
 
-Each gate is placed at the centre of the registers that it serves, after global placement and before the clock tree is built. The tree builder balances the branch behind each gate against the rest of the tree, with the gate's own delay counted, so the gated registers are clocked at the registers' mean arrival like the ungated ones, and gating costs neither hold buffers nor setup between gated and ungated registers. An x1 gate that drives a branch of 20 or more registers is slower than the tree builder expects, so after the tree is built each gate whose registers arrive more than 4 ps after the registers' mean at FF is sized up, one size a round up to x4. ``gates.txt`` of the clock tree stage gives each gate's registers against the mean at SS and FF. Because a gate stands at the head of its branch, it is clocked earlier than its registers by the branch's delay, and its enable has that much less of the period. The enables come from registers through a few gates of logic.
+Each gate is placed at the centre of the registers that it serves, after global placement and before the clock tree is built. The tree builder balances the branch behind each gate against the rest of the tree, with the gate's own delay counted, so the gated registers are clocked at the registers' mean arrival like the ungated ones, and gating costs neither hold buffers nor setup between gated and ungated registers. The tree is built for balance alone, without spending skew on data paths (Clock trees). Timing repair after placement sizes most gates up to x5 or larger for their loads. ``gates.txt`` of the clock tree stage gives each gate's registers against the registers' mean at SS and FF. Because a gate stands at the head of its branch, it is clocked earlier than its registers by the branch's delay, and its enable has that much less of the period. The enables come from registers through a few gates of logic.
 
 Each capture memory has a gate of its own, with the enable of the capture logic's gate, so it sees exactly the clock edges that it saw behind that gate. The gate is placed at the memory's clock pin and sized to x4, since the memory's clock pin loads it with 25 fF. The flow hangs the gate's clock input on the tree as it hangs a memory's clock pin (Clock trees), climbing only the buffers of the ungated tree, and times the lead at the memory's own clock pin, through the gate. Where no net of the tree brings a memory to its lead, it is hung from the net that gives the earliest arrival. In release 1.1 the memories stood behind the capture logic's gate, placed about 200 um away, were clocked 74 and 88 ps after the registers' mean at FF and took 362 hold buffers at their inputs.
 
@@ -310,11 +308,15 @@ The tile's tree builder aims its leaves at 80% of the limit. The top aims its le
 
 The memories are clocked ahead of the registers. A fakeram input needs 50 ps of hold in its view and sign-off adds 8 ps of hold uncertainty, while a register's clock to output at FF, with its wire, gives 15 to 30 ps. Clocked with the registers, as in run ``top-route-8``, the memory inputs took 1,559 of the top's 6,521 hold buffers. Each memory is therefore clocked at least 50 ps before the registers' mean arrival at FF, and at most 15 ps beyond that. Its branch starts with a buffer on the net above the leaf nearest its clock pin, has a repeater at least every 40 um on the way to the pin, and climbs the registers' tree one buffer at a time until it arrives that early. Where a step lands more than 15 ps too early, buffers are added at the end of the branch, because the registers behind the memory's outputs would otherwise need hold buffers for the surplus (875 of them in run ``release-1``). The lead costs the paths into the memories about 1.5 times as much at SS, where the tree's buffers are slower. Each capture memory is clocked the same way through a gate of its own (Clock gating).
 
+The tree is built for balance alone. Built to spend skew on the data paths as in release 1.1, the tree of the gated top clocked the register file's request and table registers up to 15 ps before the registers' mean and the input stage up to 10 ps after it, and hold repair put 3,828 buffers into the top, some of them on the worst setup path (``runs/clock-gating-1.rst``).
+
+The tree builder balances each tile's clock pin with the latest register of the tile's timing model (its ``max_clock_tree_path``), while the tile's registers' mean lies some 10 ps before that, so in release 1.1 the tiles' registers were clocked about 11 ps before the top's own. Each tile's clock pin therefore has one ``BUFx8`` of its own in front of it. A buffer adds about twice as much delay at SS as at FF, while the gap that it closes is nearly the same at both corners, so the buffer is the size that leaves the tiles' registers equally far from the top's mean at both corners.
+
 The port budgets count from the mean clock arrival at the registers, so a minimum input delay of 0 ps meets a register clocked after the mean with no common clock path to credit. In run ``release-1`` the registers behind ``in_valid`` and ``in_data`` hung at the end of the tree's slowest branch, about 30 ps after the mean, and took 1,753 hold buffers. Moving them onto early taps of the tree, 10 to 30 ps ahead of the mean at FF, took the buffers behind the input ports down to a few hundred, but the lead grows about 1.7 times at SS, and sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean at every corner, reading their early arrival against the late mean. With taps 20 to 30 ps ahead at FF the registers stood up to 68 ps ahead at SS, and with the branches held within 18 ps of the mean on the placed estimate still 61 ps. The taps are therefore off (``port_register_taps`` in ``flow/top/config.tcl``), and the input ports' hold is repaired on the routed database.
 
 The top's scan chains are stitched by place before the tree and stitched again, leaf by leaf, once it stands. From the head of a chain, the next leaf, and then the next flop of that leaf, is the nearest one, where each ps that it is clocked later than the flop before it weighs as 5 um of wire. Every chain keeps its flops, its head and its last flop, so the chain lengths do not change. Stitched by place alone, consecutive flops sat on different leaves, and the scan inputs took 1,367 hold buffers in run ``release-1``.
 
-Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 6 ps. The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. At FF that reference arrives 20 ps earlier, and in a layout of release 1.1 five sample inputs that met hold by up to 18.4 ps on the flow missed it by up to 1.8 ps flat. The routed database therefore repairs each input port with a second minimum input delay 20 ps earlier. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst``, ``runs/top-route-9.rst`` and ``runs/release-2.rst``.
+Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 6 ps. The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. In release 1.1 that reference arrived 20 ps earlier at FF, because the tiles' registers were clocked early, and five sample inputs that met hold by up to 18.4 ps on the flow missed it by up to 1.8 ps flat. With the tiles' clocks delayed the gap is about 4.5 ps, and the routed database repairs each input port with a second minimum input delay 8 ps earlier. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst``, ``runs/top-route-9.rst`` and ``runs/release-2.rst``.
 
 Floorplan
 ---------
@@ -438,4 +440,15 @@ Hold buffers at the SRAM inputs of the top             4,900            362 (2,5
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``3227825``, the last change to ``rtl/``. Every later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with that reason in ``runs/``. The outlines of release 1.0 (tile 94.554 x 89.100 um, top 463.104 x 356.400 um) were those of the frozen RTL at the freeze. Release 1.1 lays the same RTL out in the smaller outlines above. From the freeze on, CI runs sign-off's coverage check with the design, bench and mutant checks.
+The RTL was frozen at commit ``3227825``. Every later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with that reason in ``runs/``. One change has been made since:
+
+===========  =====================================================  ===========================================
+Commit       Change                                                 Reason
+===========  =====================================================  ===========================================
+``5def2e3``  clock gates for the top's registers that hold in most  sign-off's power report of run ``release-2``:
+             cycles, and a gate of its own for each capture memory  the top's 7,011 ungated registers drew
+             (Clock gating)                                         8.75 mW and their clock tree 3.77 mW at the
+                                                                    workload (``runs/clock-gating-1.rst``)
+===========  =====================================================  ===========================================
+
+The change keeps every register's load condition, and the port traces of every bench run equal those of release 1.1's RTL cycle for cycle (``make trace-compare``). The outlines of release 1.0 (tile 94.554 x 89.100 um, top 463.104 x 356.400 um) were those of the frozen RTL at the freeze. Release 1.1 lays the same RTL out in the smaller outlines above. From the freeze on, CI runs sign-off's coverage check with the design, bench and mutant checks.

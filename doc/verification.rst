@@ -102,6 +102,47 @@ reset of them shows only in a program that reads them before a block writes them
 ``carried`` case hold such programs, and ``+keep_carried``, which keeps the entries over a compute reset in the
 scoreboard, makes ``resets`` fail.
 
+Port traces against a release
+-----------------------------
+
+A change that must leave the outputs of ``dpd_top`` as they were, such as a new clock gate, is checked with
+``make trace-compare``. It runs every bench run on the current RTL and on the RTL of ``REFERENCE_COMMIT``
+(release 1.1, ``d7079b3``, by default) with the same bench and seed, four runs at a time. The monitor
+``tb/trace/dpd_top_trace.sv`` is bound into ``dpd_top`` and records every output port at each ``clk`` edge and
+the ring outputs at each ``ring_clk`` edge, from time zero. Each run must end with its bench verdict and a
+complete trace, and the reference run must pass. The compare fails when the traces of a run differ in any
+cycle, and when a run crashes, times out (300 s, or the bench's watchdog) or leaves a trace missing, cut off or
+empty. The traces and logs are kept in ``build/trace/compare``.
+
+``make trace-compare-bad`` runs the same compare on a copy of the current RTL in which ``out_valid[0]`` passes
+through one more register. It succeeds only when the compare reports that traces differ.
+
+Clock gates of the top
+----------------------
+
+A register behind one of the top's clock gates keeps its own load condition, so a gate may stop the clock only
+in cycles in which its registers would hold. ``make gate-check`` tests this rule on every bench run. Each run
+is simulated twice, on the RTL as it is and on a copy in which every ``clock_gate`` instance outside the tile's
+files is replaced by ``tb/gate/clock_gate_open.sv``, which passes ``clk`` straight through. Both builds use the
+same tile. The monitor ``tb/gate/dpd_top_state_dump.sv`` dumps every signal of ``dpd_top`` itself and of its
+units outside the tiles, memory words included: the reset synchronizers and fanouts, the input stage, feeder,
+sequencer, weight fetch, output stage, register file, ring node and capture unit. The values that both builds
+hold just before each ``clk`` edge are compared from the first edge on, and an unknown value must be unknown in
+both. The check fails on any difference, and when a gate of the top is left in the open build, a signal other
+than the cell inside a gate is found in one build only, a run crashes or times out, or a dump is missing, empty
+or shorter than its run. For each run you get the first differing signal with its edge and both values. Every
+differing signal is listed in ``build/gate/check/differences``, and the dumps of runs that differ are kept.
+
+The check leaves out the tiles and the timing of the gated clocks (skew, the enable's setup to the latch).
+It covers only the states that the eight bench runs reach, and never the test enable, because the bench holds
+``scan_en`` low. ``make gate-check-bad`` runs it on a copy whose output FIFO entry gate is enabled by ``push``
+alone, and succeeds only when the FIFO entries are among the differing signals.
+
+``make workload-activity`` runs the ``workload`` run, the one that gives sign-off's power, with the monitor
+``tb/trace/dpd_top_activity.sv``. It counts the ``clk`` cycles in which each of the 12 memories has its enable
+asserted and in which each register group loads, from the release of ``rst_n`` to the end of the run and within
+the full-rate stream, and writes the table to ``build/trace/activity/workload_activity.txt``.
+
 Lane stages
 -----------
 

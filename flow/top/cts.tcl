@@ -373,7 +373,8 @@ puts "cts: each tile's clock delayed by one $tile_clock_buffer"
 # its registers at FF, it took hold buffers at their data pins, on the same
 # wires as the table check's decisions, which cost the worst setup path at
 # SS about 100 ps. Each leaf register is moved onto the ungated tree net that
-# clocks most of its registers, or that feeds the gate in front of them.
+# clocks most of its registers, or that feeds the gate in front of them, and
+# placed at the centre of those registers, so that its clock wire stays short.
 proc ungated_clock_net {pin} {
   set net [$pin getNet]
   set driver [net_driver $net]
@@ -389,17 +390,24 @@ foreach inst [$block getInsts] {
   if {![string match *u_reset_fanout.leaf_q* [$inst getName]]} continue
   set clock_pin [$inst findITerm CLK]
   set counts {}
+  set places {}
   foreach end [get_fanout -from [get_pins [$inst getName]/QN] -endpoints_only -flat] {
     set register [$block findInst [get_full_name [get_cells -of_objects $end]]]
     if {$register eq "NULL" || ![string match SDF* [[$register getMaster] getName]]} continue
     set net [ungated_clock_net [$register findITerm CLK]]
-    if {$net ne ""} { dict incr counts [$net getName] }
+    if {$net eq ""} continue
+    dict incr counts [$net getName]
+    dict lappend places [$net getName] [$register getLocation]
   }
   if {![dict size $counts]} continue
   set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
   if {$best eq [[$clock_pin getNet] getName]} continue
   $clock_pin disconnect
   $clock_pin connect [$block findNet $best]
+  set points [dict get $places $best]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  $inst setLocation $x $y
   incr moved_leaves
 }
 puts "cts: $moved_leaves reset leaf registers clocked from the leaf of their registers"

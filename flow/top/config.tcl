@@ -270,11 +270,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # The routed database is repaired where the extracted wires leave setup at
 # SS under eco_setup_margin, hold at FF under eco_hold_margin, or break a
 # slew or load limit. The margins cover the spread between this extraction
-# and sign-off's, which read hold at FF 1 ps under the flow's margin of 6 ps
-# on a scan path of the gated top. With nothing missed the stage passes the
+# and sign-off's, which read hold at FF up to 1 ps under the flow's margin
+# on scan paths of the gated top. With nothing missed the stage passes the
 # database on unchanged.
 set eco_setup_margin 10
-set eco_hold_margin 7
+set eco_hold_margin 8.5
 # The flat reference of the port budgets, the mean over the tiles' registers
 # too, arrives before the flow's at FF: by 20 ps in run release-2, where the
 # tiles' registers were clocked early, and by 4.4 ps with the tiles' clock

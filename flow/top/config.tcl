@@ -270,16 +270,17 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # The routed database is repaired where the extracted wires leave setup at
 # SS under eco_setup_margin, hold at FF under eco_hold_margin, or break a
 # slew or load limit. The margins cover the spread between this extraction
-# and sign-off's, which read hold at FF up to 1 ps under the flow's margin
-# on scan paths of the gated top. With nothing missed the stage passes the
-# database on unchanged.
+# and sign-off's, which read hold at FF up to 1.3 ps under the flow's
+# margin on the gated top (trial gating-g4: 7.2 ps against 8.5 ps). With
+# nothing missed the stage passes the database on unchanged.
 set eco_setup_margin 10
-set eco_hold_margin 8.5
+set eco_hold_margin 10
 # The flat reference of the port budgets, the mean over the tiles' registers
 # too, arrives before the flow's at FF: by 20 ps in run release-2, where the
-# tiles' registers were clocked early, and by 4.4 ps with the tiles' clock
-# buffers.
-set eco_port_hold_extra 8
+# tiles' registers were clocked early, and by about 4.5 ps with the tiles'
+# clock buffers. The input ports are repaired to the margin and this much
+# more, about 9.5 ps flat.
+set eco_port_hold_extra 4
 set eco_port_hold_ports {clk {in_* rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]} ring_clk {ring_in* ring_rst_n scan_in[4]}}
 set eco_clock_slew_aim 70
 

@@ -180,10 +180,11 @@ picture-routed-top: $(TOP)/final/final.odb
 # whole sign-off of the top, once its power sources are checked against
 # the layout's bumps; the tile's own run must have passed first, and
 # RECORD=1 writes the figures to runs/signoff.csv
+SIGNOFF_TOP_JOBS ?= 4
 signoff-top: final-top
 	BUMPS_OUT=$(TOP)/final/bumps.toml BUMPS_CHECK=signoff/dpd_top.toml STAGE_IN=$(TOP)/final/final.odb \
 	  $(PNR) flow/top/bumps.tcl
-	signoff run signoff/dpd_top.toml -j 4 --out build/signoff/top-full $(if $(RECORD),--record)
+	signoff run signoff/dpd_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/top-full $(if $(RECORD),--record)
 
 .PHONY: route-top final-top drop-top bumps-top picture-routed-top signoff-top
 

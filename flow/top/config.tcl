@@ -204,7 +204,7 @@ set memory_gate_master ICGx4_ASAP7_75t_L
 # Each tile's clock pin gets one buffer, which delays the tile's registers
 # to the mean of the top's own (Specification, Clock trees).
 set tile_clock_pin clk
-set tile_clock_buffer BUFx12_ASAP7_75t_L
+set tile_clock_buffer BUFx8_ASAP7_75t_L
 
 # sample inputs' registers
 # The registers behind the sample inputs are clocked port_register_lead

@@ -347,18 +347,16 @@ close $report
 # The tree builder balances a tile's clock pin with the latest register of
 # the tile's timing model (its max_clock_tree_path), while the tile's
 # registers' mean lies about 10 ps before that (11.7 ps at SS and 10.3 ps at
-# FF in run release-2). One buffer brings the tile's registers to the mean
-# of the top's own. It stands at the driver of the tile's clock net and
-# drives the net's wire to the tile: placed at the tile's pin, at the end of
-# that wire of up to 75 um, its input read 84.3 ps of slew at SS.
+# FF in run release-2). One buffer at the pin brings the tile's registers
+# to the mean of the top's own.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
   set pin [$inst findITerm $tile_clock_pin]
   set net [$pin getNet]
-  lassign [[net_driver $net] getLocation] driver_x driver_y
+  set box [$pin getBBox]
   set index [incr ::branch_buffers]
   set buffer [odb::dbInst_create $block [$db findMaster $tile_clock_buffer] clkbuf_branch_$index]
-  $buffer setLocation $driver_x $driver_y
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block clknet_branch_$index]
   $output setSigType CLOCK

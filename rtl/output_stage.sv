@@ -67,7 +67,9 @@ module output_stage
   end
 
   // A row is read from its result register only in the cycle after its
-  // valid, so each antenna's register loads with its valid alone.
+  // valid, so each antenna's register loads with its valid alone. The gate
+  // is the load condition: a select on the 32 bits would load the tile's
+  // valid register with over 64 cells.
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_result
     logic result_clk;
 
@@ -79,9 +81,7 @@ module output_stage
     );
 
     always_ff @(posedge result_clk) begin
-      if (rs_valid[a]) begin
-        result_iq[a] <= rs_iq[a];
-      end
+      result_iq[a] <= rs_iq[a];
     end
   end
 

@@ -79,11 +79,12 @@ if args.narrow_gate:
         handle.write(text.replace(old, new))
     print(f"gate: RTL copied to {gated_root} with the FIFO entry gate enabled by push alone", flush=True)
 
-# The capture logic's gate of release 1.1 clocks registers that load on every
-# edge it passes, so its enable is their load condition and it stays shut in
-# both builds; the memories' own gates are opened.
-KEPT_GATES = {"capture_unit.sv": ("u_clock_gate",)}
-KEPT_SCOPES = ("u_capture_unit.u_clock_gate",)
+# The capture logic's gate of release 1.1 and the output stage's result gates
+# clock registers that load on every edge they pass, so their enables are the
+# registers' load conditions and they stay shut in both builds; the
+# memories' own gates are opened.
+KEPT_GATES = {"capture_unit.sv": ("u_clock_gate",), "output_stage.sv": ("u_result_gate",)}
+KEPT_SCOPES = ("u_capture_unit.u_clock_gate", "u_result_gate")
 
 # open every gate of the top's units in a copy, and leave the tile's files alone
 open_root = os.path.join(args.out, "open", "source")

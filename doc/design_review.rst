@@ -197,7 +197,7 @@ Before the smaller outline of release 1.1 was laid out for sign-off, the new flo
    * - D10
      - Over each memory only the middle one of the three stacks on a strap has a cut between M5 and M6, and the lowest strap pair has no M8 above it. The drop analysis warns that 1.8% of each memory's supply pin area is joined to no source.
      - low
-     - Fixed. Every strap pair has its M8 pair and every stack its cut between M5 and M6 (Power grid). The kit's generated M5 to M6 rule, with which only the middle stack was cut, is left out of the memories' stacks, and ``make drop-top`` no longer warns of memory metal joined to no source. ``make pdn-top-bad`` shows both checks of the pdn stage failing on the grid of release 1.1. The drop of the release layout is in ``runs/release-3.rst``.
+     - Fixed. Every strap pair has its M8 pair and every stack its cut between M5 and M6 (Power grid). The kit's generated M5 to M6 rule, with which only the middle stack was cut, is left out of the memories' stacks, and ``make drop-top`` no longer warns of memory metal joined to no source. ``make pdn-top-bad`` shows both checks of the pdn stage failing on the grid of release 1.1. The drop of the candidate layout is in ``runs/release-3.rst``.
      - sign-off's ``ir``, the pdn stage's strap and stack checks, ``make drop-top``
    * - D11
      - The width was derived from the macros' nominal widths, but the grid snapping moved the middle column east, so the east channel kept a 1.712 um gap against 2.16 um and the capture channel 6.336 um against 6.48 um. Several documents still gave the outline and clock figures of release 1.0.
@@ -212,8 +212,8 @@ Before the smaller outline of release 1.1 was laid out for sign-off, the new flo
    * - D13
      - The capture unit's clock gate was placed in the middle column's lower channel, so the capture memories' branches ran about 200 um and the memories were clocked 74 and 88 ps after the registers' mean at FF, with 498 hold buffers at their inputs.
      - low
-     - Open. The capture memories stay behind their clock gate. In runs ``top-route-9`` and ``release-2`` all 362 hold buffers at memory inputs stand at theirs (214 and 148), and the banks and input buffers need none.
-     - ``make hold-buffers-top`` (``runs/top-route-9.rst``, ``runs/release-2.rst``)
+     - Fixed in run ``release-3``, the candidate for release 1.2. Each capture memory has a gate of its own at its clock pin, hung on the tree like a memory's clock pin. In run ``release-3`` they are clocked 26.6 and 5.2 ps before the registers' mean at FF, short of the 50 ps lead since no net of the tree near them is early enough, and 98 hold buffers stand at all memory inputs (362 in ``release-2``).
+     - ``make hold-buffers-top`` (``runs/top-route-9.rst``, ``runs/release-2.rst``, ``runs/release-3.rst``)
 
 Fifth review
 ------------
@@ -272,27 +272,27 @@ Before the top's clock gates of release 1.2 were added to the RTL, the gating pl
    * - D22
      - A memory branch hung from the leaf nearest the memory could start behind a gate, for example the gated write data beside an input buffer, and the memory would clock only on ``take``.
      - high
-     - Holds. The flow walks from the ungated clock net through buffers and inverters only, and climbs only nets that buffers drive, so no branch starts behind a gate. The source net of each memory is listed in ``memory_clocks.txt`` of the clock tree stage.
+     - Holds. The flow walks from the ungated clock net through buffers and inverters only, and climbs only nets that buffers drive, so no branch starts behind a gate. The source net of each memory is listed in ``memory_clocks.txt`` of the clock tree stage, and in run ``release-3`` every bank and input buffer hangs on a net of the ungated tree.
      - ``memory_clocks.txt``, sign-off's ``gatesim`` on the final netlist
    * - D23
      - The capture memories' gates add their delay to the memories' clock, and the plan did not say whether the 50 ps lead counts it, or how a gate is balanced when it stands far from the tree.
      - medium
-     - Plan changed. The lead is timed at the memory's clock pin, through its gate, which is sized to x4. A memory that no net brings to its lead hangs from the net with the earliest arrival, and its inputs take hold buffers for the rest.
+     - Plan changed. The lead is timed at the memory's clock pin, through its gate, which is sized to x4. A memory that no net brings to its lead hangs from the net with the earliest arrival, and its inputs take hold buffers for the rest. In run ``release-3`` the capture memories lead by 26.6 and 5.2 ps at FF, and all memory inputs together took 98 hold buffers.
      - ``memory_clocks.txt``, ``make hold-buffers-top``
    * - D24
      - The gated branches are balanced to the registers' mean only as well as the tree builder knows the gates' delay, and an x1 gate cannot drive a branch of 180 registers at the clock-path limit. Late gated registers cost hold buffers at their inputs.
      - medium
-     - Plan changed. The tree builder buffers the branch behind each gate, and a gate whose registers arrive more than 4 ps after the mean at FF is sized up. Each gate's registers against the mean at SS and FF are in ``gates.txt``.
+     - Plan changed. The tree is built for balance alone, since the timing-driven tree of the gated top spread the registers over twice the range of release 1.1 and took 3,828 hold buffers (``runs/clock-gating-1.rst``). In run ``release-3`` the registers behind the 103 gates of registers lie from 12.8 ps before to 17.7 ps after the registers' mean at FF (median +0.1 ps), every clock pin meets the slew limit, and the top has 2,569 hold buffers against 2,595 in ``release-2``.
      - ``gates.txt``, clock slew at every clock pin, ``make hold-buffers-top``
    * - D25
      - A gate is clocked earlier than its registers by its branch, and some enables come from far: ``rs_valid`` from a tile port and ``take`` through logic behind the pin registers.
      - medium
-     - Checked by timing. The gates' enables are timed as clock-gating setup checks in every timing run of the flow and of sign-off.
+     - Checked by timing. The gates' enables are timed as clock-gating checks with every other path. On the flow's extraction of run ``release-3`` the worst of the 105 enables has +144.6 ps of setup at SS (a table word's gate of the register file) and +62.0 ps of hold at FF, and sign-off's slack check passed at every corner.
      - sign-off's ``slack``, flat timing
    * - D26
      - The output data registers are port registers, and sign-off holds the registers on port paths within 47 ps of the mean at every corner; a gated branch that runs late could break it.
      - medium
-     - Checked by sign-off's port skew at every corner and by the clock insertion table of the Integration notes.
+     - Holds. In run ``release-3`` sign-off reads the port registers at most 17.9 ps from the mean at SS, 16.2 ps at TT and 15.2 ps at FF, and the clock insertion table of the Integration notes gives the macro's arrivals.
      - sign-off's ``clocks``, ``make notes``
    * - D27
      - The plan's reason for leaving the sequencer ungated was wrong: its running copy of the layer table loads only at a block start and at a layer change.

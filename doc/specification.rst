@@ -9,11 +9,11 @@ The design is built in two levels. Eight copies of one MAC tile compute the netw
 Level          Contents                                                         Cells at synthesis  Copies
 =============  ===============================================================  ==================  ======
 ``dpd_tile``   16 lanes, operand window, input staging, result rows             24,130              8
-``dpd_top``    input stage, feeder, sequencer, weight fetch, output stage,      21,450              1
+``dpd_top``    input stage, feeder, sequencer, weight fetch, output stage,      22,264              1
                capture unit, register file, ring node, 12 SRAMs
 =============  ===============================================================  ==================  ======
 
-The counts are sign-off's ``synth_cells`` of run ``release-2``, the release run of release 1.1, the cells of each synthesized netlist without its macros, so the top's count is its own logic with the tiles and SRAMs read as black boxes. The plain and scan flip-flops of the kit have only an inverted output. A pass after synthesis (``scripts/register_polarity.py``) lets a register store the complement and a gate take its dual where that saves an inverter, while every register of the RTL stays. Before it sign-off counted 26,248 cells in the tile and 23,698 in the top (run ``release-1``); the record of the pass counts 23,704 for the top's netlist before the pass, mapped on the tile views of its own run (``runs/register-polarity-1.rst``). The planned sizes are therefore 24,000 cells for the tile and 21,500 for the top, against the first estimates of 26,000 and 14,000. The ceilings of the limits (52,000 and 28,000) stay those of the first estimates.
+The counts are sign-off's ``synth_cells`` of run ``release-3``, the candidate for release 1.2, the cells of each synthesized netlist without its macros, so the top's count is its own logic with the tiles and SRAMs read as black boxes. The plain and scan flip-flops of the kit have only an inverted output. A pass after synthesis (``scripts/register_polarity.py``) lets a register store the complement and a gate take its dual where that saves an inverter, while every register of the RTL stays. Before it sign-off counted 26,248 cells in the tile and 23,698 in the top (run ``release-1``); the record of the pass counts 23,704 for the top's netlist before the pass, mapped on the tile views of its own run (``runs/register-polarity-1.rst``). The planned sizes are therefore 24,000 cells for the tile and 21,500 for the top, against the first estimates of 26,000 and 14,000. The clock gates of release 1.2 and the multiplexers that keep each gated register's load condition add 814 cells to the top (21,450 in run ``release-2``). The ceilings of the limits (52,000 and 28,000) stay those of the first estimates.
 
 What you see at the ports and registers is specified in Interface, and the module boundaries inside the top are given in Microarchitecture.
 
@@ -247,7 +247,7 @@ The lane gate opens in the cycle before the staging copy (t-1) and stays open un
 
 Every functional gate whose registers have a synchronous reset is forced open while that reset is asserted, by the reset register that resets them, because a closed gate would keep the reset from reaching its registers. A gate whose registers have no reset has no reset term. The reset registers themselves are clocked ungated.
 
-The top's gates are instantiated in the RTL, not inferred by synthesis. An instance carries ``scan_en`` and the reset term in its enable, where an inferred gate would need both wired in after synthesis, and each gated group has a name in the RTL that the equivalence and register checks can follow. A register behind a gate keeps the load condition that it had, and the enable of its gate is that condition, or a wider one. The gate therefore stops the clock only in cycles in which the register would hold, and every register takes the values that it took without the gate. Two groups get a load condition that they did not have: the result register of each antenna loads only with the tile's ``rs_valid``, the only cycles in which the FIFO takes it, and the output data register loads only while its antenna releases or shows ``out_valid``, since it holds zero otherwise.
+The top's gates are instantiated in the RTL, not inferred by synthesis. An instance carries ``scan_en`` and the reset term in its enable, where an inferred gate would need both wired in after synthesis, and each gated group has a name in the RTL that the equivalence and register checks can follow. A register behind a gate keeps the load condition that it had, and the enable of its gate is that condition, or a wider one. The gate therefore stops the clock only in cycles in which the register would hold, and every register takes the values that it took without the gate. Two groups get a load condition that they did not have. The result register of each antenna loads only with the tile's ``rs_valid``, the only cycles in which the FIFO takes it, and its gate is that condition, as the capture logic's gate is for its registers: a select on its 32 bits would put over 32 loads on the tile's valid register (commit ``6e8cfc7``). The output data register loads only while its antenna releases or shows ``out_valid``, since it holds zero otherwise.
 
 ==============  ================================================  =====  =====  ==============================================
 Unit            Registers behind one gate                         Bits   Gates  Enable
@@ -310,13 +310,13 @@ The memories are clocked ahead of the registers. A fakeram input needs 50 ps of 
 
 The tree is built for balance alone. Built to spend skew on the data paths as in release 1.1, the tree of the gated top clocked the register file's request and table registers up to 15 ps before the registers' mean and the input stage up to 10 ps after it, and hold repair put 3,828 buffers into the top, some of them on the worst setup path (``runs/clock-gating-1.rst``).
 
-The tree builder balances each tile's clock pin with the latest register of the tile's timing model (its ``max_clock_tree_path``), while the tile's registers' mean lies some 10 ps before that, so in release 1.1 the tiles' registers were clocked about 11 ps before the top's own. Each tile's clock pin therefore has one ``BUFx8`` of its own in front of it. A buffer adds about twice as much delay at SS as at FF, while the gap that it closes is nearly the same at both corners, so the buffer is the size that leaves the tiles' registers equally far from the top's mean at both corners.
+The tree builder balances each tile's clock pin with the latest register of the tile's timing model (its ``max_clock_tree_path``), while the tile's registers' mean lies some 10 ps before that, so in release 1.1 the tiles' registers were clocked about 11 ps before the top's own. Each tile's clock pin therefore has one ``BUFx8`` of its own in front of it. A buffer adds about 2.7 times as much delay at SS as at FF, while the gap that it closes is nearly the same at both corners, so no buffer of the kit brings the tiles within 5 ps at both. With the ``BUFx8`` the tiles' registers arrive 4.6 ps after the top's own at SS and 5.0 ps before them at FF in run ``release-3`` (``runs/clock-gating-1.rst``).
 
 The port budgets count from the mean clock arrival at the registers, so a minimum input delay of 0 ps meets a register clocked after the mean with no common clock path to credit. In run ``release-1`` the registers behind ``in_valid`` and ``in_data`` hung at the end of the tree's slowest branch, about 30 ps after the mean, and took 1,753 hold buffers. Moving them onto early taps of the tree, 10 to 30 ps ahead of the mean at FF, took the buffers behind the input ports down to a few hundred, but the lead grows about 1.7 times at SS, and sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean at every corner, reading their early arrival against the late mean. With taps 20 to 30 ps ahead at FF the registers stood up to 68 ps ahead at SS, and with the branches held within 18 ps of the mean on the placed estimate still 61 ps. The taps are therefore off (``port_register_taps`` in ``flow/top/config.tcl``), and the input ports' hold is repaired on the routed database.
 
 The top's scan chains are stitched by place before the tree and stitched again, leaf by leaf, once it stands. From the head of a chain, the next leaf, and then the next flop of that leaf, is the nearest one, where each ps that it is clocked later than the flop before it weighs as 5 um of wire. Every chain keeps its flops, its head and its last flop, so the chain lengths do not change. Stitched by place alone, consecutive flops sat on different leaves, and the scan inputs took 1,367 hold buffers in run ``release-1``.
 
-Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 6 ps. The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. In release 1.1 that reference arrived 20 ps earlier at FF, because the tiles' registers were clocked early, and five sample inputs that met hold by up to 18.4 ps on the flow missed it by up to 1.8 ps flat. With the tiles' clocks delayed the gap is about 4.5 ps, and the routed database repairs each input port with a second minimum input delay 8 ps earlier. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst``, ``runs/top-route-9.rst`` and ``runs/release-2.rst``.
+Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 10 ps, since sign-off's extraction read hold up to 1.3 ps under the flow's own on the gated top. The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. In release 1.1 that reference arrived 20 ps earlier at FF, because the tiles' registers were clocked early, and five sample inputs that met hold by up to 18.4 ps on the flow missed it by up to 1.8 ps flat. With the tiles' clocks delayed the gap is about 4.5 ps, and the routed database repairs each input port with a second minimum input delay 4 ps earlier. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst``, ``runs/top-route-9.rst``, ``runs/release-2.rst`` and ``runs/release-3.rst``.
 
 Floorplan
 ---------
@@ -385,7 +385,7 @@ Each macro is placed from the edge of the one west of it, and the grid moves an 
 
 Every tile row starts on the same 10.8 um step from the south margin (the least common multiple of the 2.16 um grid and the tiles' 5.4 um M6 strap pitch), because one M8 pattern of the top must lie over the M6 straps of every tile. The east arm's two rows start at the south margin (y = 2.16 and 99.36 um), since they must stay below the notch. The west and middle columns are lifted by three steps (32.4 um) to y = 34.56 um, the most that the height allows, and their top row ends at 318.06 um, 4.9 um under the north margin. A south bank would stand centred on its tile's weight pins at y = 64.98 um, but the input buffer under it reaches y = 86.16 um, so the bank keeps a 2.16 um gap above it and stands at y = 88.56 um, 23.6 um above its pins and 6.9 um over its tile's top edge. The other banks stand centred on their tiles' weight pins. The strip of 32.4 um below the lifted columns holds rows, and the input stage and the wires from the spine to the east channel use it.
 
-Because the middle column is lifted and the east arm is not, the plain channels between the middle column's tiles no longer line up with the east arm's. The wires from the spine to the east arm cross the middle column in its lower channel and in the strip below it, and after repair the router's global routes end with 129 tracks of overflow in run ``release-2`` (as in run ``top-route-9``), against 248 in run ``release-1``. Detailed routing leaves no violation there.
+Because the middle column is lifted and the east arm is not, the plain channels between the middle column's tiles no longer line up with the east arm's. The wires from the spine to the east arm cross the middle column in its lower channel and in the strip below it, and after repair the router's global routes end with 129 tracks of overflow in run ``release-2`` (as in run ``top-route-9``), against 248 in run ``release-1``. In run ``release-3`` the congestion report counts 694 overflowed gcells, 415 of them on M6 over the memories, where every strap stack now has its cut between M5 and M6 (Power grid). Detailed routing leaves no violation there.
 
 Pins and the power grid follow the outline by query. The sample pins, clock and reset spread over the south edge under the spine (266 pins on M5 between the west and middle tiles, four tracks apart), the outputs over the notch's west edge (264 pins on M4), and the ring and scan ports over the west end of the channel between the south and middle tiles of the west column (79 pins). The bump grid and its feed points are given under Power grid.
 
@@ -422,9 +422,9 @@ The table compares the first estimates with the figures of the RTL, synthesis an
 Figure                                                 Estimate         Measured              Source
 =====================================================  ===============  ====================  ====================================
 Tile cells, 16 lanes                                   26,000           24,130                synthesis of the tile in
-                                                                                              ``release-2``
-Top cells, own logic                                   14,000           21,450                synthesis of the top in
-                                                                                              ``release-2``, macros as black boxes
+                                                                                              ``release-3``
+Top cells, own logic                                   14,000           22,264                synthesis of the top in
+                                                                                              ``release-3``, macros as black boxes
 Gathering time, newest line write to first word        6 cycles         10 cycles             ``rtl/feeder.sv``
 Worst wait, line write to the first word of its block  38 cycles        41 cycles             ``rtl/feeder.sv``
 Reset tree depth below the compute synchronizer        up to 5 cycles   4 cycles              ``rtl/dpd_top_reset_fanout.sv``
@@ -433,14 +433,14 @@ Spread of the lane stage slacks at SS                  within 50 ps     36.1 ps 
 Tile die                                               88 um square     93.096 x 89.100 um    tile floorplan in ``release-2``
 Top bounding box                                       410 x 315 um     422.208 x 325.080 um  top floorplan in ``release-2``
 Scan flops per tile chain                                               2,816 and 2,815       scan shift in ``release-2``
-Hold buffers at the SRAM inputs of the top             4,900            362 (2,595 in all)    ``make hold-buffers-top`` on
-                                                                                              ``release-2``
+Hold buffers at the SRAM inputs of the top             4,900            98 (2,569 in all)     ``make hold-buffers-top`` on
+                                                                                              ``release-3``
 =====================================================  ===============  ====================  ====================================
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``3227825``. Every later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with that reason in ``runs/``. One change has been made since:
+The RTL was frozen at commit ``3227825``. Every later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with that reason in ``runs/``. Two changes have been made since:
 
 ===========  =====================================================  ===========================================
 Commit       Change                                                 Reason
@@ -449,6 +449,9 @@ Commit       Change                                                 Reason
              cycles, and a gate of its own for each capture memory  the top's 7,011 ungated registers drew
              (Clock gating)                                         8.75 mW and their clock tree 3.77 mW at the
                                                                     workload (``runs/clock-gating-1.rst``)
+``6e8cfc7``  the result registers load on their gated clock alone,  the own fanout check of run ``release-3``:
+             without a select on the tile's ``rs_valid``            each tile's ``rs_valid`` register drove 67 to
+                                                                    75 loads (``runs/release-3.rst``)
 ===========  =====================================================  ===========================================
 
-The change keeps every register's load condition, and the port traces of every bench run equal those of release 1.1's RTL cycle for cycle (``make trace-compare``). The outlines of release 1.0 (tile 94.554 x 89.100 um, top 463.104 x 356.400 um) were those of the frozen RTL at the freeze. Release 1.1 lays the same RTL out in the smaller outlines above. From the freeze on, CI runs sign-off's coverage check with the design, bench and mutant checks.
+The port traces of every bench run on the changed RTL equal those of release 1.1's RTL cycle for cycle (``make trace-compare``). The outlines of release 1.0 (tile 94.554 x 89.100 um, top 463.104 x 356.400 um) were those of the frozen RTL at the freeze. Release 1.1 lays the same RTL out in the smaller outlines above. From the freeze on, CI runs sign-off's coverage check with the design, bench and mutant checks.

@@ -133,6 +133,8 @@ than the cell inside a gate is found in one build only, a run crashes or times o
 or shorter than its run. For each run you get the first differing signal with its edge and both values. Every
 differing signal is listed in ``build/gate/check/differences``, and the dumps of runs that differ are kept.
 
+Two kinds of gate stay shut in both builds, because their registers load on every edge that the gate passes and the gate itself is their load condition: the capture logic's gate (``u_capture_unit.u_clock_gate``) and the output stage's result gates (``u_result_gate``). The check cannot see a fault in their enables; only the bench's checks of the outputs can.
+
 The check leaves out the tiles and the timing of the gated clocks (skew, the enable's setup to the latch).
 It covers only the states that the eight bench runs reach, and never the test enable, because the bench holds
 ``scan_en`` low. ``make gate-check-bad`` runs it on a copy whose output FIFO entry gate is enabled by ``push``

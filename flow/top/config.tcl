@@ -196,9 +196,17 @@ set sram_clock_window 15
 # clock gates
 # A gate that clocks a memory alone is sized up, since the memory's clock pin
 # loads an x1 gate with 25 fF and its delay would eat the memory's lead.
+# An ICGx4 gave that pin 83.4 ps of slew at SS in run release-3, over the
+# 75 ps limit; on the same wires of a trial layout an ICGx5 read 67.7 ps
+# and the ICGx8DC 42.6 ps (runs/clock-slew-1.rst).
 set clock_gate_master ICGx1_ASAP7_75t_L
 set clock_gate_clock_pin CLK
-set memory_gate_master ICGx4_ASAP7_75t_L
+set memory_gate_master ICGx8DC_ASAP7_75t_L
+# A gate fed from a tree buffer farther than gate_clock_reach is hung from a
+# nearer net of its tree whose clock arrives within gate_clock_window of the
+# gate's own.
+set gate_clock_reach 60
+set gate_clock_window 8
 
 # tiles' clock pins
 # Each tile's clock pin gets one buffer, which delays the tile's registers
@@ -230,6 +238,12 @@ set port_skew_aim_ss 18
 set clock_slew_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_trunk_slew_aim 50
 set clock_leaf_slew_aim 65
+
+# clock paths round the macros
+# Branches that the flow builds itself, and the buffers that split a clock
+# wire in the ECO, stand on a grid of free points of clock_path_grid, so
+# that their ways follow the channels round the tiles and memories.
+set clock_path_grid 2.0
 
 # repair after the tree
 # Setup is repaired at SS and hold at FF. The margins cover the step from
@@ -282,7 +296,21 @@ set eco_hold_margin 10
 # more, about 9.5 ps flat.
 set eco_port_hold_extra 4
 set eco_port_hold_ports {clk {in_* rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]} ring_clk {ring_in* ring_rst_n scan_in[4]}}
+# Clock buffers whose loads read slower than eco_clock_slew_aim on the
+# extracted routes are sized up, a size a round, for eco_clock_slew_rounds
+# rounds: one round left four pins at 75.5 to 81.6 ps in run release-3.
+# A load still over the aim, at least clock_split_least from its driver,
+# then gets a buffer every clock_split_span along its way: the gated capture
+# registers' tree drove a wire of 164 um from a BUFx24, whose far end read
+# 79 ps, and a BUFx12 gave 85 ps at the end of 95 um, while the branches'
+# BUFx8 read under 20 ps at the end of 40 um.
 set eco_clock_slew_aim 70
+set eco_clock_slew_rounds 4
+set eco_clock_split_aim 73
+set clock_split_least 40
+set clock_split_span 100
+set clock_split_detour 1.25
+set clock_split_buffer BUFx24_ASAP7_75t_L
 
 # bumps
 # The top is fed from flip-chip bumps over its M9 straps. VDD and VSS

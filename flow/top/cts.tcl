@@ -157,12 +157,104 @@ proc nearest_point {net x y} {
   return $best
 }
 
+# hang each clock gate from a tree net near it
+# The tree builder clusters a gate's clock pin with other sinks by distance
+# alone, and fed the result gate of tile 0 from a leaf 143 um away on the
+# far side of the tile, whose wire read 76 to 86 ps of slew at SS once
+# routed, over the 75 ps limit. The leaves near the gate clock it some 29 ps
+# later, since the builder feeds a gate early by the gate's own delay. A
+# gate whose driver stands farther than gate_clock_reach is moved to the
+# net of its tree that passes nearest to it, among the nets whose clock
+# arrives at FF within gate_clock_window of the gate's own, so that its
+# registers keep their clock arrival. Memory gates, whose clock pins are
+# off, are hung later.
+proc tree_root {net} {
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+proc tree_nets {root} {
+  set nets {}
+  set queue [list [list $root 0]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry current inverted
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    set driver [net_driver $current]
+    if {!$inverted && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} { lappend nets $current }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(BUF|INV)} $name]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inverted ^ [string match INV* $name]}]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+set gate_dbu [$block getDbUnitsPerMicron]
+set clock_nets {}
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm $clock_gate_clock_pin]
+  set net [$pin getNet]
+  if {$net eq "NULL"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$driver getLocation] x y
+  set present_distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+  if {$present_distance <= $gate_clock_reach * $gate_dbu} continue
+  set root [tree_root $net]
+  if {![dict exists $clock_nets [$root getName]]} { dict set clock_nets [$root getName] [tree_nets $root] }
+  set present [rise_arrival [get_pins [$inst getName]/$clock_gate_clock_pin] ff]
+  set best ""
+  foreach candidate [dict get $clock_nets [$root getName]] {
+    if {$candidate eq $net} continue
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$distance >= $present_distance || ($best ne "" && $distance >= [lindex $best 1])} continue
+      set time [rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] ff]
+      if {$time eq "" || abs($time - $present) > $gate_clock_window} continue
+      set best [list $candidate $distance $time]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "cts: gate %s stays %.1f um from %s, no net nearer within %.1f ps" [$inst getName] \
+      [expr {$present_distance / double($gate_dbu)}] [$driver getName] $gate_clock_window]
+    continue
+  }
+  lassign $best candidate distance time
+  $pin disconnect
+  $pin connect $candidate
+  puts [format "cts: gate %s moved from %s, %.1f um away, to %s, %.1f um away, %+.1f ps at FF" [$inst getName] \
+    [$net getName] [expr {$present_distance / double($gate_dbu)}] [$candidate getName] [expr {$distance / double($gate_dbu)}] \
+    [expr {$time - $present}]]
+  incr moved_gates
+}
+puts "cts: $moved_gates clock gates hung from a nearer tree net"
+estimate_parasitics -placement
+
 # build a clock branch from a tree net to a group of clock pins
 # The branch starts with a buffer at the nearest point of the net, so that
 # the tree net carries no long stub that would slow its registers' clocks,
 # and has a repeater every sram_clock_span on the way to the pins' centre.
-# Extra buffers at the centre delay the branch. A branch built before for
-# the same key is taken down first.
+# The way runs over free points, along the channels round the tiles and
+# memories: laid on a straight line, a branch to a capture memory crossed
+# an east-arm tile, legalization moved its buffers to the tile's edges, and
+# the hop between them, 104 um, gave the next buffer 84.3 ps of slew at SS
+# in run release-3. Extra buffers at the way's end delay the branch. A
+# branch built before for the same key is taken down first.
 proc build_clock_branch {key pins source buffer_master {extra 0}} {
   global block db dbu sram_clock_span branch_cells
   foreach pin $pins { $pin disconnect }
@@ -178,15 +270,16 @@ proc build_clock_branch {key pins source buffer_master {extra 0}} {
     set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
     set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
   }
-  lassign [nearest_point $source $pin_x $pin_y] start_x start_y distance
+  lassign [nearest_point $source $pin_x $pin_y] start_x start_y
+  set path [top_free_path $start_x $start_y $pin_x $pin_y]
+  set distance [top_path_length $path]
   set stages [expr {max(1, int(ceil($distance / double($sram_clock_span * $dbu))))}]
   set cells {}
   set nets {}
   set net $source
   for {set stage 1} {$stage <= $stages + $extra} {incr stage} {
     set step [expr {min($stage - 1, $stages)}]
-    set x [expr {$start_x + ($pin_x - $start_x) * $step / $stages}]
-    set y [expr {$start_y + ($pin_y - $start_y) * $step / $stages}]
+    lassign [top_path_point $path [expr {$distance * $step / $stages}]] x y
     set index [incr ::branch_buffers]
     set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] clkbuf_branch_$index]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
@@ -233,6 +326,7 @@ proc earliest_arrival_ss {pins} {
 # the branch, so that the registers fed by the memory's outputs need no
 # hold buffers for the surplus.
 set dbu [$block getDbUnitsPerMicron]
+top_free_grid
 set branch_buffers 0
 set branch_cells {}
 set report [open $out/memory_clocks.txt w]

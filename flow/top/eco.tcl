@@ -60,7 +60,24 @@ if {!$misses} {
 # they touched are routed again.
 remove_fillers
 global_route -start_incremental
-top_repair_clock_slew $eco_clock_slew_aim $eco_clock_slew_aim 1 {extract_parasitics -for_timing}
+top_repair_clock_slew $eco_clock_slew_aim $eco_clock_slew_aim $eco_clock_slew_rounds {extract_parasitics -for_timing}
+set split [top_split_clock_wires $eco_clock_split_aim $eco_clock_split_aim]
+puts "eco: $split clock buffers added to split wires"
+
+# route the split clock nets before the repairs
+# Read with estimates on the split nets and extraction elsewhere, the gated
+# capture registers' tree showed hold misses of up to 83 ps at FF that the
+# routes do not have, and repair put in some 1,400 needless hold buffers.
+lassign [split $routing_layers -] bottom_layer top_layer
+if {$split} {
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $drt_time_limit -output_drc $out/split_drc.rpt -verbose 1
+  extract_parasitics -for_timing
+  count_misses
+  global_route -start_incremental
+}
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 top_free_scan_enable
@@ -69,7 +86,6 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 top_buffer_bare_inputs
 detailed_placement
 global_route -end_incremental
-lassign [split $routing_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_time_limit $drt_time_limit -output_drc $out/route_drc.rpt -verbose 1
 filler_placement $fill_cells

@@ -274,3 +274,220 @@ proc remove_dead_buffers {net} {
   odb::dbNet_destroy $net
   remove_dead_buffers $input
 }
+
+# mark the free points of the die on a grid of clock_path_grid
+# A grid point is free where a row lies under it and no hard blockage covers
+# it, so that a cell placed there stays near it through legalization. The
+# rows keep their halo from every macro, so the free points outline the
+# channels between tiles and memories.
+proc top_free_grid {} {
+  global free_grid free_grid_step
+  set block [ord::get_db_block]
+  set step [expr {int(round($::clock_path_grid * [$block getDbUnitsPerMicron]))}]
+  set half [expr {$step / 2.0}]
+  array unset free_grid
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set i0 [expr {int(ceil(([$box xMin] - $half) / $step))}]
+    set i1 [expr {int(floor(([$box xMax] - $half) / $step))}]
+    set j0 [expr {int(ceil(([$box yMin] - $half) / $step))}]
+    set j1 [expr {int(floor(([$box yMax] - 1 - $half) / $step))}]
+    for {set j $j0} {$j <= $j1} {incr j} {
+      for {set i $i0} {$i <= $i1} {incr i} { set free_grid($i,$j) 1 }
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set i0 [expr {int(ceil(([$box xMin] - $half) / $step))}]
+    set i1 [expr {int(floor(([$box xMax] - $half) / $step))}]
+    set j0 [expr {int(ceil(([$box yMin] - $half) / $step))}]
+    set j1 [expr {int(floor(([$box yMax] - $half) / $step))}]
+    for {set j $j0} {$j <= $j1} {incr j} {
+      for {set i $i0} {$i <= $i1} {incr i} { unset -nocomplain free_grid($i,$j) }
+    }
+  }
+  set free_grid_step $step
+  puts "free grid: [array size free_grid] free points at $::clock_path_grid um"
+}
+
+# find the free grid point nearest to a point, by rings of growing size
+proc top_free_cell {x y} {
+  global free_grid free_grid_step
+  set ci [expr {int(floor(double($x) / $free_grid_step))}]
+  set cj [expr {int(floor(double($y) / $free_grid_step))}]
+  for {set r 0} {$r <= 200} {incr r} {
+    set best ""
+    for {set i [expr {$ci - $r}]} {$i <= $ci + $r} {incr i} {
+      foreach j [expr {abs($i - $ci) == $r ? [lsort -unique [list [expr {$cj - $r}] $cj [expr {$cj + $r}]]] : [list [expr {$cj - $r}] [expr {$cj + $r}]]}] {
+        if {$r > 0 && abs($i - $ci) < $r && abs($j - $cj) < $r} continue
+        if {![info exists free_grid($i,$j)]} continue
+        set distance [expr {abs(($i + 0.5) * $free_grid_step - $x) + abs(($j + 0.5) * $free_grid_step - $y)}]
+        if {$best eq "" || $distance < [lindex $best 2]} { set best [list $i $j $distance] }
+      }
+    }
+    if {$best ne ""} { return [lrange $best 0 1] }
+  }
+  stage_fail "no free point near [um $x] [um $y]"
+}
+
+# find a shortest path over free grid points between two points
+# Returns the points of the path in database units, from the first point to
+# the free grid point nearest the second. Where the free points of the two
+# ends don't join, the path is the straight line, and a message says so.
+proc top_free_path {x0 y0 x1 y1} {
+  global free_grid free_grid_step
+  set key "$x0 $y0 $x1 $y1"
+  if {[info exists ::free_path_cache($key)]} { return $::free_path_cache($key) }
+  lassign [top_free_cell $x0 $y0] si sj
+  lassign [top_free_cell $x1 $y1] ti tj
+  array set previous [list $si,$sj start]
+  set queue [list $si $sj]
+  set head 0
+  set found [expr {$si == $ti && $sj == $tj}]
+  while {!$found && $head < [llength $queue]} {
+    set i [lindex $queue $head]
+    set j [lindex $queue [expr {$head + 1}]]
+    incr head 2
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set ni [expr {$i + $di}]
+      set nj [expr {$j + $dj}]
+      if {![info exists free_grid($ni,$nj)] || [info exists previous($ni,$nj)]} continue
+      set previous($ni,$nj) "$i,$j"
+      if {$ni == $ti && $nj == $tj} { set found 1; break }
+      lappend queue $ni $nj
+    }
+  }
+  if {!$found} {
+    puts [format "free path: none from %.1f %.1f to %.1f %.1f, straight line taken" [um $x0] [um $y0] [um $x1] [um $y1]]
+    set path [list [list $x0 $y0] [list [expr {int($x1)}] [expr {int($y1)}]]]
+    set ::free_path_cache($key) $path
+    return $path
+  }
+  set cells {}
+  set cell "$ti,$tj"
+  while {$cell ne "start"} {
+    lappend cells $cell
+    set cell $previous($cell)
+  }
+  set path [list [list $x0 $y0]]
+  foreach cell [lreverse $cells] {
+    lassign [split $cell ,] i j
+    lappend path [list [expr {int(($i + 0.5) * $free_grid_step)}] [expr {int(($j + 0.5) * $free_grid_step)}]]
+  }
+  set ::free_path_cache($key) $path
+  return $path
+}
+
+# measure a path, and find the point at a distance along it
+proc top_path_length {path} {
+  set length 0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+proc top_path_point {path distance} {
+  set walked 0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set piece [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$piece > 0 && $walked + $piece >= $distance} {
+      set share [expr {double($distance - $walked) / $piece}]
+      return [list [expr {int([lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $share)}] \
+                   [expr {int([lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $share)}]]
+    }
+    set walked [expr {$walked + $piece}]
+  }
+  return [lindex $path end]
+}
+
+# split the clock wires that sizing leaves too slow
+# Each load of a clock net whose edge is slower than the aim at the slowest
+# corner loaded, at least clock_split_least from its driver along the free
+# points, is fed through a chain of buffers along that way, one every
+# clock_split_span or less. As in the sizing, a net that drives registers
+# is held to the leaf aim, others to the trunk aim. A load nearer than that
+# is left to the sizing and reported. Returns the number of buffers added.
+proc top_split_clock_wires {trunk_aim leaf_aim} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set loads {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} continue
+    set upstream 0.0
+    foreach input [[$driver getInst] getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+      set pin [get_pins -quiet [[$input getInst] getName]/[[$input getMTerm] getName]]
+      if {$pin ne ""} { set upstream [expr {max($upstream, [get_property $pin slew_max])}] }
+    }
+    set aim $trunk_aim
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { set aim $leaf_aim }
+    }
+    # a slow edge into the driver is split on its own net first
+    if {$upstream > $trunk_aim} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $aim} { lappend loads [list $net $driver $iterm $slew] }
+    }
+  }
+  if {![llength $loads]} { return 0 }
+  top_free_grid
+  set added 0
+  foreach entry $loads {
+    lassign $entry net driver iterm slew
+    set from [$driver getBBox]
+    set to [$iterm getBBox]
+    set path [top_free_path [expr {([$from xMin] + [$from xMax]) / 2}] [expr {([$from yMin] + [$from yMax]) / 2}] \
+                [expr {([$to xMin] + [$to xMax]) / 2}] [expr {([$to yMin] + [$to yMax]) / 2}]]
+    set length [top_path_length $path]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    # A way round the macros much longer than the straight line is left
+    # alone: the wire may cross a tile on the top layers, and buffers round
+    # the tile would delay the load's clock by more than the wire that they
+    # save.
+    set straight [top_path_length [list [lindex $path 0] [list [expr {([$to xMin] + [$to xMax]) / 2}] [expr {([$to yMin] + [$to yMax]) / 2}]]]]
+    if {$length > $::clock_split_detour * $straight} {
+      puts [format "clock split: %s at %.1f ps, %.1f um from its driver round the macros, %.1f um straight, left alone" \
+        $name $slew [um $length] [um $straight]]
+      continue
+    }
+    if {$length < $::clock_split_least * $dbu} {
+      puts [format "clock split: %s at %.1f ps, %.1f um from its driver, left to sizing" $name $slew [um $length]]
+      continue
+    }
+    set pieces [expr {max(2, int(ceil($length / double($::clock_split_span * $dbu))))}]
+    $iterm disconnect
+    set source $net
+    set places {}
+    for {set piece 1} {$piece < $pieces} {incr piece} {
+      lassign [top_path_point $path [expr {$length * $piece / $pieces}]] x y
+      # names of an earlier split, at the tree, are passed over
+      set index [incr ::clock_split_buffers]
+      while {[$block findInst clkbuf_split_$index] ne "NULL" || [$block findNet clknet_split_$index] ne "NULL"} {
+        set index [incr ::clock_split_buffers]
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster $::clock_split_buffer] clkbuf_split_$index]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clknet_split_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $output
+      set source $output
+      lappend places [format "%.1f %.1f" [um $x] [um $y]]
+      incr added
+    }
+    $iterm connect $source
+    puts [format "clock split: %s at %.1f ps, %.1f um from its driver, %d %s at %s" \
+      $name $slew [um $length] [expr {$pieces - 1}] $::clock_split_buffer [join $places ", "]]
+  }
+  return $added
+}

@@ -304,7 +304,9 @@ Clock trees
 
 Every clock path of both levels is limited to a transition of 75 ps in both modes, by ``set_max_transition -clock_path`` in the constraints. Sign-off allows 60 ps at the registers' clock pins at the typical corner. The tree's buffers (``BUFx4`` to ``BUFx24``) switch 1.37 to 1.53 times slower at SS than at TT over edges of 20 to 100 ps, while the share of the wire in a slew barely changes with the corner. On the routed tile of run ``tile-route-2`` the worst clock pin read 55.1 ps at SS and 44.2 ps at TT, a ratio of 1.25. A limit of 75 ps at SS therefore stands for 60 ps at TT, and since the check reads every corner against the same limit, SS is the corner that binds.
 
-The tile's tree builder aims its leaves at 80% of the limit. The top aims its leaves at 60 ps and then sizes up every tree buffer whose loads read more than 65 ps (a leaf) or 50 ps (a trunk) on the placed estimate, because routed trunk wires read up to 1.4 times slower than estimated (95 ps routed against 67 ps in run ``top-route-8``). The ECO stage sizes up once more any buffer whose loads read over 70 ps on the extraction.
+The tile's tree builder aims its leaves at 80% of the limit. The top aims its leaves at 60 ps and then sizes up every tree buffer whose loads read more than 65 ps (a leaf) or 50 ps (a trunk) on the placed estimate, because routed trunk wires read up to 1.4 times slower than estimated (95 ps routed against 67 ps in run ``top-route-8``). The ECO stage sizes up, for up to four rounds, any buffer whose loads read over 70 ps on the extraction. A load that still reads over 73 ps, at least 40 um from its driver, gets a ``BUFx24`` every 100 um along its way through the channels, unless that way is more than 1.25 times the straight line, which a wire may take over a tile on M6 and M7; the split nets are routed and extracted before the timing repairs, since repair on their estimates answered hold misses that the routes don't have.
+
+Every branch that the flow builds itself runs along the channels: its way is the shortest over a grid of free points, 2 um apart, where a row lies and no hard blockage does, and its buffers stand on it. Laid on a straight line, a capture memory's branch crossed an east-arm tile, legalization moved its buffers to the tile's edges, and the hop between them read 84.3 ps at SS in run ``release-3``. A gate that clocks a memory alone is an ``ICGx8DC``, since the memory's clock pin loads it with 25 fF (83.4 ps from an ``ICGx4`` in ``release-3``, 42.6 ps from the ``ICGx8DC`` on the same wires). The tree builder clusters a gate's clock pin with other sinks by distance alone, and feeds it early by the gate's own delay; a gate whose driver stands more than 60 um away is hung from the net of its tree that passes nearest to it among those whose clock arrives at FF within 8 ps of the gate's own, so that its registers keep their arrival (``runs/clock-slew-1.rst``).
 
 The memories are clocked ahead of the registers. A fakeram input needs 50 ps of hold in its view and sign-off adds 8 ps of hold uncertainty, while a register's clock to output at FF, with its wire, gives 15 to 30 ps. Clocked with the registers, as in run ``top-route-8``, the memory inputs took 1,559 of the top's 6,521 hold buffers. Each memory is therefore clocked at least 50 ps before the registers' mean arrival at FF, and at most 15 ps beyond that. Its branch starts with a buffer on the net above the leaf nearest its clock pin, has a repeater at least every 40 um on the way to the pin, and climbs the registers' tree one buffer at a time until it arrives that early. Where a step lands more than 15 ps too early, buffers are added at the end of the branch, because the registers behind the memory's outputs would otherwise need hold buffers for the surplus (875 of them in run ``release-1``). The lead costs the paths into the memories about 1.5 times as much at SS, where the tree's buffers are slower. Each capture memory is clocked the same way through a gate of its own (Clock gating).
 

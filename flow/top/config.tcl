@@ -287,7 +287,13 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # and sign-off's, which read hold at FF up to 1.3 ps under the flow's
 # margin on the gated top (trial gating-g4: 7.2 ps against 8.5 ps). With
 # nothing missed the stage passes the database on unchanged.
-set eco_setup_margin 10
+# Hold repair puts its buffers at the registers' data pins, on the long
+# paths as well, and with no floor on setup it took the top from +54.0 to
+# +4.7 ps at SS on the layout of trial slew-11 (runs/clock-slew-1.rst).
+# Setup is therefore repaired to eco_setup_margin, and hold repair keeps
+# it there: 40 ps leaves room for the release 1.2 target of +35.1 ps at
+# sign-off, which read setup 7.1 ps above the flow on trial slew-10.
+set eco_setup_margin 40
 set eco_hold_margin 10
 # The flat reference of the port budgets, the mean over the tiles' registers
 # too, arrives before the flow's at FF: by 20 ps in run release-2, where the

@@ -469,15 +469,29 @@ puts "cts: each tile's clock delayed by one $tile_clock_buffer"
 # SS about 100 ps. Each leaf register is moved onto the ungated tree net that
 # clocks most of its registers, or that feeds the gate in front of them, and
 # placed at the centre of those registers, so that its clock wire stays short.
+# The walk climbs the tree through buffers and gates to its root, and takes
+# the net just above the highest gate, or the register's own net where no
+# gate stands above it. Stopped at the first buffer, it took the leaf of a
+# gate's own subtree in trial slew-10, and sign-off's equivalence found nine
+# reset leaf registers clocked behind a gate (run release-4).
 proc ungated_clock_net {pin} {
   set net [$pin getNet]
+  set ungated $net
   set driver [net_driver $net]
-  while {$driver ne "" && ![string match BUF* [[$driver getMaster] getName]]} {
-    if {![string match ICG* [[$driver getMaster] getName]]} { return "" }
-    set net [[$driver findITerm CLK] getNet]
+  while {$driver ne ""} {
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+      set ungated $net
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+    if {$net eq "NULL"} { return "" }
     set driver [net_driver $net]
   }
-  return $net
+  return $ungated
 }
 set moved_leaves 0
 foreach inst [$block getInsts] {

@@ -310,6 +310,8 @@ Every branch that the flow builds itself runs along the channels: its way is the
 
 The memories are clocked ahead of the registers. A fakeram input needs 50 ps of hold in its view and sign-off adds 8 ps of hold uncertainty, while a register's clock to output at FF, with its wire, gives 15 to 30 ps. Clocked with the registers, as in run ``top-route-8``, the memory inputs took 1,559 of the top's 6,521 hold buffers. Each memory is therefore clocked at least 50 ps before the registers' mean arrival at FF, and at most 15 ps beyond that. Its branch starts with a buffer on the net above the leaf nearest its clock pin, has a repeater at least every 40 um on the way to the pin, and climbs the registers' tree one buffer at a time until it arrives that early. Where a step lands more than 15 ps too early, buffers are added at the end of the branch, because the registers behind the memory's outputs would otherwise need hold buffers for the surplus (875 of them in run ``release-1``). The lead costs the paths into the memories about 1.5 times as much at SS, where the tree's buffers are slower. Each capture memory is clocked the same way through a gate of its own (Clock gating).
 
+Each reset leaf register, which feeds the reset terms of up to 24 registers, is clocked from the net that clocks most of its registers, or from the net above the highest gate over them where they stand behind one, and placed at their centre, so that its clock stays short and never passes a gate: a leaf clocked from a gate's own subtree holds while the gate is shut, and sign-off's equivalence found nine such in run ``release-4``.
+
 The tree is built for balance alone. Built to spend skew on the data paths as in release 1.1, the tree of the gated top clocked the register file's request and table registers up to 15 ps before the registers' mean and the input stage up to 10 ps after it, and hold repair put 3,828 buffers into the top, some of them on the worst setup path (``runs/clock-gating-1.rst``).
 
 The tree builder balances each tile's clock pin with the latest register of the tile's timing model (its ``max_clock_tree_path``), while the tile's registers' mean lies some 10 ps before that, so in release 1.1 the tiles' registers were clocked about 11 ps before the top's own. Each tile's clock pin therefore has one ``BUFx8`` of its own in front of it. A buffer adds about 2.7 times as much delay at SS as at FF, while the gap that it closes is nearly the same at both corners, so no buffer of the kit brings the tiles within 5 ps at both. With the ``BUFx8`` the tiles' registers arrive 4.6 ps after the top's own at SS and 5.0 ps before them at FF in run ``release-3`` (``runs/clock-gating-1.rst``).
@@ -318,7 +320,7 @@ The port budgets count from the mean clock arrival at the registers, so a minimu
 
 The top's scan chains are stitched by place before the tree and stitched again, leaf by leaf, once it stands. From the head of a chain, the next leaf, and then the next flop of that leaf, is the nearest one, where each ps that it is clocked later than the flop before it weighs as 5 um of wire. Every chain keeps its flops, its head and its last flop, so the chain lengths do not change. Stitched by place alone, consecutive flops sat on different leaves, and the scan inputs took 1,367 hold buffers in run ``release-1``.
 
-Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 10 ps, since sign-off's extraction read hold up to 1.3 ps under the flow's own on the gated top. The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. In release 1.1 that reference arrived 20 ps earlier at FF, because the tiles' registers were clocked early, and five sample inputs that met hold by up to 18.4 ps on the flow missed it by up to 1.8 ps flat. With the tiles' clocks delayed the gap is about 4.5 ps, and the routed database repairs each input port with a second minimum input delay 4 ps earlier. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst``, ``runs/top-route-9.rst``, ``runs/release-2.rst`` and ``runs/release-3.rst``.
+Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 10 ps, since sign-off's extraction read hold up to 1.3 ps under the flow's own on the gated top. On the routed database setup is repaired to 40 ps at SS first, and hold repair keeps that floor: it puts its buffers at the registers' data pins, on the long paths too, and without the floor it took setup from +54.0 to +4.7 ps on one layout (``runs/clock-slew-1.rst``). The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. In release 1.1 that reference arrived 20 ps earlier at FF, because the tiles' registers were clocked early, and five sample inputs that met hold by up to 18.4 ps on the flow missed it by up to 1.8 ps flat. With the tiles' clocks delayed the gap is about 4.5 ps, and the routed database repairs each input port with a second minimum input delay 4 ps earlier. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst``, ``runs/top-route-9.rst``, ``runs/release-2.rst`` and ``runs/release-3.rst``.
 
 Floorplan
 ---------

@@ -39,6 +39,10 @@ slew-8     slew-7 with gates hung from a near tree net          4         3,166 
 slew-9     slew-10 with the sample inputs' registers on early   0         5,084    +7.8 ps   +7.5 ps
            taps
 slew-10    see below                                            0         4,030    +64.0 ps  +10.2 ps
+slew-11    slew-10 with the reset leaves' fix of commit         0         3,910    +4.7 ps   +9.8 ps
+           ``965a98d``
+slew-12    slew-11, the ECO's setup repair to 40 ps and hold    0         3,910    +37.8 ps  +10.9 ps
+           repair held at that floor
 =========  ===================================================  ========  =======  ========  ========
 
 What the trials showed:
@@ -52,7 +56,7 @@ What the trials showed:
 Flow of slew-10
 ---------------
 
-The flow of the next release run (``flow/top/cts.tcl``, ``flow/top/eco.tcl``, ``flow/top/procs.tcl``, ``flow/top/config.tcl``):
+The flow of run ``release-4`` (commit ``9b9a321``) (``flow/top/cts.tcl``, ``flow/top/eco.tcl``, ``flow/top/procs.tcl``, ``flow/top/config.tcl``):
 
 * Branches that the flow builds (memories, sample input taps) follow a shortest way over a 2 um grid of free points, where a row lies and no hard blockage does, with a ``BUFx8`` every 40 um of the way.
 * Memory gates are ``ICGx8DC``.
@@ -61,7 +65,14 @@ The flow of the next release run (``flow/top/cts.tcl``, ``flow/top/eco.tcl``, ``
 
 On slew-10's layout the ECO split one wire (``clkbuf_2_0_0__08212_/A``, 79.3 ps, one ``BUFx24`` at x = 260.7 um, y = 33.0 um). The own clock-slew check (``make CHECK_LAYOUT=final clock-slew``) passed at every corner and mode of both levels, the worst top pin at SS reading 59.9 ps. ``signoff run --only power,slack,clocks,electrical`` of its top passed all four with setup +71.1 ps at SS, hold +9.7 ps at FF and 80.16 mW. ``make power-breakdown`` on that run: registers 3.601, tree buffers 2.767 (483 buffers), gates 0.080, together 6.448 mW; hold buffers 0.064 mW. ``make clock-insertion``: the tiles' registers 9.2 ps after the top's own at SS and 2.1 ps after them at FF.
 
+Run release-4 and the reset leaves
+----------------------------------
+
+Run ``release-4``, ``make signoff RECORD=1`` in a clean clone of ``9b9a321``, built the layout of slew-10 (the same final DEF, MD5 ``c63b44fe…``, in the trial's folder, in the run and in a hand-off clone). The tile signed off; at the top sign-off's ``equiv`` and ``rtl`` checks failed: nine reset leaf registers of the register file (``u_register_file.u_reset_fanout.leaf_q[16]`` and eight more) had next states that differ from the synthesised netlist and from the RTL. The flow clocks each reset leaf from the net that clocks most of its registers. Its walk up from a register stopped at the first buffer, and where the tree builder had built a subtree of buffers behind a gate, it took a leaf of that subtree: ``leaf_q[16]`` hung on ``clknet_0__08163_``, behind the gate of its registers, and held while the gate was shut. No earlier layout had buffers behind the gates of those registers. Commit ``965a98d`` walks up through buffers and gates to the root and takes the net above the highest gate; ``signoff run --only equiv`` passed on its layout (slew-11). The run was stopped once both checks had failed.
+
+The fix moved nine registers, and the rest of the layout followed: the ECO's hold repair, which puts its buffers at the registers' data pins, took setup from +54.0 to +4.7 ps on the path from ``u_feeder.feed_rows[0]`` to ``u_feeder.delay[40]``, whose data pin got two hold buffers. Commit ``965a98d`` therefore repairs setup to 40 ps on the routed database and gives hold repair that floor (slew-12): +37.8 ps and +10.9 ps in the flow, with the same 3,910 hold buffers.
+
 Hold buffers
 ------------
 
-No trial that cures the slew meets the aim of 2,595 hold buffers. The count follows the tree's balance between the gated groups, which each layout sets anew: by endpoint, slew-10 has 1,603 at ``u_input_stage.data_q`` (1,305 in ``release-3``), 340 at ``u_input_stage.write_data`` (80), 307 at ``u_output_stage.out_data`` (0) and 179 at ``u_sequencer.run_table`` (17). Three attempts that change the tree differently (slew-5, slew-7 and slew-9) gave 3,092 to 5,084, and the two under 3,200 lose setup at SS to the hold repair (+18.2 and +15.1 ps in the flow, against the target of +35.1 ps at sign-off). The row stays in ``signoff/pending`` with the release run's figure.
+No trial that cures the slew meets the target of at most 2,595 hold buffers. The count follows the tree's balance between the gated groups, which each layout sets anew: by endpoint, slew-10 has 1,603 at ``u_input_stage.data_q`` (1,305 in ``release-3``), 340 at ``u_input_stage.write_data`` (80), 307 at ``u_output_stage.out_data`` (0) and 179 at ``u_sequencer.run_table`` (17). Three attempts that change the tree differently (slew-5, slew-7 and slew-9) gave 3,092 to 5,084, and the two under 3,200 lose setup at SS to the hold repair (+18.2 and +15.1 ps in the flow, against the target of +35.1 ps at sign-off). The row stays in ``signoff/pending`` with the release run's figure.

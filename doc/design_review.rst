@@ -212,7 +212,7 @@ Before the smaller outline of release 1.1 was laid out for sign-off, the new flo
    * - D13
      - The capture unit's clock gate was placed in the middle column's lower channel, so the capture memories' branches ran about 200 um and the memories were clocked 74 and 88 ps after the registers' mean at FF, with 498 hold buffers at their inputs.
      - low
-     - Fixed in run ``release-3``, the candidate for release 1.2. Each capture memory has a gate of its own at its clock pin, hung on the tree like a memory's clock pin. In run ``release-3`` they are clocked 26.6 and 5.2 ps before the registers' mean at FF, short of the 50 ps lead since no net of the tree near them is early enough, and 98 hold buffers stand at all memory inputs (362 in ``release-2``).
+     - Fixed in run ``release-3``, the candidate for release 1.2. Each capture memory has a gate of its own at its clock pin, hung on the tree like a memory's clock pin. In run ``release-3`` they are clocked 26.6 and 5.2 ps before the registers' mean at FF, short of the 50 ps lead since no net of the tree near them is early enough, and 98 hold buffers stand at all memory inputs (362 in ``release-2``). In run ``release-5`` their branches run round the east-arm tiles, they lead by 6.0 and 6.1 ps, and 111 hold buffers stand at all memory inputs.
      - ``make hold-buffers-top`` (``runs/top-route-9.rst``, ``runs/release-2.rst``, ``runs/release-3.rst``)
 
 Fifth review
@@ -299,3 +299,8 @@ Before the top's clock gates of release 1.2 were added to the RTL, the gating pl
      - low
      - Plan changed. The running copy is gated by a block start or a layer change. The pending copy loads in every cycle and stays ungated.
      - ``make gate-check``
+   * - D28
+     - Found after the review, by sign-off's ``equiv`` and ``rtl`` checks in run ``release-4``: nine reset leaf registers of the register file had next states that differ from the synthesised netlist and the RTL. The flow, which clocks each reset leaf from the net that clocks most of its registers, stopped its walk at the first buffer and took a leaf of a gate's own subtree, so the leaf held while the gate was shut.
+     - high
+     - Fixed in commit ``965a98d``. The walk climbs through buffers and gates to the root and takes the net above the highest gate (Clock trees in the Specification). Both checks pass in run ``release-5``.
+     - sign-off's ``equiv`` and ``rtl`` (``runs/clock-slew-1.rst``)

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Moretonbay-DPD is delivered as one ASAP7 hard macro, ``dpd_top``, which contains eight hardened ``dpd_tile`` instances and twelve SRAMs. It sits between crest-factor reduction, which drives its sample inputs, and the JESD transmit framer, which takes its outputs. Software reaches it through the register ring. The behaviour at the ports is specified in Interface, and the sizes and budgets behind the figures here are derived in the Specification. The figures from the layout are those of run ``release-3`` of commit ``2726800``, the candidate for release 1.2, which two own checks kept from release (``doc/release.rst``). The views of release 1.1 are described by the notes of its commit ``d7079b3``.
+Moretonbay-DPD is delivered as one ASAP7 hard macro, ``dpd_top``, which contains eight hardened ``dpd_tile`` instances and twelve SRAMs. It sits between crest-factor reduction, which drives its sample inputs, and the JESD transmit framer, which takes its outputs. Software reaches it through the register ring. The behaviour at the ports is specified in Interface, and the sizes and budgets behind the figures here are derived in the Specification. The figures from the layout are those of run ``release-5`` of commit ``965a98d``, the layouts of release 1.2 (``doc/release.rst``). The views of release 1.1 are described by the notes of its commit ``d7079b3``.
 
 Hand-off views
 --------------
@@ -38,7 +38,7 @@ Outline and pins
 
 The macro is an L with a bounding box of 422.208 x 325.080 um (1.30:1, 137,251 um2) and an area of 117,987 um2. The northeast notch starts at x = 274.176 um and y = 194.940 um, which is 35.1% of the width by 40.0% of the height, and the LEF gives the exact outline. The notch lies outside the macro and holds none of its cells, routing or supply straps. It is kept for the transmit framer, next to the output pins.
 
-In the abstract of run ``release-3`` the signal pins stand on three edges:
+In the abstract of run ``release-5`` the signal pins stand on three edges:
 
 ==============================================  ========================================  =====  ====
 Ports                                           Edge                                      Layer  Pins
@@ -79,29 +79,29 @@ The macro has two clocks, ``clk`` and ``ring_clk``, which are asynchronous to ea
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-Your clock tree must balance its own sinks against the delay from the ``clk`` and ``ring_clk`` pins to the registers inside the macro. The table gives that delay over every register and memory clock pin of the final top of run ``release-3``, timed flat with each tile's own netlist and parasitics and with the input driver of the constraints. The figures at SS are late arrivals and those at FF early arrivals, both with the 5% on-chip variation of sign-off. The last two columns give the clock tree paths that the timing model of the same corner carries, at the port's own transition.
+Your clock tree must balance its own sinks against the delay from the ``clk`` and ``ring_clk`` pins to the registers inside the macro. The table gives that delay over every register and memory clock pin of the final top of run ``release-5``, timed flat with each tile's own netlist and parasitics and with the input driver of the constraints. The figures at SS are late arrivals and those at FF early arrivals, both with the 5% on-chip variation of sign-off. The last two columns give the clock tree paths that the timing model of the same corner carries, at the port's own transition.
 
 ============  ======  ==============  ======  =====  =====  =====  =========  =========
 Clock         Corner  Sinks           Count   Least  Mean   Most   Model min  Model max
 ============  ======  ==============  ======  =====  =====  =====  =========  =========
-``clk``       SS      top registers   6,834   387.9  446.2  467.7  280.8      438.0
-``clk``       SS      tile registers  45,048  437.2  450.8  471.2
-``clk``       SS      SRAMs           12      313.1  343.8  435.2
-``clk``       SS      all             51,894  313.1  450.2  471.2
-``clk``       FF      top registers   6,834   210.5  246.4  267.7  182.3      284.7
-``clk``       FF      tile registers  45,048  229.4  241.4  256.6
-``clk``       FF      SRAMs           12      177.7  190.1  243.1
-``clk``       FF      all             51,894  177.7  242.0  267.7
-``ring_clk``  SS      top registers   178     126.0  128.4  130.1  105.8      114.1
-``ring_clk``  FF      top registers   178     66.2   68.6   70.4   65.6       72.6
+``clk``       SS      top registers   6,834   353.2  435.3  470.1  265.3      439.9
+``clk``       SS      tile registers  45,048  433.1  445.3  459.0
+``clk``       SS      SRAMs           12      290.8  331.8  415.2
+``clk``       SS      all             51,894  290.8  443.9  470.1
+``clk``       FF      top registers   6,834   193.6  232.9  261.1  160.9      279.5
+``clk``       FF      tile registers  45,048  224.5  235.5  247.2
+``clk``       FF      SRAMs           12      155.9  180.1  224.3
+``clk``       FF      all             51,894  155.9  235.2  261.1
+``ring_clk``  SS      top registers   178     126.7  127.9  129.0  107.0      113.6
+``ring_clk``  FF      top registers   178     68.1   69.3   70.5   67.9       73.2
 ============  ======  ==============  ======  =====  =====  =====  =========  =========
 
-Times are in ps. Balance ``clk`` against a mean of 450 ps at SS and 242 ps at FF. The tiles' registers arrive 4.6 ps after the top's own at SS and 5.0 ps before them at FF, and the registers inside the macro spread over 83 ps at SS, which the macro's own timing closes; the earliest of them are the reset leaf registers, which the tree clocks from their registers' leaves. The SRAMs are clocked ahead of the registers on purpose (Clock trees in the Specification), the two capture memories by less than the others. The models' clock tree paths take in the SRAMs' clock pins, which gives their wide span. At SS the ``ring_clk`` registers lie up to 16 ps beyond the model's maximum, so a tree balanced on the model alone leaves them that much later than your own.
+Times are in ps. Balance ``clk`` against a mean of 444 ps at SS and 235 ps at FF. The tiles' registers arrive 10.0 ps after the top's own at SS and 2.6 ps after them at FF, and the registers inside the macro spread over 117 ps at SS, which the macro's own timing closes; the earliest of them are the reset leaf registers, which the tree clocks from their registers' leaves. The SRAMs are clocked ahead of the registers on purpose (Clock trees in the Specification), the two capture memories by less than the others. The models' clock tree paths take in the SRAMs' clock pins, which gives their wide span. At SS the ``ring_clk`` registers lie up to 15 ps beyond the model's maximum, so a tree balanced on the model alone leaves them that much later than your own.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The port budgets below are counted from the mean arrival of the clock at the port registers. Sign-off of run ``release-3`` measured that mean as 426.5 ps at SS and 274.3 ps at FF for ``clk``, and 124.2 ps and 77.8 ps for ``ring_clk`` (377.6, 238.0, 123.6 and 80.1 ps in run ``release-2``). The macro's tree is deeper than in release 1.1, because 105 clock gates stand in it. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs are loaded with 4 fF in both modes.
+The port budgets below are counted from the mean arrival of the clock at the port registers. Sign-off of run ``release-5`` measured that mean as 413.8 ps at SS and 257.1 ps at FF for ``clk``, and 116.7 ps and 73.9 ps for ``ring_clk`` (377.6, 238.0, 123.6 and 80.1 ps in run ``release-2``). The macro's tree is deeper than in release 1.1, because 105 clock gates stand in it. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs are loaded with 4 fF in both modes.
 
 =====================================  ======  ============  ============  ============
 Ports                                  Mode    Clock         Input delay   Output delay
@@ -143,7 +143,7 @@ The supply nets are ``VDD`` and ``VSS``. The macro carries its mesh on M8 (east 
 
 .. The table below is written by make power-grid-table.
 
-The straps of both levels as ``scripts/power_grid_table.py`` (``make power-grid-table``) measured them in the final layouts of run ``release-3``:
+The straps of both levels as ``scripts/power_grid_table.py`` (``make power-grid-table``) measured them in the final layouts of run ``release-5``:
 
 ========  =====  ===  ==============  =====  =====  =================  ======  ============================
 Level     Layer  Net  Direction       Width  Pitch  First centre       Straps  Where
@@ -168,7 +168,7 @@ dpd_top   M9     VSS  north to south  2.4    10.8   4.212              39      a
 
 .. End of the table written by make power-grid-table.
 
-The static IR-drop target of 3% per rail is shared between the levels, as 1% in the tiles and 2% in the top, because their drops add. The SRAMs are counted at 30 mW in all (see Power grid in the Specification). Sign-off of run ``release-3`` gave the top 0.82% on ``VDD`` (5.7 mV) and 0.69% on ``VSS`` (4.8 mV) at 80.0 mW, and the tile 0.23% (1.34% and 1.17% at 86.2 mW in run ``release-2``, before every strap stack over the memories had its full set of cuts). Both figures count the memories twice (Power at the workload in the README), so they err on the high side.
+The static IR-drop target of 3% per rail is shared between the levels, as 1% in the tiles and 2% in the top, because their drops add. The SRAMs are counted at 30 mW in all (see Power grid in the Specification). Sign-off of run ``release-5`` gave the top 0.82% on ``VDD`` (5.7 mV) and 0.69% on ``VSS`` (4.8 mV) at 80.2 mW, and the tile 0.23% (1.34% and 1.17% at 86.2 mW in run ``release-2``, before every strap stack over the memories had its full set of cuts). Both figures count the memories twice (Power at the workload in the README), so they err on the high side.
 
 Supply feed
 ~~~~~~~~~~~
@@ -181,16 +181,16 @@ Those drops hold only when the supply reaches the M9 straps at the points of the
 
 The abstract obstructs M8 over the whole L and leaves M9 and the pad layer open (Abstracts, under Outline and pins), so a tool that honours the obstructions can place your bumps over the macro and drop their V9 cuts onto the straps. The abstract does not mark the bump sites, and such a tool will accept a bump anywhere over the macro. You must place each bump at its site of the plan, over straps of its own net, because the drops above hold only for those feed points. The abstract of release 1.1 still obstructs M9 and the pad layer over the whole L, so with that release the bumps must be placed by the feed points of ``signoff/dpd_top.toml`` alone.
 
-A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``release-3`` with the bumps at the plan's 30 um and at 60 um (``make feed-drop``). Its activity is the timer's default (86.0 mW in all against 80.0 mW of the workload), so it reads about 1.6 times sign-off's figure on ``VDD`` and 2.2 times on ``VSS``. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
+A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``release-5`` with the bumps at the plan's 30 um and at 60 um (``make feed-drop``). Its activity is the timer's default (85.6 mW in all against 80.2 mW of the workload), so it reads about 2.1 times sign-off's figure on ``VDD`` and 2.4 times on ``VSS``. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
 
 =========  ===============  ================  ================  ================  ================
 Bump grid  Feed points      Estimate ``VDD``  Estimate ``VSS``  ``VDD``, scaled   ``VSS``, scaled
 =========  ===============  ================  ================  ================  ================
-30 um      351 and 315      1.32%             1.51%             0.82% (sign-off)  0.69% (sign-off)
-60 um      84 and 87        10.00%            10.49%            6.19%             4.78%
+30 um      351 and 315      1.72%             1.67%             0.82% (sign-off)  0.69% (sign-off)
+60 um      84 and 87        10.08%            10.36%            4.79%             4.27%
 =========  ===============  ================  ================  ================  ================
 
-At 60 um the drops of both rails would pass the top's 2% share and leave nothing for your grid, and the worst point of the estimate moves from the clock tree to the memories, the input buffer at the south end of the spine on ``VDD`` and a capture memory on ``VSS``. A finer or shifted bump grid must be judged again, since the drop also depends on how many pads fall over a strap of their own net.
+At 60 um the drops of both rails would pass the top's 2% share and leave nothing for your grid, and the worst point of the estimate moves from a cell at the end of a row to the memories, the input buffer at the south end of the spine on ``VDD`` and a capture memory on ``VSS``. A finer or shifted bump grid must be judged again, since the drop also depends on how many pads fall over a strap of their own net.
 
 Scan
 ----
@@ -207,14 +207,14 @@ Chain  Clock         Ports                               Length (flops)
 4      ``ring_clk``  ``scan_in[4]``, ``scan_out[4]``     176
 =====  ============  ==================================  ==============
 
-The lengths are those of the final netlists of run ``release-3``, measured by a scan shift through every chain of both levels. Each of chains 0 to 3 runs through the chains of four tiles, 2,816 flops in chains 0 and 2 and 2,815 in chains 1 and 3, and then through 1,708 flops of the top. The macro holds 52,056 scan flops in all.
+The lengths are those of the final netlists of run ``release-5``, measured by a scan shift through every chain of both levels. Each of chains 0 to 3 runs through the chains of four tiles, 2,816 flops in chains 0 and 2 and 2,815 in chains 1 and 3, and then through 1,708 flops of the top. The macro holds 52,056 scan flops in all.
 
 The ASAP7 scan flop has only an inverted output, so the data inverts at each flop. A pattern leaves a chain of n flops inverted when n is odd, which no chain of the macro is in release 1.2 (chain 3 had 12,967 flops in release 1.1). The two stages of each reset synchronizer are not scanned.
 
 Figures of this guide
 ---------------------
 
-Every figure above that comes from the layout is printed by a make target of ``scripts/notes.mk`` from the final folders of a build, and ``make notes`` runs them all. ``NOTES_BUILD`` names the build folder (``build`` by default) and ``NOTES_RUN`` the run. The figures of run ``release-3`` were printed from its build folder with ``NOTES_RUN=release-3``.
+Every figure above that comes from the layout is printed by a make target of ``scripts/notes.mk`` from the final folders of a build, and ``make notes`` runs them all. ``NOTES_BUILD`` names the build folder (``build`` by default) and ``NOTES_RUN`` the run. The figures of run ``release-5`` were printed from its build folder with ``NOTES_RUN=release-5``.
 
 ======================  ============================================================  ==============================
 Target                  Prints                                                        Section

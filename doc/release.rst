@@ -8,48 +8,49 @@ Release  Commit          Layouts from run       Commit of the run
 =======  ==============  =====================  =================
 1.0      ``b476944``     ``release-1``          ``230bff7``
 1.1      ``d7079b3``     ``release-2``          ``31935af``
+1.2      this commit     ``release-5``          ``965a98d``
 =======  ==============  =====================  =================
 
-Candidate for release 1.2
--------------------------
+Release 1.2
+-----------
 
-Release 1.2 is not made yet. Its candidate is run ``release-3``, one ``make signoff`` from a clean clone of commit ``2726800`` with an empty build folder (``runs/release-3.rst``). It gates the clocks of the top's registers that hold in most cycles of the workload (commit ``5def2e3``), builds the top's clock tree round its gates, cuts every strap stack over the memories from M4 to M8, and opens both abstracts over their supply pins. Both levels ended SIGNOFF PASS, and sign-off gives the top 80.021 mW at the workload against 86.206 mW in release 1.1, within the goal of 81.0 mW. Two own checks failed on the final top, so the run is not a release: the fanout check, at the tiles' ``rs_valid`` registers (67 to 75 loads, fixed in the RTL of commit ``6e8cfc7``), and the clock-slew check, at the capture memories' branches (7 clock pins over 75 ps at SS, open).
+Release 1.2 is the commit that adds this section. It carries the layouts of run ``release-5``, one ``make signoff`` from a clean clone of commit ``965a98d`` with an empty build folder (``runs/release-5.rst``), in which both levels ended SIGNOFF PASS, with the rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. It gates the clocks of the top's registers that hold in most cycles of the workload (commits ``5def2e3`` and ``6e8cfc7``), builds the top's clock tree round its gates, cuts every strap stack over the memories from M4 to M8, and opens both abstracts over their supply pins. Sign-off gives the top 80.166 mW at the workload against 86.206 mW in release 1.1, within the goal of 81.0 mW. Between ``965a98d`` and the release only documents, records and pictures have changed.
 
-Hand-off views of the candidate
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Two runs came before it. The candidate ``release-3`` of commit ``2726800`` signed off both levels but failed the own fanout and clock-slew checks (``runs/release-3.rst``), and ``release-4`` of commit ``9b9a321`` failed sign-off's ``equiv`` and ``rtl`` checks at the top on nine reset leaf registers clocked behind a gate, and was stopped (``runs/clock-slew-1.rst``).
 
-``make handoff`` in a second clean clone of ``2726800`` wrote these files to ``build/handoff/`` and printed their sums. Its final DEF files equal those of the run. They are not a release's views. The top's GDS is written without time stamps, so its sum repeats in any build of the commit:
+Hand-off views of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` in a second clean clone of ``965a98d`` wrote these files to ``build/handoff/`` and printed their sums. Its final DEF files equal those of the run, and its constraints read back within 1 ps at both levels. The top's GDS is written without time stamps, so its sum repeats in any build of the commit:
 
 .. code-block:: text
 
-    8037ee548a84caa8a67f378f8957936ed7cc93bd7227a4e13cc265d1a7153e28  dpd_top.gds
+    8beb23b48eae9ca48a58c23ea2985aa5402bbb49777f5d73cff6a6a643cb7cf6  dpd_top.gds
     f33ad98fdb9553dc020dd9490651795919ce81ffc2b19da86a79483e61ef7625  dpd_top.lef
-    91146711749bb9b8e4657c9deac16d28b64e9ef61b99d7ac6e058f87550d203b  dpd_top_ss.lib
-    1af77564fb65a13eb2f18c4f51bfe0c31b3525bf96c07a7c7ca1731bf49b641e  dpd_top_ff.lib
-    c2f01a770f5bffc79c20dea1b2bdff8cf87bbc8e223030afc2893ef0bbb967e5  dpd_top.v
+    560319195ad7efde6938f76187a9e5882d8aa8c99d0260f1b4f37e81d7ef5ec9  dpd_top_ss.lib
+    847af55ad81678114366b728d8edf3d61373ca34f3307ae839b87d085f86f2e3  dpd_top_ff.lib
+    cb46671e2e0a8e4bdbd58e3a89ca6f19eae325f7e575306d70ee2f0b97da7344  dpd_top.v
     be430c7ebf523c869ae1016d87065a34dcd7220e353156d3c3f11963e41a52d0  dpd_tile.gds
     3d79e8283c22b73211ab5ea53661f83c21242694280f734b69705ffd65845372  dpd_tile.lef
     1a946129b58ccb24180c16b3adedccd2593673d794f00c3b79a5c012940089eb  dpd_tile_ss.lib
     36ba2830d0c2584a7af5c5920eccb195db61ce844a4f0696a3bf1e646d54054b  dpd_tile_ff.lib
     5a26d4f1158a4ecc0d38916bb8c1b0456826ecd9eaa45f2b5660b0031e632109  dpd_tile.v
-    d0e4b1a94b8958113bba7c3975b232ecac59e5ac8ebb70495391098c2f863f02  dpd_top.spef
+    abde4ba82389a908881de9311d3fb0e0cb7109091d54e051326954ea94c64aa0  dpd_top.spef
     2af7762c45de59465a9799f6b8d25facee6ffe4bb5233acf8ad21a7f10bf4ad7  dpd_tile.spef
     c1596e5164287733e14ce2ec768a4fcc5682dd93508030c369b5f76b53ab9b15  dpd_tile.func.sdc
     ef4e6a2351a64df9ef8f3fb63d328131afb158299db915a323312bcc3dd3b2b3  dpd_tile.shift.sdc
-    a2b4e5e8acd0befe5e511ecbb99824c50ede8cb32142c33fdc1ac9903dcdb9af  dpd_top.func.sdc
-    d0e245cf820e0913b8d744f23cb32535e9082d9db9fa5a236d6a9b9cf6583532  dpd_top.shift.sdc
+    a9c305fe189187e289a6e5ecbbab5949db63f5150acb7421763bddc2369566c4  dpd_top.func.sdc
+    fbe32a63d09733138211cf071feead5e49c663ec3f7c314dc70dfd307ace21ab  dpd_top.shift.sdc
 
-The tile's views have the sums of release 1.1 but for ``dpd_tile.lef``, the hand-off abstract that leaves the tile's M6 straps open. ``make handoff`` also checked both abstracts for supply pins under obstructions.
+The tile's views have the sums of release 1.1 but for ``dpd_tile.lef``, the hand-off abstract that leaves the tile's M6 straps open. The top's abstract has the sum of the candidate's. ``make handoff`` also checked both abstracts for supply pins under obstructions.
 
-Open in the candidate
-~~~~~~~~~~~~~~~~~~~~~
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
 
-* The own clock-slew check found 7 clock pins of the top over 75 ps at SS, 3 at TT and 2 at FF, the worst 84.3 ps at the input of a buffer on a capture memory's branch, 104 um of wire from the buffer before it. The own fanout check found the tiles' ``rs_valid`` registers driving 67 to 75 loads; commit ``6e8cfc7`` fixes it.
-
-* ``signoff/pending`` holds four rows of the project's own, none of them a sign-off check: the synthesis cell aims of release 1.1 (tile 24,130 against 23,000, top 22,264 against 18,500), the top's hold buffers (2,569 against the aim of 2,400) and the tiles' clock alignment (5.02 ps before the top's registers at FF against 5 ps).
+* ``signoff/pending`` holds six rows of the project's own targets, none of them a sign-off check: the synthesis cell aims of release 1.1 (tile 24,130 against 23,000, top 22,198 against 18,500), the top's hold buffers (3,910 against the release 1.1 aim of 2,400 and the release 1.2 target of 2,595), the tiles' clock alignment (10.0 ps after the top's registers at SS and 2.6 ps after them at FF, against 5 ps), and the top's hold at FF (+6.9 ps in sign-off against the release 1.2 target of +8 ps, +10.2 ps in flat timing).
 * The weight banks and input buffers stay ungated, although the whole workload run enables them in 6.1% and 5.3% of its cycles and their Liberty charges its clock energy on every edge (``runs/clock-gating-1.rst``).
-* The capture memories lead the registers by 26.6 and 5.2 ps at FF instead of 50 ps, and their inputs hold 70 hold buffers.
-* Global routing ends with 694 overflowed gcells (129 in release 1.1), most of them on M6 over the memories. Detailed routing leaves no violation.
+* The capture memories lead the registers by 6.0 and 6.1 ps at FF instead of 50 ps, and their inputs hold 111 hold buffers with the other memories'.
+* Global routing ends with 838 overflowed gcells (129 in release 1.1), most of them on M6 over the memories. Detailed routing leaves no violation.
 * The SRAMs have typical-only timing and power views, read at every corner and derated by 10%. Timing through the memories, the models' minimum period and the drop rest on them and are estimates.
 * DRC of the top ran on the 284 of its 1,419 windows that sign-off samples for a die of its size.
 * Six mutants survive (Surviving mutants in ``tb/README.rst``). Five no port can show under Interface's rules, and the sixth, the reset term of a table word's gate, is caught by the top unit bench, since the bench is locked.

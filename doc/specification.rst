@@ -9,11 +9,11 @@ The design is built in two levels. Eight copies of one MAC tile compute the netw
 Level          Contents                                                         Cells at synthesis  Copies
 =============  ===============================================================  ==================  ======
 ``dpd_tile``   16 lanes, operand window, input staging, result rows             24,130              8
-``dpd_top``    input stage, feeder, sequencer, weight fetch, output stage,      22,264              1
+``dpd_top``    input stage, feeder, sequencer, weight fetch, output stage,      22,198              1
                capture unit, register file, ring node, 12 SRAMs
 =============  ===============================================================  ==================  ======
 
-The counts are sign-off's ``synth_cells`` of run ``release-3``, the candidate for release 1.2, the cells of each synthesized netlist without its macros, so the top's count is its own logic with the tiles and SRAMs read as black boxes. The plain and scan flip-flops of the kit have only an inverted output. A pass after synthesis (``scripts/register_polarity.py``) lets a register store the complement and a gate take its dual where that saves an inverter, while every register of the RTL stays. Before it sign-off counted 26,248 cells in the tile and 23,698 in the top (run ``release-1``); the record of the pass counts 23,704 for the top's netlist before the pass, mapped on the tile views of its own run (``runs/register-polarity-1.rst``). The planned sizes are therefore 24,000 cells for the tile and 21,500 for the top, against the first estimates of 26,000 and 14,000. The clock gates of release 1.2 and the multiplexers that keep each gated register's load condition add 814 cells to the top (21,450 in run ``release-2``). The ceilings of the limits (52,000 and 28,000) stay those of the first estimates.
+The counts are sign-off's ``synth_cells`` of run ``release-5``, release 1.2, the cells of each synthesized netlist without its macros, so the top's count is its own logic with the tiles and SRAMs read as black boxes. The plain and scan flip-flops of the kit have only an inverted output. A pass after synthesis (``scripts/register_polarity.py``) lets a register store the complement and a gate take its dual where that saves an inverter, while every register of the RTL stays. Before it sign-off counted 26,248 cells in the tile and 23,698 in the top (run ``release-1``); the record of the pass counts 23,704 for the top's netlist before the pass, mapped on the tile views of its own run (``runs/register-polarity-1.rst``). The planned sizes are therefore 24,000 cells for the tile and 21,500 for the top, against the first estimates of 26,000 and 14,000. The clock gates of release 1.2 and the multiplexers that keep each gated register's load condition add 814 cells to the top (21,450 in run ``release-2``). The ceilings of the limits (52,000 and 28,000) stay those of the first estimates.
 
 What you see at the ports and registers is specified in Interface, and the module boundaries inside the top are given in Microarchitecture.
 
@@ -314,13 +314,13 @@ Each reset leaf register, which feeds the reset terms of up to 24 registers, is 
 
 The tree is built for balance alone. Built to spend skew on the data paths as in release 1.1, the tree of the gated top clocked the register file's request and table registers up to 15 ps before the registers' mean and the input stage up to 10 ps after it, and hold repair put 3,828 buffers into the top, some of them on the worst setup path (``runs/clock-gating-1.rst``).
 
-The tree builder balances each tile's clock pin with the latest register of the tile's timing model (its ``max_clock_tree_path``), while the tile's registers' mean lies some 10 ps before that, so in release 1.1 the tiles' registers were clocked about 11 ps before the top's own. Each tile's clock pin therefore has one ``BUFx8`` of its own in front of it. A buffer adds about 2.7 times as much delay at SS as at FF, while the gap that it closes is nearly the same at both corners, so no buffer of the kit brings the tiles within 5 ps at both. With the ``BUFx8`` the tiles' registers arrive 4.6 ps after the top's own at SS and 5.0 ps before them at FF in run ``release-3`` (``runs/clock-gating-1.rst``).
+The tree builder balances each tile's clock pin with the latest register of the tile's timing model (its ``max_clock_tree_path``), while the tile's registers' mean lies some 10 ps before that, so in release 1.1 the tiles' registers were clocked about 11 ps before the top's own. Each tile's clock pin therefore has one ``BUFx8`` of its own in front of it. A buffer adds about 2.7 times as much delay at SS as at FF, while the gap that it closes is nearly the same at both corners, so no buffer of the kit brings the tiles within 5 ps at both. With the ``BUFx8`` the tiles' registers arrived 4.6 ps after the top's own at SS and 5.0 ps before them at FF in run ``release-3`` (``runs/clock-gating-1.rst``), and 10.0 ps and 2.6 ps after them in run ``release-5``, whose tree differs.
 
 The port budgets count from the mean clock arrival at the registers, so a minimum input delay of 0 ps meets a register clocked after the mean with no common clock path to credit. In run ``release-1`` the registers behind ``in_valid`` and ``in_data`` hung at the end of the tree's slowest branch, about 30 ps after the mean, and took 1,753 hold buffers. Moving them onto early taps of the tree, 10 to 30 ps ahead of the mean at FF, took the buffers behind the input ports down to a few hundred, but the lead grows about 1.7 times at SS, and sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean at every corner, reading their early arrival against the late mean. With taps 20 to 30 ps ahead at FF the registers stood up to 68 ps ahead at SS, and with the branches held within 18 ps of the mean on the placed estimate still 61 ps. The taps are therefore off (``port_register_taps`` in ``flow/top/config.tcl``), and the input ports' hold is repaired on the routed database.
 
 The top's scan chains are stitched by place before the tree and stitched again, leaf by leaf, once it stands. From the head of a chain, the next leaf, and then the next flop of that leaf, is the nearest one, where each ps that it is clocked later than the flop before it weighs as 5 um of wire. Every chain keeps its flops, its head and its last flop, so the chain lengths do not change. Stitched by place alone, consecutive flops sat on different leaves, and the scan inputs took 1,367 hold buffers in run ``release-1``.
 
-Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 10 ps, since sign-off's extraction read hold up to 1.3 ps under the flow's own on the gated top. On the routed database setup is repaired to 40 ps at SS first, and hold repair keeps that floor: it puts its buffers at the registers' data pins, on the long paths too, and without the floor it took setup from +54.0 to +4.7 ps on one layout (``runs/clock-slew-1.rst``). The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. In release 1.1 that reference arrived 20 ps earlier at FF, because the tiles' registers were clocked early, and five sample inputs that met hold by up to 18.4 ps on the flow missed it by up to 1.8 ps flat. With the tiles' clocks delayed the gap is about 4.5 ps, and the routed database repairs each input port with a second minimum input delay 4 ps earlier. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst``, ``runs/top-route-9.rst``, ``runs/release-2.rst`` and ``runs/release-3.rst``.
+Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 10 ps, since sign-off's extraction read hold up to 1.3 ps under the flow's own on the gated top. On the routed database setup is repaired to 40 ps at SS first, and hold repair keeps that floor: it puts its buffers at the registers' data pins, on the long paths too, and without the floor it took setup from +54.0 to +4.7 ps on one layout (``runs/clock-slew-1.rst``). The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. In release 1.1 that reference arrived 20 ps earlier at FF, because the tiles' registers were clocked early, and five sample inputs that met hold by up to 18.4 ps on the flow missed it by up to 1.8 ps flat. With the tiles' clocks delayed the gap is about 4.5 ps, and the routed database repairs each input port with a second minimum input delay 4 ps earlier. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst``, ``runs/top-route-9.rst``, ``runs/release-2.rst``, ``runs/release-3.rst`` and ``runs/release-5.rst``.
 
 Floorplan
 ---------
@@ -426,9 +426,9 @@ The table compares the first estimates with the figures of the RTL, synthesis an
 Figure                                                 Estimate         Measured              Source
 =====================================================  ===============  ====================  ====================================
 Tile cells, 16 lanes                                   26,000           24,130                synthesis of the tile in
-                                                                                              ``release-3``
-Top cells, own logic                                   14,000           22,264                synthesis of the top in
-                                                                                              ``release-3``, macros as black boxes
+                                                                                              ``release-5``
+Top cells, own logic                                   14,000           22,198                synthesis of the top in
+                                                                                              ``release-5``, macros as black boxes
 Gathering time, newest line write to first word        6 cycles         10 cycles             ``rtl/feeder.sv``
 Worst wait, line write to the first word of its block  38 cycles        41 cycles             ``rtl/feeder.sv``
 Reset tree depth below the compute synchronizer        up to 5 cycles   4 cycles              ``rtl/dpd_top_reset_fanout.sv``
@@ -437,8 +437,8 @@ Spread of the lane stage slacks at SS                  within 50 ps     36.1 ps 
 Tile die                                               88 um square     93.096 x 89.100 um    tile floorplan in ``release-2``
 Top bounding box                                       410 x 315 um     422.208 x 325.080 um  top floorplan in ``release-2``
 Scan flops per tile chain                                               2,816 and 2,815       scan shift in ``release-2``
-Hold buffers at the SRAM inputs of the top             4,900            98 (2,569 in all)     ``make hold-buffers-top`` on
-                                                                                              ``release-3``
+Hold buffers at the SRAM inputs of the top             4,900            111 (3,910 in all)    ``make hold-buffers-top`` on
+                                                                                              ``release-5``
 =====================================================  ===============  ====================  ====================================
 
 RTL freeze

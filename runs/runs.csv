@@ -26,3 +26,5 @@ release-2,2026-12-26,31935af,tile,final,228.9,0.0,10.1,0,0,4506.8
 release-2,2026-12-26,31935af,top,eco,17.5,0.0,9.0,0.0998,0,86414.2
 release-3,2026-12-26,2726800,tile,final,228.9,0.0,10.1,0,0,4506.8
 release-3,2026-12-26,2726800,top,eco,66.9,0.0,10.0,0.0998,0,86521.8
+release-5,2026-12-26,965a98d,tile,final,228.9,0.0,10.1,0,0,4506.8
+release-5,2026-12-26,965a98d,top,eco,37.8,0.0,10.9,0.0987,0,86650.0

@@ -19,16 +19,16 @@ dpd_top,bench_latency_cycles,94
 dpd_top,bench_throughput_msps,132.84
 dpd_top,bench_workload_end_ns,54108
 dpd_top,bench_workload_start_ns,51009
-dpd_top,cell_area_um2,4962.1
+dpd_top,cell_area_um2,5090.33
 dpd_top,core_area_um2,134030
 dpd_top,die_area_um2,137251
 dpd_top,excepted_endpoints,348
 dpd_top,exceptions,10
-dpd_top,hold_slack_ns,0.008795
+dpd_top,hold_slack_ns,0.006875
 dpd_top,max_delays_ns,10.941
 dpd_top,period_ns,0.941
-dpd_top,power_mw,80.0209
-dpd_top,setup_slack_ns,0.071485
-dpd_top,synth_cells,22264
+dpd_top,power_mw,80.166
+dpd_top,setup_slack_ns,0.051028
+dpd_top,synth_cells,22198
 dpd_top,timed_endpoints,33778
-dpd_top,wire_length_um,477518
+dpd_top,wire_length_um,476516

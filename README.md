@@ -4,7 +4,7 @@ Moretonbay-DPD is the neural-network predistortion array of an 8T8R radio transm
 
 <img src="doc/dpd_top_routed.png" alt="Routed top" width="480">
 
-The L-shaped top as routed in run `release-3`, the candidate for release 1.2. The eight tiles stand in three columns. The spine between the west and middle columns holds two memory columns that face each other, each with an input buffer at its south end and the weight banks of its column's tiles above it. The capture memories stand along the east edge, and the northeast notch is kept for the transmit framer.
+The L-shaped top as routed in run `release-5`, release 1.2. The eight tiles stand in three columns. The spine between the west and middle columns holds two memory columns that face each other, each with an input buffer at its south end and the weight banks of its column's tiles above it. The capture memories stand along the east edge, and the northeast notch is kept for the transmit framer.
 
 ## Releases
 
@@ -14,65 +14,64 @@ Each release is named by its commit. To rebuild one, check out its commit in a c
 |---|---|---|---|
 | 1.0 | `b476944` | `release-1` | `230bff7` |
 | 1.1 | `d7079b3` | `release-2` | `31935af` |
+| 1.2 | this commit | `release-5` | `965a98d` |
 
-Both releases are signed off, and release 1.1 is the latest. Release 1.2 is not made yet. Its candidate, run `release-3`, one `make signoff RECORD=1` from a clean clone of commit `2726800` with an empty build folder, gates the clocks of the top's registers that hold in most cycles, builds the top's clock tree round the gates, gives every strap over the memories its full stack and opens the abstracts over their supply pins. Both levels ended SIGNOFF PASS in it, but two own checks failed on the final top (`runs/release-3.rst`): the fanout check, at the tiles' `rs_valid` registers, which the result registers' selects gave 67 to 75 loads, and the clock-slew check, at the branches of the two capture memories, where 7 clock pins read up to 84.3 ps at SS against 75 ps. The RTL of commit `6e8cfc7` removes those selects, and the clock-slew misses stay open. [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0 use its commit `b476944`, and to rebuild release 1.1 its commit `d7079b3`.
+All three releases are signed off, and release 1.2 is the latest. It was made by run `release-5`, one `make signoff RECORD=1` from a clean clone of commit `965a98d` with an empty build folder (`runs/release-5.rst`). Against release 1.1 it gates the clocks of the top's registers that hold in most cycles, builds the top's clock tree round the gates, gives every strap over the memories its full stack and opens the abstracts over their supply pins; sign-off gives the top 80.2 mW at the workload against 86.2 mW. Both levels ended SIGNOFF PASS and every own check passed. Six rows of the project's own targets stay in `signoff/pending` (What is closed and what is open). The candidate before it, run `release-3` (`runs/release-3.rst`), failed the own fanout and clock-slew checks, and run `release-4` failed sign-off's equivalence at the top (`runs/clock-slew-1.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0 use its commit `b476944`, to rebuild release 1.1 its commit `d7079b3`, and to rebuild release 1.2 the commit that made it the latest (the table above).
 
 ## Targets and results
 
-Figures of release 1.0 come from run `release-1` (`runs/release-1.rst`, commit `230bff7`), those of release 1.1 from run `release-2` (`runs/release-2.rst`, commit `31935af`) and those of the candidate for release 1.2 from run `release-3` (`runs/release-3.rst`, commit `2726800`), which is not released. Timing is sign-off's, with extracted parasitics and 5% on-chip variation.
+Figures of release 1.0 come from run `release-1` (`runs/release-1.rst`, commit `230bff7`), those of release 1.1 from run `release-2` (`runs/release-2.rst`, commit `31935af`) and those of release 1.2 from run `release-5` (`runs/release-5.rst`, commit `965a98d`). Timing is sign-off's, with extracted parasitics and 5% on-chip variation. The figures of the candidate run `release-3` are in `runs/release-3.rst`.
 
-| Target (the specification's) | Limit | Release 1.0, `release-1` | Release 1.1, `release-2` | Candidate 1.2, `release-3` |
+| Target (the specification's) | Limit | Release 1.0, `release-1` | Release 1.1, `release-2` | Release 1.2, `release-5` |
 |---|---|---|---|---|
-| Compute clock, setup at SS 0.63 V 100 C | 941 ps, slack >= 0 | tile +236.9 ps, top +63.0 ps | tile +227.0 ps, top +35.1 ps | tile +227.0 ps, top +71.5 ps |
-| Hold at FF | slack >= 0 | tile +10.6 ps, top +9.6 ps | tile +10.0 ps, top +8.3 ps | tile +10.0 ps, top +8.8 ps |
+| Compute clock, setup at SS 0.63 V 100 C | 941 ps, slack >= 0; release 1.2: top at least +35.1 ps | tile +236.9 ps, top +63.0 ps | tile +227.0 ps, top +35.1 ps | tile +227.0 ps, top +51.0 ps |
+| Hold at FF | slack >= 0; release 1.2: at least +8 ps | tile +10.6 ps, top +9.6 ps | tile +10.0 ps, top +8.3 ps | tile +10.0 ps, top +6.9 ps (release 1.2 target missed, pending) |
+| Flat timing of the top, setup at SS and hold at FF | slack >= 0; release 1.2: at least +17.9 and +8 ps | +53.4 ps, +10.0 ps | +17.9 ps, +9.0 ps | +38.4 ps, +10.2 ps |
 | Throughput per antenna | >= 132.8 MSps | 132.84 MSps | 132.84 MSps | 132.84 MSps |
 | Latency, input port to output port | <= 96 cycles, constant | 94 cycles in every bench run | 94 cycles in every bench run | 94 cycles in every bench run |
 | Lane stage balance at SS | within 50 ps | 19.6 ps | 36.1 ps | 36.1 ps |
-| Fanout of a register on a `clk` path | <= 32 loads | tile 28, top 32 | tile 28, top 32 | tile 28, top 75 at the tiles' `rs_valid` (missed; 30 at commit `6e8cfc7`) |
-| Clock-path transition, every clock pin | 75 ps at SS, TT and FF | worst 57.8 ps at SS over the flat top | worst 67.0 ps at SS over the flat top, 53.1 ps in the tile | 84.3 ps at SS over the flat top, 7 pins over (missed, open); 53.1 ps in the tile |
+| Fanout of a register on a `clk` path | <= 32 loads | tile 28, top 32 | tile 28, top 32 | tile 28, top 29 |
+| Clock-path transition, every clock pin | 75 ps at SS, TT and FF | worst 57.8 ps at SS over the flat top | worst 67.0 ps at SS over the flat top, 53.1 ps in the tile | worst 61.0 ps at SS over the flat top, 53.1 ps in the tile |
 | Tile outline | near square at 54%; from release 1.1: no larger than 8,424.8 um2 | 94.554 x 89.100 um, 8,424.8 um2 | 93.096 x 89.100 um, 8,294.9 um2 | as release 1.1 |
 | Top outline | L, 1.3:1, notch 35% x 40%, at most 165,100 um2; from release 1.1: bounding box at most 140,000 um2 | 463.104 x 356.400 um, 165,050 um2 | 422.208 x 325.080 um, 137,251 um2 (the L 117,987 um2), notch 35.1% x 40.0% | as release 1.1 |
-| SLVT share at each level | <= 25% | tile 3.6%, top 3.8% | tile 5.0%, top 2.4% | tile 5.0%, top 3.7% |
+| SLVT share at each level | <= 25% | tile 3.6%, top 3.8% | tile 5.0%, top 2.4% | tile 5.0%, top 3.5% |
 | Static IR drop | tile 1%, top 2% | tile 0.25%; top 1.26% VDD, 1.37% VSS | tile 0.23%; top 1.34% VDD, 1.17% VSS | tile 0.23%; top 0.82% VDD, 0.69% VSS |
-| Power at the workload (see Power) | reported; release 1.2: top at most 81.0 mW | tile 1.64 mW, top 86.5 mW | tile 1.65 mW, top 86.2 mW | tile 1.65 mW, top 80.0 mW |
-| Top registers, clock tree and gates at the workload | release 1.2: at most 7.0 mW | | 12.52 mW | 6.33 mW |
-| Cells at synthesis (sign-off's `synth_cells`) | tile 52,000, top 28,000; release 1.1 aims 23,000 and 18,500 | tile 26,248, top 23,698 | tile 24,130, top 21,450 (aims missed, pending) | tile 24,130, top 22,264 (aims missed, pending) |
-| Hold buffers in the top | release 1.1 aim 2,400; release 1.2: at most 2,595 | 4,861 | 2,595 (aim missed, pending) | 2,569 (aim missed, pending) |
-| Tiles' registers against the top's own, clock mean | release 1.2: within 5 ps at SS and FF | within 4 ps | 11.7 ps (SS) and 10.3 ps (FF) before | 4.6 ps after at SS, 5.02 ps before at FF (missed, pending) |
+| Power at the workload (see Power) | reported; release 1.2: top at most 81.0 mW | tile 1.64 mW, top 86.5 mW | tile 1.65 mW, top 86.2 mW | tile 1.65 mW, top 80.2 mW |
+| Top registers, clock tree and gates at the workload | release 1.2: at most 7.0 mW | | 12.52 mW | 6.46 mW |
+| Cells at synthesis (sign-off's `synth_cells`) | tile 52,000, top 28,000; release 1.1 aims 23,000 and 18,500 | tile 26,248, top 23,698 | tile 24,130, top 21,450 (aims missed, pending) | tile 24,130, top 22,198 (aims missed, pending) |
+| Hold buffers in the top | release 1.1 aim 2,400; release 1.2: at most 2,595 | 4,861 | 2,595 (aim missed, pending) | 3,910 (both missed, pending) |
+| Tiles' registers against the top's own, clock mean | release 1.2: within 5 ps at SS and FF | within 4 ps | 11.7 ps (SS) and 10.3 ps (FF) before | 10.0 ps after at SS, 2.6 ps after at FF (missed, pending) |
 | DRC, LVS | no class beyond a stock block's | both levels pass | both levels pass | both levels pass |
 
 ## What is closed and what is open
 
-The RTL was frozen at commit `3227825`. The work towards release 1.2 changes the top's RTL twice (RTL freeze in the specification): commit `5def2e3` adds its clock gates, with the reason from sign-off's power report of `release-2`, and commit `6e8cfc7` lets the result registers load on their gated clock alone, since the own fanout check of `release-3` failed on their selects. For every bench run the trace of every output port equals that of release 1.1's RTL cycle for cycle (`make trace-compare`, seen failing on a copy with one output bit a cycle late).
+The RTL was frozen at commit `3227825`. Release 1.2 changes the top's RTL twice (RTL freeze in the specification): commit `5def2e3` adds its clock gates, with the reason from sign-off's power report of `release-2`, and commit `6e8cfc7` lets the result registers load on their gated clock alone, since the own fanout check of `release-3` failed on their selects. For every bench run the trace of every output port equals that of release 1.1's RTL cycle for cycle (`make trace-compare`, seen failing on a copy with one output bit a cycle late).
 
-Closed in release 1.1 (run `release-2`, commit `31935af`, `runs/release-2.rst`): both levels SIGNOFF PASS and every own check, as `runs/release-2.rst` gives them.
-
-Reached in run `release-3` (commit `2726800`, `runs/release-3.rst`), the candidate for release 1.2:
+Closed in release 1.2 (run `release-5`, commit `965a98d`, `runs/release-5.rst`):
 
 - `dpd_tile`: `SIGNOFF PASS dpd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record`. The tile is that of release 1.1, and its final DEF, netlist, timing views and SPEF equal those of `release-2`.
-- `dpd_top`: `SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`, with the goals of a bounding box of at most 140,000 um2 and a power of at most 81.0 mW at the workload (80.0 mW). The run was made with `--record`, which renewed `runs/signoff.csv`.
-- Clock gating (Clock gating in the specification): 104 gates more in the top, each with `scan_en` as its test enable and its registers' reset in its enable, so that the top's registers, tree and gates draw 6.33 mW at the workload against 12.52 mW. The gated registers keep their load condition, which `make gate-check` shows by running every bench run with the gates held open and comparing the top's units edge for edge (seen failing with the output FIFO's gate enabled by `push` alone). The design review of the plan is rows D14 to D27 of [doc/design_review.rst](doc/design_review.rst).
-- The tree round the gates: gates placed at the centre of their registers, a tree built for balance alone, each reset leaf clocked from its registers' leaf, and each capture memory behind a gate of its own hung ahead of the registers (D13). Against release 1.1 the hold buffers fell from 2,595 to 2,569 and setup at SS rose from +35.1 to +71.5 ps (`runs/clock-gating-1.rst`).
-- The memory strap stacks (D10): every stack over a memory is cut from M4 to M8 and the lowest strap pair has its M8, and the pdn stage fails where either is missing (`make pdn-top-bad`). The top's drop fell to 0.82% on `VDD` and 0.69% on `VSS`.
-- The abstracts leave their supply pins open: the top's has no obstruction on M9 and the pad layer, and the tile's hand-off abstract opens its M6 straps. `make handoff` fails where a supply pin lies under an obstruction of its own layer or the one above (seen failing on the release 1.1 abstract). A second clean clone of `2726800` built the same final DEF files, and its hand-off constraints read back within 1 ps at both levels.
-- Own checks passed: scan shift through all 7 chains, four-state reset, flat timing (func setup at SS +67.1 ps, hold at FF +9.4 ps), boundary timing, the timing models, latency 94 cycles, stage balance 36.1 ps, outline and pins, and the clock-slew check of the tile.
+- `dpd_top`: `SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`, with the goals of a bounding box of at most 140,000 um2 and a power of at most 81.0 mW at the workload (80.2 mW). The run was made with `--record`, which renewed `runs/signoff.csv`.
+- Every own check passed on the final layouts: scan shift through all 7 chains, four-state reset, flat timing, boundary timing, the timing models, latency 94 cycles, fanout, stage balance, outline and pins, and the clock-path slew at every corner and mode of both levels.
+- Clock gating (Clock gating in the specification): 104 gates more in the top, each with `scan_en` as its test enable and its registers' reset in its enable, so that the top's registers, tree and gates draw 6.46 mW at the workload against 12.52 mW. `make gate-check` runs every bench run with the gates held open and compares the top's units edge for edge (seen failing with the output FIFO's gate enabled by `push` alone). The design review of the plan is rows D14 to D27 of [doc/design_review.rst](doc/design_review.rst), and row D28 records the reset leaves that sign-off's equivalence caught in run `release-4`.
+- The tree round the gates: gates placed at the centre of their registers, a tree built for balance alone, each reset leaf clocked from its registers' ungated net, a far gate hung from a near tree net of the same arrival, and the branches that the flow builds run along the channels (`runs/clock-gating-1.rst`, `runs/clock-slew-1.rst`).
+- The memory strap stacks (D10): every stack over a memory is cut from M4 to M8 and the lowest strap pair has its M8, and the pdn stage fails where either is missing (`make pdn-top-bad`). The top's drop is 0.82% on `VDD` and 0.69% on `VSS` (1.34% and 1.17% in release 1.1).
+- The abstracts leave their supply pins open: the top's has no obstruction on M9 and the pad layer, and the tile's hand-off abstract opens its M6 straps. `make handoff` fails where a supply pin lies under an obstruction of its own layer or the one above (seen failing on the release 1.1 abstract). A second clean clone of `965a98d` built the same final DEF files, and its hand-off constraints read back within 1 ps at both levels.
 
 Open:
 
-- Two own checks failed in `release-3`. The fanout check found the tiles' `rs_valid` registers driving 67 to 75 loads in the flat top, through the selects of the result registers; commit `6e8cfc7` removes the selects, and its layout's fanout check passes (at most 28 loads in the tile and 30 in the top), but no sign-off run has been made on it, and that layout took 3,045 hold buffers. The clock-slew check found 7 clock pins of the top over 75 ps at SS (worst 84.3 ps at the input of a buffer on a capture memory's branch, where legalization left 104 um of wire between two buffers), 3 at TT and 2 at FF; that is not fixed yet. Release 1.2 needs one more `make signoff` once both pass.
-- `signoff/pending` holds four rows of the project's own, none of them a sign-off check: the synthesis cell aims of release 1.1 (tile 24,130 against 23,000, top 22,264 against 18,500 in `release-3`), the top's hold buffers (2,569 against the aim of 2,400) and the tiles' clock alignment (5.02 ps before the top's registers at FF against the target of 5 ps, `runs/clock-gating-1.rst`).
+- `signoff/pending` holds six rows of the project's own targets, none of them a sign-off check: the synthesis cell aims of release 1.1 (tile 24,130 against 23,000, top 22,198 against 18,500), the top's hold buffers (3,910 against the release 1.1 aim of 2,400 and the release 1.2 target of 2,595), the tiles' clock alignment (10.0 ps after the top's registers at SS against 5 ps), and the top's hold at FF (+6.9 ps in sign-off against the release 1.2 target of +8 ps; sign-off's extraction reads the worst path 4 ps under the flow's, and no layout has been run with a larger ECO margin).
 - The weight banks and input buffers stay ungated. Over the whole workload run, which sign-off's power averages, they are enabled in 6.1% and 5.3% of the cycles, and their Liberty charges its clock energy on every edge, so gates on them would lower sign-off's figure by some 27 mW (`runs/clock-gating-1.rst`).
-- The capture memories lead the registers by 26.6 and 5.2 ps at FF in `release-3`, not by the 50 ps of the other memories, since no net of the tree near them is early enough; their inputs took 70 of the 98 hold buffers at memory inputs.
-- Global routing ends with 694 overflowed gcells in `release-3`, against 129 in `release-2`, most of them on M6 over the memories, where the full strap stacks take tracks. Detailed routing leaves no violation.
+- The capture memories lead the registers by 6.0 and 6.1 ps at FF, not by the 50 ps of the other memories (D13): their branches now run round the east-arm tiles, and no net of the tree near them is early enough.
+- Global routing ends with 838 overflowed gcells in `release-5`, against 129 in `release-2`, most of them on M6 over the memories, where the full strap stacks take tracks. Detailed routing leaves no violation.
 - The SRAMs have typical-only timing and power views, read at every corner and derated by 10%. Timing through the memories, the models' minimum period and the drop rest on them and are estimates.
-- DRC of the top runs on the windows that sign-off samples for a die of its size (284 of 1,419 in `release-3`), not on the whole die.
+- DRC of the top runs on the windows that sign-off samples for a die of its size (284 of 1,419 in `release-5`), not on the whole die.
 - Six mutants survive; five of them no port can show under Interface's rules, and the sixth, a table word's reset term, has its test in the top unit bench because the bench is locked ([tb/README.rst](tb/README.rst), Surviving mutants).
 
 ## Power at the workload
 
 Sign-off's power figure of the top is the sum of its own instance table at the workload, which includes the 12 memories at what their Liberty gives, of each tile at the tile's own figure, and of the memory estimates `macro_mw` of `signoff/dpd_top.limits.toml` (30 mW), which sign-off adds to each memory instance. The memories are therefore counted twice, once by their Liberty and once by the estimates (`runs/power-1.rst`), and the drop analysis uses the same sum, so its figures err on the high side. `make power-breakdown` splits the figure by part from sign-off's report and instance table, and the top's registers and clock gates by unit.
 
-In `release-3` sign-off gives the top 80.0 mW: 36.8 mW of its own instance table, of which 30.2 mW are the memories by their Liberty, 13.2 mW for the eight tiles at 1.654 mW each, and the 30 mW of `macro_mw`. The top's 7,012 registers draw 3.61 mW, its 438 tree buffers 2.63 mW and its 105 clock gates 0.08 mW, against 8.75, 3.77 and 0.00 mW in `release-2`, since 4,254 of its registers now stand behind a gate and load in under 1.5% of the workload's cycles (`runs/clock-gating-1.rst`). Counted once, the top draws about 50.0 mW at the workload. Of the tile's 1.654 mW, sign-off gives 0.73 mW to the registers and 0.75 mW to the clock network.
+In `release-5` sign-off gives the top 80.2 mW: 36.9 mW of its own instance table, of which 30.2 mW are the memories by their Liberty, 13.2 mW for the eight tiles at 1.654 mW each, and the 30 mW of `macro_mw`. The top's 7,012 registers draw 3.61 mW, its 483 tree buffers 2.77 mW and its 105 clock gates 0.08 mW, against 8.75, 3.77 and 0.00 mW in `release-2`, since 4,254 of its registers now stand behind a gate and load in under 1.5% of the workload's cycles (`runs/clock-gating-1.rst`). Counted once, the top draws about 50.2 mW at the workload. Of the tile's 1.654 mW, sign-off gives 0.73 mW to the registers and 0.75 mW to the clock network.
 
 ## Hand-off views
 

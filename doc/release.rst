@@ -8,13 +8,13 @@ Release  Commit          Layouts from run       Commit of the run
 =======  ==============  =====================  =================
 1.0      ``b476944``     ``release-1``          ``230bff7``
 1.1      ``d7079b3``     ``release-2``          ``31935af``
-1.2      this commit     ``release-5``          ``965a98d``
+1.2      ``4534794``     ``release-5``          ``965a98d``
 =======  ==============  =====================  =================
 
 Release 1.2
 -----------
 
-Release 1.2 is the commit that adds this section. It carries the layouts of run ``release-5``, one ``make signoff`` from a clean clone of commit ``965a98d`` with an empty build folder (``runs/release-5.rst``), in which both levels ended SIGNOFF PASS, with the rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. It gates the clocks of the top's registers that hold in most cycles of the workload (commits ``5def2e3`` and ``6e8cfc7``), builds the top's clock tree round its gates, cuts every strap stack over the memories from M4 to M8, and opens both abstracts over their supply pins. Sign-off gives the top 80.166 mW at the workload against 86.206 mW in release 1.1, within the goal of 81.0 mW. Between ``965a98d`` and the release only documents, records and pictures have changed.
+Release 1.2 is commit ``4534794``. It carries the layouts of run ``release-5``, one ``make signoff`` from a clean clone of commit ``965a98d`` with an empty build folder (``runs/release-5.rst``), in which both levels ended SIGNOFF PASS, with the rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. It gates the clocks of the top's registers that hold in most cycles of the workload (commits ``5def2e3`` and ``6e8cfc7``), builds the top's clock tree round its gates, cuts every strap stack over the memories from M4 to M8, and opens both abstracts over their supply pins. Sign-off gives the top 80.166 mW at the workload against 86.206 mW in release 1.1, within the goal of 81.0 mW. Between ``965a98d`` and the release only documents, records and pictures have changed.
 
 Two runs came before it. The candidate ``release-3`` of commit ``2726800`` signed off both levels but failed the own fanout and clock-slew checks (``runs/release-3.rst``), and ``release-4`` of commit ``9b9a321`` failed sign-off's ``equiv`` and ``rtl`` checks at the top on nine reset leaf registers clocked behind a gate, and was stopped (``runs/clock-slew-1.rst``).
 

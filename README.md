@@ -14,9 +14,9 @@ Each release is named by its commit. To rebuild one, check out its commit in a c
 |---|---|---|---|
 | 1.0 | `b476944` | `release-1` | `230bff7` |
 | 1.1 | `d7079b3` | `release-2` | `31935af` |
-| 1.2 | this commit | `release-5` | `965a98d` |
+| 1.2 | `4534794` | `release-5` | `965a98d` |
 
-All three releases are signed off, and release 1.2 is the latest. It was made by run `release-5`, one `make signoff RECORD=1` from a clean clone of commit `965a98d` with an empty build folder (`runs/release-5.rst`). Against release 1.1 it gates the clocks of the top's registers that hold in most cycles, builds the top's clock tree round the gates, gives every strap over the memories its full stack and opens the abstracts over their supply pins; sign-off gives the top 80.2 mW at the workload against 86.2 mW. Both levels ended SIGNOFF PASS and every own check passed. Six rows of the project's own targets stay in `signoff/pending` (What is closed and what is open). The candidate before it, run `release-3` (`runs/release-3.rst`), failed the own fanout and clock-slew checks, and run `release-4` failed sign-off's equivalence at the top (`runs/clock-slew-1.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0 use its commit `b476944`, to rebuild release 1.1 its commit `d7079b3`, and to rebuild release 1.2 the commit that made it the latest (the table above).
+All three releases are signed off, and release 1.2 is the latest. It was made by run `release-5`, one `make signoff RECORD=1` from a clean clone of commit `965a98d` with an empty build folder (`runs/release-5.rst`). Against release 1.1 it gates the clocks of the top's registers that hold in most cycles, builds the top's clock tree round the gates, gives every strap over the memories its full stack and opens the abstracts over their supply pins; sign-off gives the top 80.2 mW at the workload against 86.2 mW. Both levels ended SIGNOFF PASS and every own check passed. Six rows of the project's own targets stay in `signoff/pending` (What is closed and what is open). The candidate before it, run `release-3` (`runs/release-3.rst`), failed the own fanout and clock-slew checks, and run `release-4` failed sign-off's equivalence at the top (`runs/clock-slew-1.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0 use its commit `b476944`, to rebuild release 1.1 its commit `d7079b3`, and to rebuild release 1.2 its commit `4534794`.
 
 ## Targets and results
 

@@ -27,6 +27,11 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# power and drop over the workload's full-rate stream, not its configuration
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # outline at RTL freeze: near square at 54% utilization (94.554 x 89.100 um)
 [[goal]]
 figure = "die_area_um2"

@@ -82,9 +82,12 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power estimates for the drop analysis
+# SRAM power estimates for the drop analysis; power and drop are taken over
+# the workload's full-rate stream, not over its configuration
 [power]
 macro_mw = { fakeram_256x64 = 2.0, fakeram_256x128 = 3.0, fakeram7_2048x39 = 4.0 }
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # sustained rate of one antenna at the full input rate
 [[goal]]

@@ -35,7 +35,8 @@ proc kit_liberty {corner} {
 # DFFHQx4 has no scan twin, and the x1p/xp cells are barred by the platform
 # for their pin access. Scan flops come only from the scan swap. Clock gates
 # come only from the clock_gate wrapper, since no step infers them. RVT
-# cells come only from the tile's leakage recovery, which frees them.
+# cells come only from the tile's leakage recovery and the top's hold
+# repair, which free them.
 set kit_slow_vt_cells *_ASAP7_75t_R
 set kit_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* $kit_slow_vt_cells]
 

@@ -251,6 +251,17 @@ set clock_path_grid 2.0
 set cts_setup_margin 15
 set cts_hold_margin 5
 
+# hold cells
+# Every hold repair may also take these RVT cells, which the other steps
+# never add. At FF an RVT buffer or delay cell gives more delay a cell than
+# an LVT buffer and leaks less, so the same repair takes fewer cells. The
+# repair keeps each path's setup at SS above its margin, and the SLVT share
+# is not touched. On the layout of release 1.2 with the ECO's margin of
+# 13 ps, LVT buffers alone took 4,555 hold cells, RVT buffers 4,132 and RVT
+# buffers with the delay cells 3,470 (runs/hold-slack-1.rst).
+set hold_cells {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+  HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # port buffers
 # The cell that stands behind an input port that repair has left bare.
 set port_buffer BUFx2_ASAP7_75t_L
@@ -278,23 +289,27 @@ set drt_time_limit 3000
 # cells are left out, as their M1 shapes could break spacing to the wires
 # laid before them. Each threshold flavour has its own fillers, so that
 # the implant layers stay whole beside the cells.
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # ECO
 # The routed database is repaired where the extracted wires leave setup at
 # SS under eco_setup_margin, hold at FF under eco_hold_margin, or break a
 # slew or load limit. The margins cover the spread between this extraction
-# and sign-off's, which read hold at FF up to 1.3 ps under the flow's
-# margin on the gated top (trial gating-g4: 7.2 ps against 8.5 ps). With
-# nothing missed the stage passes the database on unchanged.
+# and sign-off's. With nothing missed the stage passes the database on
+# unchanged.
 # Hold repair puts its buffers at the registers' data pins, on the long
 # paths as well, and with no floor on setup it took the top from +54.0 to
 # +4.7 ps at SS on the layout of trial slew-11 (runs/clock-slew-1.rst).
 # Setup is therefore repaired to eco_setup_margin, and hold repair keeps
 # it there: 40 ps leaves room for the release 1.2 target of +35.1 ps at
 # sign-off, which read setup 7.1 ps above the flow on trial slew-10.
+# The hold margin is the target of +8 ps and the most by which sign-off's
+# extraction read any of the worst hundred hold paths of run release-5
+# under the flow's, 4.1 ps on a capture clock wire of 140 um on M7 whose
+# couplings it read 2.2 fF higher (runs/hold-slack-1.rst).
 set eco_setup_margin 40
-set eco_hold_margin 10
+set eco_hold_margin 13
 # The flat reference of the port budgets, the mean over the tiles' registers
 # too, arrives before the flow's at FF: by 20 ps in run release-2, where the
 # tiles' registers were clocked early, and by about 4.5 ps with the tiles'

@@ -683,7 +683,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 # The scan enable is freed so that the shift paths get their hold repair,
 # as in placement.
 top_free_scan_enable
-repair_timing -hold -hold_margin $cts_hold_margin
+top_repair_hold -hold_margin $cts_hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 top_buffer_bare_inputs
 

@@ -81,7 +81,7 @@ if {$split} {
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 top_free_scan_enable
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+top_repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 top_buffer_bare_inputs
 detailed_placement

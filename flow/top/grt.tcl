@@ -22,7 +22,7 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin
 top_free_scan_enable
-repair_timing -hold -hold_margin $grt_hold_margin
+top_repair_hold -hold_margin $grt_hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 top_buffer_bare_inputs
 detailed_placement

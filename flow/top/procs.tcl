@@ -16,6 +16,13 @@ proc top_free_scan_enable {} {
   set_false_path -hold -from [get_ports $::scan_enable_port]
 }
 
+# repair hold with the hold cells allowed
+proc top_repair_hold {args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::kit_dont_use
+}
+
 # convert database units to microns
 proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 

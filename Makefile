@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: FORCE all lint bench ci ci-early model-check lock-design-bench ci-tile early-tile drop-tile check-floorplan check-floorplan-bad picture-tile record
+.PHONY: FORCE all lint bench ci ci-early model-check lock-design-bench lock-design-bench-top lock-design-bench-tile ci-tile early-tile drop-tile check-floorplan check-floorplan-bad picture-tile record
 
 export THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
@@ -247,13 +247,19 @@ scan-form-bad: $(TILE)/pdn/pdn.odb
 # sign-off's early checks of constraints and taps on the placed tile
 early-tile: $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	@echo "== dpd_tile early sign-off after $(CHECK_STAGE)"
-	signoff run signoff/dpd_tile.toml --early $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).def
+	signoff run signoff/dpd_tile.toml --early $(TILE)/$(CHECK_STAGE)/$(CHECK_STAGE).def -j $(THREADS)
 
-# continuous integration, one part after another
-CI_FIRST := model-check lock-design-bench
-CI_LAST := ci-gates ci-early
+# continuous integration in three lanes side by side, each part's output in
+# build/ci/PART.log
+# The lanes' threads add up to the machine's 15 cores. The top's sign-off
+# checks, the longest part, take 7, and each other lane takes THREADS (4).
+# The flow lane keeps its order because each part reads the layouts of the
+# part before.
+ci: export SIGNOFF_JOBS_TOP = 7
+ci: export SIGNOFF_JOBS_TILE = $(THREADS)
 ci:
-	MAKE="$(MAKE)" scripts/run_parts.sh $(CI_FIRST) $(CI) $(CI_LAST)
+	MAKE="$(MAKE)" scripts/run_parts.sh --side-by-side build/ci lock-design-bench-top \
+	  "model-check ci-gates lock-design-bench-tile" "$(CI) ci-early"
 
 # sign-off's early checks on what CI placed
 ci-early:
@@ -266,9 +272,15 @@ model-check:
 # sign-off's design, bench, coverage and mutant checks at both levels
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 12
-lock-design-bench:
-	signoff run signoff/dpd_top.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-top-function
-	signoff run signoff/dpd_tile.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-tile-function
+SIGNOFF_JOBS_TOP ?= $(SIGNOFF_JOBS)
+SIGNOFF_JOBS_TILE ?= $(SIGNOFF_JOBS)
+lock-design-bench: lock-design-bench-top lock-design-bench-tile
+
+lock-design-bench-top:
+	signoff run signoff/dpd_top.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS_TOP) --out build/signoff/ci-top-function
+
+lock-design-bench-tile:
+	signoff run signoff/dpd_tile.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS_TILE) --out build/signoff/ci-tile-function
 
 # continuous integration of the tile: the flow through global placement,
 # its floorplan check, the scan form check on a broken input and its

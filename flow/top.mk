@@ -197,7 +197,7 @@ check-floorplan-top: $(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 # sign-off's early checks of constraints and taps on the placed top
 early-top: $(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 	@echo "== dpd_top early sign-off after $(CHECK_STAGE)"
-	signoff run signoff/dpd_top.toml --early $(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).def
+	signoff run signoff/dpd_top.toml --early $(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).def -j $(THREADS)
 
 # picture of the placed top, halved and cut to 16 colours for doc/
 picture-top: $(TOP)/dpl/dpl.odb

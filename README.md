@@ -95,4 +95,14 @@ The project needs the tools that its machine provides: the sign-off command `sig
 | `make workload-activity` | the clk cycles in which each memory is enabled and each register group loads during the `workload` run |
 | `make top-unit`, `make top-unit-reset-bad` | the top unit bench, and its `tables` case on a copy of the RTL whose layer gates miss their reset term |
 
+`make ci` runs its parts in three lanes side by side, and the parts of a lane one after another. The lanes' threads add up to the machine's 15 cores, and the top's sign-off checks, the longest part, get the most.
+
+| Lane | Parts, in order | Threads |
+|---|---|---|
+| Top sign-off | sign-off's lock, design, bench, coverage and mutant checks of `dpd_top` (`lock-design-bench-top`) | 7 |
+| Checks | the model self-checks (`model-check`), the gate check and the top unit bench with their broken inputs (`ci-gates`), and sign-off's checks of `dpd_tile` as above (`lock-design-bench-tile`) | 4 |
+| Flow | the tile's flow through global placement with its checks and equivalence (`ci-tile`), the top's with its checks (`ci-top`), and sign-off's early checks on both placed levels (`ci-early`) | 4 |
+
+The flow lane keeps its order because each part reads the layouts of the part before. Each part writes its output to `build/ci/PART.log`, which is printed whole when the part ends. A failed part fails CI, and the other parts still run to the end. The run closes with each part's result and time, the last lines of the log of every failed part, and the count of passed and failed parts. You can run any part alone, for example `make ci-gates`, and `make lock-design-bench` runs both levels' sign-off checks one after the other.
+
 `build/` holds every result and is not committed. The documents are in [doc/](doc/index.rst): the specification, the interface, the microarchitecture, the design review, the integration notes, the verification guide and the releases. `runs/` keeps the table of runs (`runs.csv`), sign-off's figures (`signoff.csv`) and a record of each run that decided something.

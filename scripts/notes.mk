@@ -181,32 +181,121 @@ NOTES_TILE_SIGNOFF = $(NOTES_BUILD)/signoff/tile-full
 NOTES_TOP_SIGNOFF = $(NOTES_BUILD)/signoff/top-full
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py
 
+# Each tile of the top counts with the figure of the tile run that the top's
+# run read, so the tile's report is taken from NOTES_TILE_SIGNOFF, which
+# must name that run.
 power-breakdown:
 	@echo "== power of $(NOTES_TILE_SIGNOFF) by part"
-	@$(call notes_need,$(NOTES_TILE_REPORT) $(NOTES_TILE_SIGNOFF)/power/instances.tsv)
+	@$(call notes_need,$(NOTES_TILE_SIGNOFF)/report.json $(NOTES_TILE_SIGNOFF)/power/instances.tsv)
 	@$(POWER_BREAKDOWN) --limits signoff/dpd_tile.limits.toml $(NOTES_TILE_SIGNOFF)
 	@echo "== power of $(NOTES_TOP_SIGNOFF) by part"
-	@$(call notes_need,$(NOTES_TOP_REPORT) $(NOTES_TOP_SIGNOFF)/power/instances.tsv)
-	@$(POWER_BREAKDOWN) --limits signoff/dpd_top.limits.toml --block dpd_tile=$(NOTES_TILE_REPORT) $(NOTES_TOP_SIGNOFF)
+	@$(call notes_need,$(NOTES_TOP_SIGNOFF)/report.json $(NOTES_TOP_SIGNOFF)/power/instances.tsv)
+	@$(POWER_BREAKDOWN) --limits signoff/dpd_top.limits.toml --block dpd_tile=$(NOTES_TILE_SIGNOFF)/report.json \
+	  $(NOTES_TOP_SIGNOFF)
 
-# the top's report with its instance table cut short
+# the top's report with its instance table cut short, and with a tile
+# figure that the top's run did not count
 power-breakdown-bad:
-	@$(call notes_need,$(NOTES_TOP_REPORT) $(NOTES_TOP_SIGNOFF)/power/instances.tsv)
+	@$(call notes_need,$(NOTES_TOP_SIGNOFF)/report.json $(NOTES_TOP_SIGNOFF)/power/instances.tsv \
+	  $(NOTES_TILE_SIGNOFF)/report.json)
 	@mkdir -p $(NOTES)/bad/truncated/power
-	@cp $(NOTES_TOP_REPORT) $(NOTES)/bad/truncated/report.json
-	@head -c 50000000 $(NOTES_TOP_SIGNOFF)/power/instances.tsv > $(NOTES)/bad/truncated/power/instances.tsv
+	@cp $(NOTES_TOP_SIGNOFF)/report.json $(NOTES)/bad/truncated/report.json
+	@head -c $$(( $$(stat -c %s $(NOTES_TOP_SIGNOFF)/power/instances.tsv) / 2 )) \
+	  $(NOTES_TOP_SIGNOFF)/power/instances.tsv > $(NOTES)/bad/truncated/power/instances.tsv
 	$(call EXPECT_FAILURE,power breakdown of a truncated instance table,$(POWER_BREAKDOWN) \
-	  --limits signoff/dpd_top.limits.toml --block dpd_tile=$(NOTES_TILE_REPORT) $(NOTES)/bad/truncated,power breakdown: FAILED)
+	  --limits signoff/dpd_top.limits.toml --block dpd_tile=$(NOTES_TILE_SIGNOFF)/report.json \
+	  $(NOTES)/bad/truncated,power breakdown: FAILED)
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["figures"]["power_mw"] *= 1.1; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(NOTES_TILE_SIGNOFF)/report.json $(NOTES)/bad/other_tile.json
+	$(call EXPECT_FAILURE,power breakdown with a tile figure of another run,$(POWER_BREAKDOWN) \
+	  --limits signoff/dpd_top.limits.toml --block dpd_tile=$(NOTES)/bad/other_tile.json \
+	  $(NOTES_TOP_SIGNOFF),is not the one of this run)
 
 .PHONY: power-breakdown power-breakdown-bad
+
+# static drop of each rail, with its worst place, and the current at each
+# feed: the tile's points summed by pin strap, the top's by bump
+DROP_SUMMARY = python3 scripts/drop_summary.py
+DROP_FILES = report.json $(foreach rail,VDD VSS,ir/$(rail).tcl ir/$(rail).voltage.csv ir/$(rail).current.csv)
+
+drop-summary:
+	@mkdir -p $(NOTES)/drop-summary
+	@echo "== drop and feeds of $(NOTES_TILE_SIGNOFF)"
+	@$(call notes_need,$(addprefix $(NOTES_TILE_SIGNOFF)/,$(DROP_FILES)))
+	@$(DROP_SUMMARY) $(NOTES_TILE_SIGNOFF) --config signoff/dpd_tile.toml --feeds $(NOTES)/drop-summary/tile_feeds.tsv
+	@echo "== drop and feeds of $(NOTES_TOP_SIGNOFF)"
+	@$(call notes_need,$(addprefix $(NOTES_TOP_SIGNOFF)/,$(DROP_FILES) layout/final.def))
+	@$(DROP_SUMMARY) $(NOTES_TOP_SIGNOFF) --config signoff/dpd_top.toml --bump-plan flow/top/config.tcl \
+	  --feeds $(NOTES)/drop-summary/top_feeds.tsv
+
+# the tile's run with its VDD current table cut at a line's end, cut in a
+# line, with one current blanked, and with every current a tenth lower
+DROP_BAD = $(NOTES)/bad/drop
+
+drop-summary-bad:
+	@$(call notes_need,$(addprefix $(NOTES_TILE_SIGNOFF)/,$(DROP_FILES)))
+	@for case in short cut blank lower; do \
+	  mkdir -p $(DROP_BAD)/$$case/ir; \
+	  cp $(NOTES_TILE_SIGNOFF)/report.json $(DROP_BAD)/$$case/report.json; \
+	  for file in VDD.tcl VDD.voltage.csv VSS.tcl VSS.voltage.csv VSS.current.csv; do \
+	    ln -sf $(abspath $(NOTES_TILE_SIGNOFF))/ir/$$file $(DROP_BAD)/$$case/ir/$$file; done; done
+	@head -n 200000 $(NOTES_TILE_SIGNOFF)/ir/VDD.current.csv > $(DROP_BAD)/short/ir/VDD.current.csv
+	@head -c 9000000 $(NOTES_TILE_SIGNOFF)/ir/VDD.current.csv > $(DROP_BAD)/cut/ir/VDD.current.csv
+	@sed '1000s/,[^,]*$$/,/' $(NOTES_TILE_SIGNOFF)/ir/VDD.current.csv > $(DROP_BAD)/blank/ir/VDD.current.csv
+	@awk -F, -v OFS=, 'NR > 1 { $$7 = sprintf("%.4e", $$7 * 0.9) } { print }' \
+	  $(NOTES_TILE_SIGNOFF)/ir/VDD.current.csv > $(DROP_BAD)/lower/ir/VDD.current.csv
+	$(call EXPECT_FAILURE,drop summary of a current table cut at a line's end,$(DROP_SUMMARY) \
+	  $(DROP_BAD)/short --config signoff/dpd_tile.toml,no grid node in the feed square)
+	$(call EXPECT_FAILURE,drop summary of a current table cut in a line,$(DROP_SUMMARY) \
+	  $(DROP_BAD)/cut --config signoff/dpd_tile.toml,VDD.current.csv line [0-9]* can.t be read)
+	$(call EXPECT_FAILURE,drop summary with a blank current,$(DROP_SUMMARY) \
+	  $(DROP_BAD)/blank --config signoff/dpd_tile.toml,VDD.current.csv line 1000 can.t be read)
+	$(call EXPECT_FAILURE,drop summary with currents a tenth lower,$(DROP_SUMMARY) \
+	  $(DROP_BAD)/lower --config signoff/dpd_tile.toml,the VDD feeds of .* carry)
+
+.PHONY: drop-summary drop-summary-bad
+
+# power by part, drop, feed currents and memory enables over the stream,
+# beside the same over the whole run
+# The stream's folders default to the build's own sign-off runs. The whole
+# run's folders come from runs made before the limits took the window, and
+# must be named. With NOTES_RUN the tables are also written into
+# POWER_RECORD_INTO, and POWER_WHOLE_RUN names the whole run there.
+POWER_STREAM_TILE ?= $(NOTES_TILE_SIGNOFF)
+POWER_STREAM_TOP ?= $(NOTES_TOP_SIGNOFF)
+POWER_WHOLE_TILE ?=
+POWER_WHOLE_TOP ?=
+POWER_WHOLE_RUN ?=
+POWER_RECORD_INTO ?= doc/integration.rst
+POWER_RECORD = python3 scripts/power_record.py --activity build/trace/activity/workload_activity.json
+POWER_RECORD_FILES = $(foreach folder,$(1),$(addprefix $(folder)/,$(DROP_FILES) power/instances.tsv layout/final.def))
+
+power-record: workload-activity
+	$(if $(and $(POWER_WHOLE_TILE),$(POWER_WHOLE_TOP)),,$(error POWER_WHOLE_TILE and POWER_WHOLE_TOP must name the whole run's sign-off folders))
+	$(if $(NOTES_RUN),$(if $(POWER_WHOLE_RUN),,$(error POWER_WHOLE_RUN must name the whole run written with NOTES_RUN)))
+	@echo "== power record of $(POWER_STREAM_TOP) beside $(POWER_WHOLE_TOP)"
+	@$(call notes_need,$(call POWER_RECORD_FILES,$(POWER_STREAM_TILE) $(POWER_STREAM_TOP) $(POWER_WHOLE_TILE) $(POWER_WHOLE_TOP)))
+	@$(POWER_RECORD) --stream $(POWER_STREAM_TILE) $(POWER_STREAM_TOP) --whole $(POWER_WHOLE_TILE) $(POWER_WHOLE_TOP) \
+	  --out $(NOTES)/power-record $(if $(NOTES_RUN),--stream-run $(NOTES_RUN) --whole-run $(POWER_WHOLE_RUN) \
+	  --into $(POWER_RECORD_INTO))
+
+# the record with the stream's runs given as the whole run
+power-record-bad: workload-activity
+	@$(call notes_need,$(call POWER_RECORD_FILES,$(POWER_STREAM_TILE) $(POWER_STREAM_TOP)))
+	$(call EXPECT_FAILURE,power record with the stream as the whole run,$(POWER_RECORD) \
+	  --stream $(POWER_STREAM_TILE) $(POWER_STREAM_TOP) --whole $(POWER_STREAM_TILE) $(POWER_STREAM_TOP) \
+	  --out $(NOTES)/bad/power-record,report of dpd_tile averages)
+
+.PHONY: power-record power-record-bad
 
 # every figure of the notes, and every script of them on its broken input
 notes:
 	MAKE="$(MAKE)" scripts/run_parts.sh power-grid-table feed-drop clock-insertion scan-lengths \
-	  notes-utilization abstract-summary signoff-figures power-breakdown
+	  notes-utilization abstract-summary signoff-figures power-breakdown drop-summary
 
 notes-bad:
 	MAKE="$(MAKE)" scripts/run_parts.sh power-grid-table-bad clock-insertion-bad notes-utilization-bad \
-	  abstract-summary-bad power-breakdown-bad
+	  abstract-summary-bad power-breakdown-bad drop-summary-bad power-record-bad
 
 .PHONY: notes notes-bad

@@ -29,7 +29,14 @@ workload-activity:
 	@python3 scripts/workload_activity.py --simulate $(TRACE_SIMULATE) --models $(TRACE_MODELS) \
 	  --out build/trace/activity
 
-.PHONY: trace-compare trace-compare-bad workload-activity
+# the same run with its stream window's end left out of the log
+workload-activity-bad:
+	@mkdir -p build/trace/activity-bad
+	$(call EXPECT_FAILURE,workload activity without the end of the stream window,python3 scripts/workload_activity.py \
+	  --simulate $(TRACE_SIMULATE) --models $(TRACE_MODELS) --out build/trace/activity-bad \
+	  --drop-figure workload_end_ns,the run printed no stream window)
+
+.PHONY: trace-compare trace-compare-bad workload-activity workload-activity-bad
 
 # Clock gates of the top's units against the same RTL with those gates open
 GATE = python3 scripts/gate_check.py --simulate $(TRACE_SIMULATE) --models $(TRACE_MODELS) --jobs $(TRACE_JOBS)

@@ -17,6 +17,8 @@ parser.add_argument("--monitor", default="tb/trace/dpd_top_activity.sv")
 parser.add_argument("--run", default="+test=workload", help="plusargs of the run, as the design description lists them")
 parser.add_argument("--out", default="build/trace/activity")
 parser.add_argument("--timeout", type=int, default=300)
+parser.add_argument("--drop-figure", action="append", default=[], metavar="NAME",
+                    help="leave the run's FIGURE NAME out of its log, to see the window check fail")
 args = parser.parse_args()
 
 
@@ -52,11 +54,22 @@ with open(log_path, "w") as log:
         fail(f"time-out after {args.timeout} s")
 with open(log_path, errors="replace") as handle:
     log = handle.read()
+for name in args.drop_figure:
+    log = re.sub(rf"^FIGURE {name} .*\n", "", log, flags=re.M)
 if status != 0 or not re.search(r"^BENCH PASS$", log, flags=re.M):
     fail(f"the run ended with exit {status} and no BENCH PASS (see {log_path})")
-figures = {name: int(value) for name, value in re.findall(r"^FIGURE (workload_\w+_ns) (\d+)$", log, flags=re.M)}
+
+# read the stream window as the bench prints it for sign-off
+printed = re.findall(r"^FIGURE (workload_(?:start|end)_ns) (\S+)$", log, flags=re.M)
+figures = {}
+for name, value in printed:
+    if name in figures or not value.isdigit():
+        fail(f"the run printed FIGURE {name} {value}, which gives no single window")
+    figures[name] = int(value)
 if set(figures) != {"workload_start_ns", "workload_end_ns"}:
-    fail("the run printed no stream window")
+    fail("the run printed no stream window (FIGURE workload_start_ns and workload_end_ns)")
+if figures["workload_end_ns"] <= figures["workload_start_ns"]:
+    fail(f"the stream window ends at {figures['workload_end_ns']} ns, before it starts")
 
 # read the samples
 if not os.path.exists(samples):
@@ -81,8 +94,8 @@ if any(row[2] != "1" for row in after):
     fail("rst_n fell again after its release; the count assumes one reset")
 start_ps, end_ps = figures["workload_start_ns"] * 1000, figures["workload_end_ns"] * 1000
 stream = [row for row in after if start_ps <= int(row[1]) < end_ps]
-if not stream:
-    fail("no cycle lies in the stream window")
+if not stream or int(after[-1][1]) < end_ps:
+    fail("the stream window does not lie within the run after reset")
 for row in after:
     if "x" in row[3] or "z" in row[3]:
         fail(f"an unknown enable or load in cycle {row[0]}")
@@ -94,19 +107,27 @@ if len(groups) != len(header):
 table = [
     f"Enable and load activity of the bench run '{args.run}'",
     f"Written by make workload-activity (scripts/workload_activity.py) from {os.path.basename(samples)}.",
-    f"After reset: {len(after)} clk cycles from the release of rst_n at cycle {after[0][0]} to the end of the run.",
+    f"Whole run: {len(after)} clk cycles from the release of rst_n at cycle {after[0][0]} to the end of the run.",
     f"Stream: {len(stream)} clk cycles from workload_start_ns {figures['workload_start_ns']} "
     f"to workload_end_ns {figures['workload_end_ns']}.",
     "",
-    f"{'Group':<12} {'Instance or register':<38} {'After reset':>12} {'%':>7} {'Stream':>8} {'%':>7}",
+    f"{'Group':<12} {'Instance or register':<38} {'Whole run':>12} {'%':>7} {'Stream':>8} {'%':>7}",
     "-" * 89,
 ]
+counts = []
 for index, name in enumerate(header):
     high = sum(row[3][index] == "1" for row in after)
     in_stream = sum(row[3][index] == "1" for row in stream)
+    counts.append({"group": groups[index], "name": name, "whole": high, "stream": in_stream})
     table.append(f"{groups[index]:<12} {name:<38} {high:>12} {100 * high / len(after):>6.2f}% "
                  f"{in_stream:>8} {100 * in_stream / len(stream):>6.2f}%")
 with open(os.path.join(args.out, "workload_activity.txt"), "w") as handle:
     handle.write("\n".join(table) + "\n")
+
+# keep the counts for the power record
+with open(os.path.join(args.out, "workload_activity.json"), "w") as handle:
+    json.dump({"run": args.run, "period_ns": period, "workload_start_ns": figures["workload_start_ns"],
+               "workload_end_ns": figures["workload_end_ns"], "whole_cycles": len(after),
+               "stream_cycles": len(stream), "rows": counts}, handle, indent=1)
 print("\n".join(table))
-print(f"workload activity: written to {os.path.join(args.out, 'workload_activity.txt')}")
+print(f"workload activity: written to {os.path.join(args.out, 'workload_activity.txt')} and workload_activity.json")

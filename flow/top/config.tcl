@@ -30,7 +30,7 @@ proc top_macro_lefs {} { return [concat $::sram_lefs [list $::tile_lef]] }
 # list the layouts of the kit's cells and of the tile
 # The fakerams have no layout and stay black boxes, and so does the tile
 # until its GDS exists.
-set kit_gds [lmap flavour {L SL} { expr {"$platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds"} }]
+set kit_gds [lmap flavour {L SL R} { expr {"$platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds"} }]
 proc top_layouts {} { return [concat $::kit_gds [expr {[file isfile $::tile_gds] ? [list $::tile_gds] : {}}]] }
 proc top_black_boxes {} {
   return [concat $::sram_masters [expr {[file isfile $::tile_gds] ? {} : [list $::tile_master]}]]

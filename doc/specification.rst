@@ -412,6 +412,8 @@ Macro                 Copies  Each          Total
 ``fakeram7_2048x39``  2       4 mW          8 mW
 ====================  ======  ============  =====
 
+Sign-off takes the power and the drop over the workload's full-rate stream, from the bench's ``workload_start_ns`` to its ``workload_end_ns``, because the drop must hold while the block works. The rest of the workload run is configuration and weight loading over the ring, and over the whole run the tile averages a seventh of its stream power. Each tile counts in the top at its own run's stream figure. On the release 1.2 layouts the stream gave the tile 0.325% on ``VDD`` and 0.368% on ``VSS``, and the top 0.829% and 1.066%, each inside its share, so the grid plan above stands as built (``runs/power-2.rst``).
+
 SRAM timing views
 -----------------
 

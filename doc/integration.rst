@@ -170,6 +170,10 @@ dpd_top   M9     VSS  north to south  2.4    10.8   4.212              39      a
 
 The static IR-drop target of 3% per rail is shared between the levels, as 1% in the tiles and 2% in the top, because their drops add. The SRAMs are counted at 30 mW in all (see Power grid in the Specification). Sign-off of run ``release-5`` gave the top 0.82% on ``VDD`` (5.7 mV) and 0.69% on ``VSS`` (4.8 mV) at 80.2 mW, and the tile 0.23% (1.34% and 1.17% at 86.2 mW in run ``release-2``, before every strap stack over the memories had its full set of cuts). Both figures count the memories twice (Power at the workload in the README), so they err on the high side.
 
+.. The power tables below are written by make power-record.
+
+.. End of the power tables written by make power-record.
+
 Supply feed
 ~~~~~~~~~~~
 
@@ -178,6 +182,10 @@ Those drops hold only when the supply reaches the M9 straps at the points of the
 * Bumps stand on a square grid of 30 um, centred on the die and kept 8 um from its edges and from the notch, with ``VDD`` and ``VSS`` alternating as on a chessboard. That gives 65 ``VDD`` and 64 ``VSS`` bumps.
 * Each bump is a pad 16 um across, which feeds every M9 strap of its net under it at three points along the strap, 8 um apart. The 351 ``VDD`` and 315 ``VSS`` points are listed in the power table of ``signoff/dpd_top.toml`` (``make bumps-top`` writes them from ``flow/top/config.tcl``).
 * Your grid may lose at most 1.18% (8.3 mV of 0.70 V) on ``VDD`` and 1.31% (9.2 mV) on ``VSS`` between its supply and any feed point. That is the top's 2% share (``ir_drop_pct`` in ``signoff/dpd_top.limits.toml``) less the drops that sign-off measured above.
+
+.. The feed table below is written by make power-record.
+
+.. End of the feed table written by make power-record.
 
 The abstract obstructs M8 over the whole L and leaves M9 and the pad layer open (Abstracts, under Outline and pins), so a tool that honours the obstructions can place your bumps over the macro and drop their V9 cuts onto the straps. The abstract does not mark the bump sites, and such a tool will accept a bump anywhere over the macro. You must place each bump at its site of the plan, over straps of its own net, because the drops above hold only for those feed points. The abstract of release 1.1 still obstructs M9 and the pad layer over the whole L, so with that release the bumps must be placed by the feed points of ``signoff/dpd_top.toml`` alone.
 
@@ -229,6 +237,16 @@ Target                  Prints                                                  
 ``abstract-summary``    the pins by edge and layer, and the obstructions by layer     Outline and pins
 ``signoff-figures``     the drops, power, clock arrivals and skews of the top's       Power, Port budgets
                         sign-off report
+``workload-activity``   the ``clk`` cycles in which each SRAM is enabled and each     Power
+                        register group loads in the workload run of the testbench,
+                        over the stream and the whole run
+``drop-summary``        the drop of each rail at both levels with its worst place,    Power, Supply feed
+                        and the current at each bump of the top and each pin strap
+                        of the tile
+``power-record``        the power by part and unit, the drops, the memories'          Power, Supply feed
+                        enabled cycles and the current at every bump over the
+                        stream, beside the whole run where one is named, written
+                        into this guide
 ======================  ============================================================  ==============================
 
 ``make notes-bad`` runs each of these scripts on a broken input and passes when every one of them fails.

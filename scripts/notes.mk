@@ -257,11 +257,12 @@ drop-summary-bad:
 .PHONY: drop-summary drop-summary-bad
 
 # power by part, drop, feed currents and memory enables over the stream,
-# beside the same over the whole run
+# beside the same over the whole run where one is named
 # The stream's folders default to the build's own sign-off runs. The whole
-# run's folders come from runs made before the limits took the window, and
-# must be named. With NOTES_RUN the tables are also written into
-# POWER_RECORD_INTO, and POWER_WHOLE_RUN names the whole run there.
+# run's folders come from runs made before the limits took the window, so
+# they are named by hand, and without them the tables hold the stream alone.
+# With NOTES_RUN the tables are also written into POWER_RECORD_INTO, and
+# POWER_WHOLE_RUN names the whole run there.
 POWER_STREAM_TILE ?= $(NOTES_TILE_SIGNOFF)
 POWER_STREAM_TOP ?= $(NOTES_TOP_SIGNOFF)
 POWER_WHOLE_TILE ?=
@@ -271,13 +272,17 @@ POWER_RECORD_INTO ?= doc/integration.rst
 POWER_RECORD = python3 scripts/power_record.py --activity build/trace/activity/workload_activity.json
 POWER_RECORD_FILES = $(foreach folder,$(1),$(addprefix $(folder)/,$(DROP_FILES) power/instances.tsv layout/final.def))
 
+POWER_WHOLE = $(POWER_WHOLE_TILE)$(POWER_WHOLE_TOP)
+
 power-record: workload-activity
-	$(if $(and $(POWER_WHOLE_TILE),$(POWER_WHOLE_TOP)),,$(error POWER_WHOLE_TILE and POWER_WHOLE_TOP must name the whole run's sign-off folders))
-	$(if $(NOTES_RUN),$(if $(POWER_WHOLE_RUN),,$(error POWER_WHOLE_RUN must name the whole run written with NOTES_RUN)))
-	@echo "== power record of $(POWER_STREAM_TOP) beside $(POWER_WHOLE_TOP)"
+	$(if $(POWER_WHOLE),$(if $(and $(POWER_WHOLE_TILE),$(POWER_WHOLE_TOP)),,$(error POWER_WHOLE_TILE and POWER_WHOLE_TOP must both name the whole run's sign-off folders)))
+	$(if $(POWER_WHOLE),$(if $(NOTES_RUN),$(if $(POWER_WHOLE_RUN),,$(error POWER_WHOLE_RUN must name the whole run written with NOTES_RUN))))
+	$(if $(POWER_WHOLE),,$(if $(POWER_WHOLE_RUN),$(error POWER_WHOLE_RUN names a whole run without POWER_WHOLE_TILE and POWER_WHOLE_TOP)))
+	@echo "== power record of $(POWER_STREAM_TOP)$(if $(POWER_WHOLE), beside $(POWER_WHOLE_TOP), over the stream alone)"
 	@$(call notes_need,$(call POWER_RECORD_FILES,$(POWER_STREAM_TILE) $(POWER_STREAM_TOP) $(POWER_WHOLE_TILE) $(POWER_WHOLE_TOP)))
-	@$(POWER_RECORD) --stream $(POWER_STREAM_TILE) $(POWER_STREAM_TOP) --whole $(POWER_WHOLE_TILE) $(POWER_WHOLE_TOP) \
-	  --out $(NOTES)/power-record $(if $(NOTES_RUN),--stream-run $(NOTES_RUN) --whole-run $(POWER_WHOLE_RUN) \
+	@$(POWER_RECORD) --stream $(POWER_STREAM_TILE) $(POWER_STREAM_TOP) \
+	  $(if $(POWER_WHOLE),--whole $(POWER_WHOLE_TILE) $(POWER_WHOLE_TOP)) --out $(NOTES)/power-record \
+	  $(if $(NOTES_RUN),--stream-run $(NOTES_RUN) $(if $(POWER_WHOLE),--whole-run $(POWER_WHOLE_RUN)) \
 	  --into $(POWER_RECORD_INTO))
 
 # the record with the stream's runs given as the whole run

@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -11,6 +12,8 @@ import drop_summary  # noqa: E402
 import power_breakdown  # noqa: E402
 
 WINDOWS = ["stream", "whole"]
+HEADINGS = {"stream": "Stream", "whole": "Whole run"}
+BUMP_NAME = re.compile(r"^bump r(\d+) c(\d+)$")
 POWER_START = ".. The power tables below are written by make power-record"
 POWER_END = ".. End of the power tables written by make power-record."
 FEED_START = ".. The feed table below is written by make power-record"
@@ -67,27 +70,35 @@ def check_windows(levels, activity):
 def power_rows(levels):
     rows = []
     for level, windows in levels.items():
-        stream, whole = windows["stream"]["power"], windows["whole"]["power"]
-        labels = [item[0] for item in stream["rows"]]
-        if labels != [item[0] for item in whole["rows"]] or stream["count"] != whole["count"]:
-            raise RecordError(f"the two runs of {level} are not of one layout: their parts or instances differ")
-        for first, second in zip(stream["rows"], whole["rows"]):
-            if first[1] != second[1]:
-                raise RecordError(f"the two runs of {level} count {first[1]} and {second[1]} of {first[0]}")
+        results = [windows[window]["power"] for window in windows]
+        stream = results[0]
+        if "whole" in windows:
+            whole = windows["whole"]["power"]
+            labels = [item[0] for item in stream["rows"]]
+            if labels != [item[0] for item in whole["rows"]] or stream["count"] != whole["count"]:
+                raise RecordError(f"the two runs of {level} are not of one layout: their parts or instances differ")
+            for first, second in zip(stream["rows"], whole["rows"]):
+                if first[1] != second[1]:
+                    raise RecordError(f"the two runs of {level} count {first[1]} and {second[1]} of {first[0]}")
+        for index, first in enumerate(stream["rows"]):
             if first[0] == "fill and tap cells":
                 continue
-            rows.append([level, first[0], f"{first[1]:,}", mw(first[5]), mw(second[5])])
-        rows.append([level, "sign-off's power_mw", "", mw(stream["power"]), mw(whole["power"])])
-        if stream["estimated"] or whole["estimated"]:
-            rows.append([level, "counted once, without the estimates", "", mw(stream["once"]), mw(whole["once"])])
+            rows.append([level, first[0], f"{first[1]:,}"] + [mw(result["rows"][index][5]) for result in results])
+        rows.append([level, "sign-off's power_mw", ""] + [mw(result["power"]) for result in results])
+        if any(result["estimated"] for result in results):
+            rows.append([level, "counted once, without the estimates", ""] + [mw(result["once"]) for result in results])
     return rows
 
 
-def unit_rows(result_stream, result_whole):
-    units_stream, units_whole = result_stream["units"], result_whole["units"]
+def unit_rows(result_stream, result_whole=None):
+    units_stream = result_stream["units"]
+    units_whole = result_whole["units"] if result_whole else {}
     rows = []
     for unit in sorted(set(units_stream) | set(units_whole), key=lambda key: -units_stream.get(key, [0, 0])[1]):
         first = units_stream.get(unit, [0, 0.0, 0, 0.0])
+        if not result_whole:
+            rows.append([unit, f"{first[0]:,}", mw(first[1]), f"{first[2]:,}", mw(first[3])])
+            continue
         second = units_whole.get(unit, [0, 0.0, 0, 0.0])
         if first[0] != second[0] or first[2] != second[2]:
             raise RecordError(f"the two runs count other registers or gates in {unit}")
@@ -104,9 +115,11 @@ def drop_rows(levels):
     rows = []
     for level, windows in levels.items():
         for rail in drop_summary.RAILS:
-            stream, whole = windows["stream"]["drop"]["rails"][rail], windows["whole"]["drop"]["rails"][rail]
-            rows.append([level, rail, f"{stream['drop_mv']:.2f}", f"{stream['drop_pct']:.3f}", place(stream),
-                         f"{whole['drop_mv']:.2f}", f"{whole['drop_pct']:.3f}", place(whole)])
+            row = [level, rail]
+            for window in windows:
+                entry = windows[window]["drop"]["rails"][rail]
+                row += [f"{entry['drop_mv']:.2f}", f"{entry['drop_pct']:.3f}", place(entry)]
+            rows.append(row)
     return rows
 
 
@@ -114,12 +127,15 @@ def feed_rows(levels):
     rows = []
     for level, windows in levels.items():
         for rail in drop_summary.RAILS:
-            stream, whole = windows["stream"]["drop"]["rails"][rail], windows["whole"]["drop"]["rails"][rail]
-            names = [group["name"] for group in stream["groups"]]
-            if names != [group["name"] for group in whole["groups"]]:
-                raise RecordError(f"the two runs of {level} feed {rail} at other points")
+            entries = [windows[window]["drop"]["rails"][rail] for window in windows]
+            stream = entries[0]
+            if "whole" in windows:
+                whole = windows["whole"]["drop"]["rails"][rail]
+                names = [group["name"] for group in stream["groups"]]
+                if names != [group["name"] for group in whole["groups"]]:
+                    raise RecordError(f"the two runs of {level} feed {rail} at other points")
             row = [level, rail, f"{stream['feeds']} {stream['feed_kind']}s"]
-            for entry in (stream, whole):
+            for entry in entries:
                 largest = max(entry["groups"], key=lambda group: group["current"])
                 where = largest["name"] if largest["x"] is None else \
                     f"{largest['name']} ({largest['x']:.1f}, {largest['y']:.1f})"
@@ -129,22 +145,47 @@ def feed_rows(levels):
     return rows
 
 
+# list every bump of the top by row and column, with a total of each net
+def bump_rows(windows):
+    bumps = []
+    totals = {}
+    for rail in drop_summary.RAILS:
+        groups = [windows[window]["drop"]["rails"][rail]["groups"] for window in windows]
+        for entries in zip(*groups):
+            bump = entries[0]
+            match = BUMP_NAME.match(bump["name"])
+            if not match:
+                raise RecordError(f"the top's {rail} feed '{bump['name']}' is no bump of the plan")
+            currents = [entry["current"] * 1e3 for entry in entries]
+            bumps.append((int(match.group(1)), int(match.group(2)), bump["x"], bump["y"], rail, bump["points"],
+                          currents))
+            total = totals.setdefault(rail, [0, [0.0] * len(currents)])
+            total[0] += bump["points"]
+            total[1] = [sum(pair) for pair in zip(total[1], currents)]
+    rows = [[str(row), str(column), f"{x:.3f}", f"{y:.3f}", rail, str(points)] + [f"{value:.3f}" for value in currents]
+            for row, column, x, y, rail, points, currents in sorted(bumps, key=lambda bump: bump[:2])]
+    for rail, (points, currents) in totals.items():
+        rows.append(["total", "", "", "", rail, str(points)] + [f"{value:.3f}" for value in currents])
+    return rows
+
+
 # pair each SRAM of the bench's count with its macro in the instance tables
-def memory_rows(activity, stream, whole):
+def memory_rows(activity, stream, whole=None):
     rows = []
     memories = [row for row in activity["rows"] if row["group"] == "SRAM enable"]
     if not memories:
         raise RecordError("the activity has no SRAM enables")
     for memory in memories:
         found = [name for name in stream["instances"] if name.startswith(memory["name"] + ".")]
-        if len(found) != 1 or found[0] not in whole["instances"]:
+        if len(found) != 1 or (whole and found[0] not in whole["instances"]):
             raise RecordError(f"the instance tables hold no single macro in {memory['name']}")
         cell, stream_mw = stream["instances"][found[0]]
-        whole_mw = whole["instances"][found[0]][1]
-        rows.append([memory["name"], cell, f"{memory['stream']:,}",
-                     f"{100 * memory['stream'] / activity['stream_cycles']:.2f}", mw(stream_mw),
-                     f"{memory['whole']:,}", f"{100 * memory['whole'] / activity['whole_cycles']:.2f}",
-                     mw(whole_mw)])
+        row = [memory["name"], cell, f"{memory['stream']:,}",
+               f"{100 * memory['stream'] / activity['stream_cycles']:.2f}", mw(stream_mw)]
+        if whole:
+            row += [f"{memory['whole']:,}", f"{100 * memory['whole'] / activity['whole_cycles']:.2f}",
+                    mw(whole["instances"][found[0]][1])]
+        rows.append(row)
     return rows
 
 
@@ -152,8 +193,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stream", nargs=2, required=True, metavar=("TILE", "TOP"),
                         help="sign-off folders of both levels over the stream")
-    parser.add_argument("--whole", nargs=2, required=True, metavar=("TILE", "TOP"),
-                        help="sign-off folders of both levels over the whole run")
+    parser.add_argument("--whole", nargs=2, metavar=("TILE", "TOP"),
+                        help="sign-off folders of both levels over the whole run; without them the tables hold "
+                        "the stream alone")
     parser.add_argument("--stream-run", help="name of the stream runs in the tables")
     parser.add_argument("--whole-run", help="name of the whole-run runs in the tables")
     parser.add_argument("--tile-config", default="signoff/dpd_tile.toml")
@@ -168,14 +210,20 @@ def main():
 
     try:
         folders = {"stream": args.stream, "whole": args.whole}
-        names = {"stream": args.stream_run or os.path.basename(os.path.normpath(args.stream[1])),
-                 "whole": args.whole_run or os.path.basename(os.path.normpath(args.whole[1]))}
-        if args.into and not (args.stream_run and args.whole_run):
-            raise RecordError("a record written into a document needs the names of both runs")
+        windows = [window for window in WINDOWS if folders[window]]
+        names = {"stream": args.stream_run or os.path.basename(os.path.normpath(args.stream[1]))}
+        if args.whole:
+            names["whole"] = args.whole_run or os.path.basename(os.path.normpath(args.whole[1]))
+            if args.into and not (args.stream_run and args.whole_run):
+                raise RecordError("a record written into a document needs the names of both runs")
+        elif args.whole_run:
+            raise RecordError("--whole-run names a whole run, and no --whole folders are given")
+        elif args.into and not args.stream_run:
+            raise RecordError("a record written into a document needs the name of the stream run")
 
         # read the power and drop of each level over each window
         levels = {"dpd_tile": {}, "dpd_top": {}}
-        for window in WINDOWS:
+        for window in windows:
             tile, top = folders[window]
             progress(f"reading the {window} runs {tile} and {top}")
             levels["dpd_tile"][window] = {
@@ -195,20 +243,27 @@ def main():
         tops = levels["dpd_top"]
 
         # build the tables
-        windows = (f"The stream is run ``{names['stream']}``, {tops['stream']['window_ns']:,.0f} ns from "
+        lengths = (f"The stream is run ``{names['stream']}``, {tops['stream']['window_ns']:,.0f} ns from "
                    f"``workload_start_ns`` {activity['workload_start_ns']} to ``workload_end_ns`` "
-                   f"{activity['workload_end_ns']} ({activity['stream_cycles']:,} ``clk`` cycles). The whole run is "
-                   f"run ``{names['whole']}``, {tops['whole']['window_ns']:,.0f} ns "
-                   f"({activity['whole_cycles']:,} ``clk`` cycles after the reset).")
-        power = table(["Level", "Part", "Instances", "Stream mW", "Whole run mW"], power_rows(levels))
-        units = table(["Unit of ``dpd_top``", "Registers", "Stream mW", "Whole run mW", "Gates", "Stream mW",
-                       "Whole run mW"], unit_rows(tops["stream"]["power"], tops["whole"]["power"]))
-        drops = table(["Level", "Rail", "Stream mV", "Stream %", "Stream peak", "Whole run mV", "Whole run %",
-                       "Whole run peak"], drop_rows(levels))
-        memories = table(["Memory", "Master", "Stream enabled", "%", "Liberty mW", "Whole run enabled", "%",
-                          "Liberty mW"], memory_rows(activity, tops["stream"]["power"], tops["whole"]["power"]))
-        feeds = table(["Level", "Rail", "Feeds", "Stream min mA", "Mean", "Max", "Max at", "Total",
-                       "Whole run min mA", "Mean", "Max", "Max at", "Total"], feed_rows(levels))
+                   f"{activity['workload_end_ns']} ({activity['stream_cycles']:,} ``clk`` cycles).")
+        if args.whole:
+            lengths += (f" The whole run is run ``{names['whole']}``, {tops['whole']['window_ns']:,.0f} ns "
+                        f"({activity['whole_cycles']:,} ``clk`` cycles after the reset).")
+        headings = [HEADINGS[window] for window in windows]
+        whole_power = tops["whole"]["power"] if args.whole else None
+        power = table(["Level", "Part", "Instances"] + [f"{heading} mW" for heading in headings], power_rows(levels))
+        units = table(["Unit of ``dpd_top``", "Registers"] + [f"{heading} mW" for heading in headings] + ["Gates"]
+                      + [f"{heading} mW" for heading in headings], unit_rows(tops["stream"]["power"], whole_power))
+        drops = table(["Level", "Rail"] + [f"{heading} {column}" for heading in headings
+                                           for column in ("mV", "%", "peak")], drop_rows(levels))
+        memories = table(["Memory", "Master", "Stream enabled", "%", "Liberty mW"]
+                         + (["Whole run enabled", "%", "Liberty mW"] if args.whole else []),
+                         memory_rows(activity, tops["stream"]["power"], whole_power))
+        feeds = table(["Level", "Rail", "Feeds"] + [column for heading in headings for column in
+                                                    (f"{heading} min mA", "Mean", "Max", "Max at", "Total")],
+                      feed_rows(levels))
+        bumps = table(["Row", "Column", "x um", "y um", "Net", "Feed points"]
+                      + [f"{heading} mA" for heading in headings], bump_rows(tops))
     except (RecordError, power_breakdown.BreakdownError, drop_summary.DropError) as error:
         print(f"power record: FAILED, {error}")
         sys.exit(1)
@@ -217,26 +272,33 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     feed_path = os.path.join(args.out, "feeds.tsv")
     with open(feed_path, "w") as handle:
-        handle.write("level\trail\tfeed\tx_um\ty_um\tpoints\tstream_ma\twhole_ma\n")
-        for level, pair in levels.items():
+        handle.write("level\trail\tfeed\tx_um\ty_um\tpoints\t" + "\t".join(f"{window}_ma" for window in windows)
+                     + "\n")
+        for level, results in levels.items():
             for rail in drop_summary.RAILS:
-                groups = zip(pair["stream"]["drop"]["rails"][rail]["groups"],
-                             pair["whole"]["drop"]["rails"][rail]["groups"])
-                for stream, whole in groups:
+                groups = zip(*[results[window]["drop"]["rails"][rail]["groups"] for window in windows])
+                for entries in groups:
+                    stream = entries[0]
                     x = "" if stream["x"] is None else f"{stream['x']:.3f}"
+                    currents = "\t".join(f"{entry['current'] * 1e3:.6f}" for entry in entries)
                     handle.write(f"{level}\t{rail}\t{stream['name']}\t{x}\t{stream['y']:.3f}\t{stream['points']}\t"
-                                 f"{stream['current'] * 1e3:.6f}\t{whole['current'] * 1e3:.6f}\n")
+                                 f"{currents}\n")
 
     # print the tables
+    runs = " and ".join(f"``{names[window]}``" for window in windows)
     source = (f"as ``scripts/power_record.py`` (``make power-record``) read them from sign-off's reports, "
-              f"instance tables and drop files of runs ``{names['stream']}`` and ``{names['whole']}``")
-    power_text = (f"{POWER_START}.\n\nPower, drop and memory enables {source}. {windows}\n\n{power}\n\n"
+              f"instance tables and drop files of run{'s' if args.whole else ''} {runs}")
+    power_text = (f"{POWER_START}.\n\nPower, drop and memory enables {source}. {lengths}\n\n{power}\n\n"
                   f"{units}\n\n{drops}\n\n{memories}\n\n{POWER_END}\n")
     feed_text = (f"{FEED_START}.\n\nCurrent at the feeds {source}. Each figure is in mA and sums the points of one "
-                 f"bump of the top or of one pin strap of the tile:\n\n{feeds}\n\n{FEED_END}\n")
-    print(power_text + "\n" + feed_text, end="")
+                 f"bump of the top or of one pin strap of the tile:\n\n{feeds}\n\nYour grid must bring each bump of "
+                 f"the plan the current in the table below. Rows count from the south and columns from the west, the "
+                 f"centres are measured from the south-west corner of the macro, and the feed points are those under "
+                 f"the bump's pad in ``signoff/dpd_top.toml``:\n\n{bumps}\n\n{FEED_END}\n")
+    record_text = power_text + "\n" + feed_text
+    print(record_text, end="")
     with open(os.path.join(args.out, "power_record.rst"), "w") as handle:
-        handle.write(power_text + "\n" + feed_text)
+        handle.write(record_text)
     progress(f"full feed table written to {feed_path}")
 
     # replace the tables between their comments in the document

@@ -28,3 +28,6 @@ release-3,2026-12-26,2726800,tile,final,228.9,0.0,10.1,0,0,4506.8
 release-3,2026-12-26,2726800,top,eco,66.9,0.0,10.0,0.0998,0,86521.8
 release-5,2026-12-26,965a98d,tile,final,228.9,0.0,10.1,0,0,4506.8
 release-5,2026-12-26,965a98d,top,eco,37.8,0.0,10.9,0.0987,0,86650.0
+hold-a,2026-12-26,12a3bea+changes,top,eco,40.3,0.0,13.4,0.0987,0,86652.2
+hold-b,2026-12-26,12a3bea+changes,top,eco,38.0,0.0,12.5,0.0987,0,86700.7
+hold-c,2026-12-26,12a3bea+changes,top,eco,36.8,0.0,14.5,0.0987,0,86556.4

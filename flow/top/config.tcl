@@ -252,15 +252,17 @@ set cts_setup_margin 15
 set cts_hold_margin 5
 
 # hold cells
-# Every hold repair may also take these RVT cells, which the other steps
-# never add. At FF an RVT buffer or delay cell gives more delay a cell than
-# an LVT buffer and leaks less, so the same repair takes fewer cells. The
-# repair keeps each path's setup at SS above its margin, and the SLVT share
-# is not touched. On the layout of release 1.2 with the ECO's margin of
-# 13 ps, LVT buffers alone took 4,555 hold cells, RVT buffers 4,132 and RVT
-# buffers with the delay cells 3,470 (runs/hold-slack-1.rst).
-set hold_cells {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
-  HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold repair takes the RVT delay cell HB4xp67 alone, which no other step
+# adds, and the LVT and SLVT buffers are barred while it runs. The repair
+# takes the smallest cell that it may use, so with every buffer free it
+# pads with many small ones: on the layout of release 1.2 with the ECO's
+# margin of 13 ps, LVT buffers took 4,555 hold cells, RVT buffers 4,132,
+# all RVT delay cells 3,470 (most of them HB1xp67, 11.6 ps at FF), HB3xp67
+# and HB4xp67 alone 2,616, and HB4xp67 alone (34 ps) 2,583. An RVT cell
+# leaks less than an LVT buffer, and repair keeps each path's setup at SS
+# above its margin (runs/hold-slack-1.rst).
+set hold_cells {HB4xp67_ASAP7_75t_R}
+set hold_barred_cells {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
 
 # port buffers
 # The cell that stands behind an input port that repair has left bare.

@@ -16,10 +16,12 @@ proc top_free_scan_enable {} {
   set_false_path -hold -from [get_ports $::scan_enable_port]
 }
 
-# repair hold with the hold cells allowed
+# repair hold with the hold cells alone
 proc top_repair_hold {args} {
   unset_dont_use $::hold_cells
+  set_dont_use $::hold_barred_cells
   repair_timing -hold {*}$args
+  unset_dont_use $::hold_barred_cells
   set_dont_use $::kit_dont_use
 }
 

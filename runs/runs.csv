@@ -31,3 +31,7 @@ release-5,2026-12-26,965a98d,top,eco,37.8,0.0,10.9,0.0987,0,86650.0
 hold-a,2026-12-26,12a3bea+changes,top,eco,40.3,0.0,13.4,0.0987,0,86652.2
 hold-b,2026-12-26,12a3bea+changes,top,eco,38.0,0.0,12.5,0.0987,0,86700.7
 hold-c,2026-12-26,12a3bea+changes,top,eco,36.8,0.0,14.5,0.0987,0,86556.4
+hold-d,2026-12-26,ad40c3d+changes,top,eco,39.4,0.0,14.8,0.0987,0,86551.6
+hold-e,2026-12-26,ad40c3d+changes,top,eco,41.1,0.0,12.7,0.0987,0,86639.4
+hold-f,2026-12-26,ad40c3d+changes,top,eco,36.3,0.0,14.8,0.0987,0,86559.2
+hold-g,2026-12-26,ad40c3d+changes,top,eco,40.8,0.0,15.2,0.0987,0,86606.4

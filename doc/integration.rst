@@ -222,7 +222,7 @@ The ASAP7 scan flop has only an inverted output, so the data inverts at each flo
 Figures of this guide
 ---------------------
 
-Every figure above that comes from the layout is printed by a make target of ``scripts/notes.mk`` from the final folders of a build, and ``make notes`` runs them all. ``NOTES_BUILD`` names the build folder (``build`` by default) and ``NOTES_RUN`` the run. The figures of run ``release-5`` were printed from its build folder with ``NOTES_RUN=release-5``.
+Every figure above that comes from the layout is printed by a make target from the final folders and sign-off reports of a build. ``make notes`` runs all of them but ``power-record``, which runs the testbench's workload first (``make workload-activity``, in ``scripts/trace.mk``) and needs the whole-run folders named if it is to print that window too. ``NOTES_BUILD`` names the build folder (``build`` by default) and ``NOTES_RUN`` the run. The figures of run ``release-6`` were printed from its build folder with ``NOTES_RUN=release-6``.
 
 ======================  ============================================================  ==============================
 Target                  Prints                                                        Section

@@ -1,7 +1,7 @@
 Releases
 ========
 
-Each release is a commit of the main branch, and its layouts are those of one ``make signoff`` from a clean clone with an empty build folder. To rebuild a release, check out its commit in a clean clone next to the locked files and run ``make signoff`` and then ``make handoff``. The layouts are repeatable: the same commit gives the same final DEF files in any build folder.
+Each release is a commit of the main branch, and its layouts are those of one ``make signoff`` from a clean clone with an empty build folder. To rebuild a release, check out its commit in a clean clone next to the locked files and run ``make signoff`` and then ``make handoff``. The layouts are repeatable: the same commit gives the same final DEF files in any build folder. Since release 1.3 the locked limits take power and drop over the workload's full-rate stream, and the commits of releases 1.0 to 1.2 hold copies of the limits that take them over the whole run. A clean run of one of those commits next to the current locked files therefore fails sign-off's lock check, while ``make final-tile final-top`` still rebuilds its layouts.
 
 =======  ==============  =====================  =================
 Release  Commit          Layouts from run       Commit of the run
@@ -9,7 +9,52 @@ Release  Commit          Layouts from run       Commit of the run
 1.0      ``b476944``     ``release-1``          ``230bff7``
 1.1      ``d7079b3``     ``release-2``          ``31935af``
 1.2      ``4534794``     ``release-5``          ``965a98d``
+1.3      ``RELEASE13``     ``release-6``          ``b023890``
 =======  ==============  =====================  =================
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``RELEASE13``. It carries the layouts of run ``release-6``, one ``make signoff`` from a clean clone of commit ``b023890`` with an empty build folder (``runs/release-6.rst``), in which both levels ended SIGNOFF PASS, with the rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. Its locked limits take power and drop over the workload's full-rate stream. Against release 1.2 the top's hold repair pads with the RVT delay cell HB4xp67 to a margin of 13 ps on the routed database, so that sign-off gives hold at FF +11.9 ps (+6.9 ps in release 1.2) with 2,583 hold cells (3,910). Sign-off gives the top 162.92 mW over the stream, within the goal of 163.57 mW that the layouts of release 1.2 drew there (``runs/power-2.rst``). The tile is that of releases 1.1 and 1.2. Between ``b023890`` and the release only documents, records and pictures have changed.
+
+Two attempts came before the run. The one at commit ``ad25a43`` stopped at the top's GDS, since the merge did not read the layouts of the RVT cells (fixed in ``b996fde``), and the one at ``b996fde`` was stopped during the top's sign-off, when trial hold-g showed that the delay cell alone needs fewer hold cells (``runs/hold-slack-1.rst``).
+
+Hand-off views of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` in a second clean clone of ``b023890`` wrote these files to ``build/handoff/`` and printed their sums. Its final DEF files equal those of the run, and its constraints read back within 1 ps at both levels:
+
+.. code-block:: text
+
+    95c0557314b7bc85d7c28d30e6ea144b3a54071c158950848bc7b9718cd4479c  dpd_top.gds
+    f33ad98fdb9553dc020dd9490651795919ce81ffc2b19da86a79483e61ef7625  dpd_top.lef
+    dfc2461085c5f281b7f8e41acb3a6b85edf43fcb5c2cb291c280140f9425b5ea  dpd_top_ss.lib
+    751dda881e87d43d57acd11082ba5c1bd231d01153d677d03fb5494e15daefa3  dpd_top_ff.lib
+    4dd3cc380949bc50b9bcee103b8b86a08df3428a7ce4e8bd69882b9d4186d77c  dpd_top.v
+    be430c7ebf523c869ae1016d87065a34dcd7220e353156d3c3f11963e41a52d0  dpd_tile.gds
+    3d79e8283c22b73211ab5ea53661f83c21242694280f734b69705ffd65845372  dpd_tile.lef
+    1a946129b58ccb24180c16b3adedccd2593673d794f00c3b79a5c012940089eb  dpd_tile_ss.lib
+    36ba2830d0c2584a7af5c5920eccb195db61ce844a4f0696a3bf1e646d54054b  dpd_tile_ff.lib
+    5a26d4f1158a4ecc0d38916bb8c1b0456826ecd9eaa45f2b5660b0031e632109  dpd_tile.v
+    38d169504020d938426f35007a2086c587b362ee30ffc921cc744abfedecf929  dpd_top.spef
+    2af7762c45de59465a9799f6b8d25facee6ffe4bb5233acf8ad21a7f10bf4ad7  dpd_tile.spef
+    c1596e5164287733e14ce2ec768a4fcc5682dd93508030c369b5f76b53ab9b15  dpd_tile.func.sdc
+    ef4e6a2351a64df9ef8f3fb63d328131afb158299db915a323312bcc3dd3b2b3  dpd_tile.shift.sdc
+    b82cbb4f06ab74ee5e3b775ef4bc17765f9e92f3a2d53757372211649ec0d117  dpd_top.func.sdc
+    7d135a1d7b0c38b254808a7a05d91dc5aeaa6cc8d8c24d2060f549e5c09f76de  dpd_top.shift.sdc
+
+The tile's views and the top's abstract have the sums of release 1.2. ``make handoff`` also checked both abstracts for supply pins under obstructions.
+
+Open in release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* ``signoff/pending`` holds four rows of the project's own targets, none of them a sign-off check: the synthesis cell aims of release 1.1 (tile 24,130 against 23,000, top 22,198 against 18,500), the top's hold cells against the release 1.1 aim (2,583 against 2,400), and the tiles' clock alignment (9.3 ps after the top's registers at SS and 2.1 ps after them at FF, against 5 ps).
+* The weight banks and input buffers stay ungated. Their Liberty charges its clock energy on every edge, so they draw the same power over the stream as over the whole run.
+* The capture memories lead the registers by 6.0 and 6.1 ps at FF instead of 50 ps, and their inputs hold 108 hold cells with the other memories'.
+* Global routing ends with 843 overflowed gcells, most of them on M6 over the memories. Detailed routing leaves no violation.
+* The SRAMs have typical-only timing and power views, read at every corner and derated by 10%. Timing through the memories, the models' minimum period, the power and the drop rest on them and are estimates.
+* DRC of the top ran on the 284 of its 1,419 windows that sign-off samples for a die of its size.
+* Six mutants survive (Surviving mutants in ``tb/README.rst``).
 
 Release 1.2
 -----------

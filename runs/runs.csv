@@ -35,3 +35,5 @@ hold-d,2026-12-26,ad40c3d+changes,top,eco,39.4,0.0,14.8,0.0987,0,86551.6
 hold-e,2026-12-26,ad40c3d+changes,top,eco,41.1,0.0,12.7,0.0987,0,86639.4
 hold-f,2026-12-26,ad40c3d+changes,top,eco,36.3,0.0,14.8,0.0987,0,86559.2
 hold-g,2026-12-26,ad40c3d+changes,top,eco,40.8,0.0,15.2,0.0987,0,86606.4
+release-6,2026-12-26,b023890,tile,final,228.9,0.0,10.1,0,0,4506.8
+release-6,2026-12-26,b023890,top,eco,40.8,0.0,15.2,0.0987,0,86606.4

@@ -4,74 +4,78 @@ Moretonbay-DPD is the neural-network predistortion array of an 8T8R radio transm
 
 <img src="doc/dpd_top_routed.png" alt="Routed top" width="480">
 
-The L-shaped top as routed in run `release-5`, release 1.2. The eight tiles stand in three columns. The spine between the west and middle columns holds two memory columns that face each other, each with an input buffer at its south end and the weight banks of its column's tiles above it. The capture memories stand along the east edge, and the northeast notch is kept for the transmit framer.
+The L-shaped top as routed in run `release-6`, release 1.3. The eight tiles stand in three columns. The spine between the west and middle columns holds two memory columns that face each other, each with an input buffer at its south end and the weight banks of its column's tiles above it. The capture memories stand along the east edge, and the northeast notch is kept for the transmit framer.
 
 ## Releases
 
-Each release is named by its commit. To rebuild one, check out its commit in a clean clone next to the locked files and run `make signoff` and then `make handoff`; the same commit gives the same final layouts in any build folder.
+Each release is named by its commit. To rebuild one, check out its commit in a clean clone next to the locked files and run `make signoff` and then `make handoff`; the same commit gives the same final layouts in any build folder. Since release 1.3 the locked limits take power and drop over the workload's full-rate stream. The commits of releases 1.0 to 1.2 hold copies of the limits that take them over the whole workload run, so a clean run of one of those commits next to the current locked files fails sign-off's lock check. Their layouts still rebuild with `make final-tile final-top`.
 
 | Release | Commit | Layouts from run | Commit of the run |
 |---|---|---|---|
 | 1.0 | `b476944` | `release-1` | `230bff7` |
 | 1.1 | `d7079b3` | `release-2` | `31935af` |
 | 1.2 | `4534794` | `release-5` | `965a98d` |
+| 1.3 | `RELEASE13` | `release-6` | `b023890` |
 
-All three releases are signed off, and release 1.2 is the latest. It was made by run `release-5`, one `make signoff RECORD=1` from a clean clone of commit `965a98d` with an empty build folder (`runs/release-5.rst`). Against release 1.1 it gates the clocks of the top's registers that hold in most cycles, builds the top's clock tree round the gates, gives every strap over the memories its full stack and opens the abstracts over their supply pins; sign-off gives the top 80.2 mW at the workload against 86.2 mW. Both levels ended SIGNOFF PASS and every own check passed. Six rows of the project's own targets stay in `signoff/pending` (What is closed and what is open). The candidate before it, run `release-3` (`runs/release-3.rst`), failed the own fanout and clock-slew checks, and run `release-4` failed sign-off's equivalence at the top (`runs/clock-slew-1.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0 use its commit `b476944`, to rebuild release 1.1 its commit `d7079b3`, and to rebuild release 1.2 its commit `4534794`.
+All four releases are signed off, and release 1.3 is the latest. It was made by run `release-6`, one `make signoff RECORD=1` from a clean clone of commit `b023890` with an empty build folder (`runs/release-6.rst`). Against release 1.2 it takes power and drop over the full-rate stream, as the locked limits now do, and repairs the top's hold with the RVT delay cell HB4xp67 to a margin of 13 ps, which the gap between the flow's extraction and sign-off's asks for (`runs/hold-slack-1.rst`). Sign-off gives the top hold at FF +11.9 ps against +6.9 ps, with 2,583 hold cells against 3,910, and 162.92 mW over the stream against 163.57 mW for the layouts of release 1.2 (`runs/power-2.rst`). Both levels ended SIGNOFF PASS and every own check passed. Four rows of the project's own targets stay in `signoff/pending` (What is closed and what is open). Run `release-6` followed a first attempt at commit `ad25a43`, which stopped at the top's GDS because the merge did not read the RVT cells' layouts, and a second at commit `b996fde`, which was stopped during sign-off when trial hold-g gave fewer hold cells. [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0 use its commit `b476944`, release 1.1 its commit `d7079b3`, release 1.2 its commit `4534794` and release 1.3 its commit `RELEASE13`.
 
 ## Targets and results
 
-Figures of release 1.0 come from run `release-1` (`runs/release-1.rst`, commit `230bff7`), those of release 1.1 from run `release-2` (`runs/release-2.rst`, commit `31935af`) and those of release 1.2 from run `release-5` (`runs/release-5.rst`, commit `965a98d`). Timing is sign-off's, with extracted parasitics and 5% on-chip variation. The figures of the candidate run `release-3` are in `runs/release-3.rst`.
+Figures of release 1.0 come from run `release-1` (`runs/release-1.rst`, commit `230bff7`), those of release 1.1 from run `release-2` (`runs/release-2.rst`, commit `31935af`), those of release 1.2 from run `release-5` (`runs/release-5.rst`, commit `965a98d`) and those of release 1.3 from run `release-6` (`runs/release-6.rst`, commit `b023890`). Timing is sign-off's, with extracted parasitics and 5% on-chip variation. Power and drop of releases 1.0 to 1.2 were taken over the whole workload run, which is mostly configuration, and those of release 1.3 over the full-rate stream (Power over the stream). The figures of the candidate run `release-3` are in `runs/release-3.rst`.
 
-| Target (the specification's) | Limit | Release 1.0, `release-1` | Release 1.1, `release-2` | Release 1.2, `release-5` |
-|---|---|---|---|---|
-| Compute clock, setup at SS 0.63 V 100 C | 941 ps, slack >= 0; release 1.2: top at least +35.1 ps | tile +236.9 ps, top +63.0 ps | tile +227.0 ps, top +35.1 ps | tile +227.0 ps, top +51.0 ps |
-| Hold at FF | slack >= 0; release 1.2: at least +8 ps | tile +10.6 ps, top +9.6 ps | tile +10.0 ps, top +8.3 ps | tile +10.0 ps, top +6.9 ps (release 1.2 target missed, pending) |
-| Flat timing of the top, setup at SS and hold at FF | slack >= 0; release 1.2: at least +17.9 and +8 ps | +53.4 ps, +10.0 ps | +17.9 ps, +9.0 ps | +38.4 ps, +10.2 ps |
-| Throughput per antenna | >= 132.8 MSps | 132.84 MSps | 132.84 MSps | 132.84 MSps |
-| Latency, input port to output port | <= 96 cycles, constant | 94 cycles in every bench run | 94 cycles in every bench run | 94 cycles in every bench run |
-| Lane stage balance at SS | within 50 ps | 19.6 ps | 36.1 ps | 36.1 ps |
-| Fanout of a register on a `clk` path | <= 32 loads | tile 28, top 32 | tile 28, top 32 | tile 28, top 29 |
-| Clock-path transition, every clock pin | 75 ps at SS, TT and FF | worst 57.8 ps at SS over the flat top | worst 67.0 ps at SS over the flat top, 53.1 ps in the tile | worst 61.0 ps at SS over the flat top, 53.1 ps in the tile |
-| Tile outline | near square at 54%; from release 1.1: no larger than 8,424.8 um2 | 94.554 x 89.100 um, 8,424.8 um2 | 93.096 x 89.100 um, 8,294.9 um2 | as release 1.1 |
-| Top outline | L, 1.3:1, notch 35% x 40%, at most 165,100 um2; from release 1.1: bounding box at most 140,000 um2 | 463.104 x 356.400 um, 165,050 um2 | 422.208 x 325.080 um, 137,251 um2 (the L 117,987 um2), notch 35.1% x 40.0% | as release 1.1 |
-| SLVT share at each level | <= 25% | tile 3.6%, top 3.8% | tile 5.0%, top 2.4% | tile 5.0%, top 3.5% |
-| Static IR drop | tile 1%, top 2% | tile 0.25%; top 1.26% VDD, 1.37% VSS | tile 0.23%; top 1.34% VDD, 1.17% VSS | tile 0.23%; top 0.82% VDD, 0.69% VSS |
-| Power at the workload (see Power) | reported; release 1.2: top at most 81.0 mW | tile 1.64 mW, top 86.5 mW | tile 1.65 mW, top 86.2 mW | tile 1.65 mW, top 80.2 mW |
-| Top registers, clock tree and gates at the workload | release 1.2: at most 7.0 mW | | 12.52 mW | 6.46 mW |
-| Cells at synthesis (sign-off's `synth_cells`) | tile 52,000, top 28,000; release 1.1 aims 23,000 and 18,500 | tile 26,248, top 23,698 | tile 24,130, top 21,450 (aims missed, pending) | tile 24,130, top 22,198 (aims missed, pending) |
-| Hold buffers in the top | release 1.1 aim 2,400; release 1.2: at most 2,595 | 4,861 | 2,595 (aim missed, pending) | 3,910 (both missed, pending) |
-| Tiles' registers against the top's own, clock mean | release 1.2: within 5 ps at SS and FF | within 4 ps | 11.7 ps (SS) and 10.3 ps (FF) before | 10.0 ps after at SS, 2.6 ps after at FF (missed, pending) |
-| DRC, LVS | no class beyond a stock block's | both levels pass | both levels pass | both levels pass |
+| Target (the specification's) | Limit | Release 1.0, `release-1` | Release 1.1, `release-2` | Release 1.2, `release-5` | Release 1.3, `release-6` |
+|---|---|---|---|---|---|
+| Compute clock, setup at SS 0.63 V 100 C | 941 ps, slack >= 0; release 1.2: top at least +35.1 ps | tile +236.9 ps, top +63.0 ps | tile +227.0 ps, top +35.1 ps | tile +227.0 ps, top +51.0 ps | tile +227.0 ps, top +47.9 ps |
+| Hold at FF | slack >= 0; from release 1.2: at least +8 ps | tile +10.6 ps, top +9.6 ps | tile +10.0 ps, top +8.3 ps | tile +10.0 ps, top +6.9 ps (release 1.2 target missed, pending) | tile +10.0 ps, top +11.9 ps |
+| Flat timing of the top, setup at SS and hold at FF | slack >= 0; release 1.2: at least +17.9 and +8 ps | +53.4 ps, +10.0 ps | +17.9 ps, +9.0 ps | +38.4 ps, +10.2 ps | +41.4 ps, +10.2 ps |
+| Throughput per antenna | >= 132.8 MSps | 132.84 MSps | 132.84 MSps | 132.84 MSps | 132.84 MSps |
+| Latency, input port to output port | <= 96 cycles, constant | 94 cycles in every bench run | 94 cycles in every bench run | 94 cycles in every bench run | 94 cycles in every bench run |
+| Lane stage balance at SS | within 50 ps | 19.6 ps | 36.1 ps | 36.1 ps | 36.1 ps |
+| Fanout of a register on a `clk` path | <= 32 loads | tile 28, top 32 | tile 28, top 32 | tile 28, top 29 | tile 28, top 29 |
+| Clock-path transition, every clock pin | 75 ps at SS, TT and FF | worst 57.8 ps at SS over the flat top | worst 67.0 ps at SS over the flat top, 53.1 ps in the tile | worst 61.0 ps at SS over the flat top, 53.1 ps in the tile | worst 59.1 ps at SS over the flat top, 53.1 ps in the tile |
+| Tile outline | near square at 54%; from release 1.1: no larger than 8,424.8 um2 | 94.554 x 89.100 um, 8,424.8 um2 | 93.096 x 89.100 um, 8,294.9 um2 | as release 1.1 | as release 1.1 |
+| Top outline | L, 1.3:1, notch 35% x 40%, at most 165,100 um2; from release 1.1: bounding box at most 140,000 um2 | 463.104 x 356.400 um, 165,050 um2 | 422.208 x 325.080 um, 137,251 um2 (the L 117,987 um2), notch 35.1% x 40.0% | as release 1.1 | as release 1.1 |
+| SLVT share at each level | <= 25% | tile 3.6%, top 3.8% | tile 5.0%, top 2.4% | tile 5.0%, top 3.5% | tile 5.0%, top 2.9% |
+| Static IR drop | tile 1%, top 2% | tile 0.25%; top 1.26% VDD, 1.37% VSS | tile 0.23%; top 1.34% VDD, 1.17% VSS | tile 0.23%; top 0.82% VDD, 0.69% VSS | over the stream: tile 0.33% VDD, 0.37% VSS; top 0.83% VDD, 0.87% VSS |
+| Power at the workload (see Power over the stream) | reported; release 1.2: top at most 81.0 mW over the whole run; release 1.3: at most 163.57 mW over the stream | tile 1.64 mW, top 86.5 mW | tile 1.65 mW, top 86.2 mW | tile 1.65 mW, top 80.2 mW | over the stream: tile 11.41 mW, top 162.92 mW |
+| Top registers, clock tree and gates at the workload | release 1.2: at most 7.0 mW over the whole run | | 12.52 mW | 6.46 mW | 5.21, 2.96 and 0.12 mW over the stream (8.28 mW) |
+| Cells at synthesis (sign-off's `synth_cells`) | tile 52,000, top 28,000; release 1.1 aims 23,000 and 18,500 | tile 26,248, top 23,698 | tile 24,130, top 21,450 (aims missed, pending) | tile 24,130, top 22,198 (aims missed, pending) | tile 24,130, top 22,198 (aims missed, pending) |
+| Hold buffers in the top | release 1.1 aim 2,400; release 1.2: at most 2,595 | 4,861 | 2,595 (aim missed, pending) | 3,910 (both missed, pending) | 2,583 (release 1.2 target met, release 1.1 aim missed, pending) |
+| Tiles' registers against the top's own, clock mean | release 1.2: within 5 ps at SS and FF | within 4 ps | 11.7 ps (SS) and 10.3 ps (FF) before | 10.0 ps after at SS, 2.6 ps after at FF (missed, pending) | 9.3 ps after at SS, 2.1 ps after at FF (missed, pending) |
+| DRC, LVS | no class beyond a stock block's | both levels pass | both levels pass | both levels pass | both levels pass |
 
 ## What is closed and what is open
 
 The RTL was frozen at commit `3227825`. Release 1.2 changes the top's RTL twice (RTL freeze in the specification): commit `5def2e3` adds its clock gates, with the reason from sign-off's power report of `release-2`, and commit `6e8cfc7` lets the result registers load on their gated clock alone, since the own fanout check of `release-3` failed on their selects. For every bench run the trace of every output port equals that of release 1.1's RTL cycle for cycle (`make trace-compare`, seen failing on a copy with one output bit a cycle late).
 
-Closed in release 1.2 (run `release-5`, commit `965a98d`, `runs/release-5.rst`):
+Closed in release 1.3 (run `release-6`, commit `b023890`, `runs/release-6.rst`):
 
-- `dpd_tile`: `SIGNOFF PASS dpd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record`. The tile is that of release 1.1, and its final DEF, netlist, timing views and SPEF equal those of `release-2`.
-- `dpd_top`: `SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`, with the goals of a bounding box of at most 140,000 um2 and a power of at most 81.0 mW at the workload (80.2 mW). The run was made with `--record`, which renewed `runs/signoff.csv`.
+- `dpd_tile`: `SIGNOFF PASS dpd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record`. The tile is that of releases 1.1 and 1.2, and its final DEF equals theirs.
+- `dpd_top`: `SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`, with the goals of a bounding box of at most 140,000 um2 and a power of at most 163.57 mW over the stream (162.92 mW). The run was made with `--record`, which renewed `runs/signoff.csv`.
 - Every own check passed on the final layouts: scan shift through all 7 chains, four-state reset, flat timing, boundary timing, the timing models, latency 94 cycles, fanout, stage balance, outline and pins, and the clock-path slew at every corner and mode of both levels.
-- Clock gating (Clock gating in the specification): 104 gates more in the top, each with `scan_en` as its test enable and its registers' reset in its enable, so that the top's registers, tree and gates draw 6.46 mW at the workload against 12.52 mW. `make gate-check` runs every bench run with the gates held open and compares the top's units edge for edge (seen failing with the output FIFO's gate enabled by `push` alone). The design review of the plan is rows D14 to D27 of [doc/design_review.rst](doc/design_review.rst), and row D28 records the reset leaves that sign-off's equivalence caught in run `release-4`.
-- The tree round the gates: gates placed at the centre of their registers, a tree built for balance alone, each reset leaf clocked from its registers' ungated net, a far gate hung from a near tree net of the same arrival, and the branches that the flow builds run along the channels (`runs/clock-gating-1.rst`, `runs/clock-slew-1.rst`).
-- The memory strap stacks (D10): every stack over a memory is cut from M4 to M8 and the lowest strap pair has its M8, and the pdn stage fails where either is missing (`make pdn-top-bad`). The top's drop is 0.82% on `VDD` and 0.69% on `VSS` (1.34% and 1.17% in release 1.1).
-- The abstracts leave their supply pins open: the top's has no obstruction on M9 and the pad layer, and the tile's hand-off abstract opens its M6 straps. `make handoff` fails where a supply pin lies under an obstruction of its own layer or the one above (seen failing on the release 1.1 abstract). A second clean clone of `965a98d` built the same final DEF files, and its hand-off constraints read back within 1 ps at both levels.
+- Power and drop over the stream (Power over the stream): both levels stay inside their drop shares, the tile at 0.33% and 0.37% and the top at 0.83% and 0.87%, so the power grid stays as built (`runs/power-2.rst`). `make power-record` gives the power by part, the drop, each bump's current and the memories' enabled cycles from a build's sign-off reports, and writes them into the Integration notes.
+- Hold at FF of the top: sign-off's extraction read the worst hold path of release 1.2 4.1 ps under the flow's, on a capture clock wire of 140 um on M7, so the routed database repairs hold to 13 ps (`runs/hold-slack-1.rst`). Sign-off gives +11.9 ps, flat timing +10.2 ps and the tile +10.0 ps.
+- Hold cells: the top's hold repair pads with the RVT delay cell HB4xp67 alone, with the other buffers barred while it runs (Clock trees in the specification). The top holds 2,583 hold cells against 3,910, 561 of them behind input ports against 1,523, and they draw 0.18 mW over the stream against 0.83 mW.
+- CI runs its parts in three lanes side by side and passed in 754 s on a clean clone of `3aaf36c`, against 1,543 s one part after another (Using the repository).
 
 Open:
 
-- `signoff/pending` holds six rows of the project's own targets, none of them a sign-off check: the synthesis cell aims of release 1.1 (tile 24,130 against 23,000, top 22,198 against 18,500), the top's hold buffers (3,910 against the release 1.1 aim of 2,400 and the release 1.2 target of 2,595), the tiles' clock alignment (10.0 ps after the top's registers at SS against 5 ps), and the top's hold at FF (+6.9 ps in sign-off against the release 1.2 target of +8 ps; sign-off's extraction reads the worst path 4 ps under the flow's, and no layout has been run with a larger ECO margin).
-- The weight banks and input buffers stay ungated. Over the whole workload run, which sign-off's power averages, they are enabled in 6.1% and 5.3% of the cycles, and their Liberty charges its clock energy on every edge, so gates on them would lower sign-off's figure by some 27 mW (`runs/clock-gating-1.rst`).
-- The capture memories lead the registers by 6.0 and 6.1 ps at FF, not by the 50 ps of the other memories (D13): their branches now run round the east-arm tiles, and no net of the tree near them is early enough.
-- Global routing ends with 838 overflowed gcells in `release-5`, against 129 in `release-2`, most of them on M6 over the memories, where the full strap stacks take tracks. Detailed routing leaves no violation.
-- The SRAMs have typical-only timing and power views, read at every corner and derated by 10%. Timing through the memories, the models' minimum period and the drop rest on them and are estimates.
-- DRC of the top runs on the windows that sign-off samples for a die of its size (284 of 1,419 in `release-5`), not on the whole die.
+- `signoff/pending` holds four rows of the project's own targets, none of them a sign-off check: the synthesis cell aims of release 1.1 (tile 24,130 against 23,000, top 22,198 against 18,500), the top's hold cells against the release 1.1 aim (2,583 against 2,400; the release 1.2 target of 2,595 is met), and the tiles' clock alignment (9.3 ps after the top's registers at SS against 5 ps).
+- The weight banks and input buffers stay ungated. Over the stream they are enabled in 97% and 85% of the cycles, and their Liberty charges its clock energy on every edge, so their power is the same in both windows.
+- The capture memories lead the registers by 6.0 and 6.1 ps at FF, not by the 50 ps of the other memories (D13): their branches run round the east-arm tiles, and no net of the tree near them is early enough.
+- Global routing ends with 843 overflowed gcells in `release-6`, against 129 in `release-2`, most of them on M6 over the memories, where the full strap stacks take tracks. Detailed routing leaves no violation.
+- The flow's extraction reads long M7 couplings lower than sign-off's. The ECO's hold margin covers the gap measured on one layout (`runs/hold-slack-1.rst`).
+- The SRAMs have typical-only timing and power views, read at every corner and derated by 10%. Timing through the memories, the models' minimum period, the power and the drop rest on them and are estimates.
+- DRC of the top runs on the windows that sign-off samples for a die of its size (284 of 1,419 in `release-6`), not on the whole die.
 - Six mutants survive; five of them no port can show under Interface's rules, and the sixth, a table word's reset term, has its test in the top unit bench because the bench is locked ([tb/README.rst](tb/README.rst), Surviving mutants).
 
-## Power at the workload
+## Power over the stream
 
-Sign-off's power figure of the top is the sum of its own instance table at the workload, which includes the 12 memories at what their Liberty gives, of each tile at the tile's own figure, and of the memory estimates `macro_mw` of `signoff/dpd_top.limits.toml` (30 mW), which sign-off adds to each memory instance. The memories are therefore counted twice, once by their Liberty and once by the estimates (`runs/power-1.rst`), and the drop analysis uses the same sum, so its figures err on the high side. `make power-breakdown` splits the figure by part from sign-off's report and instance table, and the top's registers and clock gates by unit.
+Sign-off takes power and the static drop over the workload's full-rate stream, the 3,099 ns (3,294 `clk` cycles) from the testbench's `workload_start_ns` to its `workload_end_ns`. The figures of releases 1.0 to 1.2 in the table above were taken over the whole workload run, 68,672 cycles after the reset, which is mostly configuration and weight loading over the ring. On the layouts of release 1.2 the tile drew 11.405 mW over the stream and 1.654 mW over the whole run, and the top 163.57 and 80.17 mW (`runs/power-2.rst`).
 
-In `release-5` sign-off gives the top 80.2 mW: 36.9 mW of its own instance table, of which 30.2 mW are the memories by their Liberty, 13.2 mW for the eight tiles at 1.654 mW each, and the 30 mW of `macro_mw`. The top's 7,012 registers draw 3.61 mW, its 483 tree buffers 2.77 mW and its 105 clock gates 0.08 mW, against 8.75, 3.77 and 0.00 mW in `release-2`, since 4,254 of its registers now stand behind a gate and load in under 1.5% of the workload's cycles (`runs/clock-gating-1.rst`). Counted once, the top draws about 50.2 mW at the workload. Of the tile's 1.654 mW, sign-off gives 0.73 mW to the registers and 0.75 mW to the clock network.
+Sign-off's figure of the top is the sum of its own instance table, which includes the 12 memories at what their Liberty gives, of each tile at its own run's figure, and of the memory estimates `macro_mw` of `signoff/dpd_top.limits.toml` (30 mW), which sign-off adds to each memory instance. The memories are therefore counted twice, and the drop analysis uses the same sum, so its figures err on the high side. `make power-breakdown` and `make power-record` split the figure by part from sign-off's report and instance table, and the top's registers and clock gates by unit.
+
+In `release-6` sign-off gives the tile 11.405 mW over the stream: its registers draw 6.34 mW, its clock tree and gates 2.53 mW and its logic 2.10 mW. It gives the top 162.92 mW: 91.24 mW for the eight tiles, 30.37 mW for the memories by their Liberty, the 30 mW of `macro_mw`, and 11.31 mW for the top's own cells. Of these the 7,012 registers draw 5.21 mW, the 483 tree buffers 2.96 mW, the 105 clock gates 0.12 mW, the 2,583 hold cells 0.18 mW, the repair and port buffers 2.19 mW and the logic 0.66 mW. Counted once, the top draws 132.92 mW over the stream, and the chip must bring 232.7 mA on each rail to the bumps of the bump plan (Supply feed in the Integration notes).
 
 ## Hand-off views
 
@@ -88,11 +92,12 @@ The project needs the tools that its machine provides: the sign-off command `sig
 | `make handoff` | the hand-off views in `build/handoff/`, with their readback, the abstract check and checksums |
 | `make final-tile final-top` | both levels to GDS, with netlists, SPEF, LEF and timing views |
 | `make own-checks`, `make own-checks-bad` | the own checks on the current layouts, and each check on its broken input |
-| `make notes`, `make power-breakdown` | the figures of the Integration notes, and sign-off's power at the workload by part |
+| `make notes`, `make power-breakdown` | the figures of the Integration notes, and sign-off's power over the stream by part |
+| `make power-record`, `make drop-summary` | sign-off's power by part and unit, the drop of each rail with its peak, the current at each bump and tile strap and the memories' enabled cycles over the stream, beside the whole run where `POWER_WHOLE_TILE` and `POWER_WHOLE_TOP` name its sign-off folders; with `NOTES_RUN` the tables go into the Integration notes |
 | `make bench` | the testbench's eight runs in the simulator |
 | `make trace-compare`, `make trace-compare-bad` | every bench run on the current RTL and on that of `REFERENCE_COMMIT` (release 1.1, `d7079b3`), with the outputs of `dpd_top` compared cycle for cycle, and the same compare with `out_valid[0]` one cycle late |
 | `make gate-check`, `make gate-check-bad` | every bench run with the clock gates of the top's units working and held open, with the state of those units and the outputs of `dpd_top` compared at each `clk` edge, and the same check with the output FIFO gate enabled by `push` alone |
-| `make workload-activity` | the clk cycles in which each memory is enabled and each register group loads during the `workload` run |
+| `make workload-activity` | the clk cycles in which each memory is enabled and each register group loads during the `workload` run, over the stream and the whole run |
 | `make top-unit`, `make top-unit-reset-bad` | the top unit bench, and its `tables` case on a copy of the RTL whose layer gates miss their reset term |
 
 `make ci` runs its parts in three lanes side by side, and the parts of a lane one after another. The lanes' threads add up to the machine's 15 cores, and the top's sign-off checks, the longest part, get the most.

@@ -9,13 +9,13 @@ Release  Commit          Layouts from run       Commit of the run
 1.0      ``b476944``     ``release-1``          ``230bff7``
 1.1      ``d7079b3``     ``release-2``          ``31935af``
 1.2      ``4534794``     ``release-5``          ``965a98d``
-1.3      ``RELEASE13``     ``release-6``          ``b023890``
+1.3      ``b954870``     ``release-6``          ``b023890``
 =======  ==============  =====================  =================
 
 Release 1.3
 -----------
 
-Release 1.3 is commit ``RELEASE13``. It carries the layouts of run ``release-6``, one ``make signoff`` from a clean clone of commit ``b023890`` with an empty build folder (``runs/release-6.rst``), in which both levels ended SIGNOFF PASS, with the rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. Its locked limits take power and drop over the workload's full-rate stream. Against release 1.2 the top's hold repair pads with the RVT delay cell HB4xp67 to a margin of 13 ps on the routed database, so that sign-off gives hold at FF +11.9 ps (+6.9 ps in release 1.2) with 2,583 hold cells (3,910). Sign-off gives the top 162.92 mW over the stream, within the goal of 163.57 mW that the layouts of release 1.2 drew there (``runs/power-2.rst``). The tile is that of releases 1.1 and 1.2. Between ``b023890`` and the release only documents, records and pictures have changed.
+Release 1.3 is commit ``b954870``. It carries the layouts of run ``release-6``, one ``make signoff`` from a clean clone of commit ``b023890`` with an empty build folder (``runs/release-6.rst``), in which both levels ended SIGNOFF PASS, with the rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. Its locked limits take power and drop over the workload's full-rate stream. Against release 1.2 the top's hold repair pads with the RVT delay cell HB4xp67 to a margin of 13 ps on the routed database, so that sign-off gives hold at FF +11.9 ps (+6.9 ps in release 1.2) with 2,583 hold cells (3,910). Sign-off gives the top 162.92 mW over the stream, within the goal of 163.57 mW that the layouts of release 1.2 drew there (``runs/power-2.rst``). The tile is that of releases 1.1 and 1.2. Between ``b023890`` and the release only documents, records and pictures have changed.
 
 Two attempts came before the run. The one at commit ``ad25a43`` stopped at the top's GDS, since the merge did not read the layouts of the RVT cells (fixed in ``b996fde``), and the one at ``b996fde`` was stopped during the top's sign-off, when trial hold-g showed that the delay cell alone needs fewer hold cells (``runs/hold-slack-1.rst``).
 

@@ -15,9 +15,9 @@ Each release is named by its commit. To rebuild one, check out its commit in a c
 | 1.0 | `b476944` | `release-1` | `230bff7` |
 | 1.1 | `d7079b3` | `release-2` | `31935af` |
 | 1.2 | `4534794` | `release-5` | `965a98d` |
-| 1.3 | `RELEASE13` | `release-6` | `b023890` |
+| 1.3 | `b954870` | `release-6` | `b023890` |
 
-All four releases are signed off, and release 1.3 is the latest. It was made by run `release-6`, one `make signoff RECORD=1` from a clean clone of commit `b023890` with an empty build folder (`runs/release-6.rst`). Against release 1.2 it takes power and drop over the full-rate stream, as the locked limits now do, and repairs the top's hold with the RVT delay cell HB4xp67 to a margin of 13 ps, which the gap between the flow's extraction and sign-off's asks for (`runs/hold-slack-1.rst`). Sign-off gives the top hold at FF +11.9 ps against +6.9 ps, with 2,583 hold cells against 3,910, and 162.92 mW over the stream against 163.57 mW for the layouts of release 1.2 (`runs/power-2.rst`). Both levels ended SIGNOFF PASS and every own check passed. Four rows of the project's own targets stay in `signoff/pending` (What is closed and what is open). Run `release-6` followed a first attempt at commit `ad25a43`, which stopped at the top's GDS because the merge did not read the RVT cells' layouts, and a second at commit `b996fde`, which was stopped during sign-off when trial hold-g gave fewer hold cells. [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0 use its commit `b476944`, release 1.1 its commit `d7079b3`, release 1.2 its commit `4534794` and release 1.3 its commit `RELEASE13`.
+All four releases are signed off, and release 1.3 is the latest. It was made by run `release-6`, one `make signoff RECORD=1` from a clean clone of commit `b023890` with an empty build folder (`runs/release-6.rst`). Against release 1.2 it takes power and drop over the full-rate stream, as the locked limits now do, and repairs the top's hold with the RVT delay cell HB4xp67 to a margin of 13 ps, which the gap between the flow's extraction and sign-off's asks for (`runs/hold-slack-1.rst`). Sign-off gives the top hold at FF +11.9 ps against +6.9 ps, with 2,583 hold cells against 3,910, and 162.92 mW over the stream against 163.57 mW for the layouts of release 1.2 (`runs/power-2.rst`). Both levels ended SIGNOFF PASS and every own check passed. Four rows of the project's own targets stay in `signoff/pending` (What is closed and what is open). Run `release-6` followed a first attempt at commit `ad25a43`, which stopped at the top's GDS because the merge did not read the RVT cells' layouts, and a second at commit `b996fde`, which was stopped during sign-off when trial hold-g gave fewer hold cells. [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0 use its commit `b476944`, release 1.1 its commit `d7079b3`, release 1.2 its commit `4534794` and release 1.3 its commit `b954870`.
 
 ## Targets and results
 

@@ -21,7 +21,7 @@ CI (``.ci/run``) passed on clean clones with an empty HOME at commits ``3aaf36c`
 
 Two attempts came before the run. The first, at commit ``ad25a43`` (trial hold-c's flow), stopped at the top's GDS with 724 RVT delay cells that had no layout, since the merge read only the LVT and SLVT cell layouts. Commit ``b996fde`` adds the RVT layouts. The second, at ``b996fde``, signed off the tile and was stopped during the top's sign-off, once trial hold-g had shown that hold repair with the delay cell ``HB4xp67`` alone needs 2,583 hold cells against 3,529 (``runs/hold-slack-1.rst``). Commit ``b023890`` takes that flow.
 
-The tile is that of releases 1.1 and 1.2: its final DEF has the MD5 sum ``df6153df…`` of runs ``release-2`` and ``release-5``. The top's final DEF (``f8006215…``) equals that of trial hold-g, built in a used build folder, and that of the hand-off clone below. The picture in ``doc/`` was drawn from the run's final top. At commit ``4bbff1e``, which differs from the release commit ``b954870`` only in two documents, ``make final-tile final-top`` in the run's build folder found every stage's content stamp equal to the run's and rebuilt nothing.
+The tile is that of releases 1.1 and 1.2: its final DEF has the MD5 sum ``df6153df…`` of runs ``release-2`` and ``release-5``. The top's final DEF (``f8006215…``) equals that of trial hold-g, built in a used build folder, and that of the hand-off clone below. The picture in ``doc/`` was drawn from the run's final top. At commit ``4bbff1e``, which differs from the release commit ``b954870`` only in the README and the release list, ``make final-tile final-top`` in the run's build folder found every stage's content stamp equal to the run's and rebuilt nothing.
 
 The own checks, from the run's log::
 

@@ -92,7 +92,7 @@ The corrected plan was reviewed again in the same way, and six more cases came o
    * - C1
      - Groups every 10 cycles, a legal rate. A block closed on the 27-cycle timeout with three groups every 30 cycles, while each block runs 32, so the wait grew by 2 cycles a block until the latency broke.
      - high
-     - Fixed. A block closes on the timeout only when the running block is within the gathering time of its last word, so at this rate blocks of four form.
+     - Fixed. A block closes on the timeout only when the running block is within the gathering time of its last word. At this rate the first four blocks close with three groups and then every fourth with four, 13 groups in every 130 cycles, and blocks start 32 cycles apart (34 for a block of four).
      - ``linerate`` (200 groups 10 cycles apart, released at 94 cycles)
    * - C2
      - A clock gate that was closed when the reset came kept the synchronous reset from the lanes, which then left reset with old state.

@@ -43,7 +43,7 @@ Predistorted outputs
 
 The output for group n, taken in cycle t, is presented in cycle t + L with all eight ``out_valid`` bits high, where L = 94. Outside such cycles ``out_valid`` is low and ``out_data`` is zero. The latency is the same for every group, whatever the input rate, the weight set or the gaps between groups.
 
-A group taken less than L cycles before a compute reset is lost: its output never appears. If the design ever fails to have a tile's result ready at release time, that antenna's sample is sent as zero with its valid high and ``MISSING_RESULTS`` counts it.
+A group taken in cycle t is lost, and its output never appears, when ``rst_n`` falls before edge t+L-1. When ``rst_n`` falls after that edge, the output is presented in cycle t+L. If the design ever fails to have a tile's result ready at release time, that antenna's sample is sent as zero with its valid high and ``MISSING_RESULTS`` counts it.
 
 Output function
 ---------------
@@ -109,7 +109,7 @@ Weight and delay values are not checked. A set whose table is empty is valid and
 Register ring
 -------------
 
-The ring carries 32-bit flits, one per ``ring_clk`` cycle with ``ring_in_valid`` high. A packet is two flits in consecutive cycles: a header and a data flit. A valid flit after a cycle without one, or after a complete packet, is a header. A header not followed by a data flit in the next cycle is dropped.
+The ring carries 32-bit flits, one per ``ring_clk`` cycle with ``ring_in_valid`` high. A packet is two flits in consecutive cycles: a header and a data flit. A valid flit after a cycle without one, or after a complete packet, is a header. A request header to node 13 that is not followed by a data flit in the next cycle is dropped without a response. Any other lone flit is forwarded.
 
 =====  ===============================================================
 Bits   Header field
@@ -124,11 +124,11 @@ Bits   Header field
 
 The data flit of a write request holds the write data. The data flit of a read request is ignored. The data flit of a response holds the read data for an ok read and zero otherwise.
 
-The node number of this block is 13 (``4'hD``). Every flit that is not part of a request to node 13 is forwarded unchanged, with a delay of exactly two ``ring_clk`` cycles, so that a flit in cycle k is on ``ring_out`` in cycle k+2. Responses are always forwarded, whatever their node field.
+The node number of this block is 13 (``4'hD``). Every flit that is not part of a request to node 13 is forwarded unchanged, with a delay of exactly two ``ring_clk`` cycles, so that a flit in cycle k is on ``ring_out`` in cycle k+2. Responses are always forwarded, whatever their node field. ``ring_out_data`` is free while ``ring_out_valid`` is low.
 
-The node takes one request at a time. A request to node 13 that arrives while the node holds one is answered busy in its own place: its two flits leave two cycles later as a busy response (same tag, address and write flag, data zero). A request that the node takes is removed from the ring. Its response is sent in the first two consecutive cycles in which no forwarded flit is due, which is the earliest moment it can go out without delaying forwarded traffic.
+The node takes one request at a time. A request to node 13 that arrives while the node holds one is answered busy in its own place: its two flits leave two cycles later as a busy response (same tag, address and write flag, data zero). A request that the node takes is removed from the ring. Its response is sent in the first two consecutive cycles in which no forwarded flit is due, which is the earliest moment it can go out without delaying forwarded traffic. The node holds a request until its response header is on ``ring_out``. A request to node 13 whose header arrives before that cycle is answered busy, and one whose header arrives in that cycle or later is taken.
 
-Every request gets exactly one response. A request to an unmapped address, a write to a read-only register, and any request while the compute domain is in reset are answered with an error.
+Every request gets exactly one response. At the rated clocks a response is ready at most 12 ``ring_clk`` cycles after its request's header. A request to an unmapped address, a write to a read-only register, and any request while the compute domain is in reset are answered with an error.
 
 Registers
 ---------
@@ -164,7 +164,7 @@ RC registers are read-only counters that a write clears. Every other address ans
 Weight sets
 ~~~~~~~~~~~
 
-Set s is in use while it is selected in ``CONTROL`` and while a block that copied it is gathering or running (a set that is no longer selected is out of use 100 cycles after the response to the selection, at the latest). A write to ``LAYER``, ``TAPS_OWN`` or ``TAPS_NEIGHBOUR`` of a set in use, or a weight write to such a set, is answered with an error and has no effect. A ``LAYER`` write with T above 32, and a tap-delay write with a delay above 200, are answered with an error and have no effect.
+Set s is in use while it is selected in ``CONTROL`` and while a block that copied it is gathering or running (a set that is no longer selected is out of use 100 cycles after the response to the selection, at the latest). A write to ``LAYER``, ``TAPS_OWN`` or ``TAPS_NEIGHBOUR`` of a set in use, or a ``WEIGHT_HIGH`` post to such a set (the set in ``WEIGHT_ADDR``), is answered with an error and has no effect. A ``LAYER`` write with T above 32, and a tap-delay write with a delay above 200, are answered with an error and have no effect.
 
 Weight writes
 ~~~~~~~~~~~~~
@@ -179,7 +179,7 @@ A write to ``CONTROL`` is answered with an error, and has no effect, when the ne
 Capture
 ~~~~~~~
 
-Writing ``CAPTURE_CONTROL`` with bit 0 set arms the capture for the antenna in bits 3:1. The next 2,048 groups taken after the write store that antenna's input sample at addresses 0 to 2047 of the input memory, and the output for the same groups, at the same addresses, in the output memory. ``done`` is set when the last output is stored, and arming again clears it. Each stored word carries a 7-bit SECDED code. ``CAPTURE_INJECT`` flips the named bits (0 to 38, where 32 to 38 are the code) of every word stored while it is set.
+Writing ``CAPTURE_CONTROL`` with bit 0 set arms the capture for the antenna in bits 3:1. The next 2,048 groups taken after the write store that antenna's input sample at addresses 0 to 2047 of the input memory, and the output for the same groups, at the same addresses, in the output memory. ``done`` is set when the last output is stored, and arming again clears it. Each stored word carries a 7-bit SECDED code. ``CAPTURE_INJECT`` flips the named bits (0 to 38, where 32 to 38 are the code) of every word stored while it is set. A bit named in both fields with both flip bits set flips twice, which leaves it unchanged, and a bit number above 38 flips nothing.
 
 Reading ``CAPTURE_DATA`` returns the word at ``CAPTURE_ADDR`` and then adds one to the address (2047 wraps to 0). A single-bit error is corrected and counted in ``ECC_CORRECTED``. A double-bit error is counted in ``ECC_FAILED`` and answered with an error; the address still advances. While a capture runs, a write to ``CAPTURE_CONTROL`` and a read of ``CAPTURE_DATA`` are answered busy and have no effect, and writes to ``CAPTURE_INJECT`` and ``CAPTURE_ADDR`` take effect at once (an injection applies to the words stored after it).
 
@@ -190,9 +190,9 @@ Resets
 
 Let edge k be the first rising edge of ``clk`` at which ``rst_n`` is high after a reset. Groups in cycles k+6 and later can be taken, and any earlier one is ignored and not counted. Let edge k be the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is high. A header in ``ring_clk`` cycle k+4 or later is taken. While ``ring_rst_n`` is low, ``ring_out_valid`` is low and incoming flits are dropped.
 
-A compute reset clears the layer tables, tap delays, selected set, counters, write buffer, capture state and history, and drops every group in flight. After it every set is empty, so outputs are zero, still at latency L. The SRAM contents are not cleared, and no output depends on them before they are written again.
+A compute reset clears the layer tables, tap delays, selected set, counters, write buffer, capture state and history, and drops every group in flight. After it every set is empty, so outputs are zero, still at latency L. The SRAM contents are not cleared. The weight banks keep their words, so a set whose table is written again runs on them, and no output depends on the earlier lines of the input buffer. A word in the write buffer when ``rst_n`` falls may or may not be written.
 
-A ring reset clears the ring node. A request whose response has not left the node is lost, and its compute-side access completes or not. A compute reset while the node holds a request makes the node answer it with an error, never with data. Requests that reach the node up to 4 ``ring_clk`` cycles after ``rst_n`` is released can still be answered with an error.
+A ring reset clears the ring node. A request whose response has not left the node is lost, and its compute-side access completes or not. A compute reset while the node holds a request turns its response into an error, with zero data, when the response leaves 5 ``ring_clk`` cycles or more after ``rst_n`` falls. One that leaves earlier carries the outcome of the access as made before the reset. Requests that reach the node up to 4 ``ring_clk`` cycles after ``rst_n`` is released can still be answered with an error.
 
 Requests that meet
 ------------------
@@ -207,6 +207,9 @@ Weight post with the buffer full              Busy, no effect.
 Capture arm while a capture runs              Busy, no effect.
 ``CAPTURE_DATA`` read while a capture runs    Busy, no effect.
 Second request while the node holds one       Busy, answered in place.
+Two refusals at once                          Error, no effect. For example, a selection of a set whose table is not
+                                              valid with a word of it in the buffer, or a post to a set in use with
+                                              the buffer full.
 Framing error, overrun                        Dropped and counted. Spacing counts from the last taken group.
 Compute reset alone                           As in Resets. The ring keeps forwarding.
 Ring reset alone                              As in Resets. Samples keep flowing.

@@ -83,7 +83,9 @@ The feeder closes the block that it is gathering when either of these holds:
 
 The gathering time runs from the line write of the newest group to the first word of the block at the tiles. It covers the line reads, the feed, the staging and the copy, and takes 10 cycles. Most of it is the six reads of the newest row on the single-ported input buffer, and the transfer then takes three cycles to reach the tile. A closed block sends its first word once its newest line is in the staging and the running block has issued its last word.
 
-The timeout lets a lone group, or the end of a burst, run without waiting for more samples. The second condition is needed because a block cannot start before the running block ends. Closing it earlier gains nothing and shuts out groups that could still have joined. Take groups every 10 cycles, which is a legal rate. With the timeout alone, each block would close with three groups (at cycles 0, 10 and 20) every 30 cycles, while each block runs for 32. Every block would then start 2 cycles later, relative to its groups, than the one before, and the wait would grow without bound until the fixed latency is broken. With the second condition a block stays open until the running block is within 4 cycles of its end. The blocks then run back to back, every 32 cycles, and most of them close with three groups and every fifth with four, which is the 3.2 groups that arrive in 32 cycles.
+In the reference model's terms the rule reads as follows. Cycles count from the cycles in which groups are taken. The six line reads of a group take one cycle each, from the cycle after it joins a block, in the order in which the groups joined, and none is made in a cycle in which a group is taken. The block being gathered closes in cycle c when it holds four groups, or when its first group was taken in cycle c-27 or earlier and no block started in cycles c-27 to c. A group taken in the cycle in which the block closes, or while it is closed, waits. Up to four waiting groups join the next block in the cycle in which the closed block starts, and so does a group taken in that cycle. A closed block starts in the first cycle after the one in which it closed that is two or more cycles after its last line read and 32 or more cycles after the block before it started.
+
+The timeout lets a lone group, or the end of a burst, run without waiting for more samples. The second condition is needed because a block cannot start before the running block ends. Closing it earlier gains nothing and shuts out groups that could still have joined. Take groups every 10 cycles, which is a legal rate. With the timeout alone, each block would close with three groups (at cycles 0, 10 and 20) every 30 cycles, while each block runs for 32. Every block would then start 2 cycles later, relative to its groups, than the one before, and the wait would grow without bound until the fixed latency is broken. With the second condition a block stays open until the running block is within 4 cycles of its end. The first four blocks then close with three groups, and after them every fourth block closes with four (3, 3, 3, 3, 4, 3, 3, 3, 4, and so on), which is 13 groups in every 130 cycles. Blocks start 32 cycles apart, except that a block of four starts 34 cycles after the block before it, because it waits for the line reads of its fourth group.
 
 The worst wait belongs to a group that arrives just after a partial block was closed. It waits for the words of that block and then for the gathering time of the next, which gives at most 41 cycles from its line write to its first word (43 cycles from its pin cycle). This holds at every legal input rate, and the latency budget below is drawn for it.
 

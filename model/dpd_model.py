@@ -364,7 +364,7 @@ def form_blocks(cycles):
     has waited GATHER_TIMEOUT cycles while the running block is at most CLOSE_AHEAD
     cycles from its end. It reads the six tap lines of each row in row order, one a
     cycle from the cycle after the group joined, and a cycle with a line write has no
-    read. A closed block starts in the cycle after its last read once the running block
+    read. A closed block starts two cycles after its last read once the running block
     has issued its 32 words. Groups that come while a block is closed wait for the next.
     """
     blocks = []

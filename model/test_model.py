@@ -321,7 +321,7 @@ def test_blocks_close_on_timeout():
 
 def test_blocks_wait_for_running_block():
     # Every 10 cycles each block stays open until the running one nears its end,
-    # which mostly closes it with three groups and lets every fifth take four.
+    # which closes the first four with three groups and then every fourth with four.
     sizes = block_sizes([10 * n for n in range(43)])
     print(f"    block sizes {sizes}")
     assert sizes == [3, 3, 3, 3, 4, 3, 3, 3, 4, 3, 3, 3, 4, 1]

@@ -1,3 +1,4 @@
++incdir+build/ring_rtl
 rtl/dpd_pkg.sv
 tb/ring_unit/sync_2ff_jitter.sv
 rtl/reset_sync.sv

@@ -128,6 +128,11 @@ module ring_node_tb;
     .cfg_rsp_data    (cfg_rsp_data)
   );
 
+  // registers of the node, for the reset skew model
+  localparam int NODE_REGISTER_WIDTH = 256;
+
+`include "ring_node_registers.svh"
+
   // request records
   typedef struct {
     logic        write;
@@ -188,6 +193,16 @@ module ring_node_tb;
   logic [31:0] cfg_hold_data;
   int cfg_accesses;
 
+  typedef struct {
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] data;
+    realtime     time_seen;
+  } access_t;
+
+  bit cfg_logging = 1'b0;
+  access_t cfg_log [$];
+
   function automatic logic [31:0] register_value(input logic [15:0] address);
     if (registers.exists(address)) begin
       return registers[address];
@@ -237,6 +252,10 @@ module ring_node_tb;
       end
       if (cfg_req_valid === 1'b1) begin
         cfg_accesses++;
+        if (cfg_logging) begin
+          cfg_log.push_back('{write: cfg_req_write, address: cfg_req_address, data: cfg_req_data,
+                              time_seen: $realtime});
+        end
         if (cfg_pending) begin
           fail("second request strobe before the response");
         end
@@ -284,6 +303,7 @@ module ring_node_tb;
   // ring driver
   logic [32:0] slots [$];
   int traffic_load;
+  bit quiet_idle = 1'b0;
 
   function automatic logic [31:0] random_other_flit();
     logic [31:0] flit;
@@ -308,7 +328,7 @@ module ring_node_tb;
       ring_in_data <= random_other_flit();
     end else begin
       ring_in_valid <= 1'b0;
-      ring_in_data <= next_random();
+      ring_in_data <= quiet_idle ? 32'd0 : next_random();
     end
   end
 
@@ -523,7 +543,7 @@ module ring_node_tb;
 
   task automatic push_idle(input int count);
     repeat (count) begin
-      slots.push_back({1'b0, next_random()});
+      slots.push_back({1'b0, quiet_idle ? 32'd0 : next_random()});
     end
   endtask
 
@@ -549,9 +569,13 @@ module ring_node_tb;
   // Keep reset edges a few picoseconds off every clock edge, so that no
   // race decides which edge sees them.
   realtime last_clk_edge;
+  realtime previous_clk_edge;
   realtime last_ring_edge;
 
-  always @(posedge clk) last_clk_edge = $realtime;
+  always @(posedge clk) begin
+    previous_clk_edge = last_clk_edge;
+    last_clk_edge = $realtime;
+  end
   always @(posedge ring_clk) last_ring_edge = $realtime;
 
   function automatic bit near_edge(input realtime last, input real period);
@@ -807,6 +831,216 @@ module ring_node_tb;
     drain(3000);
   endtask
 
+  // Model routed skew on the node's reset. At the first ring_clk edge after
+  // the asynchronous assertion, only registers that read the synchronizer
+  // output directly react. Each of them may still see the reset high at that
+  // edge, so a chosen subset keeps its value for one edge and takes the reset
+  // at the next. Registers behind a reset register react together one edge
+  // later and need no model.
+  localparam int SKEW_RANDOM_SUBSETS = 4;
+  localparam int SKEW_RESET_CYCLES = 6;
+
+  bit skew_watch = 1'b0;
+  realtime skew_asserted;
+  int skew_flits;
+  logic [31:0] skew_first_flit;
+
+  always @(posedge ring_clk) begin
+    if (skew_watch && ring_out_valid === 1'b1) begin
+      if (skew_flits == 0) begin
+        skew_first_flit = ring_out_data;
+      end
+      skew_flits++;
+    end
+  end
+
+  // The clock generators round each half period to 1 ps, so the edges are
+  // extrapolated with the measured period.
+  function automatic bit clk_edge_near(input realtime moment);
+    real period;
+    real offset;
+    period = last_clk_edge - previous_clk_edge;
+    offset = moment - last_clk_edge;
+    offset = offset - period * $floor(offset / period);
+    return offset < 0.003 || period - offset < 0.003;
+  endfunction
+
+  function automatic string register_list(input bit [NODE_REGISTERS-1:0] chosen);
+    string text;
+    text = "";
+    for (int i = 0; i < NODE_REGISTERS; i++) begin
+      if (chosen[i] && text != "") begin
+        text = {text, " "};
+      end
+      if (chosen[i]) begin
+        text = {text, node_register_name(i)};
+      end
+    end
+    if (text == "") begin
+      text = "none";
+    end
+    return text;
+  endfunction
+
+  // assert the ring reset 20 ps before a ring_clk edge, keep the chosen
+  // reacting registers for that edge, release after six cycles
+  task automatic skewed_ring_reset(input int iteration, inout int reacting_count, output string kept_text);
+    logic [NODE_REGISTER_WIDTH-1:0] snapshot [NODE_REGISTERS];
+    bit [NODE_REGISTERS-1:0] reacting;
+    bit [NODE_REGISTERS-1:0] kept;
+    int order [$];
+    realtime target;
+    realtime asserted;
+
+    // pick an edge with no clk edge within 3 ps, so that the kept values
+    // are in place before the compute side samples them
+    @(negedge ring_clk);
+    target = last_ring_edge + ring_period;
+    while (clk_edge_near(target)) begin
+      @(negedge ring_clk);
+      target = last_ring_edge + ring_period;
+    end
+    #(target - 0.020 - $realtime);
+
+    // assert, then take the values just before the edge, after any register
+    // with an asynchronous reset has reacted
+    asserted = $realtime;
+    skew_asserted = asserted;
+    ring_rst_port_n = 1'b0;
+    skew_watch = 1'b1;
+    #0.001;
+    for (int i = 0; i < NODE_REGISTERS; i++) begin
+      snapshot[i] = node_register_value(i);
+    end
+    @(posedge ring_clk);
+    #0.001;
+
+    // registers that took the reset at this edge
+    reacting = '0;
+    for (int i = 0; i < NODE_REGISTERS; i++) begin
+      if (node_register_value(i) !== snapshot[i]) begin
+        reacting[i] = 1'b1;
+        order.push_back(i);
+      end
+    end
+    if (reacting_count < 0) begin
+      reacting_count = order.size();
+    end
+
+    // one register alone, then all but one, then random subsets
+    kept = '0;
+    if (iteration < order.size()) begin
+      kept[order[iteration]] = 1'b1;
+    end else if (iteration < 2 * order.size()) begin
+      kept = reacting;
+      kept[order[iteration - order.size()]] = 1'b0;
+    end else begin
+      foreach (order[i]) begin
+        kept[order[i]] = pick(2) == 1;
+      end
+    end
+    kept_text = register_list(kept);
+    $display("%0t reset %0d: reacting at the first edge: %s; kept for one edge: %s", $realtime, iteration,
+             register_list(reacting), kept_text);
+
+    // put the old value back, and the next edge resets it
+    for (int i = 0; i < NODE_REGISTERS; i++) begin
+      if (kept[i]) begin
+        node_register_deposit(i, snapshot[i]);
+      end
+    end
+
+    #(asserted + SKEW_RESET_CYCLES * ring_period - $realtime);
+    step_off_edges();
+    ring_rst_port_n = 1'b1;
+  endtask
+
+  task automatic phase_reset_skew();
+    int reacting_count;
+    int iteration;
+    logic [15:0] addresses [3];
+    logic [31:0] values [3];
+
+    $display("%0t phase: ring reset with skew after three writes", $realtime);
+    for (int i = 0; i < NODE_REGISTERS; i++) begin
+      if (node_register_bits(i) > NODE_REGISTER_WIDTH) begin
+        fail($sformatf("register %s has %0d bits, more than the model's %0d", node_register_name(i),
+                       node_register_bits(i), NODE_REGISTER_WIDTH));
+      end
+    end
+    addresses = '{16'h0008, 16'h0009, 16'h000A};
+    values = '{32'h0000_0160, 32'h1111_1111, 32'h2222_2222};
+    quiet_idle = 1'b1;
+    reacting_count = -1;
+    iteration = 0;
+    while (reacting_count < 0 || iteration < 2 * reacting_count + SKEW_RANDOM_SUBSETS) begin
+      string kept_text;
+      int busy_before;
+
+      // WEIGHT_ADDR, WEIGHT_LOW and WEIGHT_HIGH, each answered before the next
+      cfg_log.delete();
+      cfg_logging = 1'b1;
+      busy_before = count_busy;
+      for (int i = 0; i < 3; i++) begin
+        int answered;
+        int waited;
+        answered = count_responses;
+        push_request(1'b1, addresses[i], values[i]);
+        waited = 0;
+        while (count_responses == answered && waited < 600) begin
+          @(posedge ring_clk);
+          waited++;
+        end
+        if (count_responses == answered) begin
+          fail($sformatf("no reply to the write of 0x%04h", addresses[i]));
+        end
+        drain(600);
+      end
+      if (count_busy != busy_before) begin
+        fail($sformatf("reset %0d: %0d of the writes answered busy", iteration, count_busy - busy_before));
+      end
+      repeat (20) @(posedge ring_clk);
+
+      skew_flits = 0;
+      skewed_ring_reset(iteration, reacting_count, kept_text);
+      repeat (RING_RESET_RELEASE + 80) @(posedge ring_clk);
+      skew_watch = 1'b0;
+      cfg_logging = 1'b0;
+
+      // each write once, and nothing after the reset
+      foreach (cfg_log[i]) begin
+        string kind;
+        string when;
+        if (i < 3 && cfg_log[i].write === 1'b1 && cfg_log[i].address === addresses[i]
+            && cfg_log[i].data === values[i]) begin
+          continue;
+        end
+        kind = "read";
+        if (cfg_log[i].write) begin
+          kind = "write";
+        end
+        when = "";
+        if (cfg_log[i].time_seen > skew_asserted) begin
+          when = " after the ring reset";
+        end
+        fail($sformatf("reset %0d (kept for one edge: %s): configuration bus access %0d is a %s of 0x%04h data %08h%s",
+                       iteration, kept_text, i + 1, kind, cfg_log[i].address, cfg_log[i].data, when));
+      end
+      if (cfg_log.size() != 3) begin
+        fail($sformatf("reset %0d (kept for one edge: %s): %0d configuration bus accesses for 3 writes", iteration,
+                       kept_text, cfg_log.size()));
+      end
+      if (skew_flits != 0) begin
+        fail($sformatf("reset %0d (kept for one edge: %s): %0d flits sent after the ring reset with no request outstanding, the first %08h",
+                       iteration, kept_text, skew_flits, skew_first_flit));
+      end
+      iteration++;
+    end
+    quiet_idle = 1'b0;
+    $display("%0t %0d skewed ring resets, %0d registers reacting at the first edge", $realtime, iteration,
+             reacting_count);
+  endtask
+
   // main sequence
   initial begin
     traffic_load = 0;
@@ -820,22 +1054,29 @@ module ring_node_tb;
     repeat (8) @(posedge ring_clk);
     checking = 1'b1;
 
-    phase_forwarding();
-    phase_requests();
-    phase_busy();
-    phase_lone_header();
-    phase_insertion_under_load();
-    phase_ring_release();
-    phase_deep_reset();
-    phase_resets();
-    phase_random();
+    if ($test$plusargs("reset_skew")) begin
+      phase_reset_skew();
+      if (count_taken == 0 || count_responses == 0) begin
+        fail("no write was completed");
+      end
+    end else begin
+      phase_forwarding();
+      phase_requests();
+      phase_busy();
+      phase_lone_header();
+      phase_insertion_under_load();
+      phase_ring_release();
+      phase_deep_reset();
+      phase_resets();
+      phase_random();
+      if (count_taken == 0 || count_busy == 0 || count_lone == 0 || count_errors == 0 || count_data == 0) begin
+        fail("a scenario was not reached");
+      end
+    end
 
     $display("forwarded %0d, taken %0d, busy %0d, lone %0d, replies %0d (data %0d, error %0d), waits %0d, accesses %0d",
              count_forwarded, count_taken, count_busy, count_lone, count_responses, count_data, count_errors,
              count_waits, cfg_accesses);
-    if (count_taken == 0 || count_busy == 0 || count_lone == 0 || count_errors == 0 || count_data == 0) begin
-      fail("a scenario was not reached");
-    end
     if (errors > 0) begin
       $fatal(1, "ring_node_tb: FAIL with %0d errors", errors);
     end

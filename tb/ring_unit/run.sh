@@ -43,6 +43,13 @@ run() {
   fi
 }
 
+# list the ring node's registers for the reset skew model
+# shellcheck disable=SC2046
+if ! python3 tb/ring_unit/node_registers.py --top ring_node --clock ring_clk --scope dut \
+    --out build/ring_rtl/ring_node_registers.svh $(grep '^rtl/' tb/ring_unit/ring_node.f) rtl/sync_2ff.sv; then
+  failed=$((failed + 1))
+fi
+
 build ring_node tb/ring_unit/ring_node.f ring_node_tb -e 's/^//'
 build ring_node_plain tb/ring_unit/ring_node.f ring_node_tb -e 's#tb/ring_unit/sync_2ff_jitter.sv#rtl/sync_2ff.sv#'
 build capture_unit tb/ring_unit/capture_unit.f capture_unit_tb -e 's/^//'
@@ -56,6 +63,16 @@ for seed in 1 2 3 4; do
   done
 done
 run ring_node_plain "ring_node_plain_seed5" +seed=5 +verilator+rand+reset+2 +verilator+seed+5
+
+# ring reset just before an edge after three writes, with skew on the node's reset
+for seed in 1 2 3; do
+  for clocks in "0.941 8.0" "1.7 7.3" "3.1 5.3" "0.613 11.9" "9.1 8.0"; do
+    set -- $clocks
+    run ring_node "ring_node_reset_skew_clk$1_ring$2_seed$seed" +reset_skew +clk_ns="$1" +ring_ns="$2" \
+      +seed="$seed" +verilator+rand+reset+2 +verilator+seed+"$seed"
+  done
+done
+run ring_node_plain "ring_node_plain_reset_skew_seed5" +reset_skew +seed=5 +verilator+rand+reset+2 +verilator+seed+5
 
 # capture unit: nominal clock, an odd period, and the saturating counters
 for seed in 1 2; do

@@ -110,6 +110,16 @@ for seed in 1 2 3; do
   run "tables_seed$seed" +tables +verilator+rand+reset+2 +verilator+seed+"$seed"
 done
 
+# Compute resets just before releases, and posted words in a steady stream.
+# These report every error rather than stop at the first, so that each reset
+# and each rate shows in the log.
+for seed in 1 2 3; do
+  run "output_reset_seed$seed" +output_reset +verilator+rand+reset+2 +verilator+seed+"$seed" \
+    +verilator+error+limit+100
+  run "posted_weight_seed$seed" +posted_weight +verilator+rand+reset+2 +verilator+seed+"$seed" \
+    +verilator+error+limit+100
+done
+
 # the same bench in the team's simulator
 if [ -x tools/top_unit.sh ]; then
   if tools/top_unit.sh; then

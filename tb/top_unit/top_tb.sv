@@ -511,6 +511,11 @@ module top_tb;
     #(CLK_PERIOD / 3);
     rst_n = 1'b0;
     expected.delete();
+    release_compute_reset(length);
+  endtask
+
+  // hold rst_n low for the rest of its length, then forget the lost state
+  task automatic release_compute_reset(input int length);
     repeat (length) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -644,6 +649,330 @@ module top_tb;
     idle(120);
     check_counters("after the tables reset");
 
+  endtask
+
+  // Output registers through a compute reset asserted just before a release.
+  // With routed skew, a register that reads the compute synchronizer's
+  // output directly can take the reset at the first edge after the assertion
+  // or one edge later. At that edge every output bit that shows the reset
+  // could instead take its value without the reset, so a random subset of
+  // them is given that value for one edge. Registers behind a reset
+  // register show nothing at that edge and are left alone.
+  localparam int OUTPUT_RESET_ITERATIONS = 12;
+  localparam int RESET_WATCH_CYCLES = 10;
+
+  longint watch_from = -1;
+  longint watch_until = -1;
+  int watch_checked = 0;
+  int watch_partial = 0;
+  bit watch_reported;
+  logic [ANTENNAS-1:0] skew_valid;
+  logic [ANTENNAS*32-1:0] skew_data;
+
+  // Each antenna shows its whole sample with its valid or nothing, and all
+  // eight agree. Only the first wrong cycle of each reset is reported, and
+  // the others are counted.
+  always @(posedge clk) begin
+    if (cycle + 1 >= watch_from && cycle + 1 <= watch_until) begin
+      int group;
+      string partial;
+      string bare;
+      group = -1;
+      for (int n = 0; n < group_count; n++) begin
+        if (take_cycle[n] + LATENCY == cycle + 1) group = n;
+      end
+      partial = "";
+      bare = "";
+      for (int a = 0; a < ANTENNAS; a++) begin
+        if (out_valid[a] === 1'b1) begin
+          if (group < 0 || out_data[a*32 +: 32] !== expected_data[group][a*32 +: 32]) begin
+            partial = $sformatf("%s %0d", partial, a);
+          end
+        end else if (out_data[a*32 +: 32] !== '0) begin
+          bare = $sformatf("%s %0d", bare, a);
+        end
+      end
+      if ((out_valid !== '0 && out_valid !== '1) || partial != "" || bare != "") begin
+        watch_partial++;
+        if (!watch_reported) begin
+          string message;
+          message = $sformatf("cycle %0d near a compute reset: out_valid %b", cycle + 1, out_valid);
+          if (out_valid !== '0 && out_valid !== '1) begin
+            message = {message, ", not all eight or none"};
+          end
+          if (partial != "") begin
+            message = {message, ", valid without its whole sample on antennas", partial};
+          end
+          if (bare != "") begin
+            message = {message, ", data without a valid on antennas", bare};
+          end
+          watch_reported = 1'b1;
+          fail(message);
+        end
+      end
+      watch_checked++;
+    end
+  end
+
+  // Assert rst_n the given lead before edge first_edge, then model the skew
+  // at that edge. The output registers' values without the reset are known
+  // from the bench: the release of the group due in the next cycle, or zero.
+  task automatic reset_before_release(input int iteration, input longint first_edge, input real lead);
+    realtime period;
+    realtime rise;
+    int due_group;
+    logic [ANTENNAS-1:0] normal_valid;
+    logic [ANTENNAS*32-1:0] normal_data;
+    logic [ANTENNAS-1:0] reset_valid;
+    logic [ANTENNAS*32-1:0] reset_data;
+    logic [ANTENNAS-1:0] valid_showing;
+    logic [ANTENNAS*32-1:0] data_showing;
+    logic [ANTENNAS-1:0] before_valid;
+    logic [ANTENNAS*32-1:0] before_data;
+    logic [ANTENNAS-1:0] async_valid;
+    logic [ANTENNAS*32-1:0] async_data;
+    int mode;
+    int kept;
+    string edge_text;
+
+    // wait for the edge before, then assert the lead before the next
+    // The clock generator rounds its half period to 1 ps, so the period is
+    // measured.
+    period = CLK_PERIOD;
+    rise = -1.0;
+    do begin
+      @(posedge clk);
+      if (rise >= 0.0) period = $realtime - rise;
+      rise = $realtime;
+    end while (cycle + 1 < first_edge - 1);
+    if (cycle + 1 != first_edge - 1) begin
+      fail($sformatf("reset %0d: edge %0d has passed", iteration, first_edge - 1));
+    end
+    #(period - lead);
+    before_valid = dut.u_output_stage.out_valid;
+    before_data = dut.u_output_stage.out_data;
+    rst_n = 1'b0;
+    expected.delete();
+    watch_from = first_edge;
+    watch_until = first_edge + RESET_WATCH_CYCLES;
+    watch_reported = 1'b0;
+
+    // bits that an asynchronous reset changed at once are left out
+    #0.001;
+    async_valid = before_valid ^ dut.u_output_stage.out_valid;
+    async_data = before_data ^ dut.u_output_stage.out_data;
+    @(posedge clk);
+    #0.001;
+
+    // output bits that show the reset at the first edge
+    due_group = -1;
+    for (int n = 0; n < group_count; n++) begin
+      if (take_cycle[n] + LATENCY == first_edge + 1) due_group = n;
+    end
+    normal_valid = due_group >= 0 ? '1 : '0;
+    normal_data = due_group >= 0 ? expected_data[due_group] : '0;
+    reset_valid = dut.u_output_stage.out_valid;
+    reset_data = dut.u_output_stage.out_data;
+    valid_showing = (reset_valid ^ normal_valid) & ~async_valid;
+    data_showing = (reset_data ^ normal_data) & ~async_data;
+
+    // keep random bits, or all valids with random data bits, or all data bits with random valids
+    mode = iteration % 3;
+    skew_valid = reset_valid;
+    skew_data = reset_data;
+    kept = 0;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      if (valid_showing[a] && (mode == 1 || $urandom_range(1, 0) == 1)) begin
+        skew_valid[a] = normal_valid[a];
+        kept++;
+      end
+    end
+    for (int i = 0; i < ANTENNAS * 32; i++) begin
+      if (data_showing[i] && (mode == 2 || $urandom_range(1, 0) == 1)) begin
+        skew_data[i] = normal_data[i];
+        kept++;
+      end
+    end
+    edge_text = "launches no release";
+    if (due_group >= 0) begin
+      edge_text = $sformatf("launches the release of group %0d", due_group);
+    end
+    $display("reset %0d: asserted %0.3f ns before edge %0d, which %s; %0d valid and %0d data bits show the reset, %0d kept for one edge",
+             iteration, lead, first_edge, edge_text, $countones(valid_showing), $countones(data_showing), kept);
+
+    // put the kept bits back, and the next edge that clocks them resets them
+    if (kept > 0) begin
+      dut.u_output_stage.out_valid = skew_valid;
+      dut.u_output_stage.out_data = skew_data;
+    end
+
+    release_compute_reset(RESET_CYCLES);
+  endtask
+
+  // set 1 back after a compute reset, from saved tables
+  task automatic restore_set(input logic [20:0] layers [LAYERS], input logic [7:0] delays [TAPS]);
+    repeat (8) @(posedge ring_clk);
+    for (int l = 0; l < LAYERS; l++) begin
+      layer_shadow[1][l] = layers[l];
+      expect_access(1'b1, 16'(16'h0108 + l), 32'(layers[l]), STATUS_OK, "set 1 layer after a reset");
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      delay_shadow[1][k] = delays[k];
+    end
+    expect_access(1'b1, 16'h010C, {delays[3], delays[2], delays[1], delays[0]}, STATUS_OK,
+                  "set 1 own taps after a reset");
+    expect_access(1'b1, 16'h010D, {16'd0, delays[5], delays[4]}, STATUS_OK, "set 1 neighbour taps after a reset");
+    expect_access(1'b1, 16'h0001, 32'd1, STATUS_OK, "select set 1 after a reset");
+  endtask
+
+  task automatic run_output_reset();
+    logic [20:0] layers [LAYERS];
+    logic [7:0] delays [TAPS];
+
+    make_program(1, 1, 4, 1, 5);
+    delay_shadow[1] = '{8'd0, 8'd1, 8'd2, 8'd5, 8'd0, 8'd1};
+    load_set(1, 9);
+    for (int l = 0; l < LAYERS; l++) layers[l] = layer_shadow[1][l];
+    for (int k = 0; k < TAPS; k++) delays[k] = delay_shadow[1][k];
+    expect_access(1'b1, 16'h0001, 32'd1, STATUS_OK, "select set 1");
+
+    // most resets just before a release edge, some an edge earlier or later
+    for (int iteration = 0; iteration < OUTPUT_RESET_ITERATIONS; iteration++) begin
+      int count;
+      int target;
+      int offset;
+      real lead;
+      real leads [5];
+      leads = '{0.005, 0.020, 0.100, 0.300, 0.600};
+      count = $urandom_range(5, 2);
+      target = group_count + $urandom_range(count - 1, 0);
+      offset = iteration % 6 == 4 ? -1 : (iteration % 6 == 5 ? 1 : 0);
+      lead = leads[$urandom_range(4, 0)];
+      groups(count, 8, 14);
+      reset_before_release(iteration, take_cycle[target] + LATENCY - 1 + offset, lead);
+      restore_set(layers, delays);
+    end
+    groups(10, 8, 12);
+    idle(150);
+    check_counters("after the resets near releases");
+    $display("%0d cycles checked near resets, %0d with a partial output", watch_checked, watch_partial);
+  endtask
+
+  // Posted weight word while a stream runs at a steady rate. The word must
+  // land within a bounded time, after which its set can be selected in the
+  // stream and later blocks use it.
+  localparam int POST_LANDING_CYCLES = 400;
+  localparam int FIRST_WORD_BUDGET = 43;
+
+  bit stream_stop;
+
+  task automatic stream(input int spacing [3]);
+    int i;
+    i = 0;
+    while (!stream_stop) begin
+      drive('1);
+      if (spacing[i % 3] > 1) idle(spacing[i % 3] - 1);
+      i++;
+    end
+  endtask
+
+  task automatic posted_word_in_stream(input string rate, input int spacing [3], input logic [63:0] mask);
+    logic [63:0] word;
+    logic [1:0] status;
+    logic [31:0] read_data;
+    longint posted;
+    longint selected;
+    bit landed;
+    bit switched;
+    int first_group;
+    int set2_groups;
+
+    $display("posted word at %s", rate);
+    word = weight_shadow[2][0][0] ^ mask;
+    landed = 1'b0;
+    switched = 1'b0;
+    first_group = group_count;
+    stream_stop = 1'b0;
+    fork
+      stream(spacing);
+      begin
+        repeat (150) @(posedge clk);
+        expect_access(1'b1, 16'h0008, 32'h0000_0040, STATUS_OK, {rate, ": WEIGHT_ADDR tile 0 set 2 word 0"});
+        expect_access(1'b1, 16'h0009, word[31:0], STATUS_OK, {rate, ": WEIGHT_LOW"});
+        ring_access(1'b1, 16'h000A, word[63:32], status, read_data);
+        posted = cycle;
+        if (status != STATUS_OK) begin
+          fail($sformatf("%s: WEIGHT_HIGH post answered with status %0d", rate, status));
+        end else begin
+          weight_shadow[2][0][0] = word;
+
+          // every STATUS read sent within the bound counts
+          while (!landed && cycle - posted <= POST_LANDING_CYCLES) begin
+            ring_access(1'b0, 16'h0002, '0, status, read_data);
+            if (status == STATUS_OK && !read_data[0]) begin
+              landed = 1'b1;
+            end
+          end
+          if (!landed) begin
+            fail($sformatf("%s: time-out, STATUS bit 0 still high %0d cycles after the post's response, the posted word did not land within %0d cycles",
+                           rate, cycle - posted, POST_LANDING_CYCLES));
+          end else begin
+            $display("%s: STATUS bit 0 low %0d cycles after the post's response", rate, cycle - posted);
+            expect_access(1'b1, 16'h0001, 32'd2, STATUS_OK, {rate, ": select set 2 in the stream"});
+            switched = 1'b1;
+            selected = cycle;
+            repeat (6 * spacing[0] + 100) @(posedge clk);
+          end
+        end
+
+        // the address advanced past the posted word, and its low half reads back
+        expect_read(16'h0008, 32'h0000_0041, {rate, ": WEIGHT_ADDR after the post"});
+        expect_read(16'h0009, word[31:0], {rate, ": WEIGHT_LOW after the post"});
+        stream_stop = 1'b1;
+      end
+    join
+    idle(150);
+
+    // groups after the selection used set 2
+    set2_groups = 0;
+    for (int n = first_group; n < group_count; n++) begin
+      if (switched && take_cycle[n] > selected && take_set[n] == 2) set2_groups++;
+    end
+    if (switched && set2_groups == 0) begin
+      fail($sformatf("%s: no group used set 2 after its selection", rate));
+    end
+    if (switched) begin
+      $display("%s: %0d groups, %0d of them on set 2 after the selection", rate, group_count - first_group,
+               set2_groups);
+    end
+    if (worst_first_word > FIRST_WORD_BUDGET) begin
+      fail($sformatf("%s: worst_first_word_cycles %0d, over the budget of %0d", rate, worst_first_word,
+                     FIRST_WORD_BUDGET));
+    end
+
+    // back to set 1, and wait until set 2 is out of use
+    expect_access(1'b1, 16'h0001, 32'd1, STATUS_OK, {rate, ": select set 1 after the stream"});
+    idle(150);
+  endtask
+
+  task automatic run_posted_weight();
+
+    // set 1 runs, set 2 takes the posted words, both 12-5-2 networks of 32 words
+    make_program(1, 1, 13, 2, 6);
+    delay_shadow[1] = '{8'd0, 8'd1, 8'd2, 8'd4, 8'd0, 8'd1};
+    load_set(1, BLOCK_WORDS);
+    make_program(2, 1, 13, 2, 6);
+    delay_shadow[2] = '{8'd0, 8'd2, 8'd3, 8'd7, 8'd1, 8'd0};
+    load_set(2, BLOCK_WORDS);
+    expect_access(1'b1, 16'h0001, 32'd1, STATUS_OK, "select set 1");
+    idle(20);
+
+    // Each post flips weight codes of word 0 of tile 0, so antenna 0's outputs
+    // show whether the word landed.
+    posted_word_in_stream("one group every 16 cycles", '{16, 16, 16}, {4{8'h35, 8'h00}});
+    posted_word_in_stream("one group every 32 cycles", '{32, 32, 32}, {4{8'h46, 8'h00}});
+    posted_word_in_stream("groups 11, 11, 10 cycles apart", '{11, 11, 10}, {4{8'h57, 8'h00}});
+    check_counters("after the posted words");
   endtask
 
   // registers, traffic, posted weights, set switches and resets
@@ -882,6 +1211,10 @@ module top_tb;
       run_rates();
     end else if ($test$plusargs("tables")) begin
       run_tables();
+    end else if ($test$plusargs("output_reset")) begin
+      run_output_reset();
+    end else if ($test$plusargs("posted_weight")) begin
+      run_posted_weight();
     end else begin
       run_main();
     end

@@ -31,6 +31,8 @@ run main_4state --seed 1
 run rates_4state --seed 2 +rates
 run main_random --seed 3 --two-state=random:3 --two-state-module dpd_top
 run tables_4state --seed 4 +tables
+run output_reset_4state --seed 5 +output_reset
+run posted_weight_4state --seed 6 +posted_weight
 
 echo "poppy: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

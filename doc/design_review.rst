@@ -237,7 +237,7 @@ Before the top's clock gates of release 1.2 were added to the RTL, the gating pl
    * - D15
      - The output data register is cleared through its data by ``early_rst_n`` while its gate opens on a leaf of the output stage, three cycles later, so at reset entry the port might show data with ``out_valid`` low.
      - medium
-     - Holds. ``early_rst_n`` is the compute synchronizer's output, and ``out_valid`` and the data take it directly. Data is nonzero only in the cycle after a release, when ``out_valid`` is high and the gate open, so the first reset edge clears both. The leaf only opens the gate through the reset, so the register is zero when the reset ends.
+     - Holds. ``early_rst_n`` is the root register of the compute reset tree, and ``out_valid`` and the data take it. Data is nonzero only in the cycle after a release, when ``out_valid`` is high and the gate open, so the second edge of the reset clears both. The leaf only opens the gate through the reset, so the register is zero when the reset ends.
      - ``resets``, ``make trace-compare``, ``make gate-check``
    * - D16
      - A register behind a gate must load in a cycle in which the plan's enable is low: the capture logic's gate might close one cycle before its registers' last load, and a FIFO entry shifts on a pop as well as on a push.

@@ -43,7 +43,7 @@ Predistorted outputs
 
 The output for group n, taken in cycle t, is presented in cycle t + L with all eight ``out_valid`` bits high, where L = 94. Outside such cycles ``out_valid`` is low and ``out_data`` is zero. The latency is the same for every group, whatever the input rate, the weight set or the gaps between groups.
 
-A group taken in cycle t is lost, and its output never appears, when ``rst_n`` falls before edge t+L-1. When ``rst_n`` falls after that edge, the output is presented in cycle t+L. If the design ever fails to have a tile's result ready at release time, that antenna's sample is sent as zero with its valid high and ``MISSING_RESULTS`` counts it.
+A group taken in cycle t is lost, and its output never appears, when ``rst_n`` falls before edge t+L-2. When ``rst_n`` falls after that edge, the output is presented in cycle t+L. If the design ever fails to have a tile's result ready at release time, that antenna's sample is sent as zero with its valid high and ``MISSING_RESULTS`` counts it.
 
 Output function
 ---------------

@@ -220,7 +220,7 @@ A bank is read in each cycle of a block. Weight writes are posted into a one-wor
 Resets
 ------
 
-``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously and released through a two-stage reset synchronizer on the clock of its domain. The synchronizer drives a tree of reset registers, one per tile and unit and then one per lane group, which synthesis keeps so that no register drives more than 32 loads. All other registers reset synchronously, because the ASAP7 scan flops have no reset. Interface states what a reset of each domain alone does and when the first transfer after it is taken.
+``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously and released through a two-stage reset synchronizer on the clock of its domain. The synchronizer drives a tree of reset registers, one per tile and unit and then one per lane group, which synthesis keeps so that no register drives more than 32 loads. All other registers reset synchronously, because the ASAP7 scan flops have no reset. The synchronizer's output asserts between edges, so each synchronizer drives exactly one register, the root of the compute tree or the reset register of the ring node. Registers fed from it directly could take the assertion an edge apart through skew. The output pin registers take the compute root and clear at the second edge of a compute reset, and only the combinational gate of ``ring_out_valid`` takes the ring synchronizer's output. Interface states what a reset of each domain alone does and when the first transfer after it is taken. Interface states what a reset of each domain alone does and when the first transfer after it is taken.
 
 ``rst_n`` must be low for at least 48 ``clk`` cycles, with ``ring_clk`` running. These must finish while it is low:
 

@@ -255,7 +255,7 @@ module dpd_top
     .clk            (clk),
     .rst_n          (unit_rst_n[UNIT_OUTPUT]),
     .scan_en        (scan_en),
-    .early_rst_n    (compute_rst_n),
+    .early_rst_n    (reset_root_n),
     .taken_valid    (taken_valid),
     .result_start   (result_start),
     .result_tag     (result_tag),

@@ -196,8 +196,8 @@ module output_stage
       .head      (head)
     );
 
-    // The leaves release late, so the pins take the synchronizer output
-    // directly and no output leaves after the first edge of a reset.
+    // The leaves assert late, so the pins take the root of the reset tree,
+    // which clears them from the second edge of a reset on.
     always_ff @(posedge clk) begin
       out_valid[a] <= release_copy[a] && early_rst_n;
     end

@@ -20,10 +20,11 @@ module ring_node
   input  logic [31:0] cfg_rsp_data
 );
 
-  // ring_rst_n comes straight from a two-stage reset synchronizer, so the
-  // node sees the release two edges after the port and waits two more.
-  localparam int SYNC_STAGES = 2;
-  localparam int HOLD_OFF = RING_RESET_RELEASE - SYNC_STAGES;
+  // ring_rst_n comes straight from a two-stage reset synchronizer and passes
+  // the node's reset register, so the node sees the release three edges after
+  // the port and waits one more.
+  localparam int RESET_STAGES = 3;
+  localparam int HOLD_OFF = RING_RESET_RELEASE - RESET_STAGES;
 
   typedef enum logic [1:0] {
     ACT_DROP,
@@ -41,6 +42,7 @@ module ring_node
     SEND_DATA
   } phase_t;
 
+  (* keep *) logic node_rst_n;
   logic [1:0] release_count;
   logic live;
   logic incoming_valid;
@@ -72,12 +74,18 @@ module ring_node
   logic compute_in_reset;
   logic acknowledge_accept;
 
+  // Take the reset through one register, because the synchronizer asserts
+  // between edges and registers fed by it directly can see it an edge apart.
+  always_ff @(posedge ring_clk) begin
+    node_rst_n <= ring_rst_n;
+  end
+
   // hold off after the release
   assign live = release_count == 2'(HOLD_OFF);
   assign incoming_valid = ring_in_valid && live;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!node_rst_n) begin
       release_count <= 2'd0;
     end else if (!live) begin
       release_count <= release_count + 2'd1;
@@ -88,7 +96,7 @@ module ring_node
   always_ff @(posedge ring_clk) begin
     flit_data <= ring_in_data;
     flit_follow <= action;
-    if (!ring_rst_n) begin
+    if (!node_rst_n) begin
       flit_valid <= 1'b0;
       flit_header <= 1'b0;
     end else begin
@@ -126,7 +134,7 @@ module ring_node
 
   // drive the output register
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!node_rst_n) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= action == ACT_FORWARD || action == ACT_BUSY || send_header || phase == SEND_DATA;
@@ -152,8 +160,8 @@ module ring_node
 
   // walk one request through the node
   always_ff @(posedge ring_clk) begin
-    ring_reset_flag <= !ring_rst_n;
-    if (!ring_rst_n) begin
+    ring_reset_flag <= !node_rst_n;
+    if (!node_rst_n) begin
       phase <= IDLE;
       request_toggle <= 1'b0;
     end else begin

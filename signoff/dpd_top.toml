@@ -59,12 +59,12 @@ scheme = "qualified"
 from = ["u_ring_node.u_compute.response_status", "u_ring_node.u_compute.response_data"]
 reason = "held by the compute side from before the acknowledge toggle until the next request, and taken by the ring node only after the synchronized toggle"
 
-# asynchronous resets, released through their synchronizers
+# asynchronous resets, each taken by one register behind its synchronizer
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own reset synchronizer"
+reason = "each reset is asserted asynchronously and released through its own reset synchronizer, whose output feeds one register (the compute tree's root, the ring node's reset register) and the combinational ring_out_valid gate, so every other register takes the assertion and the release at one edge behind that register"
 
 # outline of release 1.1: the bounding box of the smaller L
 [[goal]]

@@ -25,8 +25,8 @@ Before design work started, the plan was reviewed against the requirements by wo
    * - R3
      - At the full rate every bank cycle is a read, so a weight write never completed, and the single crossing slot held status reads and capture readout behind it.
      - medium
-     - Weight writes are posted into a one-word buffer, answered at once and written between blocks. A post to a full buffer is answered busy, and other requests go on.
-     - ``workload`` (posts answered busy during the full-rate stream while ``STATUS`` reads go through, words land once it stops), ``linerate`` (every post answered ok)
+     - Weight writes are posted into a one-word buffer, answered at once and written between blocks. Where blocks run back to back below the full rate, a waiting word holds a block start for one cycle (Block formation). A post to a full buffer is answered busy, and other requests go on.
+     - ``workload`` (posts answered busy during the full-rate stream while ``STATUS`` reads go through, words land once it stops), ``linerate`` (every post answered ok), the top unit bench's ``posted_weight`` case (a word lands at one group every 16 and 32 cycles and at 11, 11, 10)
    * - R4
      - Blocks started only when the tiles were free. With 7 cycles from the newest line to the first word, a block took 39 cycles (109 MSps), and at the line rate the latency passed 96 by the fifth block.
      - medium

@@ -200,7 +200,8 @@ Requests that meet
 ============================================  =================================================================
 Case                                          Outcome
 ============================================  =================================================================
-Weight write and block reads on one bank      The block read wins, and the write waits for a free cycle.
+Weight write and block reads on one bank      The block read wins, and the write waits for a free cycle, or for a
+                                              block start held for it (Block formation in the specification).
 Write to a set in use                         Error, no effect.
 Select a set with a word of it in the buffer  Busy, no effect.
 Weight post with the buffer full              Busy, no effect.

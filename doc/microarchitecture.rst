@@ -15,7 +15,7 @@ Module               Contents
                      line writes into the input buffer (2 x ``sram_256x128``)
 ``feeder``           block formation, tap line reads, per-tile feed with slot mask
 ``sequencer``        set snapshot, block start, layer walk, per-word control, bank read address,
-                     free cycles for bank writes
+                     free cycles for bank writes, a block start held for a waiting word
 ``weight_fetch``     eight ``sram_256x64`` banks, posted write buffer
 ``output_stage``     result collection, sequence tags, valid delay line, output registers
 ``register_file``    configuration registers and counters, address decode

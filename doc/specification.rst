@@ -85,9 +85,11 @@ The gathering time runs from the line write of the newest group to the first wor
 
 In the reference model's terms the rule reads as follows. Cycles count from the cycles in which groups are taken. The six line reads of a group take one cycle each, from the cycle after it joins a block, in the order in which the groups joined, and none is made in a cycle in which a group is taken. The block being gathered closes in cycle c when it holds four groups, or when its first group was taken in cycle c-27 or earlier and no block started in cycles c-27 to c. A group taken in the cycle in which the block closes, or while it is closed, waits. Up to four waiting groups join the next block in the cycle in which the closed block starts, and so does a group taken in that cycle. A closed block starts in the first cycle after the one in which it closed that is two or more cycles after its last line read and 32 or more cycles after the block before it started.
 
+One exception serves the weight writes (Throughput). When a word waits in the write buffer in the cycle in which a block would start, no other group waits, and the block's oldest group was taken 38 cycles earlier or less, the start is held for one cycle. The bank is free in that cycle, and the word is written. A group taken in the held cycle waits and joins the next block when the held block starts.
+
 The timeout lets a lone group, or the end of a burst, run without waiting for more samples. The second condition is needed because a block cannot start before the running block ends. Closing it earlier gains nothing and shuts out groups that could still have joined. Take groups every 10 cycles, which is a legal rate. With the timeout alone, each block would close with three groups (at cycles 0, 10 and 20) every 30 cycles, while each block runs for 32. Every block would then start 2 cycles later, relative to its groups, than the one before, and the wait would grow without bound until the fixed latency is broken. With the second condition a block stays open until the running block is within 4 cycles of its end. The first four blocks then close with three groups, and after them every fourth block closes with four (3, 3, 3, 3, 4, 3, 3, 3, 4, and so on), which is 13 groups in every 130 cycles. Blocks start 32 cycles apart, except that a block of four starts 34 cycles after the block before it, because it waits for the line reads of its fourth group.
 
-The worst wait belongs to a group that arrives just after a partial block was closed. It waits for the words of that block and then for the gathering time of the next, which gives at most 41 cycles from its line write to its first word (43 cycles from its pin cycle). This holds at every legal input rate, and the latency budget below is drawn for it.
+The worst wait belongs to a group that arrives just after a partial block was closed. It waits for the words of that block and then for the gathering time of the next, which gives at most 41 cycles from its line write to its first word (43 cycles from its pin cycle, 39 cycles from the cycle in which it is taken to its block's start). This holds at every legal input rate, and the latency budget below is drawn for it. A held start keeps this bound, because it is held only for a block whose groups all have a cycle to spare and behind which no group waits, other than one taken in that cycle. The model's tests check the bound over random streams with words waiting at random (``model/test_model.py``).
 
 Tile and lane
 -------------
@@ -215,12 +217,12 @@ Throughput
 
 A block of four groups runs in 32 cycles, which is one sample every 8 cycles per tile. At 1.0625 GHz that is 132.8 MSps per antenna, 8% above the line rate of 122.88 MSps (one group every 8.65 cycles). A group that comes less than 8 cycles after the last taken one is dropped as an overrun, which keeps the input from outrunning the tiles.
 
-A bank is read in each cycle of a block. Weight writes are posted into a one-word buffer and written into the bank in the first cycle between blocks. At the line rate a block is followed by two or three free cycles on average, and a posted word lands within one block. At the full rate of one group every 8 cycles the blocks leave no free cycle, and the posted word waits until the stream slows. Status reads and capture readout are not held up meanwhile.
+A bank is read in each cycle of a block. Weight writes are posted into a one-word buffer and written into the bank in the first cycle between blocks. At the line rate a block is followed by two or three free cycles on average, and a posted word lands within one block. Some steady rates below it, such as one group every 16 or 32 cycles or groups 11, 11 and 10 cycles apart, run blocks back to back with no free cycle. There a waiting word holds a block start for one cycle (Block formation) and lands within 31 cycles. Each hold delays every later block of the stream by one cycle, and the worst wait leaves room for only a few, so of words posted back to back four land while such a stream runs (two at 11, 11, 10), and the rest wait until it changes. At the full rate of one group every 8 cycles a group comes in every start cycle, no start is held, and the posted word waits until the stream slows. Status reads and capture readout are not held up meanwhile. The figures are those of the reference model's tests.
 
 Resets
 ------
 
-``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously and released through a two-stage reset synchronizer on the clock of its domain. The synchronizer drives a tree of reset registers, one per tile and unit and then one per lane group, which synthesis keeps so that no register drives more than 32 loads. All other registers reset synchronously, because the ASAP7 scan flops have no reset. The synchronizer's output asserts between edges, so each synchronizer drives exactly one register, the root of the compute tree or the reset register of the ring node. Registers fed from it directly could take the assertion an edge apart through skew. The output pin registers take the compute root and clear at the second edge of a compute reset, and only the combinational gate of ``ring_out_valid`` takes the ring synchronizer's output. Interface states what a reset of each domain alone does and when the first transfer after it is taken. Interface states what a reset of each domain alone does and when the first transfer after it is taken.
+``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously and released through a two-stage reset synchronizer on the clock of its domain. The synchronizer drives a tree of reset registers, one per tile and unit and then one per lane group, which synthesis keeps so that no register drives more than 32 loads. All other registers reset synchronously, because the ASAP7 scan flops have no reset. The synchronizer's output asserts between edges, so each synchronizer drives exactly one register, the root of the compute tree or the reset register of the ring node. Registers fed from it directly could take the assertion an edge apart through skew. The output pin registers take the compute root and clear at the second edge of a compute reset, and only the combinational gate of ``ring_out_valid`` takes the ring synchronizer's output. Interface states what a reset of each domain alone does and when the first transfer after it is taken.
 
 ``rst_n`` must be low for at least 48 ``clk`` cycles, with ``ring_clk`` running. These must finish while it is low:
 

@@ -27,6 +27,11 @@ RESET_RELEASE = 6
 GATHER_TIMEOUT = 27
 CLOSE_AHEAD = 4
 
+# A block start is held for a waiting weight word only while the block's
+# oldest group has waited at most this long, one cycle less than the worst
+# wait of a block without a hold.
+HOLD_AGE = 38
+
 # arithmetic
 BIAS_OPERAND = 16384
 SAMPLE_MIN = -32768
@@ -357,8 +362,16 @@ class RegisterFile:
 
 # block formation
 
-def form_blocks(cycles):
-    """Groups of each block, by index into the rising take cycles of one reset period.
+@dataclass
+class BlockSchedule:
+    blocks: list = field(default_factory=list)
+    starts: list = field(default_factory=list)
+    holds: list = field(default_factory=list)
+
+
+def schedule_blocks(cycles, waiting=None):
+    """Groups and start cycle of each block, by index into the rising take cycles of one
+    reset period, and the cycles in which a start was held.
 
     The feeder closes the block that it gathers at four groups, or once its oldest group
     has waited GATHER_TIMEOUT cycles while the running block is at most CLOSE_AHEAD
@@ -366,8 +379,15 @@ def form_blocks(cycles):
     cycle from the cycle after the group joined, and a cycle with a line write has no
     read. A closed block starts two cycles after its last read once the running block
     has issued its 32 words. Groups that come while a block is closed wait for the next.
+
+    waiting holds the cycles in which a posted weight word waits in the write buffer.
+    The start is held for one cycle, which leaves the banks free for the word, when a
+    word waits, no group waits outside the block or is taken in that cycle, and the
+    block's oldest group has waited at most HOLD_AGE cycles. The word is written in the
+    held cycle, so it no longer waits in the next, and a start is held at most once.
     """
-    blocks = []
+    waiting = waiting if waiting is not None else ()
+    schedule = BlockSchedule()
     queue = []
     feed_rows = 0
     feed_closed = False
@@ -376,6 +396,7 @@ def form_blocks(cycles):
     read_previous = False
     running = False
     word = 0
+    held = False
     position = 0
     cycle = cycles[0] if cycles else 0
     while position < len(cycles) or queue or running:
@@ -390,14 +411,20 @@ def form_blocks(cycles):
         age = cycle - cycles[queue[0]] if queue else 0
         close_now = (feed_rows != 0 and not feed_closed
                      and (feed_rows == ROWS or (age >= GATHER_TIMEOUT and free_in <= CLOSE_AHEAD)))
-        block_start = feed_closed and read_row == feed_rows and not read_previous and not running
+        start_ready = feed_closed and read_row == feed_rows and not read_previous and not running
+        word_waits = cycle in waiting and not held
+        held = start_ready and word_waits and pending == 0 and not take and age <= HOLD_AGE
+        block_start = start_ready and not held
         join_feed = take and feed_rows not in (0, ROWS) and not feed_closed and not close_now and not block_start
         read_now = read_row < feed_rows and not take
         next_row = read_now and read_tap == TAPS - 1
 
         # record queue and feeding block
+        if held:
+            schedule.holds.append(cycle)
         if block_start:
-            blocks.append(queue[:feed_rows])
+            schedule.blocks.append(queue[:feed_rows])
+            schedule.starts.append(cycle)
             queue = queue[feed_rows:]
         if take:
             queue.append(position)
@@ -430,7 +457,13 @@ def form_blocks(cycles):
             running = word != BLOCK_WORDS - 1
             word += 1
         cycle += 1
-    return blocks
+    return schedule
+
+
+def form_blocks(cycles, waiting=None):
+    """Groups of each block, by index into the rising take cycles of one reset period,
+    with starts held for the weight word that waits in the cycles of waiting."""
+    return schedule_blocks(cycles, waiting).blocks
 
 
 # block model

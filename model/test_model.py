@@ -327,6 +327,146 @@ def test_blocks_wait_for_running_block():
     assert sizes == [3, 3, 3, 3, 4, 3, 3, 3, 4, 3, 3, 3, 4, 1]
 
 
+# block starts held for a weight word
+
+# worst wait from take to block start, with or without holds
+WORST_START_WAIT = 39
+
+# blocks of 1, 2, 3 and 4 groups that each case forms without a waiting word
+CASE_BLOCK_SIZES = {
+    "biased": [3, 1, 1, 126],
+    "corners": [86, 71, 60, 38],
+    "history": [1, 10, 1, 134],
+    "carried": [53, 9, 47, 47],
+}
+
+
+class EveryCycle:
+    def __contains__(self, cycle):
+        return True
+
+
+class WaitingFrom:
+    def __init__(self, first):
+        self.first = first
+
+    def __contains__(self, cycle):
+        return cycle >= self.first
+
+
+def spaced_cycles(spacings, count, first=0):
+    cycles = []
+    for index in range(count):
+        cycles.append(first)
+        first += spacings[index % len(spacings)]
+    return cycles
+
+
+def random_stream(rng):
+    """Take cycles at least GROUP_SPACING apart: even spacings, bursts, fixed patterns or a mix."""
+    kind = rng.randrange(4)
+    count = rng.randint(10, 100)
+    if kind == 0:
+        return spaced_cycles([rng.randint(8, 40) for _ in range(count)], count, rng.randint(0, 50))
+    if kind == 1:
+        cycles = []
+        cycle = rng.randint(0, 50)
+        while len(cycles) < count:
+            spacing = rng.randint(8, 12)
+            for _ in range(rng.randint(1, 8)):
+                cycles.append(cycle)
+                cycle += spacing
+            cycle += rng.randint(0, 60)
+        return cycles
+    if kind == 2:
+        spacings = rng.choice([[16], [32], [11, 11, 10], [8], [9], [10], [12, 8], [8, 8, 8, 30]])
+        return spaced_cycles(spacings, count, rng.randint(0, 50))
+    choices = [8, 8, 9, 10, 16, 20, 27, 28, 29, 30, 31, 32, 33, 38, 39, 40, 60]
+    return spaced_cycles([rng.choice(choices) for _ in range(count)], count, rng.randint(0, 50))
+
+
+def case_take_cycles(name):
+    gaps = []
+    for line in read_lines(CASES_DIRECTORY / f"{name}.in.hex"):
+        if int(line[:8], 16) == 0xFFFF:
+            break
+        gaps.append((int(line[:8], 16), 0))
+    return [cycle for cycle, _, _ in dm.stream_from_gaps(gaps)]
+
+
+def worst_wait(cycles, schedule):
+    return max(start - cycles[group] for start, block in zip(schedule.starts, schedule.blocks) for group in block)
+
+
+def free_cycles(schedule, first, last):
+    """Cycles from first to last in which no block reads the banks."""
+    busy = set()
+    for start in schedule.starts:
+        busy.update(range(start, start + dm.BLOCK_WORDS))
+    return [cycle for cycle in range(first, last + 1) if cycle not in busy]
+
+
+def test_blocks_without_waiting_word_unchanged():
+    for name, sizes in CASE_BLOCK_SIZES.items():
+        cycles = case_take_cycles(name)
+        schedule = dm.schedule_blocks(cycles)
+        assert schedule.holds == []
+        assert dm.form_blocks(cycles) == dm.form_blocks(cycles, waiting=()) == schedule.blocks
+        assert [sum(len(block) == rows for block in schedule.blocks) for rows in (1, 2, 3, 4)] == sizes, name
+        print(f"    {name}: {len(schedule.blocks)} blocks as before")
+
+
+def test_hold_keeps_worst_wait():
+    rng = random.Random(29)
+    worst_plain = worst_held = holds = 0
+    streams = 2000
+    for _ in range(streams):
+        cycles = random_stream(rng)
+        plain = dm.schedule_blocks(cycles)
+        worst_plain = max(worst_plain, worst_wait(cycles, plain))
+        density = rng.random()
+        waiting = {cycle for cycle in range(cycles[0], cycles[-1] + 100) if rng.random() < density}
+        for held in (dm.schedule_blocks(cycles, waiting), dm.schedule_blocks(cycles, EveryCycle())):
+            assert sorted(sum(held.blocks, [])) == list(range(len(cycles)))
+            assert all(hold + 1 in held.starts for hold in held.holds)
+            assert worst_wait(cycles, held) <= WORST_START_WAIT, cycles
+            worst_held = max(worst_held, worst_wait(cycles, held))
+            holds += len(held.holds)
+    print(f"    {streams} streams, {holds} holds, worst wait {worst_plain} cycles without holds "
+          f"and {worst_held} with them")
+    assert worst_plain == worst_held == WORST_START_WAIT
+
+
+def test_hold_frees_a_bank_cycle():
+    # A lone word lands by the next block start in every phase of a steady stream.
+    # Each hold delays every later block by one cycle, and once a group comes
+    # up to the start no block is held again, so words that wait back to back
+    # land in the first few holds and then wait until the stream ends.
+    back_to_back = {(16,): 4, (32,): 4, (11, 11, 10): 2}
+    for spacings, landed in back_to_back.items():
+        cycles = spaced_cycles(spacings, 60)
+        plain = dm.schedule_blocks(cycles)
+        assert free_cycles(plain, plain.starts[0], cycles[-1]) == []
+        worst = 0
+        for first in range(cycles[10], cycles[10] + 64):
+            schedule = dm.schedule_blocks(cycles, WaitingFrom(first))
+            worst = max(worst, free_cycles(schedule, first, first + 100)[0] - first)
+        schedule = dm.schedule_blocks(cycles, EveryCycle())
+        free = free_cycles(schedule, plain.starts[0], cycles[-1])
+        print(f"    spacings {', '.join(map(str, spacings))}: a lone word waits at most {worst} cycles, "
+              f"and of words back to back {len(free)} land while the stream runs, the last in cycle {free[-1]}")
+        assert worst < dm.BLOCK_WORDS
+        assert free == schedule.holds[:landed]
+
+    # At the full rate a group comes in every start cycle, so no start is held
+    # before the stream ends.
+    cycles = spaced_cycles([dm.GROUP_SPACING], 60)
+    schedule = dm.schedule_blocks(cycles, EveryCycle())
+    held = [hold for hold in schedule.holds if hold <= cycles[-1]]
+    print(f"    full rate: {len(held)} holds while the stream runs, the first after it in cycle {schedule.holds[0]}")
+    assert held == [] and schedule.holds[0] > cycles[-1]
+
+
 # carried window entries
 
 # Layer 0 adds 2048 to entries 12 and 13 after reading them, and the output

@@ -110,6 +110,7 @@ module dpd_top
   logic [3:0] block_tag;
   logic block_start;
   logic [5:0] free_in;
+  logic hold_allowed;
   logic bank_read;
   logic bank_used;
   logic [7:0] bank_address;
@@ -121,6 +122,7 @@ module dpd_top
   logic [7:0] post_address;
   logic [63:0] post_data;
   logic buffer_full;
+  logic word_waiting;
   logic [2:0] buffer_set;
 
   logic released_valid;
@@ -206,6 +208,7 @@ module dpd_top
     .block_tag    (block_tag),
     .block_start  (block_start),
     .free_in      (free_in),
+    .hold_allowed (hold_allowed),
     .sets_waiting (sets_waiting)
   );
 
@@ -219,6 +222,10 @@ module dpd_top
     .block_tag    (block_tag),
     .block_start  (block_start),
     .free_in      (free_in),
+    .hold_allowed (hold_allowed),
+    .take         (take),
+    .post_valid   (post_valid),
+    .word_waiting (word_waiting),
     .layer_tables (layer_tables),
     .bank_read    (bank_read),
     .bank_used    (bank_used),
@@ -247,6 +254,7 @@ module dpd_top
     .post_address (post_address),
     .post_data    (post_data),
     .buffer_full  (buffer_full),
+    .word_waiting (word_waiting),
     .buffer_set   (buffer_set),
     .wt_data      (wt_data)
   );

@@ -28,6 +28,7 @@ module feeder
   output logic [3:0]                        block_tag,
   input  logic                              block_start,
   input  logic [5:0]                        free_in,
+  output logic                              hold_allowed,
 
   output logic [SETS-1:0]                   sets_waiting
 );
@@ -36,6 +37,9 @@ module feeder
   // cycles from taking a block, so that a lone group cannot queue blocks
   // behind a running one at rates just below one block per 32 cycles.
   localparam int CLOSE_AHEAD = 4;
+  // A start may be held for a posted word while the block's oldest group
+  // has waited at most this long, one cycle less than the worst wait.
+  localparam int HOLD_AGE = 38;
   localparam int DEPTH = 8;
   localparam int SLOT_BITS = ROWS * TAPS;
 
@@ -94,6 +98,14 @@ module feeder
   assign block_set = feed_set;
   assign block_rows = feed_rows;
   assign block_tag = entry_address[head][3:0];
+
+  // Give the hold conditions for the next cycle. They are used only where a
+  // block is ready and none runs, so no block starts in this cycle, a group
+  // taken now waits outside the closed block, and the head's age rises by one.
+  logic [6:0] age_next;
+
+  assign age_next = age + 7'd1;
+  assign hold_allowed = pending == 4'd0 && !take && age_next <= 7'(HOLD_AGE);
 
   // rows of the next feeding block after a start
   assign next_head = head + feed_rows;

@@ -13,6 +13,10 @@ module sequencer
   input  logic [3:0]                         block_tag,
   output logic                               block_start,
   output logic [5:0]                         free_in,
+  input  logic                               hold_allowed,
+  input  logic                               take,
+  input  logic                               post_valid,
+  input  logic                               word_waiting,
 
   input  logic [SETS-1:0][LAYERS-1:0][20:0]  layer_tables,
 
@@ -117,10 +121,26 @@ module sequencer
   logic [2:0] run_set;
   logic [5:0] run_length;
 
-  assign block_start = block_ready && !running;
+  logic block_hold;
+
+  assign block_start = block_ready && !running && !(block_hold && !take);
   assign free_in = running ? 6'(BLOCK_WORDS) - {1'b0, word} : 6'd0;
 
-  // every word of a block is read, and words past the program go out as zero
+  // Hold a ready block for one cycle while a posted word waits, so that the
+  // word is written in a cycle without bank reads. The flag is set a cycle
+  // ahead, off the block start path. It is exact wherever a block is ready
+  // and none runs, because then no block started in the cycle before. A group
+  // taken in the start cycle cancels the hold, which keeps the full rate free
+  // of holds.
+  always_ff @(posedge clk) begin
+    if (!leaf_rst_n[0]) begin
+      block_hold <= 1'b0;
+    end else begin
+      block_hold <= hold_allowed && (post_valid || (word_waiting && running));
+    end
+  end
+
+  // every word of a started block is read, and words past the program go out as zero
   assign bank_read = block_start || running;
   assign bank_used = block_start ? pending_length != 6'd0 : running && {1'b0, word} < run_length;
   assign bank_address = block_start ? {block_set, 5'd0} : {run_set, word};

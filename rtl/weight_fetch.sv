@@ -15,6 +15,7 @@ module weight_fetch
   input  logic [7:0]                    post_address,
   input  logic [63:0]                   post_data,
   output logic                          buffer_full,
+  output logic                          word_waiting,
   output logic [2:0]                    buffer_set,
 
   output logic [ANTENNAS-1:0][63:0]     wt_data
@@ -41,6 +42,7 @@ module weight_fetch
 
   assign write_now = buffer_waiting && !bank_read;
   assign buffer_full = buffer_waiting || buffer_writing;
+  assign word_waiting = buffer_waiting;
   assign buffer_set = post_address[7:5];
 
   always_ff @(posedge clk) begin

@@ -93,9 +93,16 @@ global_connect
 check_placement -verbose
 stage_check_supplies
 
-# check the result
+# check the result, and route the nets of any violation again
 detailed_route -check_only -output_drc $out/drc.rpt
 lassign [top_count_markers $out/drc.rpt] violations notch_markers
+# Each round frees the nets within a wider reach of the markers, since
+# freeing the two nets of a short alone left it in place.
+for {set round 1} {$violations && $round <= 3} {incr round} {
+  top_reroute_markers $out/drc.rpt $bottom_layer $top_layer $out reroute_$round [expr {2.0 ** $round}]
+  lassign [top_count_markers $out/drc.rpt] violations notch_markers
+}
+if {$violations} { error "eco: $violations rule violations left after rerouting" }
 puts "eco: $violations rule violations, $notch_markers more between notch pins and the notch, [check_wiring] wiring faults"
 extract_parasitics -for_timing
 count_misses

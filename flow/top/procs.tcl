@@ -130,6 +130,63 @@ proc top_count_markers {report} {
   return [list $other $notch]
 }
 
+# nets of the rule violations away from the notch, with their boxes
+proc top_marker_nets {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  set boxes {}
+  foreach {all sources box} [regexp -all -inline {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*) on Layer} $text] {
+    if {[string match *obstruction* $sources]} { continue }
+    lappend boxes [regexp -all -inline -- {-?[0-9]+(?:\.[0-9]+)?} $box]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set name [string map {\\ {}} $name]
+      if {$name ni $nets} { lappend nets $name }
+    }
+  }
+  return [list $nets $boxes]
+}
+
+# route the nets at the last violations again from scratch
+# A repair round can leave a short in a crowded spot that the router's
+# rounds do not clear on the wires that it kept. The nets in violation and
+# every signal net whose wire passes within reach of a marker lose their
+# wires and are routed anew.
+proc top_reroute_markers {report bottom_layer top_layer out name reach} {
+  set block [ord::get_db_block]
+  lassign [top_marker_nets $report] nets boxes
+  set units [$block getDbUnitsPerMicron]
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $units)} }] x_low y_low x_high y_high
+    set margin [expr {round($reach * $units)}]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }
+      set wire [$net getWire]
+      if {$wire eq "NULL"} { continue }
+      set bounds [$wire getBBox]
+      if {[$bounds xMin] > $x_high + $margin || [$bounds xMax] < $x_low - $margin ||
+          [$bounds yMin] > $y_high + $margin || [$bounds yMax] < $y_low - $margin} { continue }
+      set other [$net getName]
+      if {$other ni $nets} { lappend nets $other }
+    }
+  }
+  puts "reroute: [llength $boxes] markers, [llength $nets] nets within $reach um: [lrange $nets 0 9]"
+  if {![llength $nets]} { return 0 }
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "reroute: net $name of $report not found" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $::drt_time_limit -output_drc $out/${name}_drc.rpt -verbose 1
+  detailed_route -check_only -output_drc $report
+  return [llength $nets]
+}
+
 # write what a report command prints into a file
 proc top_write_report {file command} {
   with_output_to_variable text $command

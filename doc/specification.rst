@@ -450,7 +450,7 @@ Hold buffers at the SRAM inputs of the top             4,900            108 (2,5
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``3227825``. Every later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with that reason in ``runs/``. Two changes have been made since:
+The RTL was frozen at commit ``3227825``. Every later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with that reason in ``runs/``. Four changes have been made since:
 
 ===========  =====================================================  ===========================================
 Commit       Change                                                 Reason
@@ -462,6 +462,16 @@ Commit       Change                                                 Reason
 ``6e8cfc7``  the result registers load on their gated clock alone,  the own fanout check of run ``release-3``:
              without a select on the tile's ``rs_valid``            each tile's ``rs_valid`` register drove 67 to
                                                                     75 loads (``runs/release-3.rst``)
+``fe7b39d``  the ring node's reset register, which alone takes the  failing tests: a ring reset asserted just
+             ring synchronizer's output, and the output pin         before an edge repeated the last access
+             registers on the compute tree's root register          (ring unit bench ``+reset_skew``), and a
+             (Resets)                                               compute reset just before a release split a
+                                                                    group (top unit bench ``+output_reset``)
+                                                                    (``runs/rtl-mend-1.rst``)
+``de2fe23``  a block start held for one cycle for a waiting weight  failing test: no posted word landed while
+             word (Block formation)                                 the stream ran at one group every 16 or 32
+                                                                    cycles or at 11, 11, 10 (top unit bench
+                                                                    ``+posted_weight``, ``runs/rtl-mend-1.rst``)
 ===========  =====================================================  ===========================================
 
-The port traces of every bench run on the changed RTL equal those of release 1.1's RTL cycle for cycle (``make trace-compare``). The outlines of release 1.0 (tile 94.554 x 89.100 um, top 463.104 x 356.400 um) were those of the frozen RTL at the freeze. Release 1.1 lays the same RTL out in the smaller outlines above. From the freeze on, CI runs sign-off's coverage check with the design, bench and mutant checks.
+The port traces of every bench run on the RTL of release 1.2 equal those of release 1.1's RTL cycle for cycle (``make trace-compare``). Against release 1.3 the last two changes alter the traces only where they are meant to, as ``runs/rtl-mend-1.rst`` lists. The outlines of release 1.0 (tile 94.554 x 89.100 um, top 463.104 x 356.400 um) were those of the frozen RTL at the freeze. Release 1.1 lays the same RTL out in the smaller outlines above. From the freeze on, CI runs sign-off's coverage check with the design, bench and mutant checks.

@@ -107,7 +107,7 @@ Port traces against a release
 
 A change that must leave the outputs of ``dpd_top`` as they were, such as a new clock gate, is checked with
 ``make trace-compare``. It runs every bench run on the current RTL and on the RTL of ``REFERENCE_COMMIT``
-(release 1.1, ``d7079b3``, by default) with the same bench and seed, four runs at a time. The monitor
+(release 1.3, ``b954870``, by default) with the same bench and seed, four runs at a time. The monitor
 ``tb/trace/dpd_top_trace.sv`` is bound into ``dpd_top`` and records every output port at each ``clk`` edge and
 the ring outputs at each ``ring_clk`` edge, from time zero. Each run must end with its bench verdict and a
 complete trace, and the reference run must pass. The compare fails when the traces of a run differ in any
@@ -115,7 +115,8 @@ cycle, and when a run crashes, times out (300 s, or the bench's watchdog) or lea
 empty. The traces and logs are kept in ``build/trace/compare``.
 
 ``make trace-compare-bad`` runs the same compare on a copy of the current RTL in which ``out_valid[0]`` passes
-through one more register. It succeeds only when the compare reports that traces differ.
+through one more register, against the RTL of the checked-out commit, so that the delay alone can make a
+difference. It succeeds only when the compare reports that traces differ.
 
 Clock gates of the top
 ----------------------

@@ -1,6 +1,6 @@
 # Port traces against a release, and workload activity
 
-REFERENCE_COMMIT ?= d7079b3
+REFERENCE_COMMIT ?= b954870
 TRACE_SIMULATE ?= $(BENCH_RUN)
 TRACE_JOBS ?= 4
 TRACE_MODELS := $(wildcard tb/models/*.sv)
@@ -12,11 +12,12 @@ trace-compare:
 	@echo "== port traces against $(REFERENCE_COMMIT)"
 	@$(TRACE) --reference $(REFERENCE_COMMIT) --out build/trace/compare
 
-# the current RTL with out_valid[0] one cycle late must differ
+# the current RTL with out_valid[0] one cycle late must differ from the
+# committed RTL, so that nothing but the delay makes the difference
 trace-compare-bad:
 	@echo "== port traces with out_valid[0] one cycle late, expected to differ"
 	@mkdir -p build/trace/compare-bad
-	@status=0; $(TRACE) --reference $(REFERENCE_COMMIT) --out build/trace/compare-bad --delay-valid \
+	@status=0; $(TRACE) --reference HEAD --out build/trace/compare-bad --delay-valid \
 	  2>&1 | tee build/trace/compare-bad/log.txt || status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "^trace compare: FAILED, the traces of" build/trace/compare-bad/log.txt \
 	  && ! grep -q "gave no trace" build/trace/compare-bad/log.txt; then \

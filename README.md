@@ -95,7 +95,7 @@ The project needs the tools that its machine provides: the sign-off command `sig
 | `make notes`, `make power-breakdown` | the figures of the Integration notes, and sign-off's power over the stream by part |
 | `make power-record`, `make drop-summary` | sign-off's power by part and unit, the drop of each rail with its peak, the current at each bump and tile strap and the memories' enabled cycles over the stream, beside the whole run where `POWER_WHOLE_TILE` and `POWER_WHOLE_TOP` name its sign-off folders; with `NOTES_RUN` the tables go into the Integration notes |
 | `make bench` | the testbench's eight runs in the simulator |
-| `make trace-compare`, `make trace-compare-bad` | every bench run on the current RTL and on that of `REFERENCE_COMMIT` (release 1.1, `d7079b3`), with the outputs of `dpd_top` compared cycle for cycle, and the same compare with `out_valid[0]` one cycle late |
+| `make trace-compare`, `make trace-compare-bad` | every bench run on the current RTL and on that of `REFERENCE_COMMIT` (release 1.3, `b954870`), with the outputs of `dpd_top` compared cycle for cycle, and the same compare with `out_valid[0]` one cycle late against the checked-out commit |
 | `make gate-check`, `make gate-check-bad` | every bench run with the clock gates of the top's units working and held open, with the state of those units and the outputs of `dpd_top` compared at each `clk` edge, and the same check with the output FIFO gate enabled by `push` alone |
 | `make workload-activity` | the clk cycles in which each memory is enabled and each register group loads during the `workload` run, over the stream and the whole run |
 | `make top-unit`, `make top-unit-reset-bad` | the top unit bench, and its `tables` case on a copy of the RTL whose layer gates miss their reset term |

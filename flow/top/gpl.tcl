@@ -186,10 +186,18 @@ dict for {chain flops} $segments {
     set forward [expr {[distance_to [lindex $flops 0] $source_x $source_y] + [distance_to [lindex $flops end] $port_x $port_y]}]
     set backward [expr {[distance_to [lindex $flops end] $source_x $source_y] + [distance_to [lindex $flops 0] $port_x $port_y]}]
     if {$backward < $forward} { set flops [lreverse $flops] }
-    if {[is_crossing_stage [lindex $flops end] [clock_of [lindex $flops end]]]} {
-      set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
-    }
   }
+
+  # end the chain on a flop that is no synchronizer's first stage
+  # A first stage that feeds scan_out feeds more than its second stage,
+  # which the crossing check refuses. The nearest flop before it that is no
+  # first stage moves to the end.
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $flops $index]
+    if {![is_crossing_stage $flop [clock_of $flop]]} break
+  }
+  if {$index < 0} { stage_fail "scan chain $chain holds first stages of synchronizers alone" }
+  set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 
   # find the net that the segment starts on
   # A net that kept the port's name is renamed, so that no net but the

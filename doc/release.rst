@@ -10,7 +10,39 @@ Release  Commit          Layouts from run       Commit of the run
 1.1      ``d7079b3``     ``release-2``          ``31935af``
 1.2      ``4534794``     ``release-5``          ``965a98d``
 1.3      ``b954870``     ``release-6``          ``b023890``
+1.4      this commit     ``release-8``          ``f8639f6``
 =======  ==============  =====================  =================
+
+Release 1.4
+-----------
+
+Release 1.4 is the commit that adds this section. It carries the layouts of run ``release-8``, one ``make signoff`` from a clean clone of commit ``f8639f6`` with an empty build folder (``runs/release-8.rst``), in which both levels ended SIGNOFF PASS, with the rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. It lays out two mends of the top's RTL (``runs/rtl-mend-1.rst``): the ring node's reset register and the output pins' reset from the compute tree's root register (commit ``fe7b39d``), and a block start held for one cycle for a waiting weight word (commit ``de2fe23``). Sign-off gives the top setup at SS +52.7 ps and hold at FF +14.5 ps, with 2,157 hold cells, and 162.92 mW over the stream, within the goal of 163.57 mW. The tile is that of releases 1.1 to 1.3. Between ``f8639f6`` and the release only documents, records and pictures have changed.
+
+The attempt before it, run ``release-7`` at commit ``158f59e``, failed sign-off's crossing check at the top, because scan chain 4 ended on a synchronizer's first stage (mended in ``f8639f6``).
+
+Hand-off views of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` in a second clean clone of ``f8639f6`` wrote these files to ``build/handoff/`` and printed their sums. Its final DEF files equal those of the run, and its constraints read back within 1 ps at both levels:
+
+.. code-block:: text
+
+    46262e09bb146daa4e7207305f803a8cf5a54c589a812c20ffe9ab71b121d90f  dpd_top.gds
+    f33ad98fdb9553dc020dd9490651795919ce81ffc2b19da86a79483e61ef7625  dpd_top.lef
+    d187456302062a8efd5c4b7613bc12092a68113adab2c0d4de85f6a6d639c7d4  dpd_top_ss.lib
+    e48289d0883b9fc80d6e805e036c36c6408bbb60e1b446f057983f186e854784  dpd_top_ff.lib
+    4c19db340cdaa58e16071e527eda0ab56bc1dc1f6ec33176d64f08cc0821a5c3  dpd_top.v
+    be430c7ebf523c869ae1016d87065a34dcd7220e353156d3c3f11963e41a52d0  dpd_tile.gds
+    3d79e8283c22b73211ab5ea53661f83c21242694280f734b69705ffd65845372  dpd_tile.lef
+    1a946129b58ccb24180c16b3adedccd2593673d794f00c3b79a5c012940089eb  dpd_tile_ss.lib
+    36ba2830d0c2584a7af5c5920eccb195db61ce844a4f0696a3bf1e646d54054b  dpd_tile_ff.lib
+    5a26d4f1158a4ecc0d38916bb8c1b0456826ecd9eaa45f2b5660b0031e632109  dpd_tile.v
+    2e73a8a37ae996034144b82127e00990b80cc03a4f4c1f5d0733e2a04bc345b3  dpd_top.spef
+    2af7762c45de59465a9799f6b8d25facee6ffe4bb5233acf8ad21a7f10bf4ad7  dpd_tile.spef
+    c1596e5164287733e14ce2ec768a4fcc5682dd93508030c369b5f76b53ab9b15  dpd_tile.func.sdc
+    ef4e6a2351a64df9ef8f3fb63d328131afb158299db915a323312bcc3dd3b2b3  dpd_tile.shift.sdc
+    f824404b7eefffae1fd8f3fc06b35f0b49f00f045fc34d6c798a70e67e24a8ba  dpd_top.func.sdc
+    1badbdddb5cdbd9cd8a9be1985f1e5ce84fa2042c4b2e7b7534e8d551570bd4e  dpd_top.shift.sdc
 
 Release 1.3
 -----------

@@ -10,13 +10,13 @@ Release  Commit          Layouts from run       Commit of the run
 1.1      ``d7079b3``     ``release-2``          ``31935af``
 1.2      ``4534794``     ``release-5``          ``965a98d``
 1.3      ``b954870``     ``release-6``          ``b023890``
-1.4      this commit     ``release-8``          ``f8639f6``
+1.4      ``e3e070f``     ``release-8``          ``f8639f6``
 =======  ==============  =====================  =================
 
 Release 1.4
 -----------
 
-Release 1.4 is the commit that adds this section. It carries the layouts of run ``release-8``, one ``make signoff`` from a clean clone of commit ``f8639f6`` with an empty build folder (``runs/release-8.rst``), in which both levels ended SIGNOFF PASS, with the rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. It lays out two mends of the top's RTL (``runs/rtl-mend-1.rst``): the ring node's reset register and the output pins' reset from the compute tree's root register (commit ``fe7b39d``), and a block start held for one cycle for a waiting weight word (commit ``de2fe23``). Sign-off gives the top setup at SS +52.7 ps and hold at FF +14.5 ps, with 2,157 hold cells, and 162.92 mW over the stream, within the goal of 163.57 mW. The tile is that of releases 1.1 to 1.3. Between ``f8639f6`` and the release only documents, records and pictures have changed.
+Release 1.4 is commit ``e3e070f``. It carries the layouts of run ``release-8``, one ``make signoff`` from a clean clone of commit ``f8639f6`` with an empty build folder (``runs/release-8.rst``), in which both levels ended SIGNOFF PASS, with the rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. It lays out two mends of the top's RTL (``runs/rtl-mend-1.rst``): the ring node's reset register and the output pins' reset from the compute tree's root register (commit ``fe7b39d``), and a block start held for one cycle for a waiting weight word (commit ``de2fe23``). Sign-off gives the top setup at SS +52.7 ps and hold at FF +14.5 ps, with 2,157 hold cells, and 162.92 mW over the stream, within the goal of 163.57 mW. The tile is that of releases 1.1 to 1.3. Between ``f8639f6`` and the release only documents, records and pictures have changed.
 
 The attempt before it, run ``release-7`` at commit ``158f59e``, failed sign-off's crossing check at the top, because scan chain 4 ended on a synchronizer's first stage (mended in ``f8639f6``).
 

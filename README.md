@@ -16,9 +16,9 @@ Each release is named by its commit. To rebuild one, check out its commit in a c
 | 1.1 | `d7079b3` | `release-2` | `31935af` |
 | 1.2 | `4534794` | `release-5` | `965a98d` |
 | 1.3 | `b954870` | `release-6` | `b023890` |
-| 1.4 | this commit | `release-8` | `f8639f6` |
+| 1.4 | `e3e070f` | `release-8` | `f8639f6` |
 
-All five releases are signed off, and release 1.4 is the latest. It was made by run `release-8`, one `make signoff RECORD=1` from a clean clone of commit `f8639f6` with an empty build folder (`runs/release-8.rst`). It lays out two mends of the top's RTL (`runs/rtl-mend-1.rst`): the ring node's reset register and the output pins' reset from the compute tree's root, so that a reset asserted between edges reaches every register at one edge, and a block start held for one cycle for a waiting weight word, so that a posted word lands while the stream runs at one group every 16 or 32 cycles. Both levels ended SIGNOFF PASS and every own check passed. Sign-off gives the top setup at SS +52.7 ps and hold at FF +14.5 ps, with 2,157 hold cells, and 162.92 mW over the stream. The tile is that of releases 1.1 to 1.3. Three rows of the project's own targets stay in `signoff/pending` (What is closed and what is open). Run `release-8` followed run `release-7` at commit `158f59e`, which failed sign-off's crossing check at the top because scan chain 4 ended on a synchronizer's first stage; commit `f8639f6` mends the stitch. Release 1.3 was made by run `release-6` from commit `b023890` (`runs/release-6.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0 use its commit `b476944`, release 1.1 its commit `d7079b3`, release 1.2 its commit `4534794`, release 1.3 its commit `b954870` and release 1.4 the commit that adds it to this table.
+All five releases are signed off, and release 1.4 is the latest. It was made by run `release-8`, one `make signoff RECORD=1` from a clean clone of commit `f8639f6` with an empty build folder (`runs/release-8.rst`). It lays out two mends of the top's RTL (`runs/rtl-mend-1.rst`): the ring node's reset register and the output pins' reset from the compute tree's root, so that a reset asserted between edges reaches every register at one edge, and a block start held for one cycle for a waiting weight word, so that a posted word lands while the stream runs at one group every 16 or 32 cycles. Both levels ended SIGNOFF PASS and every own check passed. Sign-off gives the top setup at SS +52.7 ps and hold at FF +14.5 ps, with 2,157 hold cells, and 162.92 mW over the stream. The tile is that of releases 1.1 to 1.3. Three rows of the project's own targets stay in `signoff/pending` (What is closed and what is open). Run `release-8` followed run `release-7` at commit `158f59e`, which failed sign-off's crossing check at the top because scan chain 4 ended on a synchronizer's first stage; commit `f8639f6` mends the stitch. Release 1.3 was made by run `release-6` from commit `b023890` (`runs/release-6.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0 use its commit `b476944`, release 1.1 its commit `d7079b3`, release 1.2 its commit `4534794`, release 1.3 its commit `b954870` and release 1.4 its commit `e3e070f`.
 
 ## Targets and results
 

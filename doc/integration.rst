@@ -27,7 +27,7 @@ Constraints              ``dpd_top.func.sdc``,                 one file a level 
 
 The kit has one set of RC extraction rules, so the extraction of each level is the same at SS and at FF, and one SPEF file a level serves both corners. ``make handoff`` fails if the final extractions of the two corners differ.
 
-The constraints in ``constraints/`` count the port budgets from the mean clock arrival at the registers through a helper of the sign-off installation. The hand-off constraints are written from the final layout with those budgets resolved to numbers, so they need nothing but a timer. ``dpd_top.*.sdc`` constrains the flat macro, the top's netlist over both tile netlists and all the parasitics, and counts its budgets from the mean over every register, the tiles' included (about 4 ps later than the mean over the top's own registers). ``make handoff`` reads each file back in a fresh timing session with the hand-off netlists, Liberty and SPEF, and fails on an unconstrained endpoint, on a constraint that matches no object, or on a worst setup at SS or hold at FF that differs from the project's constraints by more than 1 ps. ``make handoff-bad`` shows that readback failing on a constraint that names a missing register and on one with 20 ps more uncertainty.
+The constraints in ``constraints/`` count the port budgets from the mean clock arrival at the registers through a helper of the sign-off installation. The hand-off constraints are written from the final layout with those budgets resolved to numbers, so they need nothing but a timer. ``dpd_top.*.sdc`` constrains the flat macro, the top's netlist over both tile netlists and all the parasitics, and counts its budgets from the mean over every register, the tiles' included (about 4 ps earlier than the mean over the top's own registers in release 1.4). ``make handoff`` reads each file back in a fresh timing session with the hand-off netlists, Liberty and SPEF, and fails on an unconstrained endpoint, on a constraint that matches no object, or on a worst setup at SS or hold at FF that differs from the project's constraints by more than 1 ps. ``make handoff-bad`` shows that readback failing on a constraint that names a missing register and on one with 20 ps more uncertainty.
 
 Each timing model covers the functional mode alone, with ``scan_en`` held low. ``dpd_top_ss.lib`` holds the setup checks and slow clock-to-output delays at SS, and ``dpd_top_ff.lib`` the hold checks and fast delays at FF. Each is written in a session that loads its corner alone, from constraints without input drivers, and its delay arcs carry the macro's 5% on-chip variation, so you should not derate the macro instance again. Every data port is timed against ``clk`` or ``ring_clk`` at the macro's pins. To apply the port budgets below, add the mean clock arrival at the macro's registers to each input delay and subtract it from each output delay. The models hold no arc between the two clocks, because every crossing lies inside the macro, in the handshake of the ring node. No port path passes through an SRAM. The paths through the SRAMs stay inside the macro and rest on the typical-only fakeram views, derated by 10%, so their figures, and the models' minimum period, are estimates (see SRAM timing views in the Specification). ``make timing-model-check`` times the macro through each model under the budgets below and compares every port group with flat timing of the final layout, and fails where a model is more than 3 ps kinder.
 

@@ -36,7 +36,7 @@ The clock-slew check passed in all twelve parts, the tile's six (worst 53.1 ps a
 
 CI (``.ci/run``) passed on a clean clone of ``f8639f6`` with an empty HOME in 928 s, seven parts.
 
-The tile is that of releases 1.1 to 1.3: its final DEF has the MD5 sum ``df6153df…``. The top's final DEF (``a06c6652…``) equals that of the hand-off clone below. The picture in ``doc/`` was drawn from it.
+The tile is that of releases 1.1 to 1.3: its final DEF has the MD5 sum ``df6153df…``. The top's final DEF (``a06c6652…``) equals that of the hand-off clone below. The picture in ``doc/`` was drawn from it. At commit ``8cf1fd8``, which differs from the run's commit only in documents and records, ``make final-tile final-top`` in the run's build folder found every stage's content stamp equal to the run's and rebuilt nothing.
 
 The run before it
 -----------------

@@ -223,7 +223,6 @@ module dpd_top
     .block_start  (block_start),
     .free_in      (free_in),
     .hold_allowed (hold_allowed),
-    .take         (take),
     .post_valid   (post_valid),
     .word_waiting (word_waiting),
     .layer_tables (layer_tables),

@@ -38,7 +38,7 @@ module feeder
   // behind a running one at rates just below one block per 32 cycles.
   localparam int CLOSE_AHEAD = 4;
   // A start may be held for a posted word while the block's oldest group
-  // has waited at most this long, one cycle less than the worst wait.
+  // has waited at most this long.
   localparam int HOLD_AGE = 38;
   localparam int DEPTH = 8;
   localparam int SLOT_BITS = ROWS * TAPS;
@@ -100,12 +100,13 @@ module feeder
   assign block_tag = entry_address[head][3:0];
 
   // Give the hold conditions for the next cycle. They are used only where a
-  // block is ready and none runs, so no block starts in this cycle, a group
-  // taken now waits outside the closed block, and the head's age rises by one.
+  // block is ready and none runs, so no block starts in this cycle, the
+  // closed block keeps its rows and the head's age rises by one. A block of
+  // four groups is never held, which keeps the full rate free of holds.
   logic [6:0] age_next;
 
   assign age_next = age + 7'd1;
-  assign hold_allowed = pending == 4'd0 && !take && age_next <= 7'(HOLD_AGE);
+  assign hold_allowed = feed_rows != 3'd4 && age_next <= 7'(HOLD_AGE);
 
   // rows of the next feeding block after a start
   assign next_head = head + feed_rows;

@@ -14,7 +14,6 @@ module sequencer
   output logic                               block_start,
   output logic [5:0]                         free_in,
   input  logic                               hold_allowed,
-  input  logic                               take,
   input  logic                               post_valid,
   input  logic                               word_waiting,
 
@@ -123,15 +122,14 @@ module sequencer
 
   logic block_hold;
 
-  assign block_start = block_ready && !running && !(block_hold && !take);
+  assign block_start = block_ready && !running && !block_hold;
   assign free_in = running ? 6'(BLOCK_WORDS) - {1'b0, word} : 6'd0;
 
   // Hold a ready block for one cycle while a posted word waits, so that the
   // word is written in a cycle without bank reads. The flag is set a cycle
   // ahead, off the block start path. It is exact wherever a block is ready
   // and none runs, because then no block started in the cycle before. A group
-  // taken in the start cycle cancels the hold, which keeps the full rate free
-  // of holds.
+  // taken in the held cycle waits and joins the next block.
   always_ff @(posedge clk) begin
     if (!leaf_rst_n[0]) begin
       block_hold <= 1'b0;

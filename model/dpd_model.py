@@ -27,9 +27,8 @@ RESET_RELEASE = 6
 GATHER_TIMEOUT = 27
 CLOSE_AHEAD = 4
 
-# A block start is held for a waiting weight word only while the block's
-# oldest group has waited at most this long, one cycle less than the worst
-# wait of a block without a hold.
+# The start of a block of fewer than four groups is held for a waiting weight
+# word only while the block's oldest group has waited at most this long.
 HOLD_AGE = 38
 
 # arithmetic
@@ -367,11 +366,38 @@ class BlockSchedule:
     blocks: list = field(default_factory=list)
     starts: list = field(default_factory=list)
     holds: list = field(default_factory=list)
+    landed: list = field(default_factory=list)
 
 
-def schedule_blocks(cycles, waiting=None):
-    """Groups and start cycle of each block, by index into the rising take cycles of one
-    reset period, and the cycles in which a start was held.
+@dataclass(frozen=True)
+class FeederState:
+    """State of the feeder and the sequencer at the start of a cycle. ages holds, oldest
+    first, how many cycles ago each group that has not yet started was taken."""
+    ages: tuple = ()
+    feed_rows: int = 0
+    feed_closed: bool = False
+    read_row: int = 0
+    read_tap: int = 0
+    read_previous: bool = False
+    running: bool = False
+    word: int = 0
+    held: bool = False
+
+    def idle(self):
+        return not self.ages and not self.running and not self.read_previous
+
+
+@dataclass(frozen=True)
+class FeederCycle:
+    started: int
+    held: bool
+    bank_read: bool
+
+
+def feeder_step(state, take, word_waits):
+    """One cycle of block formation: the state of the next cycle, and the number of groups
+    of the block that starts in this cycle (0 if none), whether a start was held and
+    whether the banks are read.
 
     The feeder closes the block that it gathers at four groups, or once its oldest group
     has waited GATHER_TIMEOUT cycles while the running block is at most CLOSE_AHEAD
@@ -380,90 +406,136 @@ def schedule_blocks(cycles, waiting=None):
     read. A closed block starts two cycles after its last read once the running block
     has issued its 32 words. Groups that come while a block is closed wait for the next.
 
-    waiting holds the cycles in which a posted weight word waits in the write buffer.
-    The start is held for one cycle, which leaves the banks free for the word, when a
-    word waits, no group waits outside the block or is taken in that cycle, and the
-    block's oldest group has waited at most HOLD_AGE cycles. The word is written in the
-    held cycle, so it no longer waits in the next, and a start is held at most once.
+    word_waits says that a posted weight word waits in the write buffer in this cycle.
+    The start of a block of fewer than ROWS groups is then held for one cycle, which
+    leaves the banks free for the word, when the block's oldest group has waited at most
+    HOLD_AGE cycles. A group taken in the held cycle waits and joins the next block. A
+    start is not held twice in a row, since the word is written in the held cycle.
+    """
+    ages = state.ages
+    feed_rows = state.feed_rows
+    running = state.running
+    word = state.word
+    pending = len(ages) - feed_rows
+    free_in = BLOCK_WORDS - word if running else 0
+    age = ages[0] if ages else 0
+    close_now = (feed_rows != 0 and not state.feed_closed
+                 and (feed_rows == ROWS or (age >= GATHER_TIMEOUT and free_in <= CLOSE_AHEAD)))
+    start_ready = (state.feed_closed and state.read_row == feed_rows and not state.read_previous
+                   and not running)
+    held = (start_ready and word_waits and not state.held and feed_rows != ROWS
+            and age <= HOLD_AGE)
+    block_start = start_ready and not held
+    join_feed = (take and feed_rows not in (0, ROWS) and not state.feed_closed and not close_now
+                 and not block_start)
+    read_now = state.read_row < feed_rows and not take
+    next_row = read_now and state.read_tap == TAPS - 1
+    bank_read = block_start or running
+
+    # record queue and feeding block
+    started = feed_rows if block_start else 0
+    ages = ages[started:] + ((0,) if take else ())
+    feed_closed = state.feed_closed
+    if block_start:
+        rows_after = pending + int(take)
+        feed_rows = min(rows_after, ROWS)
+        feed_closed = rows_after >= ROWS
+    elif feed_rows == 0:
+        feed_rows = int(take)
+        feed_closed = False
+    else:
+        feed_rows += int(join_feed)
+        feed_closed = feed_closed or close_now
+
+    # tap line reads
+    read_row = state.read_row
+    read_tap = state.read_tap
+    if block_start:
+        read_row = 0
+        read_tap = 0
+    elif read_now:
+        read_row += int(next_row)
+        read_tap = 0 if next_row else read_tap + 1
+
+    # sequencer
+    if block_start:
+        running = True
+        word = 1
+    elif running:
+        running = word != BLOCK_WORDS - 1
+        word += 1
+    else:
+        word = 0
+
+    following = FeederState(tuple(a + 1 for a in ages), feed_rows, feed_closed, read_row, read_tap,
+                            read_now, running, word, held)
+    return following, FeederCycle(started, held, bank_read)
+
+
+def schedule_blocks(cycles, waiting=None, posts=None):
+    """Groups and start cycle of each block, by index into the rising take cycles of one
+    reset period, the cycles in which a start was held (feeder_step), and the cycle in
+    which each posted word lands.
+
+    waiting holds the cycles in which a posted weight word waits in the write buffer,
+    whatever the blocks do. posts holds the rising cycles in which weight words are
+    posted instead: each waits from the cycle of its post to the first cycle from then on
+    in which the banks are not read, and is written in that cycle. The cycle of a post is
+    the first cycle in which its word waits, two cycles after the cycle in which the
+    register file answers the ring's request. The design answers busy a post whose cycle
+    falls while an earlier word waits or within three cycles after it lands, and the
+    model raises ModelScopeError for such a post.
     """
     waiting = waiting if waiting is not None else ()
+    posts = list(posts) if posts is not None else []
+    if posts != sorted(posts):
+        raise ValueError("posts must be in rising cycles")
     schedule = BlockSchedule()
+    state = FeederState()
     queue = []
-    feed_rows = 0
-    feed_closed = False
-    read_row = 0
-    read_tap = 0
-    read_previous = False
-    running = False
-    word = 0
-    held = False
     position = 0
-    cycle = cycles[0] if cycles else 0
-    while position < len(cycles) or queue or running:
+    post_index = 0
+    word_posted = None
+    cycle = min(cycles[:1] + posts[:1], default=0)
+    while position < len(cycles) or queue or state.running or post_index < len(posts):
 
-        # nothing to do until the next group
-        if not queue and not running and not read_previous:
-            cycle = cycles[position]
+        # nothing to do until the next group or post
+        if state.idle() and word_posted is None:
+            following = [c for c in (cycles[position] if position < len(cycles) else None,
+                                     posts[post_index] if post_index < len(posts) else None)
+                         if c is not None]
+            cycle = max(cycle, min(following))
         take = position < len(cycles) and cycles[position] == cycle
+        if post_index < len(posts) and posts[post_index] <= cycle:
+            if word_posted is not None or (schedule.landed and posts[post_index] <= schedule.landed[-1] + 3):
+                raise ModelScopeError(f"weight post in cycle {posts[post_index]} while an earlier word "
+                                      f"waits or is written; the design answers it busy")
+            word_posted = posts[post_index]
+            post_index += 1
+        word_waits = word_posted is not None or cycle in waiting
 
-        pending = len(queue) - feed_rows
-        free_in = BLOCK_WORDS - word if running else 0
-        age = cycle - cycles[queue[0]] if queue else 0
-        close_now = (feed_rows != 0 and not feed_closed
-                     and (feed_rows == ROWS or (age >= GATHER_TIMEOUT and free_in <= CLOSE_AHEAD)))
-        start_ready = feed_closed and read_row == feed_rows and not read_previous and not running
-        word_waits = cycle in waiting and not held
-        held = start_ready and word_waits and pending == 0 and not take and age <= HOLD_AGE
-        block_start = start_ready and not held
-        join_feed = take and feed_rows not in (0, ROWS) and not feed_closed and not close_now and not block_start
-        read_now = read_row < feed_rows and not take
-        next_row = read_now and read_tap == TAPS - 1
-
-        # record queue and feeding block
-        if held:
+        state, step = feeder_step(state, take, word_waits)
+        if step.held:
             schedule.holds.append(cycle)
-        if block_start:
-            schedule.blocks.append(queue[:feed_rows])
+        if step.started:
+            schedule.blocks.append(queue[:step.started])
             schedule.starts.append(cycle)
-            queue = queue[feed_rows:]
+            queue = queue[step.started:]
         if take:
             queue.append(position)
             position += 1
-        if block_start:
-            rows_after = pending + int(take)
-            feed_rows = min(rows_after, ROWS)
-            feed_closed = rows_after >= ROWS
-        elif feed_rows == 0:
-            feed_rows = int(take)
-            feed_closed = False
-        else:
-            feed_rows += int(join_feed)
-            feed_closed = feed_closed or close_now
-
-        # tap line reads
-        read_previous = read_now
-        if block_start:
-            read_row = 0
-            read_tap = 0
-        elif read_now:
-            read_row += int(next_row)
-            read_tap = 0 if next_row else read_tap + 1
-
-        # sequencer
-        if block_start:
-            running = True
-            word = 1
-        elif running:
-            running = word != BLOCK_WORDS - 1
-            word += 1
+        if word_posted is not None and not step.bank_read:
+            schedule.landed.append(cycle)
+            word_posted = None
         cycle += 1
     return schedule
 
 
-def form_blocks(cycles, waiting=None):
+def form_blocks(cycles, waiting=None, posts=None):
     """Groups of each block, by index into the rising take cycles of one reset period,
-    with starts held for the weight word that waits in the cycles of waiting."""
-    return schedule_blocks(cycles, waiting).blocks
+    with starts held for the weight words that wait in the cycles of waiting or from the
+    cycles of posts."""
+    return schedule_blocks(cycles, waiting, posts).blocks
 
 
 # block model
@@ -634,9 +706,10 @@ class DpdModel:
                     outputs[row][antenna] = result
         return outputs
 
-    def finish_period(self, takes, in_flight):
-        """Form the blocks of one reset period and compute its outputs in block order."""
-        blocks = form_blocks([cycle for cycle, _, _ in takes])
+    def finish_period(self, takes, posts, in_flight):
+        """Form the blocks of one reset period, with the starts held for its posted weight
+        words, and compute its outputs in block order."""
+        blocks = form_blocks([cycle for cycle, _, _ in takes], posts=posts)
         self.clear_rows()
         for block in blocks:
             groups = [takes[index][1] for index in block]
@@ -649,7 +722,8 @@ class DpdModel:
 
     def run(self, stream, resets=(), writes=()):
         """stream: (cycle, valid_mask, data) with rising cycles; resets: (assert_cycle,
-        release_edge); writes: (cycle, address, data) configuration writes."""
+        release_edge); writes: (cycle, address, data) configuration writes. A WEIGHT_HIGH
+        write that is answered ok posts its word in its cycle (schedule_blocks)."""
         events = []
         for cycle, valid, data in stream:
             events.append((cycle, 2, (valid, data)))
@@ -662,14 +736,16 @@ class DpdModel:
         result = RunResult()
         in_flight = []
         takes = []
+        posts = []
         blocked_until = None
         last_taken = None
         for cycle, kind, payload in events:
 
             # reset: lose groups still in the pipeline
             if kind == 0:
-                self.finish_period(takes, in_flight)
+                self.finish_period(takes, posts, in_flight)
                 takes = []
+                posts = []
                 kept = []
                 for output in in_flight:
                     if output.cycle > cycle:
@@ -690,7 +766,10 @@ class DpdModel:
                 address, data = payload
                 if address == CONTROL and last_taken is not None and cycle - last_taken < SWITCH_QUIET:
                     raise ModelScopeError(f"set switch at cycle {cycle}, {cycle - last_taken} cycles after a group")
-                result.write_status.append((cycle, address, self.registers.write(address, data, cycle)))
+                status = self.registers.write(address, data, cycle)
+                result.write_status.append((cycle, address, status))
+                if address == WEIGHT_HIGH and status == STATUS_OK:
+                    posts.append(cycle)
                 self.images = {}
                 continue
 
@@ -714,7 +793,7 @@ class DpdModel:
             result.taken.append((cycle, group))
             takes.append((cycle, group, self.set_image(registers.control)))
 
-        self.finish_period(takes, in_flight)
+        self.finish_period(takes, posts, in_flight)
         result.outputs.extend(in_flight)
         result.outputs.sort(key=lambda output: output.cycle)
         return result

@@ -329,8 +329,9 @@ def test_blocks_wait_for_running_block():
 
 # block starts held for a weight word
 
-# worst wait from take to block start, with or without holds
+# worst wait from take to block start, without holds and with them
 WORST_START_WAIT = 39
+WORST_HELD_START_WAIT = 40
 
 # blocks of 1, 2, 3 and 4 groups that each case forms without a waiting word
 CASE_BLOCK_SIZES = {
@@ -412,8 +413,119 @@ def test_blocks_without_waiting_word_unchanged():
         schedule = dm.schedule_blocks(cycles)
         assert schedule.holds == []
         assert dm.form_blocks(cycles) == dm.form_blocks(cycles, waiting=()) == schedule.blocks
+        assert dm.form_blocks(cycles, posts=[]) == schedule.blocks
         assert [sum(len(block) == rows for block in schedule.blocks) for rows in (1, 2, 3, 4)] == sizes, name
         print(f"    {name}: {len(schedule.blocks)} blocks as before")
+
+
+def feeder_search(step=None):
+    """Every state of block formation that legal input reaches from reset, with a weight
+    word waiting or not in each cycle, found breadth first through step (dm.feeder_step).
+    Returns the worst wait from take to start without holds and with them, and for the
+    runs of cycles in which a word waits and the banks are read in every cycle: whether
+    such a run can go on for ever through the start of a block of fewer than four groups,
+    and how many such starts one run can hold at most."""
+    step = step or dm.feeder_step
+    ready = dm.GROUP_SPACING
+    start = (dm.FeederState(), ready)
+    worst = {False: 0, True: 0}
+    edges = {}
+    for holds in (False, True):
+        seen = {start}
+        frontier = [start]
+        while frontier:
+            following_frontier = []
+            for state, since in frontier:
+                for take in (False, True):
+                    if take and since < ready:
+                        continue
+                    for word_waits in ((False, True) if holds else (False,)):
+                        following, cycle = step(state, take, word_waits)
+                        if cycle.started:
+                            worst[holds] = max(worst[holds], state.ages[0])
+                        target = (following, 1 if take else min(since + 1, ready))
+                        if holds and word_waits and cycle.bank_read:
+                            small = 0 < cycle.started < dm.ROWS
+                            edges.setdefault((state, since), []).append((target, small))
+                        if target not in seen:
+                            seen.add(target)
+                            following_frontier.append(target)
+            frontier = following_frontier
+        states = len(seen)
+
+    # Runs in which the banks stay busy while a word waits follow the recorded edges.
+    # Strongly connected parts (iterative Tarjan) hold the runs that can go on for ever.
+    index = {}
+    low = {}
+    part = {}
+    stack = []
+    on_stack = set()
+    counter = 0
+    parts = 0
+    for root in edges:
+        if root in index:
+            continue
+        work = [(root, iter(edges.get(root, ())))]
+        index[root] = low[root] = counter
+        counter += 1
+        stack.append(root)
+        on_stack.add(root)
+        while work:
+            node, children = work[-1]
+            advanced = False
+            for target, _ in children:
+                if target not in index:
+                    index[target] = low[target] = counter
+                    counter += 1
+                    stack.append(target)
+                    on_stack.add(target)
+                    work.append((target, iter(edges.get(target, ()))))
+                    advanced = True
+                    break
+                if target in on_stack:
+                    low[node] = min(low[node], index[target])
+            if advanced:
+                continue
+            work.pop()
+            if work:
+                low[work[-1][0]] = min(low[work[-1][0]], low[node])
+            if low[node] == index[node]:
+                while True:
+                    member = stack.pop()
+                    on_stack.discard(member)
+                    part[member] = parts
+                    if member == node:
+                        break
+                parts += 1
+    endless_small = any(small and part.get(target) == part[node]
+                        for node, targets in edges.items() for target, small in targets)
+
+    # Tarjan numbers the parts so that edges run from higher to lower numbers.
+    most = [0] * parts
+    by_part = {}
+    for node, targets in edges.items():
+        by_part.setdefault(part[node], []).append(targets)
+    for number in range(parts):
+        for targets in by_part.get(number, ()):
+            for target, small in targets:
+                if target in part and part[target] != number:
+                    most[number] = max(most[number], most[part[target]] + int(small))
+                elif small:
+                    most[number] = max(most[number], 1)
+    return worst[False], worst[True], endless_small, max(most, default=0), states
+
+
+def test_worst_wait_over_every_legal_input():
+    # Exhaustive over legal input: groups at least GROUP_SPACING cycles apart in any
+    # pattern, and a word waiting or not in each cycle.
+    plain, held, endless_small, most_small, states = feeder_search()
+    endless = ("also through such starts" if endless_small
+               else "only while blocks of four groups run back to back")
+    print(f"    {states} states: worst wait {plain} cycles without holds and {held} with them; "
+          f"while a word waits, the banks stay busy through at most {most_small} start(s) of a block "
+          f"of fewer than four groups outside endless runs, and for ever {endless}")
+    assert (plain, held) == (WORST_START_WAIT, WORST_HELD_START_WAIT)
+    assert not endless_small and most_small == 1
 
 
 def test_hold_keeps_worst_wait():
@@ -429,42 +541,85 @@ def test_hold_keeps_worst_wait():
         for held in (dm.schedule_blocks(cycles, waiting), dm.schedule_blocks(cycles, EveryCycle())):
             assert sorted(sum(held.blocks, [])) == list(range(len(cycles)))
             assert all(hold + 1 in held.starts for hold in held.holds)
-            assert worst_wait(cycles, held) <= WORST_START_WAIT, cycles
+            assert all(len(block) < dm.ROWS for start, block in zip(held.starts, held.blocks)
+                       if start - 1 in held.holds)
+            assert worst_wait(cycles, held) <= WORST_HELD_START_WAIT, cycles
             worst_held = max(worst_held, worst_wait(cycles, held))
             holds += len(held.holds)
     print(f"    {streams} streams, {holds} holds, worst wait {worst_plain} cycles without holds "
           f"and {worst_held} with them")
-    assert worst_plain == worst_held == WORST_START_WAIT
+    assert worst_plain == WORST_START_WAIT and worst_held == WORST_HELD_START_WAIT
+
+
+# steady rates without a free bank cycle, each after first gaps that set its phase
+STEADY_PHASES = {
+    (16,): [[], [12], [27], [28, 14], [29, 28], [27, 13]],
+    (32,): [[], [14, 14], [27], [27, 31], [18, 11, 28], [29, 27]],
+    (11, 11, 10): [[], [17], [27], [28, 19], [30, 27], [28, 28]],
+}
+
+
+def phased_cycles(first_gaps, spacings, count):
+    cycles = [0]
+    for gap in first_gaps:
+        cycles.append(cycles[-1] + gap)
+    return cycles + spaced_cycles(spacings, count, cycles[-1] + spacings[0])[:count - len(cycles)]
 
 
 def test_hold_frees_a_bank_cycle():
-    # A lone word lands by the next block start in every phase of a steady stream.
-    # Each hold delays every later block by one cycle, and once a group comes
-    # up to the start no block is held again, so words that wait back to back
-    # land in the first few holds and then wait until the stream ends.
-    back_to_back = {(16,): 4, (32,): 4, (11, 11, 10): 2}
-    for spacings, landed in back_to_back.items():
-        cycles = spaced_cycles(spacings, 60)
-        plain = dm.schedule_blocks(cycles)
-        assert free_cycles(plain, plain.starts[0], cycles[-1]) == []
+    # At these rates blocks run back to back. A lone word lands within a block at every
+    # phase, and words posted back to back keep landing while the stream runs.
+    for spacings, phases in STEADY_PHASES.items():
         worst = 0
-        for first in range(cycles[10], cycles[10] + 64):
-            schedule = dm.schedule_blocks(cycles, WaitingFrom(first))
-            worst = max(worst, free_cycles(schedule, first, first + 100)[0] - first)
-        schedule = dm.schedule_blocks(cycles, EveryCycle())
-        free = free_cycles(schedule, plain.starts[0], cycles[-1])
-        print(f"    spacings {', '.join(map(str, spacings))}: a lone word waits at most {worst} cycles, "
-              f"and of words back to back {len(free)} land while the stream runs, the last in cycle {free[-1]}")
+        fewest = None
+        for first_gaps in phases:
+            cycles = phased_cycles(first_gaps, spacings, 120)
+            plain = dm.schedule_blocks(cycles)
+            assert free_cycles(plain, plain.starts[2], cycles[-1]) == []
+            for first in range(cycles[20], cycles[20] + 64):
+                schedule = dm.schedule_blocks(cycles, WaitingFrom(first))
+                worst = max(worst, free_cycles(schedule, first, first + 400)[0] - first)
+            schedule = dm.schedule_blocks(cycles, EveryCycle())
+            free = free_cycles(schedule, cycles[10], cycles[-1])
+            gaps = max(later - earlier for earlier, later in zip(free, free[1:]))
+            fewest = len(free) if fewest is None else min(fewest, len(free))
+            assert gaps <= 2 * dm.BLOCK_WORDS + 1, (spacings, first_gaps, gaps)
+            assert worst_wait(cycles, schedule) <= WORST_HELD_START_WAIT
+        print(f"    spacings {', '.join(map(str, spacings))}: at {len(phases)} phases a lone word waits "
+              f"at most {worst} cycles, and of words back to back at least {fewest} land while "
+              f"{len(cycles) - 10} groups come")
         assert worst < dm.BLOCK_WORDS
-        assert free == schedule.holds[:landed]
 
-    # At the full rate a group comes in every start cycle, so no start is held
-    # before the stream ends.
+    # At the full rate every block holds four groups, so no start is held before the
+    # stream ends.
     cycles = spaced_cycles([dm.GROUP_SPACING], 60)
     schedule = dm.schedule_blocks(cycles, EveryCycle())
-    held = [hold for hold in schedule.holds if hold <= cycles[-1]]
-    print(f"    full rate: {len(held)} holds while the stream runs, the first after it in cycle {schedule.holds[0]}")
-    assert held == [] and schedule.holds[0] > cycles[-1]
+    print(f"    full rate: {len(schedule.holds)} holds, the first free bank cycle "
+          f"{free_cycles(schedule, schedule.starts[0], cycles[-1] + 100)[0] - cycles[-1]} cycles after the last group")
+    assert schedule.holds == []
+
+
+def test_posts_hold_starts_and_land():
+    # A post waits from its cycle until the first cycle without bank reads.
+    cycles = spaced_cycles([16], 40)
+    schedule = dm.schedule_blocks(cycles, posts=[300])
+    plain = dm.schedule_blocks(cycles)
+    assert free_cycles(plain, plain.starts[0], cycles[-1]) == []
+    assert len(schedule.holds) == 1 and schedule.landed == schedule.holds
+    assert 300 <= schedule.landed[0] < 300 + dm.BLOCK_WORDS
+    later = [start for start in plain.starts if start >= schedule.holds[0]][0]
+    assert schedule.starts[:plain.starts.index(later) + 1] == [
+        start + int(start == later) for start in plain.starts if start <= later]
+
+    # a post in an idle stretch lands at once, and one while a word waits is refused
+    assert dm.schedule_blocks(cycles, posts=[1000]).landed == [1000]
+    for second in (301, schedule.landed[0] + 3):
+        try:
+            dm.schedule_blocks(cycles, posts=[300, second])
+        except dm.ModelScopeError:
+            continue
+        raise AssertionError(f"a post in cycle {second} was accepted")
+    assert len(dm.schedule_blocks(cycles, posts=[300, schedule.landed[0] + 4]).landed) == 2
 
 
 # carried window entries
@@ -496,6 +651,25 @@ def test_hidden_entries_carry_from_block_to_block():
     # every row counts its own blocks, rows without a group too
     outputs, _ = counting_outputs([0, 8, 16, 24, 300, 600, 608, 616, 624])
     assert outputs == [(0, 0)] * 4 + [(2048, 2048)] + [(4096, 4096)] * 4
+
+
+def test_weight_post_moves_block_boundaries():
+    # Each block adds 2048 to entries 12 and 13 of every row, so an output counts the
+    # blocks before its own. A post to set 2 holds a start, and a later block gathers
+    # three groups.
+    cycles = phased_cycles([27, 13], [16], 30)
+    registers = configured_registers(1, [COUNTING_WORDS] * dm.ANTENNAS, COUNTING_LAYERS)
+    stream = [(cycle, ALL_VALID, 0) for cycle in cycles]
+    writes = [(90, dm.WEIGHT_ADDR, 2 << 5), (95, dm.WEIGHT_LOW, 0), (100, dm.WEIGHT_HIGH, 0)]
+    result = dm.DpdModel(registers).run(stream, writes=writes)
+    assert [status for _, _, status in result.write_status] == [dm.STATUS_OK] * 3
+    found = [dm.unpack_group(output.data)[0][0] for output in result.outputs]
+    for posts in ([100], []):
+        blocks = dm.form_blocks(cycles, posts=posts)
+        counted = [2048 * index for index, block in enumerate(blocks) for _ in block]
+        assert (found == counted) == bool(posts), posts
+    print(f"    block sizes {[len(block) for block in blocks]} without the post and "
+          f"{[len(block) for block in dm.form_blocks(cycles, posts=[100])]} with it")
 
 
 def test_compute_reset_clears_hidden_entries():

@@ -497,7 +497,7 @@ def schedule_blocks(cycles, waiting=None, posts=None):
     post_index = 0
     word_posted = None
     cycle = min(cycles[:1] + posts[:1], default=0)
-    while position < len(cycles) or queue or state.running or post_index < len(posts):
+    while position < len(cycles) or queue or state.running or post_index < len(posts) or word_posted is not None:
 
         # nothing to do until the next group or post
         if state.idle() and word_posted is None:

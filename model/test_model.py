@@ -611,8 +611,10 @@ def test_posts_hold_starts_and_land():
     assert schedule.starts[:plain.starts.index(later) + 1] == [
         start + int(start == later) for start in plain.starts if start <= later]
 
-    # a post in an idle stretch lands at once, and one while a word waits is refused
+    # a post in an idle stretch lands at once, one in the last block when it ends, and
+    # one while a word waits is refused
     assert dm.schedule_blocks(cycles, posts=[1000]).landed == [1000]
+    assert dm.schedule_blocks(cycles, posts=[plain.starts[-1] + 1]).landed == [plain.starts[-1] + dm.BLOCK_WORDS]
     for second in (301, schedule.landed[0] + 3):
         try:
             dm.schedule_blocks(cycles, posts=[300, second])

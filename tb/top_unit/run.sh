@@ -110,13 +110,17 @@ for seed in 1 2 3; do
   run "tables_seed$seed" +tables +verilator+rand+reset+2 +verilator+seed+"$seed"
 done
 
-# Compute resets just before releases, and posted words in a steady stream.
-# These report every error rather than stop at the first, so that each reset
-# and each rate shows in the log.
+# Compute resets just before releases, and posted words and sets in steady
+# streams. These report every error rather than stop at the first, so that
+# each reset, rate and phase shows in the log.
 for seed in 1 2 3; do
   run "output_reset_seed$seed" +output_reset +verilator+rand+reset+2 +verilator+seed+"$seed" \
     +verilator+error+limit+100
   run "posted_weight_seed$seed" +posted_weight +verilator+rand+reset+2 +verilator+seed+"$seed" \
+    +verilator+error+limit+100
+  run "posted_phases_seed$seed" +posted_phases +verilator+rand+reset+2 +verilator+seed+"$seed" \
+    +verilator+error+limit+100
+  run "posted_set_seed$seed" +posted_set +verilator+rand+reset+2 +verilator+seed+"$seed" \
     +verilator+error+limit+100
 done
 

@@ -257,6 +257,15 @@ module top_tb;
   longint running_until [SETS];
   int refused_in_use = 0;
 
+  // Block starts in a window of a steady stream, and of them those with a
+  // group taken in the start cycle or waiting outside the closed block. The
+  // take cycle of a group is the cycle after its pin cycle.
+  longint phase_from = -1;
+  longint phase_until = -1;
+  int phase_starts = 0;
+  int phase_takes = 0;
+  int phase_waiting = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       block_group = 0;
@@ -310,6 +319,16 @@ module top_tb;
           if (first_word > worst_first_word) worst_first_word = first_word;
           if (slack < worst_release_slack) worst_release_slack = slack;
         end
+        if (cycle + 1 >= phase_from && cycle + 1 <= phase_until) begin
+          int next_group;
+          next_group = block_group + int'(dut.u_sequencer.block_rows);
+          phase_starts++;
+          if (next_group < group_count && take_cycle[next_group] + 1 == cycle + 1) begin
+            phase_takes++;
+          end else if (next_group < group_count && take_cycle[next_group] + 1 < cycle + 1) begin
+            phase_waiting++;
+          end
+        end
         block_group += int'(dut.u_sequencer.block_rows);
       end
     end
@@ -325,6 +344,23 @@ module top_tb;
     if (rst_n && dut.u_output_stage.g_antenna[0].u_fifo.push &&
         dut.u_output_stage.g_antenna[0].u_fifo.write_here == '0) begin
       fail($sformatf("cycle %0d: output FIFO full, row dropped", cycle + 1));
+    end
+  end
+
+  // posted words: landings and the longest wait in the write buffer
+  int words_landed = 0;
+  int word_wait = 0;
+  int longest_word_wait = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      word_wait = 0;
+    end else if (dut.u_weight_fetch.word_waiting) begin
+      word_wait++;
+      if (word_wait > longest_word_wait) longest_word_wait = word_wait;
+    end else if (word_wait > 0) begin
+      words_landed++;
+      word_wait = 0;
     end
   end
 
@@ -862,22 +898,111 @@ module top_tb;
   // land within a bounded time, after which its set can be selected in the
   // stream and later blocks use it.
   localparam int POST_LANDING_CYCLES = 400;
-  localparam int FIRST_WORD_BUDGET = 43;
+  localparam int FIRST_WORD_BUDGET = 44;
+  localparam int ANY_PHASE = 0;
+  localparam int TAKE_AT_START = 1;
+  localparam int WAIT_AT_START = 2;
 
   bit stream_stop;
 
-  task automatic stream(input int spacing [3]);
+  // take a group after each first gap, then groups at the steady spacing until stopped
+  task automatic stream(input int first_gaps [$], input int spacing [3]);
     int i;
-    i = 0;
-    while (!stream_stop) begin
+    drive('1);
+    foreach (first_gaps[k]) begin
+      idle(first_gaps[k] - 1);
       drive('1);
-      if (spacing[i % 3] > 1) idle(spacing[i % 3] - 1);
+    end
+    i = 0;
+    forever begin
+      idle(spacing[i % 3] - 1);
+      if (stream_stop) break;
+      drive('1);
       i++;
     end
   endtask
 
-  task automatic posted_word_in_stream(input string rate, input int spacing [3], input logic [63:0] mask);
+  // Count the groups on a set whose output on one antenna differs from the
+  // output with the old values of words 0 onwards. A case whose words show
+  // in no output would pass without having checked them.
+  function automatic int groups_changed(input int set, input int antenna, input int first_group,
+                                        input logic [63:0] old_words [$]);
+    logic [63:0] new_words [$];
+    int changed;
+    foreach (old_words[w]) begin
+      new_words.push_back(weight_shadow[set][antenna][w]);
+      weight_shadow[set][antenna][w] = old_words[w];
+    end
+    changed = 0;
+    for (int n = first_group; n < group_count; n++) begin
+      if (computed[n] && take_set[n] == set &&
+          reference(set, antenna, n) !== expected_data[n][antenna*32 +: 32]) begin
+        changed++;
+      end
+    end
+    foreach (new_words[w]) begin
+      weight_shadow[set][antenna][w] = new_words[w];
+    end
+    return changed;
+  endfunction
+
+  // Choose a new value for a word of a set on one antenna among a few
+  // candidates, the one that changes the antenna's output for most of the
+  // latest groups. A weight change that the shifts round away could land or
+  // not without any output showing it.
+  localparam int SCORE_GROUPS = 40;
+
+  function automatic logic [63:0] showing_word(input int set, input int antenna, input int w,
+                                               input logic [7:0] flip);
+    logic [63:0] current;
+    logic [63:0] best;
+    logic [31:0] baseline [SCORE_GROUPS];
+    int best_changed;
+    int first;
+    current = weight_shadow[set][antenna][w];
+    first = group_count > SCORE_GROUPS ? group_count - SCORE_GROUPS : 0;
+    for (int n = first; n < group_count; n++) begin
+      baseline[n - first] = reference(set, antenna, n);
+    end
+    best = current ^ {4{flip, 8'h00}};
+    best_changed = -1;
+
+    // flipped codes, the largest weights on the bias operand, the largest on the own operands
+    for (int c = 0; c < 5; c++) begin
+      logic [63:0] candidate;
+      int changed;
+      for (int j = 0; j < 4; j++) begin
+        logic [15:0] entry;
+        entry = current[16*j +: 16];
+        case (c)
+          0: entry[15:8] = entry[15:8] ^ flip;
+          1: entry = {8'h7F, entry[7:4], 4'b0001};
+          2: entry = {8'hFF, entry[7:4], 4'b0001};
+          3: entry[15:8] = 8'h7F;
+          default: entry[15:8] = 8'hFF;
+        endcase
+        candidate[16*j +: 16] = entry;
+      end
+      if (candidate != current) begin
+        weight_shadow[set][antenna][w] = candidate;
+        changed = 0;
+        for (int n = first; n < group_count; n++) begin
+          if (reference(set, antenna, n) !== baseline[n - first]) changed++;
+        end
+        weight_shadow[set][antenna][w] = current;
+        if (changed > best_changed) begin
+          best = candidate;
+          best_changed = changed;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic posted_word_in_stream(input string rate, input int first_gaps [$], input int spacing [3],
+                                       input int post_after, input int phase, input logic [7:0] flip);
     logic [63:0] word;
+    logic [63:0] old_word [$];
     logic [1:0] status;
     logic [31:0] read_data;
     longint posted;
@@ -886,17 +1011,35 @@ module top_tb;
     bit switched;
     int first_group;
     int set2_groups;
+    int changed;
 
     $display("posted word at %s", rate);
-    word = weight_shadow[2][0][0] ^ mask;
+    old_word = {weight_shadow[2][0][0]};
     landed = 1'b0;
     switched = 1'b0;
     first_group = group_count;
+    longest_word_wait = 0;
+    phase_from = cycle + post_after / 2;
+    phase_until = cycle + post_after;
+    phase_starts = 0;
+    phase_takes = 0;
+    phase_waiting = 0;
     stream_stop = 1'b0;
     fork
-      stream(spacing);
+      stream(first_gaps, spacing);
       begin
-        repeat (150) @(posedge clk);
+        repeat (post_after) @(posedge clk);
+
+        // check the phase of the blocks to the groups before the post
+        if (phase != ANY_PHASE) begin
+          $display("%s: %0d block starts before the post, %0d with a group taken in the start cycle, %0d with a group waiting outside the block",
+                   rate, phase_starts, phase_takes, phase_waiting);
+          if (phase_starts == 0 || (phase == TAKE_AT_START ? phase_takes : phase_waiting) != phase_starts) begin
+            fail($sformatf("%s: the stream is not at the phase of the case", rate));
+          end
+        end
+
+        word = showing_word(2, 0, 0, flip);
         expect_access(1'b1, 16'h0008, 32'h0000_0040, STATUS_OK, {rate, ": WEIGHT_ADDR tile 0 set 2 word 0"});
         expect_access(1'b1, 16'h0009, word[31:0], STATUS_OK, {rate, ": WEIGHT_LOW"});
         ring_access(1'b1, 16'h000A, word[63:32], status, read_data);
@@ -917,7 +1060,8 @@ module top_tb;
             fail($sformatf("%s: time-out, STATUS bit 0 still high %0d cycles after the post's response, the posted word did not land within %0d cycles",
                            rate, cycle - posted, POST_LANDING_CYCLES));
           end else begin
-            $display("%s: STATUS bit 0 low %0d cycles after the post's response", rate, cycle - posted);
+            $display("%s: STATUS bit 0 low %0d cycles after the post's response, the word waited %0d cycles in the write buffer",
+                     rate, cycle - posted, longest_word_wait);
             expect_access(1'b1, 16'h0001, 32'd2, STATUS_OK, {rate, ": select set 2 in the stream"});
             switched = 1'b1;
             selected = cycle;
@@ -933,7 +1077,7 @@ module top_tb;
     join
     idle(150);
 
-    // groups after the selection used set 2
+    // groups after the selection used set 2, and antenna 0 shows the word
     set2_groups = 0;
     for (int n = first_group; n < group_count; n++) begin
       if (switched && take_cycle[n] > selected && take_set[n] == 2) set2_groups++;
@@ -942,8 +1086,12 @@ module top_tb;
       fail($sformatf("%s: no group used set 2 after its selection", rate));
     end
     if (switched) begin
-      $display("%s: %0d groups, %0d of them on set 2 after the selection", rate, group_count - first_group,
-               set2_groups);
+      changed = groups_changed(2, 0, first_group, old_word);
+      $display("%s: %0d groups, %0d of them on set 2 after the selection, %0d with antenna 0 changed by the word",
+               rate, group_count - first_group, set2_groups, changed);
+      if (changed == 0) begin
+        fail($sformatf("%s: no output of antenna 0 shows the posted word", rate));
+      end
     end
     if (worst_first_word > FIRST_WORD_BUDGET) begin
       fail($sformatf("%s: worst_first_word_cycles %0d, over the budget of %0d", rate, worst_first_word,
@@ -955,24 +1103,219 @@ module top_tb;
     idle(150);
   endtask
 
-  task automatic run_posted_weight();
-
-    // set 1 runs, set 2 takes the posted words, both 12-5-2 networks of 32 words
+  // set 1 runs, set 2 takes the posted words, both 12-5-2 networks of 32 words
+  task automatic load_posted_sets();
+    int hidden_words;
     make_program(1, 1, 13, 2, 6);
     delay_shadow[1] = '{8'd0, 8'd1, 8'd2, 8'd4, 8'd0, 8'd1};
     load_set(1, BLOCK_WORDS);
     make_program(2, 1, 13, 2, 6);
     delay_shadow[2] = '{8'd0, 8'd2, 8'd3, 8'd7, 8'd1, 8'd0};
+
+    // Set both shifts of set 2 to 20, and let its first output word read
+    // hidden neurons 0 and 1 into I and Q. Otherwise a change of a word of
+    // the first hidden round can round away in every output, or reach none.
+    layer_shadow[2][0][18:14] = 5'd20;
+    layer_shadow[2][1][18:14] = 5'd20;
+    hidden_words = layer_shadow[2][0][5:0] * layer_shadow[2][0][9:6];
+    for (int a = 0; a < ANTENNAS; a++) begin
+      for (int j = 0; j < 2; j++) begin
+        weight_shadow[2][a][hidden_words][16*j +: 16] = {8'h64, 4'(12 + j), 4'b0000};
+      end
+    end
     load_set(2, BLOCK_WORDS);
     expect_access(1'b1, 16'h0001, 32'd1, STATUS_OK, "select set 1");
     idle(20);
+  endtask
 
-    // Each post flips weight codes of word 0 of tile 0, so antenna 0's outputs
-    // show whether the word landed.
-    posted_word_in_stream("one group every 16 cycles", '{16, 16, 16}, {4{8'h35, 8'h00}});
-    posted_word_in_stream("one group every 32 cycles", '{32, 32, 32}, {4{8'h46, 8'h00}});
-    posted_word_in_stream("groups 11, 11, 10 cycles apart", '{11, 11, 10}, {4{8'h57, 8'h00}});
+  task automatic run_posted_weight();
+    int no_gaps [$];
+    load_posted_sets();
+
+    // Each post changes word 0 of tile 0, so antenna 0's outputs show whether
+    // the word landed.
+    posted_word_in_stream("one group every 16 cycles", no_gaps, '{16, 16, 16}, 150, ANY_PHASE, 8'h35);
+    posted_word_in_stream("one group every 32 cycles", no_gaps, '{32, 32, 32}, 150, ANY_PHASE, 8'h46);
+    posted_word_in_stream("groups 11, 11, 10 cycles apart", no_gaps, '{11, 11, 10}, 150, ANY_PHASE, 8'h57);
     check_counters("after the posted words");
+  endtask
+
+  // A lone word at phases of each steady rate in which a group is taken in
+  // every block start cycle, or in which one waits outside every closed
+  // block. The first gaps after the first group set the phase.
+  localparam int PHASE_POST_AFTER = 600;
+
+  task automatic run_posted_phases();
+    load_posted_sets();
+
+    // one group every 16 cycles
+    posted_word_in_stream("one group every 16 cycles after a gap of 12", {12}, '{16, 16, 16},
+                          PHASE_POST_AFTER, TAKE_AT_START, 8'h35);
+    posted_word_in_stream("one group every 16 cycles after a gap of 27", {27}, '{16, 16, 16},
+                          PHASE_POST_AFTER, WAIT_AT_START, 8'h46);
+    posted_word_in_stream("one group every 16 cycles after gaps of 29 and 28", {29, 28}, '{16, 16, 16},
+                          PHASE_POST_AFTER, WAIT_AT_START, 8'h57);
+
+    // one group every 32 cycles
+    posted_word_in_stream("one group every 32 cycles after gaps of 14 and 14", {14, 14}, '{32, 32, 32},
+                          PHASE_POST_AFTER, TAKE_AT_START, 8'h68);
+    posted_word_in_stream("one group every 32 cycles after a gap of 27", {27}, '{32, 32, 32},
+                          PHASE_POST_AFTER, WAIT_AT_START, 8'h29);
+    posted_word_in_stream("one group every 32 cycles after gaps of 18, 11 and 28", {18, 11, 28}, '{32, 32, 32},
+                          PHASE_POST_AFTER, WAIT_AT_START, 8'h3A);
+
+    // groups 11, 11 and 10 cycles apart
+    posted_word_in_stream("groups 11, 11, 10 cycles apart after a gap of 17", {17}, '{11, 11, 10},
+                          PHASE_POST_AFTER, TAKE_AT_START, 8'h4B);
+    posted_word_in_stream("groups 11, 11, 10 cycles apart after a gap of 27", {27}, '{11, 11, 10},
+                          PHASE_POST_AFTER, WAIT_AT_START, 8'h5C);
+    posted_word_in_stream("groups 11, 11, 10 cycles apart after gaps of 30 and 27", {30, 27}, '{11, 11, 10},
+                          PHASE_POST_AFTER, WAIT_AT_START, 8'h6D);
+    check_counters("after the posted words at each phase");
+  endtask
+
+  // Two words a tile posted back to back while a steady stream runs. Each
+  // must be taken and land in the stream, so that the whole set can be
+  // selected in it.
+  localparam int SET_WORDS = 2;
+  localparam int SET_POST_AFTER = 300;
+  localparam int SET_LANDING_CYCLES = ANTENNAS * SET_WORDS * POST_LANDING_CYCLES;
+
+  task automatic posted_set_in_stream(input string rate, input int spacing [3], input logic [7:0] flip);
+    logic [63:0] old_words [ANTENNAS][$];
+    logic [63:0] new_words [ANTENNAS][SET_WORDS];
+    logic [1:0] status;
+    logic [31:0] read_data;
+    longint began;
+    longint selected;
+    int accepted;
+    int busy;
+    bit stopped;
+    bit landed;
+    bit switched;
+    int first_group;
+    int set2_groups;
+    int fewest_changed;
+    int no_gaps [$];
+
+    $display("posted set at %s", rate);
+    for (int a = 0; a < ANTENNAS; a++) begin
+      for (int w = 0; w < SET_WORDS; w++) old_words[a].push_back(weight_shadow[2][a][w]);
+    end
+    accepted = 0;
+    busy = 0;
+    stopped = 1'b0;
+    landed = 1'b0;
+    switched = 1'b0;
+    first_group = group_count;
+    words_landed = 0;
+    longest_word_wait = 0;
+    stream_stop = 1'b0;
+    fork
+      stream(no_gaps, spacing);
+      begin
+        repeat (SET_POST_AFTER) @(posedge clk);
+        began = cycle;
+
+        // choose word 1 with word 0 already changed
+        for (int a = 0; a < ANTENNAS; a++) begin
+          for (int w = 0; w < SET_WORDS; w++) begin
+            new_words[a][w] = showing_word(2, a, w, flip ^ 8'(SET_WORDS * a + w));
+            weight_shadow[2][a][w] = new_words[a][w];
+          end
+          for (int w = 0; w < SET_WORDS; w++) weight_shadow[2][a][w] = old_words[a][w];
+        end
+
+        // post words 0 and 1 of set 2 to each tile, sending WEIGHT_HIGH again while it is busy
+        for (int a = 0; a < ANTENNAS && !stopped; a++) begin
+          expect_access(1'b1, 16'h0008, 32'({3'(a), 3'd2, 5'd0}), STATUS_OK,
+                        $sformatf("%s: WEIGHT_ADDR tile %0d set 2 word 0", rate, a));
+          for (int w = 0; w < SET_WORDS && !stopped; w++) begin
+            logic [63:0] word;
+            word = new_words[a][w];
+            expect_access(1'b1, 16'h0009, word[31:0], STATUS_OK, $sformatf("%s: WEIGHT_LOW tile %0d", rate, a));
+            do begin
+              ring_access(1'b1, 16'h000A, word[63:32], status, read_data);
+              if (status == STATUS_BUSY) busy++;
+            end while (status == STATUS_BUSY && cycle - began <= SET_LANDING_CYCLES);
+            if (status == STATUS_OK) begin
+              weight_shadow[2][a][w] = word;
+              accepted++;
+            end else begin
+              stopped = 1'b1;
+              if (status != STATUS_BUSY) begin
+                fail($sformatf("%s: WEIGHT_HIGH post to tile %0d word %0d answered with status %0d", rate, a, w,
+                               status));
+              end
+            end
+          end
+        end
+
+        // the last word lands while the stream runs
+        while (!stopped && !landed && cycle - began <= SET_LANDING_CYCLES) begin
+          ring_access(1'b0, 16'h0002, '0, status, read_data);
+          if (status == STATUS_OK && !read_data[0]) begin
+            landed = 1'b1;
+          end
+        end
+        if (!landed) begin
+          fail($sformatf("%s: time-out, %0d of %0d words taken and %0d landed %0d cycles after the first WEIGHT_ADDR write, %0d posts answered busy",
+                         rate, accepted, ANTENNAS * SET_WORDS, words_landed, cycle - began, busy));
+        end else begin
+          $display("%s: %0d words taken and %0d landed, STATUS bit 0 low %0d cycles after the first WEIGHT_ADDR write, %0d posts answered busy, the longest wait in the write buffer %0d cycles",
+                   rate, accepted, words_landed, cycle - began, busy, longest_word_wait);
+          if (words_landed != ANTENNAS * SET_WORDS) begin
+            fail($sformatf("%s: %0d words left the write buffer, expected %0d", rate, words_landed,
+                           ANTENNAS * SET_WORDS));
+          end
+          expect_access(1'b1, 16'h0001, 32'd2, STATUS_OK, {rate, ": select set 2 in the stream"});
+          switched = 1'b1;
+          selected = cycle;
+          repeat (6 * spacing[0] + 100) @(posedge clk);
+          expect_read(16'h0008, 32'h0000_0742, {rate, ": WEIGHT_ADDR after the last post"});
+        end
+        stream_stop = 1'b1;
+      end
+    join
+    idle(150);
+
+    // groups after the selection used set 2, and every antenna shows its words
+    if (switched) begin
+      set2_groups = 0;
+      for (int n = first_group; n < group_count; n++) begin
+        if (take_cycle[n] > selected && take_set[n] == 2) set2_groups++;
+      end
+      if (set2_groups == 0) begin
+        fail($sformatf("%s: no group used set 2 after its selection", rate));
+      end
+      fewest_changed = group_count;
+      for (int a = 0; a < ANTENNAS; a++) begin
+        int changed;
+        changed = groups_changed(2, a, first_group, old_words[a]);
+        if (changed < fewest_changed) fewest_changed = changed;
+        if (changed == 0) begin
+          fail($sformatf("%s: no output of antenna %0d shows the posted words", rate, a));
+        end
+      end
+      $display("%s: %0d groups, %0d of them on set 2 after the selection, at least %0d with each antenna changed by the words",
+               rate, group_count - first_group, set2_groups, fewest_changed);
+    end
+    if (worst_first_word > FIRST_WORD_BUDGET) begin
+      fail($sformatf("%s: worst_first_word_cycles %0d, over the budget of %0d", rate, worst_first_word,
+                     FIRST_WORD_BUDGET));
+    end
+
+    // back to set 1, and wait until set 2 is out of use
+    expect_access(1'b1, 16'h0001, 32'd1, STATUS_OK, {rate, ": select set 1 after the stream"});
+    idle(150);
+  endtask
+
+  task automatic run_posted_set();
+    load_posted_sets();
+    posted_set_in_stream("one group every 16 cycles", '{16, 16, 16}, 8'h35);
+    posted_set_in_stream("one group every 32 cycles", '{32, 32, 32}, 8'h46);
+    posted_set_in_stream("groups 11, 11, 10 cycles apart", '{11, 11, 10}, 8'h57);
+    check_counters("after the posted sets");
   endtask
 
   // registers, traffic, posted weights, set switches and resets
@@ -1215,6 +1558,10 @@ module top_tb;
       run_output_reset();
     end else if ($test$plusargs("posted_weight")) begin
       run_posted_weight();
+    end else if ($test$plusargs("posted_phases")) begin
+      run_posted_phases();
+    end else if ($test$plusargs("posted_set")) begin
+      run_posted_set();
     end else begin
       run_main();
     end

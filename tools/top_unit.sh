@@ -33,6 +33,8 @@ run main_random --seed 3 --two-state=random:3 --two-state-module dpd_top
 run tables_4state --seed 4 +tables
 run output_reset_4state --seed 5 +output_reset
 run posted_weight_4state --seed 6 +posted_weight
+run posted_phases_4state --seed 7 +posted_phases
+run posted_set_4state --seed 8 +posted_set
 
 echo "poppy: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

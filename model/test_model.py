@@ -560,10 +560,11 @@ STEADY_PHASES = {
 
 
 def phased_cycles(first_gaps, spacings, count):
+    gaps = list(first_gaps) + [spacings[index % len(spacings)] for index in range(count)]
     cycles = [0]
-    for gap in first_gaps:
+    for gap in gaps[:count - 1]:
         cycles.append(cycles[-1] + gap)
-    return cycles + spaced_cycles(spacings, count, cycles[-1] + spacings[0])[:count - len(cycles)]
+    return cycles
 
 
 def test_hold_frees_a_bank_cycle():

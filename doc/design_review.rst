@@ -25,12 +25,12 @@ Before design work started, the plan was reviewed against the requirements by wo
    * - R3
      - At the full rate every bank cycle is a read, so a weight write never completed, and the single crossing slot held status reads and capture readout behind it.
      - medium
-     - Weight writes are posted into a one-word buffer, answered at once and written between blocks. Where blocks run back to back below the full rate, a waiting word holds a block start for one cycle (Block formation). A post to a full buffer is answered busy, and other requests go on.
-     - ``workload`` (posts answered busy during the full-rate stream while ``STATUS`` reads go through, words land once it stops), ``linerate`` (every post answered ok), the top unit bench's ``posted_weight`` case (a word lands at one group every 16 and 32 cycles and at 11, 11, 10)
+     - Weight writes are posted into a one-word buffer, answered at once and written between blocks. Where blocks of fewer than four groups run back to back below the full rate, a waiting word holds a block start for one cycle (Block formation), so every word lands and a whole set loads while such a stream runs. A post to a full buffer is answered busy, and other requests go on.
+     - ``workload`` (posts answered busy during the full-rate stream while ``STATUS`` reads go through, words land once it stops), ``linerate`` (every post answered ok), the top unit bench's ``posted_weight``, ``posted_phases`` and ``posted_set`` cases (a lone word lands at one group every 16 and 32 cycles and at 11, 11, 10, at phases with a group taken in every start cycle and with a group waiting outside every block, and a set of two words a tile loads at each rate), the model's search of every state of the rule
    * - R4
      - Blocks started only when the tiles were free. With 7 cycles from the newest line to the first word, a block took 39 cycles (109 MSps), and at the line rate the latency passed 96 by the fifth block.
      - medium
-     - The feeder gathers during the running block, and blocks run back to back. The worst wait, measured at 41 cycles, is in the latency budget.
+     - The feeder gathers during the running block, and blocks run back to back. The worst wait, 42 cycles from line write to first word with the holds for weight words, is in the latency budget.
      - ``workload`` (``FIGURE throughput_msps`` over 320 outputs), ``linerate`` (about 1,100 groups, each at 94 cycles)
    * - R5
      - The input history was not cleared. After reset a tap with delay 200 read lines that were never written, so the first 200 outputs differed from the model.

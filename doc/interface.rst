@@ -65,7 +65,7 @@ A tap with delay d reads sample n-d of its antenna. It reads zero when n-d is ne
 
 Entries 12 to 15 hold hidden-layer results, and the staging copy at the start of a block leaves them as they are. A compute reset clears them to zero in every row of every tile, and a ring reset does not touch them. Each entry then keeps the last value written into it until the next write, from one block to the next and whatever set each block uses. A term that reads one of them before the block's own write is visible (see Read-after-write distance) therefore gets the value that the latest earlier block wrote into that entry of the same row, or zero when no block has written it since the reset. At the tile ports, ``rst_n`` low at two or more rising edges clears them (see Tile reset). With one low edge, a write-back that lands at edge k+2 keeps its result.
 
-A block runs its program in all four rows of every tile, also in rows that hold no group. Such a row computes on the features of the last group that it held since the reset, or on zeros if it held none, and its hidden-layer results are written into its own entries 12 to 15 as in any other row. Only its output is dropped. The first group of a block takes row 0 and the others follow in order, so you predict such a read from the block boundaries that Block formation in the specification gives.
+A block runs its program in all four rows of every tile, also in rows that hold no group. Such a row computes on the features of the last group that it held since the reset, or on zeros if it held none, and its hidden-layer results are written into its own entries 12 to 15 as in any other row. Only its output is dropped. The first group of a block takes row 0 and the others follow in order, so you predict such a read from the block boundaries that Block formation in the specification gives. A weight word posted while a stream runs can hold a block start, and the held start can move the boundaries of the blocks that follow it in the stream. Such a read, and the set of a block whose groups come near a ``CONTROL`` write, then follow the moved boundaries. The reference model forms its blocks with the holds of the weight posts that it is given.
 
 Weight entries
 ~~~~~~~~~~~~~~
@@ -169,7 +169,7 @@ Set s is in use while it is selected in ``CONTROL`` and while a block that copie
 Weight writes
 ~~~~~~~~~~~~~
 
-To load a weight word, you write ``WEIGHT_ADDR``, then ``WEIGHT_LOW``, then ``WEIGHT_HIGH``. The write to ``WEIGHT_HIGH`` posts the 64-bit word into a one-word write buffer and is answered ok at once. The word is written into bank ``tile`` at address 32 x set + word in the first cycle in which that bank is not read for a block. A successful post adds one to the word field (31 wraps to 0, and set and tile are kept). A post that finds the buffer full is answered busy and has no effect. A posted word is in the bank before the buffer accepts the next word.
+To load a weight word, you write ``WEIGHT_ADDR``, then ``WEIGHT_LOW``, then ``WEIGHT_HIGH``. The write to ``WEIGHT_HIGH`` posts the 64-bit word into a one-word write buffer and is answered ok at once. The word is written into bank ``tile`` at address 32 x set + word in the first cycle in which that bank is not read for a block. Below the full rate such a cycle comes within a bounded time, because a waiting word can hold the start of a block of fewer than four groups for one cycle (Throughput in the specification). A successful post adds one to the word field (31 wraps to 0, and set and tile are kept). A post that finds the buffer full is answered busy and has no effect. A posted word is in the bank before the buffer accepts the next word.
 
 Set selection
 ~~~~~~~~~~~~~

@@ -85,11 +85,11 @@ The gathering time runs from the line write of the newest group to the first wor
 
 In the reference model's terms the rule reads as follows. Cycles count from the cycles in which groups are taken. The six line reads of a group take one cycle each, from the cycle after it joins a block, in the order in which the groups joined, and none is made in a cycle in which a group is taken. The block being gathered closes in cycle c when it holds four groups, or when its first group was taken in cycle c-27 or earlier and no block started in cycles c-27 to c. A group taken in the cycle in which the block closes, or while it is closed, waits. Up to four waiting groups join the next block in the cycle in which the closed block starts, and so does a group taken in that cycle. A closed block starts in the first cycle after the one in which it closed that is two or more cycles after its last line read and 32 or more cycles after the block before it started.
 
-One exception serves the weight writes (Throughput). When a word waits in the write buffer in the cycle in which a block would start, no other group waits, and the block's oldest group was taken 38 cycles earlier or less, the start is held for one cycle. The bank is free in that cycle, and the word is written. A group taken in the held cycle waits and joins the next block when the held block starts.
+One exception serves the weight writes (Throughput). When a word waits in the write buffer in the cycle in which a block of fewer than four groups would start, and the block's oldest group was taken 38 cycles earlier or less, the start is held for one cycle. The bank is free in that cycle, and the word is written. The block starts in the next cycle with the same groups. Groups that wait outside it, and a group taken in the held cycle, join the next block when the held block starts. A block of four groups is never held, so the full rate runs without holds.
 
 The timeout lets a lone group, or the end of a burst, run without waiting for more samples. The second condition is needed because a block cannot start before the running block ends. Closing it earlier gains nothing and shuts out groups that could still have joined. Take groups every 10 cycles, which is a legal rate. With the timeout alone, each block would close with three groups (at cycles 0, 10 and 20) every 30 cycles, while each block runs for 32. Every block would then start 2 cycles later, relative to its groups, than the one before, and the wait would grow without bound until the fixed latency is broken. With the second condition a block stays open until the running block is within 4 cycles of its end. The first four blocks then close with three groups, and after them every fourth block closes with four (3, 3, 3, 3, 4, 3, 3, 3, 4, and so on), which is 13 groups in every 130 cycles. Blocks start 32 cycles apart, except that a block of four starts 34 cycles after the block before it, because it waits for the line reads of its fourth group.
 
-The worst wait belongs to a group that arrives just after a partial block was closed. It waits for the words of that block and then for the gathering time of the next, which gives at most 41 cycles from its line write to its first word (43 cycles from its pin cycle, 39 cycles from the cycle in which it is taken to its block's start). This holds at every legal input rate, and the latency budget below is drawn for it. A held start keeps this bound, because it is held only for a block whose groups all have a cycle to spare and behind which no group waits, other than one taken in that cycle. The model's tests check the bound over random streams with words waiting at random (``model/test_model.py``).
+Without holds, the worst wait belongs to a group that arrives just after a partial block was closed. It waits for the words of that block and then for the gathering time of the next, which gives at most 41 cycles from its line write to its first word (39 cycles from the cycle in which it is taken to its block's start). A hold adds one cycle to the waits of its own block and of every later block that runs back to back behind it, until a block gathers one group more than it would have and the stream again leaves a free cycle. That block's oldest group then waits one cycle longer than any without holds. With holds the worst wait is 42 cycles from the line write to the first word (44 cycles from the pin cycle, 40 cycles from take to start), and the latency budget below is drawn for it. Both bounds hold at every legal input and with a word waiting in any cycles. The model's tests find them by a search of every state of the rule that legal input reaches, and check them over random streams (``model/test_model.py``).
 
 Tile and lane
 -------------
@@ -203,10 +203,10 @@ Each sample leaves exactly L = 94 cycles after its group was taken, 2 cycles ins
 Segment                                                                Cycles  Worst cycle, group at g
 =====================================================================  ======  =======================
 Input pin register, line write into the input buffer                   2       g+2
-Wait for the first word of the block (running block, then gathering)   41      g+43 (t+1)
-Program, lane pipeline, result copy, row 0 leaves the tile             39      g+82 (t+40)
-Result register, output FIFO and output pin register                   3       g+85
-Spare                                                                  9       g+94
+Wait for the first word of the block (running block, then gathering)   42      g+44 (t+1)
+Program, lane pipeline, result copy, row 0 leaves the tile             39      g+83 (t+40)
+Result register, output FIFO and output pin register                   3       g+86
+Spare                                                                  8       g+94
 Total, L                                                               94
 =====================================================================  ======  =======================
 
@@ -217,7 +217,7 @@ Throughput
 
 A block of four groups runs in 32 cycles, which is one sample every 8 cycles per tile. At 1.0625 GHz that is 132.8 MSps per antenna, 8% above the line rate of 122.88 MSps (one group every 8.65 cycles). A group that comes less than 8 cycles after the last taken one is dropped as an overrun, which keeps the input from outrunning the tiles.
 
-A bank is read in each cycle of a block. Weight writes are posted into a one-word buffer and written into the bank in the first cycle between blocks. At the line rate a block is followed by two or three free cycles on average, and a posted word lands within one block. Some steady rates below it, such as one group every 16 or 32 cycles or groups 11, 11 and 10 cycles apart, run blocks back to back with no free cycle. There a waiting word holds a block start for one cycle (Block formation) and lands within 31 cycles. Each hold delays every later block of the stream by one cycle, and the worst wait leaves room for only a few, so of words posted back to back four land while such a stream runs (two at 11, 11, 10), and the rest wait until it changes. At the full rate of one group every 8 cycles a group comes in every start cycle, no start is held, and the posted word waits until the stream slows. Status reads and capture readout are not held up meanwhile. The figures are those of the reference model's tests.
+A bank is read in each cycle of a block. Weight writes are posted into a one-word buffer and written into the bank in the first cycle between blocks. At the line rate a block is followed by two or three free cycles on average, and a posted word lands within one block. Some steady rates below it, such as one group every 16 or 32 cycles or groups 11, 11 and 10 cycles apart, run blocks of fewer than four groups back to back with no free cycle. There a waiting word holds a block start for one cycle (Block formation) and lands within 31 cycles at each phase of such a stream that the model's tests try. The holds delay the later blocks until one of them gathers a group more, and the stream then runs on with free cycles as before, so words posted back to back keep landing, and a whole set loads while such a stream runs. While a word waits, the banks stay busy only as long as blocks of four groups run back to back, which takes a group every 8 cycles, and through at most one start of a smaller block that cannot be held. At the full rate of one group every 8 cycles every block holds four groups, no start is held, and the posted word waits until the stream slows. Status reads and capture readout are not held up meanwhile. The figures are those of the reference model's tests.
 
 Resets
 ------
@@ -436,7 +436,7 @@ Tile cells, 16 lanes                                   26,000           24,130  
 Top cells, own logic                                   14,000           22,094                synthesis of the top in
                                                                                               ``release-8``, macros as black boxes
 Gathering time, newest line write to first word        6 cycles         10 cycles             ``rtl/feeder.sv``
-Worst wait, line write to the first word of its block  38 cycles        41 cycles             ``rtl/feeder.sv``
+Worst wait, line write to the first word of its block  38 cycles        42 cycles             ``rtl/feeder.sv``
 Reset tree depth below the compute synchronizer        up to 5 cycles   4 cycles              ``rtl/dpd_top_reset_fanout.sv``
 Tile reset, from ``rst_n`` low to all registers        at most 16       2 cycles              Tile reset in Interface
 Spread of the lane stage slacks at SS                  within 50 ps     36.1 ps               stage balance in ``release-2``
@@ -450,7 +450,7 @@ Hold buffers at the SRAM inputs of the top             4,900            73 (2,15
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``3227825``. Every later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with that reason in ``runs/``. Four changes have been made since:
+The RTL was frozen at commit ``3227825``. Every later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with that reason in ``runs/``. Five changes have been made since:
 
 ===========  =====================================================  ===========================================
 Commit       Change                                                 Reason
@@ -472,6 +472,11 @@ Commit       Change                                                 Reason
              word (Block formation)                                 the stream ran at one group every 16 or 32
                                                                     cycles or at 11, 11, 10 (top unit bench
                                                                     ``+posted_weight``, ``runs/rtl-mend-1.rst``)
+``3dbbd97``  the hold allowed for every block of fewer than four    failing tests: at those rates a lone word
+             groups, whatever groups are taken in the start cycle   never landed after some first gaps, and a
+             or wait outside the block (Block formation)            set of two words a tile never loaded (top
+                                                                    unit bench ``+posted_phases`` and
+                                                                    ``+posted_set``, ``runs/rtl-mend-2.rst``)
 ===========  =====================================================  ===========================================
 
-The port traces of every bench run on the RTL of release 1.2 equal those of release 1.1's RTL cycle for cycle (``make trace-compare``). Against release 1.3 the last two changes alter the traces only where they are meant to, as ``runs/rtl-mend-1.rst`` lists. The outlines of release 1.0 (tile 94.554 x 89.100 um, top 463.104 x 356.400 um) were those of the frozen RTL at the freeze. Release 1.1 lays the same RTL out in the smaller outlines above. From the freeze on, CI runs sign-off's coverage check with the design, bench and mutant checks.
+The port traces of every bench run on the RTL of release 1.2 equal those of release 1.1's RTL cycle for cycle (``make trace-compare``). Against release 1.3 the changes ``fe7b39d`` and ``de2fe23`` alter the traces only where they are meant to, as ``runs/rtl-mend-1.rst`` lists. Against release 1.4 the change ``3dbbd97`` leaves the port traces of every testbench run as they were. The outlines of release 1.0 (tile 94.554 x 89.100 um, top 463.104 x 356.400 um) were those of the frozen RTL at the freeze. Release 1.1 lays the same RTL out in the smaller outlines above. From the freeze on, CI runs sign-off's coverage check with the design, bench and mutant checks.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Moretonbay-DPD is delivered as one ASAP7 hard macro, ``dpd_top``, which contains eight hardened ``dpd_tile`` instances and twelve SRAMs. It sits between crest-factor reduction, which drives its sample inputs, and the JESD transmit framer, which takes its outputs. Software reaches it through the register ring. The behaviour at the ports is specified in Interface, and the sizes and budgets behind the figures here are derived in the Specification. The figures from the layout are those of run ``release-8`` of commit ``f8639f6``, the layouts of release 1.4 (``doc/release.rst``). The views of an earlier release are described by the notes of its own commit.
+Moretonbay-DPD is delivered as one ASAP7 hard macro, ``dpd_top``, which contains eight hardened ``dpd_tile`` instances and twelve SRAMs. It sits between crest-factor reduction, which drives its sample inputs, and the JESD transmit framer, which takes its outputs. Software reaches it through the register ring. The behaviour at the ports is specified in Interface, and the sizes and budgets behind the figures here are derived in the Specification. The figures from the layout are those of run ``release-9`` of commit ``4e9a2f3``, the layouts of release 1.5 (``doc/release.rst``). The views of an earlier release are described by the notes of its own commit.
 
 Hand-off views
 --------------
@@ -27,7 +27,7 @@ Constraints              ``dpd_top.func.sdc``,                 one file a level 
 
 The kit has one set of RC extraction rules, so the extraction of each level is the same at SS and at FF, and one SPEF file a level serves both corners. ``make handoff`` fails if the final extractions of the two corners differ.
 
-The constraints in ``constraints/`` count the port budgets from the mean clock arrival at the registers through a helper of the sign-off installation. The hand-off constraints are written from the final layout with those budgets resolved to numbers, so they need nothing but a timer. ``dpd_top.*.sdc`` constrains the flat macro, the top's netlist over both tile netlists and all the parasitics, and counts its budgets from the mean over every register, the tiles' included (about 4 ps earlier than the mean over the top's own registers in release 1.4). ``make handoff`` reads each file back in a fresh timing session with the hand-off netlists, Liberty and SPEF, and fails on an unconstrained endpoint, on a constraint that matches no object, or on a worst setup at SS or hold at FF that differs from the project's constraints by more than 1 ps. ``make handoff-bad`` shows that readback failing on a constraint that names a missing register and on one with 20 ps more uncertainty.
+The constraints in ``constraints/`` count the port budgets from the mean clock arrival at the registers through a helper of the sign-off installation. The hand-off constraints are written from the final layout with those budgets resolved to numbers, so they need nothing but a timer. ``dpd_top.*.sdc`` constrains the flat macro, the top's netlist over both tile netlists and all the parasitics, and counts its budgets from the mean over every register, the tiles' included (about 7 ps later than the mean over the top's own registers at SS in release 1.5). ``make handoff`` reads each file back in a fresh timing session with the hand-off netlists, Liberty and SPEF, and fails on an unconstrained endpoint, on a constraint that matches no object, or on a worst setup at SS or hold at FF that differs from the project's constraints by more than 1 ps. ``make handoff-bad`` shows that readback failing on a constraint that names a missing register and on one with 20 ps more uncertainty.
 
 Each timing model covers the functional mode alone, with ``scan_en`` held low. ``dpd_top_ss.lib`` holds the setup checks and slow clock-to-output delays at SS, and ``dpd_top_ff.lib`` the hold checks and fast delays at FF. Each is written in a session that loads its corner alone, from constraints without input drivers, and its delay arcs carry the macro's 5% on-chip variation, so you should not derate the macro instance again. Every data port is timed against ``clk`` or ``ring_clk`` at the macro's pins. To apply the port budgets below, add the mean clock arrival at the macro's registers to each input delay and subtract it from each output delay. The models hold no arc between the two clocks, because every crossing lies inside the macro, in the handshake of the ring node. No port path passes through an SRAM. The paths through the SRAMs stay inside the macro and rest on the typical-only fakeram views, derated by 10%, so their figures, and the models' minimum period, are estimates (see SRAM timing views in the Specification). ``make timing-model-check`` times the macro through each model under the budgets below and compares every port group with flat timing of the final layout, and fails where a model is more than 3 ps kinder.
 
@@ -38,7 +38,7 @@ Outline and pins
 
 The macro is an L with a bounding box of 422.208 x 325.080 um (1.30:1, 137,251 um2) and an area of 117,987 um2. The northeast notch starts at x = 274.176 um and y = 194.940 um, which is 35.1% of the width by 40.0% of the height, and the LEF gives the exact outline. The notch lies outside the macro and holds none of its cells, routing or supply straps. It is kept for the transmit framer, next to the output pins.
 
-In the abstract of run ``release-8`` the signal pins stand on three edges:
+In the abstract of run ``release-9`` the signal pins stand on three edges:
 
 ==============================================  ========================================  =====  ====
 Ports                                           Edge                                      Layer  Pins
@@ -79,29 +79,29 @@ The macro has two clocks, ``clk`` and ``ring_clk``, which are asynchronous to ea
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-Your clock tree must balance its own sinks against the delay from the ``clk`` and ``ring_clk`` pins to the registers inside the macro. The table gives that delay over every register and memory clock pin of the final top of run ``release-8``, timed flat with each tile's own netlist and parasitics and with the input driver of the constraints. The figures at SS are late arrivals and those at FF early arrivals, both with the 5% on-chip variation of sign-off. The last two columns give the clock tree paths that the timing model of the same corner carries, at the port's own transition.
+Your clock tree must balance its own sinks against the delay from the ``clk`` and ``ring_clk`` pins to the registers inside the macro. The table gives that delay over every register and memory clock pin of the final top of run ``release-9``, timed flat with each tile's own netlist and parasitics and with the input driver of the constraints. The figures at SS are late arrivals and those at FF early arrivals, both with the 5% on-chip variation of sign-off. The last two columns give the clock tree paths that the timing model of the same corner carries, at the port's own transition.
 
 ============  ======  ==============  ======  =====  =====  =====  =========  =========
 Clock         Corner  Sinks           Count   Least  Mean   Most   Model min  Model max
 ============  ======  ==============  ======  =====  =====  =====  =========  =========
-``clk``       SS      top registers   6,835   343.6  438.4  453.4  274.3      422.7
-``clk``       SS      tile registers  45,048  415.9  434.4  451.1
-``clk``       SS      SRAMs           12      305.0  332.9  396.9
-``clk``       SS      all             51,895  305.0  434.9  453.4
-``clk``       FF      top registers   6,835   191.4  241.9  257.2  177.0      275.6
-``clk``       FF      tile registers  45,048  220.7  236.2  247.5
-``clk``       FF      SRAMs           12      171.7  187.1  220.7
-``clk``       FF      all             51,895  171.7  237.0  257.2
-``ring_clk``  SS      top registers   179     116.7  117.8  118.9  99.7       106.2
-``ring_clk``  FF      top registers   179     63.2   64.0   64.9   63.6       68.1
+``clk``       SS      top registers   6,835   362.9  419.8  444.0  251.9      411.9
+``clk``       SS      tile registers  45,048  405.9  427.8  443.0
+``clk``       SS      SRAMs           12      283.3  319.1  398.3
+``clk``       SS      all             51,895  283.3  426.7  444.0
+``clk``       FF      top registers   6,835   196.9  228.1  249.4  169.1      266.2
+``clk``       FF      tile registers  45,048  211.4  228.8  240.4
+``clk``       FF      SRAMs           12      165.0  177.3  218.8
+``clk``       FF      all             51,895  165.0  228.7  249.4
+``ring_clk``  SS      top registers   179     120.9  122.0  123.2  103.4      110.0
+``ring_clk``  FF      top registers   179     66.1   67.0   68.0   66.6       71.4
 ============  ======  ==============  ======  =====  =====  =====  =========  =========
 
-Times are in ps. Balance ``clk`` against a mean of 435 ps at SS and 237 ps at FF. The tiles' registers arrive 4.0 ps before the top's own at SS and 5.7 ps before them at FF, and the registers inside the macro spread over 110 ps at SS, which the macro's own timing closes; the earliest of them are the reset leaf registers, which the tree clocks from their registers' leaves. The SRAMs are clocked ahead of the registers on purpose (Clock trees in the Specification), the two capture memories by less than the others. The models' clock tree paths take in the SRAMs' clock pins, which gives their wide span. At SS the ``ring_clk`` registers lie up to 13 ps beyond the model's maximum, so a tree balanced on the model alone leaves them that much later than your own.
+Times are in ps. Balance ``clk`` against a mean of 427 ps at SS and 229 ps at FF. The tiles' registers arrive 8.0 ps after the top's own at SS and 0.7 ps after them at FF, and the registers inside the macro spread over 81 ps at SS, which the macro's own timing closes. The SRAMs are clocked ahead of the registers on purpose (Clock trees in the Specification), the two capture memories by less than the others. The models' clock tree paths take in the SRAMs' clock pins, which gives their wide span. At SS the ``ring_clk`` registers lie up to 13 ps beyond the model's maximum, so a tree balanced on the model alone leaves them that much later than your own.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The port budgets below are counted from the mean arrival of the clock at the port registers. Sign-off of run ``release-8`` measured that mean as 414.7 ps at SS and 266.6 ps at FF for ``clk``, and 107.8 ps and 68.8 ps for ``ring_clk`` (414.4, 257.7, 117.9 and 74.8 ps in run ``release-6``, 413.8, 257.1, 116.7 and 73.9 ps in run ``release-5``, 377.6, 238.0, 123.6 and 80.1 ps in run ``release-2``). The macro's tree is deeper than in release 1.1, because 105 clock gates stand in it. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs are loaded with 4 fF in both modes.
+The port budgets below are counted from the mean arrival of the clock at the port registers. Sign-off of run ``release-9`` measured that mean as 397.7 ps at SS and 250.8 ps at FF for ``clk``, and 114.3 ps and 74.2 ps for ``ring_clk`` (414.7, 266.6, 107.8 and 68.8 ps in run ``release-8``, 414.4, 257.7, 117.9 and 74.8 ps in run ``release-6``, 413.8, 257.1, 116.7 and 73.9 ps in run ``release-5``, 377.6, 238.0, 123.6 and 80.1 ps in run ``release-2``). The macro's tree is deeper than in release 1.1, because 105 clock gates stand in it. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs are loaded with 4 fF in both modes.
 
 =====================================  ======  ============  ============  ============
 Ports                                  Mode    Clock         Input delay   Output delay
@@ -143,7 +143,7 @@ The supply nets are ``VDD`` and ``VSS``. The macro carries its mesh on M8 (east 
 
 .. The table below is written by make power-grid-table.
 
-The straps of both levels as ``scripts/power_grid_table.py`` (``make power-grid-table``) measured them in the final layouts of run ``release-8``:
+The straps of both levels as ``scripts/power_grid_table.py`` (``make power-grid-table``) measured them in the final layouts of run ``release-9``:
 
 ========  =====  ===  ==============  =====  =====  =================  ======  ============================
 Level     Layer  Net  Direction       Width  Pitch  First centre       Straps  Where
@@ -170,79 +170,79 @@ dpd_top   M9     VSS  north to south  2.4    10.8   4.212              39      a
 
 The static IR-drop target of 3% per rail is shared between the levels, as 1% in the tiles and 2% in the top, because their drops add. Sign-off takes power and drop over the workload's full-rate stream, 3,099 ns from the testbench's ``workload_start_ns`` to its ``workload_end_ns``, because the drop must hold while the macro works. The rest of the workload run is configuration and weight loading over the ring. Each tile counts in the top at its own run's figure, and the SRAMs count twice, once by their Liberty (30.4 mW) and once by the estimates of ``signoff/dpd_top.limits.toml`` (30 mW, see Power grid in the Specification), so the top's figures err on the high side.
 
-Sign-off of run ``release-8`` gave the tile 11.407 mW, with 0.325% of drop on ``VDD`` (2.27 mV) and 0.368% on ``VSS`` (2.57 mV). It gave the top 162.92 mW, of which 91.26 mW are the eight tiles, with 0.829% on ``VDD`` (5.80 mV, at the weight bank ``g_bank[1]``) and 0.835% on ``VSS`` (5.84 mV, at a buffer of the sample inputs at the south edge). With the SRAMs counted once the top draws 132.92 mW, which is the figure to plan the chip's supply with. Over the whole workload run, which is mostly configuration, the layouts of release 1.2 drew 1.654 mW in the tile and 80.17 mW in the top as sign-off counts it (``runs/power-2.rst``). The tables below give the power by part, the drop and the SRAMs' enabled cycles over the stream.
+Sign-off of run ``release-9`` gave the tile 11.405 mW, with 0.325% of drop on ``VDD`` (2.27 mV) and 0.368% on ``VSS`` (2.57 mV). It gave the top 162.54 mW, of which 91.24 mW are the eight tiles, with 1.011% on ``VDD`` (7.08 mV, at the clock buffer ``clkbuf_5_5_0_clk``) and 0.780% on ``VSS`` (5.46 mV, at a cell beside it, at x = 96.2 um and y = 87.2 um). With the SRAMs counted once the top draws 132.54 mW, which is the figure to plan the chip's supply with. Over the whole workload run, which is mostly configuration, the layouts of release 1.2 drew 1.654 mW in the tile and 80.17 mW in the top as sign-off counts it (``runs/power-2.rst``). The tables below give the power by part, the drop and the SRAMs' enabled cycles over the stream.
 
 .. The power tables below are written by make power-record.
 
-Power, drop and memory enables as ``scripts/power_record.py`` (``make power-record``) read them from sign-off's reports, instance tables and drop files of run ``release-8``. The stream is run ``release-8``, 3,099 ns from ``workload_start_ns`` 51009 to ``workload_end_ns`` 54108 (3,294 ``clk`` cycles).
+Power, drop and memory enables as ``scripts/power_record.py`` (``make power-record``) read them from sign-off's reports, instance tables and drop files of run ``release-9``. The stream is run ``release-9``, 3,099 ns from ``workload_start_ns`` 51009 to ``workload_end_ns`` 54108 (3,294 ``clk`` cycles).
 
 ========  ===================================  =========  =========
 Level     Part                                 Instances  Stream mW
 ========  ===================================  =========  =========
-dpd_tile  registers                            5,631      6.344
+dpd_tile  registers                            5,631      6.343
 dpd_tile  clock tree buffers                   238        2.378
 dpd_tile  clock gates                          98         0.151
 dpd_tile  hold buffers                         1,751      0.162
 dpd_tile  repair and port buffers              1,017      0.270
 dpd_tile  logic                                18,390     2.102
-dpd_tile  sign-off's power_mw                             11.407
-dpd_top   dpd_tile, own run                    8          91.255
+dpd_tile  sign-off's power_mw                             11.405
+dpd_top   dpd_tile, own run                    8          91.240
 dpd_top   fakeram7_2048x39, Liberty            2          0.258
-dpd_top   fakeram_256x128, Liberty             2          6.171
-dpd_top   fakeram_256x64, Liberty              8          23.972
+dpd_top   fakeram_256x128, Liberty             2          6.122
+dpd_top   fakeram_256x64, Liberty              8          23.960
 dpd_top   fakeram7_2048x39, limits' estimate   2          8.000
 dpd_top   fakeram_256x128, limits' estimate    2          6.000
 dpd_top   fakeram_256x64, limits' estimate     8          16.000
-dpd_top   registers                            7,014      5.184
-dpd_top   clock tree buffers                   486        2.954
-dpd_top   clock gates                          105        0.128
-dpd_top   hold buffers                         2,157      0.163
-dpd_top   repair and port buffers              7,687      2.156
-dpd_top   logic                                15,110     0.679
-dpd_top   sign-off's power_mw                             162.920
-dpd_top   counted once, without the estimates             132.920
+dpd_top   registers                            7,014      5.227
+dpd_top   clock tree buffers                   426        2.670
+dpd_top   clock gates                          105        0.134
+dpd_top   hold buffers                         2,008      0.164
+dpd_top   repair and port buffers              7,620      2.121
+dpd_top   logic                                14,616     0.647
+dpd_top   sign-off's power_mw                             162.543
+dpd_top   counted once, without the estimates             132.543
 ========  ===================================  =========  =========
 
 ======================  =========  =========  =====  =========
 Unit of ``dpd_top``     Registers  Stream mW  Gates  Stream mW
 ======================  =========  =========  =====  =========
-u_input_stage           863        1.320      2      0.003
-u_weight_fetch          638        1.221      0      0.000
-u_output_stage          2,155      0.992      24     0.064
-u_sequencer             476        0.569      1      0.001
-u_feeder                489        0.488      8      0.007
-u_capture_unit          566        0.278      3      0.002
-u_ring_node             275        0.160      0      0.000
-u_register_file         1,527      0.126      67     0.050
+u_input_stage           863        1.339      2      0.002
+u_weight_fetch          638        1.226      0      0.000
+u_output_stage          2,155      0.997      24     0.065
+u_sequencer             476        0.576      1      0.001
+u_feeder                489        0.492      8      0.007
+u_capture_unit          566        0.279      3      0.002
+u_ring_node             275        0.161      0      0.000
+u_register_file         1,527      0.126      67     0.057
 top level               17         0.023      0      0.000
 u_reset_sync_compute    2          0.003      0      0.000
-u_reset_fanout_capture  2          0.003      0      0.000
 u_reset_fanout_ring     2          0.003      0      0.000
+u_reset_fanout_capture  2          0.003      0      0.000
 u_reset_sync_ring       2          0.000      0      0.000
 ======================  =========  =========  =====  =========
 
-========  ====  =========  ========  ============================================================
+========  ====  =========  ========  =======================================
 Level     Rail  Stream mV  Stream %  Stream peak
-========  ====  =========  ========  ============================================================
+========  ====  =========  ========  =======================================
 dpd_tile  VDD   2.27       0.325     clkbuf_leaf_46_clk, M1 (91.152, 33.210)
 dpd_tile  VSS   2.57       0.368     input1309, M1 (91.773, 58.320)
-dpd_top   VDD   5.80       0.829     u_weight_fetch.g_bank[1].u_bank.u_ram, M1 (144.296, 282.528)
-dpd_top   VSS   5.84       0.835     input8990, M1 (135.243, 2.700)
-========  ====  =========  ========  ============================================================
+dpd_top   VDD   7.08       1.011     clkbuf_5_5_0_clk, M1 (96.201, 87.210)
+dpd_top   VSS   5.46       0.780     _41414_, M1 (96.201, 87.480)
+========  ====  =========  ========  =======================================
 
 =====================================  ================  ==============  =====  ==========
 Memory                                 Master            Stream enabled  %      Liberty mW
 =====================================  ================  ==============  =====  ==========
-u_weight_fetch.g_bank[0].u_bank        fakeram_256x64    3,201           97.18  2.999
+u_weight_fetch.g_bank[0].u_bank        fakeram_256x64    3,201           97.18  2.995
 u_weight_fetch.g_bank[1].u_bank        fakeram_256x64    3,200           97.15  2.994
 u_weight_fetch.g_bank[2].u_bank        fakeram_256x64    3,200           97.15  2.994
-u_weight_fetch.g_bank[3].u_bank        fakeram_256x64    3,200           97.15  3.003
+u_weight_fetch.g_bank[3].u_bank        fakeram_256x64    3,200           97.15  2.996
 u_weight_fetch.g_bank[4].u_bank        fakeram_256x64    3,200           97.15  2.994
 u_weight_fetch.g_bank[5].u_bank        fakeram_256x64    3,200           97.15  2.994
-u_weight_fetch.g_bank[6].u_bank        fakeram_256x64    3,200           97.15  2.998
-u_weight_fetch.g_bank[7].u_bank        fakeram_256x64    3,200           97.15  2.996
-u_input_stage.u_buffer_low             fakeram_256x128   2,800           85.00  3.095
-u_input_stage.u_buffer_high            fakeram_256x128   2,800           85.00  3.076
+u_weight_fetch.g_bank[6].u_bank        fakeram_256x64    3,200           97.15  2.996
+u_weight_fetch.g_bank[7].u_bank        fakeram_256x64    3,200           97.15  2.997
+u_input_stage.u_buffer_low             fakeram_256x128   2,800           85.00  3.068
+u_input_stage.u_buffer_high            fakeram_256x128   2,800           85.00  3.054
 u_capture_unit.u_input_memory.u_sram   fakeram7_2048x39  0               0.00   0.129
 u_capture_unit.u_output_memory.u_sram  fakeram7_2048x39  0               0.00   0.129
 =====================================  ================  ==============  =====  ==========
@@ -256,20 +256,20 @@ Those drops hold only when the supply reaches the M9 straps at the points of the
 
 * Bumps stand on a square grid of 30 um, centred on the die and kept 8 um from its edges and from the notch, with ``VDD`` and ``VSS`` alternating as on a chessboard. That gives 65 ``VDD`` and 64 ``VSS`` bumps.
 * Each bump is a pad 16 um across, which feeds every M9 strap of its net under it at three points along the strap, 8 um apart. The 351 ``VDD`` and 315 ``VSS`` points are listed in the power table of ``signoff/dpd_top.toml`` (``make bumps-top`` writes them from ``flow/top/config.tcl``).
-* Your grid may lose at most 1.17% (8.2 mV of 0.70 V) on ``VDD`` and 1.12% (7.9 mV) on ``VSS`` between its supply and any feed point over the stream. That is the top's 2% share (``ir_drop_pct`` in ``signoff/dpd_top.limits.toml``) less the drops that sign-off measured above.
-* Your grid must bring each bump the current of the table below, 232.7 mA in all on each rail over the stream (162.92 mW at 0.70 V, with the SRAMs counted twice as above). The most loaded bumps take 8.2 mA on ``VDD`` and 9.7 mA on ``VSS``.
+* Your grid may lose at most 0.99% (6.9 mV of 0.70 V) on ``VDD`` and 1.22% (8.5 mV) on ``VSS`` between its supply and any feed point over the stream. That is the top's 2% share (``ir_drop_pct`` in ``signoff/dpd_top.limits.toml``) less the drops that sign-off measured above.
+* Your grid must bring each bump the current of the table below, 232.2 mA in all on each rail over the stream (162.54 mW at 0.70 V, with the SRAMs counted twice as above). The most loaded bumps take 8.2 mA on ``VDD`` and 9.7 mA on ``VSS``.
 
 .. The feed table below is written by make power-record.
 
-Current at the feeds as ``scripts/power_record.py`` (``make power-record``) read them from sign-off's reports, instance tables and drop files of run ``release-8``. Each figure is in mA and sums the points of one bump of the top or of one pin strap of the tile:
+Current at the feeds as ``scripts/power_record.py`` (``make power-record``) read them from sign-off's reports, instance tables and drop files of run ``release-9``. Each figure is in mA and sums the points of one bump of the top or of one pin strap of the tile:
 
 ========  ====  =========  =============  =====  =====  ========================  ======
 Level     Rail  Feeds      Stream min mA  Mean   Max    Max at                    Total
 ========  ====  =========  =============  =====  =====  ========================  ======
-dpd_tile  VDD   16 straps  0.393          1.018  1.252  M6 strap y 55.977         16.30
-dpd_tile  VSS   17 straps  0.351          0.959  1.242  M6 strap y 55.593         16.30
-dpd_top   VDD   65 bumps   0.558          3.581  8.204  bump r2 c8 (256.1, 72.5)  232.74
-dpd_top   VSS   64 bumps   1.064          3.637  9.662  bump r1 c4 (136.1, 42.5)  232.74
+dpd_tile  VDD   16 straps  0.393          1.018  1.251  M6 strap y 55.977         16.29
+dpd_tile  VSS   17 straps  0.351          0.958  1.241  M6 strap y 55.593         16.29
+dpd_top   VDD   65 bumps   0.555          3.572  8.154  bump r2 c8 (256.1, 72.5)  232.20
+dpd_top   VSS   64 bumps   1.049          3.628  9.701  bump r1 c4 (136.1, 42.5)  232.20
 ========  ====  =========  =============  =====  =====  ========================  ======
 
 Your grid must bring each bump of the plan the current in the table below. Rows count from the south and columns from the west, the centres are measured from the south-west corner of the macro, and the feed points are those under the bump's pad in ``signoff/dpd_top.toml``:
@@ -277,150 +277,150 @@ Your grid must bring each bump of the plan the current in the table below. Rows 
 =====  ======  =======  =======  ===  ===========  =========
 Row    Column  x um     y um     Net  Feed points  Stream mA
 =====  ======  =======  =======  ===  ===========  =========
-0      0       16.104   12.540   VDD  6            0.558
-0      1       46.104   12.540   VSS  3            1.064
-0      2       76.104   12.540   VDD  6            1.345
-0      3       106.104  12.540   VSS  6            4.235
-0      4       136.104  12.540   VDD  6            5.808
-0      5       166.104  12.540   VSS  3            1.494
-0      6       196.104  12.540   VDD  6            1.102
-0      7       226.104  12.540   VSS  6            1.076
-0      8       256.104  12.540   VDD  6            1.793
-0      9       286.104  12.540   VSS  3            2.256
-0      10      316.104  12.540   VDD  6            4.002
-0      11      346.104  12.540   VSS  6            2.840
-0      12      376.104  12.540   VDD  3            1.637
-0      13      406.104  12.540   VSS  6            1.594
-1      0       16.104   42.540   VSS  3            2.180
-1      1       46.104   42.540   VDD  6            3.405
-1      2       76.104   42.540   VSS  6            3.403
-1      3       106.104  42.540   VDD  3            7.775
-1      4       136.104  42.540   VSS  6            9.662
-1      5       166.104  42.540   VDD  6            3.044
-1      6       196.104  42.540   VSS  6            3.433
-1      7       226.104  42.540   VDD  3            1.250
-1      8       256.104  42.540   VSS  6            6.979
-1      9       286.104  42.540   VDD  6            3.432
-1      10      316.104  42.540   VSS  3            3.710
-1      11      346.104  42.540   VDD  6            3.470
-1      12      376.104  42.540   VSS  6            3.517
+0      0       16.104   12.540   VDD  6            0.555
+0      1       46.104   12.540   VSS  3            1.049
+0      2       76.104   12.540   VDD  6            1.251
+0      3       106.104  12.540   VSS  6            4.217
+0      4       136.104  12.540   VDD  6            5.835
+0      5       166.104  12.540   VSS  3            1.407
+0      6       196.104  12.540   VDD  6            1.085
+0      7       226.104  12.540   VSS  6            1.087
+0      8       256.104  12.540   VDD  6            1.792
+0      9       286.104  12.540   VSS  3            2.254
+0      10      316.104  12.540   VDD  6            3.998
+0      11      346.104  12.540   VSS  6            2.838
+0      12      376.104  12.540   VDD  3            1.634
+0      13      406.104  12.540   VSS  6            1.593
+1      0       16.104   42.540   VSS  3            2.175
+1      1       46.104   42.540   VDD  6            3.403
+1      2       76.104   42.540   VSS  6            3.329
+1      3       106.104  42.540   VDD  3            7.748
+1      4       136.104  42.540   VSS  6            9.701
+1      5       166.104  42.540   VDD  6            2.959
+1      6       196.104  42.540   VSS  6            3.429
+1      7       226.104  42.540   VDD  3            1.258
+1      8       256.104  42.540   VSS  6            6.949
+1      9       286.104  42.540   VDD  6            3.426
+1      10      316.104  42.540   VSS  3            3.706
+1      11      346.104  42.540   VDD  6            3.464
+1      12      376.104  42.540   VSS  6            3.514
 1      13      406.104  42.540   VDD  6            2.244
 2      0       16.104   72.540   VDD  6            3.209
-2      1       46.104   72.540   VSS  3            3.252
-2      2       76.104   72.540   VDD  6            3.297
-2      3       106.104  72.540   VSS  6            6.646
-2      4       136.104  72.540   VDD  6            7.873
-2      5       166.104  72.540   VSS  3            2.003
-2      6       196.104  72.540   VDD  6            4.887
-2      7       226.104  72.540   VSS  6            2.990
-2      8       256.104  72.540   VDD  6            8.204
-2      9       286.104  72.540   VSS  3            2.408
-2      10      316.104  72.540   VDD  6            4.756
-2      11      346.104  72.540   VSS  6            2.997
-2      12      376.104  72.540   VDD  3            2.112
-2      13      406.104  72.540   VSS  6            2.112
-3      0       16.104   102.540  VSS  3            2.806
+2      1       46.104   72.540   VSS  3            3.249
+2      2       76.104   72.540   VDD  6            3.298
+2      3       106.104  72.540   VSS  6            6.655
+2      4       136.104  72.540   VDD  6            7.890
+2      5       166.104  72.540   VSS  3            2.000
+2      6       196.104  72.540   VDD  6            4.884
+2      7       226.104  72.540   VSS  6            2.988
+2      8       256.104  72.540   VDD  6            8.154
+2      9       286.104  72.540   VSS  3            2.390
+2      10      316.104  72.540   VDD  6            4.750
+2      11      346.104  72.540   VSS  6            2.991
+2      12      376.104  72.540   VDD  3            2.108
+2      13      406.104  72.540   VSS  6            2.111
+3      0       16.104   102.540  VSS  3            2.804
 3      1       46.104   102.540  VDD  6            4.328
-3      2       76.104   102.540  VSS  6            3.683
-3      3       106.104  102.540  VDD  3            7.700
-3      4       136.104  102.540  VSS  6            9.333
-3      5       166.104  102.540  VDD  6            2.942
-3      6       196.104  102.540  VSS  6            4.433
-3      7       226.104  102.540  VDD  3            1.613
-3      8       256.104  102.540  VSS  6            3.804
-3      9       286.104  102.540  VDD  6            3.040
-3      10      316.104  102.540  VSS  3            3.571
-3      11      346.104  102.540  VDD  6            3.054
-3      12      376.104  102.540  VSS  6            3.502
+3      2       76.104   102.540  VSS  6            3.679
+3      3       106.104  102.540  VDD  3            7.693
+3      4       136.104  102.540  VSS  6            9.319
+3      5       166.104  102.540  VDD  6            2.950
+3      6       196.104  102.540  VSS  6            4.429
+3      7       226.104  102.540  VDD  3            1.611
+3      8       256.104  102.540  VSS  6            3.705
+3      9       286.104  102.540  VDD  6            3.002
+3      10      316.104  102.540  VSS  3            3.558
+3      11      346.104  102.540  VDD  6            3.053
+3      12      376.104  102.540  VSS  6            3.505
 3      13      406.104  102.540  VDD  6            2.234
-4      0       16.104   132.540  VDD  6            2.491
+4      0       16.104   132.540  VDD  6            2.490
 4      1       46.104   132.540  VSS  3            3.142
-4      2       76.104   132.540  VDD  6            2.595
-4      3       106.104  132.540  VSS  6            6.845
-4      4       136.104  132.540  VDD  6            7.437
-4      5       166.104  132.540  VSS  3            1.998
-4      6       196.104  132.540  VDD  6            3.741
-4      7       226.104  132.540  VSS  6            3.041
-4      8       256.104  132.540  VDD  6            7.956
-4      9       286.104  132.540  VSS  3            2.928
-4      10      316.104  132.540  VDD  6            4.855
-4      11      346.104  132.540  VSS  6            3.635
-4      12      376.104  132.540  VDD  3            2.138
-4      13      406.104  132.540  VSS  6            2.127
-5      0       16.104   162.540  VSS  3            2.807
-5      1       46.104   162.540  VDD  6            4.727
-5      2       76.104   162.540  VSS  6            3.554
-5      3       106.104  162.540  VDD  3            6.556
-5      4       136.104  162.540  VSS  6            7.898
-5      5       166.104  162.540  VDD  6            3.410
-5      6       196.104  162.540  VSS  6            4.432
-5      7       226.104  162.540  VDD  3            1.776
-5      8       256.104  162.540  VSS  6            7.620
-5      9       286.104  162.540  VDD  6            3.921
-5      10      316.104  162.540  VSS  3            4.235
-5      11      346.104  162.540  VDD  6            3.558
-5      12      376.104  162.540  VSS  6            3.186
-5      13      406.104  162.540  VDD  6            1.625
-6      0       16.104   192.540  VDD  6            2.770
-6      1       46.104   192.540  VSS  3            3.409
-6      2       76.104   192.540  VDD  6            2.725
-6      3       106.104  192.540  VSS  6            7.119
-6      4       136.104  192.540  VDD  6            7.767
-6      5       166.104  192.540  VSS  3            1.938
-6      6       196.104  192.540  VDD  6            4.113
-6      7       226.104  192.540  VSS  6            2.977
-6      8       256.104  192.540  VDD  6            3.564
-7      0       16.104   222.540  VSS  3            2.765
-7      1       46.104   222.540  VDD  6            4.027
-7      2       76.104   222.540  VSS  6            3.349
-7      3       106.104  222.540  VDD  3            2.513
-7      4       136.104  222.540  VSS  6            3.348
-7      5       166.104  222.540  VDD  6            2.933
-7      6       196.104  222.540  VSS  6            4.177
-7      7       226.104  222.540  VDD  3            1.602
-7      8       256.104  222.540  VSS  6            2.506
-8      0       16.104   252.540  VDD  6            2.822
-8      1       46.104   252.540  VSS  3            3.456
-8      2       76.104   252.540  VDD  6            2.763
-8      3       106.104  252.540  VSS  6            5.046
-8      4       136.104  252.540  VDD  6            4.802
-8      5       166.104  252.540  VSS  3            1.879
-8      6       196.104  252.540  VDD  6            4.216
-8      7       226.104  252.540  VSS  6            2.807
-8      8       256.104  252.540  VDD  6            2.328
+4      2       76.104   132.540  VDD  6            2.585
+4      3       106.104  132.540  VSS  6            6.740
+4      4       136.104  132.540  VDD  6            7.274
+4      5       166.104  132.540  VSS  3            1.989
+4      6       196.104  132.540  VDD  6            3.744
+4      7       226.104  132.540  VSS  6            3.039
+4      8       256.104  132.540  VDD  6            7.888
+4      9       286.104  132.540  VSS  3            2.904
+4      10      316.104  132.540  VDD  6            4.835
+4      11      346.104  132.540  VSS  6            3.586
+4      12      376.104  132.540  VDD  3            2.132
+4      13      406.104  132.540  VSS  6            2.126
+5      0       16.104   162.540  VSS  3            2.806
+5      1       46.104   162.540  VDD  6            4.724
+5      2       76.104   162.540  VSS  6            3.550
+5      3       106.104  162.540  VDD  3            6.469
+5      4       136.104  162.540  VSS  6            7.859
+5      5       166.104  162.540  VDD  6            3.366
+5      6       196.104  162.540  VSS  6            4.422
+5      7       226.104  162.540  VDD  3            1.777
+5      8       256.104  162.540  VSS  6            7.605
+5      9       286.104  162.540  VDD  6            3.866
+5      10      316.104  162.540  VSS  3            4.183
+5      11      346.104  162.540  VDD  6            3.451
+5      12      376.104  162.540  VSS  6            3.125
+5      13      406.104  162.540  VDD  6            1.617
+6      0       16.104   192.540  VDD  6            2.769
+6      1       46.104   192.540  VSS  3            3.408
+6      2       76.104   192.540  VDD  6            2.720
+6      3       106.104  192.540  VSS  6            7.101
+6      4       136.104  192.540  VDD  6            7.876
+6      5       166.104  192.540  VSS  3            1.922
+6      6       196.104  192.540  VDD  6            4.114
+6      7       226.104  192.540  VSS  6            2.980
+6      8       256.104  192.540  VDD  6            3.620
+7      0       16.104   222.540  VSS  3            2.764
+7      1       46.104   222.540  VDD  6            4.025
+7      2       76.104   222.540  VSS  6            3.348
+7      3       106.104  222.540  VDD  3            2.506
+7      4       136.104  222.540  VSS  6            3.313
+7      5       166.104  222.540  VDD  6            2.911
+7      6       196.104  222.540  VSS  6            4.180
+7      7       226.104  222.540  VDD  3            1.613
+7      8       256.104  222.540  VSS  6            2.669
+8      0       16.104   252.540  VDD  6            2.821
+8      1       46.104   252.540  VSS  3            3.455
+8      2       76.104   252.540  VDD  6            2.757
+8      3       106.104  252.540  VSS  6            5.031
+8      4       136.104  252.540  VDD  6            4.796
+8      5       166.104  252.540  VSS  3            1.895
+8      6       196.104  252.540  VDD  6            4.221
+8      7       226.104  252.540  VSS  6            2.819
+8      8       256.104  252.540  VDD  6            2.515
 9      0       16.104   282.540  VSS  3            2.979
-9      1       46.104   282.540  VDD  6            4.971
-9      2       76.104   282.540  VSS  6            3.676
-9      3       106.104  282.540  VDD  3            6.697
-9      4       136.104  282.540  VSS  6            7.467
-9      5       166.104  282.540  VDD  6            3.365
-9      6       196.104  282.540  VSS  6            4.554
-9      7       226.104  282.540  VDD  3            1.773
-9      8       256.104  282.540  VSS  6            1.323
+9      1       46.104   282.540  VDD  6            4.969
+9      2       76.104   282.540  VSS  6            3.675
+9      3       106.104  282.540  VDD  3            6.689
+9      4       136.104  282.540  VSS  6            7.456
+9      5       166.104  282.540  VDD  6            3.383
+9      6       196.104  282.540  VSS  6            4.561
+9      7       226.104  282.540  VDD  3            1.776
+9      8       256.104  282.540  VSS  6            1.404
 10     0       16.104   312.540  VDD  6            1.609
-10     1       46.104   312.540  VSS  3            2.514
-10     2       76.104   312.540  VDD  6            1.723
+10     1       46.104   312.540  VSS  3            2.513
+10     2       76.104   312.540  VDD  6            1.721
 10     3       106.104  312.540  VSS  6            3.617
-10     4       136.104  312.540  VDD  6            3.306
-10     5       166.104  312.540  VSS  3            1.438
+10     4       136.104  312.540  VDD  6            3.290
+10     5       166.104  312.540  VSS  3            1.443
 10     6       196.104  312.540  VDD  6            2.444
-10     7       226.104  312.540  VSS  6            1.963
-10     8       256.104  312.540  VDD  6            1.009
-total                            VDD  351          232.744
-total                            VSS  315          232.741
+10     7       226.104  312.540  VSS  6            1.964
+10     8       256.104  312.540  VDD  6            1.025
+total                            VDD  351          232.203
+total                            VSS  315          232.204
 =====  ======  =======  =======  ===  ===========  =========
 
 .. End of the feed table written by make power-record.
 
 The abstract obstructs M8 over the whole L and leaves M9 and the pad layer open (Abstracts, under Outline and pins), so a tool that honours the obstructions can place your bumps over the macro and drop their V9 cuts onto the straps. The abstract does not mark the bump sites, and such a tool will accept a bump anywhere over the macro. You must place each bump at its site of the plan, over straps of its own net, because the drops above hold only for those feed points. The abstract of release 1.1 still obstructs M9 and the pad layer over the whole L, so with that release the bumps must be placed by the feed points of ``signoff/dpd_top.toml`` alone.
 
-A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``release-8`` with the bumps at the plan's 30 um and at 60 um (``make feed-drop``). Its activity is the timer's default (87.3 mW in all against 162.9 mW over the stream), and its SRAMs and tiles draw otherwise than in sign-off, so it reads about 1.8 times sign-off's figure on ``VDD`` and 2.0 times on ``VSS``. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
+A coarser feed is not allowed. The drop estimate of the flow (``flow/top/drop.tcl``) was run on the final top of ``release-9`` with the bumps at the plan's 30 um and at 60 um (``make feed-drop``). Its activity is the timer's default (84.5 mW in all against 162.5 mW over the stream), and its SRAMs and tiles draw otherwise than in sign-off, so it reads about 1.6 times sign-off's figure on ``VDD`` and 2.2 times on ``VSS``. The last two columns scale sign-off's drops by the estimate's ratio between the two pitches.
 
 =========  ===============  ================  ================  ================  ================
 Bump grid  Feed points      Estimate ``VDD``  Estimate ``VSS``  ``VDD``, scaled   ``VSS``, scaled
 =========  ===============  ================  ================  ================  ================
-30 um      351 and 315      1.52%             1.63%             0.83% (sign-off)  0.83% (sign-off)
-60 um      84 and 87        10.01%            10.44%            5.46%             5.35%
+30 um      351 and 315      1.62%             1.68%             1.01% (sign-off)  0.78% (sign-off)
+60 um      84 and 87        9.98%             10.44%            6.23%             4.85%
 =========  ===============  ================  ================  ================  ================
 
 At 60 um the drops of both rails would pass the top's 2% share and leave nothing for your grid, and the worst point of the estimate moves from cells of the logic to the memories, the input buffer at the south end of the spine on ``VDD`` and a capture memory on ``VSS``. A finer or shifted bump grid must be judged again, since the drop also depends on how many pads fall over a strap of their own net.
@@ -440,14 +440,14 @@ Chain  Clock         Ports                               Length (flops)
 4      ``ring_clk``  ``scan_in[4]``, ``scan_out[4]``     177
 =====  ============  ==================================  ==============
 
-The lengths are those of the final netlists of run ``release-8``, measured by a scan shift through every chain of both levels. Each of chains 0 to 3 runs through the chains of four tiles, 2,816 flops in chains 0 and 2 and 2,815 in chains 1 and 3, and then through 1,709 flops of the top in chains 0 to 2 and 1,706 in chain 3. The macro holds 52,058 scan flops in all.
+The lengths are those of the final netlists of run ``release-9``, measured by a scan shift through every chain of both levels. Each of chains 0 to 3 runs through the chains of four tiles, 2,816 flops in chains 0 and 2 and 2,815 in chains 1 and 3, and then through 1,709 flops of the top in chains 0 to 2 and 1,706 in chain 3. The macro holds 52,058 scan flops in all.
 
-The ASAP7 scan flop has only an inverted output, so the data inverts at each flop. A pattern leaves a chain of n flops inverted when n is odd, which chains 0, 1, 2 and 4 are in release 1.4. The two stages of each reset synchronizer are not scanned.
+The ASAP7 scan flop has only an inverted output, so the data inverts at each flop. A pattern leaves a chain of n flops inverted when n is odd, which chains 0, 1, 2 and 4 are in release 1.5. The two stages of each reset synchronizer are not scanned.
 
 Figures of this guide
 ---------------------
 
-Every figure above that comes from the layout is printed by a make target from the final folders and sign-off reports of a build. ``make notes`` runs all of them but ``power-record``, which runs the testbench's workload first (``make workload-activity``, in ``scripts/trace.mk``) and needs the whole-run folders named if it is to print that window too. ``NOTES_BUILD`` names the build folder (``build`` by default) and ``NOTES_RUN`` the run. The figures of run ``release-8`` were printed from its build folder with ``NOTES_RUN=release-8``.
+Every figure above that comes from the layout is printed by a make target from the final folders and sign-off reports of a build. ``make notes`` runs all of them but ``power-record``, which runs the testbench's workload first (``make workload-activity``, in ``scripts/trace.mk``) and needs the whole-run folders named if it is to print that window too. ``NOTES_BUILD`` names the build folder (``build`` by default) and ``NOTES_RUN`` the run. The figures of run ``release-9`` were printed from its build folder with ``NOTES_RUN=release-9``.
 
 ======================  ============================================================  ==============================
 Target                  Prints                                                        Section

@@ -11,7 +11,37 @@ Release  Commit          Layouts from run       Commit of the run
 1.2      ``4534794``     ``release-5``          ``965a98d``
 1.3      ``b954870``     ``release-6``          ``b023890``
 1.4      ``e3e070f``     ``release-8``          ``f8639f6``
+1.5      this commit     ``release-9``          ``4e9a2f3``
 =======  ==============  =====================  =================
+
+Release 1.5
+-----------
+
+Release 1.5 carries the layouts of run ``release-9``, one ``make signoff`` from a clean clone of commit ``4e9a2f3`` with an empty build folder (``runs/release-9.rst``), in which both levels ended SIGNOFF PASS, with the rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. It lays out one mend of the top's RTL (``runs/rtl-mend-2.rst``, commit ``3dbbd97``): a waiting weight word now holds the start of every block of fewer than four groups whose oldest group has waited 38 cycles or less, so that a word lands, and a whole set loads, at every phase of a steady stream below the full rate. The worst wait from take to block start is 40 cycles, and L stays 94. Sign-off gives the top setup at SS +49.8 ps and hold at FF +14.8 ps, with 2,008 hold cells, and 162.54 mW over the stream, within the goal of 163.57 mW. The tile is that of releases 1.1 to 1.4. Between ``4e9a2f3`` and the release only the reference model and its tests, the top unit bench and its simulator script, documents, records and pictures have changed.
+
+Hand-off views of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` in a second clean clone of ``4e9a2f3`` wrote these files to ``build/handoff/`` and printed their sums. Its final DEF files equal those of the run, and its constraints read back within 1 ps at both levels. The tile's views equal those of release 1.4:
+
+.. code-block:: text
+
+    78cb418d76405993c23f5d34937d3284c21ef786536f2cd747373a24d045b283  dpd_top.gds
+    f33ad98fdb9553dc020dd9490651795919ce81ffc2b19da86a79483e61ef7625  dpd_top.lef
+    5545a21af1478eb71b3f16a8d548d52669326506a725197f92716dbf13029b80  dpd_top_ss.lib
+    115bc7b9bbdc0997b66aeccfce8b39c4e12d77c376f81f29464014d42e9de572  dpd_top_ff.lib
+    0bd6075c39576ea94b4935c61f5509d3ee709ace4f0e883db0fe553dfd6eee1f  dpd_top.v
+    be430c7ebf523c869ae1016d87065a34dcd7220e353156d3c3f11963e41a52d0  dpd_tile.gds
+    3d79e8283c22b73211ab5ea53661f83c21242694280f734b69705ffd65845372  dpd_tile.lef
+    1a946129b58ccb24180c16b3adedccd2593673d794f00c3b79a5c012940089eb  dpd_tile_ss.lib
+    36ba2830d0c2584a7af5c5920eccb195db61ce844a4f0696a3bf1e646d54054b  dpd_tile_ff.lib
+    5a26d4f1158a4ecc0d38916bb8c1b0456826ecd9eaa45f2b5660b0031e632109  dpd_tile.v
+    855d3866cbb0c5310e510ad2e7bfe6ac62d62362b4e58859dbce62411659e178  dpd_top.spef
+    2af7762c45de59465a9799f6b8d25facee6ffe4bb5233acf8ad21a7f10bf4ad7  dpd_tile.spef
+    c1596e5164287733e14ce2ec768a4fcc5682dd93508030c369b5f76b53ab9b15  dpd_tile.func.sdc
+    ef4e6a2351a64df9ef8f3fb63d328131afb158299db915a323312bcc3dd3b2b3  dpd_tile.shift.sdc
+    c84546ee5b66c5e273d0104e64345dd0bec3e6547dcf6aeef33312ee15b9b831  dpd_top.func.sdc
+    ac748e9df3023e26a7de88c41d440b202f9e556b0d5fd29348eccf1838417b60  dpd_top.shift.sdc
 
 Release 1.4
 -----------

@@ -9,11 +9,11 @@ The design is built in two levels. Eight copies of one MAC tile compute the netw
 Level          Contents                                                         Cells at synthesis  Copies
 =============  ===============================================================  ==================  ======
 ``dpd_tile``   16 lanes, operand window, input staging, result rows             24,130              8
-``dpd_top``    input stage, feeder, sequencer, weight fetch, output stage,      22,094              1
+``dpd_top``    input stage, feeder, sequencer, weight fetch, output stage,      21,580              1
                capture unit, register file, ring node, 12 SRAMs
 =============  ===============================================================  ==================  ======
 
-The counts are sign-off's ``synth_cells`` of run ``release-8``, release 1.4, the cells of each synthesized netlist without its macros, so the top's count is its own logic with the tiles and SRAMs read as black boxes. The plain and scan flip-flops of the kit have only an inverted output. A pass after synthesis (``scripts/register_polarity.py``) lets a register store the complement and a gate take its dual where that saves an inverter, while every register of the RTL stays. Before it sign-off counted 26,248 cells in the tile and 23,698 in the top (run ``release-1``); the record of the pass counts 23,704 for the top's netlist before the pass, mapped on the tile views of its own run (``runs/register-polarity-1.rst``). The planned sizes are therefore 24,000 cells for the tile and 21,500 for the top, against the first estimates of 26,000 and 14,000. The clock gates of release 1.2 and the multiplexers that keep each gated register's load condition add 814 cells to the top (21,450 in run ``release-2``), and the top counted 22,198 in releases 1.2 and 1.3. The ceilings of the limits (52,000 and 28,000) stay those of the first estimates.
+The counts are sign-off's ``synth_cells`` of run ``release-9``, release 1.5, the cells of each synthesized netlist without its macros, so the top's count is its own logic with the tiles and SRAMs read as black boxes. The plain and scan flip-flops of the kit have only an inverted output. A pass after synthesis (``scripts/register_polarity.py``) lets a register store the complement and a gate take its dual where that saves an inverter, while every register of the RTL stays. Before it sign-off counted 26,248 cells in the tile and 23,698 in the top (run ``release-1``); the record of the pass counts 23,704 for the top's netlist before the pass, mapped on the tile views of its own run (``runs/register-polarity-1.rst``). The planned sizes are therefore 24,000 cells for the tile and 21,500 for the top, against the first estimates of 26,000 and 14,000. The clock gates of release 1.2 and the multiplexers that keep each gated register's load condition add 814 cells to the top (21,450 in run ``release-2``), and the top counted 22,198 in releases 1.2 and 1.3 and 22,094 in release 1.4. The ceilings of the limits (52,000 and 28,000) stay those of the first estimates.
 
 What you see at the ports and registers is specified in Interface, and the module boundaries inside the top are given in Microarchitecture.
 
@@ -324,7 +324,7 @@ The port budgets count from the mean clock arrival at the registers, so a minimu
 
 The top's scan chains are stitched by place before the tree and stitched again, leaf by leaf, once it stands. From the head of a chain, the next leaf, and then the next flop of that leaf, is the nearest one, where each ps that it is clocked later than the flop before it weighs as 5 um of wire. Every chain keeps its flops, its head and its last flop, so the chain lengths do not change. Stitched by place alone, consecutive flops sat on different leaves, and the scan inputs took 1,367 hold buffers in run ``release-1``.
 
-Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 13 ps. That margin is the target of +8 ps plus the most by which sign-off's extraction read any of the worst hundred hold paths of run ``release-5`` under the flow's own, 4.1 ps on one path whose capture clock crosses a tile on a 140 um M7 wire, where sign-off read 2.2 fF more coupling. The other 99 paths differed by at most 0.9 ps (``runs/hold-slack-1.rst``). Each hold repair of the top pads with the RVT delay cell HB4xp67 alone, which no other step of the top adds, and the LVT and SLVT buffers are barred while it runs. The repair takes the smallest cell that it may use, so with every buffer free it pads with many small ones. An HB4xp67 gives about 34 ps at FF, three times an HB1xp67 or an LVT ``BUFx2``, and leaks less than an LVT buffer. Repair still keeps each path's setup at SS above its margin, and the SLVT share is not changed. On the netlist of release 1.2 with a margin of 13 ps, LVT buffers took 4,555 hold cells, RVT buffers 4,132, every RVT delay cell and buffer 3,470 (most of them HB1xp67), HB3xp67 and HB4xp67 alone 2,616, and HB4xp67 alone 2,583, of which 561 stand behind input ports (1,556 with LVT buffers). The delay cells are barred elsewhere with the platform's other xp cells for their pin access. Their routes were clean in those trials and in sign-off's routing check. On the routed database setup is repaired to 40 ps at SS first, and hold repair keeps that floor: it puts its buffers at the registers' data pins, on the long paths too, and without the floor it took setup from +54.0 to +4.7 ps on one layout (``runs/clock-slew-1.rst``). The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. In release 1.1 that reference arrived 20 ps earlier at FF, because the tiles' registers were clocked early, and five sample inputs that met hold by up to 18.4 ps on the flow missed it by up to 1.8 ps flat. With the tiles' clocks delayed the gap is about 4.5 ps, and the routed database repairs each input port with a second minimum input delay 4 ps earlier. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst``, ``runs/top-route-9.rst``, ``runs/release-2.rst``, ``runs/release-3.rst``, ``runs/release-5.rst``, ``runs/hold-slack-1.rst``, ``runs/release-6.rst`` and ``runs/release-8.rst``.
+Hold is repaired after the tree with a margin of 5 ps on the placed estimate, at global route only where it misses, and on the routed database up to a margin of 13 ps. That margin is the target of +8 ps plus the most by which sign-off's extraction read any of the worst hundred hold paths of run ``release-5`` under the flow's own, 4.1 ps on one path whose capture clock crosses a tile on a 140 um M7 wire, where sign-off read 2.2 fF more coupling. The other 99 paths differed by at most 0.9 ps (``runs/hold-slack-1.rst``). Each hold repair of the top pads with the RVT delay cell HB4xp67 alone, which no other step of the top adds, and the LVT and SLVT buffers are barred while it runs. The repair takes the smallest cell that it may use, so with every buffer free it pads with many small ones. An HB4xp67 gives about 34 ps at FF, three times an HB1xp67 or an LVT ``BUFx2``, and leaks less than an LVT buffer. Repair still keeps each path's setup at SS above its margin, and the SLVT share is not changed. On the netlist of release 1.2 with a margin of 13 ps, LVT buffers took 4,555 hold cells, RVT buffers 4,132, every RVT delay cell and buffer 3,470 (most of them HB1xp67), HB3xp67 and HB4xp67 alone 2,616, and HB4xp67 alone 2,583, of which 561 stand behind input ports (1,556 with LVT buffers). The delay cells are barred elsewhere with the platform's other xp cells for their pin access. Their routes were clean in those trials and in sign-off's routing check. On the routed database setup is repaired to 40 ps at SS first, and hold repair keeps that floor: it puts its buffers at the registers' data pins, on the long paths too, and without the floor it took setup from +54.0 to +4.7 ps on one layout (``runs/clock-slew-1.rst``). The clock tree and global route stages estimate wires with the extraction rules, so that repair answers the skew of the routed tree and not that of the platform's wire estimate, which read the long tree stages too slow. The scan enable is freed for hold repair so that the paths into the scan inputs are repaired, but its own paths to the flops' scan enables are left out, since both modes hold it constant. Repair with a margin at global route also padded every end that met hold narrowly, 3,690 buffers for 112 ends, so it repairs only misses. The flow times the top on the tiles' views, so its port budgets count from a register of the top's own tree, while flat timing and the hand-off constraints count them from the mean over every register, the tiles' included. In release 1.1 that reference arrived 20 ps earlier at FF, because the tiles' registers were clocked early, and five sample inputs that met hold by up to 18.4 ps on the flow missed it by up to 1.8 ps flat. With the tiles' clocks delayed the gap is about 4.5 ps, and the routed database repairs each input port with a second minimum input delay 4 ps earlier. The hold buffers by endpoint class and stage are in ``runs/hold-buffers-1.rst``, ``runs/hold-buffers-2.rst``, ``runs/top-route-9.rst``, ``runs/release-2.rst``, ``runs/release-3.rst``, ``runs/release-5.rst``, ``runs/hold-slack-1.rst``, ``runs/release-6.rst``, ``runs/release-8.rst`` and ``runs/release-9.rst``.
 
 Floorplan
 ---------
@@ -433,8 +433,8 @@ Figure                                                 Estimate         Measured
 =====================================================  ===============  ====================  ====================================
 Tile cells, 16 lanes                                   26,000           24,130                synthesis of the tile in
                                                                                               ``release-5``
-Top cells, own logic                                   14,000           22,094                synthesis of the top in
-                                                                                              ``release-8``, macros as black boxes
+Top cells, own logic                                   14,000           21,580                synthesis of the top in
+                                                                                              ``release-9``, macros as black boxes
 Gathering time, newest line write to first word        6 cycles         10 cycles             ``rtl/feeder.sv``
 Worst wait, line write to the first word of its block  38 cycles        42 cycles             ``rtl/feeder.sv``
 Reset tree depth below the compute synchronizer        up to 5 cycles   4 cycles              ``rtl/dpd_top_reset_fanout.sv``
@@ -443,8 +443,8 @@ Spread of the lane stage slacks at SS                  within 50 ps     36.1 ps 
 Tile die                                               88 um square     93.096 x 89.100 um    tile floorplan in ``release-2``
 Top bounding box                                       410 x 315 um     422.208 x 325.080 um  top floorplan in ``release-2``
 Scan flops per tile chain                                               2,816 and 2,815       scan shift in ``release-2``
-Hold buffers at the SRAM inputs of the top             4,900            73 (2,157 in all)     ``make hold-buffers-top`` on
-                                                                                              ``release-8``
+Hold buffers at the SRAM inputs of the top             4,900            75 (2,008 in all)     ``make hold-buffers-top`` on
+                                                                                              ``release-9``
 =====================================================  ===============  ====================  ====================================
 
 RTL freeze

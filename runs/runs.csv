@@ -40,3 +40,5 @@ release-6,2026-12-26,b023890,top,eco,40.8,0.0,15.2,0.0987,0,86606.4
 release-7,2026-12-27,158f59e,top,eco,28.2,0.0,14.7,0.0995,0,86537.1
 release-8,2026-12-27,f8639f6,tile,final,228.9,0.0,10.1,0,0,4506.8
 release-8,2026-12-27,f8639f6,top,eco,37.6,0.0,14.7,0.0995,0,86567.0
+release-9,2026-12-27,4e9a2f3,tile,final,228.9,0.0,10.1,0,0,4506.8
+release-9,2026-12-27,4e9a2f3,top,eco,41.5,0.0,15.1,0.0985,0,86466.3

@@ -11,13 +11,13 @@ Release  Commit          Layouts from run       Commit of the run
 1.2      ``4534794``     ``release-5``          ``965a98d``
 1.3      ``b954870``     ``release-6``          ``b023890``
 1.4      ``e3e070f``     ``release-8``          ``f8639f6``
-1.5      this commit     ``release-9``          ``4e9a2f3``
+1.5      ``b35b0ee``     ``release-9``          ``4e9a2f3``
 =======  ==============  =====================  =================
 
 Release 1.5
 -----------
 
-Release 1.5 carries the layouts of run ``release-9``, one ``make signoff`` from a clean clone of commit ``4e9a2f3`` with an empty build folder (``runs/release-9.rst``), in which both levels ended SIGNOFF PASS, with the rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. It lays out one mend of the top's RTL (``runs/rtl-mend-2.rst``, commit ``3dbbd97``): a waiting weight word now holds the start of every block of fewer than four groups whose oldest group has waited 38 cycles or less, so that a word lands, and a whole set loads, at every phase of a steady stream below the full rate. The worst wait from take to block start is 40 cycles, and L stays 94. Sign-off gives the top setup at SS +49.8 ps and hold at FF +14.8 ps, with 2,008 hold cells, and 162.54 mW over the stream, within the goal of 163.57 mW. The tile is that of releases 1.1 to 1.4. Between ``4e9a2f3`` and the release only the reference model and its tests, the top unit bench and its simulator script, documents, records and pictures have changed.
+Release 1.5 is commit ``b35b0ee``. It carries the layouts of run ``release-9``, one ``make signoff`` from a clean clone of commit ``4e9a2f3`` with an empty build folder (``runs/release-9.rst``), in which both levels ended SIGNOFF PASS, with the rows of ``signoff/pending`` accepted by sign-off's lock check, and every own check passed. It lays out one mend of the top's RTL (``runs/rtl-mend-2.rst``, commit ``3dbbd97``): a waiting weight word now holds the start of every block of fewer than four groups whose oldest group has waited 38 cycles or less, so that a word lands, and a whole set loads, at every phase of a steady stream below the full rate. The worst wait from take to block start is 40 cycles, and L stays 94. Sign-off gives the top setup at SS +49.8 ps and hold at FF +14.8 ps, with 2,008 hold cells, and 162.54 mW over the stream, within the goal of 163.57 mW. The tile is that of releases 1.1 to 1.4. Between ``4e9a2f3`` and the release only the reference model and its tests, the top unit bench and its simulator script, documents, records and pictures have changed.
 
 Hand-off views of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -17,9 +17,9 @@ Each release is named by its commit. To rebuild one, check out its commit in a c
 | 1.2 | `4534794` | `release-5` | `965a98d` |
 | 1.3 | `b954870` | `release-6` | `b023890` |
 | 1.4 | `e3e070f` | `release-8` | `f8639f6` |
-| 1.5 | the commit that adds this row | `release-9` | `4e9a2f3` |
+| 1.5 | `b35b0ee` | `release-9` | `4e9a2f3` |
 
-All six releases are signed off, and release 1.5 is the latest. It was made by run `release-9`, one `make signoff RECORD=1` from a clean clone of commit `4e9a2f3` with an empty build folder (`runs/release-9.rst`). It lays out one mend of the top's RTL (`runs/rtl-mend-2.rst`): a waiting weight word now holds the start of every block of fewer than four groups whose oldest group has waited 38 cycles or less, whatever groups are taken or wait outside it, so that at every phase of a steady stream below the full rate a posted word lands and a whole set loads while the stream runs. The worst wait from take to block start grows from 39 to 40 cycles, and L stays 94. Both levels ended SIGNOFF PASS and every own check passed. Sign-off gives the top setup at SS +49.8 ps and hold at FF +14.8 ps, with 2,008 hold cells, and 162.54 mW over the stream. The tile is that of releases 1.1 to 1.4. Three rows of the project's own targets stay in `signoff/pending` (What is closed and what is open). Release 1.4 was made by run `release-8` from commit `f8639f6` (`runs/release-8.rst`), and release 1.3 by run `release-6` from commit `b023890` (`runs/release-6.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0 use its commit `b476944`, release 1.1 its commit `d7079b3`, release 1.2 its commit `4534794`, release 1.3 its commit `b954870`, release 1.4 its commit `e3e070f` and release 1.5 the commit named in the table above.
+All six releases are signed off, and release 1.5 is the latest. It was made by run `release-9`, one `make signoff RECORD=1` from a clean clone of commit `4e9a2f3` with an empty build folder (`runs/release-9.rst`). It lays out one mend of the top's RTL (`runs/rtl-mend-2.rst`): a waiting weight word now holds the start of every block of fewer than four groups whose oldest group has waited 38 cycles or less, whatever groups are taken or wait outside it, so that at every phase of a steady stream below the full rate a posted word lands and a whole set loads while the stream runs. The worst wait from take to block start grows from 39 to 40 cycles, and L stays 94. Both levels ended SIGNOFF PASS and every own check passed. Sign-off gives the top setup at SS +49.8 ps and hold at FF +14.8 ps, with 2,008 hold cells, and 162.54 mW over the stream. The tile is that of releases 1.1 to 1.4. Three rows of the project's own targets stay in `signoff/pending` (What is closed and what is open). Release 1.4 was made by run `release-8` from commit `f8639f6` (`runs/release-8.rst`), and release 1.3 by run `release-6` from commit `b023890` (`runs/release-6.rst`). [doc/release.rst](doc/release.rst) lists the hand-off views of each release with their checksums. To rebuild release 1.0 use its commit `b476944`, release 1.1 its commit `d7079b3`, release 1.2 its commit `4534794`, release 1.3 its commit `b954870`, release 1.4 its commit `e3e070f` and release 1.5 its commit `b35b0ee`.
 
 ## Targets and results
 

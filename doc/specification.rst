@@ -217,7 +217,7 @@ Throughput
 
 A block of four groups runs in 32 cycles, which is one sample every 8 cycles per tile. At 1.0625 GHz that is 132.8 MSps per antenna, 8% above the line rate of 122.88 MSps (one group every 8.65 cycles). A group that comes less than 8 cycles after the last taken one is dropped as an overrun, which keeps the input from outrunning the tiles.
 
-A bank is read in each cycle of a block. Weight writes are posted into a one-word buffer and written into the bank in the first cycle between blocks. At the line rate a block is followed by two or three free cycles on average, and a posted word lands within one block. Some steady rates below it, such as one group every 16 or 32 cycles or groups 11, 11 and 10 cycles apart, run blocks of fewer than four groups back to back with no free cycle. There a waiting word holds a block start for one cycle (Block formation) and lands within 31 cycles at each phase of such a stream that the model's tests try. The holds delay the later blocks until one of them gathers a group more, and the stream then runs on with free cycles as before, so words posted back to back keep landing, and a whole set loads while such a stream runs. While a word waits, the banks stay busy only as long as blocks of four groups run back to back, which takes a group every 8 cycles, and through at most one start of a smaller block that cannot be held. At the full rate of one group every 8 cycles every block holds four groups, no start is held, and the posted word waits until the stream slows. Status reads and capture readout are not held up meanwhile. The figures are those of the reference model's tests.
+A bank is read in each cycle of a block. Weight writes are posted into a one-word buffer and written into the bank in the first cycle between blocks. At the line rate a block is followed by two or three free cycles on average, and a posted word lands within one block. Some steady rates below it, such as one group every 16 or 32 cycles or groups 11, 11 and 10 cycles apart, run blocks of fewer than four groups back to back with no free cycle. There a waiting word holds a block start for one cycle (Block formation) and lands within 31 cycles at each phase of such a stream that the model's tests try. The holds delay the later blocks until one of them gathers a group more, which leaves free cycles, so words posted back to back keep landing, and a whole set loads while such a stream runs. While a word waits, the banks stay busy only as long as blocks of four groups run back to back, which takes a group every 8 cycles, and through at most one start of a smaller block that cannot be held. At the full rate of one group every 8 cycles every block holds four groups, no start is held, and the posted word waits until the stream slows. Status reads and capture readout are not held up meanwhile. The figures are those of the reference model's tests.
 
 Resets
 ------

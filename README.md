@@ -52,7 +52,7 @@ The RTL was frozen at commit `3227825`. Release 1.2 changes the top's RTL twice 
 
 Release 1.4 mends two defects of the top's RTL, each found by a unit-bench case that failed on the RTL of release 1.3 (`runs/rtl-mend-1.rst`). Commit `fe7b39d` gives the ring node its reset register, so that a ring reset asserted just before an edge can no longer clear the request toggle an edge before the reset flag rises and repeat the last access, and clocks the output pins' reset from the compute tree's root register, so that a compute reset just before a release can no longer split a group. Commit `de2fe23` holds a block start for one cycle for a waiting weight word where blocks run back to back. Against release 1.3 the port traces of the testbench's eight runs differ only in power-up cycle 2 and at two ring resets of the `resets` run, as Interface allows.
 
-Release 1.5 mends the rule of that hold (`runs/rtl-mend-2.rst`). It was refused whenever a group was taken in the start cycle or waited outside the block, and at the phases at which a steady stream of one group every 16 or 32 cycles, or of 11, 11, 10, often settles, that held at every start, so a posted word never landed and no whole set could load while the stream ran. Commit `3dbbd97` allows the hold for every block of fewer than four groups whose oldest group has waited 38 cycles or less. A block of four is never held, so the full rate runs without holds as before. The worst wait from take to block start is now 40 cycles (44 from the pin cycle to the first word), which leaves 8 of the latency budget's spare cycles. Against release 1.4 the port traces of the testbench's eight runs are equal cycle for cycle.
+Release 1.5 changes the rule of that hold (commit `3dbbd97`, `runs/rtl-mend-2.rst`). A waiting weight word holds the start of every block of fewer than four groups whose oldest group has waited 38 cycles or less, so a posted word lands, and a whole set loads, while a steady stream below the full rate runs, at every phase of the stream. A block of four is never held, so the full rate runs without holds. The worst wait from take to block start is 40 cycles (44 from the pin cycle to the first word), which leaves 8 of the latency budget's spare cycles. Against release 1.4 the port traces of the testbench's eight runs are equal cycle for cycle.
 
 Closed in release 1.5 (run `release-9`, commit `4e9a2f3`, `runs/release-9.rst`):
 

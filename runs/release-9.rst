@@ -34,7 +34,9 @@ The own checks, from the run's log::
 
 The clock-slew check passed in all twelve parts, the tile's six (worst 53.1 ps at SS) and the top's six (61.1 ps at SS, 58.0 and 57.6 ps at TT and FF).
 
-The tile is that of releases 1.1 to 1.4: its final DEF has the MD5 sum ``df6153df…``. The top's final DEF (``d4108f28…``) equals that of the hand-off clone below, and the picture in ``doc/`` was drawn from it. The trial layout of the same RTL in a copy of run ``release-8``'s build folder, which reran the top from synthesis on, had ended its ECO with setup +41.5 ps and hold +15.1 ps at the flow's extraction and no rule violation, so the run was started on it.
+The tile is that of releases 1.1 to 1.4: its final DEF has the MD5 sum ``df6153df…``. The top's final DEF (``d4108f28…``) equals that of the hand-off clone below, and the picture in ``doc/`` was drawn from it. At commit ``613a134``, which differs from the run's commit only in the model and its tests, the unit bench, documents and records, ``make final-tile final-top`` in the run's build folder found every stage's content stamp equal to the run's and rebuilt nothing.
+
+CI (``.ci/run``) passed on a clean clone of ``613a134`` with an empty HOME in 1,902 s, seven parts. The trial layout of the same RTL in a copy of run ``release-8``'s build folder, which reran the top from synthesis on, had ended its ECO with setup +41.5 ps and hold +15.1 ps at the flow's extraction and no rule violation, so the run was started on it.
 
 Before and after
 ----------------

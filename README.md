@@ -69,7 +69,7 @@ Open:
 - A lone weight word lands within 31 cycles at the phases of the steady rates that the model's tests and the unit bench try. Beyond them the bound rests on the model's state search, which allows at most one unheld start of a block of fewer than four groups while a word waits. At the full rate of one group every 8 cycles a posted word waits until the stream slows, as Throughput states.
 - On the mended RTL no post of `+posted_set` is answered busy at the rated ring clock, since a word lands within about 30 cycles and a ring access takes about 100, so the bench's retry of a busy post is not exercised.
 - The weight banks and input buffers stay ungated. Over the stream they are enabled in 97% and 85% of the cycles, and their Liberty charges its clock energy on every edge, so their power is the same in both windows.
-- The capture memories lead the registers by 6.0 and 6.1 ps at FF, not by the 50 ps of the other memories (D13): their branches run round the east-arm tiles, and no net of the tree near them is early enough. This was measured on the layouts of release 1.4 and not again on those of release 1.5.
+- The capture memories lead the registers by 6.0 and 6.1 ps at FF, not by the 50 ps of the other memories (D13): their branches run round the east-arm tiles, and no net of the tree near them is early enough. These figures are those of run `release-5` and were not measured again on the final layouts since. At the clock tree stage of `release-9` the flow's `memory_clocks.txt` gives them a lead of 9.7 and 9.3 ps at FF.
 - Global routing ends with 531 overflowed gcell edges in `release-9` (408 in `release-8`, 129 in `release-2`), 367 of their 545 excess tracks on M6, where the full strap stacks over the memories take tracks. Detailed routing leaves no violation.
 - The flow's extraction reads long M7 couplings lower than sign-off's. The ECO's hold margin covers the gap measured on one layout (`runs/hold-slack-1.rst`).
 - The SRAMs have typical-only timing and power views, read at every corner and derated by 10%. Timing through the memories, the models' minimum period, the power and the drop rest on them and are estimates.
